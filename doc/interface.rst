@@ -1,0 +1,399 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering of rpc_top
+.. ===========================================================================
+
+===========================
+Ancud-RPC Interface
+===========================
+
+1 Overview
+==========
+
+``rpc_top`` is the ray payload cache of one shader cluster. It takes 16-byte
+read and write requests on four ports, answers them from eight 16 KB banks,
+and fills and writes back 64-byte lines over a 128-bit AXI4 master to the
+cluster L2. This document gives everything that is visible at the ports and
+in the registers. A testbench built from it alone can check every response.
+
+All core-side ports are synchronous to ``clk`` and sampled on its rising edge.
+The register ring is synchronous to ``ring_clk``. The power handshake inputs
+are asynchronous.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the following table.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``clk``                   in     1       core clock, 0.9434 ns
+``rst_n``                 in     1       core reset, active low, asserted asynchronously
+``ring_clk``              in     1       register ring clock, 10 ns
+``ring_rst_n``            in     1       ring reset, active low, asserted asynchronously
+``scan_en``               in     1       scan shift enable, low in functional mode
+``test_mode``             in     1       test mode, low in functional mode
+``scan_in``               in     20      scan chain inputs
+``scan_out``              out    20      scan chain outputs, low in functional mode
+========================  =====  ======  ==============================================
+
+2.2 Request ports
+-----------------
+
+There are four request ports with the prefixes ``sh0_``, ``sh1_`` (shader)
+and ``tr0_``, ``tr1_`` (traversal). They are identical and are numbered 0 to 3
+in that order. Each has the signals in the following table, shown for ``sh0_``.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``sh0_req_valid``         in     1       request present
+``sh0_req_ready``         out    1       port can accept, a register output
+``sh0_req_write``         in     1       1 for a write, 0 for a read
+``sh0_req_addr``          in     40      byte address; bits 3:0 are ignored
+``sh0_req_wdata``         in     128     write beat; ignored for a read
+``sh0_req_id``            in     6       tag returned with the response
+``sh0_rsp_valid``         out    1       response present for one cycle
+``sh0_rsp_write``         out    1       copy of ``req_write``
+``sh0_rsp_id``            out    6       copy of ``req_id``
+``sh0_rsp_data``          out    128     read beat; zero for a write and when idle
+``sh0_rsp_err``           out    1       the response carries an error (section 6)
+========================  =====  ======  ==============================================
+
+All response outputs are zero in every cycle in which ``rsp_valid`` is low.
+
+2.3 Hint port
+-------------
+
+The hint port carries line addresses of rays that are about to resume.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``hint_valid``            in     1       hint present
+``hint_ready``            out    1       hint queue can accept, a register output
+``hint_line``             in     34      line address, byte address bits 39:6
+========================  =====  ======  ==============================================
+
+2.4 AXI4 master
+---------------
+
+The L2 port is an AXI4 master with 128-bit data and a 5-bit ID. Only the
+signals that can change are ports. The integration notes give the fixed
+values of the others.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``m_axi_awvalid``         out    1       write address valid
+``m_axi_awready``         in     1       write address ready
+``m_axi_awid``            out    5       {bank, staging line}
+``m_axi_awaddr``          out    40      line address, bits 5:0 zero
+``m_axi_wvalid``          out    1       write data valid
+``m_axi_wready``          in     1       write data ready
+``m_axi_wdata``           out    128     write beat
+``m_axi_wlast``           out    1       fourth beat of the burst
+``m_axi_wuser``           out    1       the beat is poisoned
+``m_axi_bvalid``          in     1       write response valid
+``m_axi_bready``          out    1       write response ready
+``m_axi_bid``             in     5       write response ID
+``m_axi_bresp``           in     2       write response
+``m_axi_arvalid``         out    1       read address valid
+``m_axi_arready``         in     1       read address ready
+``m_axi_arid``            out    5       {bank, staging line}
+``m_axi_araddr``          out    40      line address, bits 5:0 zero
+``m_axi_rvalid``          in     1       read data valid
+``m_axi_rready``          out    1       read data ready
+``m_axi_rid``             in     5       read data ID
+``m_axi_rdata``           in     128     read beat
+``m_axi_rresp``           in     2       read response
+``m_axi_rlast``           in     1       last beat of the burst
+``m_axi_ruser``           in     1       the beat is poisoned
+========================  =====  ======  ==============================================
+
+2.5 Register ring
+-----------------
+
+The ring port carries one packet per ``ring_clk`` cycle. The input and output
+have the same fields, listed below for the input.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``ring_in_valid``         in     1       packet present
+``ring_in_resp``          in     1       0 for a request, 1 for a response
+``ring_in_write``         in     1       1 for a register write
+``ring_in_hop``           in     4       nodes still to pass before the target
+``ring_in_addr``          in     8       register address
+``ring_in_data``          in     32      write data, or read data in a response
+========================  =====  ======  ==============================================
+
+2.6 Power handshake
+-------------------
+
+The power handshake with the cluster power controller uses the ports below.
+Both inputs are asynchronous to every clock.
+
+========================  =====  ======  ==============================================
+Port                      Dir    Width   Function
+========================  =====  ======  ==============================================
+``pwr_off_req``           in     1       request to switch VDD_BANK off
+``pwr_off_ack``           out    1       the banks are idle, clamped and may be switched off
+``pwr_bank_good``         in     1       VDD_BANK is on and stable
+========================  =====  ======  ==============================================
+
+3 Requests and responses
+========================
+
+3.1 Address map
+---------------
+
+A request addresses one aligned 16-byte beat. The address fields are given in
+the following table.
+
+========  ======  ==========================================
+Field     Bits    Use
+========  ======  ==========================================
+Beat      5:4     beat within the 64-byte line
+Bank      8:6     bank, line interleaved
+Set       14:9    set within the bank
+Tag       39:15   tag, 25 bits
+========  ======  ==========================================
+
+3.2 Handshake
+-------------
+
+A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
+``req_ready`` are both high. A requester that raises ``req_valid`` holds it
+and the request fields until the request is accepted. ``req_ready`` is a
+register output and does not depend on ``req_valid``. It is low:
+
+- while ``rst_n`` is asserted and until the power-up sequence has ended;
+- in the cycle after a request of the port was accepted and not granted at
+  the same edge, and until that request is granted;
+- while a stop is in force: a bank's held-request queue at its threshold, a
+  bank's maintenance slot request that has waited 16 cycles, a bank that is
+  replaying held requests of a filled line, a power-down, or a BIST run.
+
+A stop acts on acceptance only. Every accepted request is answered exactly
+once. There is no response back-pressure, and the requester takes
+``rsp_valid`` in every cycle.
+
+3.3 Hits and latency
+--------------------
+
+A line is resident from the edge after the last beat of its fill (the R beat
+with ``m_axi_rlast``) until it is chosen as a victim by a later miss in the
+same set. With at most four lines of a set in use since the last invalidation
+walk, no line of that set is ever a victim.
+
+A request to a resident line that has no earlier request held for it is a
+hit. Its response is sampled at the fifth edge after acceptance when the
+request wins arbitration at once, and at the eighth at worst. A hit is never
+answered later than the ninth edge after acceptance. Read hits to four
+different banks from the four ports give 64 bytes per cycle.
+
+A request to a line that is not resident is a miss. It is answered after the
+line's fill, and after any write-back of the victim that precedes it
+(section 5).
+
+3.4 Ordering
+------------
+
+The outcome wherever requests can meet on one line or resource is given in
+the following table.
+
+======================================  ==================================================
+Case                                    Outcome
+======================================  ==================================================
+One port, one line, two requests        take effect and respond in acceptance order
+One port, different lines               take effect in any order; responses may pass each
+                                        other, and ``rsp_id`` tells them apart
+Two ports, one line, same cycle         take effect in grant order, which is free
+Two ports, one line, different cycles   take effect in grant order, which can differ from
+                                        acceptance order by up to three cycles; a
+                                        requester that needs order waits for the response
+Hit against the fill of its line        held, replayed after the fill, answered as a hit
+                                        on the filled line
+Hit against the eviction of its line    a request granted before the victim's tag is
+                                        invalidated hits, and a write is included in the
+                                        write-back; one granted later misses
+Write-back against a re-miss            the read of the line is issued only after the
+                                        write's B response, so the L2 returns the
+                                        written-back data
+Hint against victim choice              the one whose TD stage comes first acts first
+Ring access with the banks off          answered; status registers give the off state
+======================================  ==================================================
+
+4 Resume hints
+==============
+
+A hint is accepted when ``hint_valid`` and ``hint_ready`` are high at a rising
+edge of ``clk``. ``hint_ready`` is low while ``rst_n`` is asserted and while
+the 16-entry hint queue is full. Each hint is looked up in the bank given by
+bits 2:0 of ``hint_line``. If the line is resident, its resume-hint bit is
+set. A hint for a line that is not resident has no effect. Hints accepted
+while the banks are off or walking are discarded when they reach the head of
+the queue.
+
+Victim choice passes over hinted ways. The victim is the pseudo-LRU way among
+the ways that are valid-or-free, not hinted and not reserved by another miss.
+When every unreserved way is hinted, the victim is the pseudo-LRU way among
+the unreserved ways. An invalid way is always chosen before a valid one. A
+line's hint bit is cleared when a port request hits the line, when the line
+is evicted, and by an invalidation walk.
+
+5 L2 traffic
+============
+
+Every miss issues one read burst of four beats (``ARLEN`` 3, ``ARSIZE`` 4,
+``INCR``) for its line. The victim of a miss, if it is valid and dirty, is
+written back first as one burst of four beats with all strobes set, and the
+read is issued only when the last W beat has been sent. The read of a line
+that is being written back is issued only after that write's B response.
+
+``m_axi_arid`` and ``m_axi_awid`` are {bank, staging line}. Read data of
+different IDs may interleave, and beats of one ID arrive in address order.
+``m_axi_rready`` and ``m_axi_bready`` are high whenever ``rst_n`` is released.
+Write bursts are issued one at a time, address first, and the W beats follow
+in address order.
+
+``m_axi_wuser`` is high for a beat that is poisoned in the cache or has an
+uncorrectable error. A read beat with ``m_axi_ruser`` high, or with
+``m_axi_rresp`` other than OKAY, is stored poisoned. A write response other
+than OKAY sets a sticky error bit and has no other effect.
+
+6 Errors
+========
+
+Each 32-bit payload word is stored with a 7-bit SEC-DED field. The response
+to a read carries ``rsp_err`` in the cases of the following table.
+
+======================================  ================================  ============
+Case                                    Data returned                     ``rsp_err``
+======================================  ================================  ============
+One bit in error in a word              corrected                         0
+Two bits in error in a word             as read                           1
+Beat poisoned                           as stored                         1
+Tag parity error in the set             zero                              1
+======================================  ================================  ============
+
+A write replaces the whole beat, so a write hit to a poisoned beat or to one
+with errors leaves a good beat and is answered with ``rsp_err`` low. A write
+to a set that has a tag parity error is not performed and is answered with
+``rsp_err`` high. A dirty beat with an uncorrectable error is poisoned when it
+is written back.
+
+A set with a tag parity error in any way answers every request with
+``rsp_err`` until the next invalidation walk, never allocates a line, and
+never writes back the way in error. A corrected error increments
+``CORR_COUNT``. An uncorrectable error or a poisoned beat on a read records
+its address in ``ERR_ADDR_LO`` and ``ERR_ADDR_HI``.
+
+7 Register ring
+===============
+
+7.1 Packets
+-----------
+
+The ring node is one register stage on ``ring_clk``. A packet on the input
+leaves on the output one cycle later, handled as follows:
+
+- an empty slot (``valid`` low) leaves empty;
+- a response packet leaves unchanged;
+- a request with ``hop`` other than zero leaves with ``hop`` decremented;
+- a request with ``hop`` zero is executed and leaves as a response with the
+  same ``write``, ``hop`` and ``addr``, and with ``data`` holding the read
+  value for a read or the written value for a write.
+
+A read of an address that is not in the map returns zero, and a write to it
+is ignored. While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and
+input packets are dropped. The ring registers are reset by ``ring_rst_n``
+alone, and answer at any time, with the banks off and with ``rst_n``
+asserted.
+
+7.2 Register map
+----------------
+
+The registers are listed in the following table. Status fields are copies of
+core state, refreshed every few ``ring_clk`` cycles.
+
+=======  ================  ======  =======================================================
+Addr     Name              Access  Fields
+=======  ================  ======  =======================================================
+0x00     ``ID``            RO      0x5250_4301
+0x01     ``STATUS``        RO      [2:0] power state, [8] cache ready, [9] ``pwr_off_ack``
+0x02     ``BIST_CTRL``     RW      [2:0] bank, [8] start; start clears when the run begins
+0x03     ``ERR_STATUS``    RW1C    [0] uncorrectable read, [1] poisoned read, [2] tag
+                                   parity, [3] AXI read error, [4] AXI write error
+0x04     ``ERR_ADDR_LO``   RO      byte address 31:0 of the last uncorrectable read
+0x05     ``ERR_ADDR_HI``   RO      [7:0] byte address 39:32 of the same
+0x06     ``CORR_COUNT``    RO      [15:0] corrected words, saturating; a write clears it
+0x07     ``INJECT``        RW      [2:0] kind, [6:4] bank, [8] arm; arm clears once the
+                                   error is written
+0x08     ``TAG_ERR``       RO      [7:0] banks with a tag parity error not yet walked
+0x10+b   ``BIST_RESULT``   RO      bank b: [11:0] failing macros, [16] done, [17] busy
+=======  ================  ======  =======================================================
+
+The power state codes of ``STATUS`` are: 0 off, 1 bank reset, 2 walk, 3 ready,
+4 drain, 5 flush, 6 BIST.
+
+``BIST_RESULT`` bit 3w+0 is way w's data macro, 3w+1 its check macro and 3w+2
+its tag macro.
+
+7.3 Error injection
+-------------------
+
+``INJECT`` corrupts the next write into bank ``[6:4]`` once ``arm`` is set.
+The kinds are listed below.
+
+======  ===============================================================
+Kind    Effect
+======  ===============================================================
+0       none; arm clears at once
+1       one bit of payload word 0 is inverted in the next port write
+2       two bits of payload word 0 are inverted in the next port write
+3       the parity bit is inverted in the next tag write with valid set
+======  ===============================================================
+
+8 Power sequence
+================
+
+After ``rst_n`` is released the sequencer is in its off state: clamps set,
+bank clocks stopped, bank reset asserted, ``pwr_off_ack`` high and every
+``req_ready`` low. Power-up starts when ``pwr_off_req`` is low and
+``pwr_bank_good`` is high. ``pwr_off_ack`` then falls, the banks run 16 clock
+cycles under reset, the clamps are released, and every bank writes all 64 of
+its tags invalid. ``req_ready`` rises when the walk has ended.
+
+Power-down starts when ``pwr_off_req`` rises. Every ``req_ready`` falls, every
+accepted request is answered, every dirty line is written back and its B
+response received, the clamps are set, the bank clocks stop and the bank reset
+is asserted. ``pwr_off_ack`` then rises. VDD_BANK may be switched off only
+while ``pwr_off_ack`` is high. After a power cycle the cache is empty and
+every line is read again from the L2.
+
+9 Resets
+========
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Their effects and minimum lengths are given in the following
+table.
+
+==============  ====================  ===================================================
+Reset           Minimum length        Effect
+==============  ====================  ===================================================
+``rst_n``       8 ``clk`` cycles      core logic, banks and the AXI master; the
+                                      sequencer returns to off; the ring registers keep
+                                      their values; ``rst_n`` is also ARESETn of the L2
+                                      port, which must reset with it
+``ring_rst_n``  4 ``ring_clk`` cycles ring node and registers; traffic goes on
+==============  ====================  ===================================================
+
+A command register write (``BIST_CTRL`` start, ``INJECT`` arm) that reaches
+the core while ``rst_n`` is asserted is discarded, and its bit clears. After
+``rst_n`` the cache is empty, as after a power cycle, and lines that were
+dirty are lost.
