@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. power.rst : power domains, clamps and power sequence
+.. ===========================================================================
+
+==========================
+Ancud-RPC Power Intent
+==========================
+
+1 Domains
+=========
+
+The cache has two power domains. The eight banks are on VDD_BANK, which the
+package regulator switches off while the shader cluster idles. Everything else
+is on the always-on supply VDD at the same voltage, so the register ring, the
+power sequencer and the AXI4 master keep working with the banks off. The
+domains share VSS. The power intent is written in UPF as ``upf/rpc_top.upf``.
+
+The domains and their contents are listed in the following table.
+
+==========  ==========  =========================================================
+Domain      Supply      Contents
+==========  ==========  =========================================================
+PD_TOP      VDD, VSS    port registers, arbiter, crossbar, clamps, bank clock
+                        gates, hint queue, AXI4 master, register ring, sequencer
+PD_BANK     VDD_BANK,   ``u_bank0`` to ``u_bank7`` with their 96 macros
+            VSS
+==========  ==========  =========================================================
+
+The power switch is outside the block. The block has the three supply ports
+VDD, VDD_BANK and VSS, and it never controls VDD_BANK itself. It tells the
+cluster power controller when the banks may be switched off, and it is told
+when they are on again.
+
+Both rails run at the kit's nominal 0.70 V and are signed off at 0.63 V and
+0.77 V. No level shifters are needed. The power states are given in the
+following table.
+
+============  ===========  ===========  ===============================================
+State         VDD          VDD_BANK     Use
+============  ===========  ===========  ===============================================
+RUN           on           on           normal operation, power-up and power-down
+BANK_OFF      on           off          cluster idle; legal only while
+                                        ``pwr_off_ack`` is high
+============  ===========  ===========  ===============================================
+
+VDD is not switched while the block is in use. A state with VDD off and
+VDD_BANK on is not supported.
+
+2 Isolation by clamps
+=====================
+
+The ASAP7 library has no isolation cells, so the isolation is written in the
+RTL. Every bank output that reaches always-on logic passes a clamp gate in
+``rpc_top``, an AND or an OR behind the ``rpc_clamp`` wrapper, which forces
+the output to its inactive value while the clamp enable is set. The clamps lie
+in PD_TOP and are placed in the spine at each bank's pin edge. Their enable is
+a register of the sequencer. The inactive value of each bank output is given
+in Ancud-RPC Top.
+
+The UPF therefore has no isolation strategy. A ``set_isolation`` command
+would ask the implementation tools for cells that the kit does not have, and
+the clamps are already ordinary logic that synthesis, equivalence and timing
+see. The bank inputs need no isolation because they are driven from PD_TOP.
+While the banks are off the sequencer holds the bank clocks stopped and the
+bank reset asserted, and the arbiter grants nothing to a bank, so the inputs
+are static.
+
+``rpc_clamp`` passes its input while ``test_mode`` is high. The scan chains
+that run through the banks then reach ``scan_out`` in the shift mode, where
+both domains are on. The clamps act only with ``test_mode`` low.
+
+No state is kept in PD_BANK across a power cycle. Dirty lines are written back
+before the banks are switched off, and the tags are walked invalid after they
+are switched on, because SRAM contents are unknown at power-up.
+
+3 Power sequence
+================
+
+The sequencer steps through the states below. Its state is readable in
+``STATUS`` on the ring, and the codes are those of Ancud-RPC Interface,
+section 7.2.
+
+=======  ============  =========================================================
+Code     State         Action
+=======  ============  =========================================================
+0        off           clamps set, bank clocks stopped, bank reset asserted,
+                       ``pwr_off_ack`` high, every ``req_ready`` low
+1        bank reset    bank clocks run, bank reset asserted
+2        walk          reset and clamps released, every bank writes its 64 tags
+                       invalid
+3        ready         ports and hints served
+4        drain         every ``req_ready`` low, accepted requests answered
+5        flush         every bank writes back its dirty lines and waits for every
+                       B response
+6        BIST          one bank runs its march test (section 4)
+=======  ============  =========================================================
+
+The sequencer leaves ``rst_n`` in the off state. Power-up starts when
+``pwr_off_req`` is low and ``pwr_bank_good`` is high. ``pwr_off_ack`` falls,
+the bank clocks run under reset, the bank reset is released, then the clamps,
+and each bank walks its sets. ``req_ready`` rises when every bank has ended
+its walk. A cold start takes the same path, so the tags are always walked
+before the first access.
+
+Power-down starts when ``pwr_off_req`` rises in the ready state. Acceptance
+stops, and the drain answers every accepted request. The flush writes back
+every dirty line, hinted or not, and the sequencer waits for each write
+response. It then sets the clamps, closes the bank clock gates, asserts the
+bank reset and raises ``pwr_off_ack``. The clamps are set first, so the top
+no longer sees the bank outputs when the bank reset and the loss of supply
+change them.
+
+The cycle counts and the handshake rules are given once, in Ancud-RPC
+Interface, section 8. The power controller's side of the handshake is
+described in Ancud-RPC Integration Notes, section 4.
+
+4 BIST
+======
+
+A march test of one bank's twelve macros is started from the ring. The
+sequencer first drains the whole cache and flushes that bank, because the
+test overwrites every word. The bank then runs the test in maintenance slots
+and ends with an invalidation walk. From the drain until the walk ends no port
+is ready and no hint lookup or fill is granted. This state belongs to the
+power sequencer because it uses the same drain, flush and walk steps.
+
+5 Checks
+========
+
+The intent is shown by the runs in the following table. Their status is kept
+in Ancud-RPC Design Review, section 2.
+
+=========================================  ==================================================
+Check                                      Run
+=========================================  ==================================================
+nothing unknown passes the clamps          four-state simulation of the final netlist with
+                                           bank outputs forced unknown while off
+correct data after a power cycle           the same simulation, reading back lines written
+                                           before the power-down
+separate supplies and grids                sign-off grid and IR checks on VDD and VDD_BANK
+=========================================  ==================================================
+
+The UPF is a hand-off view for the chip's power-aware tools. It uses only
+UPF 2.1 commands for domains, supplies and power states.
