@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. integration.rst : what rpc_top needs from the chip around it
+.. ===========================================================================
+
+============================
+Ancud-RPC Integration Notes
+============================
+
+1 Block
+=======
+
+``rpc_top`` is the ray payload cache of one shader cluster, placed once per
+cluster. It is a hard block of about 700 x 320 um with two supplies: the eight
+banks on VDD_BANK, which the package regulator switches, and everything else
+on the always-on VDD at the same voltage. Its ports, registers and ordering
+rules are given in Ancud-RPC Interface, and its design in Ancud-RPC
+Specification. This note gives what the block needs from its neighbours and
+what an integrator should watch for.
+
+The ports are placed as in the following table.
+
+=============  ==========================================================
+Edge           Ports
+=============  ==========================================================
+West           ``sh0_``, ``sh1_``, ``tr0_``, ``tr1_`` and ``hint_``
+East           ``m_axi_``
+North          ``ring_in_`` and ``ring_out_``
+Southwest      ``clk`` entry
+=============  ==========================================================
+
+2 L2 port
+=========
+
+The L2 port is an AXI4 master with 128-bit data and a 5-bit ID. Only the
+signals that can change are ports. The fields in the following table are
+fixed, and the L2 side must tie them to these values.
+
+==========================  ==============  ===============================
+Field                       Value           Meaning
+==========================  ==============  ===============================
+``ARLEN``, ``AWLEN``        3               four beats per burst
+``ARSIZE``, ``AWSIZE``      4               16 bytes per beat
+``ARBURST``, ``AWBURST``    1 (INCR)        incrementing
+``WSTRB``                   all ones        every byte written
+``ARLOCK``, ``AWLOCK``      0               normal access
+``ARCACHE``, ``AWCACHE``    0b1111          write-back, read and write
+                                            allocate
+``ARPROT``, ``AWPROT``      0b000           data, secure, unprivileged
+``ARQOS``, ``AWQOS``        0               no priority
+``ARREGION``, ``AWREGION``  0               one region
+==========================  ==============  ===============================
+
+Every burst is one aligned 64-byte line, so no burst crosses a 4 KB boundary.
+There is no ``ARUSER``, ``AWUSER`` or ``BUSER``. ``WUSER`` and ``RUSER`` are
+one bit each and carry a beat's poison flag. The L2 must store that bit with
+the beat and return it on ``RUSER``, because a poisoned beat that comes back
+without it is taken as good data.
+
+The block drives ``m_axi_rready`` and ``m_axi_bready`` high whenever it is out
+of reset, so it never stalls the L2's responses. It accepts read data of
+different IDs interleaved, but the beats of one ID must arrive in address
+order. It issues write bursts one at a time, address first. It does not need
+the L2 to order a read behind a write to the same line, because it issues such
+a read only after the write's B response.
+
+``ARESETn`` of the L2 port must be ``rst_n``. The block abandons every open
+burst when ``rst_n`` is asserted, and an L2 that kept an outstanding read would
+later return its beats under an ID that the block has reused. AXI4 requires
+``ARESETn`` to be released on a rising edge of ``ACLK``. The block releases its
+own logic through an internal synchronizer, so the L2 must either receive
+``rst_n`` released synchronously to ``clk`` or synchronize it itself.
+
+3 Register ring
+===============
+
+The block holds one ring node, on ``ring_clk``, in the always-on domain. It
+adds one ``ring_clk`` cycle to the ring. Nodes are numbered in ring order from
+the master's output, starting at 0, and a request to node k leaves the master
+with ``hop`` equal to k. Each node that passes a request decrements ``hop``,
+and the node that finds it zero executes the request and sends the response
+on with ``hop`` zero. Other nodes pass a response unchanged.
+
+The ring answers with the banks off and with ``rst_n`` asserted. Its register
+map is given in Ancud-RPC Interface, section 7.2. ``ring_rst_n`` resets the
+ring alone. While it is asserted the node sends nothing and drops what it
+receives, so a ring master must wait for it to end before it counts on a
+response from this block.
+
+4 Power controller
+==================
+
+The block does not switch VDD_BANK. It tells the cluster power controller when
+the banks may be switched off, and the controller tells it when they are on.
+The three signals are given in Ancud-RPC Interface, section 2.6. They are
+synchronized inside the block, so each must hold its level until the block has
+answered.
+
+The controller follows the steps in the following table.
+
+======  ===========================================  ===========================
+Step    Controller                                   Block
+======  ===========================================  ===========================
+1       switches VDD_BANK on, raises                 runs the power-up sequence,
+        ``pwr_bank_good`` once it is stable, and     lowering ``pwr_off_ack``
+        lowers ``pwr_off_req``
+2       leaves the signals unchanged                 serves requests
+3       raises ``pwr_off_req``                       drains, writes back dirty
+                                                     lines, clamps and raises
+                                                     ``pwr_off_ack``
+4       lowers ``pwr_bank_good``, then switches      stays clamped with the bank
+        VDD_BANK off                                 clocks stopped
+======  ===========================================  ===========================
+
+Power-up after a power cycle repeats step 1. The block starts it once
+``pwr_off_req`` is low and ``pwr_bank_good`` is high, in whichever order they
+arrive.
+
+VDD_BANK may be switched off only while ``pwr_off_ack`` is high. The
+controller must keep ``pwr_bank_good`` high and VDD_BANK on while
+``pwr_off_ack`` is low, and must hold ``pwr_off_req`` high until
+``pwr_off_ack`` rises. The block's behaviour when either rule is broken is not
+specified. After ``rst_n`` the block is in its off state with
+``pwr_off_ack`` high, so at a cold start the controller must lower
+``pwr_off_req`` and raise ``pwr_bank_good`` before any request is accepted.
+
+5 Clocks and resets
+===================
+
+``clk`` enters at the southwest corner, the point nearest the cluster's clock
+spine. The block was built for the clock values in the following table,
+measured at the slow corner on the extracted layout.
+
+=================================  ===========  ==================================
+Item                               Limit        Plan
+=================================  ===========  ==================================
+Insertion delay, pin to registers  595 ps       380 ps to the bank clock pins and
+                                                190 ps inside the banks
+Skew over top and banks            100 ps       top registers balanced to the
+                                                bank registers
+=================================  ===========  ==================================
+
+The port delays of Ancud-RPC Specification, section 12, count from the mean
+clock arrival at the block's port registers, not from the ``clk`` pin. The
+chip's clock tree must therefore balance the registers of the shader units,
+the traversal units and the L2 to that arrival, which is the block's insertion
+delay after the ``clk`` pin.
+
+``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Both resets are
+asserted asynchronously and released through synchronizers inside the block.
+Their minimum lengths are given in Ancud-RPC Interface, section 9. Asserting
+``rst_n`` loses the dirty lines. To keep them, the chip runs the power-down
+handshake of section 4 first.
+
+6 Scan and test
+===============
+
+The block has full scan with 20 chains on ``scan_in`` and ``scan_out``. Two
+modes are defined, as in the following table.
+
+========  ===========  =============  =====================================
+Mode      ``scan_en``  ``test_mode``  Clocks
+========  ===========  =============  =====================================
+func      0            0              ``clk`` and ``ring_clk`` as specified
+shift     1            1              ``clk`` and ``ring_clk`` both driven
+                                      by the tester as one 100 MHz clock
+========  ===========  =============  =====================================
+
+``test_mode`` makes every bank-output clamp transparent, so that the chains
+that pass through the banks reach ``scan_out``. Both supplies must therefore be
+on during scan test. ``scan_out`` is low in the functional mode. The clock
+gates take ``scan_en`` as their test enable. Timing is signed off in the two
+modes of the table.
+
+7 Hand-off views
+================
+
+The views handed to chip integration are listed in the following table.
+
+==========  ============================================================
+View        Content
+==========  ============================================================
+GDS         layout of ``rpc_top`` with the eight banks
+LEF         abstract of ``rpc_top``, and of ``rpc_bank``
+Liberty     timing model of ``rpc_top`` and of ``rpc_bank``
+Netlist     Verilog netlist of both levels
+SPEF        parasitics of both levels
+SDC         constraints by mode (func and shift)
+UPF         power domains and states, ``upf/rpc_top.upf``
+==========  ============================================================
+
+8 Cautions
+==========
+
+The points below are easy to miss when the block is joined to the chip.
+
+- Every bank output is clamped in the RTL of the top, because the library has
+  no isolation cells. The UPF has no isolation strategy, so a power-aware
+  check will report the crossings from PD_BANK to PD_TOP, and each of them is
+  covered by a clamp.
+- VDD and VDD_BANK must be at the same voltage, since there are no level
+  shifters. VSS is shared.
+- Each rail has its own bumps at 50 um pitch over the whole outline. M8 and M9
+  carry the block's power grid, so the chip can route no signals over it.
+- The poison flag of a beat is stored as four copies in the check macro and
+  read as set when two are set. Outside the block it is the single user bit
+  of section 2, which is its only copy.
+- ``req_ready`` stays low after reset until the power-up walk has ended, and
+  whenever a bank asks for a stop. The requesters take every response, since
+  there is no response back-pressure.
+- Hints that arrive while the banks are off or walking are discarded.
+- A BIST run drains the whole cache and makes every port not ready until it
+  ends.
