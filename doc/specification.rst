@@ -53,9 +53,10 @@ The request, response and hint ports are on the west edge. A strip along that
 edge holds the four port registers, the per-bank arbiter and the four response
 registers. Four request buses, one per port, run east along a horizontal spine
 between the two rows of banks. At each bank column the bank takes the bus of
-the port that was granted to it. Each bank's response passes a clamp and a
-column multiplexer of the crossbar in the spine, and four response buses, one
-per port, carry the responses back west.
+the port that was granted to it. Each bank's response passes a clamp and the
+OR stage of its column, and four response buses, one per port, carry the
+responses back west. No two banks answer one port at the same edge, so an OR
+is all the crossbar needs.
 
 Misses, write-backs and fill data travel along the spine between the banks and
 the AXI4 master in a strip on the east edge. The hint queue sits in the west
@@ -247,8 +248,8 @@ to copy its dirty mark.
 ---------------------
 
 Work of a bank's own takes a maintenance slot: fill writes, eviction reads, tag
-writes, hint lookups, replays, the invalidation walk, the power-down flush and
-BIST. A bank asks the west arbiter for a slot, and gets one only in a cycle in
+writes, hint lookups, replays, the invalidation walk and the power-down flush.
+A bank asks the west arbiter for a slot, and gets one only in a cycle in
 which no port request is granted to that bank. A replay also needs the
 response slot of its port, so it is granted only in a cycle in which that port
 has no grant. A slot request that has waited 16 cycles lowers every port's
@@ -276,25 +277,21 @@ reserved for its fill. No miss is allocated in a set with a tag parity error
 (section 4.6). A miss that finds no free entry, no free staging line or no
 unreserved way is held (section 4.4) and tried again when it is replayed.
 
-The victim is chosen in TD. Reserved ways are never chosen, and an invalid way
-goes before any valid one. Among valid ways, hinted ways are passed over,
-unless every unreserved way is hinted. Among the eligible ways the tree
-pseudo-LRU picks one. Bit 0 of the state points to the lower ways (0 and 1)
-when low and to the upper ways (2 and 3) when high, bit 1 chooses within the
-lower pair and bit 2 within the upper pair. The walk follows each bit unless
-the side it points to holds no eligible way. A hit, a replay or a miss
-allocation touches its way, which points every bit on the way's path away
-from it. The state resets to zero, so an empty set fills in the order 0, 2, 1,
-3.
+The victim is chosen in TD. Reserved ways are never chosen, a free way goes
+before any valid one, and hinted ways are passed over unless every unreserved
+way is hinted. The rule is given in Ancud-RPC Interface, section 4, and the
+pseudo-LRU tree that picks among the eligible ways in Ancud-RPC Bank, section
+4.1.
 
 A miss runs the steps of the following table in order. It keeps one staging
-line from the first step to the last.
+line from step 1 until its last fill beat is written.
 
 ======  ===================================================================
 Step    Action
 ======  ===================================================================
 1       reserve the victim way and take a staging line
-2       write the victim's tag invalid in a maintenance slot
+2       write the victim's tag invalid in a maintenance slot, unless the
+        way is free
 3       if the victim was dirty, read its four beats into the staging line,
         send the address and the four W beats
 4       issue the AXI read into the staging line, once the last W beat of
@@ -328,10 +325,11 @@ bank raises ``slot_stop`` as a register, and the top loads every ``req_ready``
 low at the next edge. Up to that edge the ports can still accept. After the
 stop, at most six requests can still reach the bank's TD stage: one in the
 request register, one in stage S, and one in each of the four port registers,
-because a port that holds an ungranted request does not accept another. The
-queue has 8 entries, and ``slot_stop`` is set at the edge after which 2 or
-more are in use. Entries fill at most one per cycle, so the count is exactly 2
-when the stop is raised, and 2 + 6 entries always suffice.
+because a port that holds an ungranted request does not accept another.
+Entries fill at most one per cycle, so the queue needs six entries beyond the
+count at which the stop is raised. This holds only while ``slot_stop`` reaches
+the ``req_ready`` registers with no register between. The depth and the
+threshold are given in Ancud-RPC Bank, section 4.4.
 
 After a line has been filled, the bank also holds ``slot_stop`` until every
 held request of that line has been replayed. New requests to the line are then
@@ -381,7 +379,8 @@ are given in Ancud-RPC Models.
 The banks are in PD_BANK on VDD_BANK, and everything else is in PD_TOP on VDD.
 The library has no isolation cells, so every bank output passes an
 ``rpc_clamp`` gate in the top's RTL, placed at the bank's pin edge, which
-forces the output's inactive value while the banks are off. The domains, the
+forces the output to its inactive value, 0 for every bank output, while the
+banks are off. The domains, the
 clamps and the UPF are described in Ancud-RPC Power Intent.
 
 The power sequencer resets into its off state, with the clamps set, the bank
@@ -395,8 +394,15 @@ every B response, sets the clamps, stops the bank clocks at their clock gates,
 asserts the bank reset and raises ``pwr_off_ack``. The cycle counts and the
 handshake are given in Ancud-RPC Interface, section 8.
 
-The bank reset is a clocked reset, held while the bank clocks run, because
-the bank's flops have synchronous resets and see it only on clock edges.
+The bank reset is a clocked reset from the sequencer, held for 16 edges of the
+running bank clock at each power-up. The bank's flops have synchronous resets
+and see the reset only on clock edges. The 16 edges must cover one edge for a
+flop whose reset comes straight from the pin, one more for each register that
+the bank puts on its reset net, and an edge at which every clock gate inside
+the bank is open, since a flop behind a closed gate misses the reset. Every
+clock gate inside the bank must therefore be enabled while its reset is
+asserted. The clamps open only after the reset is released, so the bank's
+output registers are already zero when the top first sees them.
 
 7 BIST
 ======
@@ -405,8 +411,10 @@ BIST is started for one bank from the ring (``BIST_CTRL``). The sequencer
 drains the whole cache and flushes that bank, because the march test overwrites
 every word, and the run ends with an invalidation walk of the bank. From the
 drain until the walk ends no port is ready and no hint lookup or fill is
-granted. The bank reports done and one fail bit for each of its twelve macros
-in ``BIST_RESULT``. The march test itself is described in Ancud-RPC Bank.
+granted. The bank drives its macros directly during the march test and takes
+no maintenance slots, which is safe only because nothing reaches it in that
+time. It reports done and one fail bit for each of its twelve macros in
+``BIST_RESULT``. The march test is described in Ancud-RPC Bank, section 10.
 
 8 Register ring
 ===============
@@ -420,10 +428,11 @@ The registers fall into three groups. ``ID`` and ``STATUS`` identify the block
 and give the power state. ``ERR_STATUS``, ``ERR_ADDR_LO``, ``ERR_ADDR_HI``,
 ``CORR_COUNT`` and ``TAG_ERR`` record errors. ``BIST_CTRL``, ``BIST_RESULT``
 and ``INJECT`` start BIST and error injection and report their results.
-Status fields are copies of core state that cross to ``ring_clk`` through
-synchronizers and are refreshed every few ring cycles. Commands cross to
-``clk`` through a handshake, and a command that reaches the core while
-``rst_n`` is asserted is discarded.
+The ring and the core exchange one transfer at a time through a toggle
+handshake. Each transfer carries the command bits to the core and returns a
+snapshot of the core's status, so the status copies are refreshed every few
+ring cycles. A command that reaches the core while ``rst_n`` is asserted is
+discarded. The crossing is described in Ancud-RPC Top, section 12.
 
 9 Resets
 ========
@@ -442,27 +451,29 @@ the block and no burst is left open across it. After ``rst_n`` the cache is
 empty and dirty lines are lost, as after a power cycle.
 
 Each reset must be held long enough for every flop, pipeline and handshake it
-clears. The minimum lengths are given once, in Ancud-RPC Interface, section 9.
-They follow from the items in the following table.
+clears. A pulse of any length clears the reset synchronizer at once, and its
+output then stays asserted for the two edges that release it, so every flop
+with a reset sees at least two edges of it. The length is therefore set by the
+clock-crossing handshake, whose registers have no reset and can start in any
+state. The items are given in the following table.
 
-==============  ===============================================  =========
-Reset           Item it must clear                               Edges
-==============  ===============================================  =========
-``rst_n``       flops with a synchronous reset, every pipeline   1
-                stage's valid bit
-``rst_n``       two-flop synchronizers of ``pwr_off_req``,       2
-                ``pwr_bank_good`` and ring commands
-``rst_n``       sequencer to off, then the bank clock gates      2
-                closed behind their enable latches
-``ring_rst_n``  ring node and ring registers                     1
-``ring_rst_n``  two-flop synchronizers of core status            2
-==============  ===============================================  =========
+==============  ================================================  =========
+Reset           Item it must clear                                Edges
+==============  ================================================  =========
+``rst_n``       synchronous reset of every core register          1
+``rst_n``       a transfer pending from an unknown start, which   3
+                the core answers in reset: two synchronizer
+                flops and the answer
+``ring_rst_n``  synchronous reset of every ring register          1
+``ring_rst_n``  the answer to that transfer, consumed in reset:   3
+                two synchronizer flops and the change detector
+==============  ================================================  =========
 
-The deepest item takes two edges after the first edge that sees the reset, so
-three edges suffice in either domain. The minimum of 8 ``clk`` cycles leaves
-margin over these, and the minimum of 4 ``ring_clk`` cycles leaves one cycle.
-The banks need no edge of ``rst_n``, because the sequencer resets them in the
-power-up sequence.
+Three edges of each clock suffice. The minimum lengths, 8 ``clk`` cycles and
+4 ``ring_clk`` cycles, are given once, in Ancud-RPC Interface, section 9, and
+cover both with margin. The banks need no edge of ``rst_n``, because the
+sequencer resets them in the power-up sequence (section 6). The derivation in
+full is in Ancud-RPC Top, section 15.2.
 
 10 Clocks and modes
 ===================
@@ -481,8 +492,10 @@ Clock         Period      Mode        Source
 The design has two modes. In ``func`` the core runs at speed and the ring on its
 own clock. In ``shift`` the tester drives both clock pins as one clock at
 100 MHz with ``scan_en`` and ``test_mode`` high, and the 20 scan chains shift.
-Every flop is on a chain and every clock gate is an ICG whose test enable is
-``scan_en``. Crossings between ``clk`` and ``ring_clk`` use synchronizers
+Each bank has two chains, which take 16 of them. The top's own flops take the
+other four, and one of those holds the ``ring_clk`` flops alone. Every clock
+gate is an ICG whose test enable is ``scan_en``, and with ``test_mode`` high
+the reset pins act directly, bypassing their synchronizers. Crossings between ``clk`` and ``ring_clk`` use synchronizers
 behind a wrapper, and each is bounded by ``set_max_delay`` with a hold false
 path.
 
@@ -519,9 +532,11 @@ The bank is about 150 x 130 um (1.15:1) with its pins on the spine edge. Its
 macros line the edge away from the spine, and data and check macros pair up
 mirrored across logic channels because their pins are all on one side. The
 tag macros sit next to the pin edge, since TD starts there. The 84 um data
-macros leave a logic band about 46 um deep between them and the pins. At the
-starting utilization of 53% of the 19,500 um\ :sup:`2` core, the macros
-(7,374 um\ :sup:`2`) leave about 2,960 um\ :sup:`2` for cells. The banks use
+macros leave a logic band about 46 um deep between them and the pins. The
+starting utilization of 53% counts cells and macros over the core, which is
+about 148 x 127 um inside a 1 um margin. The macros take 7,374
+um\ :sup:`2`, about 39% of it, so about 2,600 um\ :sup:`2` is left for the
+cells. The banks use
 M1 to M6, so only M7 crosses them, and the top routes signals on M1 to M7. M8
 and M9 carry power only.
 
