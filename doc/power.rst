@@ -50,12 +50,13 @@ VDD_BANK on is not supported.
 =====================
 
 The ASAP7 library has no isolation cells, so the isolation is written in the
-RTL. Every bank output that reaches always-on logic passes a clamp gate in
-``rpc_top``, an AND or an OR behind the ``rpc_clamp`` wrapper, which forces
-the output to its inactive value while the clamp enable is set. The clamps lie
-in PD_TOP and are placed in the spine at each bank's pin edge. Their enable is
-a register of the sequencer. The inactive value of each bank output is given
-in Ancud-RPC Top.
+RTL. Every bank output that reaches always-on logic passes a clamp in
+``rpc_top``, an AND gate per bit behind the ``rpc_clamp`` wrapper, which forces
+the output to 0 while the clamp register is set. The inactive value of every
+bank output is 0, so a bank that is off reads as idle, with no response, no
+request of any kind and no status. The clamps lie in PD_TOP and are placed in
+the spine at each bank's pin edge. Their enable is a register of the
+sequencer, set in the off and bank reset states (Ancud-RPC Top, section 8).
 
 The UPF therefore has no isolation strategy. A ``set_isolation`` command
 would ask the implementation tools for cells that the kit does not have, and
@@ -86,12 +87,12 @@ Code     State         Action
 0        off           clamps set, bank clocks stopped, bank reset asserted,
                        ``pwr_off_ack`` high, every ``req_ready`` low
 1        bank reset    bank clocks run, bank reset asserted
-2        walk          reset and clamps released, every bank writes its 64 tags
-                       invalid
+2        walk          reset and clamps released, each target bank writes its 64
+                       tags invalid
 3        ready         ports and hints served
 4        drain         every ``req_ready`` low, accepted requests answered
-5        flush         every bank writes back its dirty lines and waits for every
-                       B response
+5        flush         each target bank writes back its dirty lines, and every B
+                       response returns
 6        BIST          one bank runs its march test (section 4)
 =======  ============  =========================================================
 
@@ -102,13 +103,13 @@ and each bank walks its sets. ``req_ready`` rises when every bank has ended
 its walk. A cold start takes the same path, so the tags are always walked
 before the first access.
 
-Power-down starts when ``pwr_off_req`` rises in the ready state. Acceptance
-stops, and the drain answers every accepted request. The flush writes back
-every dirty line, hinted or not, and the sequencer waits for each write
-response. It then sets the clamps, closes the bank clock gates, asserts the
-bank reset and raises ``pwr_off_ack``. The clamps are set first, so the top
-no longer sees the bank outputs when the bank reset and the loss of supply
-change them.
+Power-down starts when ``pwr_off_req`` is seen high in the ready state.
+Acceptance stops, and the drain answers every accepted request. The flush
+writes back every dirty line, hinted or not, and the sequencer waits for each
+write response. At one edge it then sets the clamps, closes the bank clock
+gates and asserts the bank reset, and ``pwr_off_ack`` rises one edge later.
+The banks are idle after the flush, so their outputs do not change at that
+edge, and from then on the top sees only the clamped zeros.
 
 The cycle counts and the handshake rules are given once, in Ancud-RPC
 Interface, section 8. The power controller's side of the handshake is
@@ -119,10 +120,11 @@ described in Ancud-RPC Integration Notes, section 4.
 
 A march test of one bank's twelve macros is started from the ring. The
 sequencer first drains the whole cache and flushes that bank, because the
-test overwrites every word. The bank then runs the test in maintenance slots
-and ends with an invalidation walk. From the drain until the walk ends no port
-is ready and no hint lookup or fill is granted. This state belongs to the
-power sequencer because it uses the same drain, flush and walk steps.
+test overwrites every word. The bank then drives its macros directly, and the
+run ends with an invalidation walk of that bank. From the drain until the walk
+ends no port is ready and no hint lookup or fill is granted. BIST belongs to
+the power sequencer because it uses the same drain, flush and walk steps, and
+``STATUS`` shows codes 4, 5, 6 and 2 in turn.
 
 5 Checks
 ========
