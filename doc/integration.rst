@@ -56,8 +56,9 @@ one bit each and carry a beat's poison flag. The L2 must store that bit with
 the beat and return it on ``RUSER``, because a poisoned beat that comes back
 without it is taken as good data.
 
-The block drives ``m_axi_rready`` and ``m_axi_bready`` high whenever it is out
-of reset, so it never stalls the L2's responses. It accepts read data of
+The block drives ``m_axi_rready`` and ``m_axi_bready`` high from the third
+``clk`` edge after ``rst_n`` is released, and low while it is asserted, so it
+never stalls the L2's responses. It accepts read data of
 different IDs interleaved, but the beats of one ID must arrive in address
 order. It issues write bursts one at a time, address first. It does not need
 the L2 to order a read behind a write to the same line, because it issues such
@@ -165,26 +166,35 @@ shift     1            1              ``clk`` and ``ring_clk`` both driven
                                       by the tester as one 100 MHz clock
 ========  ===========  =============  =====================================
 
-``test_mode`` makes every bank-output clamp transparent, so that the chains
-that pass through the banks reach ``scan_out``. Both supplies must therefore be
-on during scan test. ``scan_out`` is low in the functional mode. The clock
+Chains 0 to 15 pass through the banks, two per bank (``scan_in[2b+1:2b]``
+for bank b). Chains 16 to 19 hold the top's own flops, and chain 19 holds the
+``ring_clk`` flops alone. ``test_mode`` makes every bank-output clamp
+transparent, so that the chains through the banks reach ``scan_out``, and both
+supplies must therefore be on during scan test. With ``test_mode`` high the
+reset pins act directly on the logic, bypassing their synchronizers, so the
+tester controls both resets. The clock
 gates take ``scan_en`` as their test enable. Timing is signed off in the two
 modes of the table.
 
 7 Hand-off views
 ================
 
-The views handed to chip integration are listed in the following table.
+The views handed to chip integration are listed in the following table. The
+UPF is written by hand and kept in the repository. The other views are built
+by make from a clean checkout, and none of them is committed. The make target
+that collects them into one hand-off folder does not exist yet, so their
+locations are not given here.
 
 ==========  ============================================================
 View        Content
 ==========  ============================================================
 GDS         layout of ``rpc_top`` with the eight banks
-LEF         abstract of ``rpc_top``, and of ``rpc_bank``
-Liberty     timing model of ``rpc_top`` and of ``rpc_bank``
+LEF         abstract of ``rpc_top`` and of ``rpc_bank``
+Liberty     timing model of ``rpc_top`` and of ``rpc_bank`` at the SS,
+            FF and TT corners
 Netlist     Verilog netlist of both levels
 SPEF        parasitics of both levels
-SDC         constraints by mode (func and shift)
+SDC         constraints of the func and shift modes
 UPF         power domains and states, ``upf/rpc_top.upf``
 ==========  ============================================================
 
@@ -207,6 +217,7 @@ The points below are easy to miss when the block is joined to the chip.
 - ``req_ready`` stays low after reset until the power-up walk has ended, and
   whenever a bank asks for a stop. The requesters take every response, since
   there is no response back-pressure.
-- Hints that arrive while the banks are off or walking are discarded.
+- Hints are discarded while the banks are off (Ancud-RPC Interface,
+  section 4).
 - A BIST run drains the whole cache and makes every port not ready until it
   ends.
