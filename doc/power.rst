@@ -129,8 +129,9 @@ the power sequencer because it uses the same drain, flush and walk steps, and
 5 Checks
 ========
 
-The intent is shown by the runs in the following table. Their status is kept
-in Ancud-RPC Design Review, section 2.
+The intent is shown by the runs in the following table. The simulations are
+runs of the testbench (Ancud-RPC Testbench), and the grid and IR checks are
+part of sign-off.
 
 =========================================  ==================================================
 Check                                      Run
