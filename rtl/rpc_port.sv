@@ -1,0 +1,95 @@
+// ===========================================================================
+// rpc_port.sv : request port register and response register
+// ===========================================================================
+
+module rpc_port (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         req_valid,
+    output logic         req_ready,
+    input  logic         req_write,
+    input  logic [39:0]  req_addr,
+    input  logic [127:0] req_wdata,
+    input  logic [5:0]   req_id,
+
+    input  logic         open,
+    input  logic         granted,
+    output logic         candidate,
+    output logic [2:0]   candidate_bank,
+    output logic         held,
+    output logic [167:0] bus,
+
+    input  logic [136:0] response,
+    output logic         rsp_valid,
+    output logic         rsp_write,
+    output logic [5:0]   rsp_id,
+    output logic [127:0] rsp_data,
+    output logic         rsp_err
+);
+
+    logic         ready_q;
+    logic         held_q;
+    logic         accept;
+    logic         write_q;
+    logic [35:0]  line_beat_q;
+    logic [5:0]   id_q;
+    logic [127:0] wdata_q;
+    logic         rsp_valid_q;
+    logic [135:0] rsp_fields_q;
+
+    // Candidate: held request, else the pins
+    assign accept         = req_valid & ready_q;
+    assign candidate      = held_q | accept;
+    assign candidate_bank = held_q ? line_beat_q[4:2] : req_addr[8:6];
+    assign held           = held_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held_q  <= 1'b0;
+            ready_q <= 1'b0;
+        end else begin
+            held_q  <= candidate & ~granted;
+            ready_q <= open & ~(candidate & ~granted);
+        end
+    end
+
+    // Port register
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            write_q     <= req_write;
+            line_beat_q <= req_addr[39:4];
+            id_q        <= req_id;
+            wdata_q     <= req_wdata;
+        end
+    end
+
+    // Bus word: write, tag, set, beat, id, wdata
+    assign bus = {write_q, line_beat_q[35:5], line_beat_q[1:0], id_q, wdata_q};
+
+    assign req_ready = ready_q & rst_n;
+
+    // Response register, loaded once more after a response to return to zero
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_valid_q <= 1'b0;
+        end else begin
+            rsp_valid_q <= response[136];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_fields_q <= '0;
+        end else if (response[136] | rsp_valid_q) begin
+            rsp_fields_q <= response[135:0];
+        end
+    end
+
+    assign rsp_valid = rsp_valid_q;
+    assign rsp_write = rsp_fields_q[135];
+    assign rsp_id    = rsp_fields_q[134:129];
+    assign rsp_data  = rsp_fields_q[128:1];
+    assign rsp_err   = rsp_fields_q[0];
+
+endmodule
