@@ -348,7 +348,7 @@ Register            Source and write action
 ``TAG_ERR``         copy of the banks' ``sts_tag_err``, from each snapshot
 ``BIST_RESULT``     busy is a copy of the sequencer's BIST bank; failing macros and
                     done load from a snapshot that reports a finished run, and
-                    clear for bank ``BIST_CTRL[2:0]`` when start clears
+                    clear for the command's bank when start clears
 ==================  ===============================================================
 
 A ring write that sets start or arm in the same cycle as a snapshot clears it
@@ -444,7 +444,10 @@ on them at most once, as follows:
 
 The handshake registers have no reset. The acknowledge register follows the
 synchronized request in reset as outside it, so ``rst_n`` alone never leaves a
-transfer stuck. The ring's request toggle and command word are not reset
+transfer stuck. The core's record of a finished injection has no reset either,
+so an injection performed just before ``rst_n`` is still reported and its arm
+is never sent again. An injection armed but not yet performed is lost with the
+bank's state, and the next transfer arms the bank again. The ring's request toggle and command word are not reset
 either, and the ring starts no transfer while ``ring_rst_n`` is asserted, so a
 transfer in flight when the ring is reset completes with a stable command word
 and is answered once. Its snapshot is then discarded by the registers in reset,

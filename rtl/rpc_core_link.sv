@@ -103,10 +103,10 @@ module rpc_core_link (
         end
     end
 
+    // A finished injection is remembered through rst_n, so that its arm clears
+    // in the ring and is never sent again
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            inject_held_q <= 1'b0;
-        end else if (answer) begin
+        if (answer) begin
             inject_held_q <= 1'b0;
         end else if (inject_hit) begin
             inject_held_q <= 1'b1;

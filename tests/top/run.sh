@@ -19,14 +19,14 @@ fi
 
 failed=0
 for name in "${tests[@]}"; do
-    if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
             --top-module "${name}_tb" -Mdir "$out/$name" -o "${name}_tb" \
             "${rtl[@]}" "tests/top/${name}_tb.sv" >"$out/$name.build.log" 2>&1; then
         echo "$name: BUILD FAILED (see $out/$name.build.log)"
         failed=1
         continue
     fi
-    "$out/$name/${name}_tb" >"$out/$name.log" 2>&1
+    "$out/$name/${name}_tb" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} >"$out/$name.log" 2>&1
     if grep -q "^TEST PASS" "$out/$name.log"; then
         echo "$name: $(grep -v '^TEST\|^- ' "$out/$name.log" | tail -n 1)"
         echo "$name: PASS"
