@@ -19,9 +19,15 @@ Every fix below is in Ancud-RPC Specification and the unit chapters.
 
 The result is kept in the table of section 2. Severity is critical where the
 fault returns wrong data, loses data, deadlocks or puts a locked limit out of
-reach, and major where it costs a target, a bound or a test. A covering item is a run of the testbench, a property of
-one of the two Murphi models (messages and pipeline, Ancud-RPC Models) or a
-flow run. An item that has not been run is marked so.
+reach, and major where it costs a target, a bound or a test.
+
+A covering item is a run of a testbench, a property of one of the two Murphi
+models (messages and pipeline, Ancud-RPC Models) or a flow run. Runs of the
+top-level testbench are named by their ``+test`` argument, and the unit tests
+of the bank and of the top's units by their own test names. The bank unit
+tests were run on the first committed bank RTL with 1, 2 and 3 staging lines,
+and the top unit tests on the first committed top RTL, and every one of them
+passed. Nothing else in the table has been run yet.
 
 2 Findings
 ==========
@@ -32,101 +38,103 @@ following table.
 ====  ========  ==================================  ==================================  ============================
 ID    Severity  Failing case                        Fix                                 Covered by
 ====  ========  ==================================  ==================================  ============================
-O1    critical  A write hit makes a clean line      The line's dirty state is read in   pipeline model, "no dirty
-                dirty, but the tag's dirty bit      TD from the tag and a pending       data is lost"; testbench
-                waits for a slot. A miss in the     mark. The first fix was a 4-entry   write then evict run. Not
-                same set takes the line as a        mark buffer, replaced by one flop   run yet.
+O1    critical  A write hit makes a clean line      The line's dirty state is read in   bank unit ``fixes``: passed.
+                dirty, but the tag's dirty bit      TD from the tag and a pending       Pipeline model, "no dirty
+                waits for a slot. A miss in the     mark. The first fix was a 4-entry   data is lost": not run yet.
+                same set takes the line as a        mark buffer, replaced by one flop
                 clean victim and drops it, and      per line (R1).
                 the L2 keeps stale data.
-O2    critical  Two misses with dirty victims       A miss keeps one staging line from  message model, "one staging
-                fill both staging lines and each    start to fill, and issues its read  line per miss" and "the bank
-                waits for a free line to write its  only after its last W beat has      and the L2 drain". Not run
-                victim back. Neither finishes.      left that line.                     yet.
+O2    critical  Two misses with dirty victims       A miss keeps one staging line from  bank unit ``stress`` with 1,
+                fill both staging lines and each    start to fill, and issues its read  2 and 3 staging lines:
+                waits for a free line to write its  only after its last W beat has      passed. Message model, "one
+                victim back. Neither finishes.      left that line.                     staging line per miss" and
+                                                                                        "the bank and the L2 drain":
+                                                                                        not run yet.
 O3    critical  Two misses in one set, with three   A miss entry reserves its way,      pipeline model, "a way is
                 ways hinted, both pick the one      victim choice skips reserved ways,  reserved by at most one
-                unhinted way. The second fill       and a miss with no eligible way is  miss" and "a line is
-                writes into the first one's valid   held.                               resident in at most one
-                line, and reads return the wrong                                        way". Not run yet.
+                unhinted way. The second fill       and a miss with no eligible way is  miss": not run yet.
+                writes into the first one's valid   held.                               ``+test=hints``: not run yet.
+                line, and reads return the wrong
                 line without an error.
-O4    critical  A read is held for want of a miss   Lines with a miss entry or a held   pipeline model, assertion
-                entry. A later write to the same    request are pending. A request to   "request overtook an earlier
-                line from the same port finds a     a pending line is held behind the   one of its port"; testbench
-                free entry and completes first, so  earlier ones and replayed in        ordering run. Not run yet.
-                the read returns the newer data.    acceptance order.
-O5    major     A stream of misses into one bank    A held-request queue whose depth    pipeline model, assertion
-                piles up held requests in storage   and stop threshold are derived      "held-request queue
-                that was never counted, and one     from what still arrives after a     overflow"; testbench run of
-                bank's backlog stalls every port.   stop. Throughput is stated for      a miss stream into one bank.
-                                                    read hits to four banks, and the    Not run yet.
+O4    critical  A read is held for want of a miss   Lines with a miss entry or a held   bank unit ``order``: passed.
+                entry. A later write to the same    request are pending. A request to   Pipeline model, "request
+                line from the same port finds a     a pending line is held behind the   overtook an earlier one of
+                free entry and completes first, so  earlier ones and replayed in        its port": not run yet.
+                the read returns the newer data.    acceptance order.                   ``+test=order``: not run yet.
+O5    major     A stream of misses into one bank    A held-request queue whose depth    bank unit ``stress``: passed.
+                piles up held requests in storage   and stop threshold are derived      Pipeline model, "held-request
+                that was never counted, and one     from what still arrives after a     queue overflow": not run
+                bank's backlog stalls every port.   stop. Throughput is stated for      yet. ``+test=queues``: not
+                                                    read hits to four banks, and the    run yet.
                                                     tag write of a write hit to a
                                                     clean line is stated.
-L1    critical  BIST takes a bank while ports       From the drain before BIST until    testbench BIST run under
-                still write to it, so an            its walk ends, and during the       traffic. Not run yet.
-                acknowledged write is overwritten   power-up walk, no port is ready
+L1    critical  BIST takes a bank while ports       From the drain before BIST until    top unit ``sequencer``:
+                still write to it, so an            its walk ends, and during the       passed. ``+test=bist``: not
+                acknowledged write is overwritten   power-up walk, no port is ready     run yet.
                 by the march. Hints queued during   and no hint lookup or fill is
                 the power-up walk read unwritten    granted.
                 tags.
-L2    critical  At a cold start ``rst_n`` resets    The sequencer resets into its off   testbench power-up run with
-                only flops. Random tag words read   state and leaves it only through    unknown macro contents. Not
+L2    critical  At a cold start ``rst_n`` resets    The sequencer resets into its off   top unit ``sequencer``:
+                only flops. Random tag words read   state and leaves it only through    passed. ``+test=power``: not
                 valid and dirty, and misses write   the clocked bank reset and the      run yet.
                 random data to random L2            invalidation walk, once
                 addresses.                          ``pwr_bank_good`` is high.
-L3    critical  ``rst_n`` alone cuts a write-back   ``rst_n`` is the AXI link's reset   testbench reset in mid
-                and leaves a read outstanding.      (ARESETn), and the integration      traffic, with the L2 model
-                After release a new read reuses     notes require the L2 port to        reset by ``rst_n``. Not run
-                the ID and takes the old beats as   reset with it.                      yet.
+L3    critical  ``rst_n`` alone cuts a write-back   ``rst_n`` is the AXI link's reset   ``+test=reset_core``, with
+                and leaves a read outstanding.      (ARESETn), and the integration      the L2 model reset by
+                After release a new read reuses     notes require the L2 port to        ``rst_n``: not run yet.
+                the ID and takes the old beats as   reset with it.
                 its line.
-L4    critical  A dirty line with a double error    Poison travels on the AXI user      message model, "a lost beat
-                or a poisoned beat is written back  bits both ways, is kept in four     is poisoned"; testbench
-                as good data, refilled with fresh   copies read as set when two are     error injection run. Not
-                check bits and returned without     set, and the last uncorrectable     run yet.
-                ``rsp_err``.                        address is held in a ring
-                                                    register.
+L4    critical  A dirty line with a double error    Poison travels on the AXI user      bank unit ``ecc`` and
+                or a poisoned beat is written back  bits both ways, is kept in four     ``inject``: passed. Message
+                as good data, refilled with fresh   copies read as set when two are     model, "a lost beat is
+                check bits and returned without     set, and the last uncorrectable     poisoned": not run yet.
+                ``rsp_err``.                        address is held in a ring           ``+test=errors``: not run
+                                                    register.                           yet.
 L5    major     The clamps on the banks' scan       ``rpc_clamp`` passes its input      scan shift simulation
-                outputs are driven by scannable     while ``test_mode`` is high. The    through every chain. Not
-                sequencer state, so every chain     four-state run keeps                run yet.
+                outputs are driven by scannable     while ``test_mode`` is high. The    through every chain: not run
+                sequencer state, so every chain     four-state run keeps                yet.
                 through a bank fails its shift      ``test_mode`` low.
                 test.
-B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 under a  trial clock tree of the
-                about 765 um from the southwest     double-width rule, 380 ps to the    bank, then insertion delay
-                entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    by flat timing of the top.
-                at SS, and 418 + 220 ps exceeds     The trunk counts against the SLVT   Not run yet.
+B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 under a  trial clock tree of the bank,
+                about 765 um from the southwest     double-width rule, 380 ps to the    then insertion delay by flat
+                entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    timing of the top: not run
+                at SS, and 418 + 220 ps exceeds     The trunk counts against the SLVT   yet.
                 the 595 ps limit.                   share.
 B2    major     A 25 um west strip, four 160 um     Banks of 150 x 130 um (1.15:1), a   floorplan check of the
-                banks and three channels make 695   45 um east strip for the AXI        placed bank in CI, and of
-                um, more than the 680 um outline.   master, and a 700 x 320 um top.     the top. Not run yet.
+                banks and three channels make 695   45 um east strip for the AXI        placed bank in CI, and of the
+                um, more than the 680 um outline.   master, and a 700 x 320 um top.     top: not run yet.
                 The 160 x 122 um bank is 1.31:1,
                 and about 415 AXI pins do not fit
                 beside the spine on the east edge.
 B3    major     The size check allows 1.5 times     Not changed. The locked value is a  cell count after each
-                ``cells``, so the locked 42,000     ceiling of twice each level's       synthesis, against 21,000
-                and 34,000 open at three times      estimate, because synthesis         and 17,000. Not run yet.
+                ``cells``, so the locked 42,000     ceiling of twice each level's       synthesis, against 21,000 and
+                and 34,000 open at three times      estimate, because synthesis         17,000: not run yet.
                 each estimate.                      settings alone move the count by
                                                     half. The estimates are held by
                                                     the project's own cell count.
-R1    critical  With the 4-entry mark buffer full,  One pending mark flop per line,     pipeline model, "no dirty
-                a fifth write hit to a clean line   256 per bank, read in TD with the   data is lost" with the mark
-                has nowhere to put its mark, since  tags and copied to the tag macro    flops. Not run yet.
+R1    critical  With the 4-entry mark buffer full,  One pending mark flop per line,     bank unit ``fixes``: passed.
+                a fifth write hit to a clean line   256 per bank, read in TD with the   Pipeline model, "no dirty
+                has nowhere to put its mark, since  tags and copied to the tag macro    data is lost": not run yet.
                 no slot can be had in that TD       in maintenance slots. Any tag
                 cycle. The line is later evicted    write of the way takes the mark.
                 as clean.
-R2    critical  A miss takes its victim's dirty     The miss entry keeps the victim's   pipeline model, "no dirty
-                state at allocation. A write hit    dirty flag. Any write hit to the    data is lost" with the
-                to the victim before its tag is     reserved way sets it, and the       victim flag; testbench write
-                invalidated, or in TD in the cycle  write-back is decided after the     hit racing an eviction. Not
-                of the invalidating write, is       invalidation from that flag.        run yet.
+R2    critical  A miss takes its victim's dirty     The miss entry keeps the victim's   bank unit ``fixes``: passed.
+                state at allocation. A write hit    dirty flag. Any write hit to the    Pipeline model, "no dirty
+                to the victim before its tag is     reserved way sets it, and the       data is lost": not run yet.
+                invalidated, or in TD in the cycle  write-back is decided after the
+                of the invalidating write, is       invalidation from that flag.
                 then dropped with the line.
-R3    major     After a fill, the line's held       After a fill the bank raises        pipeline model, assertion
-                requests replay one slot at a       ``slot_stop`` until every held      "resident line stays
-                time while new requests to the      request of the line has been        pending"; testbench hot
-                line are held behind them. Under    replayed.                           line after a miss. Not run
-                steady traffic the resident line                                        yet.
+R3    major     After a fill, the line's held       After a fill the bank raises        bank unit ``fixes``: passed.
+                requests replay one slot at a       ``slot_stop`` until every held      Pipeline model, assertion
+                time while new requests to the      request of the line has been        "resident line stays
+                line are held behind them. Under    replayed.                           pending": not run yet.
+                steady traffic the resident line
                 stays pending and its reads never
                 take the hit path.
-R4    critical  A tag word with bad parity can      While a way of a set fails parity,  testbench tag parity
-                match another address and return    every request to the set gets       injection run (``INJECT``
-                its data, or be written back to a   ``rsp_err`` and no write, no miss   kind 3). Not run yet.
-                wrong address and overwrite         is allocated there, the way is
+R4    critical  A tag word with bad parity can      While a way of a set fails parity,  bank unit ``fixes`` and
+                match another address and return    every request to the set gets       ``inject``: passed.
+                its data, or be written back to a   ``rsp_err`` and no write, no miss   ``+test=errors``: not run
+                wrong address and overwrite         is allocated there, the way is      yet.
                 another line in the L2.             never written back or refilled,
                                                     and a sticky error stays until
                                                     the next walk.
