@@ -39,7 +39,7 @@ following table.
 State         VDD          VDD_BANK     Use
 ============  ===========  ===========  ===============================================
 RUN           on           on           normal operation, power-up and power-down
-BANK_OFF      on           off          cluster idle; legal only while
+BANK_OFF      on           off          cluster idle, legal only while
                                         ``pwr_off_ack`` is high
 ============  ===========  ===========  ===============================================
 

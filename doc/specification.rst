@@ -168,9 +168,9 @@ as in the following table.
 Syndrome and parity                 Outcome
 ==================================  =========================================
 s = 0, q = 0                        no error
-q = 1, s names a data position      that data bit is inverted; corrected
-q = 1, s = 0 or a power of two      check or parity bit in error; corrected,
-                                    data as read
+q = 1, s names a data position      corrected, with that data bit inverted
+q = 1, s = 0 or a power of two      corrected, as the error is in a check or
+                                    parity bit, and data as read
 q = 1, s from 39 to 63              uncorrectable
 s other than 0, q = 0               uncorrectable (two bits in error)
 ==================================  =========================================
@@ -489,15 +489,15 @@ Clock         Period      Mode        Source
 ``scan_clk``  10 ns       shift       both clock pins, driven by the tester
 ============  ==========  ==========  ========================================
 
-The design has two modes. In ``func`` the core runs at speed and the ring on its
-own clock. In ``shift`` the tester drives both clock pins as one clock at
+The design has two modes. In ``func`` the core runs at speed and the ring on
+its own clock. In ``shift`` the tester drives both clock pins as one clock at
 100 MHz with ``scan_en`` and ``test_mode`` high, and the 20 scan chains shift.
 Each bank has two chains, which take 16 of them. The top's own flops take the
 other four, and one of those holds the ``ring_clk`` flops alone. Every clock
 gate is an ICG whose test enable is ``scan_en``, and with ``test_mode`` high
-the reset pins act directly, bypassing their synchronizers. Crossings between ``clk`` and ``ring_clk`` use synchronizers
-behind a wrapper, and each is bounded by ``set_max_delay`` with a hold false
-path.
+the reset pins act directly, bypassing their synchronizers. Crossings between
+``clk`` and ``ring_clk`` use synchronizers behind a wrapper, and each is
+bounded by ``set_max_delay`` with a hold false path.
 
 11 Floorplan and clocking
 =========================
@@ -522,7 +522,7 @@ Spine wires                   about 1,700   4 request buses of about 170 bits, 4
 Spine tracks                  about 35/um   M2, M4 and M6 give about 64 per um, of
                                             which about 35 are usable over cells
 Spine height                  55 um         1,700 / 35 = 49 um, and room for clamps
-                                            and column multiplexers
+                                            and column logic
 Width                         700 um        25 west strip + 4 x 150 banks + 3 x 10
                                             channels + 45 east strip
 Height                        320 um        2 x 130 banks + 55 spine + 5 margin
@@ -530,15 +530,14 @@ Height                        320 um        2 x 130 banks + 55 spine + 5 margin
 
 The bank is about 150 x 130 um (1.15:1) with its pins on the spine edge. Its
 macros line the edge away from the spine, and data and check macros pair up
-mirrored across logic channels because their pins are all on one side. The
-tag macros sit next to the pin edge, since TD starts there. The 84 um data
-macros leave a logic band about 46 um deep between them and the pins. The
-starting utilization of 53% counts cells and macros over the core, which is
-about 148 x 127 um inside a 1 um margin. The macros take 7,374
-um\ :sup:`2`, about 39% of it, so about 2,600 um\ :sup:`2` is left for the
-cells. The banks use
-M1 to M6, so only M7 crosses them, and the top routes signals on M1 to M7. M8
-and M9 carry power only.
+mirrored across logic channels because their pins are all on one side. The tag
+macros sit next to the pin edge, since TD starts there. The 84 um data macros
+leave a logic band about 46 um deep between them and the pins. The starting
+utilization of 53% counts cells and macros over the core, which is about 148 x
+127 um inside a 1 um margin. The macros take 7,374 um\ :sup:`2`, about 39% of
+it, so about 2,600 um\ :sup:`2` is left for the cells. The banks use M1 to M6,
+so only M7 crosses them, and the top routes signals on M1 to M7. M8 and M9
+carry power only.
 
 11.2 Clock
 ----------
@@ -581,8 +580,8 @@ Clock period                0.9434 ns at SS 0.63 V 100 C, hold also at FF
 Port delays                 shader and traversal 0.425 ns, hint 0.380 ns,
                             AXI4 0.500 ns, ring 5 ns, from the mean clock
                             arrival at the port registers
-Hit latency                 sampled at edge 5 without conflict, 8 at worst,
-                            9 allowed
+Hit latency                 edge 5 without conflict, 8 at worst, 9 allowed
+                            (Ancud-RPC Interface, section 3.3)
 Throughput                  64 B per cycle of read hits, four ports on four
                             banks
 Clock insertion             380 ps from the pin to the bank's clock pin and
@@ -590,8 +589,8 @@ Clock insertion             380 ps from the pin to the bank's clock pin and
                             allowed, at SS on the extracted layout
 Clock skew                  100 ps over top and banks, by flat timing
 IR drop                     0.8% bank and 1.6% top at workload power
-Cells                       bank about 21,000 and top about 17,000; the locked
-                            ceilings are twice each
+Cells                       bank about 21,000 and top about 17,000, with
+                            locked ceilings of twice each
 SLVT share                  32% of cells at most, the clock trunk included
 Layers                      bank M1 to M6, top signals M1 to M7, M8 and M9
                             power only
