@@ -261,7 +261,7 @@ refused.
 ----------
 
 A round-robin pick over the eight banks' ``miss_valid`` chooses a bank when
-the AR register is empty and no miss ready is raised. The chosen bank's
+the AR register is empty or being accepted and no miss ready is raised. The chosen bank's
 ``miss_ready`` is high for one cycle, and at the edge that ends it the request
 enters the AR register. The register drives ``m_axi_arvalid`` until
 ``m_axi_arready``, with ``m_axi_arid`` = {bank, ``miss_stage``} and
@@ -423,7 +423,13 @@ inject done            1      the command's arm was carried out or discarded
 =====================  =====  =================================================
 
 The core keeps each event, address, count and result from the cycle it arrives
-until the snapshot that carries it, and clears it at that edge.
+until the snapshot that carries it, and clears it at that edge. The events
+come from the clamped bank outputs and the AXI master: bit 0 from
+``sts_err_valid``, bit 2 from any ``sts_tag_err``, bits 3 and 4 from the AXI
+read and write errors. Bit 1 needs a bank output that tells a poisoned beat
+from an uncorrectable one. The bank ports have none, so ``sts_err_valid`` sets
+bit 0 in both cases and bit 1 stays 0. When several banks report an error in
+one cycle, the lowest bank's address is kept.
 
 12.3 Commands and resets
 ------------------------
@@ -516,7 +522,9 @@ Drain is quiet in a cycle in which no port holds a request, no bank select
 register is set and every bank's ``sts_idle`` was high at the previous edge.
 Four such cycles in a row cover the two cycles in which a bank's ``sts_idle``
 can still lag a grant. ``pwr_off_req`` is read only in the ready state, so a
-power-down that arrives during a walk or a BIST run starts when it ends. A
+power-down that arrives during a walk or a BIST run starts when it ends.
+Every walk starts with its banks idle: two cycles after the bank reset at
+power-up, and after the drain, flush and march of a BIST run. A
 bank's ``sts_*_done`` must be low at the edge at which it samples the pulse
 that starts the work, or earlier.
 
