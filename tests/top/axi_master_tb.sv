@@ -116,6 +116,7 @@ module axi_master_tb;
     int            run;
     int            longest_run;
     bit            busy_l2;
+    bit            quiet;
 
     // What the coming edge transfers, sampled before it
     bit   [7:0]    miss_take;
@@ -368,7 +369,7 @@ module axi_master_tb;
             m_axi_wready  = busy_l2 ? (($urandom % 100) < 50) : 1'b1;
             if (r_take || !m_axi_rvalid) begin
                 m_axi_rvalid = 1'b0;
-                if (l2_read_busy != 0 && ($urandom % 100) < 70) begin
+                if (!quiet && l2_read_busy != 0 && ($urandom % 100) < 70) begin
                     int id;
                     id = $urandom % 32;
                     for (int i = 0; i < 32; i++) begin
@@ -388,7 +389,7 @@ module axi_master_tb;
             if (b_take || !m_axi_bvalid) begin
                 m_axi_bvalid = 1'b0;
                 for (int id = 0; id < 32; id++) begin
-                    if (aw_accepted[id] && w_complete[id] && ($urandom % 100) < 40) begin
+                    if (!quiet && aw_accepted[id] && w_complete[id] && ($urandom % 100) < 40) begin
                         aw_accepted[id] = 1'b0;
                         w_complete[id] = 1'b0;
                         m_axi_bvalid = 1'b1;
@@ -410,6 +411,7 @@ module axi_master_tb;
         run = 0;
         longest_run = 0;
         busy_l2 = 1'b0;
+        quiet = 1'b0;
         read_stage_busy = '0;
         write_stage_busy = '0;
         expect_ar_valid = '0;
@@ -460,6 +462,8 @@ module axi_master_tb;
         if (m_axi_rready || m_axi_bready) fail("ready in reset");
         #0.5 rst_n = 1'b1;
         repeat (30000) @(posedge clk);
+        quiet = 1'b1;
+        repeat (10) @(posedge clk);
 
         // Reset in mid-traffic: readies and valids fall at once
         #0.5 rst_n = 1'b0;
