@@ -368,10 +368,31 @@ later miss of the same line meet at the L2 on two AXI channels that are not
 ordered, so the read of that line waits for the write's B response. Responses
 carry the request's ``id`` and can return out of order across lines.
 
-These rules were model-checked in Murphi before the bank RTL was written, in
-two models: one of the messages between a bank and the L2, and one of the bank
-pipeline cycle by cycle. Their sizes, what they leave out and what they found
-are given in Ancud-RPC Models.
+The rules are model-checked in Murphi in two models: one of the messages
+between a bank and the L2, and one of the bank pipeline cycle by cycle, with
+its tables and only the stalls and bypasses stated here. Writing them forced
+the decisions in the following table, all of which the bank follows. Each is a
+switch in the models, so that turning it off shows the failing case it
+prevents.
+
+==================================================  ===========================
+Decision                                            Prevents
+==================================================  ===========================
+a line's write-back is open from the invalidation   a re-miss reading the line
+of its dirty victim, not from its AW, until its B   from the L2 before the
+response, and a read of the line waits for it       write-back lands
+a staging line whose write-back waits for its B     a B response that names a
+response is not taken by a new miss                 staging line already reused
+the victim's write-back is decided in TD of the     a write hit in the cycle of
+invalidating slot, from the entry's dirty flag      the invalidation being lost
+a mark copy is dropped once its way is reserved     a copy that marks the next
+or written                                          line of the way dirty
+the stop after a fill lasts until the line's        a resident line that stays
+replays are done                                    pending
+==================================================  ===========================
+
+The model sizes, what they leave out and their results are given in Ancud-RPC
+Models.
 
 6 Power domains and sequence
 ============================
