@@ -1,0 +1,462 @@
+// ===========================================================================
+// rpc_tb_scoreboard.sv : response, ordering and hit-bound checks
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module rpc_tb_scoreboard
+  import rpc_tb_pkg::*;
+(
+  input logic         clk,
+  input logic [3:0]   req_valid,
+  input logic [3:0]   req_ready,
+  input logic [3:0]   req_write,
+  input logic [39:0]  req_addr [4],
+  input logic [127:0] req_wdata [4],
+  input logic [5:0]   req_id [4],
+  input logic [3:0]   rsp_valid,
+  input logic [3:0]   rsp_write,
+  input logic [5:0]   rsp_id [4],
+  input logic [127:0] rsp_data [4],
+  input logic [3:0]   rsp_err,
+  input logic         arvalid,
+  input logic         arready,
+  input logic [4:0]   arid,
+  input logic [39:0]  araddr,
+  input logic         rvalid,
+  input logic         rready,
+  input logic [4:0]   rid,
+  input logic         rlast,
+  input logic         awvalid,
+  input logic         awready,
+  input logic [39:0]  awaddr,
+  input logic         wvalid,
+  input logic         wready,
+  input logic [127:0] wdata,
+  input logic         wuser,
+  input logic [19:0]  scan_out,
+  input logic         pwr_off_ack
+);
+
+  // ---------------------------------------------------------------------------
+  // Write-back bursts awaiting their beats
+  // ---------------------------------------------------------------------------
+
+  class wb_burst;
+    line_t   line;
+    longint  aw_edge;
+    int      beat;
+    beat_ver allowed[4][$];
+    bit      settled[4];
+  endclass
+
+  line_t   fills[32][$];
+  wb_burst wb_q[$];
+  longint  last_timeout_scan;
+
+  // ---------------------------------------------------------------------------
+  // Hit bound
+  // ---------------------------------------------------------------------------
+
+  // A line is certainly resident when its fill ended before acceptance and at most
+  // four lines of its set were used since the walk, so no miss can take its way.
+  function automatic void evaluate(req_rec r);
+    line_t   line;
+    setkey_t key;
+    line = line_of(r.addr);
+    key = setkey_of_line(line);
+    r.certain = 0;
+    r.exact5 = 0;
+    if (r.tagerr)
+      return;
+    if (!fill_edge.exists(line) || fill_edge[line] > r.acc_edge - 1)
+      return;
+    if (!set_lines.exists(key) || set_lines[key].size() > 4)
+      return;
+    foreach (line_out[line][i])
+      if (line_out[line][i] != r && line_out[line][i].acc_edge < r.acc_edge && !line_out[line][i].certain)
+        return;
+    r.certain = 1;
+    r.exact5 = r.at_once;
+  endfunction
+
+  // A request wins its bank at once when nothing else accepted for that bank can still be waiting.
+  function automatic void arbitration(req_rec r);
+    int bank;
+    bank = bank_of(r.addr);
+    r.at_once = 1;
+    foreach (bank_acc[bank][i]) begin
+      req_rec q;
+      q = bank_acc[bank][i];
+      if (q == r || q.acc_edge > r.acc_edge || q.acc_edge < r.acc_edge - 3)
+        continue;
+      if (q.acc_edge == r.acc_edge || !q.at_once)
+        r.at_once = 0;
+    end
+  endfunction
+
+  // A fifth line in a set can take any way, even from a request that is still waiting for its grant.
+  function automatic void demote(setkey_t key, longint at);
+    foreach (set_lines[key][i]) begin
+      line_t line;
+      line = set_lines[key][i];
+      if (line_out.exists(line))
+        foreach (line_out[line][j])
+          if (line_out[line][j].acc_edge >= at - 3) begin
+            line_out[line][j].certain = 0;
+            line_out[line][j].exact5 = 0;
+          end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Acceptance
+  // ---------------------------------------------------------------------------
+
+  function automatic void accept(int p, longint at);
+    req_rec  r;
+    line_t   line;
+    beat_t   beat;
+    setkey_t key;
+    int      bank;
+    bit      known;
+    beat_ver v;
+    r = presented[p];
+    if (r == null) begin
+      fail($sformatf("port %0d: request accepted while the bench presented none", p));
+      return;
+    end
+    if (req_write[p] != r.write || req_addr[p] != r.addr || req_id[p] != 6'(r.id) || (r.write && req_wdata[p] != r.wdata))
+      fail($sformatf("port %0d: request pins differ from the presented request", p));
+    line = line_of(r.addr);
+    beat = beat_of(r.addr);
+    key = setkey_of_line(line);
+    bank = bank_of(r.addr);
+    r.accepted = 1;
+    r.acc_edge = at;
+    if (trace_ports)
+      note($sformatf("port %0d accepts %s %h id %0d", p, r.write ? "write" : "read", r.addr, r.id));
+    if (out_tab[p][r.id] != null)
+      fail($sformatf("port %0d: id %0d reused while open", p, r.id));
+    out_tab[p][r.id] = r;
+    outstanding++;
+    line_out[line].push_back(r);
+    if (!beat_busy.exists(beat))
+      beat_busy[beat] = 0;
+    beat_busy[beat]++;
+    bank_acc[bank].push_back(r);
+    while (bank_acc[bank].size() != 0 && bank_acc[bank][0].acc_edge < at - 8)
+      void'(bank_acc[bank].pop_front());
+
+    known = 0;
+    if (set_lines.exists(key))
+      foreach (set_lines[key][i])
+        if (set_lines[key][i] == line)
+          known = 1;
+    if (!known) begin
+      set_lines[key].push_back(line);
+      if (set_lines[key].size() == 5)
+        demote(key, at);
+    end
+
+    if (tagerr_from.exists(key) && tagerr_from[key] <= at)
+      r.tagerr = 1;
+    ensure_base(beat);
+    if (r.write && !r.tagerr) begin
+      v = new;
+      v.data = r.wdata;
+      v.state = V_GOOD;
+      v.learned = 1;
+      case (inject_next[bank])
+        2: begin
+          v.state = V_DOUBLE;
+          v.learned = 0;
+        end
+        3: begin
+          v.state = V_MAYBE;
+          v.learned = 0;
+        end
+        default: ;
+      endcase
+      inject_next[bank] = 0;
+      v.port = p;
+      v.acc = at;
+      v.resp = -1;
+      hist[beat].push_back(v);
+      r.ver = v;
+    end
+    pending_cert.push_back(r);
+    if (r.write)
+      st_writes++;
+    else
+      st_reads++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Responses
+  // ---------------------------------------------------------------------------
+
+  function automatic void check_read(req_rec r, bit [127:0] data, bit err, longint at);
+    beat_t   beat;
+    beat_ver candidates[$];
+    beat_ver matched[$];
+    bit      superseded;
+    bit      settled;
+    string   text;
+    beat = beat_of(r.addr);
+    foreach (hist[beat][i]) begin
+      if (req_before_ver(r.port, r.acc_edge, at, hist[beat][i]))
+        continue;
+      superseded = 0;
+      foreach (hist[beat][j])
+        if (i != j && ver_before(hist[beat][i], hist[beat][j]) && ver_before_req(hist[beat][j], r.port, r.acc_edge))
+          superseded = 1;
+      if (!superseded)
+        candidates.push_back(hist[beat][i]);
+    end
+    foreach (candidates[i])
+      if (ver_match_read(candidates[i], data, err, 0))
+        matched.push_back(candidates[i]);
+    if (matched.size() == 0) begin
+      text = "";
+      foreach (candidates[i])
+        text = {text, " | ", ver_text(candidates[i])};
+      fail($sformatf("port %0d read of %h (id %0d, accepted at %0d) returned err=%0d data %h, expected%s", r.port, r.addr, r.id, r.acc_edge, err, data, text));
+      return;
+    end
+    foreach (matched[i])
+      void'(ver_match_read(matched[i], data, err, 1));
+    settled = 1;
+    foreach (hist[beat][i])
+      if (!hist[beat][i].base && (hist[beat][i].resp < 0 || hist[beat][i].resp > r.acc_edge))
+        settled = 0;
+    if (settled)
+      resolve(beat, candidates, matched);
+  endfunction
+
+  function automatic void respond(int p, longint at);
+    req_rec  r;
+    line_t   line;
+    beat_t   beat;
+    longint  latency;
+    r = out_tab[p][rsp_id[p]];
+    if (r == null) begin
+      fail($sformatf("port %0d: response with id %0d and no open request", p, rsp_id[p]));
+      return;
+    end
+    line = line_of(r.addr);
+    beat = beat_of(r.addr);
+    latency = at - r.acc_edge;
+    if (trace_ports)
+      note($sformatf("port %0d answers %s %h id %0d err %0d data %h", p, r.write ? "write" : "read", r.addr, r.id, rsp_err[p], rsp_data[p]));
+    r.resp_edge = at;
+    r.rsp_err = rsp_err[p];
+    r.rsp_data = rsp_data[p];
+
+    if (rsp_write[p] != r.write)
+      fail($sformatf("port %0d id %0d: rsp_write %0d for a %s", p, r.id, rsp_write[p], r.write ? "write" : "read"));
+    if (latency < 5)
+      fail($sformatf("port %0d id %0d: answered %0d edges after acceptance, fewer than five", p, r.id, latency));
+    if (r.certain) begin
+      st_certain++;
+      if (latency > st_max_hit_latency)
+        st_max_hit_latency = latency;
+      if (latency > 9)
+        fail($sformatf("port %0d: hit on %h accepted at %0d answered after %0d edges, more than nine", p, r.addr, r.acc_edge, latency));
+      else if (r.exact5 && latency != 5)
+        fail($sformatf("port %0d: hit on %h that won arbitration at once answered after %0d edges, not five", p, r.addr, latency));
+    end
+    if (r.window) begin
+      if (!r.certain)
+        fail($sformatf("port %0d: workload request to %h was not a certain hit", p, r.addr));
+      if (!r.write)
+        window_reads++;
+    end
+
+    foreach (line_out[line][i])
+      if (line_out[line][i] != r && line_out[line][i].port == p && line_out[line][i].acc_edge < r.acc_edge)
+        fail($sformatf("port %0d: response to %h accepted at %0d passed an earlier request to the same line", p, r.addr, r.acc_edge));
+
+    if (!r.tagerr && (!fill_edge.exists(line) || fill_edge[line] >= at))
+      fail($sformatf("port %0d: %h answered without a fill of its line since the last walk", p, r.addr));
+
+    if (r.tagerr) begin
+      if (!rsp_err[p] || rsp_data[p] != 0)
+        fail($sformatf("port %0d: request to %h in a set with bad tag parity answered err=%0d data %h, expected err=1 and zero", p, r.addr, rsp_err[p], rsp_data[p]));
+    end
+    else if (r.write) begin
+      if (rsp_err[p] || rsp_data[p] != 0)
+        fail($sformatf("port %0d: write response to %h with err=%0d data %h", p, r.addr, rsp_err[p], rsp_data[p]));
+      if (r.ver != null)
+        r.ver.resp = at;
+    end
+    else
+      check_read(r, rsp_data[p], rsp_err[p], at);
+
+    out_tab[p][r.id] = null;
+    id_used[p][r.id] = 0;
+    outstanding--;
+    foreach (line_out[line][i])
+      if (line_out[line][i] == r) begin
+        line_out[line].delete(i);
+        break;
+      end
+    if (line_out[line].size() == 0)
+      line_out.delete(line);
+    beat_busy[beat]--;
+    prune(beat);
+    r.done = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // L2 traffic
+  // ---------------------------------------------------------------------------
+
+  function automatic void write_back_start(longint at);
+    wb_burst b;
+    beat_t   beat;
+    bit      superseded;
+    b = new;
+    b.line = awaddr[39:6];
+    b.aw_edge = at;
+    b.beat = 0;
+    for (int k = 0; k < 4; k++) begin
+      beat = {b.line, 2'(k)};
+      ensure_base(beat);
+      b.settled[k] = 1;
+      foreach (hist[beat][i]) begin
+        if (!hist[beat][i].base && hist[beat][i].acc >= at)
+          continue;
+        if (!hist[beat][i].base && (hist[beat][i].resp < 0 || hist[beat][i].resp > at))
+          b.settled[k] = 0;
+        superseded = 0;
+        foreach (hist[beat][j])
+          if (i != j && hist[beat][j].resp >= 0 && hist[beat][j].resp <= at && ver_before(hist[beat][i], hist[beat][j]))
+            superseded = 1;
+        if (!superseded)
+          b.allowed[k].push_back(hist[beat][i]);
+      end
+    end
+    wb_q.push_back(b);
+  endfunction
+
+  function automatic void write_back_beat();
+    wb_burst b;
+    beat_t   beat;
+    beat_ver matched[$];
+    string   text;
+    if (wb_q.size() == 0)
+      return;
+    b = wb_q[0];
+    beat = {b.line, 2'(b.beat)};
+    foreach (b.allowed[b.beat][i])
+      if (ver_match_w(b.allowed[b.beat][i], wdata, wuser, 0))
+        matched.push_back(b.allowed[b.beat][i]);
+    if (matched.size() == 0) begin
+      text = "";
+      foreach (b.allowed[b.beat][i])
+        text = {text, " | ", ver_text(b.allowed[b.beat][i])};
+      fail($sformatf("write-back of %h beat %0d carries wuser=%0d data %h, expected%s", {b.line, 6'h0}, b.beat, wuser, wdata, text));
+    end
+    else begin
+      foreach (matched[i])
+        void'(ver_match_w(matched[i], wdata, wuser, 1));
+      if (b.settled[b.beat] && hist.exists(beat))
+        resolve(beat, b.allowed[b.beat], matched);
+    end
+    b.beat++;
+    if (b.beat == 4)
+      void'(wb_q.pop_front());
+  endfunction
+
+  function automatic void watch_l2(longint at);
+    if (arvalid && arready)
+      fills[arid].push_back(araddr[39:6]);
+    if (rvalid && rready && rlast && fills[rid].size() != 0)
+      fill_edge[fills[rid].pop_front()] = at;
+    if (awvalid && awready)
+      write_back_start(at);
+    if (wvalid && wready)
+      write_back_beat();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Per cycle
+  // ---------------------------------------------------------------------------
+
+  function automatic void monitor();
+    longint at;
+    at = cycle + 1;
+    ready_now = req_ready;
+    ack_now = pwr_off_ack;
+    if (ctl_rst_n !== 1'b1) begin
+      for (int i = 0; i < 32; i++)
+        fills[i].delete();
+      wb_q.delete();
+    end
+    if (!core_judged())
+      return;
+
+    if (scan_out !== 20'h0)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+    while (pending_cert.size() != 0 && pending_cert[0].acc_edge < at) begin
+      req_rec r;
+      r = pending_cert.pop_front();
+      arbitration(r);
+      if (!r.done && !r.dropped)
+        evaluate(r);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (rsp_valid[p] !== 1'b1) begin
+        if (rsp_valid[p] !== 1'b0 || rsp_write[p] !== 1'b0 || rsp_id[p] !== 6'h0 || rsp_data[p] !== 128'h0 || rsp_err[p] !== 1'b0)
+          fail($sformatf("port %0d: response outputs not zero while rsp_valid is low", p));
+      end
+      else if (ctl_rst_n !== 1'b1)
+        fail($sformatf("port %0d: rsp_valid during rst_n", p));
+      else
+        respond(p, at);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (req_ready[p] === 1'b0)
+        continue;
+      if (req_ready[p] !== 1'b1)
+        fail($sformatf("port %0d: req_ready is unknown", p));
+      else if (ctl_rst_n !== 1'b1)
+        fail($sformatf("port %0d: req_ready high during rst_n", p));
+      else if (at >= ready_forbid_from && at < ready_allow_from)
+        fail($sformatf("port %0d: req_ready high at edge %0d, where no port may be ready", p, at));
+      else if (pwr_off_ack === 1'b1)
+        fail($sformatf("port %0d: req_ready high while pwr_off_ack is high", p));
+    end
+
+    if (ctl_rst_n === 1'b1) begin
+      for (int p = 0; p < 4; p++)
+        if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1)
+          accept(p, at);
+      watch_l2(at);
+    end
+
+    if (cycle - last_timeout_scan >= 1024) begin
+      last_timeout_scan = cycle;
+      for (int p = 0; p < 4; p++)
+        for (int id = 0; id < 64; id++)
+          if (out_tab[p][id] != null && !out_tab[p][id].late && at - out_tab[p][id].acc_edge > 30000) begin
+            fail($sformatf("port %0d id %0d: %h not answered after 30000 cycles", p, id, out_tab[p][id].addr));
+            out_tab[p][id].late = 1;
+          end
+    end
+  endfunction
+
+  initial begin
+    last_timeout_scan = 0;
+  end
+
+  always @(negedge clk) begin
+    #0.1;
+    monitor();
+  end
+
+endmodule

@@ -1,0 +1,243 @@
+// ===========================================================================
+// rpc_tb_test_errors.sv : ECC, poison, AXI errors and tag parity
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module rpc_tb_test_errors;
+
+  import rpc_tb_pkg::*;
+
+  localparam bit [31:0] ERR_UNCORRECTABLE = 32'h01;
+  localparam bit [31:0] ERR_POISON        = 32'h02;
+  localparam bit [31:0] ERR_TAG           = 32'h04;
+  localparam bit [31:0] ERR_AXI_READ      = 32'h08;
+  localparam bit [31:0] ERR_AXI_WRITE     = 32'h10;
+
+  function automatic bit [31:0] inject_word(int kind, int bank);
+    return 32'h100 | (32'(bank) << 4) | 32'(kind);
+  endfunction
+
+  // The command crosses to the core through a handshake of a few ring cycles.
+  task automatic arm(int kind, int bank);
+    ring_write(R_INJECT, inject_word(kind, bank));
+    wait_ring(12);
+  endtask
+
+  task automatic expect_error_address(bit [39:0] addr);
+    ring_expect(R_ERR_ADDR_LO, 32'hFFFF_FFF0, addr[31:0], "ERR_ADDR_LO");
+    ring_expect(R_ERR_ADDR_HI, 32'h0000_00FF, {24'h0, addr[39:32]}, "ERR_ADDR_HI");
+  endtask
+
+  task automatic clear_errors();
+    ring_write(R_ERR_STATUS, 32'h1F);
+    ring_expect(R_ERR_STATUS, 32'h1F, 0, "ERR_STATUS after a write of ones");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SEC-DED
+  // ---------------------------------------------------------------------------
+
+  task automatic single_and_double(ref line_t double_line);
+    line_t     line;
+    req_rec    r;
+    bit [31:0] value;
+
+    // kind 0 clears at once and corrupts nothing
+    line = fresh_line(3, fresh_set(3));
+    fill_lines('{line}, 0);
+    ring_write(R_INJECT, inject_word(0, 3));
+    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm of kind 0");
+    access(0, 1, line_addr(line, 0), rand128(), r);
+    access(1, 0, line_addr(line, 0), 0, r);
+
+    // one bit: corrected, counted on every read
+    ring_write(R_CORR_COUNT, 0);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 0, "CORR_COUNT after a write");
+    arm(1, 3);
+    inject_next[3] = 1;
+    access(2, 1, line_addr(line, 1), rand128(), r);
+    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after a single-bit injection");
+    access(3, 0, line_addr(line, 1), 0, r);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 1, "CORR_COUNT after one corrected read");
+    access(0, 0, line_addr(line, 1), 0, r);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 2, "CORR_COUNT after a second corrected read");
+    ring_expect(R_ERR_STATUS, 32'h1F, 0, "ERR_STATUS after corrected reads");
+    ring_write(R_CORR_COUNT, 32'h1234);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 0, "CORR_COUNT after a write");
+
+    // two bits: returned as read with rsp_err, address recorded
+    double_line = fresh_line(3, fresh_set(3));
+    fill_lines('{double_line}, 0);
+    arm(2, 3);
+    inject_next[3] = 2;
+    access(1, 1, line_addr(double_line, 2), rand128(), r);
+    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after a double-bit injection");
+    access(2, 0, line_addr(double_line, 2) | 40'h7, 0, r);
+    if (!r.rsp_err)
+      fail("a double-bit error was answered without rsp_err");
+    ring_expect(R_ERR_STATUS, ERR_UNCORRECTABLE, ERR_UNCORRECTABLE, "ERR_STATUS uncorrectable bit");
+    expect_error_address(line_addr(double_line, 2));
+    ring_write(R_ERR_STATUS, ERR_POISON);
+    ring_expect(R_ERR_STATUS, ERR_UNCORRECTABLE, ERR_UNCORRECTABLE, "ERR_STATUS bit 0 after clearing bit 1 only");
+    ring_write(R_ERR_STATUS, ERR_UNCORRECTABLE);
+    ring_expect(R_ERR_STATUS, ERR_UNCORRECTABLE, 0, "ERR_STATUS bit 0 after writing a one to it");
+    access(3, 0, line_addr(double_line, 2), 0, r);
+    access(0, 0, line_addr(double_line, 3), 0, r);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Poison and AXI errors from the L2
+  // ---------------------------------------------------------------------------
+
+  task automatic l2_errors(ref line_t poisoned, ref line_t slverr, ref line_t bad_write);
+    req_rec r;
+    line_t  decerr;
+
+    poisoned = fresh_line(4, fresh_set(4));
+    slverr = fresh_line(5, fresh_set(5));
+    decerr = fresh_line(5, fresh_set(5));
+    bad_write = fresh_line(6, fresh_set(6));
+    l2_poison[{poisoned, 2'd2}] = 1;
+    l2_rresp[{slverr, 2'd3}] = 2'b10;
+    l2_rresp[{decerr, 2'd0}] = 2'b11;
+    l2_bresp[bad_write] = 2'b10;
+    clear_errors();
+
+    access(0, 0, line_addr(poisoned, 2), 0, r);
+    if (!r.rsp_err)
+      fail("a beat filled with RUSER set was answered without rsp_err");
+    ring_expect(R_ERR_STATUS, 32'h1F, ERR_POISON, "ERR_STATUS after a poisoned read");
+    expect_error_address(line_addr(poisoned, 2));
+    access(1, 0, line_addr(poisoned, 0), 0, r);
+    access(2, 1, line_addr(poisoned, 0), rand128(), r);
+
+    access(3, 0, line_addr(slverr, 3), 0, r);
+    ring_expect(R_ERR_STATUS, ERR_AXI_READ, ERR_AXI_READ, "ERR_STATUS after SLVERR on a read");
+    access(0, 0, line_addr(slverr, 1), 0, r);
+    access(1, 0, line_addr(decerr, 0), 0, r);
+    access(2, 1, line_addr(slverr, 3), rand128(), r);
+    access(3, 0, line_addr(slverr, 3), 0, r);
+
+    access(0, 1, line_addr(bad_write, 1), rand128(), r);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tag parity
+  // ---------------------------------------------------------------------------
+
+  // The bad tag is written by a fill, so the request that caused it already sees the error.
+  task automatic parity_on_fill(ref line_t lines[$], ref line_t spare);
+    bit [5:0] set;
+    line_t    line;
+    line_t    outside;
+    req_rec   r;
+    longint   since;
+    set = fresh_set(6);
+    lines.delete();
+    for (int i = 0; i < 3; i++)
+      lines.push_back(fresh_line(6, set));
+    spare = fresh_line(6, set);
+    outside = fresh_line(6, fresh_set(6));
+    fill_lines('{lines[0], lines[1]}, 1);
+    drain(20000, 200);
+
+    arm(3, 6);
+    r = send(0, 0, line_addr(lines[2], 1));
+    r.tagerr = 1;
+    wait_req(r);
+    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after a tag parity injection");
+    tagerr_from[setkey_of_line(lines[2])] = cycle;
+    ring_expect(R_TAG_ERR, 32'hFF, 32'h40, "TAG_ERR after a parity error in bank 6");
+    ring_expect(R_ERR_STATUS, ERR_TAG, ERR_TAG, "ERR_STATUS tag parity bit");
+
+    since = cycle;
+    access(1, 0, line_addr(lines[0], 0), 0, r);
+    access(2, 1, line_addr(lines[1], 2), rand128(), r);
+    access(3, 0, line_addr(lines[1], 2), 0, r);
+    access(0, 0, line_addr(spare, 0), 0, r);
+    access(1, 1, line_addr(spare, 1), rand128(), r);
+    if (count_ar(spare, since) != 0)
+      fail("a miss was allocated in a set with a tag parity error");
+    access(2, 0, line_addr(outside, 0), 0, r);
+    if (r.rsp_err)
+      fail("a set without a parity error answered with rsp_err");
+  endtask
+
+  // The mark copy of a write hit writes the bad tag, so the way in error is dirty.
+  task automatic parity_on_mark(ref line_t line);
+    req_rec r;
+    line = fresh_line(7, fresh_set(7));
+    fill_lines('{line}, 0);
+    drain(20000, 100);
+    arm(3, 7);
+    access(0, 1, line_addr(line, 0), rand128(), r);
+    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after the dirty mark's tag write", 30);
+    tagerr_from[setkey_of_line(line)] = cycle;
+    access(1, 0, line_addr(line, 1), 0, r);
+    ring_expect(R_TAG_ERR, 32'hFF, 32'hC0, "TAG_ERR with banks 6 and 7 in error");
+  endtask
+
+  task automatic run();
+    line_t     double_line;
+    line_t     poisoned;
+    line_t     slverr;
+    line_t     bad_write;
+    line_t     parity_lines[$];
+    line_t     spare;
+    line_t     dirty_bad;
+    longint    since;
+    req_rec    r;
+    bit [31:0] value;
+
+    watchdog_cycles = 40000;
+    startup();
+    clear_errors();
+    single_and_double(double_line);
+    l2_errors(poisoned, slverr, bad_write);
+    parity_on_fill(parity_lines, spare);
+    parity_on_mark(dirty_bad);
+
+    // Power cycle: the flush sends bad beats with WUSER, skips the ways in error
+    // and reports the write error; the walk clears the parity errors.
+    drain();
+    since = cycle;
+    ring_read(R_ERR_STATUS, value);
+    forget_line(dirty_bad);
+    power_down(1);
+    if (count_aw(dirty_bad, since) != 0)
+      fail("a dirty way with bad tag parity was written back");
+    if (l2_data({dirty_bad, 2'd0}) != l2_initial({dirty_bad, 2'd0}))
+      fail("the L2 copy of a way with bad tag parity changed");
+    ring_expect(R_ERR_STATUS, ERR_AXI_WRITE, ERR_AXI_WRITE, "ERR_STATUS after BRESP SLVERR");
+    power_up();
+    ring_expect(R_TAG_ERR, 32'hFF, 0, "TAG_ERR after the power-up walk");
+
+    // after the walk every line comes back from the L2
+    access(0, 0, line_addr(double_line, 2), 0, r);
+    if (!r.rsp_err)
+      fail("a written-back double-bit error came back from the L2 as good data");
+    ring_expect(R_ERR_STATUS, ERR_POISON, ERR_POISON, "ERR_STATUS after reading the written-back double error");
+    access(1, 1, line_addr(double_line, 2), rand128(), r);
+    access(2, 0, line_addr(double_line, 2), 0, r);
+    access(3, 0, line_addr(poisoned, 2), 0, r);
+    access(0, 0, line_addr(poisoned, 0), 0, r);
+    access(1, 0, line_addr(bad_write, 1), 0, r);
+    foreach (parity_lines[i])
+      access(i % 4, 0, line_addr(parity_lines[i], 2), 0, r);
+    access(2, 0, line_addr(spare, 1), 0, r);
+    access(3, 0, line_addr(dirty_bad, 0), 0, r);
+    clear_errors();
+    drain();
+  endtask
+
+  initial begin
+    while (!start_flag)
+      @(core_tick);
+    if (test_name == "errors") begin
+      run();
+      test_done = 1;
+    end
+  end
+
+endmodule
