@@ -1,0 +1,27 @@
+# ============================================================================
+# place.tcl : port buffers, repair and detailed placement
+# ============================================================================
+
+read_db $::env(IN)
+source flow/open.tcl
+read_sdc $::env(FLOW_SDC)
+source $::env(KIT_RC)
+set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
+set_dont_use $::env(KIT_DONT_USE)
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+# Legal rows
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(OUT)
+source flow/report.tcl

@@ -1,0 +1,45 @@
+# ============================================================================
+# rpc_bank_power.tcl : taps and the VDD_BANK grid of the bank
+# ============================================================================
+
+read_db $::env(IN)
+
+# Taps
+# Rows are cut one halo around each macro, so no cell sits against one.
+set halo $::env(MACRO_HALO)
+tapcell \
+    -distance $::env(PDN_TAP_DISTANCE) \
+    -tapcell_master $::env(KIT_TAP) \
+    -endcap_master $::env(KIT_TAP) \
+    -halo_width_x $halo \
+    -halo_width_y $halo
+
+# Supply nets
+set power $::env(PDN_POWER)
+set ground $::env(PDN_GROUND)
+add_global_connection -net $power -pin_pattern {^VDD$} -power
+add_global_connection -net $ground -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power -ground $ground
+
+# Standard cell grid
+# M6 straps are the bank's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macro grid
+# The macros' supply pins are M4 bars, reached from the M5 straps above.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells [list $::env(MACRO_DATA) $::env(MACRO_CHECK) $::env(MACRO_TAG)] \
+    -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $::env(OUT)

@@ -1,0 +1,72 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of one level to ASAP7 cells
+# ============================================================================
+
+yosys -import
+
+set top    $::env(SYNTH_TOP)
+set build  $::env(BUILD)
+set libs   $::env(SYNTH_LIBS)
+
+# Cell and macro views
+foreach lib $libs {
+    read_liberty -lib -overwrite $lib
+}
+foreach lib $::env(KIT_MACRO_LIBS) {
+    read_liberty -lib -overwrite $lib
+}
+
+# RTL
+set slang_args [list --top $top -D SYNTHESIS --ignore-assertions]
+foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
+hierarchy -check -top $top
+
+# Generic synthesis
+synth -top $top -flatten -noabc -run :fine
+synth -top $top -flatten -noabc -run fine:check
+chformal -remove
+opt -purge
+
+# Clock gates
+# The test enable is tied low here and joined to scan_en by the scan stage.
+clockgate -pos $::env(KIT_ICG) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_GATE_MIN_FLOPS)
+
+# Register names
+splitnets
+yosys rename -wire -move-to-cell {t:$_*DFF*}
+opt_clean
+
+# Flops
+set dont_use {}
+foreach pattern $::env(KIT_DONT_USE) {
+    lappend dont_use -dont_use $pattern
+}
+dfflibmap -liberty $::env(KIT_SEQ_LIB) {*}$dont_use
+opt
+
+# Logic
+set constraints $build/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $::env(KIT_PORT_BUFFER)"
+puts $file "set_load 3.9"
+close $file
+
+set liberty_args {}
+foreach lib $libs {
+    lappend liberty_args -liberty $lib
+}
+setundef -zero
+abc -D $::env(SYNTH_PERIOD_PS) -constr $constraints {*}$liberty_args {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(KIT_TIE_HI) -locell {*}$::env(KIT_TIE_LO)
+opt_clean -purge
+
+# Reports
+tee -o $build/reports/synth_check.txt check -mapped
+tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

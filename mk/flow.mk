@@ -1,0 +1,225 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement targets of both levels
+# ============================================================================
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -ec
+FLOW_MAKE       := $(MAKE) --no-print-directory -f mk/flow.mk
+FLOW_THREADS    := 8
+
+# Yosys's abc hangs with a long TMPDIR
+export TMPDIR   := /tmp
+
+OPENROAD        := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
+YOSYS           := yosys -q
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+# ----------------------------------------------------------------------------
+# Level targets
+# ----------------------------------------------------------------------------
+
+STAGES := synth floorplan macros pins power scan global place abstract checks report
+
+.PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
+
+$(addprefix bank-,$(STAGES)): bank-%:
+	@$(FLOW_MAKE) LEVEL=rpc_bank $*
+
+$(addprefix top-,$(STAGES)): top-%:
+	@$(FLOW_MAKE) LEVEL=rpc_top $*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-flow check-floorplan check-floorplan-fault ci-early-bank ci-early-top
+
+# Bank through global placement, with the constraint and supply checks
+ci-flow:
+	@$(FLOW_MAKE) LEVEL=rpc_bank global checks
+
+check-floorplan: ci-flow
+	python3 scripts/check_floorplan.py build/rpc_bank/floorplan_facts.json
+
+# The bad case must be caught: every fault it lists has to fail the check
+check-floorplan-fault:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.json > build/check_floorplan_bad.log; then \
+	    cat build/check_floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	fi
+	@grep FAIL build/check_floorplan_bad.log
+	@echo "check_floorplan.py caught the bad floorplan"
+
+ci-early-bank: ci-flow
+	signoff run signoff/rpc_bank.toml --early build/rpc_bank/3_1_global.odb --out build/signoff/rpc_bank.early | tee build/rpc_bank/early.log
+	grep -q '^SIGNOFF PARTIAL' build/rpc_bank/early.log
+
+ci-early-top:
+	@$(FLOW_MAKE) LEVEL=rpc_top synth
+	signoff run signoff/rpc_top.toml --early build/rpc_top/1_synth.v --out build/signoff/rpc_top.early | tee build/rpc_top/early.log
+	grep -q '^SIGNOFF PARTIAL' build/rpc_top/early.log
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+ifneq ($(LEVEL),)
+
+include flow/asap7.mk
+include flow/$(LEVEL).mk
+
+BUILD           := build/$(LEVEL)
+KIT_COPY        := build/kit
+FLOW_SDC        := constraints/$(LEVEL).func.sdc
+
+export LEVEL BUILD FLOW_SDC
+export $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_%,$(.VARIABLES))
+
+# Yosys reads Liberty uncompressed: a run-time copy outside the repository
+SYNTH_LIBS      := $(addprefix $(KIT_COPY)/,$(patsubst %.gz,%,$(notdir $(KIT_LIBS_ss))))
+export SYNTH_LIBS
+
+$(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A stage runs again only when the hash of its inputs and settings changes.
+# stamp: FILES, SETTING PREFIXES
+define stamp
+	@mkdir -p $(@D)
+	$(file >$@.settings,$(foreach v,$(sort $(filter $(2),$(.VARIABLES))),$(v)=$($(v))))
+	@cat $(1) $@.settings | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(basename $(@F)): inputs changed"; fi
+endef
+
+.PHONY: FORCE $(STAGES)
+FORCE:
+
+LOG = $(BUILD)/logs/$(basename $(@F)).log
+
+# Views of a hardened block that this level places, built with the block's
+# own settings: this level's command-line settings are not passed on.
+LEVEL_VIEWS := $(LEVEL_LEFS) $(LEVEL_LIBS_ss) $(LEVEL_LIBS_ff)
+ifneq ($(strip $(LEVEL_VIEWS)),)
+$(LEVEL_VIEWS) &: FORCE
+	@MAKEFLAGS= $(FLOW_MAKE) LEVEL=$(LEVEL_BLOCK) abstract
+endif
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.stamp: FORCE | $(SYNTH_LIBS)
+	$(call stamp,flow/synth.tcl $(SYNTH_FILES) $(SYNTH_LIBS) $(KIT_MACRO_LIBS),KIT_% SYNTH_%)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(YOSYS) -l $(LOG) -c flow/synth.tcl
+	python3 flow/cell_count.py $(BUILD)/reports/synth_stat.txt > $(BUILD)/reports/synth_cells.txt
+	cat $(BUILD)/reports/synth_cells.txt
+
+# Floorplan: die, rows, tracks
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+$(BUILD)/2_1_floorplan.stamp: FORCE | $(BUILD)/1_synth.v $(LEVEL_VIEWS)
+	$(call stamp,$(BUILD)/1_synth.v flow/open.tcl flow/floorplan.tcl $(FLOW_SDC) $(LEVEL_VIEWS),KIT_% FLOOR_% LEVEL_%)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	IN=$(BUILD)/1_synth.v OUT=$@ $(OPENROAD) -log $(LOG) flow/floorplan.tcl
+
+# Macro placement
+macros: $(BUILD)/2_2_macros.odb
+
+$(BUILD)/2_2_macros.stamp: FORCE | $(BUILD)/2_1_floorplan.odb
+	$(call stamp,$(BUILD)/2_1_floorplan.odb flow/$(LEVEL)_macros.py,MACRO_%)
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_2_macros.stamp
+	IN=$(BUILD)/2_1_floorplan.odb OUT=$@ $(OPENROAD_PYTHON) -log $(LOG) flow/$(LEVEL)_macros.py
+
+# Pin placement
+pins: $(BUILD)/2_3_pins.odb
+
+$(BUILD)/2_3_pins.stamp: FORCE | $(BUILD)/2_2_macros.odb
+	$(call stamp,$(BUILD)/2_2_macros.odb flow/pins.py,PIN_%)
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_3_pins.stamp
+	IN=$(BUILD)/2_2_macros.odb OUT=$@ $(OPENROAD_PYTHON) -log $(LOG) flow/pins.py
+
+# Taps and power grid
+power: $(BUILD)/2_4_power.odb
+
+$(BUILD)/2_4_power.stamp: FORCE | $(BUILD)/2_3_pins.odb
+	$(call stamp,$(BUILD)/2_3_pins.odb flow/$(LEVEL)_power.tcl,KIT_% MACRO_% PDN_%)
+
+$(BUILD)/2_4_power.odb: $(BUILD)/2_4_power.stamp
+	IN=$(BUILD)/2_3_pins.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_power.tcl
+
+# Scan replacement
+scan: $(BUILD)/2_5_scan.odb
+
+$(BUILD)/2_5_scan.stamp: FORCE | $(BUILD)/2_4_power.odb
+	$(call stamp,$(BUILD)/2_4_power.odb flow/scan.py,SCAN_%)
+
+$(BUILD)/2_5_scan.odb: $(BUILD)/2_5_scan.stamp
+	IN=$(BUILD)/2_4_power.odb OUT=$@ $(OPENROAD_PYTHON) -log $(LOG) flow/scan.py
+
+# Global placement
+global: $(BUILD)/3_1_global.odb
+
+$(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
+	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl $(FLOW_SDC),KIT_% PLACE_%)
+
+$(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
+	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
+
+# Repair and detailed placement, with the placed timing report
+place: $(BUILD)/3_2_place.odb
+
+$(BUILD)/3_2_place.stamp: FORCE | $(BUILD)/3_1_global.odb
+	$(call stamp,$(BUILD)/3_1_global.odb flow/open.tcl flow/place.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_%)
+
+$(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
+	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
+
+report: $(BUILD)/3_2_place.odb
+	IN=$< $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
+
+# Checks on the globally placed design: constraints, supplies, macros.
+# A constraint that matches nothing shows as a "not found" warning of OpenSTA.
+checks: $(BUILD)/checks.ok
+
+$(BUILD)/checks.stamp: FORCE | $(BUILD)/3_1_global.odb
+	$(call stamp,$(BUILD)/3_1_global.odb flow/checks.tcl flow/facts.py $(wildcard constraints/$(LEVEL).*.sdc),KIT_% MACRO_% PDN_% PIN_% SCAN_% PLACE_%)
+
+$(BUILD)/checks.ok: $(BUILD)/checks.stamp
+	@rm -f $@
+	for mode in func shift; do \
+	    IN=$(BUILD)/3_1_global.odb MODE=$$mode MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
+	        $(OPENROAD) -log $(BUILD)/logs/checks_$$mode.log flow/checks.tcl; \
+	    if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/logs/checks_$$mode.log; then \
+	        echo "$$mode: a constraint matches nothing"; exit 1; \
+	    fi; \
+	done
+	IN=$(BUILD)/3_1_global.odb FLOORPLAN=$(BUILD)/2_1_floorplan.odb OUT=$(BUILD)/floorplan_facts.json \
+	    $(OPENROAD_PYTHON) -log $(BUILD)/logs/facts.log flow/facts.py
+	touch $@
+
+# Abstract views of a placed level, one corner a session
+abstract: $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL)_ff.lib $(BUILD)/abstract/$(LEVEL)_tt.lib
+
+$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
+	@mkdir -p $(@D)
+	IN=$(BUILD)/3_2_place.odb CORNER=ss OUT=$@ LEF=$(BUILD)/abstract/$(LEVEL).lef \
+	    $(OPENROAD) -log $(BUILD)/logs/abstract_ss.log flow/abstract.tcl
+
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
+	@mkdir -p $(@D)
+	IN=$(BUILD)/3_2_place.odb CORNER=$* OUT=$@ $(OPENROAD) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL)_ss.lib
+
+endif
