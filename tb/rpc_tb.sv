@@ -16,18 +16,19 @@ module rpc_tb;
   logic ring_clk;
   real  half_period;
 
-  initial begin
+  // Both clocks start from the run's settings. The ring clock starts at an odd phase,
+  // so the two clocks never line up.
+  task automatic start_clocks();
     clk = 0;
-    wait (half_period > 0.0);
-    forever #(half_period) clk = ~clk;
-  end
-
-  // The ring clock starts at an odd phase, so the two clocks never line up.
-  initial begin
     ring_clk = 0;
-    #3.217;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
+    fork
+      forever #(half_period) clk = ~clk;
+      begin
+        #3.217;
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+    join_none
+  endtask
 
   always @(posedge clk)
     cycle = cycle + 1;
@@ -426,6 +427,7 @@ module rpc_tb;
     // half periods are whole picoseconds
     half_period = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     clk_period_ns = 2.0 * half_period;
+    start_clocks();
     note($sformatf("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns));
     if (!known_test(test_name)) begin
       fail($sformatf("unknown test %s", test_name));

@@ -327,6 +327,8 @@ module rpc_tb_l2
     if (ctl_rst_n !== 1'b1 || !core_ever_reset) begin
       if (core_judged() && (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0))
         fail("AXI master valid high during rst_n");
+      if (core_judged() && (rready !== 1'b0 || bready !== 1'b0))
+        fail("rready or bready high during rst_n");
       clear();
       idle_outputs();
       return;

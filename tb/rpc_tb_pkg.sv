@@ -995,6 +995,32 @@ package rpc_tb_pkg;
         lines.push_back(aw_log[i].line);
   endfunction
 
+  // Four dirty lines of one set with all but one hinted: a miss in the set must write back
+  // that one, and the hinted ones stay.
+  task automatic forced_victim_check(line_t lines[$], int keep, line_t other, string what);
+    line_t  hinted[$];
+    line_t  taken[$];
+    longint since;
+    req_rec r;
+    fill_lines(lines, 1);
+    foreach (lines[i])
+      if (i != keep)
+        hinted.push_back(lines[i]);
+    hint_lines(hinted);
+    drain();
+    since = cycle;
+    access(0, 0, line_addr(other, 0), 0, r);
+    drain();
+    written_back(since, taken);
+    if (taken.size() != 1 || taken[0] != lines[keep])
+      fail($sformatf("%s: the miss wrote back %0d lines, not just the unhinted %h", what, taken.size(), {lines[keep], 6'h0}));
+    foreach (hinted[i])
+      access(i % 4, 0, line_addr(hinted[i], 1), 0, r);
+    foreach (hinted[i])
+      if (count_ar(hinted[i], since) != 0)
+        fail($sformatf("%s: hinted line %h was evicted", what, {hinted[i], 6'h0}));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Reset and power sequences
   // ---------------------------------------------------------------------------

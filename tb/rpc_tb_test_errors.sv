@@ -57,7 +57,7 @@ module rpc_tb_test_errors;
     arm(1, 3);
     inject_next[3] = 1;
     access(2, 1, line_addr(line, 1), rand128(), r);
-    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after a single-bit injection");
+    ring_expect(R_INJECT, 32'h177, 32'h31, "INJECT after a single-bit injection");
     access(3, 0, line_addr(line, 1), 0, r);
     ring_expect(R_CORR_COUNT, 32'hFFFF, 1, "CORR_COUNT after one corrected read");
     access(0, 0, line_addr(line, 1), 0, r);
@@ -72,7 +72,7 @@ module rpc_tb_test_errors;
     arm(2, 3);
     inject_next[3] = 2;
     access(1, 1, line_addr(double_line, 2), rand128(), r);
-    ring_expect(R_INJECT, 32'h100, 0, "INJECT arm after a double-bit injection");
+    ring_expect(R_INJECT, 32'h177, 32'h32, "INJECT after a double-bit injection");
     access(2, 0, line_addr(double_line, 2) | 40'h7, 0, r);
     if (!r.rsp_err)
       fail("a double-bit error was answered without rsp_err");

@@ -45,6 +45,7 @@ module rpc_tb_test_power;
   task automatic run_power();
     line_t     hinted[$];
     line_t     lines[$];
+    bit [5:0]  set;
     req_rec    r;
 
     watchdog_cycles = 40000;
@@ -75,6 +76,10 @@ module rpc_tb_test_power;
     // off: hints are taken and dropped, the ring answers, nothing moves on the L2
     for (int i = 0; i < 8; i++)
       hinted.push_back(pool[i]);
+    set = fresh_set(5);
+    for (int w = 0; w < 4; w++)
+      lines.push_back(fresh_line(5, set));
+    hinted.push_back(lines[2]);
     foreach (hinted[i])
       send_hint(hinted[i]);
     ctl_pwr_bank_good = 0;
@@ -94,6 +99,7 @@ module rpc_tb_test_power;
       end
     join
     note($sformatf("power-up states seen: %p", seen));
+    forced_victim_check(lines, 2, fresh_line(5, set), "line hinted while the banks were off");
 
     // every line is read again from the L2, hinted or not
     traffic(1);
@@ -131,6 +137,9 @@ module rpc_tb_test_power;
   // BIST
   // ---------------------------------------------------------------------------
 
+  line_t walk_lines[$];
+  bit [5:0] walk_set;
+
   task automatic bist_bank(int bank, bit busy);
     bit [31:0] value;
     longint    drained;
@@ -138,6 +147,7 @@ module rpc_tb_test_power;
     longint    requested;
     int        quiet;
     int        waited;
+    int        polls;
     line_t     walk_hint[$];
     requested = cycle;
     ring_write(R_BIST_CTRL, 32'h100 | 32'(bank));
@@ -161,9 +171,17 @@ module rpc_tb_test_power;
     if (busy) begin
       for (int i = 0; i < 6; i++)
         walk_hint.push_back(pool[urange(0, pool.size() - 1)]);
+      walk_hint.push_back(walk_lines[1]);
       foreach (walk_hint[i])
         send_hint(walk_hint[i]);
     end
+    polls = 0;
+    do begin
+      ring_read(R_BIST_RESULT + 8'(bank), value);
+      polls++;
+    end while (!value[17] && !value[16] && polls < 50);
+    if (!value[17] || value[16])
+      fail($sformatf("BIST_RESULT of bank %0d reads %h during the run, expected busy and not done", bank, value));
 
     // ports come back only when the march and the walk are over
     watch_stop = 0;
@@ -206,12 +224,16 @@ module rpc_tb_test_power;
     fill_lines(lines, 1);
 
     // bank 2 under traffic: every accepted write survives the march
+    walk_set = fresh_set(2);
+    for (int w = 0; w < 4; w++)
+      walk_lines.push_back(fresh_line(2, walk_set));
     traffic(1);
     wait_cycles(200);
     bist_bank(2, 1);
     wait_cycles(300);
     traffic(0);
     drain();
+    forced_victim_check(walk_lines, 1, fresh_line(2, walk_set), "line hinted during BIST");
     foreach (lines[i])
       access(i % 4, 0, line_addr(lines[i], i % 4), 0, r);
 

@@ -174,32 +174,10 @@ module rpc_tb_test_queues;
   task automatic forced_victim(int bank, int keep);
     bit [5:0] set;
     line_t    lines[$];
-    line_t    hinted[$];
-    line_t    other;
-    line_t    taken[$];
-    longint   since;
-    req_rec   r;
     set = fresh_set(bank);
     for (int w = 0; w < 4; w++)
       lines.push_back(fresh_line(bank, set));
-    other = fresh_line(bank, set);
-    fill_lines(lines, 1);
-    foreach (lines[i])
-      if (i != keep)
-        hinted.push_back(lines[i]);
-    hint_lines(hinted);
-    drain();
-    since = cycle;
-    access(0, 0, line_addr(other, 0), 0, r);
-    drain();
-    written_back(since, taken);
-    if (taken.size() != 1 || taken[0] != lines[keep])
-      fail($sformatf("with three ways hinted the miss wrote back %0d lines, not the unhinted %h", taken.size(), {lines[keep], 6'h0}));
-    foreach (hinted[i])
-      access(i % 4, 0, line_addr(hinted[i], 1), 0, r);
-    foreach (hinted[i])
-      if (count_ar(hinted[i], since) != 0)
-        fail($sformatf("hinted line %h was evicted", {hinted[i], 6'h0}));
+    forced_victim_check(lines, keep, fresh_line(bank, set), $sformatf("hinted victim choice %0d", keep));
   endtask
 
   // All four hinted: one of them goes, and its hint goes with it.

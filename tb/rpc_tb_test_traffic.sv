@@ -168,7 +168,6 @@ module rpc_tb_test_traffic;
     $display("FIGURE check_writes_per_cycle %0.3f", rate((st_writes - writes0) + 4 * (st_ar - ar0), run_cycles));
     $display("FIGURE tag_reads_per_cycle %0.3f", rate(4 * ((st_reads - reads0) + (st_writes - writes0) + (st_ar - ar0) + (st_hints - hints0)), run_cycles));
     $display("FIGURE tag_writes_per_cycle %0.3f", rate(2 * (st_ar - ar0), run_cycles));
-    $display("FIGURE hit_rate_cycles %0d", run_cycles);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,414 @@
+.. ===========================================================================
+.. testbench.rst : the self-checking testbench of rpc_top
+.. ===========================================================================
+
+==========================
+Ancud-RPC Testbench
+==========================
+
+1 Design
+========
+
+The testbench ``rpc_tb`` drives ``rpc_top`` at its ports and checks every
+response, every L2 transfer and every register read against a reference model
+of its own. It was written from Ancud-RPC Interface, the requirements,
+Ancud-RPC Specification and Ancud-RPC Design Review, without the RTL. It
+never refers to a signal inside the design, uses no DPI, writes no file and
+overrides no parameter, so the same bench runs on the RTL and on the netlists.
+
+Verilator builds it with ``--binary --timing``. Each run is chosen by
+``+test=NAME``, random runs also take ``+seed=N``, and the clock period comes
+from ``+period_ns``, which sign-off appends last. A run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and the number of errors. Every failed
+check prints one ``BENCH FAIL`` line with the cycle and what was expected and
+seen. A rule that a design breaks again and again is reported at its first
+breach and then only counted, so that it hides no other check, and a run stops
+after 20 errors.
+
+The bench is made of the modules in the following table, one per file in
+``tb/``.
+
+======================  ===================================================
+Module                  Function
+======================  ===================================================
+``rpc_tb_pkg``          shared state, reference model of the memory, request
+                        records, random numbers, timed helpers
+``rpc_tb``              clocks, the design as ``dut``, the components, run
+                        selection, the closing flush check and figures
+``rpc_tb_port``         request driver of one port, from a queue or at random
+``rpc_tb_hint``         hint driver and hint queue checks
+``rpc_tb_l2``           AXI4 slave with the L2 memory, latencies and
+                        injected errors, and the AXI rules of the interface
+``rpc_tb_ring``         ring master, with background packets and node checks
+``rpc_tb_scoreboard``   acceptance, responses, order, hit bound, write-back
+                        data and the outputs that must stay quiet
+``rpc_tb_test_*``       directed scenarios, grouped by run
+======================  ===================================================
+
+2 Clocks, sampling and resets
+=============================
+
+``clk`` runs at ``+period_ns`` rounded to whole picoseconds per half period,
+0.944 ns for the specification's 0.9434 ns. ``ring_clk`` runs at 10 ns and
+starts 3.217 ns later, so its edges drift against ``clk`` and never line up.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+The bench drives every input at the falling edge and samples the outputs
+0.1 ns later, so that nothing races the rising edge on RTL or on a netlist
+without delays. A handshake seen then happens at the next rising edge, which
+is the edge the bench records. The ring is driven and sampled in the same way
+on ``ring_clk``.
+
+No output is judged before a reset has acted. The core outputs are judged from
+the eighth rising edge with ``rst_n`` low, the minimum length of Ancud-RPC
+Interface, section 9. From then on, while ``rst_n`` is low, every response
+output, ``req_ready``, ``hint_ready``, the AXI valid signals, ``m_axi_rready``
+and ``m_axi_bready`` must be low. Requests that were accepted before the
+reset are dropped from the model together with the dirty data, so that the L2
+is the truth again. The ring output is judged from the second ``ring_clk``
+edge under ``ring_rst_n``. ``scan_out`` must read zero in every judged cycle.
+
+3 Reference model
+=================
+
+3.1 Memory
+----------
+
+The model keeps the value of every 16-byte beat that a run has touched. The L2
+starts with word w (0 to 3) of the beat at byte address A equal to
+(A/16) x 2654435761 + w x 2246822519, modulo 2\ :sup:`32`, and the model reads
+a beat's first value from the L2 model when the beat is first used, so both
+agree on it.
+
+Each write adds a value to its beat, stamped with its port and the edges of
+its acceptance and response. A value x took effect before a value y for
+certain when x came from the L2, when both came from one port and x was
+accepted first, when x was accepted more than three cycles before y, or when
+x was answered at or before the edge that accepted y. This is the ordering of
+Ancud-RPC Interface, section 3.4: one port in acceptance order, two ports in
+grant order, which can differ from acceptance order by up to three cycles. A
+read may return any value that was not certainly written after it and is not
+certainly overwritten by a value that certainly came before it. A read that
+follows only answered writes settles the beat to the value it returned. The
+random traffic never lets two ports race on a beat with a write, so there the
+model is exact, and the races of the ordering run are checked by this rule.
+
+A value also has a state, given in the following table.
+
+==========  ===================================  ====================================
+State       Origin                               Read answer expected
+==========  ===================================  ====================================
+good        port write, clean L2 beat            the data, ``rsp_err`` low
+poisoned    L2 beat with RUSER or an RRESP       the data as stored, ``rsp_err`` high
+            error, written-back bad beat
+double      port write with ``INJECT`` kind 2    word 0 with two bits inverted, the
+                                                 rest as written, ``rsp_err`` high
+maybe       write that a reset may have caught   good, or double
+            during an ``INJECT`` transfer
+==========  ===================================  ====================================
+
+A tag parity error makes every request to its set expect ``rsp_err`` with zero
+data, and a write to that set leaves no value.
+
+3.2 Write-backs
+---------------
+
+At each AW handshake the model takes, for each beat of the line, the values
+that the write-back may carry: those accepted before the AW that are not
+overwritten by a write answered before it. A W beat must match one of them. A
+good value must arrive with ``m_axi_wuser`` low and its exact data, which is
+also the corrected data of a beat with a single-bit error. A poisoned or
+double value must arrive with ``m_axi_wuser`` high, and the L2 then holds it
+as poisoned with whatever data was sent.
+
+3.3 Flush check
+---------------
+
+Every run ends by draining the ports and raising ``pwr_off_req``. When
+``pwr_off_ack`` rises, no request, read or write may be open, and every beat
+that the run touched must be in the L2 with the model's value and poison
+state. This checks that every dirty line reached the L2, and it is repeated at
+every power-down inside a run.
+
+4 Checks
+========
+
+The checks made in every run are given in the following table, with the rule
+of Ancud-RPC Interface that each one holds the design to.
+
+============================================================  =================
+Check                                                         Interface section
+============================================================  =================
+every accepted request is answered once, on its port, with    2.2, 3.2
+its ``id`` and ``write`` bit, and nothing else is answered
+all response outputs zero while ``rsp_valid`` is low          2.2
+read data and ``rsp_err`` as the model allows, write          3.4, 6
+responses with zero data
+no response earlier than the fifth edge after acceptance      3.3
+a certain hit answered within nine edges, and at exactly      3.3
+the fifth when it won its bank at once
+responses of one port to one line in acceptance order         3.4
+no answer without a fill of the line since the last walk      4, 8
+``req_ready`` low in reset, while ``pwr_off_ack`` is high,    3.2, 8, 9
+for 64 cycles after a reset or power-up starts, and from
+16 cycles after ``pwr_off_req``
+``hint_ready`` low only after 16 hints since the reset        4
+AXI valid and payload held until the handshake                2.4
+AW and AR addresses line-aligned, IDs carry the bank          2.4, 5
+a W beat only behind its AW, ``WLAST`` on the fourth beat     5
+the next AW not before the last W beat of the burst ahead     5
+an AR not before the last W beat of its staging line's        5
+write-back, and not before the B of its line's write-back
+``m_axi_rready`` and ``m_axi_bready`` high from 8 cycles      5
+after ``rst_n`` rises
+no AXI valid while ``pwr_off_ack`` is high                    8
+ring node: empty slots stay empty, responses pass             7.1
+unchanged, other requests lose one hop, hop-0 requests
+return as responses with the written or read data
+``ID`` value, unmapped addresses read zero                    7.1, 7.2
+the flush check of section 3.3                                8
+``scan_out`` zero                                             2.1
+============================================================  =================
+
+5 L2 model
+==========
+
+The L2 model is an AXI4 slave. AR, AW and W ready are each withheld at random
+(10% to 20% of cycles, by run), and W is taken only behind its write address,
+as AXI allows a slave to do. The first R beat follows its AR after 6 to 40
+cycles by default, 8 to 24 in the workload and 20 to 60 in the power run, beats of different IDs interleave at
+random, beats of one ID keep address order, and 15% of cycles carry no beat.
+The B response follows the last W beat after 3 to 30 cycles. A run can give a
+line its own read or write delay, and any beat a RUSER poison flag or an RRESP
+error (SLVERR or DECERR), and any line a BRESP error.
+
+A burst is written to the memory when its fourth beat arrives, with the poison
+flag of each beat from ``m_axi_wuser``, and a good beat clears an RRESP error
+injected at that address. While ``rst_n`` is low the model drops every open
+burst, as ARESETn requires, and a burst cut short never reaches the memory.
+
+6 Hit bound
+===========
+
+A request is a certain hit when its line was filled before the edge that
+accepted it (the edge after the R beat with ``m_axi_rlast``), at most four
+lines of its set have been used since the last walk, no earlier request to the
+line that is not a certain hit is still open, and its set has no tag parity
+error. With four lines or fewer in use, a set always has a free way, so no
+miss can take the line. When a fifth line is first requested, requests to the
+set accepted in the three cycles before lose their status, since that miss can
+be granted ahead of them.
+
+A certain hit must be answered within nine edges. It must be answered at
+exactly the fifth edge when it won its bank at once, which the bench knows
+when no other request to that bank was accepted at the same edge and every
+request to the bank accepted in the three cycles before won at once too.
+
+7 Runs
+======
+
+The runs are listed in the following table, as ``design.json`` gives them to
+sign-off. Every run starts with both resets and the power-up walk and ends with
+the flush check.
+
+==========================  =====================================================
+Run                         Drives and checks
+==========================  =====================================================
+``+test=workload``          fills four full sets of every bank, dirties a
+                            quarter, then for 1,000 cycles every port reads
+                            every cycle, the four ports on four different
+                            banks, every read a certain hit at five edges; then
+                            2,500 cycles of mixed traffic with misses, fills,
+                            write-backs and hints
+``+test=random +seed=N``    random reads and writes from all ports on 128 lines
+                            whose sets hold 4, 5 and 7 lines, random hints,
+                            phases locked on one bank and idle gaps, with
+                            poisoned, SLVERR, DECERR and BRESP-error addresses
+``+test=order``             the cases of Ancud-RPC Interface, section 3.4
+``+test=errors``            ``INJECT`` kinds 0 to 3, ``CORR_COUNT``,
+                            ``ERR_STATUS``, ``ERR_ADDR_*``, ``TAG_ERR``, poison
+                            and AXI errors, a power cycle with bad beats
+``+test=power``             power-down in mid traffic with misses open, the off
+                            state, ``pwr_bank_good`` low, both orders of the
+                            power-up inputs, ``STATUS`` states, an idle cycle
+``+test=bist``              BIST of bank 2 under traffic, then of every other
+                            bank, through ``BIST_CTRL`` and ``BIST_RESULT``
+``+test=reset_core``        ``rst_n`` in mid traffic, with writes and reads open
+                            on the L2, at 8 cycles and longer; ``rst_n`` in each
+                            cycle of ``INJECT``, ``STATUS`` and ``BIST_CTRL``
+                            transfers
+``+test=reset_ring``        ``ring_rst_n`` in mid traffic at 4 ring cycles, a
+                            write in the first ring cycle after it, full-rate
+                            hits across it, and in each half ring cycle of
+                            ``INJECT`` and ``STATUS`` transfers
+``+test=reset_both``        a start with no reset and noise on every input, then
+                            both resets at their minimum lengths, in mid traffic
+                            three ways of overlap, and across a ``BIST_CTRL``
+                            transfer
+``+test=queues``            held-request queue stop, a slot starved by port
+                            traffic, a full hint queue, 32 dirty marks at once,
+                            misses with dirty victims in every staging line
+``+test=hints``             victim choice with hints, all ways hinted, a hint for
+                            a line not resident, a write hit just before its
+                            eviction, two misses for one way
+==========================  =====================================================
+
+In every run the ports keep their requests up through resets and power
+changes, so each reset and power-up is followed by an access in its first
+cycle, which may not be accepted before ``req_ready`` allows it.
+
+7.1 Ordering run
+----------------
+
+The ordering run covers the rows of Ancud-RPC Interface, section 3.4, as given
+in the following table.
+
+=====================================  ==============================================
+Case                                   Scenario
+=====================================  ==============================================
+one port, one line                     writes and reads on a missing line, then on
+                                       the resident line, in one port
+one port, different lines              a miss held 60 cycles by the L2 and a hit
+                                       behind it, which must pass within the bound
+two ports, one line, same cycle        two writes, a read and a write, on a resident
+                                       and on a missing line; later reads settle it
+two ports, different cycles            writes 1 to 6 cycles apart: free up to three,
+                                       acceptance order beyond
+hit against the fill                   five requests held behind a slow fill, then
+                                       every port on the line for 60 cycles across
+                                       the end of the fill and its replays
+hit against the eviction               a write to the only unhinted line 0 to 5
+                                       cycles after the miss that takes it, dirty and
+                                       clean, with the write-back's B held 40 cycles
+write-back against a re-miss           reads of the evicted line behind its slow B
+hint against victim choice             a hint and a miss in one cycle; the victim
+                                       must be one of the two unhinted lines
+=====================================  ==============================================
+
+It also holds a read of ``tr0`` for lack of a miss entry behind six slow
+misses, then writes the line from ``tr0``, and checks that the read is answered
+first with the old data.
+
+8 Review findings
+=================
+
+Each finding of Ancud-RPC Design Review is exercised by the scenarios in the
+following table.
+
+======  =========================================================  ==============
+Item    Scenario                                                   Run
+======  =========================================================  ==============
+O1      write hit to a clean line 0 to 5 cycles before a miss      hints
+        that can only take that line; the line must be written
+        back
+O2      four misses with dirty victims in one bank at once         queues
+O3      two misses in one set with three ways hinted; two          hints
+        different victims
+O4      a read held for lack of a miss entry, then a write of      order
+        the same port to the line
+O5      three ports stream misses into one bank; an idle port's    queues
+        ``req_ready`` must fall
+L1      BIST under traffic: every accepted write survives; no      bist
+        port ready and no fill from the drain to the end of the
+        walk; hints sent during the run protect nothing
+L2      start with no reset and noise, then both resets; no        reset_both,
+        answer without a fill since the walk                       every run
+L3      ``rst_n`` with write-back bursts and reads open, the L2    reset_core
+        model reset with it
+L4      double-bit error in a dirty line written back with         errors
+        ``m_axi_wuser``, read back poisoned after a power cycle
+L5      ``scan_out`` low with ``test_mode`` low                    every run
+R1      32 write hits to clean lines at once, then evictions in    queues
+        their sets
+R2      write hit to a clean victim racing its invalidation        order, hints
+R3      every port on a line across the end of its fill; later     order
+        requests must be certain hits
+R4      tag parity error on a fill and on a dirty mark copy        errors
+======  =========================================================  ==============
+
+The shift-mode half of L5, with ``test_mode`` high, is outside this bench,
+which holds ``test_mode`` low.
+
+9 Figures
+=========
+
+The figures printed by the runs are given in the following table.
+
+=================================  ================================================
+Figure                             Meaning
+=================================  ================================================
+``hit_bytes_per_cycle``            workload: 16 bytes for each read hit returned
+                                   for a request accepted in the 1,000-cycle window,
+                                   divided by 1,000; the run fails below 64
+``window_start_ns``,               workload: the window in simulated time, for a
+``window_end_ns``                  power analysis over the window alone
+``window_*_per_cycle``             workload: macro accesses per cycle in the window
+``data_reads_per_cycle``, and      workload: macro accesses per cycle over the run
+the same for data writes, check
+reads and writes, tag reads and
+writes
+``cycles``                         every run: ``clk`` cycles simulated
+``requests``, ``certain_hits``,    every run: counts, and the worst latency of a
+``max_hit_latency``                certain hit in edges
+``l2_reads``, ``l2_writes``        every run: AR and AW handshakes
+=================================  ================================================
+
+The macro rates are derived from the ports, since the bench cannot see the
+macros. A read reads one data and one check macro, a write writes one of each,
+whether it hits or is replayed after its fill. Each fill writes four beats to
+both, and each write-back reads four from both. Every request reads the four
+tag macros of its bank in TD, a miss a second time at its replay, and so does
+every hint lookup. Each miss writes its tag twice, once to invalidate the
+victim and once with the fill. Tag writes that copy dirty marks are not seen
+at the ports and are left out.
+
+10 Choices where the interface is open
+======================================
+
+Where Ancud-RPC Interface leaves a point open, the bench takes the choice that
+assumes least, as listed in the following table.
+
+===========================================  ===========================================
+Point                                        Choice
+===========================================  ===========================================
+register bits outside the listed fields      not checked
+reset values of the ring registers           ``ERR_STATUS`` and ``CORR_COUNT`` zero, the
+                                             ``arm`` and ``start`` bits clear; other
+                                             fields and ``ERR_ADDR_*`` not checked
+refresh of status copies                     a register is polled up to 12 times before
+                                             a mismatch counts
+latency of a hint lookup                     victim checks wait 64 idle cycles after the
+                                             last hint is taken
+outputs during a reset                       judged from the eighth edge of ``rst_n``
+                                             and the second of ``ring_rst_n``
+release of the reset synchronizers           ``m_axi_rready`` and ``m_axi_bready`` must be
+                                             high 8 cycles after ``rst_n`` rises; the
+                                             ring may drop a packet for 4 ring cycles
+                                             after ``ring_rst_n`` rises
+"address first" and "one at a time" for      checked on handshakes: no W beat before its
+writes                                       AW, no AW before the last W beat of the
+                                             burst ahead; the same edge is allowed
+"issued only when the last W beat has        no AR handshake before the last W beat of
+been sent"                                   the write-back of its staging line
+AXI IDs in use                               the same ID may be reused; the model keeps
+                                             bursts of one ID in order
+latency of answers that are not hits         at least five edges
+payload word 0                               bits 31:0 of the beat
+data of a bad beat on W                      not checked, only ``m_axi_wuser``
+``ERR_ADDR_LO`` bits 3:0                     not checked
+a tag parity error written by a fill         the request behind that fill already gets
+                                             ``rsp_err`` and zero data
+other ways of a set with a tag parity        written back at power-down like any other
+error                                        dirty line
+lines in use for the hit bound               lines requested in the set since the walk
+walk after BIST                              certain only for the bank under test
+a command caught by a reset during its       either taken once or dropped, and its bit
+transfer                                     reads clear afterwards
+``INJECT`` kinds 1 and 2                     used only on write hits, with no other
+                                             write to that bank in flight
+===========================================  ===========================================
+
+Power-down with ``pwr_off_req`` falling before ``pwr_off_ack``, a power-down
+requested during the power-up walk, a second ``BIST_CTRL`` start during a run
+and ``INJECT`` kinds 4 to 7 are not exercised, because the interface gives no
+outcome for them.
