@@ -133,42 +133,42 @@ every power-down inside a run.
 4 Checks
 ========
 
-The checks made in every run are given in the following table, with the rule
-of Ancud-RPC Interface that each one holds the design to.
+The checks made in every run are given in the following table, with the
+section of Ancud-RPC Interface that states each rule.
 
-============================================================  =================
-Check                                                         Interface section
-============================================================  =================
-every accepted request is answered once, on its port, with    2.2, 3.2
-its ``id`` and ``write`` bit, and nothing else is answered
-all response outputs zero while ``rsp_valid`` is low          2.2
-read data and ``rsp_err`` as the model allows, write          3.4, 6
-responses with zero data
-no response earlier than the fifth edge after acceptance      3.3
-a certain hit answered within nine edges, and at exactly      3.3
-the fifth when it won its bank at once
-responses of one port to one line in acceptance order         3.4
-no answer without a fill of the line since the last walk      4, 8
-``req_ready`` low in reset, while ``pwr_off_ack`` is high,    3.2, 8, 9
-for 64 cycles after a reset or power-up starts, and from
-16 cycles after ``pwr_off_req``
-``hint_ready`` low only after 16 hints since the reset        4
-AXI valid and payload held until the handshake                2.4
-AW and AR addresses line-aligned, IDs carry the bank          2.4, 5
-a W beat only behind its AW, ``WLAST`` on the fourth beat     5
-the next AW not before the last W beat of the burst ahead     5
-an AR not before the last W beat of its staging line's        5
-write-back, and not before the B of its line's write-back
-``m_axi_rready`` and ``m_axi_bready`` high from 8 cycles      5
-after ``rst_n`` rises
-no AXI valid while ``pwr_off_ack`` is high                    8
-ring node: empty slots stay empty, responses pass             7.1
-unchanged, other requests lose one hop, hop-0 requests
-return as responses with the written or read data
-``ID`` value, unmapped addresses read zero                    7.1, 7.2
-the flush check of section 3.3                                8
-``scan_out`` zero                                             2.1
-============================================================  =================
+=========  ==================================================================
+Section    Check
+=========  ==================================================================
+2.2, 3.2   every accepted request is answered once, on its port, with its
+           ``id`` and ``write`` bit, and nothing else is answered
+2.2        all response outputs zero while ``rsp_valid`` is low
+3.4, 6     read data and ``rsp_err`` as the model allows, write responses
+           with zero data
+3.3        no response earlier than the fifth edge after acceptance
+3.3        a certain hit answered within nine edges, and at exactly the fifth
+           when it won its bank at once
+3.4        responses of one port to one line in acceptance order
+4, 8       no answer without a fill of the line since the last walk
+3.2, 8, 9  ``req_ready`` low in reset, while ``pwr_off_ack`` is high, for 64
+           cycles after a reset or power-up starts, and from 16 cycles after
+           ``pwr_off_req``
+4          ``hint_ready`` low only after 16 hints since the reset
+2.4        AXI valid and payload held until the handshake
+2.4, 5     AW and AR addresses line-aligned, IDs carry the bank
+5          a W beat only behind its AW, ``WLAST`` on the fourth beat
+5          the next AW not before the last W beat of the burst ahead
+5          an AR not before the last W beat of its staging line's write-back,
+           and not before the B of its line's write-back
+5          ``m_axi_rready`` and ``m_axi_bready`` high from 8 cycles after
+           ``rst_n`` rises
+8          no AXI valid while ``pwr_off_ack`` is high
+7.1        ring node: empty slots stay empty, responses pass unchanged, other
+           requests lose one hop, hop-0 requests return as responses with the
+           written or read data
+7.1, 7.2   ``ID`` value, unmapped addresses read zero
+8          the flush check of section 3.3
+2.1        ``scan_out`` zero
+=========  ==================================================================
 
 5 L2 model
 ==========
@@ -334,24 +334,32 @@ which holds ``test_mode`` low.
 
 The figures printed by the runs are given in the following table.
 
-=================================  ================================================
-Figure                             Meaning
-=================================  ================================================
-``hit_bytes_per_cycle``            workload: 16 bytes for each read hit returned
-                                   for a request accepted in the 1,000-cycle window,
-                                   divided by 1,000; the run fails below 64
-``window_start_ns``,               workload: the window in simulated time, for a
-``window_end_ns``                  power analysis over the window alone
-``window_*_per_cycle``             workload: macro accesses per cycle in the window
-``data_reads_per_cycle``, and      workload: macro accesses per cycle over the run
-the same for data writes, check
-reads and writes, tag reads and
-writes
-``cycles``                         every run: ``clk`` cycles simulated
-``requests``, ``certain_hits``,    every run: counts, and the worst latency of a
-``max_hit_latency``                certain hit in edges
-``l2_reads``, ``l2_writes``        every run: AR and AW handshakes
-=================================  ================================================
+==========================  ==================================================
+Figure                      Meaning
+==========================  ==================================================
+``hit_bytes_per_cycle``     workload: 16 bytes for each read hit returned for
+                            a request accepted in the 1,000-cycle window,
+                            divided by 1,000; the run fails below 64
+``window_start_ns``         workload: start of the window in simulated time,
+                            for a power analysis over the window alone
+``window_end_ns``           workload: end of the window
+``window_*_per_cycle``      workload: data, check and tag macro reads per
+                            cycle in the window
+``data_reads_per_cycle``    workload: data macro reads per cycle over the run,
+                            from power-up to the end of the mixed traffic
+``data_writes_per_cycle``   workload: data macro writes per cycle, likewise
+``check_*_per_cycle``       workload: check macro reads and writes per cycle,
+                            likewise
+``tag_*_per_cycle``         workload: tag macro reads and writes per cycle,
+                            likewise
+``cycles``                  every run: ``clk`` cycles simulated
+``requests``                every run: requests accepted
+``certain_hits``            every run: requests held to the hit bound
+``max_hit_latency``         every run: the worst latency of a certain hit in
+                            edges
+``l2_reads``                every run: AR handshakes
+``l2_writes``               every run: AW handshakes
+==========================  ==================================================
 
 The macro rates are derived from the ports, since the bench cannot see the
 macros. A read reads one data and one check macro, a write writes one of each,
@@ -368,45 +376,48 @@ at the ports and are left out.
 Where Ancud-RPC Interface leaves a point open, the bench takes the choice that
 assumes least, as listed in the following table.
 
-===========================================  ===========================================
-Point                                        Choice
-===========================================  ===========================================
-register bits outside the listed fields      not checked
-reset values of the ring registers           ``ERR_STATUS`` and ``CORR_COUNT`` zero, the
-                                             ``arm`` and ``start`` bits clear; other
-                                             fields and ``ERR_ADDR_*`` not checked
-refresh of status copies                     a register is polled up to 12 times before
-                                             a mismatch counts
-latency of a hint lookup                     victim checks wait 64 idle cycles after the
-                                             last hint is taken
-outputs during a reset                       judged from the eighth edge of ``rst_n``
-                                             and the second of ``ring_rst_n``
-release of the reset synchronizers           ``m_axi_rready`` and ``m_axi_bready`` must be
-                                             high 8 cycles after ``rst_n`` rises; the
-                                             ring may drop a packet for 4 ring cycles
-                                             after ``ring_rst_n`` rises
-"address first" and "one at a time" for      checked on handshakes: no W beat before its
-writes                                       AW, no AW before the last W beat of the
-                                             burst ahead; the same edge is allowed
-"issued only when the last W beat has        no AR handshake before the last W beat of
-been sent"                                   the write-back of its staging line
-AXI IDs in use                               the same ID may be reused; the model keeps
-                                             bursts of one ID in order
-latency of answers that are not hits         at least five edges
-payload word 0                               bits 31:0 of the beat
-data of a bad beat on W                      not checked, only ``m_axi_wuser``
-``ERR_ADDR_LO`` bits 3:0                     not checked
-a tag parity error written by a fill         the request behind that fill already gets
-                                             ``rsp_err`` and zero data
-other ways of a set with a tag parity        written back at power-down like any other
-error                                        dirty line
-lines in use for the hit bound               lines requested in the set since the walk
-walk after BIST                              certain only for the bank under test
-a command caught by a reset during its       either taken once or dropped, and its bit
-transfer                                     reads clear afterwards
-``INJECT`` kinds 1 and 2                     used only on write hits, with no other
-                                             write to that bank in flight
-===========================================  ===========================================
+==========================  ==================================================
+Point                       Choice
+==========================  ==================================================
+reserved register bits      not checked
+ring register reset values  ``ERR_STATUS`` and ``CORR_COUNT`` zero, the
+                            ``arm`` and ``start`` bits clear; other fields and
+                            ``ERR_ADDR_*`` not checked
+refresh of status copies    a register is polled up to 12 times before a
+                            mismatch counts
+hint lookup latency         victim checks wait 64 idle cycles after the last
+                            hint is taken
+outputs during a reset      judged from the eighth edge of ``rst_n`` and the
+                            second of ``ring_rst_n``
+reset release               ``m_axi_rready`` and ``m_axi_bready`` must be high
+                            8 cycles after ``rst_n`` rises; the ring may drop
+                            a packet for 4 ring cycles after ``ring_rst_n``
+                            rises
+write bursts                "address first" and "one at a time" are checked on
+                            handshakes: no W beat before its AW, no AW before
+                            the last W beat of the burst ahead; the same edge
+                            is allowed
+read after a write-back     "issued only when the last W beat has been sent"
+                            is checked as no AR handshake before the last W
+                            beat of the write-back of its staging line
+AXI IDs in use              the same ID may be reused; the model keeps bursts
+                            of one ID in order
+answers that are not hits   at least five edges after acceptance
+payload word 0              bits 31:0 of the beat
+bad beat on W               its data is not checked, only ``m_axi_wuser``
+``ERR_ADDR_LO`` bits 3:0    not checked
+parity error by a fill      the request behind that fill already gets
+                            ``rsp_err`` and zero data
+other ways of that set      written back at power-down like any other dirty
+                            line
+lines in use                for the hit bound, the lines requested in the set
+                            since the walk
+walk after BIST             certain only for the bank under test
+command caught by a reset   either taken once or dropped, and its bit reads
+                            clear afterwards
+``INJECT`` kinds 1 and 2    used only on write hits, with no other write to
+                            that bank in flight
+==========================  ==================================================
 
 Power-down with ``pwr_off_req`` falling before ``pwr_off_ack``, a power-down
 requested during the power-up walk, a second ``BIST_CTRL`` start during a run
