@@ -102,8 +102,7 @@
   "flow": {
     "config": "flow/rpc_top.mk",
     "sdc": [
-      "constraints/rpc_top.func.sdc",
-      "constraints/rpc_top.shift.sdc"
+      "constraints/rpc_top.func.sdc"
     ]
   },
   "goal": {

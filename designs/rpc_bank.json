@@ -67,8 +67,7 @@
   "flow": {
     "config": "flow/rpc_bank.mk",
     "sdc": [
-      "constraints/rpc_bank.func.sdc",
-      "constraints/rpc_bank.shift.sdc"
+      "constraints/rpc_bank.func.sdc"
     ]
   },
   "goal": null,

@@ -24,6 +24,15 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
+# A hardened block has one configuration, and the netlist readers take no
+# parameters on its instances.
+foreach module $::env(SYNTH_BLACKBOXES) {
+    set text [tee -q -s result.string dump t:$module]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $text] {
+        setparam -unset $name t:$module
+    }
+}
+
 # Generic synthesis
 synth -top $top -flatten -noabc -run :fine
 synth -top $top -flatten -noabc -run fine:check

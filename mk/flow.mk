@@ -74,6 +74,7 @@ KIT_COPY        := build/kit
 FLOW_SDC        := constraints/$(LEVEL).func.sdc
 
 export LEVEL BUILD FLOW_SDC
+$(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 export $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_%,$(.VARIABLES))
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -91,7 +92,6 @@ $(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib
 # A stage runs again only when the hash of its inputs and settings changes.
 # stamp: FILES, SETTING PREFIXES
 define stamp
-	@mkdir -p $(@D)
 	$(file >$@.settings,$(foreach v,$(sort $(filter $(2),$(.VARIABLES))),$(v)=$($(v))))
 	@cat $(1) $@.settings | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(basename $(@F)): inputs changed"; fi
