@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module rpc_bank #(
-  parameter int STAGING_LINES = 2
+  parameter int STAGING_LINES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -78,6 +78,7 @@ module rpc_bank #(
   output logic         sts_inject_done,
   output logic [2:0]   sts_corr,
   output logic         sts_err_valid,
+  output logic         sts_err_poison,
   output logic [24:0]  sts_err_tag,
   output logic [5:0]   sts_err_set,
   output logic [1:0]   sts_err_beat,
@@ -118,7 +119,7 @@ module rpc_bank #(
   logic [2:0]   line_lru;
   logic         touch;
   logic [1:0]   touch_way;
-  logic         mark_set;
+  logic [3:0]   mark_set;
   logic         hint_set;
   logic         hint_clear;
   logic [3:0]   clear_mark;
@@ -130,7 +131,8 @@ module rpc_bank #(
   logic         enqueue;
   logic [3:0]   enqueue_attach;
   logic         held_finish;
-  logic         held_retry;
+  logic         stop_enqueue;
+  logic         stop_finish;
   logic         held_attach;
   logic [3:0]   held_attached;
   logic         replay_next;
@@ -159,7 +161,6 @@ module rpc_bank #(
   logic         alloc_flush;
   logic [1:0]   alloc_way;
   logic [3:0]   alloc_one;
-  logic [1:0]   alloc_owner;
   logic         victim_write;
   logic [3:0]   op_inval;
   logic [3:0]   op_evict;
@@ -169,6 +170,8 @@ module rpc_bank #(
   logic [1:0]   entry_beat         [4];
   logic [1:0]   entry_stage        [4];
   logic [24:0]  entry_tag          [4];
+  logic [3:0]   entry_tag_parity;
+  logic [24:0]  alloc_victim_tag;
   logic         entry_write        [4];
   logic [1:0]   entry_request_beat [4];
   logic [127:0] entry_wdata        [4];
@@ -258,7 +261,9 @@ module rpc_bank #(
   logic [127:0] replay_wdata;
   logic [5:0]   maint_address;
 
-  // A replay runs only on a grant that frees its own port's response slot
+  // A replay runs only on a grant that frees its own port's response slot.
+  // A replay grant for another port is not used, so the tag address can
+  // select on slot_grant_replay alone.
   assign use_replay = slot_grant && slot_grant_replay && replay_valid && (slot_grant_port == replay_port);
 
   assign replay_write = replay_own ? entry_write[replay_index[1:0]] : held_write;
@@ -270,9 +275,9 @@ module rpc_bank #(
   assign replay_wdata = replay_own ? entry_wdata[replay_index[1:0]] : held_wdata;
 
   // Tag macro pins
-  assign maint_address = use_replay ? replay_set : (bist_active ? bist_address[5:0] : op_set);
+  assign maint_address = slot_grant_replay ? replay_set : (bist_active ? bist_address[5:0] : op_set);
   assign tag_address = req_valid ? req_set : maint_address;
-  assign tag_enable = req_valid || use_replay || (use_op && op_tag_enable) || bist_tag_enable;
+  assign tag_enable = req_valid || (slot_grant && slot_grant_replay) || (use_op && op_tag_enable) || bist_tag_enable;
   assign tag_write = (use_op ? op_tag_write : 4'b0000) | {4{bist_write && bist_tag_enable}};
   assign tag_wdata = bist_active ? bist_pattern[27:0] : op_tag_word;
 
@@ -375,18 +380,22 @@ module rpc_bank #(
   logic [3:0]   match;
   logic         hit;
   logic [1:0]   hit_way;
-  logic [3:0]   hit_one;
   logic [3:0]   line_dirty;
   logic         access;
   logic         tag_read_access;
   logic         pending;
   logic         served;
+  logic         hit_taken;
+  logic         alloc_touch;
   logic         hit_served;
   logic         write_hit;
   logic         miss_open;
   logic         resources;
   logic         victim_found;
   logic [1:0]   victim_way;
+  logic [3:0]   victim_choice;
+  logic [3:0]   alloc_choice;
+  logic         alloc_fast;
   logic [3:0]   flush_ways;
   logic         flush_found;
   logic [1:0]   flush_way;
@@ -407,7 +416,6 @@ module rpc_bank #(
   assign set_error = |parity_bad;
   assign hit = |match;
   assign hit_way = {match[3] | match[2], match[3] | match[1]};
-  assign hit_one = 4'b0001 << hit_way;
   assign line_dirty = tag_dirty | line_mark;
 
   // Outcome of an access
@@ -430,42 +438,77 @@ module rpc_bank #(
     .reserved (reserved),
     .lru      (line_lru),
     .found    (victim_found),
-    .way      (victim_way)
+    .way      (victim_way),
+    .choice   (victim_choice)
   );
 
-  assign alloc_miss = miss_open && (td_req_q || td_held_q) && !(|line_match) && resources && victim_found;
+  // A miss entry is taken without waiting for the parity check. If the set
+  // is in error, the access is answered with an error in stage E and the
+  // entry frees itself in NEW.
+  assign alloc_fast = access && !pending && !hit && (td_req_q || td_held_q) && !(|line_match) && resources && victim_found;
+  assign alloc_miss = alloc_fast && !set_error;
+
+  // Per-line flops and the victim-dirty flag skip the parity check, which
+  // is the deepest term of TD. A set with a tag parity error is never
+  // allocated, copied or flushed, so an update there has no effect.
+  assign hit_taken = access && !pending && hit;
+  assign alloc_touch = access && !pending && !hit && (td_req_q || td_held_q) && !(|line_match) && resources && victim_found;
 
   // Flush scan of one set
-  assign flush_ways = tag_valid & line_dirty & ~reserved & {4{!set_error}};
+  //
+  // A set in error is passed over. A flush entry taken there frees itself
+  // in NEW like a miss entry.
+  logic [3:0] flush_choice;
+
+  assign flush_ways = tag_valid & line_dirty & ~reserved;
   assign flush_found = |flush_ways;
   assign flush_way = flush_ways[0] ? 2'd0 : (flush_ways[1] ? 2'd1 : (flush_ways[2] ? 2'd2 : 2'd3));
+  assign flush_choice[0] = flush_ways[0];
+  assign flush_choice[1] = flush_ways[1] && !flush_ways[0];
+  assign flush_choice[2] = flush_ways[2] && !(|flush_ways[1:0]);
+  assign flush_choice[3] = flush_ways[3] && !(|flush_ways[2:0]);
   assign alloc_flush = td_flush_q && flush_found && resources;
-  assign flush_advance = !flush_found;
+  assign flush_advance = !flush_found || set_error;
 
-  assign alloc = alloc_miss || alloc_flush;
+  assign alloc = alloc_fast || alloc_flush;
   assign alloc_way = td_flush_q ? flush_way : victim_way;
-  assign alloc_owner = {alloc_one[3] | alloc_one[2], alloc_one[3] | alloc_one[1]};
+  assign alloc_choice = td_flush_q ? flush_choice : victim_choice;
+
+  always_comb begin
+    alloc_victim_tag = '0;
+    for (int way = 0; way < 4; way++) begin
+      alloc_victim_tag = alloc_victim_tag | (tag_read[way][24:0] & {25{alloc_choice[way]}});
+    end
+  end
 
   // Held queue and miss entry updates
-  assign enqueue = td_req_q && (pending || (miss_open && !alloc_miss));
+  assign enqueue = td_req_q && (pending || (miss_open && !alloc_fast));
   assign enqueue_attach = line_match;
   assign held_finish = td_held_q && (served || alloc_miss);
-  assign held_retry = td_held_q && !(served || alloc_miss);
+
+  // The stop counts the queue without the parity check. It takes an enqueue
+  // that a set in error would answer instead, and misses a finish that only
+  // the error brings, so it can only rise early.
+  assign stop_enqueue = td_req_q && (pending || (!hit && !alloc_fast));
+  assign stop_finish = td_held_q && !pending && (hit || alloc_fast);
   assign held_attach = alloc_miss;
-  assign victim_write = write_hit && victim_open[hit_way];
+  assign victim_write = access && !pending && td_write_q;
 
   // Per-line flop updates
-  assign touch = hit_served || alloc_miss;
-  assign touch_way = hit_served ? hit_way : victim_way;
-  assign mark_set = write_hit && !victim_open[hit_way] && !line_dirty[hit_way];
-  assign hint_clear = hit_served;
+  assign touch = hit_taken || alloc_touch;
+  assign touch_way = hit ? hit_way : victim_way;
+  assign mark_set = (hit_taken && td_write_q) ? (match & ~victim_open & ~line_dirty) : 4'b0000;
+  assign hint_clear = hit_taken;
   assign hint_set = td_hint_q && hit && !set_error;
 
   // Mark copy capture from a hit in a set without error
+  //
+  // The way is chosen from the tag words alone. It is the marked way, or
+  // the way that this write hit marks now.
   logic [3:0] copy_ways;
 
-  assign copy_ways = tag_valid & ~reserved & (line_mark | (mark_set ? hit_one : 4'b0000));
-  assign copy_capture = hit_served && (|copy_ways) && !copy_valid;
+  assign copy_ways = tag_valid & ~reserved & (line_mark | (match & ~tag_dirty & {4{td_write_q}}));
+  assign copy_capture = hit_taken && (|copy_ways) && !copy_valid;
   assign copy_way = copy_ways[0] ? 2'd0 : (copy_ways[1] ? 2'd1 : (copy_ways[2] ? 2'd2 : 2'd3));
 
   // Data and check macros of one way
@@ -527,15 +570,21 @@ module rpc_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (served || td_evict_q || read_first) begin
-      e_write_q <= td_write_q;
-      e_port_q <= td_port_q;
-      e_id_q <= td_id_q;
-      e_tag_q <= td_tag_q;
-      e_set_q <= td_set_q;
-      e_beat_q <= td_beat_q;
-      e_stage_q <= td_stage_q;
-      e_way_q <= access ? match : (4'b0001 << td_way_q);
+    e_write_q <= td_write_q;
+    e_port_q <= td_port_q;
+    e_id_q <= td_id_q;
+    e_tag_q <= td_tag_q;
+    e_set_q <= td_set_q;
+    e_beat_q <= td_beat_q;
+    e_stage_q <= td_stage_q;
+    e_way_q <= access ? match : (4'b0001 << td_way_q);
+  end
+
+  // An own replay always finds its line, which its entry filled and still
+  // reserves, so its entry leaves OWN without waiting for the compare.
+  always_ff @(posedge clk) begin
+    if (rst_n && td_own_q) begin
+      assert (served) else $error("own replay of a miss entry not answered");
     end
   end
 
@@ -556,7 +605,7 @@ module rpc_bank #(
   logic [31:0]  way_check;
   logic [127:0] corrected;
   logic [3:0]   single;
-  logic [3:0]   double;
+  logic [3:0]   uncorrectable;
   logic         poisoned;
   logic         bad;
   logic [2:0]   corrected_count;
@@ -573,18 +622,21 @@ module rpc_bank #(
 
   for (genvar word = 0; word < 4; word++) begin : g_decode
     rpc_secded_dec u_decode (
-      .data      (way_data[32 * word +: 32]),
-      .field     (way_check[7 * word +: 7]),
-      .corrected (corrected[32 * word +: 32]),
-      .single    (single[word]),
-      .double    (double[word])
+      .data         (way_data[32 * word +: 32]),
+      .field        (way_check[7 * word +: 7]),
+      .corrected    (corrected[32 * word +: 32]),
+      .single_error (single[word]),
+      .double_error (uncorrectable[word])
     );
   end
 
   // Poison is set when two or more of its four copies are set
   assign poisoned = (way_check[28] & way_check[29]) | (way_check[28] & way_check[30]) | (way_check[28] & way_check[31]) | (way_check[29] & way_check[30]) | (way_check[29] & way_check[31]) | (way_check[30] & way_check[31]);
-  assign bad = (|double) || poisoned;
-  assign corrected_count = 3'(single[0]) + 3'(single[1]) + 3'(single[2]) + 3'(single[3]);
+  assign bad = (|uncorrectable) || poisoned;
+  // Count of corrected words, written out as a four-input count
+  assign corrected_count[0] = single[0] ^ single[1] ^ single[2] ^ single[3];
+  assign corrected_count[1] = ((single[0] & single[1]) ^ (single[2] & single[3])) ^ ((single[0] ^ single[1]) & (single[2] ^ single[3]));
+  assign corrected_count[2] = &single;
 
   assign evict_write = e_evict_q;
   assign evict_data = corrected;
@@ -601,6 +653,7 @@ module rpc_bank #(
       rsp_err <= 1'b0;
       sts_corr <= '0;
       sts_err_valid <= 1'b0;
+      sts_err_poison <= 1'b0;
     end else begin
       rsp_valid <= e_response_q;
       rsp_port <= e_response_q ? e_port_q : 2'd0;
@@ -610,6 +663,7 @@ module rpc_bank #(
       rsp_err <= e_error_q || (e_read_q && bad);
       sts_corr <= e_read_q ? corrected_count : 3'd0;
       sts_err_valid <= e_read_q && bad;
+      sts_err_poison <= e_read_q && poisoned;
     end
   end
 
@@ -669,7 +723,7 @@ module rpc_bank #(
 
   assign inject_armed = inject_arm_q && !inject_used_q && !sts_inject_done;
   assign inject_data = inject_armed && ((inject_kind_q == 2'd1) || (inject_kind_q == 2'd2));
-  assign inject_tag = inject_armed && (inject_kind_q == 2'd3) && !inject_tag_done;
+  assign inject_tag = inject_armed && (inject_kind_q == 2'd3);
   assign inject_done = (inject_armed && (inject_kind_q == 2'd0)) || (inject_data && write_hit) || inject_tag_done;
 
   // ==========================================================================
@@ -678,6 +732,7 @@ module rpc_bank #(
 
   rpc_bank_lines u_lines (
     .clk            (clk),
+    .rst_n          (rst_n),
     .read_set       (td_set_q),
     .mark           (line_mark),
     .hint           (line_hint),
@@ -685,7 +740,6 @@ module rpc_bank #(
     .touch          (touch),
     .touch_way      (touch_way),
     .mark_set       (mark_set),
-    .mark_way       (hit_way),
     .hint_set       (hint_set),
     .hint_set_way   (hit_way),
     .hint_clear     (hint_clear),
@@ -703,6 +757,8 @@ module rpc_bank #(
     .lookup_set      (td_set_q),
     .lookup_match    (held_match),
     .enqueue         (enqueue),
+    .stop_enqueue    (stop_enqueue),
+    .stop_finish     (stop_finish),
     .enqueue_write   (td_write_q),
     .enqueue_port    (td_port_q),
     .enqueue_id      (td_id_q),
@@ -710,7 +766,7 @@ module rpc_bank #(
     .enqueue_wdata   (td_wdata_q),
     .enqueue_attach  (enqueue_attach),
     .finish          (held_finish),
-    .retry           (held_retry),
+    .outcome         (td_held_q),
     .outcome_index   (td_index_q),
     .attach          (held_attach),
     .attach_entry    (alloc_one),
@@ -749,11 +805,12 @@ module rpc_bank #(
     .victim_open        (victim_open),
     .free_any           (entry_free),
     .alloc              (alloc),
-    .alloc_flush        (alloc_flush),
+    .alloc_flush        (td_flush_q),
+    .alloc_error        (set_error),
     .alloc_way          (alloc_way),
-    .alloc_victim_valid (tag_valid[alloc_way]),
-    .alloc_victim_dirty (tag_valid[alloc_way] && line_dirty[alloc_way]),
-    .alloc_victim_tag   (tag_read[alloc_way][24:0]),
+    .alloc_victim_valid (|(alloc_choice & tag_valid)),
+    .alloc_victim_dirty (|(alloc_choice & tag_valid & line_dirty)),
+    .alloc_victim_tag   (alloc_victim_tag),
     .alloc_stage        (stage_free_index),
     .alloc_write        (td_write_q),
     .alloc_port         (td_port_q),
@@ -762,7 +819,7 @@ module rpc_bank #(
     .alloc_wdata        (td_wdata_q),
     .alloc_one          (alloc_one),
     .victim_write       (victim_write),
-    .victim_write_way   (hit_way),
+    .victim_write_match (match),
     .op_inval           (op_inval),
     .op_evict           (op_evict),
     .op_fill            (op_fill),
@@ -771,6 +828,7 @@ module rpc_bank #(
     .entry_beat         (entry_beat),
     .entry_stage        (entry_stage),
     .entry_tag          (entry_tag),
+    .entry_tag_parity   (entry_tag_parity),
     .entry_write        (entry_write),
     .entry_request_beat (entry_request_beat),
     .entry_wdata        (entry_wdata),
@@ -788,13 +846,12 @@ module rpc_bank #(
     .own_id             (own_id),
     .own_start          (use_replay && replay_own),
     .own_start_entry    (replay_index[1:0]),
-    .own_finish         (td_own_q && served),
-    .own_retry          (td_own_q && !served),
+    .own_done           (td_own_q),
     .own_outcome_entry  (td_entry_q),
     .replaying          (entry_replaying),
     .stopping           (entry_stopping),
     .held_attached      (held_attached),
-    .attach_now         (enqueue ? enqueue_attach : 4'b0000),
+    .lookup_request     (td_req_q),
     .fill_count         (fill_count),
     .wb_record_valid    (record_valid),
     .wb_record_tag      (record_line_tag),
@@ -821,7 +878,6 @@ module rpc_bank #(
     .free_any           (stage_free),
     .free_index         (stage_free_index),
     .alloc              (alloc),
-    .alloc_owner        (alloc_owner),
     .release_lines      (release_lines),
     .record             (record),
     .record_stage       (record_stage),
@@ -836,17 +892,15 @@ module rpc_bank #(
     .fill_stage         (fill_stage),
     .fill_data          (fill_data),
     .fill_poison        (fill_poison),
-    .entry_write        (entry_write),
-    .entry_request_beat (entry_request_beat),
-    .entry_wdata        (entry_wdata),
     .fill_count         (fill_count),
     .evict              (evict_write),
     .evict_stage        (e_stage_q),
     .evict_beat         (e_beat_q),
     .evict_data         (evict_data),
     .evict_poison       (evict_poison),
-    .read_stage         (op_stage),
-    .read_beat          (op_beat),
+    .fill_read          (use_op && op_fill_s),
+    .fill_read_stage    (op_stage),
+    .fill_read_beat     (op_beat),
     .read_data          (stage_read_data),
     .read_poison        (stage_read_poison),
     .wb_request         (wb_request),
@@ -892,20 +946,22 @@ module rpc_bank #(
     .entry_beat           (entry_beat),
     .entry_stage          (entry_stage),
     .entry_tag            (entry_tag),
+    .entry_tag_parity     (entry_tag_parity),
     .entry_write          (entry_write),
     .entries_busy         (entries_busy),
     .stages_busy          (stages_busy),
     .copy_capture         (copy_capture),
     .copy_set_in          (td_set_q),
     .copy_way_in          (copy_way),
-    .copy_tag_in          (tag_read[copy_way][24:0]),
+    .copy_word_in         (tag_read[copy_way]),
+    .copy_error_in        (set_error),
     .copy_valid           (copy_valid),
     .flush_result         (td_flush_q),
     .flush_advance        (flush_advance),
     .inject_tag           (inject_tag),
     .inject_tag_done      (inject_tag_done),
     .slot_grant           (slot_grant),
-    .use_replay           (use_replay),
+    .slot_grant_replay    (slot_grant_replay),
     .use_op               (use_op),
     .candidate_next_valid (op_next),
     .op_fill_s            (op_fill_s),

@@ -95,10 +95,14 @@ module rpc_bank_bist (
     end
   end
 
-  // Compare in the cycle after each read
+  // Compare in the cycle after each read, against the pattern rebuilt from
+  // the three bits that shape it
   logic         compare_q;
   logic         tag_compare_q;
-  logic [127:0] expect_q;
+  logic         inverse_q;
+  logic         checker_q;
+  logic         odd_q;
+  logic [127:0] expected;
   logic [11:0]  mismatch;
 
   always_ff @(posedge clk) begin
@@ -112,14 +116,20 @@ module rpc_bank_bist (
   end
 
   always_ff @(posedge clk) begin
-    if (active_q && read_op) expect_q <= pattern;
+    if (active_q && read_op) begin
+      inverse_q <= inverse;
+      checker_q <= pass_q;
+      odd_q <= address_q[0];
+    end
   end
+
+  assign expected = (checker_q ? ({64{2'b10}} ^ {128{odd_q}}) : 128'd0) ^ {128{inverse_q}};
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      mismatch[3 * way] = compare_q && (data_read[way] != expect_q);
-      mismatch[3 * way + 1] = compare_q && (check_read[way] != expect_q[31:0]);
-      mismatch[3 * way + 2] = tag_compare_q && (tag_read[way] != expect_q[27:0]);
+      mismatch[3 * way] = compare_q && (data_read[way] != expected);
+      mismatch[3 * way + 1] = compare_q && (check_read[way] != expected[31:0]);
+      mismatch[3 * way + 2] = tag_compare_q && (tag_read[way] != expected[27:0]);
     end
   end
 

@@ -13,6 +13,8 @@ module rpc_bank_held (
 
   // Enqueue of a new request at the end of TD
   input  logic         enqueue,
+  input  logic         stop_enqueue,
+  input  logic         stop_finish,
   input  logic         enqueue_write,
   input  logic [1:0]   enqueue_port,
   input  logic [5:0]   enqueue_id,
@@ -22,7 +24,7 @@ module rpc_bank_held (
 
   // Outcome of a replay at the end of TD
   input  logic         finish,
-  input  logic         retry,
+  input  logic         outcome,
   input  logic [2:0]   outcome_index,
   input  logic         attach,
   input  logic [3:0]   attach_entry,
@@ -78,7 +80,6 @@ module rpc_bank_held (
   logic [DEPTH-1:0] start_one;
   logic [DEPTH-1:0] eligible;
   logic [3:0]       count;
-  logic [3:0]       count_next;
 
   // Line lookup
   always_comb begin
@@ -115,25 +116,30 @@ module rpc_bank_held (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_q <= '0;
-    end else if (start || finish || retry || enqueue) begin
-      flight_q <= (flight_q & ~load & ~((finish || retry) ? outcome_one : '0)) | start_one;
+    end else if (start || outcome) begin
+      flight_q <= (flight_q & ~(outcome ? outcome_one : '0)) | start_one;
     end
   end
 
   // Older entries of the same line, and the attached miss entry
+  //
+  // The free entry that the next enqueue takes loads its fields in every
+  // cycle, so only its valid bit waits for the enqueue decision of TD. An
+  // older entry stops counting once its valid bit falls, and its bit is
+  // cleared everywhere before its slot is used again.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (load[entry]) begin
+      if (free_one[entry]) begin
         older_q[entry] <= lookup_match;
-      end else if (finish) begin
-        older_q[entry] <= older_q[entry] & ~finish_one;
+      end else if (|(older_q[entry] & free_one)) begin
+        older_q[entry] <= older_q[entry] & ~free_one;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (load[entry]) begin
+      if (free_one[entry]) begin
         attach_q[entry] <= enqueue_attach;
       end else if (attach && lookup_match[entry]) begin
         attach_q[entry] <= attach_entry;
@@ -144,7 +150,7 @@ module rpc_bank_held (
   // Request storage
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (load[entry]) begin
+      if (free_one[entry]) begin
         write_q[entry] <= enqueue_write;
         port_q[entry] <= enqueue_port;
         id_q[entry] <= enqueue_id;
@@ -164,7 +170,7 @@ module rpc_bank_held (
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic ready;
       ready = (|attach_q[entry]) ? (|(attach_q[entry] & entry_replaying)) : resources_free;
-      eligible[entry] = valid_q[entry] && !flight_q[entry] && (older_q[entry] == '0) && ready;
+      eligible[entry] = valid_q[entry] && !flight_q[entry] && ((older_q[entry] & valid_q) == '0) && ready;
     end
   end
 
@@ -181,7 +187,8 @@ module rpc_bank_held (
   //
   // Sources 0 to 3 are the miss entries' own requests and 4 to 11 the held
   // entries. The choice is round-robin from the source after the last one
-  // started.
+  // started. It uses registered state only, and after a start the candidate
+  // stays empty for one cycle, so the grant inputs reach only the valid bit.
   logic [SOURCES-1:0] sources;
   logic [SOURCES-1:0] above;
   logic [3:0]         pointer_q;
@@ -196,9 +203,6 @@ module rpc_bank_held (
 
   always_comb begin
     sources = {eligible, own_eligible};
-    if (start) begin
-      sources[started_source] = 1'b0;
-    end
     above = sources & ~((SOURCES'(1) << pointer_q) - SOURCES'(1));
   end
 
@@ -218,7 +222,7 @@ module rpc_bank_held (
     end
   end
 
-  assign candidate_next = pick_valid;
+  assign candidate_next = pick_valid && !start;
   assign pick_own = (pick < 4'd4);
   assign pick_index = pick_own ? {1'b0, pick[1:0]} : 3'(pick - 4'd4);
   assign pick_port = pick_own ? own_port[pick[1:0]] : port_q[pick_index];
@@ -227,7 +231,7 @@ module rpc_bank_held (
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= pick_valid;
+      candidate_valid <= pick_valid && !start;
     end
   end
 
@@ -264,8 +268,10 @@ module rpc_bank_held (
     end
   end
 
-  assign count_next = count + 4'(enqueue) - 4'(finish);
-  assign crowded_next = (count_next >= 4'(THRESHOLD));
+  // Count after this edge of at least THRESHOLD, written out so that the
+  // late enqueue and finish estimates pass two gates only. The two never
+  // come together, because each follows the one access in TD.
+  assign crowded_next = (count >= 4'(THRESHOLD + 1)) || ((count == 4'(THRESHOLD)) && !stop_finish) || ((count == 4'(THRESHOLD - 1)) && stop_enqueue);
   assign occupied = |valid_q;
 
 endmodule

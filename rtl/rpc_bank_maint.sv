@@ -28,6 +28,7 @@ module rpc_bank_maint (
   input  logic [1:0]   entry_beat  [4],
   input  logic [1:0]   entry_stage [4],
   input  logic [24:0]  entry_tag   [4],
+  input  logic [3:0]   entry_tag_parity,
   input  logic         entry_write [4],
   input  logic         entries_busy,
   input  logic         stages_busy,
@@ -36,7 +37,8 @@ module rpc_bank_maint (
   input  logic         copy_capture,
   input  logic [5:0]   copy_set_in,
   input  logic [1:0]   copy_way_in,
-  input  logic [24:0]  copy_tag_in,
+  input  logic [27:0]  copy_word_in,
+  input  logic         copy_error_in,
   output logic         copy_valid,
   input  logic         flush_result,
   input  logic         flush_advance,
@@ -47,7 +49,7 @@ module rpc_bank_maint (
 
   // Slot grant in S
   input  logic         slot_grant,
-  input  logic         use_replay,
+  input  logic         slot_grant_replay,
   output logic         use_op,
   output logic         candidate_next_valid,
   output logic         op_fill_s,
@@ -84,6 +86,8 @@ module rpc_bank_maint (
   logic [5:0]  copy_set_q;
   logic [1:0]  copy_way_q;
   logic [24:0] copy_tag_q;
+  logic        copy_parity_q;
+  logic        copy_error_q;
 
   // Candidate register
   logic        cand_valid_q;
@@ -101,18 +105,16 @@ module rpc_bank_maint (
   logic        consumed_copy;
   logic        consumed_hint;
   logic        consumed_flush;
-  logic [3:0]  consumed_entry;
   logic        copy_reserved;
   logic        hint_take;
 
   assign ctl_any = ctl_walk || ctl_flush || ctl_bist;
-  assign use_op = slot_grant && !use_replay && cand_valid_q;
+  assign use_op = slot_grant && !slot_grant_replay && cand_valid_q;
 
   assign consumed_walk = use_op && cand_walk_q;
   assign consumed_copy = use_op && cand_copy_q;
   assign consumed_hint = use_op && cand_hint_q;
   assign consumed_flush = use_op && cand_flush_q;
-  assign consumed_entry = (use_op && (cand_fill_q || cand_inval_q || cand_evict_q)) ? (4'b0001 << op_entry) : 4'b0000;
 
   // Walk
   always_ff @(posedge clk) begin
@@ -222,20 +224,28 @@ module rpc_bank_maint (
   //
   // A copy whose way has been reserved since is dropped, because the miss
   // entry took the line's dirty state at allocation. Waiting would let the
-  // copy write an old tag over the way's next line.
+  // copy write an old tag over the way's next line. A copy taken in a set
+  // with a tag parity error is dropped too. The capture leaves out the
+  // parity check, which is the deepest term of TD, and the tag's parity is
+  // taken from its stored parity, valid and dirty bits, which a set without
+  // error makes equal.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_q <= 1'b0;
-    end else if (ctl_walk || ctl_bist || copy_capture || consumed_copy || copy_reserved) begin
+    end else if (ctl_walk || ctl_bist || copy_capture || consumed_copy || copy_reserved || copy_error_q) begin
       copy_q <= !ctl_walk && !ctl_bist && copy_capture;
     end
   end
 
+  // The fields load in every cycle in which the register is empty, so that
+  // only copy_q waits for the capture decision.
   always_ff @(posedge clk) begin
-    if (copy_capture) begin
+    if (!copy_q) begin
       copy_set_q <= copy_set_in;
       copy_way_q <= copy_way_in;
-      copy_tag_q <= copy_tag_in;
+      copy_tag_q <= copy_word_in[24:0];
+      copy_parity_q <= ^copy_word_in[27:25];
+      copy_error_q <= copy_error_in;
     end
   end
 
@@ -252,9 +262,11 @@ module rpc_bank_maint (
 
   // Candidate choice
   //
-  // Priority is walk, copy, fill, invalidate, evict, hint, flush. The owner
-  // of the operation granted in this cycle sits out one cycle, except the
-  // walk, which steps to its next set.
+  // Priority is walk, copy, fill, invalidate, evict, hint, flush. The choice
+  // uses registered state only, so the grant inputs reach nothing but the
+  // valid bit: after a grant the candidate stays empty for one cycle, while
+  // the granted operation's owner moves on. The walk alone steps straight
+  // to its next set, which needs only a 6-bit choice on the grant.
   logic [3:0]  avail_fill;
   logic [3:0]  avail_inval;
   logic [3:0]  avail_evict;
@@ -272,16 +284,14 @@ module rpc_bank_maint (
   logic        next_flush;
   logic [1:0]  next_entry;
   logic [3:0]  next_entry_ops;
-  logic [5:0]  walk_set;
 
-  assign avail_walk = walk_q && !(consumed_walk && (walk_set_q == 6'd63));
-  assign walk_set = consumed_walk ? (walk_set_q + 6'd1) : walk_set_q;
-  assign avail_copy = walked_q && copy_q && !copy_reserved && !consumed_copy;
-  assign avail_fill = op_fill & ~consumed_entry;
-  assign avail_inval = op_inval & ~consumed_entry;
-  assign avail_evict = op_evict & ~consumed_entry;
-  assign avail_hint = walked_q && hint_q && !consumed_hint;
-  assign avail_flush = walked_q && scan_q && !scan_wait_q && !consumed_flush;
+  assign avail_walk = walk_q;
+  assign avail_copy = walked_q && copy_q && !copy_reserved;
+  assign avail_fill = op_fill;
+  assign avail_inval = op_inval;
+  assign avail_evict = op_evict;
+  assign avail_hint = walked_q && hint_q;
+  assign avail_flush = walked_q && scan_q && !scan_wait_q;
 
   assign next_entry_ops = (|avail_fill) ? avail_fill : ((|avail_inval) ? avail_inval : avail_evict);
 
@@ -305,7 +315,10 @@ module rpc_bank_maint (
     next_valid = next_walk || next_copy || (|next_entry_ops) || next_hint || next_flush;
   end
 
-  assign candidate_next_valid = next_valid;
+  logic walk_on;
+
+  assign walk_on = consumed_walk && (walk_set_q != 6'd63);
+  assign candidate_next_valid = next_valid && (!use_op || walk_on);
 
   // Candidate fields
   logic [5:0]  next_set;
@@ -313,6 +326,7 @@ module rpc_bank_maint (
   logic [1:0]  next_beat;
   logic        next_last;
   logic [24:0] next_tag;
+  logic        next_parity;
   logic        next_tag_enable;
   logic [3:0]  next_tag_write;
   logic        next_dirty;
@@ -325,6 +339,7 @@ module rpc_bank_maint (
     next_way = entry_way[next_entry];
     next_beat = next_inval ? 2'd0 : entry_beat[next_entry];
     next_tag = entry_tag[next_entry];
+    next_parity = entry_tag_parity[next_entry];
     next_dirty = entry_write[next_entry];
     next_last = next_fill && (entry_beat[next_entry] == 2'd3);
     next_tag_valid = next_last;
@@ -333,7 +348,7 @@ module rpc_bank_maint (
     next_clear_mark = next_tag_write;
     next_clear_hint = next_tag_write;
     if (next_walk) begin
-      next_set = walk_set;
+      next_set = walk_set_q;
       next_tag_enable = 1'b1;
       next_tag_write = 4'b1111;
       next_tag_valid = 1'b0;
@@ -343,6 +358,7 @@ module rpc_bank_maint (
       next_set = copy_set_q;
       next_way = copy_way_q;
       next_tag = copy_tag_q;
+      next_parity = copy_parity_q;
       next_dirty = 1'b1;
       next_tag_valid = 1'b1;
       next_tag_enable = 1'b1;
@@ -363,7 +379,7 @@ module rpc_bank_maint (
     if (!rst_n) begin
       cand_valid_q <= 1'b0;
     end else begin
-      cand_valid_q <= next_valid;
+      cand_valid_q <= candidate_next_valid;
     end
   end
 
@@ -378,7 +394,7 @@ module rpc_bank_maint (
       cand_flush_q <= next_flush;
       cand_inject_q <= inject_tag && next_tag_valid;
       op_entry <= next_entry;
-      op_set <= next_set;
+      op_set <= walk_on ? (walk_set_q + 6'd1) : next_set;
       op_way <= next_way;
       op_beat <= next_beat;
       op_stage <= entry_stage[next_entry];
@@ -388,7 +404,7 @@ module rpc_bank_maint (
       op_tag_word[24:0] <= next_tag_valid ? next_tag : 25'd0;
       op_tag_word[25] <= next_tag_valid;
       op_tag_word[26] <= next_tag_valid && next_dirty;
-      op_tag_word[27] <= next_tag_valid && ((^next_tag) ^ 1'b1 ^ next_dirty ^ inject_tag);
+      op_tag_word[27] <= next_tag_valid && (next_parity ^ 1'b1 ^ next_dirty ^ inject_tag);
       op_clear_mark <= next_clear_mark;
       op_clear_hint <= next_clear_hint;
       op_clear_lru <= next_walk;

@@ -20,6 +20,7 @@ module rpc_bank_miss #(
   // Allocation at the end of TD, for the line looked up
   input  logic         alloc,
   input  logic         alloc_flush,
+  input  logic         alloc_error,
   input  logic [1:0]   alloc_way,
   input  logic         alloc_victim_valid,
   input  logic         alloc_victim_dirty,
@@ -34,7 +35,7 @@ module rpc_bank_miss #(
 
   // Write hit to a victim that is not yet invalidated
   input  logic         victim_write,
-  input  logic [1:0]   victim_write_way,
+  input  logic [3:0]   victim_write_match,
 
   // Operations offered for slots, and the one granted in S
   output logic [3:0]   op_inval,
@@ -45,6 +46,7 @@ module rpc_bank_miss #(
   output logic [1:0]   entry_beat   [4],
   output logic [1:0]   entry_stage  [4],
   output logic [24:0]  entry_tag    [4],
+  output logic [3:0]   entry_tag_parity,
   output logic         entry_write  [4],
   output logic [1:0]   entry_request_beat [4],
   output logic [127:0] entry_wdata  [4],
@@ -66,15 +68,14 @@ module rpc_bank_miss #(
   output logic [5:0]   own_id       [4],
   input  logic         own_start,
   input  logic [1:0]   own_start_entry,
-  input  logic         own_finish,
-  input  logic         own_retry,
+  input  logic         own_done,
   input  logic [1:0]   own_outcome_entry,
   output logic [3:0]   replaying,
   output logic         stopping,
 
   // Held requests attached to each entry
   input  logic [3:0]   held_attached,
-  input  logic [3:0]   attach_now,
+  input  logic         lookup_request,
 
   // Staging lines
   input  logic [2:0]   fill_count   [STAGING_LINES],
@@ -104,16 +105,17 @@ module rpc_bank_miss #(
   localparam int LINE_BITS = (STAGING_LINES > 2) ? 2 : 1;
 
   localparam logic [3:0] FREE   = 4'd0;
-  localparam logic [3:0] INVAL  = 4'd1;
-  localparam logic [3:0] DECIDE = 4'd2;
-  localparam logic [3:0] EVICT  = 4'd3;
-  localparam logic [3:0] WB     = 4'd4;
-  localparam logic [3:0] WBBUSY = 4'd5;
-  localparam logic [3:0] READ   = 4'd6;
-  localparam logic [3:0] ISSUE  = 4'd7;
-  localparam logic [3:0] FILL   = 4'd8;
-  localparam logic [3:0] OWN    = 4'd9;
-  localparam logic [3:0] REPLAY = 4'd10;
+  localparam logic [3:0] NEW    = 4'd1;
+  localparam logic [3:0] INVAL  = 4'd2;
+  localparam logic [3:0] DECIDE = 4'd3;
+  localparam logic [3:0] EVICT  = 4'd4;
+  localparam logic [3:0] WB     = 4'd5;
+  localparam logic [3:0] WBBUSY = 4'd6;
+  localparam logic [3:0] READ   = 4'd7;
+  localparam logic [3:0] ISSUE  = 4'd8;
+  localparam logic [3:0] FILL   = 4'd9;
+  localparam logic [3:0] OWN    = 4'd10;
+  localparam logic [3:0] REPLAY = 4'd11;
 
   logic [3:0]   state_q  [4];
   logic [3:0]   state_d  [4];
@@ -133,6 +135,11 @@ module rpc_bank_miss #(
   logic [127:0] wdata_q  [4];
 
   logic [3:0]   valid;
+  logic [3:0]   free_one;
+  logic         vvalid_q [4];
+  logic [3:0]   error_q;
+  logic [3:0]   parity_q;
+  logic [3:0]   dropped;
   logic [3:0]   consumed;
   logic [3:0]   taken;
   logic [3:0]   finished;
@@ -151,7 +158,8 @@ module rpc_bank_miss #(
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
       valid[entry] = (state_q[entry] != FREE);
-      line_match[entry] = valid[entry] && !flush_q[entry] && (tag_q[entry] == lookup_tag) && (set_q[entry] == lookup_set);
+      dropped[entry] = (state_q[entry] == NEW) && error_q[entry];
+      line_match[entry] = valid[entry] && !dropped[entry] && !flush_q[entry] && (tag_q[entry] == lookup_tag) && (set_q[entry] == lookup_set);
       line_waiting[entry] = line_match[entry] && (state_q[entry] != OWN) && (state_q[entry] != REPLAY);
     end
   end
@@ -163,21 +171,23 @@ module rpc_bank_miss #(
       if (valid[entry] && (set_q[entry] == lookup_set)) begin
         reserved[way_q[entry]] = 1'b1;
       end
-      if ((state_q[entry] == INVAL) && (set_q[entry] == lookup_set)) begin
+      if (((state_q[entry] == INVAL) || (state_q[entry] == NEW)) && (set_q[entry] == lookup_set)) begin
         victim_open[way_q[entry]] = 1'b1;
       end
     end
   end
 
   always_comb begin
-    alloc_one = '0;
+    free_one = '0;
     for (int entry = 3; entry >= 0; entry--) begin
       if (!valid[entry]) begin
-        alloc_one = '0;
-        alloc_one[entry] = alloc;
+        free_one = '0;
+        free_one[entry] = 1'b1;
       end
     end
   end
+
+  assign alloc_one = alloc ? free_one : 4'b0000;
 
   assign free_any = ~(&valid);
   assign busy = |valid;
@@ -193,6 +203,7 @@ module rpc_bank_miss #(
       entry_beat[entry] = beat_q[entry];
       entry_stage[entry] = stage_q[entry];
       entry_tag[entry] = tag_q[entry];
+      entry_tag_parity[entry] = parity_q[entry];
       entry_write[entry] = write_q[entry];
       entry_request_beat[entry] = rbeat_q[entry];
       entry_wdata[entry] = wdata_q[entry];
@@ -269,9 +280,13 @@ module rpc_bank_miss #(
       beat_load[entry] = 1'b0;
       beat_d[entry] = beat_q[entry] + 2'd1;
       case (state_q[entry])
-        FREE: begin
-          if (alloc_one[entry]) begin
-            state_d[entry] = (alloc_flush || alloc_victim_valid) ? INVAL : READ;
+        NEW: begin
+          if (error_q[entry]) begin
+            state_d[entry] = FREE;
+          end else if (flush_q[entry] || vvalid_q[entry]) begin
+            state_d[entry] = INVAL;
+          end else begin
+            state_d[entry] = READ;
           end
         end
         INVAL: begin
@@ -323,12 +338,12 @@ module rpc_bank_miss #(
           end
         end
         OWN: begin
-          if (own_finish && (own_outcome_entry == 2'(entry))) begin
+          if (own_done && (own_outcome_entry == 2'(entry))) begin
             state_d[entry] = REPLAY;
           end
         end
         REPLAY: begin
-          if (!held_attached[entry] && !attach_now[entry]) begin
+          if (!held_attached[entry] && !(lookup_request && line_match[entry])) begin
             state_d[entry] = FREE;
           end
         end
@@ -336,6 +351,11 @@ module rpc_bank_miss #(
           state_d[entry] = FREE;
         end
       endcase
+
+      // Allocation comes last from TD, so it is the final choice
+      if (alloc_one[entry]) begin
+        state_d[entry] = NEW;
+      end
     end
   end
 
@@ -355,11 +375,21 @@ module rpc_bank_miss #(
     end
   end
 
-  // Entry fields, loaded at allocation
+  // Entry fields
+  //
+  // The free entry that the next allocation takes loads its fields in every
+  // cycle, so only its state waits for the allocation decision of TD. That
+  // decision leaves out the tag parity check, the deepest term of TD. NEW
+  // then frees an entry whose set was in error, whose access stage E has
+  // answered with an error, and otherwise picks the first step from the
+  // registered victim.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
-      if (alloc_one[entry]) begin
+      if (free_one[entry]) begin
         flush_q[entry] <= alloc_flush;
+        vvalid_q[entry] <= alloc_victim_valid;
+        error_q[entry] <= alloc_error;
+        parity_q[entry] <= ^lookup_tag;
         tag_q[entry] <= lookup_tag;
         set_q[entry] <= lookup_set;
         way_q[entry] <= alloc_way;
@@ -380,9 +410,9 @@ module rpc_bank_miss #(
   // this flag rather than in a pending mark.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
-      if (alloc_one[entry]) begin
+      if (free_one[entry]) begin
         dirty_q[entry] <= alloc_flush || alloc_victim_dirty;
-      end else if (victim_write && (state_q[entry] == INVAL) && (set_q[entry] == lookup_set) && (way_q[entry] == victim_write_way)) begin
+      end else if (victim_write && victim_write_match[way_q[entry]] && ((state_q[entry] == INVAL) || (state_q[entry] == NEW)) && (set_q[entry] == lookup_set)) begin
         dirty_q[entry] <= 1'b1;
       end
     end
@@ -395,7 +425,7 @@ module rpc_bank_miss #(
         flight_q[entry] <= 1'b0;
       end else if (own_start && (own_start_entry == 2'(entry))) begin
         flight_q[entry] <= 1'b1;
-      end else if ((own_finish || own_retry) && (own_outcome_entry == 2'(entry))) begin
+      end else if (own_done && (own_outcome_entry == 2'(entry))) begin
         flight_q[entry] <= 1'b0;
       end
     end
@@ -419,6 +449,9 @@ module rpc_bank_miss #(
         release_lines[stage_q[entry][LINE_BITS-1:0]] = 1'b1;
       end
       if (finished[entry] && flush_q[entry]) begin
+        release_lines[stage_q[entry][LINE_BITS-1:0]] = 1'b1;
+      end
+      if (dropped[entry]) begin
         release_lines[stage_q[entry][LINE_BITS-1:0]] = 1'b1;
       end
     end

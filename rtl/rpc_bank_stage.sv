@@ -8,11 +8,10 @@ module rpc_bank_stage #(
   input  logic         clk,
   input  logic         rst_n,
 
-  // Allocation at the end of TD, release by the owner
+  // Allocation at the end of TD, release by the miss entry
   output logic         free_any,
   output logic [1:0]   free_index,
   input  logic         alloc,
-  input  logic [1:0]   alloc_owner,
   input  logic [STAGING_LINES-1:0] release_lines,
 
   // Write-back records
@@ -26,14 +25,11 @@ module rpc_bank_stage #(
   output logic [24:0]  record_line_tag [STAGING_LINES],
   output logic [5:0]   record_line_set [STAGING_LINES],
 
-  // Fill beats, with the write beat of a write miss merged in
+  // Fill beats
   input  logic         fill_valid,
   input  logic [1:0]   fill_stage,
   input  logic [127:0] fill_data,
   input  logic         fill_poison,
-  input  logic         entry_write        [4],
-  input  logic [1:0]   entry_request_beat [4],
-  input  logic [127:0] entry_wdata        [4],
   output logic [2:0]   fill_count [STAGING_LINES],
 
   // Eviction beats from stage E
@@ -43,9 +39,10 @@ module rpc_bank_stage #(
   input  logic [127:0] evict_data,
   input  logic         evict_poison,
 
-  // Fill beat for a fill slot in S
-  input  logic [1:0]   read_stage,
-  input  logic [1:0]   read_beat,
+  // One read port: a fill slot in S, else the write-back channel
+  input  logic         fill_read,
+  input  logic [1:0]   fill_read_stage,
+  input  logic [1:0]   fill_read_beat,
   output logic [127:0] read_data,
   output logic         read_poison,
 
@@ -78,7 +75,6 @@ module rpc_bank_stage #(
   logic [127:0] data_q   [STAGING_LINES][4];
   logic [3:0]   poison_q [STAGING_LINES];
   logic [STAGING_LINES-1:0] busy_q;
-  logic [1:0]   owner_q  [STAGING_LINES];
   logic [2:0]   count_q  [STAGING_LINES];
   logic [STAGING_LINES-1:0] record_q;
   logic [24:0]  record_tag_q [STAGING_LINES];
@@ -87,11 +83,7 @@ module rpc_bank_stage #(
   logic [STAGING_LINES-1:0] free;
   logic [STAGING_LINES-1:0] take;
   logic [STAGING_LINES-1:0] filling;
-  logic [1:0]   fill_owner;
   logic [1:0]   fill_beat;
-  logic         merge;
-  logic [127:0] fill_source;
-  logic         fill_source_poison;
 
   // Allocation
   assign free = ~busy_q & ~record_q;
@@ -118,12 +110,6 @@ module rpc_bank_stage #(
       busy_q <= '0;
     end else if (alloc || (|release_lines)) begin
       busy_q <= (busy_q & ~release_lines) | take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int line = 0; line < STAGING_LINES; line++) begin
-      if (take[line]) owner_q[line] <= alloc_owner;
     end
   end
 
@@ -156,11 +142,7 @@ module rpc_bank_stage #(
   // Fill beats
   //
   // Beats of one read arrive in address order, so the count names the beat.
-  assign fill_owner = owner_q[fill_stage[LINE_BITS-1:0]];
   assign fill_beat = count_q[fill_stage[LINE_BITS-1:0]][1:0];
-  assign merge = entry_write[fill_owner] && (entry_request_beat[fill_owner] == fill_beat);
-  assign fill_source = merge ? entry_wdata[fill_owner] : fill_data;
-  assign fill_source_poison = merge ? 1'b0 : fill_poison;
 
   always_comb begin
     filling = '0;
@@ -171,7 +153,7 @@ module rpc_bank_stage #(
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < STAGING_LINES; line++) begin
-      if (take[line]) begin
+      if (free[line]) begin
         count_q[line] <= '0;
       end else if (filling[line]) begin
         count_q[line] <= count_q[line] + 3'd1;
@@ -190,21 +172,20 @@ module rpc_bank_stage #(
         from_fill = filling[line] && (fill_beat == 2'(beat));
         from_evict = evict && (evict_stage == 2'(line)) && (evict_beat == 2'(beat));
         if (from_fill || from_evict) begin
-          data_q[line][beat] <= from_evict ? evict_data : fill_source;
-          poison_q[line][beat] <= from_evict ? evict_poison : fill_source_poison;
+          data_q[line][beat] <= from_evict ? evict_data : fill_data;
+          poison_q[line][beat] <= from_evict ? evict_poison : fill_poison;
         end
       end
     end
   end
 
-  assign read_data = data_q[read_stage[LINE_BITS-1:0]][read_beat];
-  assign read_poison = poison_q[read_stage[LINE_BITS-1:0]][read_beat];
-
   // Write-back channel
   //
-  // The address goes first and the four beats follow in order. The last
+  // The address goes first and the four beats follow in order. The beats
+  // share the read port with fill slots, which take it in S and cannot
+  // wait, so a beat is loaded only in a cycle without a fill slot. The last
   // eviction beat lands in the staging line two cycles after its slot, and
-  // the channel reaches beat 3 no earlier than four cycles after taking the
+  // the channel loads beat 3 no earlier than five cycles after taking the
   // entry, so it never reads a beat before it has landed.
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] ADDRESS = 2'd1;
@@ -212,9 +193,16 @@ module rpc_bank_stage #(
 
   logic [1:0] channel_q;
   logic [1:0] channel_entry_q;
-  logic [1:0] channel_beat_q;
-  logic [1:0] next_beat;
+  logic [1:0] next_q;
+  logic       loaded_q;
   logic       load_beat;
+  logic [1:0] read_stage;
+  logic [1:0] read_beat;
+
+  assign read_stage = fill_read ? fill_read_stage : wb_stage;
+  assign read_beat = fill_read ? fill_read_beat : next_q;
+  assign read_data = data_q[read_stage[LINE_BITS-1:0]][read_beat];
+  assign read_poison = poison_q[read_stage[LINE_BITS-1:0]][read_beat];
 
   always_comb begin
     wb_take_entry = '0;
@@ -226,8 +214,9 @@ module rpc_bank_stage #(
   end
 
   assign wb_take = (channel_q == IDLE) && (|wb_request);
-  assign wb_finish = (channel_q == BEATS) && wb_data_ready && (channel_beat_q == 2'd3);
+  assign wb_finish = wb_data_valid && wb_data_ready && wb_last;
   assign wb_finish_entry = channel_entry_q;
+  assign load_beat = (channel_q == BEATS) && !loaded_q && (!wb_data_valid || wb_data_ready) && !fill_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,23 +253,26 @@ module rpc_bank_stage #(
     end
   end
 
-  assign next_beat = (channel_q == ADDRESS) ? 2'd0 : (channel_beat_q + 2'd1);
-  assign load_beat = ((channel_q == ADDRESS) && wb_ready) || ((channel_q == BEATS) && wb_data_ready && (channel_beat_q != 2'd3));
+  always_ff @(posedge clk) begin
+    if (wb_take || load_beat) begin
+      next_q <= wb_take ? 2'd0 : (next_q + 2'd1);
+      loaded_q <= !wb_take && (next_q == 2'd3);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_data_valid <= 1'b0;
-    end else if (load_beat || wb_finish) begin
+    end else if (load_beat || wb_data_ready) begin
       wb_data_valid <= load_beat;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_beat) begin
-      channel_beat_q <= next_beat;
-      wb_data <= data_q[wb_stage[LINE_BITS-1:0]][next_beat];
-      wb_poison <= poison_q[wb_stage[LINE_BITS-1:0]][next_beat];
-      wb_last <= (next_beat == 2'd3);
+      wb_data <= read_data;
+      wb_poison <= read_poison;
+      wb_last <= (next_q == 2'd3);
     end
   end
 

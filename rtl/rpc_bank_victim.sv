@@ -8,37 +8,44 @@ module rpc_bank_victim (
   input  logic [3:0] reserved,
   input  logic [2:0] lru,
   output logic       found,
-  output logic [1:0] way
+  output logic [1:0] way,
+  output logic [3:0] choice
 );
+
+  // Tree walk over one group of ways, turning away from a side that holds
+  // no way of the group
+  function automatic logic [3:0] walk(input logic [3:0] group, input logic [2:0] state);
+    logic upper;
+    logic lower_way;
+    logic upper_way;
+    upper = state[0] ? (|group[3:2]) : ~(|group[1:0]);
+    lower_way = state[1] ? group[1] : ~group[0];
+    upper_way = state[2] ? group[3] : ~group[2];
+    walk[0] = !upper && !lower_way;
+    walk[1] = !upper && lower_way;
+    walk[2] = upper && !upper_way;
+    walk[3] = upper && upper_way;
+  endfunction
 
   logic [3:0] free;
   logic [3:0] unhinted;
   logic [3:0] unreserved;
-  logic [3:0] group;
-  logic       upper;
-  logic       lower_way;
-  logic       upper_way;
+  logic [3:0] free_choice;
+  logic [3:0] unhinted_choice;
+  logic [3:0] any_choice;
 
   assign unreserved = ~reserved;
   assign free = ~valid & unreserved;
   assign unhinted = valid & ~hint & unreserved;
 
-  always_comb begin
-    if (|free) begin
-      group = free;
-    end else if (|unhinted) begin
-      group = unhinted;
-    end else begin
-      group = unreserved;
-    end
-  end
+  // The three walks run side by side, and the valid bits, which come last
+  // from the tag macros, only pick among them.
+  assign free_choice = walk(free, lru);
+  assign unhinted_choice = walk(unhinted, lru);
+  assign any_choice = walk(unreserved, lru);
 
-  // Tree walk that turns away from a side without a way of the group
-  assign upper = lru[0] ? (|group[3:2]) : ~(|group[1:0]);
-  assign lower_way = lru[1] ? group[1] : ~group[0];
-  assign upper_way = lru[2] ? group[3] : ~group[2];
-
+  assign choice = (|free) ? free_choice : ((|unhinted) ? unhinted_choice : any_choice);
   assign found = |unreserved;
-  assign way = upper ? {1'b1, upper_way} : {1'b0, lower_way};
+  assign way = {choice[3] | choice[2], choice[3] | choice[1]};
 
 endmodule
