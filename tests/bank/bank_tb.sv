@@ -77,6 +77,7 @@ module bank_tb;
   logic         sts_inject_done;
   logic [2:0]   sts_corr;
   logic         sts_err_valid;
+  logic         sts_err_poison;
   logic [24:0]  sts_err_tag;
   logic [5:0]   sts_err_set;
   logic [1:0]   sts_err_beat;
@@ -151,6 +152,7 @@ module bank_tb;
     .sts_inject_done   (sts_inject_done),
     .sts_corr          (sts_corr),
     .sts_err_valid     (sts_err_valid),
+    .sts_err_poison    (sts_err_poison),
     .sts_err_tag       (sts_err_tag),
     .sts_err_set       (sts_err_set),
     .sts_err_beat      (sts_err_beat),
@@ -521,9 +523,13 @@ module bank_tb;
     clocks(4);
   endtask
 
+  int walk_cycles = 0;
+
   task automatic walk();
+    walk_cycles = cycle;
     pulse(ctl_walk);
     wait_for(sts_walk_done, 400, "walk");
+    walk_cycles = cycle - walk_cycles;
   endtask
 
   task automatic flush();
@@ -711,7 +717,7 @@ module bank_tb;
     push(1, 1'b0, 25'd40, 6'd6, 2'd0, '0);
     clocks(6);
     way = dut.u_miss.way_q[0];
-    if (dut.u_miss.state_q[0] != 4'd1) fail("miss entry not waiting in INVAL");
+    if (dut.u_miss.state_q[0] != 4'd2) fail("miss entry not waiting in INVAL");
     value = random_beat();
     begin
       logic [24:0] victim_tag;
@@ -787,6 +793,7 @@ module bank_tb;
       access(2, 1'b0, 25'h300, 6'd10, 2'd2);
       begin
         wait_for(sts_err_valid, 40, "sts_err_valid");
+        if (sts_err_poison) fail("double error reported as poison");
         @(posedge clk);
         if (sts_err_tag != 25'h300 || sts_err_set != 6'd10 || sts_err_beat != 2'd2) fail("error address not recorded");
       end
@@ -805,7 +812,13 @@ module bank_tb;
     l2_poison_line = {25'h301, 6'd10, 3'b000, 6'd0};
     error_next = 1'b1;
     unchecked_next = 1'b1;
-    access(0, 1'b0, 25'h301, 6'd10, 2'd0);
+    fork
+      access(0, 1'b0, 25'h301, 6'd10, 2'd0);
+      begin
+        wait_for(sts_err_valid, 200, "sts_err_valid");
+        if (!sts_err_poison) fail("poisoned beat not reported as poison");
+      end
+    join
     error_next = 1'b0;
     unchecked_next = 1'b0;
     l2_poison_line = '1;
@@ -939,7 +952,7 @@ module bank_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
 
-    $display("reads %0d, write-backs %0d, held peak %0d", reads_issued, writebacks, held_peak);
+    $display("reads %0d, write-backs %0d, held peak %0d, copies %0d, last walk %0d cycles", reads_issued, writebacks, held_peak, copies, walk_cycles);
     if (errors == 0) $display("BANK PASS %s", test);
     else $display("BANK FAIL %s with %0d errors", test, errors);
     $finish;
