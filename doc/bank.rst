@@ -10,12 +10,12 @@ Ancud-RPC Bank
 ========
 
 ``rpc_bank`` holds one eighth of the cache, 16 KB in four ways of 64 sets of
-64-byte lines. It serves one access per
-cycle, either a port request granted by the top or a maintenance slot of its
-own, and it answers hits three edges after the grant. Misses, write-backs and
-fills run in the background through four miss entries and ``STAGING_LINES``
-staging lines, and requests that cannot be served at once wait in a
-held-request queue and are replayed later through the same pipeline.
+64-byte lines. It serves one access per cycle, either a port request granted
+by the top or a maintenance slot of its own, and it registers a hit's
+response three edges after the grant. Misses, write-backs and fills run in
+the background through four miss entries and ``STAGING_LINES`` staging
+lines. Requests that cannot be served at once wait in a held-request queue
+and are replayed later through the same pipeline.
 
 The bank has twelve macros, three per way, and keeps the rest of its state
 in flops. Its sizes are given in the following table.
@@ -26,7 +26,8 @@ Item                       Value    Note
 Ways x sets                4 x 64   64-byte lines, four 16-byte beats
 Macros                     12       data, check and tag macro per way
 Miss entries               4        each holds its request and a reserved way
-Staging lines              2        parameter ``STAGING_LINES``, 1 to 3
+Staging lines              1        parameter ``STAGING_LINES``, 1 to 3
+                                    (section 12)
 Held-request queue         8        stop threshold 2 (section 4.4)
 Pending marks              256      one per line
 Resume-hint bits           256      one per line
@@ -37,7 +38,8 @@ Hint buffer                1        one hint lookup waiting for its slot
 
 ``STAGING_LINES`` is a parameter of ``rpc_bank`` and is never overridden at
 instantiation. The RTL is correct for 1, 2 and 3, and only miss bandwidth and
-size change with it.
+size change with it. The staging line number stays two bits wide on the
+ports (``miss_stage``, ``wb_stage``, ``fill_stage``, ``wb_done_stage``).
 
 2 Memories and words
 ====================
@@ -62,7 +64,8 @@ Wrapper             Kit cell           Address       Stage  Word
 An access reads all four tag macros and, in the next cycle, one data macro and
 one check macro, those of the hit way. The project's behavioural models of the
 three cells are in ``sim/``. A write stores the word as given, and the read
-data of a write cycle is the old word.
+data of a write cycle is the old word. The bank never relies on the read data
+of a write cycle.
 
 2.2 Word layouts
 ----------------
@@ -105,8 +108,8 @@ d4 .. d10       9 .. 15
 ==============  ==================  ==============  ==================
 
 The decoder forms the syndrome s, the stored check bits XOR those computed
-from the data read, and q, the XOR of all 39 bits read. Its outcomes are given
-in the following table.
+from the data read, and q, the XOR of all 39 bits read, as a separate tree
+beside the syndrome. Its outcomes are given in the following table.
 
 ==============================  =====================  ==========================
 Syndrome and parity             Data returned          Counted as
@@ -139,7 +142,7 @@ S        1       tag macro address and enable from ``req_set`` and
 TD       2       four tag words, parity, compare, pending marks, hints and
                  pseudo-LRU of the set, pending-line lookup, victim choice;
                  data and check macro enable and write of the hit way;
-                 per-line flops, miss entries and held queue updated
+                 miss entries and held queue updated
 E        3       way select, four syndromes, correction, poison vote;
                  response, ``sts_corr`` and error record registered
 =======  ======  ==========================================================
@@ -149,14 +152,32 @@ port at edge 5. A write hit writes its data and check macros at edge 2, so a
 read granted one cycle later sees the new beat without a bypass. A tag write
 in S at edge n is seen by every access whose S stage ends after edge n.
 
-The paths of the stages are kept short as follows. The tag macro address is
-the last two-way choice before the macro pins. The data and check macro
-enable of a way is the AND of its tag compare with registered qualifiers. The
-way select of stage E is a one-hot register loaded in TD, so stage E starts
-with an AND-OR, and the write check bits are encoded in TD from the
-registered write beat.
+3.2 Short paths
+---------------
 
-3.2 Outcome of an access in TD
+Stage E and the end of TD hold the longest paths, and both start at a
+macro's output. They are kept short as follows.
+
+- The tag macro address is the last two-way choice before the macro pins,
+  and a slot's address is chosen by ``slot_grant_replay`` alone.
+- The data and check macro enable of a way is the AND of its tag compare
+  with registered qualifiers. The write enable adds the parity check, because
+  a write to a set in error must not happen.
+- The way select of stage E is a one-hot register loaded in TD, and the
+  write check bits are encoded in TD from the registered write beat.
+- The tag parity check, the deepest term of TD, is left out of every table
+  update except the held queue's valid bits. A miss entry is taken without
+  it and frees itself in its first state when the set was in error
+  (section 5.1).
+- The free miss entry and the free held-queue entry that the next
+  allocation takes load their fields in every cycle, so the late TD decision
+  reaches only their state or valid bits.
+- TD writes its new pending marks, hint bits and pseudo-LRU state to an
+  update register, and the set is written one edge later (section 4.1).
+- The slot and replay candidates are chosen from registered state only, and
+  the grant inputs reach only their valid bits (section 7.2).
+
+3.3 Outcome of an access in TD
 ------------------------------
 
 A port request or a replay is an access. TD decides its outcome in the order
@@ -190,9 +211,8 @@ sets the entry's victim-dirty flag instead (section 5.3).
 4.1 Per-line flops
 ------------------
 
-The per-line flops are listed in the following table. TD reads those of the
-set of its access and updates them at edge 2. Maintenance tag writes in S
-update them at edge 1.
+The per-line flops are listed in the following table. Maintenance tag writes
+in S clear them at edge 1.
 
 =============  =========  ======================================================
 Flops          Count      Set by / cleared by
@@ -205,19 +225,32 @@ Pseudo-LRU     64 x 3     hit, replay or miss allocation touches the way /
                           cleared to zero by the walk
 =============  =========  ======================================================
 
-A line is dirty when its tag's dirty bit or its pending mark is set. A mark
-is copied to the tag macro by one tag write in a maintenance slot. TD loads
-the copy register with the set, the way and the tag of a marked line when an
-access hits in that set, the set has no parity error, the way is not reserved
-and the register is free. The copy then writes {parity, 1, 1, tag} and clears
-the mark. A copy is dropped when its way has been reserved since, because the
-miss entry then owns the line's dirty state. Every mark has its own flop, so
-an uncopied mark is never lost.
+TD computes the new marks, hints and pseudo-LRU state of its set and loads
+them into an update register, which writes the set at the next edge. A read
+of that set in the meantime takes the update register. A clear from S of the
+same set is applied to the registered values, because its tag write follows
+the tag read of that update. A mark set by TD wins over a clear in S of the
+same cycle, because the write hit read the tag before that tag write. A hint
+clear wins over a hint set, because the clearing tag write evicts or refills
+the line. Updates in a set that is in error have no effect, since such a set
+is never allocated, copied or flushed.
 
 Bit 0 of a set's pseudo-LRU state points to ways 2 and 3 when set and to ways
 0 and 1 when clear. Bit 1 points to way 1 when set, bit 2 to way 3 when set.
 Touching a way points every bit on its path away from it. A set that the walk
 has cleared therefore fills in the order 0, 2, 1, 3.
+
+A line is dirty when its tag's dirty bit or its pending mark is set. A mark
+is copied to the tag macro by one tag write in a maintenance slot. The copy
+register takes the set, way and tag of a marked line when an access hits in
+that set, the way is valid and not reserved, and the register is free. The
+way is the lowest with a mark, or the one whose clean line this write hit
+marks. The copy then writes {parity, 1, 1, tag} and clears the mark. Its
+parity is taken from the stored word's parity, valid and dirty bits, which
+equal that of the tag in a set without error. A copy is dropped when its way
+becomes reserved, because the miss entry took the dirty state at allocation,
+and when its set was in error. Every mark has its own flop, so an uncopied
+mark is never lost.
 
 4.2 Miss entries
 ----------------
@@ -231,7 +264,9 @@ Field           Bits    Content
 ==============  ======  ===================================================
 state           4       section 5.1
 flush           1       the entry writes back a line for the flush only
+error           1       the set was in error at allocation
 tag, set        31      the missing line
+tag parity      1       XOR of the tag, for the fill's tag word
 way             2       the reserved way
 victim valid    1       the way held a valid line at allocation
 victim dirty    1       the victim must be written back
@@ -247,23 +282,25 @@ in flight       1       the request's replay is in the pipeline
 
 A staging line holds four beats with a poison flag each. It is taken by a
 miss entry at allocation and carries the victim's beats out and the fill's
-beats in. It is released when the last fill beat has been written to the
-macros, or for a flush entry when the last W beat has left. A staging line
-whose write-back still waits for its B response is not taken by a new entry.
-The state of each staging line is given in the following table.
+beats in. It is released when the last fill beat is written to the macros,
+for a flush entry when the last W beat has left, and for an entry that frees
+itself in NEW at once. A staging line whose write-back still waits for its
+B response is not taken by a new entry. The state of each staging line is
+given in the following table.
 
 ==============  =======  ==================================================
 Field           Bits     Content
 ==============  =======  ==================================================
-busy, owner     3        taken, and by which miss entry
-fill count      3        fill beats received, 0 to 4
+busy            1        taken by a miss entry
+fill count      3        fill beats received, 0 to 4, cleared while free
 write-back      32       valid, tag and set of the line written back from
                          here whose B response has not returned
 beats           4 x 129  beat data and poison flag
 ==============  =======  ==================================================
 
-The staging line index is the AXI ID's low two bits for both the read
-(``miss_stage``) and the write (``wb_stage``).
+The staging lines have one write port for fill beats and one for eviction
+beats from stage E, and one read port. A fill slot reads its beat in S, and
+the write-back channel reads in every other cycle.
 
 4.4 Held-request queue
 ----------------------
@@ -277,15 +314,16 @@ Field           Bits    Content
 valid           1
 in flight       1       the entry's replay is in the pipeline
 request         168     write, port, id, tag, set, beat and write beat
-older           8       held entries of the same line that are older
+older           8       held entries of the same line enqueued before it
 attached        4       the miss entry of its line, if any
 ==============  ======  ===================================================
 
 A new request is enqueued at edge 2 with ``older`` set to the held entries
-that match its line and ``attached`` set to the miss entry of its line. When a
-held entry leaves, its bit is cleared in every ``older`` field. When a replay
-of an unattached entry allocates a miss entry, every held entry of that line
-is attached to it.
+that match its line and ``attached`` set to the miss entry of its line. An
+older entry stops counting once its valid bit falls, and its bit is cleared
+in every ``older`` field before its slot is used again. When a replay of an
+unattached entry allocates a miss entry, every held entry of that line is
+attached to it.
 
 The queue is sized from what can still reach TD once the stop is raised. The
 bank loads ``slot_stop`` high at the edge after which 2 or more entries are in
@@ -297,8 +335,13 @@ after it, counting those accepted in the next cycle, which only fill port
 registers that were empty. Entries fill at most one per cycle, so the count
 is exactly 2 when the stop is raised, and 2 + 6 = 8 entries suffice. The
 derivation holds only when ``slot_stop`` reaches the ``req_ready`` registers
-without a further register. The stop is lowered at the edge after which fewer
-than 2 entries are in use and no miss entry is replaying.
+without a further register.
+
+The count behind the stop leaves out the parity check. It takes as enqueued
+a request that a set in error answers instead, and it misses a finish that
+only the error brings, so the stop can only rise early. The stop is lowered
+at the edge after which fewer than 2 entries are in use and no miss entry is
+in OWN or REPLAY.
 
 5 Misses
 ========
@@ -312,6 +355,8 @@ names a slot takes one maintenance slot.
 =========  ==================================  ======================================
 State      Waits for                           Then
 =========  ==================================  ======================================
+NEW        one cycle                           set in error: freed; victim valid or
+                                               flush entry: to INVAL; else to READ
 INVAL      a slot                              victim's tag written invalid in S, mark
                                                and hint cleared; to DECIDE
 DECIDE     TD of that slot                     dirty: beat 0 read, write-back record
@@ -328,12 +373,13 @@ FILL       a slot per received beat            beat written from the staging lin
                                                OWN
 OWN        a replay slot for its port          the entry's request replayed as a hit;
                                                to REPLAY
-REPLAY     the held requests of its line       freed when none is left
+REPLAY     the held requests of its line       freed when none is left and no new
+                                               request to the line is in TD
 =========  ==================================  ======================================
 
-An entry whose victim way was invalid at allocation starts in READ, and any
-other starts in INVAL. A flush entry starts in INVAL with its victim dirty and
-leaves from WB.
+The entry leaves OWN at the end of its replay's TD without waiting for the
+compare. The replay always finds its line, which the entry filled and still
+reserves, and an assertion checks that it is answered.
 
 5.2 Sequence of a miss
 ----------------------
@@ -350,9 +396,10 @@ own slot. Beat 3's slot also writes the tag {parity, dirty, 1, tag}, where
 dirty is set for a write miss. The request is then replayed and answered as
 a hit, and after it the held requests of the line.
 
-A write miss merges its beat into the staging line as the fill beat of the
-same number arrives, in place of the fill data and with the poison flag
-clear. The replay of the write miss writes the same beat again.
+A write miss does not merge its beat into the staging line. Its replay, the
+first access to the filled line, writes the beat as a write hit, so the
+line holds the write when the request is answered. This matches the merge of
+the specification at every port and saves a 128-bit choice on the fill path.
 
 The victim's write-back uses the tag captured at allocation. Fill poison
 (``fill_poison``) is stored with the beat. The beats written back carry the
@@ -378,8 +425,9 @@ is taken first, then a valid way without a hint, and only when every
 unreserved way is hinted, a hinted way. Within the first group that is not
 empty the pseudo-LRU tree picks the way. The walk down the tree follows each
 bit unless the side it points to holds no way of the group, and then takes
-the other side. A set in error allocates nothing, so a way with a tag parity
-error is never refilled or written back.
+the other side. The three walks run side by side, and the valid bits from
+the tag macros pick among them. A set in error allocates nothing, so a way
+with a tag parity error is never refilled or written back.
 
 5.5 Write-back and L2 order
 ---------------------------
@@ -388,24 +436,26 @@ The bank has one write-back channel and one miss channel, both with
 registered outputs held until their ready input is high. The write-back
 channel serves one entry at a time, lowest index first: ``wb_valid`` with
 the address, then after ``wb_ready`` the four beats on ``wb_data_valid`` in
-address order, each held until ``wb_data_ready``. A staging line's
-write-back record is set in DECIDE and cleared by ``wb_done`` with its
-``wb_done_stage``. The miss channel also serves the lowest index first. A
-read whose line matches any write-back record waits, so the L2 returns the
-written-back data.
+address order, each held until ``wb_data_ready``. A beat is loaded only in a
+cycle without a fill slot, so ``wb_data_valid`` can fall for a cycle between
+beats. A staging line's write-back record is set in DECIDE and cleared by
+``wb_done`` with its ``wb_done_stage``. The miss channel also serves the
+lowest index first. A read whose line matches any write-back record waits, so
+the L2 returns the written-back data.
 
 6 Replays
 =========
 
 The replay sources are the miss entries in OWN and the held entries. A held
-entry is eligible when it is not in flight, no older held entry of its line
-remains, and either its miss entry is in REPLAY, or it is unattached and a
-miss entry and a staging line are free. The bank keeps one replay candidate
-in a register, chosen round-robin over the eligible sources, and drives
-``slot_replay`` and ``slot_port`` from it. A replay is started only by a grant
-with ``slot_grant_replay`` high and ``slot_grant_port`` equal to the
-candidate's port. Its S stage loads the request from the source instead of
-``req_*``, and it is answered from stage E like a port request.
+entry is eligible when it is not in flight, no valid older held entry of its
+line remains, and either its miss entry is in REPLAY, or it is unattached and
+a miss entry and a staging line are free. The bank keeps one replay
+candidate in a register, chosen round-robin over the eligible sources, and
+drives ``slot_replay`` and ``slot_port`` from it. A replay is started only by
+a grant with ``slot_grant_replay`` high and ``slot_grant_port`` equal to the
+candidate's port. A replay grant for another port is not used. Its S stage
+loads the request from the source instead of ``req_*``, and it is answered
+from stage E like a port request.
 
 A replay that is answered, or that allocates a miss entry, leaves the queue
 at edge 2. A replay that finds no resources stays in place with its age. The
@@ -441,9 +491,10 @@ invalidate  victim's tag written 0, mark and     beat 0 read if dirty, into the
             hint cleared                         staging line in E
 evict       none                                 beat read, into the staging line
                                                  in E
-hint        tags of the hint's set read          hint bit set on a valid hit
+hint        tags of the hint's set read          hint bit set on a valid hit in a
+                                                 set without error
 flush       tags of the scanner's set read       first dirty, valid, unreserved way
-                                                 with good parity gets a flush entry
+                                                 gets a flush entry
 replay      request loaded from its source       as a port request
 ==========  ===================================  ===================================
 
@@ -452,36 +503,38 @@ replay      request loaded from its source       as a port request
 
 The bank registers one operation candidate and one replay candidate each
 cycle and raises ``slot_req`` while either is valid, with ``slot_replay`` and
-``slot_port`` from the replay candidate. A grant with a matching replay port
-runs the replay. Any other grant runs the operation candidate, chosen in the
-priority order walk, copy, fill, invalidate, evict, hint, flush, and among
-miss entries the lowest index first. A grant that finds no candidate is not
-used, which happens when a grant follows the one that took the last piece of
-work.
+``slot_port`` from the replay candidate. A grant with ``slot_grant_replay``
+high runs the replay candidate if its port matches. Any other grant runs the
+operation candidate, chosen in the priority order walk, copy, fill,
+invalidate, evict, hint, flush, and among miss entries the lowest index
+first. A grant that finds no candidate is not used.
 
-An operation's owner is left out of the candidate for the cycle after its
-grant, so each miss entry and the flush scanner take at most every other
-slot, since their next operation depends on the result in TD. The walk is the
-exception and takes consecutive slots.
+Both candidates are chosen from registered state, and the grant inputs reach
+only their valid bits. After a grant is used, the candidate it used stays
+empty for one cycle while the owner moves on to its next step. The walk alone
+steps straight to its next set, so it takes consecutive slots. The top
+grants from ``slot_req`` of the cycle before, so with a grant in every
+cycle other operations take every third slot.
 
 8 Walk and flush
 ================
 
 A ``ctl_walk`` pulse clears ``sts_tag_err``, the copy register and the done
 levels, and the walk then takes 64 slots, one per set, in order. With a grant
-in every cycle it ends 66 cycles after the pulse, and ``sts_walk_done``
-rises. The walk must be started only while ``sts_idle`` is high. After
-``rst_n`` the bank does nothing until its first walk: hint lookups, copies
-and the flush are held off, and no request may arrive.
+in every cycle ``sts_walk_done`` rises 68 cycles after the pulse. The walk
+must be started only while ``sts_idle`` is high. After ``rst_n`` and after a
+march test the bank does nothing until its walk: hint lookups, copies and the
+flush are held off, ``sts_hint_ready`` stays low, and no request may arrive.
 
 A ``ctl_flush`` pulse starts the flush scanner at set 0. Each flush slot
-reads the tags of its set. In TD the first way that is valid, dirty, not
-reserved and of good parity in a set without parity error gets a flush
-entry, if an entry and a staging line are free, and the scanner stays on the
-set. When no such way is left, the scanner moves to the next set. A flush
-entry invalidates its way and writes it back as in section 5. The flush ends,
-and ``sts_flush_done`` rises, when the scanner has passed set 63, no miss
-entry is in use and every B response has returned. Clean lines stay valid.
+reads the tags of its set. In TD the first way that is valid, dirty and not
+reserved gets a flush entry, if an entry and a staging line are free, and the
+scanner stays on the set. When no such way is left, or the set is in error,
+the scanner moves to the next set. A flush entry invalidates its way and
+writes it back as in section 5. The flush ends, and ``sts_flush_done`` rises,
+when the scanner has passed set 63, no miss entry is in use and every B
+response has returned. Clean lines stay valid. A ``ctl_walk``, ``ctl_flush``
+or ``ctl_bist`` pulse clears all three done levels.
 
 9 Errors
 ========
@@ -493,10 +546,12 @@ Stage E decodes the four payload words of the beat read (section 2.3). For a
 read response it returns the corrected data, ``sts_corr`` with the number of
 corrected words, and ``rsp_err`` when any word is uncorrectable or the beat
 is poisoned. Such a response also pulses ``sts_err_valid`` and loads
-``sts_err_tag``, ``sts_err_set`` and ``sts_err_beat``. Eviction reads use the
-same decoder, store corrected data and poison the beat in the staging line,
-and are not counted. A write replaces the whole beat with fresh check bits
-and clear poison.
+``sts_err_tag``, ``sts_err_set`` and ``sts_err_beat``. ``sts_err_poison``
+pulses with ``sts_err_valid`` when the beat was poisoned, and stays low when
+only a word was uncorrectable, so the two bits of ``ERR_STATUS`` can be told
+apart. Eviction reads use the same decoder, store corrected data and poison
+the beat in the staging line, and are not counted. A write replaces the whole
+beat with fresh check bits and clear poison.
 
 9.2 Tag parity
 --------------
@@ -514,9 +569,9 @@ line's responses.
 -------------------
 
 An injection is armed by ``ctl_inject_arm`` with ``ctl_inject_kind`` and acts
-once. The bank pulses ``sts_inject_done`` at the edge that performs it, and
-acts again only after ``ctl_inject_arm`` has been low. The kinds are given in
-the following table.
+once. The bank pulses ``sts_inject_done`` after the edge that performs it,
+and acts again only after ``ctl_inject_arm`` has been low. The kinds are
+given in the following table.
 
 ======  ===================================================================
 Kind    Action
@@ -529,8 +584,8 @@ Kind    Action
         copy)
 ======  ===================================================================
 
-A write hit includes a replayed write. A write to a set in error is not
-performed and leaves the injection armed.
+A write hit includes a replayed write, and the replay of a write miss. A
+write to a set in error is not performed and leaves the injection armed.
 
 10 BIST
 =======
@@ -557,10 +612,11 @@ Each macro gets one operation per cycle. Data and check macros see all 256
 addresses. Tag macros are enabled only on addresses 0 to 63, which gives them
 the same march over their own 64 words. The test takes 2 x 10 x 256 = 5,120
 cycles, and ``sts_bist_done`` rises 5,123 cycles after the pulse. A read is
-compared in the cycle after it, and a mismatch sets the macro's bit of
-``sts_bist_fail``: bit 3w for way w's data macro, 3w+1 for its check macro
-and 3w+2 for its tag macro. The test leaves every macro with arbitrary
-contents, so the bank needs a walk before it serves requests again.
+compared in the cycle after it against the pattern rebuilt from three
+registered bits, and a mismatch sets the macro's bit of ``sts_bist_fail``:
+bit 3w for way w's data macro, 3w+1 for its check macro and 3w+2 for its tag
+macro. The test leaves every macro with arbitrary contents, so the bank needs
+a walk before it serves requests again.
 
 11 Reset and power-up
 =====================
@@ -575,3 +631,29 @@ pseudo-LRU state, and only then may requests, hints and fills arrive.
 ``scan_out`` is tied low in the RTL, and scan chains are stitched by the flow.
 ``scan_en`` is the test enable of the clock gates that synthesis infers from
 the register enables.
+
+12 Size and staging lines
+=========================
+
+``STAGING_LINES`` is set to bring the bank nearest the planned 21,000 cells.
+The bank was synthesized for each value with the project's synthesis script
+on the kit's slow-corner libraries. The results are given in the following
+table, with the cell area the floorplan leaves at 53% starting utilization
+(about 2,960 um\ :sup:`2`) for comparison.
+
+=============  =======  =======  ==========================
+Staging lines  Cells    Flops    Cell area (um\ :sup:`2`)
+=============  =======  =======  ==========================
+1              21,300   4,439    2,951
+2              23,997   5,000    3,312
+3              27,086   5,561    3,702
+=============  =======  =======  ==========================
+
+The counts are all cells of the mapped netlist other than macros, before
+placement, scan insertion and clock tree.
+
+One staging line is nearest the estimate and is the only setting that fits
+the planned cell area, so it is the default. It allows one fill in flight per
+bank, eight in the cache, and a dirty eviction holds the line until its B
+response. Read hits, and the 64 bytes per cycle of four ports on four banks,
+do not depend on it.
