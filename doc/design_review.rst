@@ -24,10 +24,9 @@ reach, and major where it costs a target, a bound or a test.
 A covering item is a run of a testbench, a property of one of the two Murphi
 models (messages and pipeline, Ancud-RPC Models) or a flow run. Runs of the
 top-level testbench are named by their ``+test`` argument, and the unit tests
-of the bank and of the top's units by their own test names. The bank unit
-tests were run on the first committed bank RTL with 1, 2 and 3 staging lines,
-and the top unit tests on the first committed top RTL, and every one of them
-passed. Nothing else in the table has been run yet.
+of the bank and of the top's units by their own test names. Each status is
+that of the first run on the first committed RTL and testbench, and section 3
+gives the causes of the failures.
 
 2 Findings
 ==========
@@ -38,58 +37,59 @@ following table.
 ====  ========  ==================================  ==================================  ============================
 ID    Severity  Failing case                        Fix                                 Covered by
 ====  ========  ==================================  ==================================  ============================
-O1    critical  A write hit makes a clean line      The line's dirty state is read in   bank unit ``fixes``: passed.
-                dirty, but the tag's dirty bit      TD from the tag and a pending       Pipeline model, "no dirty
-                waits for a slot. A miss in the     mark. The first fix was a 4-entry   data is lost": not run yet.
-                same set takes the line as a        mark buffer, replaced by one flop
+O1    critical  A write hit makes a clean line      The line's dirty state is read in   bank unit ``fixes``,
+                dirty, but the tag's dirty bit      TD from the tag and a pending       ``+test=hints``: passed.
+                waits for a slot. A miss in the     mark. The first fix was a 4-entry   Pipeline model, "no dirty
+                same set takes the line as a        mark buffer, replaced by one flop   data is lost": not run yet.
                 clean victim and drops it, and      per line (R1).
                 the L2 keeps stale data.
 O2    critical  Two misses with dirty victims       A miss keeps one staging line from  bank unit ``stress`` with 1,
-                fill both staging lines and each    start to fill, and issues its read  2 and 3 staging lines:
-                waits for a free line to write its  only after its last W beat has      passed. Message model, "one
-                victim back. Neither finishes.      left that line.                     staging line per miss" and
-                                                                                        "the bank and the L2 drain":
-                                                                                        not run yet.
-O3    critical  Two misses in one set, with three   A miss entry reserves its way,      pipeline model, "a way is
-                ways hinted, both pick the one      victim choice skips reserved ways,  reserved by at most one
-                unhinted way. The second fill       and a miss with no eligible way is  miss": not run yet.
-                writes into the first one's valid   held.                               ``+test=hints``: not run yet.
+                fill both staging lines and each    start to fill, and issues its read  2 and 3 staging lines,
+                waits for a free line to write its  only after its last W beat has      ``+test=queues``: passed.
+                victim back. Neither finishes.      left that line.                     Message model, "one staging
+                                                                                        line per miss" and "the bank
+                                                                                        and the L2 drain": not run
+                                                                                        yet.
+O3    critical  Two misses in one set, with three   A miss entry reserves its way,      ``+test=hints``: passed.
+                ways hinted, both pick the one      victim choice skips reserved ways,  Pipeline model, "a way is
+                unhinted way. The second fill       and a miss with no eligible way is  reserved by at most one
+                writes into the first one's valid   held.                               miss": not run yet.
                 line, and reads return the wrong
                 line without an error.
 O4    critical  A read is held for want of a miss   Lines with a miss entry or a held   bank unit ``order``: passed.
-                entry. A later write to the same    request are pending. A request to   Pipeline model, "request
-                line from the same port finds a     a pending line is held behind the   overtook an earlier one of
-                free entry and completes first, so  earlier ones and replayed in        its port": not run yet.
-                the read returns the newer data.    acceptance order.                   ``+test=order``: not run yet.
-O5    major     A stream of misses into one bank    A held-request queue whose depth    bank unit ``stress``: passed.
-                piles up held requests in storage   and stop threshold are derived      Pipeline model, "held-request
-                that was never counted, and one     from what still arrives after a     queue overflow": not run
-                bank's backlog stalls every port.   stop. Throughput is stated for      yet. ``+test=queues``: not
-                                                    read hits to four banks, and the    run yet.
+                entry. A later write to the same    request are pending. A request to   ``+test=order``: failed.
+                line from the same port finds a     a pending line is held behind the   Pipeline model, "request
+                free entry and completes first, so  earlier ones and replayed in        overtook an earlier one of
+                the read returns the newer data.    acceptance order.                   its port": not run yet.
+O5    major     A stream of misses into one bank    A held-request queue whose depth    bank unit ``stress``,
+                piles up held requests in storage   and stop threshold are derived      ``+test=queues``: passed.
+                that was never counted, and one     from what still arrives after a     Pipeline model, "held-request
+                bank's backlog stalls every port.   stop. Throughput is stated for      queue overflow": not run
+                                                    read hits to four banks, and the    yet.
                                                     tag write of a write hit to a
                                                     clean line is stated.
 L1    critical  BIST takes a bank while ports       From the drain before BIST until    top unit ``sequencer``:
-                still write to it, so an            its walk ends, and during the       passed. ``+test=bist``: not
-                acknowledged write is overwritten   power-up walk, no port is ready     run yet.
+                still write to it, so an            its walk ends, and during the       passed. ``+test=bist``:
+                acknowledged write is overwritten   power-up walk, no port is ready     failed.
                 by the march. Hints queued during   and no hint lookup or fill is
                 the power-up walk read unwritten    granted.
                 tags.
 L2    critical  At a cold start ``rst_n`` resets    The sequencer resets into its off   top unit ``sequencer``:
-                only flops. Random tag words read   state and leaves it only through    passed. ``+test=power``: not
-                valid and dirty, and misses write   the clocked bank reset and the      run yet.
+                only flops. Random tag words read   state and leaves it only through    passed. ``+test=power``:
+                valid and dirty, and misses write   the clocked bank reset and the      failed.
                 random data to random L2            invalidation walk, once
                 addresses.                          ``pwr_bank_good`` is high.
 L3    critical  ``rst_n`` alone cuts a write-back   ``rst_n`` is the AXI link's reset   ``+test=reset_core``, with
                 and leaves a read outstanding.      (ARESETn), and the integration      the L2 model reset by
-                After release a new read reuses     notes require the L2 port to        ``rst_n``: not run yet.
+                After release a new read reuses     notes require the L2 port to        ``rst_n``: failed.
                 the ID and takes the old beats as   reset with it.
                 its line.
 L4    critical  A dirty line with a double error    Poison travels on the AXI user      bank unit ``ecc`` and
-                or a poisoned beat is written back  bits both ways, is kept in four     ``inject``: passed. Message
-                as good data, refilled with fresh   copies read as set when two are     model, "a lost beat is
-                check bits and returned without     set, and the last uncorrectable     poisoned": not run yet.
-                ``rsp_err``.                        address is held in a ring           ``+test=errors``: not run
-                                                    register.                           yet.
+                or a poisoned beat is written back  bits both ways, is kept in four     ``inject``: passed.
+                as good data, refilled with fresh   copies read as set when two are     ``+test=errors``: failed.
+                check bits and returned without     set, and the last uncorrectable     Message model, "a lost beat
+                ``rsp_err``.                        address is held in a ring           is poisoned": not run yet.
+                                                    register.
 L5    major     The clamps on the banks' scan       ``rpc_clamp`` passes its input      scan shift simulation
                 outputs are driven by scannable     while ``test_mode`` is high. The    through every chain: not run
                 sequencer state, so every chain     four-state run keeps                yet.
@@ -112,35 +112,63 @@ B3    major     The size check allows 1.5 times     Not changed. The locked valu
                 each estimate.                      settings alone move the count by
                                                     half. The estimates are held by
                                                     the project's own cell count.
-R1    critical  With the 4-entry mark buffer full,  One pending mark flop per line,     bank unit ``fixes``: passed.
-                a fifth write hit to a clean line   256 per bank, read in TD with the   Pipeline model, "no dirty
-                has nowhere to put its mark, since  tags and copied to the tag macro    data is lost": not run yet.
-                no slot can be had in that TD       in maintenance slots. Any tag
+R1    critical  With the 4-entry mark buffer full,  One pending mark flop per line,     bank unit ``fixes``,
+                a fifth write hit to a clean line   256 per bank, read in TD with the   ``+test=queues``: passed.
+                has nowhere to put its mark, since  tags and copied to the tag macro    Pipeline model, "no dirty
+                no slot can be had in that TD       in maintenance slots. Any tag       data is lost": not run yet.
                 cycle. The line is later evicted    write of the way takes the mark.
                 as clean.
 R2    critical  A miss takes its victim's dirty     The miss entry keeps the victim's   bank unit ``fixes``: passed.
-                state at allocation. A write hit    dirty flag. Any write hit to the    Pipeline model, "no dirty
-                to the victim before its tag is     reserved way sets it, and the       data is lost": not run yet.
+                state at allocation. A write hit    dirty flag. Any write hit to the    ``+test=order``: failed.
+                to the victim before its tag is     reserved way sets it, and the
                 invalidated, or in TD in the cycle  write-back is decided after the
                 of the invalidating write, is       invalidation from that flag.
                 then dropped with the line.
 R3    major     After a fill, the line's held       After a fill the bank raises        bank unit ``fixes``: passed.
-                requests replay one slot at a       ``slot_stop`` until every held      Pipeline model, assertion
-                time while new requests to the      request of the line has been        "resident line stays
-                line are held behind them. Under    replayed.                           pending": not run yet.
-                steady traffic the resident line
+                requests replay one slot at a       ``slot_stop`` until every held      ``+test=order``: failed.
+                time while new requests to the      request of the line has been        Pipeline model, assertion
+                line are held behind them. Under    replayed.                           "resident line stays
+                steady traffic the resident line                                        pending": not run yet.
                 stays pending and its reads never
                 take the hit path.
 R4    critical  A tag word with bad parity can      While a way of a set fails parity,  bank unit ``fixes`` and
                 match another address and return    every request to the set gets       ``inject``: passed.
-                its data, or be written back to a   ``rsp_err`` and no write, no miss   ``+test=errors``: not run
-                wrong address and overwrite         is allocated there, the way is      yet.
+                its data, or be written back to a   ``rsp_err`` and no write, no miss   ``+test=errors``: failed.
+                wrong address and overwrite         is allocated there, the way is
                 another line in the L2.             never written back or refilled,
                                                     and a sticky error stays until
                                                     the next walk.
 ====  ========  ==================================  ==================================  ============================
 
-3 Points to watch
+3 Failed runs
+=============
+
+The top-level runs were built with Verilator from the files that the design
+file lists, with the kit clock gate modelled as in the top's unit tests,
+because the bench lists no model of it. Of the twelve runs, ``queues`` and
+``hints`` passed, and the workload run measured 64 bytes per cycle in its hit
+window. The other ten failed on the checks in the following table. Each
+rests on a point where the unit chapters differ from the interface. The flush
+check bears on R4 and the ``ERR_STATUS`` check on L4, and the two AXI order
+checks are not the case of any finding.
+
+==============================================  ===========================  ==================================
+Check                                           Runs                         Open point
+==============================================  ===========================  ==================================
+a write burst's AW is accepted before the last  workload, random (both),     the top sends the next AW while
+W beat of the burst ahead of it                 order, power, bist,          the previous burst's last beats
+                                                reset_ring, reset_both       wait in its W registers
+a read is issued before the last W beat of      random (seed 1), power,      the bank issues the read when the
+that staging line's write-back                  reset_both                   last beat has left the staging
+                                                                             line, not the AXI port
+``ERR_STATUS`` bit 1 stays 0 after a poisoned   errors, reset_core,          the bank ports do not tell a
+read                                            reset_ring, reset_both       poisoned beat from an
+                                                                             uncorrectable one
+dirty lines of a set with a tag parity error    errors                       the flush skips every way of such
+are missing from the L2 after the flush                                      a set, not only the way in error
+==============================================  ===========================  ==================================
+
+4 Points to watch
 =================
 
 The budget read also found that stage E has only about 45 ps of slack by first
