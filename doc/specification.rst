@@ -192,9 +192,11 @@ Each bank holds in flops, per set, a 3-bit tree pseudo-LRU state, and per line
 a resume-hint bit and a pending dirty mark (section 4.2). It also holds four
 miss entries, the held-request queue (section 4.4) and ``STAGING_LINES``
 staging lines of 64 bytes with a poison flag per beat. The staging-line count
-is planned at 2 and accepted from 1 to 3. It is set after the first synthesis
-to bring the bank nearest 21,000 cells, and fills in flight per bank never
-exceed it.
+was planned at 2 and is accepted from 1 to 3. It is set after the first
+synthesis to bring the bank nearest 21,000 cells, which gave 1 (Ancud-RPC
+Bank, section 12). Fills in flight per bank never exceed it, so the cache has
+at most eight fills in flight. Read hits and their 64 bytes per cycle do not
+depend on it.
 
 3 Hit pipeline
 ==============
@@ -307,10 +309,12 @@ invalidating tag write. The decision to write back is taken after step 2 from
 that flag, so a write that hit the victim before it was invalidated is always
 in the write-back. A request to the victim's line granted after step 2 misses.
 
-A write miss merges its beat into the staging line over the fill data and
-marks the line dirty, so the tag is written valid and dirty in step 5. Issuing
-the read only after the victim's beats have left the staging line lets one line
-serve both directions, and no two misses ever wait for each other's line.
+A write miss has its tag written valid and dirty in step 5, and its replay
+writes the beat as a write hit on the filled line. The line holds the write
+when the request is answered, as it would if the beat had been merged into the
+staging line, and the fill path needs no 128-bit choice. Issuing the read only
+after the victim's beats have left the staging line lets one line serve both
+directions, and no two misses ever wait for each other's line.
 
 4.4 Pending lines and held requests
 -----------------------------------
