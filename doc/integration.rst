@@ -58,14 +58,13 @@ without it is taken as good data.
 
 The block drives ``m_axi_rready`` and ``m_axi_bready`` high from the third
 ``clk`` edge after ``rst_n`` is released, and low while it is asserted, so it
-never stalls the L2's responses. It accepts read data of
-different IDs interleaved, but the beats of one ID must arrive in address
-order. It sends the W beats of one burst in full before those of the next, in
-the order of the write addresses. Each bank has one staging line, so at most
-eight reads are outstanding, one per bank, and the low two bits of every ID
-are zero. It does not need
-the L2 to order a read behind a write to the same line, because it issues such
-a read only after the write's B response.
+never stalls the L2's responses. It accepts read data of different IDs
+interleaved, but the beats of one ID must arrive in address order. It sends the
+W beats of one burst in full before those of the next, in the order of the
+write addresses. Each bank has one staging line, so at most eight reads are
+outstanding, one per bank, and the low two bits of every ID are zero. It does
+not need the L2 to order a read behind a write to the same line, because it
+issues such a read only after the write's B response.
 
 ``ARESETn`` of the L2 port must be ``rst_n``. The block abandons every open
 burst when ``rst_n`` is asserted, and an L2 that kept an outstanding read would
