@@ -75,7 +75,7 @@ L1    critical  BIST takes a bank while ports       From the drain before BIST u
                 the power-up walk read unwritten    granted.
                 tags.
 L2    critical  At a cold start ``rst_n`` resets    The sequencer resets into its off   top unit ``sequencer``:
-                only flops. Random tag words read   state and leaves it only through    passed. ``+test=power``:
+                only flops. Random tag words read   state and leaves it only through    passed. ``+test=reset_both``:
                 valid and dirty, and misses write   the clocked bank reset and the      failed.
                 random data to random L2            invalidation walk, once
                 addresses.                          ``pwr_bank_good`` is high.
@@ -90,11 +90,12 @@ L4    critical  A dirty line with a double error    Poison travels on the AXI us
                 check bits and returned without     set, and the last uncorrectable     Message model, "a lost beat
                 ``rsp_err``.                        address is held in a ring           is poisoned": not run yet.
                                                     register.
-L5    major     The clamps on the banks' scan       ``rpc_clamp`` passes its input      scan shift simulation
-                outputs are driven by scannable     while ``test_mode`` is high. The    through every chain: not run
-                sequencer state, so every chain     four-state run keeps                yet.
-                through a bank fails its shift      ``test_mode`` low.
-                test.
+L5    major     The clamps on the banks' scan       ``rpc_clamp`` passes its input      ``scan_out`` low with
+                outputs are driven by scannable     while ``test_mode`` is high. The    ``test_mode`` low, in every
+                sequencer state, so every chain     four-state run keeps                top-level run: not the cause
+                through a bank fails its shift      ``test_mode`` low.                  of any failure. Scan shift
+                test.                                                                   simulation through every
+                                                                                        chain: not run yet.
 B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 under a  trial clock tree of the bank,
                 about 765 um from the southwest     double-width rule, 380 ps to the    then insertion delay by flat
                 entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    timing of the top: not run
@@ -118,9 +119,9 @@ R1    critical  With the 4-entry mark buffer full,  One pending mark flop per li
                 no slot can be had in that TD       in maintenance slots. Any tag       data is lost": not run yet.
                 cycle. The line is later evicted    write of the way takes the mark.
                 as clean.
-R2    critical  A miss takes its victim's dirty     The miss entry keeps the victim's   bank unit ``fixes``: passed.
-                state at allocation. A write hit    dirty flag. Any write hit to the    ``+test=order``: failed.
-                to the victim before its tag is     reserved way sets it, and the
+R2    critical  A miss takes its victim's dirty     The miss entry keeps the victim's   bank unit ``fixes``,
+                state at allocation. A write hit    dirty flag. Any write hit to the    ``+test=hints``: passed.
+                to the victim before its tag is     reserved way sets it, and the       ``+test=order``: failed.
                 invalidated, or in TD in the cycle  write-back is decided after the
                 of the invalidating write, is       invalidation from that flag.
                 then dropped with the line.

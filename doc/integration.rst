@@ -10,7 +10,7 @@ Ancud-RPC Integration Notes
 =======
 
 ``rpc_top`` is the ray payload cache of one shader cluster, placed once per
-cluster. It is a hard block of about 700 x 320 um with two supplies: the eight
+cluster. It is a hard block of about 710 x 325 um with two supplies: the eight
 banks on VDD_BANK, which the package regulator switches, and everything else
 on the always-on VDD at the same voltage. Its ports, registers and ordering
 rules are given in Ancud-RPC Interface, and its design in Ancud-RPC
@@ -22,10 +22,13 @@ The ports are placed as in the following table.
 =============  ==========================================================
 Edge           Ports
 =============  ==========================================================
-West           ``sh0_``, ``sh1_``, ``tr0_``, ``tr1_`` and ``hint_``
+West           ``sh0_``, ``sh1_``, ``hint_``, ``tr0_`` and ``tr1_``, south
+               to north
 East           ``m_axi_``
-North          ``ring_in_`` and ``ring_out_``
-Southwest      ``clk`` entry
+North          ``ring_clk``, ``ring_rst_n``, ``ring_in_``, ``ring_out_`` and
+               ``pwr_``
+South          ``clk`` at the southwest corner, then ``rst_n``,
+               ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
 =============  ==========================================================
 
 2 L2 port

@@ -62,7 +62,7 @@ Misses, write-backs and fill data travel along the spine between the banks and
 the AXI4 master in a strip on the east edge. The hint queue sits in the west
 strip and feeds hint lookups to the banks. The register ring node and the
 power sequencer sit near the north edge, where the ring ports are. The
-placement is given in Ancud-RPC Floorplan.
+placement is given in Ancud-RPC Floorplan and Clock.
 
 1.3 Unit chapters
 -----------------
@@ -80,7 +80,7 @@ Ancud-RPC Bank                      bank pipeline, miss entries, staging lines,
                                     held-request queue, walk, flush and BIST
 Ancud-RPC Top                       port registers, arbiter, clamps, crossbar, hint
                                     queue, AXI4 master, ring and sequencer
-Ancud-RPC Floorplan                 outlines, macro and pin placement, power grid
+Ancud-RPC Floorplan and Clock       outlines, macro and pin placement, power grid
                                     and clock tree
 Ancud-RPC Models                    reference model and the Murphi models of the
                                     L2 messages and of the bank pipeline
@@ -530,13 +530,14 @@ bounded by ``set_max_delay`` with a hold false path.
 11.1 Outline
 ------------
 
-The top is about 700 x 320 um, near 2.2:1. The banks sit in two rows of four,
+The top is about 710 x 325 um, near 2.2:1. The banks sit in two rows of four,
 south and north of a horizontal spine, with channels of 10 um between
 neighbours. Lower-row banks are placed R0 with their pins on the north edge,
 and upper-row banks are mirrored (MX) so that their pins face south onto the
 spine. The request, response and hint ports are on the west edge, the AXI4
-ports on the east edge and the ring ports on the north edge. The outline is
-derived in the following table.
+ports on the east edge and the ring ports on the north edge. The outline
+follows from the bank's in the following table, and Ancud-RPC Floorplan and
+Clock, section 2.1, gives the current sizes.
 
 ============================  ============  ==========================================
 Item                          Size          Derivation
@@ -548,21 +549,20 @@ Spine tracks                  about 35/um   M2, M4 and M6 give about 64 per um, 
                                             which about 35 are usable over cells
 Spine height                  55 um         1,700 / 35 = 49 um, and room for clamps
                                             and column logic
-Width                         700 um        25 west strip + 4 x 150 banks + 3 x 10
+Width                         about 710 um  25 west strip + 4 bank widths + 3 x 10
                                             channels + 45 east strip
-Height                        320 um        2 x 130 banks + 55 spine + 5 margin
+Height                        about 325 um  2 bank heights + 55 spine + 5 margin
 ============================  ============  ==========================================
 
 The bank is about 150 x 130 um (1.15:1) with its pins on the spine edge. Its
-macros line the edge away from the spine, and data and check macros pair up
-mirrored across logic channels because their pins are all on one side. The tag
-macros sit next to the pin edge, since TD starts there. The 84 um data macros
-leave a logic band about 46 um deep between them and the pins. The starting
-utilization of 53% counts cells and macros over the core, which is about 148 x
-127 um inside a 1 um margin. The macros take 7,374 um\ :sup:`2`, about 39% of
-it, so about 2,600 um\ :sup:`2` is left for the cells. The banks use M1 to M6,
-so only M7 crosses them, and the top routes signals on M1 to M7. M8 and M9
-carry power only.
+core is sized from the synthesized netlist, so that the cells and the twelve
+macros (7,374 um\ :sup:`2`) fill 53% of it at 1.15:1, and the bank stays near
+square however the cell count moves. Its macros line the edge away from the
+spine, and data and check macros pair up mirrored across logic channels because
+their pins are all on one side. The tag macros sit next to the pin edge, since
+TD starts there, in a logic band about 45 um deep between the pins and the 84
+um data macros. The banks use M1 to M6, so only M7 crosses them, and the top
+routes signals on M1 to M7. M8 and M9 carry power only.
 
 11.2 Clock
 ----------
@@ -571,10 +571,10 @@ carry power only.
 middle of the spine, and then through a balanced tree to one tap per bank
 column, which feeds the upper bank, the lower bank and the column's top logic.
 Each bank's clock passes a clock gate (``rpc_clock_gate``, an ICG with test
-enable) at its clock pin. The farthest bank's clock pin is about 765 um of wire
-from the entry. A first estimate on the kit's SS tables gives 362 ps for a
-trunk of SLVT buffers and 418 ps for LVT, so the trunk is SLVT on M7 and M6
-under a double-width rule. The top's registers are balanced to the banks'
+enable) at its clock pin. The farthest bank's clock pin is about 750 um of wire
+from the entry. A first estimate for 765 um on the kit's SS tables gave 362 ps
+for a trunk of SLVT buffers and 418 ps for LVT, so the trunk is SLVT on M7 and
+M6 under a double-width rule. The top's registers are balanced to the banks'
 registers.
 
 11.3 Power grid and IR drop
