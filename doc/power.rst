@@ -129,19 +129,19 @@ the power sequencer because it uses the same drain, flush and walk steps, and
 5 Checks
 ========
 
-The intent is shown by the runs in the following table. The simulations are
-runs of the testbench (Ancud-RPC Testbench), and the grid and IR checks are
-part of sign-off.
+The intent is shown by the runs in the following table. The testbench runs in
+two-state simulation (Ancud-RPC Testbench), so it cannot show that no unknown
+value passes a clamp, and a four-state run in Icarus is needed for that.
 
-=========================================  ==================================================
-Check                                      Run
-=========================================  ==================================================
-nothing unknown passes the clamps          four-state simulation of the final netlist with
-                                           bank outputs forced unknown while off
-correct data after a power cycle           the same simulation, reading back lines written
-                                           before the power-down
-separate supplies and grids                sign-off grid and IR checks on VDD and VDD_BANK
-=========================================  ==================================================
+=====================================  ================================================  ==================
+Check                                  Run                                               State
+=====================================  ================================================  ==================
+nothing unknown passes the clamps      four-state simulation of the final netlist,       not written yet
+                                       bank outputs forced unknown while off
+correct data after a power cycle       ``+test=power`` on the RTL, and the four-state    RTL run written,
+                                       netlist run above                                 netlist run not
+separate supplies and grids            sign-off grid and IR checks on VDD and VDD_BANK   not run yet
+=====================================  ================================================  ==================
 
 The UPF is a hand-off view for the chip's power-aware tools. It uses only
 UPF 2.1 commands for domains, supplies and power states.
