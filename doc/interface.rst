@@ -37,7 +37,7 @@ Port                      Dir    Width   Function
 ``scan_en``               in     1       scan shift enable, low in functional mode
 ``test_mode``             in     1       test mode, low in functional mode
 ``scan_in``               in     20      scan chain inputs
-``scan_out``              out    20      scan chain outputs, low in functional mode
+``scan_out``              out    20      scan chain outputs; not specified in functional mode
 ========================  =====  ======  ==============================================
 
 2.2 Request ports
@@ -236,8 +236,9 @@ edge of ``clk``. ``hint_ready`` is low while ``rst_n`` is asserted and while
 the 16-entry hint queue is full. Each hint is looked up in the bank given by
 bits 2:0 of ``hint_line``. If the line is resident, its resume-hint bit is
 set. A hint for a line that is not resident has no effect. Hints accepted
-while the banks are off or walking are discarded when they reach the head of
-the queue.
+while the banks are off, in their clocked reset or in the power-up walk are
+discarded when they reach the head of the queue. Hints that reach the head
+during a BIST run wait, and are looked up once the run's walk has ended.
 
 Victim choice passes over hinted ways. The victim is the pseudo-LRU way among
 the ways that are valid-or-free, not hinted and not reserved by another miss.
@@ -252,14 +253,19 @@ is evicted, and by an invalidation walk.
 Every miss issues one read burst of four beats (``ARLEN`` 3, ``ARSIZE`` 4,
 ``INCR``) for its line. The victim of a miss, if it is valid and dirty, is
 written back first as one burst of four beats with all strobes set, and the
-read is issued only when the last W beat has been sent. The read of a line
+read is issued only when the last beat of the victim has left the bank's
+staging line. The read can therefore appear on ``m_axi_ar*`` before the last
+W beat of that write-back has been sent. The read of a line
 that is being written back is issued only after that write's B response.
 
 ``m_axi_arid`` and ``m_axi_awid`` are {bank, staging line}. Read data of
 different IDs may interleave, and beats of one ID arrive in address order.
-``m_axi_rready`` and ``m_axi_bready`` are high whenever ``rst_n`` is released.
-Write bursts are issued one at a time, address first, and the W beats follow
-in address order.
+``m_axi_rready`` and ``m_axi_bready`` are low while ``rst_n`` is asserted and
+high from the third rising edge of ``clk`` after it is released. The W beats
+of write bursts follow the order of their addresses on ``m_axi_aw*``, four
+beats to a burst in address order, and the bursts are never interleaved. The
+address of the next burst can be issued before the W beats of the previous
+one have all been sent.
 
 ``m_axi_wuser`` is high for a beat that is poisoned in the cache or has an
 uncorrectable error. A read beat with ``m_axi_ruser`` high, or with
