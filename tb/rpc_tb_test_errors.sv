@@ -139,8 +139,10 @@ module rpc_tb_test_errors;
       lines.push_back(fresh_line(6, set));
     spare = fresh_line(6, set);
     outside = fresh_line(6, fresh_set(6));
-    fill_lines('{lines[0], lines[1]}, 1);
-    drain(20000, 200);
+    // dirty by write misses, so that no dirty mark waits for a tag write
+    access(0, 1, line_addr(lines[0], 0), rand128(), r);
+    access(1, 1, line_addr(lines[1], 3), rand128(), r);
+    drain(20000, 100);
 
     arm(3, 6);
     r = send(0, 0, line_addr(lines[2], 1));
