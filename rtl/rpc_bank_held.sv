@@ -239,6 +239,14 @@ module rpc_bank_held (
     if (pick_valid) begin
       candidate_own <= pick_own;
       candidate_index <= pick_index;
+    end
+  end
+
+  // The port drives slot_port, so it is reset like the other outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_port <= 2'd0;
+    end else if (pick_valid) begin
       candidate_port <= pick_port;
     end
   end
@@ -273,5 +281,12 @@ module rpc_bank_held (
   // come together, because each follows the one access in TD.
   assign crowded_next = (count >= 4'(THRESHOLD + 1)) || ((count == 4'(THRESHOLD)) && !stop_finish) || ((count == 4'(THRESHOLD - 1)) && stop_enqueue);
   assign occupied = |valid_q;
+
+  // The stop threshold leaves room for every request still on its way
+  always_ff @(posedge clk) begin
+    if (rst_n && enqueue) begin
+      assert (!(&valid_q)) else $error("held-request queue overflow");
+    end
+  end
 
 endmodule

@@ -221,8 +221,24 @@ module rpc_bank_miss #(
   assign stopping = |(own_eligible | flight_q | replaying);
 
   assign consumed = consume ? (4'b0001 << consume_entry) : 4'b0000;
+  // The handshake inputs of the two channels reach only their own
+  // registers. An entry sees a finished write-back or an accepted read one
+  // edge later.
+  logic [3:0] finished_q;
+  logic [3:0] accepted_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_q <= 4'b0000;
+      accepted_q <= 4'b0000;
+    end else begin
+      finished_q <= wb_finish ? (4'b0001 << wb_finish_entry) : 4'b0000;
+      accepted_q <= (miss_valid && miss_ready) ? (4'b0001 << channel_entry_q) : 4'b0000;
+    end
+  end
+
   assign taken = wb_take ? (4'b0001 << wb_take_entry) : 4'b0000;
-  assign finished = wb_finish ? (4'b0001 << wb_finish_entry) : 4'b0000;
+  assign finished = finished_q;
 
   // Miss channel
   //
@@ -239,7 +255,7 @@ module rpc_bank_miss #(
     end
   end
 
-  assign channel_free = !miss_valid || miss_ready;
+  assign channel_free = !miss_valid;
 
   always_comb begin
     issue_one = '0;
@@ -254,12 +270,14 @@ module rpc_bank_miss #(
   end
 
   assign issued = issue_one;
-  assign accepted = (miss_valid && miss_ready) ? (4'b0001 << channel_entry_q) : 4'b0000;
+  assign accepted = accepted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
-    end else if (channel_free) begin
+    end else if (miss_valid) begin
+      miss_valid <= !miss_ready;
+    end else begin
       miss_valid <= |issue_one;
     end
   end
@@ -269,6 +287,13 @@ module rpc_bank_miss #(
       channel_entry_q <= issue_entry;
       miss_tag <= tag_q[issue_entry];
       miss_set <= set_q[issue_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_stage <= 2'd0;
+    end else if (|issue_one) begin
       miss_stage <= stage_q[issue_entry];
     end
   end

@@ -136,8 +136,14 @@ module rpc_bank_stage #(
   end
 
   assign record_valid = record_q;
-  assign record_line_tag = record_tag_q;
-  assign record_line_set = record_set_q;
+
+  always_comb begin
+    for (int line = 0; line < STAGING_LINES; line++) begin
+      record_line_tag[line] = record_tag_q[line];
+      record_line_set[line] = record_set_q[line];
+      fill_count[line] = count_q[line];
+    end
+  end
 
   // Fill beats
   //
@@ -161,7 +167,6 @@ module rpc_bank_stage #(
     end
   end
 
-  assign fill_count = count_q;
 
   // Beat storage
   always_ff @(posedge clk) begin
@@ -241,6 +246,13 @@ module rpc_bank_stage #(
       channel_entry_q <= wb_take_entry;
       wb_tag <= entry_victim_tag[wb_take_entry];
       wb_set <= entry_set[wb_take_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_stage <= 2'd0;
+    end else if (wb_take) begin
       wb_stage <= entry_stage[wb_take_entry];
     end
   end
@@ -271,6 +283,14 @@ module rpc_bank_stage #(
   always_ff @(posedge clk) begin
     if (load_beat) begin
       wb_data <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_poison <= 1'b0;
+      wb_last <= 1'b0;
+    end else if (load_beat) begin
       wb_poison <= read_poison;
       wb_last <= (next_q == 2'd3);
     end
