@@ -226,11 +226,11 @@ module bank_tb;
     logic [127:0] wdata;
   } request_t;
 
-  typedef struct {
-    request_t request;
-    int       granted;
-    bit       expect_error;
-    bit       check_data;
+  typedef struct packed {
+    request_t    request;
+    logic [31:0] granted;
+    logic        expect_error;
+    logic        check_data;
   } outstanding_t;
 
   request_t     port_fifo [4][$];
@@ -387,10 +387,10 @@ module bank_tb;
   // L2 model
   // ==========================================================================
 
-  typedef struct {
+  typedef struct packed {
     logic [39:0] base;
     logic [1:0]  stage;
-    int          due;
+    logic [31:0] due;
   } read_t;
 
   read_t        reads [$];

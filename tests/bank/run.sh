@@ -1,6 +1,6 @@
 #!/bin/sh
 # ===========================================================================
-# run.sh : build and run the bank unit tests for each staging-line count
+# run.sh : build and run the bank unit tests
 # ===========================================================================
 
 set -e
@@ -28,4 +28,17 @@ for count in $lines; do
     esac
   done
 done
+# Four-state check of the control outputs, on Icarus
+iverilog -g2012 -o $out/xcheck.out -s bank_xcheck_tb tests/bank/bank_xcheck_tb.sv \
+  rtl/rpc_bank.sv rtl/rpc_bank_*.sv rtl/rpc_secded_*.sv rtl/rpc_sram_*.sv \
+  sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/fakeram7_64x28.v \
+  > $out/xcheck_build.log 2>&1 || { echo "xcheck build failed, see $out/xcheck_build.log"; exit 1; }
+vvp -n $out/xcheck.out > $out/xcheck.log 2>&1 || true
+result=$(grep -E "XCHECK (PASS|FAIL)" $out/xcheck.log | tail -1)
+echo "four-state: ${result:-no result, see $out/xcheck.log}"
+case "$result" in
+  "XCHECK PASS"*) ;;
+  *) status=1 ;;
+esac
+
 exit $status
