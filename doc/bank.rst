@@ -176,6 +176,8 @@ macro's output. They are kept short as follows.
   update register, and the set is written one edge later (section 4.1).
 - The slot and replay candidates are chosen from registered state only, and
   the grant inputs reach only their valid bits (section 7.2).
+- The handshake inputs of the miss and write-back channels reach only the
+  channel registers (section 5.5).
 
 3.3 Outcome of an access in TD
 ------------------------------
@@ -440,8 +442,13 @@ address order, each held until ``wb_data_ready``. A beat is loaded only in a
 cycle without a fill slot, so ``wb_data_valid`` can fall for a cycle between
 beats. A staging line's write-back record is set in DECIDE and cleared by
 ``wb_done`` with its ``wb_done_stage``. The miss channel also serves the
-lowest index first. A read whose line matches any write-back record waits, so
-the L2 returns the written-back data.
+lowest index first, and it takes a new read only when it is empty. A read
+whose line matches any write-back record waits, so the L2 returns the
+written-back data.
+
+The handshake inputs of both channels reach only the channel's own
+registers. A miss entry sees its last W beat taken, or its read accepted, one
+edge later.
 
 6 Replays
 =========
@@ -644,16 +651,16 @@ table, with the cell area the floorplan leaves at 53% starting utilization
 =============  =======  =======  ==========================
 Staging lines  Cells    Flops    Cell area (um\ :sup:`2`)
 =============  =======  =======  ==========================
-1              21,300   4,439    2,951
-2              23,997   5,000    3,312
-3              27,086   5,561    3,702
+1              21,088   4,447    2,964
+2              23,834   5,008    3,316
+3              26,783   5,569    3,707
 =============  =======  =======  ==========================
 
 The counts are all cells of the mapped netlist other than macros, before
 placement, scan insertion and clock tree.
 
-One staging line is nearest the estimate and is the only setting that fits
-the planned cell area, so it is the default. It allows one fill in flight per
+One staging line is nearest the estimate and is the only setting near the
+planned cell area, so it is the default. It allows one fill in flight per
 bank, eight in the cache, and a dirty eviction holds the line until its B
 response. Read hits, and the 64 bytes per cycle of four ports on four banks,
 do not depend on it.
