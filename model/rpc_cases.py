@@ -360,7 +360,8 @@ RESPONSE_HEADER = """\
 // the ring's response data. Lines of ports 4 and 6 expect no response.
 // hit is 1 where the request must be answered on the hit path (by the
 // ninth edge after acceptance), 0 where it must miss or wait for a miss,
-// and 2 where timing decides.""" 
+// and 2 where timing or the number of staging lines decides. Every value
+// holds for one, two and three staging lines per bank."""
 
 
 def write_scenario(directory, scenario):

@@ -355,7 +355,7 @@ class Cache:
 
     def drain(self):
         while True:
-            entries = [entry for bank in self.banks for entry in bank.entries]
+            entries = self.open_entries()
             if not entries:
                 break
             keys = [(entry.request.bank, entry.set) for entry in entries]
