@@ -44,10 +44,10 @@ module rpc_tb_hint
     hint_valid = have;
     hint_line = have ? line : 34'({urand(), urand()});
 
-    // accepted at the coming at
+    // accepted at the coming edge
     if (have && judged && ctl_rst_n === 1'b1 && hint_ready === 1'b1) begin
       hints_accepted++;
-      st_hints++;
+      total_hints++;
       hint_last_edge = cycle + 1;
       have = 0;
     end

@@ -143,7 +143,7 @@ module rpc_tb_l2
     ev.line = line;
     ev.id = arid;
     ar_log.push_back(ev);
-    st_ar++;
+    total_ar++;
   endfunction
 
   function automatic void write_address(longint at);
@@ -171,7 +171,7 @@ module rpc_tb_l2
     ev.line = line;
     ev.id = awid;
     aw_log.push_back(ev);
-    st_aw++;
+    total_aw++;
   endfunction
 
   function automatic void write_beat(longint at);
@@ -188,7 +188,7 @@ module rpc_tb_l2
     b.data[b.beats] = wdata;
     b.user[b.beats] = wuser;
     b.beats++;
-    st_w_beats++;
+    total_w_beats++;
     if (b.beats < 4)
       return;
 
@@ -272,7 +272,7 @@ module rpc_tb_l2
       return;
     if (trace_axi)
       note($sformatf("R  id %h beat %0d of %h", r_current.id, r_current.beat, {r_current.line, 6'h0}));
-    st_r_beats++;
+    total_r_beats++;
     r_current.beat++;
     if (r_current.beat == 4) begin
       foreach (reads[i])

@@ -100,21 +100,21 @@ package rpc_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // The bench keeps its own generator so that a run repeats from +seed alone.
-  bit [63:0] rng_state;
+  bit [63:0] random_state;
 
-  function automatic void rng_seed(int value);
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, value};
-    if (rng_state == 0)
-      rng_state = 64'h1;
+  function automatic void random_seed(int value);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, value};
+    if (random_state == 0)
+      random_state = 64'h1;
   endfunction
 
   function automatic bit [31:0] urand();
     bit [63:0] x;
-    x = rng_state;
+    x = random_state;
     x ^= x >> 12;
     x ^= x << 25;
     x ^= x >> 27;
-    rng_state = x;
+    random_state = x;
     x = x * 64'h2545_F491_4F6C_DD1D;
     return x[63:32];
   endfunction
@@ -267,7 +267,7 @@ package rpc_tb_pkg;
   typedef enum int {V_GOOD, V_POISON, V_DOUBLE, V_MAYBE} vstate_t;
 
   // One value of a beat, as left by one write or by the L2.
-  class beat_ver;
+  class beat_value;
     bit [127:0] data;
     bit [127:0] alt;
     bit         alt_valid;
@@ -275,66 +275,66 @@ package rpc_tb_pkg;
     bit         learned;
     bit         base;
     int         port;
-    longint     acc;
-    longint     resp;
+    longint     accepted_at;
+    longint     answered_at;
   endclass
 
-  beat_ver hist[beat_t][$];
-  int      beat_busy[beat_t];
+  beat_value history[beat_t][$];
+  int        beat_busy[beat_t];
 
-  function automatic beat_ver base_version(beat_t beat);
-    beat_ver v;
+  function automatic beat_value base_value(beat_t beat);
+    beat_value v;
     v = new;
     v.data = l2_data(beat);
     v.state = l2_bad(beat) ? V_POISON : V_GOOD;
     v.base = 1;
     v.learned = 1;
     v.port = -1;
-    v.acc = -1;
-    v.resp = -1;
+    v.accepted_at = -1;
+    v.answered_at = -1;
     return v;
   endfunction
 
   function automatic void ensure_base(beat_t beat);
-    if (!hist.exists(beat) || hist[beat].size() == 0)
-      hist[beat].push_back(base_version(beat));
+    if (!history.exists(beat) || history[beat].size() == 0)
+      history[beat].push_back(base_value(beat));
   endfunction
 
   // x took effect before y for certain
-  function automatic bit ver_before(beat_ver x, beat_ver y);
+  function automatic bit value_before(beat_value x, beat_value y);
     if (x.base)
       return 1;
     if (y.base)
       return 0;
     if (x.port == y.port)
-      return x.acc < y.acc;
-    if (x.acc < y.acc - 3)
+      return x.accepted_at < y.accepted_at;
+    if (x.accepted_at < y.accepted_at - 3)
       return 1;
-    if (x.resp >= 0 && x.resp <= y.acc)
+    if (x.answered_at >= 0 && x.answered_at <= y.accepted_at)
       return 1;
     return 0;
   endfunction
 
-  function automatic bit ver_before_req(beat_ver x, int port, longint acc);
+  function automatic bit value_before_request(beat_value x, int port, longint accepted_at);
     if (x.base)
       return 1;
     if (x.port == port)
-      return x.acc < acc;
-    if (x.acc < acc - 3)
+      return x.accepted_at < accepted_at;
+    if (x.accepted_at < accepted_at - 3)
       return 1;
-    if (x.resp >= 0 && x.resp <= acc)
+    if (x.answered_at >= 0 && x.answered_at <= accepted_at)
       return 1;
     return 0;
   endfunction
 
-  function automatic bit req_before_ver(int port, longint acc, longint resp, beat_ver y);
+  function automatic bit request_before_value(int port, longint accepted_at, longint answered_at, beat_value y);
     if (y.base)
       return 0;
     if (y.port == port)
-      return acc < y.acc;
-    if (acc < y.acc - 3)
+      return accepted_at < y.accepted_at;
+    if (accepted_at < y.accepted_at - 3)
       return 1;
-    if (resp >= 0 && resp <= y.acc)
+    if (answered_at >= 0 && answered_at <= y.accepted_at)
       return 1;
     return 0;
   endfunction
@@ -344,7 +344,7 @@ package rpc_tb_pkg;
   endfunction
 
   // Does a read response match this value?  Learns the bits of an injected error.
-  function automatic bit ver_match_read(beat_ver v, bit [127:0] data, bit err, bit learn);
+  function automatic bit value_matches_read(beat_value v, bit [127:0] data, bit err, bit learn);
     bit ok;
     ok = 0;
     case (v.state)
@@ -375,7 +375,7 @@ package rpc_tb_pkg;
   endfunction
 
   // Does a write-back beat match this value?  A bad beat must carry WUSER.
-  function automatic bit ver_match_w(beat_ver v, bit [127:0] data, bit user, bit learn);
+  function automatic bit value_matches_write(beat_value v, bit [127:0] data, bit user, bit learn);
     bit ok;
     ok = 0;
     case (v.state)
@@ -400,53 +400,53 @@ package rpc_tb_pkg;
     return ok;
   endfunction
 
-  function automatic string ver_text(beat_ver v);
-    return $sformatf("%s %h%s", v.state.name(), v.data, v.base ? " (L2)" : $sformatf(" (port %0d at %0d)", v.port, v.acc));
+  function automatic string value_text(beat_value v);
+    return $sformatf("%s %h%s", v.state.name(), v.data, v.base ? " (L2)" : $sformatf(" (port %0d at %0d)", v.port, v.accepted_at));
   endfunction
 
   // Keep only the values that a later request can still see.
   function automatic void prune(beat_t beat);
-    beat_ver keep[$];
+    beat_value keep[$];
     bit      superseded;
-    if (!hist.exists(beat))
+    if (!history.exists(beat))
       return;
     if (beat_busy.exists(beat) && beat_busy[beat] != 0)
       return;
-    foreach (hist[beat][i]) begin
+    foreach (history[beat][i]) begin
       superseded = 0;
-      foreach (hist[beat][j])
-        if (i != j && hist[beat][j].resp >= 0 && ver_before(hist[beat][i], hist[beat][j]))
+      foreach (history[beat][j])
+        if (i != j && history[beat][j].answered_at >= 0 && value_before(history[beat][i], history[beat][j]))
           superseded = 1;
       if (!superseded)
-        keep.push_back(hist[beat][i]);
+        keep.push_back(history[beat][i]);
     end
-    hist[beat] = keep;
+    history[beat] = keep;
   endfunction
 
   // After a request that saw the settled value, drop the candidates it ruled out.
-  function automatic void resolve(beat_t beat, beat_ver candidates[$], beat_ver matched[$]);
-    beat_ver keep[$];
+  function automatic void resolve(beat_t beat, beat_value candidates[$], beat_value matched[$]);
+    beat_value keep[$];
     bit      drop;
-    foreach (hist[beat][i]) begin
+    foreach (history[beat][i]) begin
       drop = 0;
       foreach (candidates[j])
-        if (hist[beat][i] == candidates[j])
+        if (history[beat][i] == candidates[j])
           drop = 1;
       foreach (matched[j])
-        if (hist[beat][i] == matched[j])
+        if (history[beat][i] == matched[j])
           drop = 0;
       if (!drop)
-        keep.push_back(hist[beat][i]);
+        keep.push_back(history[beat][i]);
     end
     if (keep.size() != 0)
-      hist[beat] = keep;
+      history[beat] = keep;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
 
-  class req_rec;
+  class request;
     int         seq;
     int         port;
     bit         write;
@@ -457,14 +457,14 @@ package rpc_tb_pkg;
     bit         accepted;
     bit         done;
     bit         dropped;
-    longint     acc_edge;
-    longint     resp_edge;
+    longint     accept_edge;
+    longint     answer_edge;
     bit         rsp_err;
     bit [127:0] rsp_data;
     bit         certain;
     bit         exact5;
     bit         tagerr;
-    beat_ver    ver;
+    beat_value    value;
     bit         window;
     bit         random;
     bit         late;
@@ -472,16 +472,16 @@ package rpc_tb_pkg;
   endclass
 
   int     req_seq;
-  req_rec port_q[4][$];
-  req_rec presented[4];
-  req_rec out_tab[4][64];
+  request port_q[4][$];
+  request presented[4];
+  request out_tab[4][64];
   bit     id_used[4][64];
   int     outstanding;
-  req_rec line_out[line_t][$];
-  req_rec pending_cert[$];
+  request line_out[line_t][$];
+  request pending_cert[$];
 
-  function automatic req_rec new_req(int port, bit write, bit [39:0] addr, bit [127:0] data, longint issue_edge);
-    req_rec r;
+  function automatic request new_req(int port, bit write, bit [39:0] addr, bit [127:0] data, longint issue_edge);
+    request r;
     r = new;
     r.seq = req_seq++;
     r.port = port;
@@ -494,8 +494,8 @@ package rpc_tb_pkg;
   endfunction
 
   // Queue a request; it is presented at the first cycle at or after issue_edge.
-  function automatic req_rec send(int port, bit write, bit [39:0] addr, bit [127:0] data = 128'h0, longint issue_edge = -1);
-    req_rec r;
+  function automatic request send(int port, bit write, bit [39:0] addr, bit [127:0] data = 128'h0, longint issue_edge = -1);
+    request r;
     r = new_req(port, write, addr, data, issue_edge < 0 ? cycle + 1 : issue_edge);
     port_q[port].push_back(r);
     return r;
@@ -539,8 +539,8 @@ package rpc_tb_pkg;
     return 0;
   endfunction
 
-  function automatic req_rec random_req(int port);
-    req_rec     r;
+  function automatic request random_req(int port);
+    request     r;
     line_t      line;
     bit [1:0]   beat;
     bit         write;
@@ -563,8 +563,8 @@ package rpc_tb_pkg;
     return null;
   endfunction
 
-  function automatic req_rec next_request(int port);
-    req_rec r;
+  function automatic request next_request(int port);
+    request r;
     int     id;
     r = null;
     if (gen_random[port])
@@ -597,7 +597,7 @@ package rpc_tb_pkg;
   line_t   set_lines[setkey_t][$];
   longint  tagerr_from[setkey_t];
   int      inject_next[8];
-  req_rec  bank_acc[8][$];
+  request  bank_acc[8][$];
 
   function automatic void forget_bank_residency(int bank);
     line_t lines[$];
@@ -628,7 +628,7 @@ package rpc_tb_pkg;
   // The walk lost whatever a way with bad tag parity held.
   function automatic void forget_line(line_t line);
     for (int b = 0; b < 4; b++) begin
-      hist.delete({line, 2'(b)});
+      history.delete({line, 2'(b)});
       beat_busy.delete({line, 2'(b)});
     end
   endfunction
@@ -637,16 +637,16 @@ package rpc_tb_pkg;
   // Statistics
   // ---------------------------------------------------------------------------
 
-  longint st_reads;
-  longint st_writes;
-  longint st_certain;
-  longint st_max_hit_latency;
-  longint st_ar;
-  longint st_aw;
-  longint st_r_beats;
-  longint st_w_beats;
-  longint st_hints;
-  longint st_walks;
+  longint total_reads;
+  longint total_writes;
+  longint total_certain;
+  longint total_max_hit_latency;
+  longint total_ar;
+  longint total_aw;
+  longint total_r_beats;
+  longint total_w_beats;
+  longint total_hints;
+  longint total_walks;
   longint window_reads;
   longint window_first;
   longint window_last;
@@ -668,7 +668,7 @@ package rpc_tb_pkg;
     outstanding = 0;
     line_out.delete();
     pending_cert.delete();
-    hist.delete();
+    history.delete();
     beat_busy.delete();
     forget_residency();
     for (int b = 0; b < 8; b++) begin
@@ -681,36 +681,36 @@ package rpc_tb_pkg;
   function automatic void check_l2_against_model();
     int      checked;
     bit      found;
-    beat_ver matched[$];
+    beat_value matched[$];
     checked = 0;
-    foreach (hist[beat]) begin
+    foreach (history[beat]) begin
       if (beat_busy.exists(beat) && beat_busy[beat] != 0) begin
         fail($sformatf("beat %h still has requests at power-down", beat));
         continue;
       end
       prune(beat);
       matched.delete();
-      foreach (hist[beat][i]) begin
+      foreach (history[beat][i]) begin
         found = 0;
-        case (hist[beat][i].state)
+        case (history[beat][i].state)
           V_GOOD:
-            found = !l2_bad(beat) && l2_data(beat) == hist[beat][i].data;
+            found = !l2_bad(beat) && l2_data(beat) == history[beat][i].data;
           V_POISON:
-            found = l2_bad(beat) && (l2_data(beat) == hist[beat][i].data || (hist[beat][i].alt_valid && l2_data(beat) == hist[beat][i].alt));
+            found = l2_bad(beat) && (l2_data(beat) == history[beat][i].data || (history[beat][i].alt_valid && l2_data(beat) == history[beat][i].alt));
           default:
             found = 0;
         endcase
         if (found)
-          matched.push_back(hist[beat][i]);
+          matched.push_back(history[beat][i]);
       end
       // After a loss the L2 is the truth, so that one lost beat is reported once.
       if (matched.size() == 0) begin
-        fail($sformatf("after the flush the L2 holds %s%h at beat address %h, expected %s", l2_bad(beat) ? "poisoned " : "", l2_data(beat), {beat, 4'h0}, ver_text(hist[beat][0])));
-        hist[beat].delete();
-        hist[beat].push_back(base_version(beat));
+        fail($sformatf("after the flush the L2 holds %s%h at beat address %h, expected %s", l2_bad(beat) ? "poisoned " : "", l2_data(beat), {beat, 4'h0}, value_text(history[beat][0])));
+        history[beat].delete();
+        history[beat].push_back(base_value(beat));
       end
       else
-        resolve(beat, hist[beat], matched);
+        resolve(beat, history[beat], matched);
       checked++;
     end
     note($sformatf("flush check: %0d beats agree with the L2", checked));
@@ -804,7 +804,7 @@ package rpc_tb_pkg;
     repeat (count) @(ring_tick);
   endtask
 
-  task automatic wait_req(req_rec r, int limit = 20000);
+  task automatic wait_req(request r, int limit = 20000);
     int waited;
     waited = 0;
     while (!r.done && !r.dropped) begin
@@ -817,7 +817,7 @@ package rpc_tb_pkg;
     end
   endtask
 
-  task automatic wait_all(req_rec list[$], int limit = 20000);
+  task automatic wait_all(request list[$], int limit = 20000);
     foreach (list[i])
       wait_req(list[i], limit);
   endtask
@@ -932,14 +932,14 @@ package rpc_tb_pkg;
     return make_line(new_tag(), set, 3'(bank));
   endfunction
 
-  task automatic access(int port, bit write, bit [39:0] addr, bit [127:0] data, output req_rec r);
+  task automatic access(int port, bit write, bit [39:0] addr, bit [127:0] data, output request r);
     r = send(port, write, addr, data);
     wait_req(r);
   endtask
 
   // Bring lines in with one read each, and dirty them if asked.
   task automatic fill_lines(line_t lines[$], bit dirty);
-    req_rec list[$];
+    request list[$];
     foreach (lines[i])
       list.push_back(send(i % 4, 0, line_addr(lines[i], urange(0, 3))));
     wait_all(list);
@@ -1001,7 +1001,7 @@ package rpc_tb_pkg;
     line_t  hinted[$];
     line_t  taken[$];
     longint since;
-    req_rec r;
+    request r;
     fill_lines(lines, 1);
     foreach (lines[i])
       if (i != keep)
@@ -1040,7 +1040,7 @@ package rpc_tb_pkg;
     core_rel_edge = cycle;
     // The banks run 16 cycles under reset and walk 64 sets before any port is ready.
     ready_allow_from = cycle + 64;
-    st_walks++;
+    total_walks++;
   endtask
 
   task automatic core_reset(int length);
@@ -1141,7 +1141,7 @@ package rpc_tb_pkg;
       end
     end
     axi_quiet_check = 0;
-    st_walks++;
+    total_walks++;
     wait_ready();
   endtask
 

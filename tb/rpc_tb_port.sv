@@ -18,7 +18,7 @@ module rpc_tb_port
   output logic [5:0]   req_id
 );
 
-  req_rec current;
+  request current;
 
   // Idle pins carry noise, which the design must ignore.
   function automatic void drive();

@@ -63,7 +63,7 @@ module rpc_tb_ring
     if (!ring_ever_reset)
       return;
 
-    // in reset at the last at
+    // in reset at the last edge
     if (ring_rst_at_edge) begin
       if (!ring_rst_first_edge && out_valid !== 1'b0)
         fail($sformatf("ring_out_valid high during ring_rst_n: %s", seen));
@@ -74,7 +74,7 @@ module rpc_tb_ring
       return;
     end
 
-    // just released, or asserted since the at: a packet may be dropped
+    // just released, or asserted since the edge: a packet may be dropped
     either = ring_cycle <= ring_rel_edge + 4 || ctl_ring_rst_n !== 1'b1;
 
     if (!sent.valid) begin

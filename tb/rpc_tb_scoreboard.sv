@@ -46,7 +46,7 @@ module rpc_tb_scoreboard
     line_t   line;
     longint  aw_edge;
     int      beat;
-    beat_ver allowed[4][$];
+    beat_value allowed[4][$];
     bit      settled[4];
   endclass
 
@@ -60,7 +60,7 @@ module rpc_tb_scoreboard
 
   // A line is certainly resident when its fill ended before acceptance and at most
   // four lines of its set were used since the walk, so no miss can take its way.
-  function automatic void evaluate(req_rec r);
+  function automatic void evaluate(request r);
     line_t   line;
     setkey_t key;
     line = line_of(r.addr);
@@ -69,28 +69,28 @@ module rpc_tb_scoreboard
     r.exact5 = 0;
     if (r.tagerr)
       return;
-    if (!fill_edge.exists(line) || fill_edge[line] > r.acc_edge - 1)
+    if (!fill_edge.exists(line) || fill_edge[line] > r.accept_edge - 1)
       return;
     if (!set_lines.exists(key) || set_lines[key].size() > 4)
       return;
     foreach (line_out[line][i])
-      if (line_out[line][i] != r && line_out[line][i].acc_edge < r.acc_edge && !line_out[line][i].certain)
+      if (line_out[line][i] != r && line_out[line][i].accept_edge < r.accept_edge && !line_out[line][i].certain)
         return;
     r.certain = 1;
     r.exact5 = r.at_once;
   endfunction
 
   // A request wins its bank at once when nothing else accepted for that bank can still be waiting.
-  function automatic void arbitration(req_rec r);
+  function automatic void arbitration(request r);
     int bank;
     bank = bank_of(r.addr);
     r.at_once = 1;
     foreach (bank_acc[bank][i]) begin
-      req_rec q;
+      request q;
       q = bank_acc[bank][i];
-      if (q == r || q.acc_edge > r.acc_edge || q.acc_edge < r.acc_edge - 3)
+      if (q == r || q.accept_edge > r.accept_edge || q.accept_edge < r.accept_edge - 3)
         continue;
-      if (q.acc_edge == r.acc_edge || !q.at_once)
+      if (q.accept_edge == r.accept_edge || !q.at_once)
         r.at_once = 0;
     end
   endfunction
@@ -102,7 +102,7 @@ module rpc_tb_scoreboard
       line = set_lines[key][i];
       if (line_out.exists(line))
         foreach (line_out[line][j])
-          if (line_out[line][j].acc_edge >= at - 3) begin
+          if (line_out[line][j].accept_edge >= at - 3) begin
             line_out[line][j].certain = 0;
             line_out[line][j].exact5 = 0;
           end
@@ -114,13 +114,13 @@ module rpc_tb_scoreboard
   // ---------------------------------------------------------------------------
 
   function automatic void accept(int p, longint at);
-    req_rec  r;
+    request  r;
     line_t   line;
     beat_t   beat;
     setkey_t key;
     int      bank;
     bit      known;
-    beat_ver v;
+    beat_value v;
     r = presented[p];
     if (r == null) begin
       fail($sformatf("port %0d: request accepted while the bench presented none", p));
@@ -133,7 +133,7 @@ module rpc_tb_scoreboard
     key = setkey_of_line(line);
     bank = bank_of(r.addr);
     r.accepted = 1;
-    r.acc_edge = at;
+    r.accept_edge = at;
     if (trace_ports)
       note($sformatf("port %0d accepts %s %h id %0d", p, r.write ? "write" : "read", r.addr, r.id));
     if (out_tab[p][r.id] != null)
@@ -145,7 +145,7 @@ module rpc_tb_scoreboard
       beat_busy[beat] = 0;
     beat_busy[beat]++;
     bank_acc[bank].push_back(r);
-    while (bank_acc[bank].size() != 0 && bank_acc[bank][0].acc_edge < at - 8)
+    while (bank_acc[bank].size() != 0 && bank_acc[bank][0].accept_edge < at - 8)
       void'(bank_acc[bank].pop_front());
 
     known = 0;
@@ -180,62 +180,62 @@ module rpc_tb_scoreboard
       endcase
       inject_next[bank] = 0;
       v.port = p;
-      v.acc = at;
-      v.resp = -1;
-      hist[beat].push_back(v);
-      r.ver = v;
+      v.accepted_at = at;
+      v.answered_at = -1;
+      history[beat].push_back(v);
+      r.value = v;
     end
     pending_cert.push_back(r);
     if (r.write)
-      st_writes++;
+      total_writes++;
     else
-      st_reads++;
+      total_reads++;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Responses
   // ---------------------------------------------------------------------------
 
-  function automatic void check_read(req_rec r, bit [127:0] data, bit err, longint at);
+  function automatic void check_read(request r, bit [127:0] data, bit err, longint at);
     beat_t   beat;
-    beat_ver candidates[$];
-    beat_ver matched[$];
+    beat_value candidates[$];
+    beat_value matched[$];
     bit      superseded;
     bit      settled;
     string   text;
     beat = beat_of(r.addr);
-    foreach (hist[beat][i]) begin
-      if (req_before_ver(r.port, r.acc_edge, at, hist[beat][i]))
+    foreach (history[beat][i]) begin
+      if (request_before_value(r.port, r.accept_edge, at, history[beat][i]))
         continue;
       superseded = 0;
-      foreach (hist[beat][j])
-        if (i != j && ver_before(hist[beat][i], hist[beat][j]) && ver_before_req(hist[beat][j], r.port, r.acc_edge))
+      foreach (history[beat][j])
+        if (i != j && value_before(history[beat][i], history[beat][j]) && value_before_request(history[beat][j], r.port, r.accept_edge))
           superseded = 1;
       if (!superseded)
-        candidates.push_back(hist[beat][i]);
+        candidates.push_back(history[beat][i]);
     end
     foreach (candidates[i])
-      if (ver_match_read(candidates[i], data, err, 0))
+      if (value_matches_read(candidates[i], data, err, 0))
         matched.push_back(candidates[i]);
     if (matched.size() == 0) begin
       text = "";
       foreach (candidates[i])
-        text = {text, " | ", ver_text(candidates[i])};
-      fail($sformatf("port %0d read of %h (id %0d, accepted at %0d) returned err=%0d data %h, expected%s", r.port, r.addr, r.id, r.acc_edge, err, data, text));
+        text = {text, " | ", value_text(candidates[i])};
+      fail($sformatf("port %0d read of %h (id %0d, accepted at %0d) returned err=%0d data %h, expected%s", r.port, r.addr, r.id, r.accept_edge, err, data, text));
       return;
     end
     foreach (matched[i])
-      void'(ver_match_read(matched[i], data, err, 1));
+      void'(value_matches_read(matched[i], data, err, 1));
     settled = 1;
-    foreach (hist[beat][i])
-      if (!hist[beat][i].base && (hist[beat][i].resp < 0 || hist[beat][i].resp > r.acc_edge))
+    foreach (history[beat][i])
+      if (!history[beat][i].base && (history[beat][i].answered_at < 0 || history[beat][i].answered_at > r.accept_edge))
         settled = 0;
     if (settled)
       resolve(beat, candidates, matched);
   endfunction
 
   function automatic void respond(int p, longint at);
-    req_rec  r;
+    request  r;
     line_t   line;
     beat_t   beat;
     longint  latency;
@@ -246,10 +246,10 @@ module rpc_tb_scoreboard
     end
     line = line_of(r.addr);
     beat = beat_of(r.addr);
-    latency = at - r.acc_edge;
+    latency = at - r.accept_edge;
     if (trace_ports)
       note($sformatf("port %0d answers %s %h id %0d err %0d data %h", p, r.write ? "write" : "read", r.addr, r.id, rsp_err[p], rsp_data[p]));
-    r.resp_edge = at;
+    r.answer_edge = at;
     r.rsp_err = rsp_err[p];
     r.rsp_data = rsp_data[p];
 
@@ -258,11 +258,11 @@ module rpc_tb_scoreboard
     if (latency < 5)
       fail($sformatf("port %0d id %0d: answered %0d edges after acceptance, fewer than five", p, r.id, latency));
     if (r.certain) begin
-      st_certain++;
-      if (latency > st_max_hit_latency)
-        st_max_hit_latency = latency;
+      total_certain++;
+      if (latency > total_max_hit_latency)
+        total_max_hit_latency = latency;
       if (latency > 9)
-        fail($sformatf("port %0d: hit on %h accepted at %0d answered after %0d edges, more than nine", p, r.addr, r.acc_edge, latency));
+        fail($sformatf("port %0d: hit on %h accepted at %0d answered after %0d edges, more than nine", p, r.addr, r.accept_edge, latency));
       else if (r.exact5 && latency != 5)
         fail($sformatf("port %0d: hit on %h that won arbitration at once answered after %0d edges, not five", p, r.addr, latency));
     end
@@ -274,8 +274,8 @@ module rpc_tb_scoreboard
     end
 
     foreach (line_out[line][i])
-      if (line_out[line][i] != r && line_out[line][i].port == p && line_out[line][i].acc_edge < r.acc_edge)
-        fail($sformatf("port %0d: response to %h accepted at %0d passed an earlier request to the same line", p, r.addr, r.acc_edge));
+      if (line_out[line][i] != r && line_out[line][i].port == p && line_out[line][i].accept_edge < r.accept_edge)
+        fail($sformatf("port %0d: response to %h accepted at %0d passed an earlier request to the same line", p, r.addr, r.accept_edge));
 
     if (!r.tagerr && (!fill_edge.exists(line) || fill_edge[line] >= at))
       fail($sformatf("port %0d: %h answered without a fill of its line since the last walk", p, r.addr));
@@ -287,8 +287,8 @@ module rpc_tb_scoreboard
     else if (r.write) begin
       if (rsp_err[p] || rsp_data[p] != 0)
         fail($sformatf("port %0d: write response to %h with err=%0d data %h", p, r.addr, rsp_err[p], rsp_data[p]));
-      if (r.ver != null)
-        r.ver.resp = at;
+      if (r.value != null)
+        r.value.answered_at = at;
     end
     else
       check_read(r, rsp_data[p], rsp_err[p], at);
@@ -324,17 +324,17 @@ module rpc_tb_scoreboard
       beat = {b.line, 2'(k)};
       ensure_base(beat);
       b.settled[k] = 1;
-      foreach (hist[beat][i]) begin
-        if (!hist[beat][i].base && hist[beat][i].acc >= at)
+      foreach (history[beat][i]) begin
+        if (!history[beat][i].base && history[beat][i].accepted_at >= at)
           continue;
-        if (!hist[beat][i].base && (hist[beat][i].resp < 0 || hist[beat][i].resp > at))
+        if (!history[beat][i].base && (history[beat][i].answered_at < 0 || history[beat][i].answered_at > at))
           b.settled[k] = 0;
         superseded = 0;
-        foreach (hist[beat][j])
-          if (i != j && hist[beat][j].resp >= 0 && hist[beat][j].resp <= at && ver_before(hist[beat][i], hist[beat][j]))
+        foreach (history[beat][j])
+          if (i != j && history[beat][j].answered_at >= 0 && history[beat][j].answered_at <= at && value_before(history[beat][i], history[beat][j]))
             superseded = 1;
         if (!superseded)
-          b.allowed[k].push_back(hist[beat][i]);
+          b.allowed[k].push_back(history[beat][i]);
       end
     end
     wb_q.push_back(b);
@@ -343,25 +343,25 @@ module rpc_tb_scoreboard
   function automatic void write_back_beat();
     wb_burst b;
     beat_t   beat;
-    beat_ver matched[$];
+    beat_value matched[$];
     string   text;
     if (wb_q.size() == 0)
       return;
     b = wb_q[0];
     beat = {b.line, 2'(b.beat)};
     foreach (b.allowed[b.beat][i])
-      if (ver_match_w(b.allowed[b.beat][i], wdata, wuser, 0))
+      if (value_matches_write(b.allowed[b.beat][i], wdata, wuser, 0))
         matched.push_back(b.allowed[b.beat][i]);
     if (matched.size() == 0) begin
       text = "";
       foreach (b.allowed[b.beat][i])
-        text = {text, " | ", ver_text(b.allowed[b.beat][i])};
+        text = {text, " | ", value_text(b.allowed[b.beat][i])};
       fail($sformatf("write-back of %h beat %0d carries wuser=%0d data %h, expected%s", {b.line, 6'h0}, b.beat, wuser, wdata, text));
     end
     else begin
       foreach (matched[i])
-        void'(ver_match_w(matched[i], wdata, wuser, 1));
-      if (b.settled[b.beat] && hist.exists(beat))
+        void'(value_matches_write(matched[i], wdata, wuser, 1));
+      if (b.settled[b.beat] && history.exists(beat))
         resolve(beat, b.allowed[b.beat], matched);
     end
     b.beat++;
@@ -400,8 +400,8 @@ module rpc_tb_scoreboard
     if (scan_out !== 20'h0)
       fail($sformatf("scan_out is %h in functional mode", scan_out));
 
-    while (pending_cert.size() != 0 && pending_cert[0].acc_edge < at) begin
-      req_rec r;
+    while (pending_cert.size() != 0 && pending_cert[0].accept_edge < at) begin
+      request r;
       r = pending_cert.pop_front();
       arbitration(r);
       if (!r.done && !r.dropped)
@@ -443,7 +443,7 @@ module rpc_tb_scoreboard
       last_timeout_scan = cycle;
       for (int p = 0; p < 4; p++)
         for (int id = 0; id < 64; id++)
-          if (out_tab[p][id] != null && !out_tab[p][id].late && at - out_tab[p][id].acc_edge > 30000) begin
+          if (out_tab[p][id] != null && !out_tab[p][id].late && at - out_tab[p][id].accept_edge > 30000) begin
             fail($sformatf("port %0d id %0d: %h not answered after 30000 cycles", p, id, out_tab[p][id].addr));
             out_tab[p][id].late = 1;
           end

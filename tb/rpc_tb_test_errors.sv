@@ -40,7 +40,7 @@ module rpc_tb_test_errors;
 
   task automatic single_and_double(ref line_t double_line);
     line_t     line;
-    req_rec    r;
+    request    r;
     bit [31:0] value;
 
     // kind 0 clears at once and corrupts nothing
@@ -91,7 +91,7 @@ module rpc_tb_test_errors;
   // ---------------------------------------------------------------------------
 
   task automatic l2_errors(ref line_t poisoned, ref line_t slverr, ref line_t bad_write);
-    req_rec r;
+    request r;
     line_t  decerr;
 
     poisoned = fresh_line(4, fresh_set(4));
@@ -131,7 +131,7 @@ module rpc_tb_test_errors;
     bit [5:0] set;
     line_t    line;
     line_t    outside;
-    req_rec   r;
+    request   r;
     longint   since;
     set = fresh_set(6);
     lines.delete();
@@ -168,7 +168,7 @@ module rpc_tb_test_errors;
 
   // The mark copy of a write hit writes the bad tag, so the way in error is dirty.
   task automatic parity_on_mark(ref line_t line);
-    req_rec r;
+    request r;
     line = fresh_line(7, fresh_set(7));
     fill_lines('{line}, 0);
     drain(20000, 100);
@@ -189,7 +189,7 @@ module rpc_tb_test_errors;
     line_t     spare;
     line_t     dirty_bad;
     longint    since;
-    req_rec    r;
+    request    r;
     bit [31:0] value;
 
     watchdog_cycles = 40000;

@@ -14,7 +14,7 @@ module rpc_tb_test_order;
 
   task automatic one_port_one_line();
     line_t  line;
-    req_rec list[$];
+    request list[$];
     line = fresh_line(0, fresh_set(0));
     for (int round = 0; round < 2; round++) begin
       list.push_back(send(0, 1, line_addr(line, 0), rand128()));
@@ -32,8 +32,8 @@ module rpc_tb_test_order;
   task automatic one_port_two_lines();
     line_t  slow;
     line_t  fast;
-    req_rec miss;
-    req_rec hit;
+    request miss;
+    request hit;
     slow = fresh_line(1, fresh_set(1));
     fast = fresh_line(2, fresh_set(2));
     fill_lines('{fast}, 0);
@@ -44,7 +44,7 @@ module rpc_tb_test_order;
     wait_req(hit);
     if (!hit.certain)
       fail("hit behind a miss of its port was not counted as a certain hit");
-    if (hit.resp_edge > miss.resp_edge)
+    if (hit.answer_edge > miss.answer_edge)
       fail("a hit waited for an earlier miss of its port to another line");
   endtask
 
@@ -56,9 +56,9 @@ module rpc_tb_test_order;
   task automatic two_ports_same_cycle(bit resident);
     line_t  line;
     longint at;
-    req_rec a;
-    req_rec b;
-    req_rec list[$];
+    request a;
+    request b;
+    request list[$];
     line = fresh_line(3, fresh_set(3));
     if (resident)
       fill_lines('{line}, 0);
@@ -68,8 +68,8 @@ module rpc_tb_test_order;
     b = send(1, 1, line_addr(line, 1), rand128(), at);
     wait_req(a);
     wait_req(b);
-    if (a.acc_edge != b.acc_edge)
-      note($sformatf("same-cycle writes accepted at %0d and %0d", a.acc_edge, b.acc_edge));
+    if (a.accept_edge != b.accept_edge)
+      note($sformatf("same-cycle writes accepted at %0d and %0d", a.accept_edge, b.accept_edge));
     list.push_back(send(2, 0, line_addr(line, 1)));
     wait_all(list);
     list.push_back(send(3, 0, line_addr(line, 1)));
@@ -93,7 +93,7 @@ module rpc_tb_test_order;
   task automatic two_ports_apart();
     line_t  line;
     longint at;
-    req_rec list[$];
+    request list[$];
     line = fresh_line(4, fresh_set(4));
     fill_lines('{line}, 0);
     for (int k = 1; k <= 6; k++) begin
@@ -118,8 +118,8 @@ module rpc_tb_test_order;
   task automatic against_fill();
     line_t  line;
     longint at;
-    req_rec list[$];
-    req_rec late[$];
+    request list[$];
+    request late[$];
     int     hits;
     line = fresh_line(5, fresh_set(5));
     l2_r_delay[line] = 50;
@@ -135,7 +135,7 @@ module rpc_tb_test_order;
     // every port reads the line each cycle across the end of the fill
     for (int c = 40; c < 100; c++)
       for (int p = 0; p < 4; p++) begin
-        req_rec r;
+        request r;
         r = send(p, (c + p) % 5 == 0, line_addr(line, (c + p) % 4), rand128(), at + c);
         late.push_back(r);
       end
@@ -163,7 +163,7 @@ module rpc_tb_test_order;
     line_t    other;
     line_t    taken[$];
     longint   at;
-    req_rec   list[$];
+    request   list[$];
     int       others;
     set = fresh_set(6);
     for (int i = 0; i < 4; i++)
@@ -216,7 +216,7 @@ module rpc_tb_test_order;
     line_t    other;
     line_t    taken[$];
     longint   at;
-    req_rec   miss;
+    request   miss;
     set = fresh_set(7);
     for (int i = 0; i < 4; i++)
       lines.push_back(fresh_line(7, set));
@@ -241,9 +241,9 @@ module rpc_tb_test_order;
   task automatic held_then_write();
     line_t  slow[$];
     line_t  line;
-    req_rec list[$];
-    req_rec read;
-    req_rec write;
+    request list[$];
+    request read;
+    request write;
     for (int i = 0; i < 6; i++) begin
       slow.push_back(fresh_line(1, fresh_set(1)));
       l2_r_delay[slow[i]] = 80;
@@ -257,7 +257,7 @@ module rpc_tb_test_order;
     wait_all(list);
     wait_req(read);
     wait_req(write);
-    if (read.resp_edge > write.resp_edge)
+    if (read.answer_edge > write.answer_edge)
       fail("a held read of tr0 was answered after a later write of tr0 to its line");
     foreach (slow[i])
       l2_r_delay.delete(slow[i]);

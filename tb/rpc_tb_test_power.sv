@@ -46,7 +46,7 @@ module rpc_tb_test_power;
     line_t     hinted[$];
     line_t     lines[$];
     bit [5:0]  set;
-    req_rec    r;
+    request    r;
 
     watchdog_cycles = 40000;
     startup();
@@ -167,7 +167,7 @@ module rpc_tb_test_power;
       fail($sformatf("BIST of bank %0d: the cache never drained", bank));
     drained = cycle - 20;
     forget_bank_residency(bank);
-    st_walks++;
+    total_walks++;
     if (busy) begin
       for (int i = 0; i < 6; i++)
         walk_hint.push_back(pool[urange(0, pool.size() - 1)]);
@@ -209,7 +209,7 @@ module rpc_tb_test_power;
   endtask
 
   task automatic run_bist();
-    req_rec r;
+    request r;
     line_t  lines[$];
 
     watchdog_cycles = 150000;

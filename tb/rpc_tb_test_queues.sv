@@ -21,7 +21,7 @@ module rpc_tb_test_queues;
   endtask
 
   // Every port reads the given lines in every cycle from a start edge.
-  function automatic void hammer(line_t lines[$], longint start, int cycles, ref req_rec list[$]);
+  function automatic void hammer(line_t lines[$], longint start, int cycles, ref request list[$]);
     for (int c = 0; c < cycles; c++)
       for (int p = 0; p < 4; p++)
         list.push_back(send(p, 0, line_addr(lines[(c * 4 + p) % lines.size()], (c + p) % 4), 0, start));
@@ -33,7 +33,7 @@ module rpc_tb_test_queues;
 
   task automatic held_queue_stop();
     line_t  lines[$];
-    req_rec list[$];
+    request list[$];
     int     stops;
     for (int i = 0; i < 12; i++) begin
       lines.push_back(fresh_line(0, fresh_set(0)));
@@ -66,8 +66,8 @@ module rpc_tb_test_queues;
   task automatic starved_slot();
     line_t  lines[$];
     line_t  line;
-    req_rec list[$];
-    req_rec miss;
+    request list[$];
+    request miss;
     int     stops;
     full_sets(1, 2, 0, lines);
     line = fresh_line(1, fresh_set(1));
@@ -93,7 +93,7 @@ module rpc_tb_test_queues;
 
   task automatic hint_queue_full();
     line_t  lines[$];
-    req_rec list[$];
+    request list[$];
     int     target;
     full_sets(2, 2, 0, lines);
     drain();
@@ -117,7 +117,7 @@ module rpc_tb_test_queues;
   task automatic many_marks();
     line_t  lines[$];
     line_t  more[$];
-    req_rec list[$];
+    request list[$];
     full_sets(3, 8, 0, lines);
     drain();
     foreach (lines[i])
@@ -141,7 +141,7 @@ module rpc_tb_test_queues;
   task automatic dirty_victims();
     line_t  lines[$];
     line_t  more[$];
-    req_rec list[$];
+    request list[$];
     full_sets(4, 4, 1, lines);
     drain();
     for (int s = 0; s < 4; s++)
@@ -188,7 +188,7 @@ module rpc_tb_test_queues;
     line_t    second;
     line_t    taken[$];
     longint   since;
-    req_rec   r;
+    request   r;
     set = fresh_set(5);
     for (int w = 0; w < 4; w++)
       lines.push_back(fresh_line(5, set));
@@ -219,7 +219,7 @@ module rpc_tb_test_queues;
     line_t    later;
     line_t    taken[$];
     longint   since;
-    req_rec   r;
+    request   r;
     set = fresh_set(6);
     for (int w = 0; w < 4; w++)
       lines.push_back(fresh_line(6, set));
@@ -243,9 +243,9 @@ module rpc_tb_test_queues;
     line_t    lines[$];
     line_t    other;
     longint   at;
-    req_rec   list[$];
-    req_rec   write;
-    req_rec   miss;
+    request   list[$];
+    request   write;
+    request   miss;
     bit       granted_first;
     set = fresh_set(7);
     for (int w = 0; w < 4; w++)
@@ -260,9 +260,9 @@ module rpc_tb_test_queues;
     wait_req(write);
     wait_req(miss);
     drain();
-    granted_first = write.acc_edge < miss.acc_edge - 3 || (write.at_once && write.acc_edge < miss.acc_edge);
+    granted_first = write.accept_edge < miss.accept_edge - 3 || (write.at_once && write.accept_edge < miss.accept_edge);
     if (granted_first && count_aw(lines[3], at) != 1)
-      fail($sformatf("a line written %0d cycles before a miss that had to take it was not written back", miss.acc_edge - write.acc_edge));
+      fail($sformatf("a line written %0d cycles before a miss that had to take it was not written back", miss.accept_edge - write.accept_edge));
     list.delete();
     list.push_back(send(2, 0, line_addr(lines[3], 2)));
     wait_all(list);
@@ -276,7 +276,7 @@ module rpc_tb_test_queues;
     line_t    second;
     line_t    taken[$];
     longint   at;
-    req_rec   list[$];
+    request   list[$];
     set = fresh_set(4);
     for (int w = 0; w < 4; w++)
       lines.push_back(fresh_line(4, set));

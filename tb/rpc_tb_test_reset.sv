@@ -18,7 +18,7 @@ module rpc_tb_test_reset;
   // reset; the second never does.
   task automatic at_most_one_injection(int bank);
     line_t  line;
-    req_rec r;
+    request r;
     line = fresh_line(bank, fresh_set(bank));
     access(0, 0, line_addr(line, 0), 0, r);
     inject_next[bank] = 3;
@@ -42,7 +42,7 @@ module rpc_tb_test_reset;
   // A poisoned read sets an error bit that only ring_rst_n clears.
   task automatic set_error_bit();
     line_t  line;
-    req_rec r;
+    request r;
     line = fresh_line(7, fresh_set(7));
     l2_poison[{line, 2'd1}] = 1;
     access(0, 0, line_addr(line, 1), 0, r);
@@ -75,7 +75,7 @@ module rpc_tb_test_reset;
   task automatic run_core();
     bit [31:0] value;
     int        length;
-    req_rec    r;
+    request    r;
     watchdog_cycles = 60000;
     startup();
 
@@ -171,7 +171,7 @@ module rpc_tb_test_reset;
     bit [31:0] value;
     int        seq;
     line_t     lines[$];
-    req_rec    list[$];
+    request    list[$];
     longint    first;
     longint    last;
     watchdog_cycles = 40000;
@@ -213,13 +213,13 @@ module rpc_tb_test_reset;
     wait_cycles(60);
     timed_ring_reset(4);
     wait_all(list);
-    first = list[0].acc_edge;
-    last = list[0].acc_edge;
+    first = list[0].accept_edge;
+    last = list[0].accept_edge;
     foreach (list[i]) begin
-      if (list[i].acc_edge < first)
-        first = list[i].acc_edge;
-      if (list[i].acc_edge > last)
-        last = list[i].acc_edge;
+      if (list[i].accept_edge < first)
+        first = list[i].accept_edge;
+      if (list[i].accept_edge > last)
+        last = list[i].accept_edge;
     end
     if (last - first != 199)
       fail($sformatf("four-port hits took %0d cycles for 200 across a ring reset", last - first + 1));

@@ -46,8 +46,8 @@ module rpc_tb_test_traffic;
     line_t     ws[8][16];
     line_t     extra[$];
     bit [5:0]  sets[4];
-    req_rec    list[$];
-    req_rec    r;
+    request    list[$];
+    request    r;
     longint    start;
     longint    first;
     longint    run_first;
@@ -71,11 +71,11 @@ module rpc_tb_test_traffic;
     l2_w_stall_pct = 10;
     startup();
     run_first = cycle;
-    reads0 = st_reads;
-    writes0 = st_writes;
-    ar0 = st_ar;
-    aw0 = st_aw;
-    hints0 = st_hints;
+    reads0 = total_reads;
+    writes0 = total_writes;
+    ar0 = total_ar;
+    aw0 = total_aw;
+    hints0 = total_hints;
 
     // working set: four full sets per bank
     base_tag = 25'(urand());
@@ -110,14 +110,14 @@ module rpc_tb_test_traffic;
         list.push_back(r);
       end
     wait_all(list);
-    first = list[0].acc_edge;
+    first = list[0].accept_edge;
     foreach (list[i])
-      if (list[i].acc_edge < first)
-        first = list[i].acc_edge;
+      if (list[i].accept_edge < first)
+        first = list[i].accept_edge;
     count = 0;
     accepted = 0;
     foreach (list[i])
-      if (list[i].acc_edge >= first && list[i].acc_edge < first + WINDOW) begin
+      if (list[i].accept_edge >= first && list[i].accept_edge < first + WINDOW) begin
         accepted++;
         if (list[i].done && !list[i].rsp_err)
           count++;
@@ -162,12 +162,12 @@ module rpc_tb_test_traffic;
 
     // macro accesses over the run, derived from the ports
     run_cycles = cycle - run_first;
-    $display("FIGURE data_reads_per_cycle %0.3f", rate((st_reads - reads0) + 4 * (st_aw - aw0), run_cycles));
-    $display("FIGURE data_writes_per_cycle %0.3f", rate((st_writes - writes0) + 4 * (st_ar - ar0), run_cycles));
-    $display("FIGURE check_reads_per_cycle %0.3f", rate((st_reads - reads0) + 4 * (st_aw - aw0), run_cycles));
-    $display("FIGURE check_writes_per_cycle %0.3f", rate((st_writes - writes0) + 4 * (st_ar - ar0), run_cycles));
-    $display("FIGURE tag_reads_per_cycle %0.3f", rate(4 * ((st_reads - reads0) + (st_writes - writes0) + (st_ar - ar0) + (st_hints - hints0)), run_cycles));
-    $display("FIGURE tag_writes_per_cycle %0.3f", rate(2 * (st_ar - ar0), run_cycles));
+    $display("FIGURE data_reads_per_cycle %0.3f", rate((total_reads - reads0) + 4 * (total_aw - aw0), run_cycles));
+    $display("FIGURE data_writes_per_cycle %0.3f", rate((total_writes - writes0) + 4 * (total_ar - ar0), run_cycles));
+    $display("FIGURE check_reads_per_cycle %0.3f", rate((total_reads - reads0) + 4 * (total_aw - aw0), run_cycles));
+    $display("FIGURE check_writes_per_cycle %0.3f", rate((total_writes - writes0) + 4 * (total_ar - ar0), run_cycles));
+    $display("FIGURE tag_reads_per_cycle %0.3f", rate(4 * ((total_reads - reads0) + (total_writes - writes0) + (total_ar - ar0) + (total_hints - hints0)), run_cycles));
+    $display("FIGURE tag_writes_per_cycle %0.3f", rate(2 * (total_ar - ar0), run_cycles));
   endtask
 
   // ---------------------------------------------------------------------------
