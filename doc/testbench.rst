@@ -389,10 +389,11 @@ hint lookup latency         victim checks wait 64 idle cycles after the last
                             hint is taken
 outputs during a reset      judged from the eighth edge of ``rst_n`` and the
                             second of ``ring_rst_n``
-reset release               ``m_axi_rready`` and ``m_axi_bready`` must be high
-                            8 cycles after ``rst_n`` rises; the ring may drop
-                            a packet for 4 ring cycles after ``ring_rst_n``
-                            rises
+reset release               ``m_axi_rready`` and ``m_axi_bready`` must be high,
+                            and ``hint_ready`` may be low only with a full
+                            queue, from 8 cycles after ``rst_n`` rises; the
+                            ring may drop a packet for 4 ring cycles after
+                            ``ring_rst_n`` rises
 write bursts                "address first" and "one at a time" are checked on
                             handshakes: no W beat before its AW, no AW before
                             the last W beat of the burst ahead; the same edge
@@ -412,7 +413,10 @@ other ways of that set      written back at power-down like any other dirty
                             line
 lines in use                for the hit bound, the lines requested in the set
                             since the walk
-walk after BIST             certain only for the bank under test
+walk after BIST             of the bank under test alone, as Ancud-RPC
+                            Specification, section 7, gives it; lines of the
+                            other banks stay resident
+``STATUS`` cache ready bit  set exactly in power state 3 (ready)
 command caught by a reset   either taken once or dropped, and its bit reads
                             clear afterwards
 ``INJECT`` kinds 1 and 2    used only on write hits, with no other write to

@@ -464,7 +464,7 @@ package rpc_tb_pkg;
     bit         certain;
     bit         exact5;
     bit         tagerr;
-    beat_value    value;
+    beat_value  value;
     bit         window;
     bit         random;
     bit         late;
