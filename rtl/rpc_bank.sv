@@ -456,19 +456,28 @@ module rpc_bank #(
 
   // Flush scan of one set
   //
-  // A set in error is passed over. A flush entry taken there frees itself
-  // in NEW like a miss entry.
+  // A way in error is never written back, but the other dirty ways of its
+  // set are. The flush entry is taken without the parity check, on the
+  // first dirty way with good parity if there is one. An entry that lands on
+  // a way in error frees itself in NEW like a miss entry in a set in error,
+  // and the scanner moves on once no dirty way with good parity is left.
+  logic [3:0] flush_good;
+  logic [3:0] flush_pick;
   logic [3:0] flush_choice;
+  logic       flush_error;
 
   assign flush_ways = tag_valid & line_dirty & ~reserved;
+  assign flush_good = flush_ways & ~parity_bad;
   assign flush_found = |flush_ways;
-  assign flush_way = flush_ways[0] ? 2'd0 : (flush_ways[1] ? 2'd1 : (flush_ways[2] ? 2'd2 : 2'd3));
-  assign flush_choice[0] = flush_ways[0];
-  assign flush_choice[1] = flush_ways[1] && !flush_ways[0];
-  assign flush_choice[2] = flush_ways[2] && !(|flush_ways[1:0]);
-  assign flush_choice[3] = flush_ways[3] && !(|flush_ways[2:0]);
+  assign flush_pick = (|flush_good) ? flush_good : flush_ways;
+  assign flush_choice[0] = flush_pick[0];
+  assign flush_choice[1] = flush_pick[1] && !flush_pick[0];
+  assign flush_choice[2] = flush_pick[2] && !(|flush_pick[1:0]);
+  assign flush_choice[3] = flush_pick[3] && !(|flush_pick[2:0]);
+  assign flush_way = {flush_choice[3] | flush_choice[2], flush_choice[3] | flush_choice[1]};
+  assign flush_error = |(flush_choice & parity_bad);
   assign alloc_flush = td_flush_q && flush_found && resources;
-  assign flush_advance = !flush_found || set_error;
+  assign flush_advance = !(|flush_good);
 
   assign alloc = alloc_fast || alloc_flush;
   assign alloc_way = td_flush_q ? flush_way : victim_way;
@@ -806,7 +815,7 @@ module rpc_bank #(
     .free_any           (entry_free),
     .alloc              (alloc),
     .alloc_flush        (td_flush_q),
-    .alloc_error        (set_error),
+    .alloc_error        (td_flush_q ? flush_error : set_error),
     .alloc_way          (alloc_way),
     .alloc_victim_valid (|(alloc_choice & tag_valid)),
     .alloc_victim_dirty (|(alloc_choice & tag_valid & line_dirty)),
