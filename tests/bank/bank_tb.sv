@@ -744,6 +744,7 @@ module bank_tb;
 
     // Fix 4: a tag parity error answers the set with errors, allocates
     // nothing and stays until the walk.
+    access(0, 1'b1, 25'h122, 6'd8, 2'd1, random_beat());
     access(0, 1'b1, 25'h123, 6'd8, 2'd0, random_beat());
     way = way_of(25'h123, 6'd8);
     reads_before = reads_issued;
@@ -757,6 +758,7 @@ module bank_tb;
     if (reads_issued != reads_before) fail("miss allocated in a set with a tag error");
     flush();
     if (l2_read(address_of(25'h123, 6'd8, 2'd0)) == shadow[address_of(25'h123, 6'd8, 2'd0)]) fail("way with a parity error was written back");
+    if (l2_read(address_of(25'h122, 6'd8, 2'd1)) != shadow[address_of(25'h122, 6'd8, 2'd1)]) fail("good dirty way of a set in error not written back");
     shadow.delete(address_of(25'h123, 6'd8, 2'd0));
     if (!sts_tag_err) fail("sts_tag_err cleared before the walk");
     walk();
