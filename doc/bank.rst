@@ -168,7 +168,7 @@ macro's output. They are kept short as follows.
 - The tag parity check, the deepest term of TD, is left out of every table
   update except the held queue's valid bits. A miss entry is taken without
   it and frees itself in its first state when the set was in error
-  (section 5.1).
+  (section 5.1). A flush entry checks the parity of its own way the same way.
 - The free miss entry and the free held-queue entry that the next
   allocation takes load their fields in every cycle, so the late TD decision
   reaches only their state or valid bits.
@@ -357,7 +357,8 @@ names a slot takes one maintenance slot.
 =========  ==================================  ======================================
 State      Waits for                           Then
 =========  ==================================  ======================================
-NEW        one cycle                           set in error: freed; victim valid or
+NEW        one cycle                           set in error, or a flush entry's way
+                                               in error: freed; victim valid or
                                                flush entry: to INVAL; else to READ
 INVAL      a slot                              victim's tag written invalid in S, mark
                                                and hint cleared; to DECIDE
@@ -501,7 +502,7 @@ evict       none                                 beat read, into the staging lin
 hint        tags of the hint's set read          hint bit set on a valid hit in a
                                                  set without error
 flush       tags of the scanner's set read       first dirty, valid, unreserved way
-                                                 gets a flush entry
+                                                 of good parity gets a flush entry
 replay      request loaded from its source       as a port request
 ==========  ===================================  ===================================
 
@@ -534,10 +535,13 @@ march test the bank does nothing until its walk: hint lookups, copies and the
 flush are held off, ``sts_hint_ready`` stays low, and no request may arrive.
 
 A ``ctl_flush`` pulse starts the flush scanner at set 0. Each flush slot
-reads the tags of its set. In TD the first way that is valid, dirty and not
-reserved gets a flush entry, if an entry and a staging line are free, and the
-scanner stays on the set. When no such way is left, or the set is in error,
-the scanner moves to the next set. A flush entry invalidates its way and
+reads the tags of its set. In TD the first way that is valid, dirty, not
+reserved and of good parity gets a flush entry, if an entry and a staging
+line are free, and the scanner stays on the set. When no such way is left,
+the scanner moves to the next set. The entry is taken without waiting for
+the parity check, and one that lands on a way in error frees itself in NEW,
+so a way in error is never written back while the other dirty ways of its
+set are. A flush entry invalidates its way and
 writes it back as in section 5. The flush ends, and ``sts_flush_done`` rises,
 when the scanner has passed set 63, no miss entry is in use and every B
 response has returned. Clean lines stay valid. A ``ctl_walk``, ``ctl_flush``
@@ -566,7 +570,8 @@ beat with fresh check bits and clear poison.
 TD checks the parity of the four tag words read by every access, hint lookup
 and flush slot. While a way of a set fails parity, every access to the set is
 answered with ``rsp_err`` and zero data, a write is not performed, no miss is
-allocated, no hint is set, no mark is copied and nothing is flushed. Every
+allocated, no hint is set and no mark is copied. The flush writes back the
+other dirty ways of the set and never the way in error. Every
 such read sets ``sts_tag_err``, which stays set until the next ``ctl_walk``.
 A request to a pending line is held before the set is checked, and is
 answered with the error when it is replayed, so errors keep the order of a
