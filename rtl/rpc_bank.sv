@@ -397,6 +397,8 @@ module rpc_bank #(
   logic [3:0]   alloc_choice;
   logic         alloc_fast;
   logic [3:0]   flush_ways;
+  logic [3:0]   flush_skip;
+  logic [3:0]   flush_bad;
   logic         flush_found;
   logic [1:0]   flush_way;
   logic         read_first;
@@ -457,30 +459,30 @@ module rpc_bank #(
   // Flush scan of one set
   //
   // A way in error is never written back, but the other dirty ways of its
-  // set are. The flush entry is taken without the parity check, on the
-  // first dirty way with good parity if there is one. An entry that lands on
-  // a way in error frees itself in NEW like a miss entry in a set in error,
-  // and the scanner moves on once no dirty way with good parity is left.
-  logic [3:0] flush_good;
-  logic [3:0] flush_pick;
+  // set are. The flush entry takes the first dirty way without waiting for
+  // the parity check. An entry that lands on a way in error frees itself in
+  // NEW like a miss entry in a set in error, and the scanner leaves the ways
+  // it found in error out of its next read of the set. It moves on once no
+  // dirty way with good parity is left.
   logic [3:0] flush_choice;
   logic       flush_error;
 
-  assign flush_ways = tag_valid & line_dirty & ~reserved;
-  assign flush_good = flush_ways & ~parity_bad;
+  assign flush_ways = tag_valid & line_dirty & ~reserved & ~flush_skip;
   assign flush_found = |flush_ways;
-  assign flush_pick = (|flush_good) ? flush_good : flush_ways;
-  assign flush_choice[0] = flush_pick[0];
-  assign flush_choice[1] = flush_pick[1] && !flush_pick[0];
-  assign flush_choice[2] = flush_pick[2] && !(|flush_pick[1:0]);
-  assign flush_choice[3] = flush_pick[3] && !(|flush_pick[2:0]);
+  assign flush_choice[0] = flush_ways[0];
+  assign flush_choice[1] = flush_ways[1] && !flush_ways[0];
+  assign flush_choice[2] = flush_ways[2] && !(|flush_ways[1:0]);
+  assign flush_choice[3] = flush_ways[3] && !(|flush_ways[2:0]);
   assign flush_way = {flush_choice[3] | flush_choice[2], flush_choice[3] | flush_choice[1]};
   assign flush_error = |(flush_choice & parity_bad);
+  assign flush_bad = flush_ways & parity_bad;
   assign alloc_flush = td_flush_q && flush_found && resources;
-  assign flush_advance = !(|flush_good);
+  assign flush_advance = !(|(flush_ways & ~parity_bad));
 
   assign alloc = alloc_fast || alloc_flush;
   assign alloc_way = td_flush_q ? flush_way : victim_way;
+  // A flush entry is always dirty and always invalidates, so its victim
+  // valid and dirty bits come from the miss victim choice, which is shorter.
   assign alloc_choice = td_flush_q ? flush_choice : victim_choice;
 
   always_comb begin
@@ -817,8 +819,8 @@ module rpc_bank #(
     .alloc_flush        (td_flush_q),
     .alloc_error        (td_flush_q ? flush_error : set_error),
     .alloc_way          (alloc_way),
-    .alloc_victim_valid (|(alloc_choice & tag_valid)),
-    .alloc_victim_dirty (|(alloc_choice & tag_valid & line_dirty)),
+    .alloc_victim_valid (|(victim_choice & tag_valid)),
+    .alloc_victim_dirty (|(victim_choice & tag_valid & line_dirty)),
     .alloc_victim_tag   (alloc_victim_tag),
     .alloc_stage        (stage_free_index),
     .alloc_write        (td_write_q),
@@ -967,6 +969,8 @@ module rpc_bank #(
     .copy_valid           (copy_valid),
     .flush_result         (td_flush_q),
     .flush_advance        (flush_advance),
+    .flush_bad            (flush_bad),
+    .flush_skip           (flush_skip),
     .inject_tag           (inject_tag),
     .inject_tag_done      (inject_tag_done),
     .slot_grant           (slot_grant),

@@ -42,6 +42,8 @@ module rpc_bank_maint (
   output logic         copy_valid,
   input  logic         flush_result,
   input  logic         flush_advance,
+  input  logic [3:0]   flush_bad,
+  output logic [3:0]   flush_skip,
 
   // Tag parity injection for the next valid tag write
   input  logic         inject_tag,
@@ -161,6 +163,13 @@ module rpc_bank_maint (
   always_ff @(posedge clk) begin
     if (ctl_flush || (flush_result && flush_advance)) begin
       scan_set_q <= ctl_flush ? 6'd0 : (scan_set_q + 6'd1);
+    end
+  end
+
+  // Ways of the scanned set found in error, left out of its next read
+  always_ff @(posedge clk) begin
+    if (ctl_flush || flush_result) begin
+      flush_skip <= (ctl_flush || flush_advance) ? 4'b0000 : (flush_skip | flush_bad);
     end
   end
 
