@@ -744,9 +744,11 @@ module bank_tb;
 
     // Fix 4: a tag parity error answers the set with errors, allocates
     // nothing and stays until the walk.
-    access(0, 1'b1, 25'h122, 6'd8, 2'd1, random_beat());
+    // The way in error is the lower one, so the flush meets it first
     access(0, 1'b1, 25'h123, 6'd8, 2'd0, random_beat());
+    access(0, 1'b1, 25'h122, 6'd8, 2'd1, random_beat());
     way = way_of(25'h123, 6'd8);
+    if (way > way_of(25'h122, 6'd8)) fail("way in error not below the good dirty way");
     reads_before = reads_issued;
     poke_tag(way, 6'd8, peek_tag(way, 6'd8) ^ 28'h800_0000);
     error_next = 1'b1;
