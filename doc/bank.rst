@@ -502,7 +502,8 @@ evict       none                                 beat read, into the staging lin
 hint        tags of the hint's set read          hint bit set on a valid hit in a
                                                  set without error
 flush       tags of the scanner's set read       first dirty, valid, unreserved way
-                                                 of good parity gets a flush entry
+                                                 not yet found in error gets a
+                                                 flush entry
 replay      request loaded from its source       as a port request
 ==========  ===================================  ===================================
 
@@ -535,13 +536,14 @@ march test the bank does nothing until its walk: hint lookups, copies and the
 flush are held off, ``sts_hint_ready`` stays low, and no request may arrive.
 
 A ``ctl_flush`` pulse starts the flush scanner at set 0. Each flush slot
-reads the tags of its set. In TD the first way that is valid, dirty, not
-reserved and of good parity gets a flush entry, if an entry and a staging
-line are free, and the scanner stays on the set. When no such way is left,
-the scanner moves to the next set. The entry is taken without waiting for
-the parity check, and one that lands on a way in error frees itself in NEW,
-so a way in error is never written back while the other dirty ways of its
-set are. A flush entry invalidates its way and
+reads the tags of its set. In TD the first way that is valid, dirty and not
+reserved gets a flush entry, if an entry and a staging line are free, and the
+scanner stays on the set. The entry is taken without waiting for the parity
+check. One that lands on a way in error frees itself in NEW, and the scanner
+leaves the ways it found in error out of its next read of the set. When no
+dirty way of good parity is left, the scanner moves to the next set. So a
+way in error is never written back, while the other dirty ways of its set
+are. A flush entry invalidates its way and
 writes it back as in section 5. The flush ends, and ``sts_flush_done`` rises,
 when the scanner has passed set 63, no miss entry is in use and every B
 response has returned. Clean lines stay valid. A ``ctl_walk``, ``ctl_flush``
@@ -656,16 +658,16 @@ table, with the cell area the floorplan leaves at 53% starting utilization
 =============  =======  =======  ==========================
 Staging lines  Cells    Flops    Cell area (um\ :sup:`2`)
 =============  =======  =======  ==========================
-1              21,088   4,447    2,964
-2              23,834   5,008    3,316
-3              26,783   5,569    3,707
+1              21,034   4,451    2,944
+2              24,248   5,012    3,318
+3              27,117   5,573    3,702
 =============  =======  =======  ==========================
 
 The counts are all cells of the mapped netlist other than macros, before
 placement, scan insertion and clock tree.
 
-One staging line is nearest the estimate and is the only setting near the
-planned cell area, so it is the default. It allows one fill in flight per
+One staging line is nearest the estimate and is the only setting that fits
+the planned cell area, so it is the default. It allows one fill in flight per
 bank, eight in the cache, and a dirty eviction holds the line until its B
 response. Read hits, and the 64 bytes per cycle of four ports on four banks,
 do not depend on it.
