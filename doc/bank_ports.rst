@@ -127,6 +127,7 @@ Port                Dir    Width  Function
 ``sts_corr``        out    3      words corrected in this response (0 to 4)
 ``sts_err_valid``   out    1      this response had an uncorrectable or poisoned
                                   beat
+``sts_err_poison``  out    1      with ``sts_err_valid``: the beat was poisoned
 ``sts_err_tag``     out    25     its tag
 ``sts_err_set``     out    6      its set
 ``sts_err_beat``    out    2      its beat

@@ -425,11 +425,10 @@ inject done            1      the command's arm was carried out or discarded
 The core keeps each event, address, count and result from the cycle it arrives
 until the snapshot that carries it, and clears it at that edge. The events
 come from the clamped bank outputs and the AXI master: bit 0 from
-``sts_err_valid``, bit 2 from any ``sts_tag_err``, bits 3 and 4 from the AXI
-read and write errors. Bit 1 needs a bank output that tells a poisoned beat
-from an uncorrectable one. The bank ports have none, so ``sts_err_valid`` sets
-bit 0 in both cases and bit 1 stays 0. When several banks report an error in
-one cycle, the lowest bank's address is kept.
+``sts_err_valid`` without ``sts_err_poison``, bit 1 from ``sts_err_valid``
+with ``sts_err_poison``, bit 2 from any ``sts_tag_err``, bits 3 and 4 from
+the AXI read and write errors. When several banks report an error in one
+cycle, the lowest bank's address is kept.
 
 12.3 Commands and resets
 ------------------------

@@ -164,6 +164,7 @@ module rpc_top (
     logic [7:0]        sts_inject_done_raw;
     logic [7:0][2:0]   sts_corr_raw;
     logic [7:0]        sts_err_valid_raw;
+    logic [7:0]        sts_err_poison_raw;
     logic [7:0][24:0]  sts_err_tag_raw;
     logic [7:0][5:0]   sts_err_set_raw;
     logic [7:0][1:0]   sts_err_beat_raw;
@@ -202,6 +203,7 @@ module rpc_top (
     logic [7:0]        sts_inject_done;
     logic [7:0][2:0]   sts_corr;
     logic [7:0]        sts_err_valid;
+    logic [7:0]        sts_err_poison;
     logic [7:0][24:0]  sts_err_tag;
     logic [7:0][5:0]   sts_err_set;
     logic [7:0][1:0]   sts_err_beat;
@@ -248,7 +250,7 @@ module rpc_top (
 
     for (genvar b = 0; b < 8; b++) begin : g_bank_edge
         rpc_clamp #(
-            .WIDTH (399)
+            .WIDTH (400)
         ) u_clamp (
             .clamp     (bank_clamp),
             .test_mode (test_mode),
@@ -259,7 +261,7 @@ module rpc_top (
                          wb_data_valid_raw[b], wb_data_raw[b], wb_poison_raw[b], wb_last_raw[b],
                          sts_hint_ready_raw[b], sts_walk_done_raw[b], sts_flush_done_raw[b], sts_bist_done_raw[b],
                          sts_bist_fail_raw[b], sts_idle_raw[b], sts_inject_done_raw[b], sts_corr_raw[b],
-                         sts_err_valid_raw[b], sts_err_tag_raw[b], sts_err_set_raw[b], sts_err_beat_raw[b],
+                         sts_err_valid_raw[b], sts_err_poison_raw[b], sts_err_tag_raw[b], sts_err_set_raw[b], sts_err_beat_raw[b],
                          sts_tag_err_raw[b]}),
             .q         ({rsp_valid[b], rsp_port[b], rsp_write[b], rsp_id[b], rsp_data[b], rsp_err[b],
                          slot_req[b], slot_replay[b], slot_port[b], slot_stop[b],
@@ -268,7 +270,7 @@ module rpc_top (
                          wb_data_valid[b], wb_data[b], wb_poison[b], wb_last[b],
                          sts_hint_ready[b], sts_walk_done[b], sts_flush_done[b], sts_bist_done[b],
                          sts_bist_fail[b], sts_idle[b], sts_inject_done[b], sts_corr[b],
-                         sts_err_valid[b], sts_err_tag[b], sts_err_set[b], sts_err_beat[b],
+                         sts_err_valid[b], sts_err_poison[b], sts_err_tag[b], sts_err_set[b], sts_err_beat[b],
                          sts_tag_err[b]})
         );
 
@@ -598,7 +600,7 @@ module rpc_top (
         .bist_start         (bist_start),
         .bist_start_bank    (bist_start_bank),
         .err_valid          (sts_err_valid),
-        .err_poison         (8'd0),
+        .err_poison         (sts_err_poison),
         .err_tag            (sts_err_tag),
         .err_set            (sts_err_set),
         .err_beat           (sts_err_beat),
@@ -717,6 +719,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[0]),
         .sts_corr          (sts_corr_raw[0]),
         .sts_err_valid     (sts_err_valid_raw[0]),
+        .sts_err_poison    (sts_err_poison_raw[0]),
         .sts_err_tag       (sts_err_tag_raw[0]),
         .sts_err_set       (sts_err_set_raw[0]),
         .sts_err_beat      (sts_err_beat_raw[0]),
@@ -789,6 +792,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[1]),
         .sts_corr          (sts_corr_raw[1]),
         .sts_err_valid     (sts_err_valid_raw[1]),
+        .sts_err_poison    (sts_err_poison_raw[1]),
         .sts_err_tag       (sts_err_tag_raw[1]),
         .sts_err_set       (sts_err_set_raw[1]),
         .sts_err_beat      (sts_err_beat_raw[1]),
@@ -861,6 +865,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[2]),
         .sts_corr          (sts_corr_raw[2]),
         .sts_err_valid     (sts_err_valid_raw[2]),
+        .sts_err_poison    (sts_err_poison_raw[2]),
         .sts_err_tag       (sts_err_tag_raw[2]),
         .sts_err_set       (sts_err_set_raw[2]),
         .sts_err_beat      (sts_err_beat_raw[2]),
@@ -933,6 +938,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[3]),
         .sts_corr          (sts_corr_raw[3]),
         .sts_err_valid     (sts_err_valid_raw[3]),
+        .sts_err_poison    (sts_err_poison_raw[3]),
         .sts_err_tag       (sts_err_tag_raw[3]),
         .sts_err_set       (sts_err_set_raw[3]),
         .sts_err_beat      (sts_err_beat_raw[3]),
@@ -1005,6 +1011,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[4]),
         .sts_corr          (sts_corr_raw[4]),
         .sts_err_valid     (sts_err_valid_raw[4]),
+        .sts_err_poison    (sts_err_poison_raw[4]),
         .sts_err_tag       (sts_err_tag_raw[4]),
         .sts_err_set       (sts_err_set_raw[4]),
         .sts_err_beat      (sts_err_beat_raw[4]),
@@ -1077,6 +1084,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[5]),
         .sts_corr          (sts_corr_raw[5]),
         .sts_err_valid     (sts_err_valid_raw[5]),
+        .sts_err_poison    (sts_err_poison_raw[5]),
         .sts_err_tag       (sts_err_tag_raw[5]),
         .sts_err_set       (sts_err_set_raw[5]),
         .sts_err_beat      (sts_err_beat_raw[5]),
@@ -1149,6 +1157,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[6]),
         .sts_corr          (sts_corr_raw[6]),
         .sts_err_valid     (sts_err_valid_raw[6]),
+        .sts_err_poison    (sts_err_poison_raw[6]),
         .sts_err_tag       (sts_err_tag_raw[6]),
         .sts_err_set       (sts_err_set_raw[6]),
         .sts_err_beat      (sts_err_beat_raw[6]),
@@ -1221,6 +1230,7 @@ module rpc_top (
         .sts_inject_done   (sts_inject_done_raw[7]),
         .sts_corr          (sts_corr_raw[7]),
         .sts_err_valid     (sts_err_valid_raw[7]),
+        .sts_err_poison    (sts_err_poison_raw[7]),
         .sts_err_tag       (sts_err_tag_raw[7]),
         .sts_err_set       (sts_err_set_raw[7]),
         .sts_err_beat      (sts_err_beat_raw[7]),
