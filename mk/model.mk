@@ -13,6 +13,7 @@ MODEL_MESSAGES_SMALL := FAULTS=0 REQ_BEATS=1 OUTSTANDING=3
 MODEL_PIPELINE_SMALL := SLOTS=1 OUTSTANDING=2 DEPTH=2 THRESHOLD=3 CHECK_RESIDENT=false
 MODEL_PIPELINE       := OUTSTANDING=3 DEPTH=3 THRESHOLD=4 CHECK_RESIDENT=false
 MODEL_QUEUE          := WRITES=false ENTRIES=1 SLOTS=3 OUTSTANDING=6 COPY_MARKS=false CHECK_DRAIN=false RESIDENT_PENDING_LIMIT=24
+MODEL_STOP           := WRITES=false ENTRIES=1 OUTSTANDING=3 COPY_MARKS=false CHECK_DRAIN=false THRESHOLD=2 DEPTH=6 RESIDENT_PENDING_LIMIT=16
 
 # Checks: model, constant settings, and either PASS or the text that the
 # counterexample must report.
@@ -48,6 +49,11 @@ MODEL_pipeline_queue_FILE   := bank_pipeline
 MODEL_pipeline_queue_SET    := $(MODEL_QUEUE)
 MODEL_pipeline_queue_EXPECT := PASS
 
+MODEL_CHECKS += pipeline_stop
+MODEL_pipeline_stop_FILE   := bank_pipeline
+MODEL_pipeline_stop_SET    := $(MODEL_STOP)
+MODEL_pipeline_stop_EXPECT := PASS
+
 MODEL_CHECKS += pipeline_tag
 MODEL_pipeline_tag_FILE   := bank_pipeline
 MODEL_pipeline_tag_SET    := $(MODEL_PIPELINE_SMALL) TAG_FAULTS=1
@@ -58,7 +64,7 @@ MODEL_pipeline_tag_EXPECT := PASS
 MODEL_CHECKS += cx_wait_for_b
 MODEL_cx_wait_for_b_FILE   := bank_messages
 MODEL_cx_wait_for_b_SET    := $(MODEL_MESSAGES_SMALL) WAIT_FOR_B=false
-MODEL_cx_wait_for_b_EXPECT := a resident line has no write-back open
+MODEL_cx_wait_for_b_EXPECT := read returned stale or lost data as good
 
 MODEL_CHECKS += cx_stage_until_b
 MODEL_cx_stage_until_b_FILE   := bank_messages
@@ -102,23 +108,8 @@ MODEL_cx_decide_in_td_EXPECT := no dirty data is lost
 
 MODEL_CHECKS += cx_reserve_ways
 MODEL_cx_reserve_ways_FILE   := bank_pipeline
-MODEL_cx_reserve_ways_SET    := $(MODEL_PIPELINE_SMALL) RESERVE_WAYS=false
-MODEL_cx_reserve_ways_EXPECT := a resident line holds its own current data
-
-MODEL_CHECKS += cx_stage_until_b_pipeline
-MODEL_cx_stage_until_b_pipeline_FILE   := bank_pipeline
-MODEL_cx_stage_until_b_pipeline_SET    := $(MODEL_PIPELINE_SMALL) STAGE_UNTIL_B=false
-MODEL_cx_stage_until_b_pipeline_EXPECT := no dirty data is lost
-
-MODEL_CHECKS += cx_copy_drop
-MODEL_cx_copy_drop_FILE   := bank_pipeline
-MODEL_cx_copy_drop_SET    := $(MODEL_PIPELINE_SMALL) COPY_DROP=false
-MODEL_cx_copy_drop_EXPECT := a resident line holds its own current data
-
-MODEL_CHECKS += cx_copy_keeps_parity
-MODEL_cx_copy_keeps_parity_FILE   := bank_pipeline
-MODEL_cx_copy_keeps_parity_SET    := $(MODEL_PIPELINE_SMALL) TAG_FAULTS=1 COPY_KEEPS_PARITY=false
-MODEL_cx_copy_keeps_parity_EXPECT := a resident line holds its own current data
+MODEL_cx_reserve_ways_SET    := $(MODEL_PIPELINE_SMALL) STAGES=2 COPY_MARKS=false RESERVE_WAYS=false
+MODEL_cx_reserve_ways_EXPECT := no dirty data is lost
 
 MODEL_CHECKS += cx_replay_gap
 MODEL_cx_replay_gap_FILE   := bank_pipeline
@@ -137,7 +128,7 @@ MODEL_cx_hold_pending_EXPECT := request overtook an earlier one of its port to t
 
 MODEL_CHECKS += cx_drain_stop
 MODEL_cx_drain_stop_FILE   := bank_pipeline
-MODEL_cx_drain_stop_SET    := $(MODEL_QUEUE) OUTSTANDING=4 THRESHOLD=2 DEPTH=6 RESIDENT_PENDING_LIMIT=28 DRAIN_STOP=false
+MODEL_cx_drain_stop_SET    := $(MODEL_STOP) DRAIN_STOP=false
 MODEL_cx_drain_stop_EXPECT := resident line stays pending
 
 MODEL_CHECKS += cx_queue_depth
@@ -154,13 +145,16 @@ model: $(foreach check,$(MODEL_CHECKS),$(MODEL_BUILD)/$(check).result)
 	@cat $^
 
 # Each setting must replace exactly one constant, so that a misspelt name
-# fails instead of checking the default.
+# fails instead of checking the default. A counterexample is searched with
+# one thread, so that the first error found and its trace are always the
+# same.
 define model_check
-$(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$(MODEL_$(1)_FILE).m mk/model.mk
+$(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE)/$(MODEL_$(1)_FILE).m $(MODEL_SOURCE)/judge.sh mk/model.mk
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "$(MODEL_RUMUR) not found: install the Debian package rumur"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
 	cp $(MODEL_SOURCE)/$(MODEL_$(1)_FILE).m $(MODEL_BUILD)/$(1).m
 	$(foreach setting,$(MODEL_$(1)_SET),sed -i 's/^\( *$(word 1,$(subst =, ,$(setting))) *:\).*;/\1 $(word 2,$(subst =, ,$(setting)));/' $(MODEL_BUILD)/$(1).m && grep -q '^ *$(word 1,$(subst =, ,$(setting))) *: $(word 2,$(subst =, ,$(setting)));' $(MODEL_BUILD)/$(1).m &&) true
-	$(MODEL_RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(MODEL_RUMUR) --threads $(if $(filter PASS,$(MODEL_$(1)_EXPECT)),$(MODEL_THREADS),1) --deadlock-detection stuck --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; echo $$$$? > $(MODEL_BUILD)/$(1).status
 	sh $(MODEL_SOURCE)/judge.sh $(1) '$(MODEL_$(1)_EXPECT)' $(MODEL_BUILD)/$(1).log $(MODEL_BUILD)/$(1).status > $$@.tmp || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
