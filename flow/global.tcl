@@ -5,6 +5,7 @@
 read_db $::env(IN)
 source flow/open.tcl
 read_sdc $::env(FLOW_SDC)
+source flow/test_pins.tcl
 source $::env(KIT_RC)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 set_dont_use $::env(KIT_DONT_USE)

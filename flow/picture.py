@@ -1,48 +1,77 @@
 # ============================================================================
-# picture.py : a small PNG of a placed level, drawn by KLayout
+# picture.py : a small PNG of a placed level
 # ============================================================================
 
 import os
+import struct
+import zlib
 
-import pya
+import numpy
+import odb
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = os.environ["LEFS"].split()
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
-config.produce_placement_blockages = False
-config.produce_routing = True
-config.produce_pins = True
-config.produce_obstructions = False
-config.read_lef_with_def = False
-options.lefdef_config = config
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["IN"])
+block = db.getChip().getBlock()
+die = block.getDieArea()
+width = int(os.environ.get("PICTURE_WIDTH", "600"))
+scale = width / (die.xMax() - die.xMin())
+height = int((die.yMax() - die.yMin()) * scale) + 1
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.load_layout(os.environ["DEF"], options, True)
-view.max_hier()
 
-# Cell outlines grey, macros and supply straps in colour
-colours = {"OUTLINE": 0x808080, "M5": 0x3070ff, "M6": 0xc040c0, "M7": 0x20a020, "M4": 0xe08000}
-layout = view.cellview(index).layout()
-for layer in layout.layer_indexes():
-    info = layout.get_info(layer)
-    name = info.name or str(info.layer)
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{layer}@1" if not info.name else f"{info.name}@1"
-    properties.source_layer_index = layer
-    properties.visible = name in colours
-    colour = colours.get(name, 0)
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 1 if name == "OUTLINE" else 5
-    view.insert_layer(view.end_layers(), properties)
+def pixels(box):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    return slice(max(y0, 0), min(y1, height)), slice(max(x0, 0), min(x1, width))
 
-view.zoom_fit()
-width = int(os.environ.get("PICTURE_WIDTH", "800"))
-box = view.box()
-height = int(width * box.height() / box.width())
-view.save_image(os.environ["OUT"], width, height)
+
+# Cell density: darker grey where more cell area falls on a pixel
+density = numpy.zeros((height, width))
+pixel_area = (1 / scale) ** 2
+image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+macros = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macros.append(inst.getBBox())
+    elif not master.isEndCap() and master.getType() != "CORE_WELLTAP":
+        box = inst.getBBox()
+        rows, columns = pixels(box)
+        density[rows, columns] += master.getWidth() * master.getHeight() / pixel_area / max(
+            (rows.stop - rows.start) * (columns.stop - columns.start), 1)
+shade = (255 - 170 * numpy.clip(density, 0, 1)).astype(numpy.uint8)
+for channel in range(3):
+    image[:, :, channel] = shade
+
+# Macros light blue with a dark frame
+for box in macros:
+    rows, columns = pixels(box)
+    image[rows, columns] = (170, 200, 240)
+    image[rows.start, columns] = image[rows.stop - 1, columns] = (20, 40, 120)
+    image[rows, columns.start] = image[rows, columns.stop - 1] = (20, 40, 120)
+
+# Signal pins red, die frame black
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            rows, columns = pixels(box)
+            image[rows, columns] = (220, 30, 30)
+image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
+
+# PNG: eight-bit RGB rows, each with filter byte 0
+raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+
+with open(os.environ["OUT"], "wb") as file:
+    file.write(b"\x89PNG\r\n\x1a\n")
+    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    file.write(chunk(b"IEND", b""))
+print(f"{os.environ['OUT']}: {width} x {height} pixels")

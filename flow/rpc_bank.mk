@@ -9,7 +9,7 @@ DESIGN_FILE         := designs/rpc_bank.json
 # ----------------------------------------------------------------------------
 
 SYNTH_TOP           := rpc_bank
-SYNTH_FILES         ?= $(call json_list,$(DESIGN_FILE),files)
+SYNTH_FILES         := $(call json_list,$(DESIGN_FILE),files)
 SYNTH_BLACKBOXES    :=
 SYNTH_PERIOD_PS     := 943.4
 SYNTH_GATE_MIN_FLOPS := 4
@@ -64,6 +64,7 @@ PDN_M6_PITCH        := 5.4
 
 SCAN_ENABLE         := scan_en
 SCAN_CHAINS         := 2
+LEVEL_TEST_PINS     := scan_en
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -11,7 +11,7 @@ BANK_VIEWS          := build/rpc_bank/abstract
 
 # The banks are hardened once: here they are black boxes with the RTL's ports.
 SYNTH_TOP           := rpc_top
-SYNTH_FILES         ?= $(call json_list,$(DESIGN_FILE),files)
+SYNTH_FILES         := $(call json_list,$(DESIGN_FILE),files)
 SYNTH_BLACKBOXES    := rpc_bank
 SYNTH_PERIOD_PS     := 943.4
 SYNTH_GATE_MIN_FLOPS := 4
@@ -82,6 +82,7 @@ PDN_UPPER_PITCH     := 25
 SCAN_ENABLE         := scan_en
 SCAN_CHAINS         := 20
 SCAN_EXCLUDE        := u_core_reset. u_ring_reset.
+LEVEL_TEST_PINS     := scan_en test_mode
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -39,9 +39,13 @@ grid_y = float(os.environ["MACRO_GRID_Y"])
 # and c + 4, so the two banks of a column share the spine tap.
 lower_y = snap(core.yMin() / dbu + grid_y - 1e-6, grid_y)
 upper_y = snap(core.yMax() / dbu - bank_height, grid_y)
+# Each column is snapped down from the one before, so no channel exceeds
+# its width.
+columns = [snap(west, grid_x)]
+for column in range(3):
+    columns.append(snap(columns[-1] + bank_width + channel, grid_x))
 for index, bank in enumerate(banks):
-    column = index % 4
-    x = snap(west + column * (bank_width + channel), grid_x)
+    x = columns[index % 4]
     y, orient = (lower_y, "R0") if index < 4 else (upper_y, "MX")
     bank.setOrient(orient)
     bank.setLocation(int(round(x * dbu)), int(round(y * dbu)))

@@ -6,6 +6,7 @@ SHELL           := /bin/bash
 .SHELLFLAGS     := -o pipefail -ec
 FLOW_MAKE       := $(MAKE) --no-print-directory -f mk/flow.mk
 FLOW_THREADS    := 8
+PICTURE_WIDTH   := 500
 
 # Yosys's abc hangs with a long TMPDIR
 export TMPDIR   := /tmp
@@ -20,7 +21,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := synth floorplan macros pins power scan global place abstract checks report
+STAGES := synth floorplan macros pins power scan global place abstract checks report picture
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -73,13 +74,15 @@ BUILD           := build/$(LEVEL)
 KIT_COPY        := build/kit
 FLOW_SDC        := constraints/$(LEVEL).func.sdc
 
-export LEVEL BUILD FLOW_SDC
 $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
-export $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_%,$(.VARIABLES))
+
+# Settings reach the scripts through the environment
+FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS \
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_%,$(.VARIABLES))
+export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
 SYNTH_LIBS      := $(addprefix $(KIT_COPY)/,$(patsubst %.gz,%,$(notdir $(KIT_LIBS_ss))))
-export SYNTH_LIBS
 
 $(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -103,11 +106,11 @@ FORCE:
 LOG = $(BUILD)/logs/$(basename $(@F)).log
 
 # Views of a hardened block that this level places, built with the block's
-# own settings: this level's command-line settings are not passed on.
+# own settings: none of this level's settings is passed on.
 LEVEL_VIEWS := $(LEVEL_LEFS) $(LEVEL_LIBS_ss) $(LEVEL_LIBS_ff)
 ifneq ($(strip $(LEVEL_VIEWS)),)
 $(LEVEL_VIEWS) &: FORCE
-	@MAKEFLAGS= $(FLOW_MAKE) LEVEL=$(LEVEL_BLOCK) abstract
+	@env $(addprefix -u ,$(FLOW_EXPORTS)) MAKEFLAGS= $(FLOW_MAKE) LEVEL=$(LEVEL_BLOCK) abstract
 endif
 
 # Synthesis
@@ -171,7 +174,7 @@ $(BUILD)/2_5_scan.odb: $(BUILD)/2_5_scan.stamp
 global: $(BUILD)/3_1_global.odb
 
 $(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
-	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl $(FLOW_SDC),KIT_% PLACE_%)
+	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
@@ -180,10 +183,17 @@ $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 place: $(BUILD)/3_2_place.odb
 
 $(BUILD)/3_2_place.stamp: FORCE | $(BUILD)/3_1_global.odb
-	$(call stamp,$(BUILD)/3_1_global.odb flow/open.tcl flow/place.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_%)
+	$(call stamp,$(BUILD)/3_1_global.odb flow/open.tcl flow/place.tcl flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
+	IN=$@ $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
+
+# A small picture of the placed level
+picture: $(BUILD)/reports/place.png
+
+$(BUILD)/reports/place.png: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
+	IN=$(BUILD)/3_2_place.odb OUT=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_PYTHON) flow/picture.py
 
 report: $(BUILD)/3_2_place.odb
 	IN=$< $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl

@@ -1,0 +1,200 @@
+.. ===========================================================================
+.. floorplan.rst : floorplan, power grid and clocking of both levels
+.. ===========================================================================
+
+=============================
+Ancud-RPC Floorplan and Clock
+=============================
+
+1 Bank
+======
+
+1.1 Outline
+-----------
+
+The bank is sized from its own synthesized netlist. The synthesized cells and
+the twelve macros fill 53% of the core, and the core is 1.15:1 (width to
+height), so the bank stays near square however the cell count moves. The
+outline for the current RTL (``STAGING_LINES`` = 1) is derived in the
+following table.
+
+==========================  ==============  =====================================
+Item                        Value           Derivation
+==========================  ==============  =====================================
+Macro area                  7,374 um2       4 x 1,404.5 data, 4 x 351.1 check,
+                                            4 x 87.8 tag
+Cell area                   2,951 um2       21,300 cells from synthesis
+Core area                   19,473 um2      (7,374 + 2,951) / 0.53
+Core                        149.6 x 130.1   height / width = 0.87
+Die                         151.8 x 132.3   1.08 um margin, four rows
+==========================  ==============  =====================================
+
+Scan replacement adds 0.073 um2 to each of the 4,439 flops and the taps add
+about 50 um2, so placement starts from about 55% of the core. Port buffers and
+timing repair add a few points more.
+
+1.2 Macros
+----------
+
+The macros line the south edge, away from the spine. Their pins are all on
+one side (west in R0), so each way's data and check macros face one logic
+channel, the west one in MY and the east one in R0. The columns from west to
+east are listed in the following table.
+
+======  =====================  ===========  ====================================
+Column  Macros                 Orientation  Pins face
+======  =====================  ===========  ====================================
+1       data 0                 MY           channel 0
+2       check 0 over check 1   R0, MY       channel 0, channel 1
+3       data 1, data 2         R0, MY       channel 1, channel 2
+4       check 2 over check 3   R0, MY       channel 2, channel 3
+5       data 3                 R0           channel 3
+======  =====================  ===========  ====================================
+
+The four channels share what the macros leave of the core width:
+(149.6 - 4 x 16.72 - 2 x 8.36) / 4 = 16.5 um each, which keeps rows of more
+than 14 um between the macro halos, long enough to get their own taps.
+Macro origins sit on a 2.16 um vertical grid, the common multiple of the row
+height (0.27 um) and the M4 pitch (0.048 um), so the macros' M4 pins are on
+track and no row is cut part way. The data macros end 86.2 um above the die
+edge, which leaves a logic band of 45 um under the pins.
+
+The tag macros sit in that band, 6.5 um or more below the pin edge, because
+stage TD starts there. Each one's pins face the middle of its way's channel,
+so the compare of way w and the enable of its data and check macros share
+one column. Every macro has a 1.08 um keep-out in which the rows are cut.
+
+1.3 Pins
+--------
+
+All 758 signal pins are on the north edge, which faces the spine, on M5 at
+about four tracks a pin. They are grouped from west to east as listed below,
+because the arbiter and the response registers are in the top's west strip and
+the AXI4 master is in its east strip.
+
+=====  ======================================  ==============================
+Order  Ports                                   Other end in the top
+=====  ======================================  ==============================
+1      ``req_*``, ``slot_grant*``              request bus, arbiter
+2      ``rsp_*``, ``slot_*``                   clamps, response OR, arbiter
+3      ``ctl_*``, ``sts_*``                    sequencer, hint queue
+4      ``clk``, ``rst_n``, ``scan_*``          column clock tap, sequencer
+5      ``miss_*``, ``wb_*``, ``fill_*``        AXI4 master
+=====  ======================================  ==============================
+
+1.4 Power grid
+--------------
+
+The bank's cells and macros are on VDD_BANK and VSS. The grid is listed in the
+following table. Its M6 straps are the bank's supply pins, which the top joins
+from M7. The macros' supply pins are M4 bars across each macro, reached from
+the M5 straps that cross them.
+
+=====  ==========  ========  ==============================================
+Layer  Width (um)  Pitch     Use
+=====  ==========  ========  ==============================================
+M1     0.018       rows      cell rails
+M2     0.018       rows      cell rails, joined to M1
+M5     0.12        5.4 um    vertical straps, joined to M2 and the macros
+M6     0.288       5.4 um    horizontal straps and supply pins
+=====  ==========  ========  ==============================================
+
+Taps are 25 um apart in every row, inside the kit's 30 um rule.
+
+2 Top
+=====
+
+2.1 Outline
+-----------
+
+The top is sized from the bank's outline. Its width and height are derived in
+the following table for the current bank of 151.8 x 132.3 um.
+
+==============  =========  =================================================
+Item            Size (um)  Derivation
+==============  =========  =================================================
+West strip      25         port registers, arbiter, response registers
+Banks           607.2      4 x 151.8
+Channels        30         3 x 10
+East strip      45         AXI4 master, 374 pins on its edge
+Width           707.2      25 + 607.2 + 30 + 45
+Spine           55         about 1,700 wires at about 35 tracks a um
+Height          324.7      2 x 132.3 + 55 + 2 x 2.5 margin
+==============  =========  =================================================
+
+The outline is 2.18:1. The plan's 700 x 320 um assumed banks of 150 x 130 um.
+
+2.2 Banks
+---------
+
+Banks 0 to 3 form the lower row, west to east, placed R0 with their pins on
+the north edge. Banks 4 to 7 form the upper row, mirrored (MX) so that their
+pins face south onto the spine. Column c holds banks c and c + 4, which share
+the column's clock tap, clamps and response OR stage. Bank origins sit on a
+0.432 um grid, the common multiple of the site width and the M5 pitch, so the
+bank pins stay on the top's M5 tracks in both orientations.
+
+2.3 Pins
+--------
+
+The pins of the top are placed by interface, as listed in the following table.
+
+=====  ======================================================  =========
+Edge   Ports, in order                                         Layer
+=====  ======================================================  =========
+West   ``sh0_``, ``sh1_``, ``hint_``, ``tr0_``, ``tr1_``       M4
+       (south to north)
+East   ``m_axi_``                                              M4
+North  ``ring_``, ``pwr_``                                     M5
+South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         M5
+       ``scan_in``, ``scan_out`` (west to east)
+=====  ======================================================  =========
+
+``clk`` is the first pin of the south edge, at the southwest corner.
+
+2.4 Power grid
+--------------
+
+The top's cells are on VDD, the banks on VDD_BANK, and both share VSS. M5 and
+M6 feed the strips and the spine and stop at the banks, whose abstracts block
+M1 to M6. M7 to M9 carry all three nets across the die, and the M7 straps over
+each bank join its M6 supply pins. The grid is listed in the following table.
+
+=====  ==========  ========  ==============================================
+Layer  Width (um)  Pitch     Nets
+=====  ==========  ========  ==============================================
+M1     0.018       rows      VDD, VSS rails
+M2     0.018       rows      VDD, VSS rails
+M5     0.12        10.8 um   VDD, VSS
+M6     0.288       10.8 um   VDD, VSS
+M7     0.544       12.5 um   VDD, VSS, VDD_BANK
+M8     1.6         25 um     VDD, VSS, VDD_BANK
+M9     1.6         25 um     VDD, VSS, VDD_BANK, top pins
+=====  ==========  ========  ==============================================
+
+The kit's default via arrays between M6 and M7 and between M8 and M9 break
+the deck's cut spacing, so those connections use cut pitches of 0.078 and
+0.114 um. Each rail has its own bumps at 50 um pitch over the outline, and
+sign-off takes them as the rail's sources.
+
+3 Clocking
+==========
+
+``clk`` enters at the southwest corner. It runs up the west strip to the
+middle of the spine and then east through a balanced tree to one tap per bank
+column. The tap feeds the upper bank, the lower bank and the column's top
+logic. Each bank's clock passes a clock gate (``rpc_clock_gate``) in the top's
+RTL at the bank's clock pin, which is in the middle of the bank's pin edge.
+
+The farthest clock pin, that of bank 7, is 162 um up the west strip and
+586 um along the spine from the entry, 748 um of wire. The plan's estimate for
+765 um on the kit's SS tables was 362 ps for a trunk of SLVT buffers and
+418 ps for LVT, so the trunk is SLVT on M7 and M6 under a double-width rule.
+Of the 595 ps insertion limit, 380 ps are for the trunk to the bank's clock
+pin and 190 ps for the tree inside the bank. Inside the bank, yosys inserts
+one clock gate (ICG with test enable) for each group of four or more flops
+with a common enable, and the scan stage joins every test enable to
+``scan_en``.
+
+The clock trees are built in a later stage. Until then, clocks are ideal and
+placed timing carries the 28 ps setup uncertainty and the 5% derates.
