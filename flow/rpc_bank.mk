@@ -53,6 +53,7 @@ PIN_DEPTH           := 0.5
 
 PDN_POWER           := VDD_BANK
 PDN_GROUND          := VSS
+PDN_RAILS           := VDD_BANK VSS
 PDN_TOP_LAYER       := M6
 PDN_TAP_DISTANCE    := 25
 PDN_M5_PITCH        := 5.4

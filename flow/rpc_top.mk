@@ -68,6 +68,7 @@ PIN_DEPTH           := 0.5
 PDN_POWER           := VDD
 PDN_BANK_POWER      := VDD_BANK
 PDN_GROUND          := VSS
+PDN_RAILS           := VDD_BANK VSS VDD
 PDN_TOP_LAYER       := M9
 PDN_TAP_DISTANCE    := 25
 PDN_M5_PITCH        := 10.8

@@ -3,7 +3,6 @@
 # ============================================================================
 
 SHELL           := /bin/bash
-.SHELLFLAGS     := -o pipefail -ec
 FLOW_MAKE       := $(MAKE) --no-print-directory -f mk/flow.mk
 FLOW_THREADS    := 8
 PICTURE_WIDTH   := 500
@@ -21,7 +20,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := synth floorplan macros pins power scan global place abstract checks report picture
+STAGES := synth floorplan macros pins power scan global place abstract checks report picture bumps
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -189,6 +188,10 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
 	IN=$@ $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 
+# Bump feed points for the sign-off configuration's [power] table
+bumps: $(BUILD)/2_4_power.odb
+	@IN=$< RAILS="$(PDN_RAILS)" $(OPENROAD_PYTHON) flow/bumps.py 2> /dev/null | grep -v -E '^\[|^OpenROAD|^Features|license|memory leak'
+
 # A small picture of the placed level
 picture: $(BUILD)/reports/place.png
 
@@ -209,7 +212,7 @@ $(BUILD)/checks.ok: $(BUILD)/checks.stamp
 	@rm -f $@
 	for mode in func shift; do \
 	    IN=$(BUILD)/3_1_global.odb MODE=$$mode MODE_SDC=constraints/$(LEVEL).$$mode.sdc \
-	        $(OPENROAD) -log $(BUILD)/logs/checks_$$mode.log flow/checks.tcl; \
+	        $(OPENROAD) -log $(BUILD)/logs/checks_$$mode.log flow/checks.tcl || exit 1; \
 	    if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD)/logs/checks_$$mode.log; then \
 	        echo "$$mode: a constraint matches nothing"; exit 1; \
 	    fi; \

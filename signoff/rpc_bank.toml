@@ -97,3 +97,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the clock gates' test enables are joined to scan_en after synthesis, and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Bumps: each rail's own, at 50 um pitch over the outline
+# ----------------------------------------------------------------------------
+
+[power]
+# Written by flow/bumps.py from build/rpc_bank/2_4_power.odb: one feed point for each bump,
+# on the rail's nearest M6 strap
+sources.VDD_BANK = [
+    ["M6", 37.500, 12.764], ["M6", 87.500, 12.764], ["M6", 137.500, 12.764],
+    ["M6", 37.500, 61.364], ["M6", 87.500, 61.364], ["M6", 137.500, 61.364],
+    ["M6", 37.500, 109.964], ["M6", 87.500, 109.964], ["M6", 137.500, 109.964],
+]
+sources.VSS = [
+    ["M6", 12.500, 39.380], ["M6", 62.500, 39.380], ["M6", 112.500, 39.380],
+    ["M6", 12.500, 87.980], ["M6", 62.500, 87.980], ["M6", 112.500, 87.980],
+]
