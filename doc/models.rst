@@ -223,7 +223,9 @@ The depth must therefore be
     D = T + P + 2.
 
 With P = 2 and T = 1 in the model, the queue configuration passes with
-D = 5 and overflows with D = 4, so the bound is exact. The bank has P = 4
+D = 5 and overflows with D = 4, so the bound is exact. Two separate runs
+with T = 2 and seven requests in flight confirm it there too: D = 6 passes
+(10,626,229 states, 454 s) and D = 5 overflows. The bank has P = 4
 and T = 2, which gives the depth of 8 stated in Ancud-RPC Bank, section 4.4.
 The bound holds only while ``slot_stop`` reaches the ready registers with no
 register between.

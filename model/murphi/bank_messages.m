@@ -38,7 +38,7 @@ type
   fault_t : 0..FAULTS;
   req_beat_t : 0..REQ_BEATS-1;
 
-  -- Data is tracked by line and by age: NEW is the last value written to
+  -- Data is tracked by line and by age. NEW is the last value written to
   -- the line's beat, OLD any earlier one, BAD a value lost to an upset or
   -- an L2 error.
   age_t : enum { OLD, NEW, BAD };
@@ -285,7 +285,7 @@ begin
     way[x].data[bt].poison := false;
     way[x].dirty := true;
   else
-    -- A poisoned beat is answered with rsp_err, anything else must be new.
+    -- A poisoned beat is answered with rsp_err, and anything else must be new.
     if !way[x].data[bt].poison then
       assert way[x].data[bt].line = l "read returned another line's data";
       assert way[x].data[bt].age = NEW "read returned stale or lost data as good";
@@ -330,7 +330,7 @@ end;
 -- Requests
 -- ---------------------------------------------------------------------------
 
--- A miss never allocates on arrival: it is held, and the replay below
+-- A miss never allocates on arrival. It is held, and the replay below
 -- allocates it, which is the same as an allocation delayed by a busy entry.
 function outstanding() : 0..PORTS*SLOTS;
 var n : 0..PORTS*SLOTS;

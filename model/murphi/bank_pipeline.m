@@ -55,7 +55,7 @@ type
   quiet_t   : 0..DRAIN_LIMIT;
   fault_t   : 0..TAG_FAULTS;
 
-  -- Data is tracked by line and by age: NEW is the last value written to
+  -- Data is tracked by line and by age. NEW is the last value written to
   -- the line's beat, OLD any earlier one.
   age_t : enum { OLD, NEW };
 
@@ -600,10 +600,10 @@ begin
   return !set_error() & !hit(l) & free_entry() & free_stage() & free_way();
 end;
 
--- A hit loads the copy register with a marked way of its set. The capture
--- does not wait for the parity check: a copy taken in a set in error is
--- dropped at the next edge, and a copy write keeps the parity of the word
--- it read, so a word in error stays in error.
+-- A hit loads the copy register with a marked way of its set, without
+-- waiting for the parity check. A copy taken in a set in error is dropped
+-- at the next edge, and a copy write keeps the parity of the word it read,
+-- so a word in error stays in error.
 procedure capture_copy(faulty : boolean);
 var done : boolean;
 begin
@@ -689,7 +689,7 @@ begin
     return;
   end;
 
-  -- Set in error: rsp_err, nothing performed
+  -- Set in error, answered with rsp_err
   if set_error() then
     if hit(l) then
       capture_copy(true);
@@ -913,8 +913,8 @@ begin
          (forall t : stage_t do !stage[t].owned & stage[t].wb = WB_IDLE end);
 end;
 
--- In the drain the L2 answers at once: one of its events is taken at every
--- edge at which one is possible.
+-- In the drain the L2 answers at once, so one of its events is taken at
+-- every edge at which one is possible.
 procedure open_choices();
 var any : boolean; alloc : boolean;
 begin
@@ -1000,8 +1000,8 @@ ruleset o0 : offer_t; o1 : offer_t; a : port_t; x : way_t; ev : event_t; t : sta
     entries_before     : 0..ENTRIES;
     drop_copy          : boolean;
   begin
-    -- Decisions from the state before the edge: the work of the op in S,
-    -- and the candidates loaded at this edge, left empty after a start
+    -- Work of the op in S and the candidates loaded at this edge, from the
+    -- state before the edge
     s_op := resolve(s_reg);
     dirty_before := false;
     if s_op.kind = OP_INVAL then
