@@ -21,8 +21,9 @@ its own reference model, which is described in Ancud-RPC Testbench.
 Both models are kept at the smallest size at which requests collide, and
 each is run in a few configurations of that size. Every rule of the design
 that a model relies on is a constant of the model, true in the design.
-Turning one off must give a counterexample, so ``make model`` runs each
-such switch as well, and fails if the counterexample does not appear. The
+``make model`` also runs each rule switched off that gives a counterexample,
+and fails if the counterexample does not appear. Three switches gave none,
+and section 5 gives the reasons. The
 models follow Ancud-RPC Specification and Ancud-RPC Bank, and section 6
 lists the decisions that writing them required.
 
