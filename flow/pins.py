@@ -59,6 +59,10 @@ for side, pins in edges.items():
     tracks = list(grid.getGridX() if vertical else grid.getGridY())
     low = (die.xMin() if vertical else die.yMin()) + margin
     high = (die.xMax() if vertical else die.yMax()) - margin
+    span = os.environ.get(f"PIN_{side.upper()}_SPAN", "").split()
+    if span:
+        low = max(low, int(float(span[0]) * dbu))
+        high = min(high, int(float(span[1]) * dbu))
     tracks = [t for t in tracks if low <= t <= high]
     step = len(tracks) / len(pins)
     if step < 2:

@@ -51,11 +51,15 @@ MACRO_GRID_Y        := 0.27
 # Pins
 # ----------------------------------------------------------------------------
 
-# South to north on the west and east edges, west to east on the others
+# South to north on the west and east edges, west to east on the others.
+# North and south pins stay over the west strip, because the banks leave no
+# rows near those edges for their port buffers.
 PIN_WEST            := sh0_ sh1_ hint_ tr0_ tr1_
 PIN_EAST            := m_axi_
 PIN_NORTH           := ring_ pwr_
 PIN_SOUTH           := clk rst_n test_mode scan_en scan_in scan_out
+PIN_NORTH_SPAN      := 0 24
+PIN_SOUTH_SPAN      := 0 24
 PIN_LAYER_V         := M5
 PIN_LAYER_H         := M4
 PIN_MARGIN          := 2.5

@@ -201,6 +201,10 @@ $(BUILD)/reports/place.png: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
 report: $(BUILD)/3_2_place.odb
 	IN=$< $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 
+# Timing of any stage's database, e.g. make LEVEL=rpc_top -f mk/flow.mk report-3_1_global
+report-%: $(BUILD)/%.odb
+	IN=$< $(OPENROAD) -log $(BUILD)/logs/report_$*.log flow/report.tcl
+
 # Checks on the globally placed design: constraints, supplies, macros.
 # A constraint that matches nothing shows as a "not found" warning of OpenSTA.
 checks: $(BUILD)/checks.ok
