@@ -145,8 +145,11 @@ Section    Check
 3.4, 6     read data and ``rsp_err`` as the model allows, write responses
            with zero data
 3.3        no response earlier than the fifth edge after acceptance
-3.3        a certain hit answered within nine edges, and at exactly the fifth
-           when it won its bank at once
+3.3        a certain hit answered by the eighth edge, the interface's worst
+           case within the nine allowed, and at exactly the fifth when it won
+           its bank at once
+3.2        every port ready within 40 cycles once nothing is open, outside a
+           power-down
 3.4        responses of one port to one line in acceptance order
 4, 8       no answer without a fill of the line since the last walk
 3.2, 8, 9  ``req_ready`` low in reset, while ``pwr_off_ack`` is high, for 64
@@ -199,8 +202,10 @@ miss can take the line. When a fifth line is first requested, requests to the
 set accepted in the three cycles before lose their status, since that miss can
 be granted ahead of them.
 
-A certain hit must be answered within nine edges. It must be answered at
-exactly the fifth edge when it won its bank at once, which the bench knows
+A certain hit must be answered by the eighth edge, which Ancud-RPC Interface,
+section 3.3, gives as the worst case, and a breach of the nine edges of the
+requirements is reported as such. It must be answered at exactly the fifth
+edge when it won its bank at once, which the bench knows
 when no other request to that bank was accepted at the same edge and every
 request to the bank accepted in the three cycles before won at once too.
 

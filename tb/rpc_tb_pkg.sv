@@ -822,7 +822,8 @@ package rpc_tb_pkg;
       wait_req(list[i], limit);
   endtask
 
-  // Wait until no request, L2 transfer or hint is in flight.
+  // Wait until no request, L2 transfer or hint is in flight. With nothing left to do and
+  // the banks up, no stop has a cause, so every port must be ready within a few cycles.
   task automatic drain(int limit = 40000, int settle = 0);
     int waited;
     waited = 0;
@@ -834,6 +835,13 @@ package rpc_tb_pkg;
         return;
       end
     end
+    waited = 0;
+    while (ready_now != 4'hF && !ack_now && ctl_pwr_off_req !== 1'b1 && waited < 40) begin
+      @(core_tick);
+      waited++;
+    end
+    if (ready_now != 4'hF && !ack_now && ctl_pwr_off_req !== 1'b1)
+      fail($sformatf("req_ready is %b with nothing open", ready_now));
     wait_cycles(settle);
   endtask
 

@@ -263,6 +263,8 @@ module rpc_tb_scoreboard
         total_max_hit_latency = latency;
       if (latency > 9)
         fail($sformatf("port %0d: hit on %h accepted at %0d answered after %0d edges, more than nine", p, r.addr, r.accept_edge, latency));
+      else if (latency > 8)
+        fail($sformatf("port %0d: hit on %h accepted at %0d answered after %0d edges, later than the eighth", p, r.addr, r.accept_edge, latency));
       else if (r.exact5 && latency != 5)
         fail($sformatf("port %0d: hit on %h that won arbitration at once answered after %0d edges, not five", p, r.addr, latency));
     end
