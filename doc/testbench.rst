@@ -228,7 +228,10 @@ Run                         Drives and checks
 ``+test=random +seed=N``    random reads and writes from all ports on 128 lines
                             whose sets hold 4, 5 and 7 lines, random hints,
                             phases locked on one bank and idle gaps, with
-                            poisoned, SLVERR, DECERR and BRESP-error addresses
+                            poisoned, SLVERR, DECERR and BRESP-error addresses;
+                            even seeds give the L2 1 to 6 cycles of read
+                            latency and 35% ready stalls, odd seeds the
+                            default
 ``+test=order``             the cases of Ancud-RPC Interface, section 3.4
 ``+test=errors``            ``INJECT`` kinds 0 to 3, ``CORR_COUNT``,
                             ``ERR_STATUS``, ``ERR_ADDR_*``, ``TAG_ERR``, poison

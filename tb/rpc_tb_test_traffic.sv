@@ -180,6 +180,18 @@ module rpc_tb_test_traffic;
     line_t    line;
 
     watchdog_cycles = 60000;
+
+    // even seeds get a fast L2 with more stalls, odd seeds a slow one
+    if (seed % 2 == 0) begin
+      l2_r_min = 1;
+      l2_r_max = 6;
+      l2_b_min = 1;
+      l2_b_max = 5;
+      l2_ar_stall_pct = 35;
+      l2_aw_stall_pct = 35;
+      l2_w_stall_pct = 35;
+      l2_r_gap_pct = 30;
+    end
     startup();
     base_tag = 25'(urand());
     pool.delete();
@@ -202,10 +214,10 @@ module rpc_tb_test_traffic;
     l2_bresp[pool[urange(0, pool.size() - 1)]] = 2'b10;
 
     gen_write_pct = 35;
-    gen_idle_pct = 15;
+    gen_idle_pct = 10;
     hint_pct = 4;
     hint_random = 1;
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 20; phase++) begin
       for (int p = 0; p < 4; p++)
         gen_random[p] = 1;
       gen_bank_lock = phase % 3 == 2 ? urange(0, 7) : -1;
