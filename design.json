@@ -96,7 +96,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "rpc_bank"
   ],
   "platform": "asap7",
   "flow": {
