@@ -134,6 +134,11 @@ the column's clock tap, clamps and response OR stage. Bank origins sit on a
 0.432 um grid, the common multiple of the site width and the M5 pitch, so the
 bank pins stay on the top's M5 tracks in both orientations.
 
+The port registers and the arbiter are held to the west strip, and the AXI4
+master to the east strip, by inclusive regions: their cells must stay inside,
+and other cells may join them. The regions take the cells by the names of
+their registers, because synthesis flattens the top.
+
 2.3 Pins
 --------
 
@@ -142,15 +147,21 @@ The pins of the top are placed by interface, as listed in the following table.
 =====  ======================================================  =========
 Edge   Ports, in order                                         Layer
 =====  ======================================================  =========
-West   ``sh0_``, ``sh1_``, ``hint_``, ``tr0_``, ``tr1_``       M4
+West   write and read data of ``sh0_`` and ``sh1_``; the       M4
+       other request and response pins of all four ports and
+       ``hint_``; write and read data of ``tr0_`` and ``tr1_``
        (south to north)
 East   ``m_axi_``                                              M4
-North  ``ring_``, ``pwr_``                                     M5
+North  ``ring_``, ``pwr_``, over the west strip                M5
 South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         M5
-       ``scan_in``, ``scan_out`` (west to east)
+       ``scan_in``, ``scan_out``, over the west strip
 =====  ======================================================  =========
 
-``clk`` is the first pin of the south edge, at the southwest corner.
+The 232 request, address, ID and hint pins take about 57 um of the west edge
+level with the spine, so the arbiter sees them at the shortest distance. The
+north and south pins stay over the west strip, because the banks leave no
+rows near those edges for port buffers. ``clk`` is the first pin of the south
+edge, at the southwest corner.
 
 2.4 Power grid
 --------------

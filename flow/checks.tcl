@@ -20,11 +20,33 @@ if {$::env(MODE) eq "shift"} {
 set failures 0
 
 # Unconstrained endpoints
+# check_setup also lists endpoints that only a set_max_delay from an
+# unclocked input bounds, such as a synchronizer's first stage; those are
+# timed, so a listed endpoint counts only if no path to it is timed.
 set report $::env(BUILD)/reports/unconstrained_$::env(MODE).txt
 check_setup -verbose -unconstrained_endpoints > $report
 set file [open $report]
-set unconstrained [llength [lsearch -all -inline [split [read $file] "\n"] "  *"]]
+set listed [lsearch -all -inline [split [read $file] "\n"] "  *"]
 close $file
+set unconstrained 0
+foreach name $listed {
+    set name [string trim $name]
+
+    # Scan outputs have no driver until the chains are stitched
+    if {!$::env(SCAN_STITCHED) && [string match "scan_out*" $name]} {
+        puts "not judged before stitching: $name"
+        continue
+    }
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+        set endpoint [get_ports -quiet $name]
+    }
+    set timed [find_timing_paths -to $endpoint -path_delay max]
+    if {[llength $timed] == 0 || [get_property [lindex $timed 0] slack] eq "INF"} {
+        puts "unconstrained endpoint $name"
+        incr unconstrained
+    }
+}
 puts "unconstrained endpoints      $unconstrained"
 if {$unconstrained > 0} {
     incr failures

@@ -54,13 +54,25 @@ for bterm in block.getBTerms():
                          "side": side(box, die), "layer": box.getTechLayer().getName(),
                          "box": microns(box)})
 
-# Scan
+# Scan: an enable counts when its net leads back to scan_en through buffers
 scan_enable = block.findNet(os.environ["SCAN_ENABLE"])
+
+
+def source(net):
+    while net is not None:
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return net
+        inputs = [t for t in drivers[0].getInst().getITerms() if t.isInputSignal()]
+        net = inputs[0].getNet()
+    return net
+
+
 flops = [i for i in cells if i.getMaster().isSequential() and not i.getMaster().getName().startswith("ICG")]
 gates = [i for i in cells if i.getMaster().getName().startswith("ICG")]
 scan = [i for i in flops if i.findITerm("SE") is not None]
-enabled = [i for i in scan if i.findITerm("SE").getNet() == scan_enable]
-gates_enabled = [i for i in gates if i.findITerm("SE").getNet() == scan_enable]
+enabled = [i for i in scan if source(i.findITerm("SE").getNet()) == scan_enable]
+gates_enabled = [i for i in gates if source(i.findITerm("SE").getNet()) == scan_enable]
 
 # Supply wiring
 supply_layers = set()

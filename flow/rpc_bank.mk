@@ -64,6 +64,7 @@ PDN_M6_PITCH        := 5.4
 # ----------------------------------------------------------------------------
 
 SCAN_ENABLE         := scan_en
+SCAN_STITCHED       := 0
 SCAN_CHAINS         := 2
 LEVEL_TEST_PINS     := scan_en
 

@@ -44,6 +44,8 @@ FLOOR_MARGIN        := 2.5
 
 MACRO_BANK          := rpc_bank
 MACRO_HALO          := 1.08
+MACRO_WEST_LOGIC    := u_port0. u_port1. u_port2. u_port3. u_arbiter.
+MACRO_EAST_LOGIC    := u_axi_master.
 MACRO_GRID_X        := 0.432
 MACRO_GRID_Y        := 0.27
 
@@ -52,9 +54,13 @@ MACRO_GRID_Y        := 0.27
 # ----------------------------------------------------------------------------
 
 # South to north on the west and east edges, west to east on the others.
-# North and south pins stay over the west strip, because the banks leave no
-# rows near those edges for their port buffers.
-PIN_WEST            := sh0_ sh1_ hint_ tr0_ tr1_
+# The ports' valid, address and ID pins, and the hints, sit level with the
+# spine, where the arbiter is; their write and read data fill the edge above
+# and below. North and south pins stay over the west strip, because the
+# banks leave no rows near those edges for their port buffers.
+PIN_WEST            := sh0_req_wdata sh0_rsp_ sh1_req_wdata sh1_rsp_ \
+                       sh0_req_ sh1_req_ hint_ tr0_req_ tr1_req_ \
+                       tr0_req_wdata tr0_rsp_ tr1_req_wdata tr1_rsp_
 PIN_EAST            := m_axi_
 PIN_NORTH           := ring_ pwr_
 PIN_SOUTH           := clk rst_n test_mode scan_en scan_in scan_out
@@ -85,6 +91,7 @@ PDN_UPPER_PITCH     := 25
 
 # The reset synchronizers have asynchronous pins and no scan twin.
 SCAN_ENABLE         := scan_en
+SCAN_STITCHED       := 0
 SCAN_CHAINS         := 20
 SCAN_EXCLUDE        := u_core_reset. u_ring_reset.
 LEVEL_TEST_PINS     := scan_en test_mode

@@ -128,11 +128,9 @@ for domain in unnamed:
 # Synchronizer stages, kept off chain ends
 # ----------------------------------------------------------------------------
 
-# A first stage takes an input port or another domain's flop straight into D.
-# Its successor is the second stage. Both are kept off chain ends, so that no
-# chain puts the foreign signal on its scan output.
-by_name = {flop.getName(): flop for flop in flops}
-scan_ports = (scan_in_name, scan_enable_name)
+# A first stage is named by SCAN_END_GUARD or takes another domain's flop
+# straight into D. Its successor is the second stage. Both are kept off chain
+# ends, so that no chain puts the foreign signal on its scan output.
 first_stages = set()
 for flop in flops:
     name = flop.getName()
@@ -140,10 +138,7 @@ for flop in flops:
         first_stages.add(name)
         continue
     source, _ = trace_back(flop.findITerm("D").getNet())
-    if isinstance(source, odb.dbBTerm):
-        if not source.getName().startswith(scan_ports) and source.getName() not in domains:
-            first_stages.add(name)
-    elif source is not None and source.getInst().getName() in domain_of:
+    if source is not None and not isinstance(source, odb.dbBTerm) and source.getInst().getName() in domain_of:
         if domain_of[source.getInst().getName()] != domain_of.get(name):
             first_stages.add(name)
 
@@ -309,24 +304,32 @@ for index, order in sorted(chains.items()):
 # ----------------------------------------------------------------------------
 
 
-def forward_to_port(net, depth=8):
-    """Scan output port reached from a net through single-output cells, with inversions."""
-    if depth == 0 or net is None:
-        return None
-    for bterm in net.getBTerms():
-        if bterm.getName().startswith(scan_out_name):
-            return bterm.getName(), 0
-    for term in net.getITerms():
-        inst = term.getInst()
-        if not term.isInputSignal() or inst.getMaster().isSequential() or inst.getMaster().isBlock():
-            continue
-        onward = output_term(inst)
-        if onward is None:
-            continue
-        found = forward_to_port(onward.getNet(), depth - 1)
-        if found is not None:
-            inverting = master_name(inst).startswith(("INV", "CKINV", "NAND", "NOR", "AOI", "OAI", "XNOR"))
-            return found[0], found[1] + inverting
+INVERTING = ("INV", "CKINV", "NAND", "NOR", "AOI", "OAI", "XNOR")
+
+
+def forward_to_port(net):
+    """Scan output port reached from a net through combinational cells, with inversions."""
+    frontier = [(net, 0)]
+    seen = set()
+    for _ in range(256):
+        onward = []
+        for current, inversions in frontier:
+            if current is None or current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            for bterm in current.getBTerms():
+                if bterm.getName().startswith(scan_out_name):
+                    return bterm.getName(), inversions
+            for term in current.getITerms():
+                inst = term.getInst()
+                if not term.isInputSignal() or inst.getMaster().isSequential() or inst.getMaster().isBlock():
+                    continue
+                output = output_term(inst)
+                if output is not None:
+                    onward.append((output.getNet(), inversions + master_name(inst).startswith(INVERTING)))
+        if not onward:
+            return None
+        frontier = onward
     return None
 
 
