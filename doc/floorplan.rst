@@ -147,10 +147,10 @@ The pins of the top are placed by interface, as listed in the following table.
 =====  ======================================================  =========
 Edge   Ports, in order                                         Layer
 =====  ======================================================  =========
-West   write and read data of ``sh0_`` and ``sh1_``; the       M4
-       other request and response pins of all four ports and
-       ``hint_``; write and read data of ``tr0_`` and ``tr1_``
-       (south to north)
+West   south to north: the write and read data of ``sh0_``     M4
+       and ``sh1_``, the other pins of all four ports and
+       ``hint_``, the write and read data of ``tr0_`` and
+       ``tr1_``
 East   ``m_axi_``                                              M4
 North  ``ring_``, ``pwr_``, over the west strip                M5
 South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         M5

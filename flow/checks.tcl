@@ -69,7 +69,7 @@ if {$open_supplies > 0} {
 
 # Supply grids
 # Cells are not yet in rows, so only the grid's own continuity is checked.
-foreach net [list $::env(PDN_POWER) $::env(PDN_GROUND)] {
+foreach net $::env(PDN_RAILS) {
     if {[catch {check_power_grid -net $net -floorplanning} message]} {
         puts "power grid of $net: $message"
         incr failures

@@ -71,6 +71,11 @@ buffer tree to the 160 select bits takes 167 ps before the first mux:
      39.5  897.8 ^ _23208_/Y (AO21x1_ASAP7_75t_R)
                              -11.4   slack (VIOLATED)
 
+The placed bank of run bank-3 is shown below: macros in blue, cells in grey
+by density, the spine edge at the top.
+
+.. image:: bank_place.png
+
 5 Not checked
 =============
 

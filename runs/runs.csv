@@ -2,5 +2,6 @@ run,level,stage reached,cells placed,utilization (%),WNS (ps),TNS (ps),hold (ps)
 bank-1,rpc_bank,detailed placement,27694,57,-27.0,-3797.5,not timed,not routed,not routed,11518,bank_place_1.rst
 bank-2,rpc_bank,detailed placement,23294,56,-4.5,-45.7,not timed,not routed,not routed,10966,bank_place_2.rst
 bank-3,rpc_bank,detailed placement,23360,57,-11.4,-251.6,not timed,not routed,not routed,11041,bank_place_2.rst
-top-1,rpc_top,repair (detailed placement failed),not measured,not measured,-437.7,-78007.5,not timed,not routed,not routed,not measured,top_place_1.rst
-top-2,rpc_top,detailed placement,29794,74,-397.9,-52237.4,not timed,not routed,not routed,165144,top_place_1.rst
+top-1,rpc_top,repair (detailed placement failed),not measured,not measured,-437.7,-78007.5,not timed,not routed,not routed,not measured,top_place.rst
+top-2,rpc_top,detailed placement,29794,74,-397.9,-52237.4,not timed,not routed,not routed,165144,top_place.rst
+top-3,rpc_top,detailed placement,29909,74,-388.4,-28034.4,not timed,not routed,not routed,165135,top_place.rst

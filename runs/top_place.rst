@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_place_1.rst : first top placements, port buffers and the arbiter path
+.. top_place.rst : top placements, port buffers and the stage A paths
 .. ===========================================================================
 
-==============================================
-Runs top-1 and top-2: Edge Pins and Stage A
-==============================================
+==================================================
+Runs top-1 to top-3: Edge Pins and Stage A
+==================================================
 
 1 What ran
 ==========
@@ -61,25 +61,58 @@ valid, address and ID pins now sit level with the spine, and inclusive
 regions hold the ports and the arbiter in the west strip and the AXI4 master
 in the east strip, where run top-2 had left the east strip empty.
 
-4 Figures
+4 Run top-3: reset into the AXI4 valid outputs
+==============================================
+
+With the request pins level with the spine and the strips held by regions,
+TNS halved and the worst slack moved by 10 ps, still on the same arbiter
+paths, now from ``tr1_`` and ``sh1_``. A second group appeared, from the core
+reset synchronizer to the AXI4 valid outputs:
+
+::
+
+       slack cells  launch buffers   logic  startpoint -> endpoint
+      -388.4    28   425.0   318.2   533.0  tr1_req_addr[7] -> slot_grant_port[15]/D
+      -339.0    11    51.4   291.3   411.7  u_core_reset.stage2_q/QN -> m_axi_wvalid
+      -329.5    13    49.9   330.5   364.5  u_core_reset.stage2_q/QN -> m_axi_arvalid
+      -303.2    19    51.4   398.4   268.8  u_core_reset.stage2_q/QN -> m_axi_bready
+
+The RTL gates ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_awvalid``,
+``m_axi_bready`` and ``m_axi_rready`` with the synchronized reset after their
+registers. The reset crosses the die from the synchronizer at the west edge
+(270 ps of buffers) and the gate's output runs to the east pins (236 ps), so
+these outputs miss their 500 ps budget by up to 339 ps. They must leave from
+registers of their own in the AXI4 master, with the reset acting on the
+register.
+
+5 Figures
 =========
 
-The figures of run top-2 at SS, with ideal clocks and the bank abstract of
-run bank-3, are given in the following table.
+The figures of runs top-2 and top-3 at SS, with ideal clocks and the bank
+abstract of run bank-3, are given in the following table.
 
-==========================  ==============
-Item                        Run top-2
-==========================  ==============
-Die                         707.0 x 324.6
-Utilization (with banks)    74%
-Placed cells (no taps)      29,794
-SLVT share                  5.7%
-WNS                         -397.9 ps
-TNS                         -52,237.4 ps
-Ring paths, worst slack     +114.2 ps
-==========================  ==============
+==========================  ==============  ==============
+Item                        Run top-2       Run top-3
+==========================  ==============  ==============
+Die                         707.0 x 324.6   707.0 x 324.6
+Utilization (with banks)    74%             74%
+Placed cells (no taps)      29,794          29,909
+SLVT share                  5.7%            5.8%
+WNS                         -397.9 ps       -388.4 ps
+TNS                         -52,237.4 ps    -28,034.4 ps
+Ring paths, worst slack     +114.2 ps       +122.2 ps
+==========================  ==============  ==============
 
-5 Not checked
+``scripts/check_floorplan.py`` passes every target of the top on run top-3:
+two rows of four banks, R0 below and MX above, channels of 9.8 um, a spine
+of 54.5 um, west and east strips of 24.6 and 45.9 um, and the pins on their edges.
+
+The placed top of run top-3 is shown below: banks in blue, cells in grey by
+density.
+
+.. image:: top_place.png
+
+6 Not checked
 =============
 
 Hold, clock trees, routing and congestion were not run. The top's figures
