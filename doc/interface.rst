@@ -191,8 +191,8 @@ same set. With at most four lines of a set in use since the last invalidation
 walk, no line of that set is ever a victim.
 
 A request to a resident line that has no earlier request held for it is a
-hit. Its response is sampled at the sixth edge after acceptance when the
-request wins arbitration at once, and at the ninth at worst. A hit is never
+hit. Its response is sampled at the fifth edge after acceptance when the
+request wins arbitration at once, and at the eighth at worst. A hit is never
 answered later than the ninth edge after acceptance. Read hits to four
 different banks from the four ports give 64 bytes per cycle.
 
