@@ -46,13 +46,37 @@
       "rtl/rpc_spine_column.sv",
       "rtl/rpc_sync.sv",
       "rtl/rpc_top.sv",
+      "tb/rpc_tb_pkg.sv",
+      "tb/rpc_tb_port.sv",
+      "tb/rpc_tb_hint.sv",
+      "tb/rpc_tb_l2.sv",
+      "tb/rpc_tb_ring.sv",
+      "tb/rpc_tb_scoreboard.sv",
+      "tb/rpc_tb_test_traffic.sv",
+      "tb/rpc_tb_test_order.sv",
+      "tb/rpc_tb_test_errors.sv",
+      "tb/rpc_tb_test_power.sv",
+      "tb/rpc_tb_test_reset.sv",
+      "tb/rpc_tb_test_queues.sv",
       "tb/rpc_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=order",
+      "+test=errors",
+      "+test=power",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=queues",
+      "+test=hints"
     ],
     "instance": "dut.u_bank0"
   },

@@ -123,6 +123,8 @@ Height          324.7      2 x 132.3 + 55 + 2 x 2.5 margin
 ==============  =========  =================================================
 
 The outline is 2.18:1. The plan's 700 x 320 um assumed banks of 150 x 130 um.
+Bank origins are snapped down to their grid (section 2.2), so the channels
+come out at 9.8 um and the strips at 24.6 um (west) and 45.9 um (east).
 
 2.2 Banks
 ---------
