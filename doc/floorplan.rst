@@ -30,7 +30,7 @@ Die                         151.8 x 132.3   1.08 um margin, four rows
 ==========================  ==============  =====================================
 
 Scan replacement adds 0.073 um2 to each of the 4,439 flops and the taps add
-about 50 um2, so placement starts from about 55% of the core. Port buffers and
+about 50 um2, so placement starts from about 56% of the core. Port buffers and
 timing repair add a few points more.
 
 1.2 Macros
