@@ -41,10 +41,14 @@ module rpc_tb;
     end
   end
 
+  // The ring is judged once ring_rst_n has been seen at two edges.
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
     ring_rst_first_edge = ctl_ring_rst_n !== 1'b1 && !ring_rst_at_edge;
     ring_rst_at_edge = ctl_ring_rst_n !== 1'b1;
+    ring_rst_edges = ring_rst_at_edge ? ring_rst_edges + 1 : 0;
+    if (ring_rst_edges >= 2)
+      ring_ever_reset = 1;
   end
 
   always @(negedge ring_clk)
@@ -359,8 +363,9 @@ module rpc_tb;
     core_rel_edge = 0;
     ring_rst_edge = 0;
     ring_rel_edge = 0;
-    ring_rst_at_edge = 1;
+    ring_rst_at_edge = 0;
     ring_rst_first_edge = 0;
+    ring_rst_edges = 0;
     ready_forbid_from = 0;
     ready_allow_from = 64'h7FFF_FFFF_FFFF_FFFF;
     ready_now = 0;

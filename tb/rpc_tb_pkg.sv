@@ -42,6 +42,7 @@ package rpc_tb_pkg;
   longint  ring_rel_edge;
   bit      ring_rst_at_edge;
   bit      ring_rst_first_edge;
+  int      ring_rst_edges;
 
   // req_ready may not be high at edges in [ready_forbid_from, ready_allow_from)
   longint  ready_forbid_from;
@@ -1085,7 +1086,6 @@ package rpc_tb_pkg;
   task automatic assert_ring_reset();
     ctl_ring_rst_n = 0;
     ring_rst_edge = ring_cycle;
-    ring_ever_reset = 1;
   endtask
 
   task automatic release_ring_reset();
