@@ -53,11 +53,13 @@ Module                  Function
 starts 3.217 ns later, so its edges drift against ``clk`` and never line up.
 ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
-The bench drives every input at the falling edge and samples the outputs
-0.1 ns later, so that nothing races the rising edge on RTL or on a netlist
-without delays. A handshake seen then happens at the next rising edge, which
-is the edge the bench records. The ring is driven and sampled in the same way
-on ``ring_clk``.
+The bench drives the port, hint and AXI inputs at the falling edge and
+samples the outputs 0.1 ns later, so that nothing races the rising edge on RTL
+or on a netlist without delays. A handshake seen then happens at the next
+rising edge, which is the edge the bench records. The ring is driven and
+sampled in the same way on ``ring_clk``. The resets and the power handshake
+inputs, which are asynchronous, are also changed at random points of a
+cycle.
 
 No output is judged before a reset has acted. The core outputs are judged from
 the eighth rising edge with ``rst_n`` low, the minimum length of Ancud-RPC
