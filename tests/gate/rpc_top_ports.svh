@@ -2,7 +2,7 @@
 // rpc_top_ports.svh : testbench signals for every rpc_top port
 // ===========================================================================
 
-// Inputs other than the clocks, all low until a test drives them
+// Inputs other than the clocks and the L2's, all low until a test drives them
 logic           rst_n = '0;
 logic           ring_rst_n = '0;
 logic           scan_en = '0;
@@ -30,18 +30,6 @@ logic [127:0]   tr1_req_wdata = '0;
 logic [5:0]     tr1_req_id = '0;
 logic           hint_valid = '0;
 logic [33:0]    hint_line = '0;
-logic           m_axi_awready = '0;
-logic           m_axi_wready = '0;
-logic           m_axi_bvalid = '0;
-logic [4:0]     m_axi_bid = '0;
-logic [1:0]     m_axi_bresp = '0;
-logic           m_axi_arready = '0;
-logic           m_axi_rvalid = '0;
-logic [4:0]     m_axi_rid = '0;
-logic [127:0]   m_axi_rdata = '0;
-logic [1:0]     m_axi_rresp = '0;
-logic           m_axi_rlast = '0;
-logic           m_axi_ruser = '0;
 logic           ring_in_valid = '0;
 logic           ring_in_resp = '0;
 logic           ring_in_write = '0;

@@ -17,6 +17,20 @@ module scan_top_tb;
 
   `include "rpc_top_ports.svh"
 
+  // No L2 in the shift mode
+  logic           m_axi_awready = '0;
+  logic           m_axi_wready = '0;
+  logic           m_axi_bvalid = '0;
+  logic [4:0]     m_axi_bid = '0;
+  logic [1:0]     m_axi_bresp = '0;
+  logic           m_axi_arready = '0;
+  logic           m_axi_rvalid = '0;
+  logic [4:0]     m_axi_rid = '0;
+  logic [127:0]   m_axi_rdata = '0;
+  logic [1:0]     m_axi_rresp = '0;
+  logic           m_axi_rlast = '0;
+  logic           m_axi_ruser = '0;
+
   rpc_top dut (.*);
 
   // Stream: 0011 repeated, a 16-bit marker after 64 cycles, then 0011 again.
