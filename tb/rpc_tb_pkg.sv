@@ -1111,6 +1111,7 @@ package rpc_tb_pkg;
   // Power-down: flush, clamp and acknowledge; then every dirty value must be in the L2.
   task automatic power_down(bit check = 1, int limit = 60000);
     int waited;
+    random_phase(clk_period_ns);
     ctl_pwr_off_req = 1;
     ready_forbid_from = cycle + 16;
     ready_allow_from = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1135,8 +1136,10 @@ package rpc_tb_pkg;
 
   task automatic power_up(int good_delay = 0);
     int waited;
+    random_phase(clk_period_ns);
     ctl_pwr_off_req = 0;
     wait_cycles(good_delay);
+    random_phase(clk_period_ns);
     ctl_pwr_bank_good = 1;
     ready_allow_from = cycle + 64;
     waited = 0;
