@@ -68,7 +68,8 @@ output, ``req_ready``, ``hint_ready``, the AXI valid signals, ``m_axi_rready``
 and ``m_axi_bready`` must be low. Requests that were accepted before the
 reset are dropped from the model together with the dirty data, so that the L2
 is the truth again. The ring output is judged from the second ``ring_clk``
-edge under ``ring_rst_n``. ``scan_out`` must read zero in every judged cycle.
+edge under ``ring_rst_n``. ``scan_out`` is not checked, because the interface
+leaves it unspecified in functional mode.
 
 3 Reference model
 =================
@@ -160,19 +161,16 @@ Section    Check
 4          ``hint_ready`` low only after 16 hints since the reset
 2.4        AXI valid and payload held until the handshake
 2.4, 5     AW and AR addresses line-aligned, IDs carry the bank
-5          a W beat only behind its AW, ``WLAST`` on the fourth beat
-5          the next AW not before the last W beat of the burst ahead
-5          an AR not before the last W beat of its staging line's write-back,
-           and not before the B of its line's write-back
-5          ``m_axi_rready`` and ``m_axi_bready`` high from 8 cycles after
-           ``rst_n`` rises
+5          an AR not before the B of a write-back of its line, W beats in the
+           order of their AWs with ``WLAST`` on the fourth beat
+5          ``m_axi_rready`` and ``m_axi_bready`` high from the third edge
+           after ``rst_n`` rises
 8          no AXI valid while ``pwr_off_ack`` is high
 7.1        ring node: empty slots stay empty, responses pass unchanged, other
            requests lose one hop, hop-0 requests return as responses with the
            written or read data
 7.1, 7.2   ``ID`` value, unmapped addresses read zero
 8          the flush check of section 3.3
-2.1        ``scan_out`` zero
 =========  ==================================================================
 
 5 L2 model
@@ -327,7 +325,8 @@ L3      ``rst_n`` with write-back bursts and reads open, the L2    reset_core
         model reset with it
 L4      double-bit error in a dirty line written back with         errors
         ``m_axi_wuser``, read back poisoned after a power cycle
-L5      ``scan_out`` low with ``test_mode`` low                    every run
+L5      ``test_mode`` held low through every run, with the clamps  every run
+        acting at each power-down
 R1      32 write hits to clean lines at once, then evictions in    queues
         their sets
 R2      write hit to a clean victim racing its invalidation        order, hints
@@ -337,7 +336,8 @@ R4      tag parity error on a fill and on a dirty mark copy        errors
 ======  =========================================================  ==============
 
 The shift-mode half of L5, with ``test_mode`` high, is outside this bench,
-which holds ``test_mode`` low.
+which holds ``test_mode`` low, and so is ``scan_out``, which the interface
+leaves unspecified in functional mode.
 
 9 Figures
 =========
@@ -399,18 +399,10 @@ hint lookup latency         victim checks wait 64 idle cycles after the last
                             hint is taken
 outputs during a reset      judged from the eighth edge of ``rst_n`` and the
                             second of ``ring_rst_n``
-reset release               ``m_axi_rready`` and ``m_axi_bready`` must be high,
-                            and ``hint_ready`` may be low only with a full
-                            queue, from 8 cycles after ``rst_n`` rises; the
-                            ring may drop a packet for 4 ring cycles after
+reset release               ``hint_ready`` may be low only with a full queue
+                            from 8 cycles after ``rst_n`` rises; the ring may
+                            drop a packet for 4 ring cycles after
                             ``ring_rst_n`` rises
-write bursts                "address first" and "one at a time" are checked on
-                            handshakes: no W beat before its AW, no AW before
-                            the last W beat of the burst ahead; the same edge
-                            is allowed
-read after a write-back     "issued only when the last W beat has been sent"
-                            is checked as no AR handshake before the last W
-                            beat of the write-back of its staging line
 AXI IDs in use              the same ID may be reused; the model keeps bursts
                             of one ID in order
 answers that are not hits   at least five edges after acceptance

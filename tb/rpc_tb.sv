@@ -317,7 +317,6 @@ module rpc_tb;
     .wready      (wready),
     .wdata       (wdata),
     .wuser       (wuser),
-    .scan_out    (scan_out),
     .pwr_off_ack (pwr_off_ack)
   );
 

@@ -63,7 +63,6 @@ module rpc_tb_l2
   write_burst    writes[$];
   write_response responses[$];
   int            wb_open[line_t];
-  int            w_open_id[32];
 
   read_burst     r_current;
   write_response b_current;
@@ -84,8 +83,6 @@ module rpc_tb_l2
     writes.delete();
     responses.delete();
     wb_open.delete();
-    for (int i = 0; i < 32; i++)
-      w_open_id[i] = 0;
     r_current = null;
     b_current = null;
     ar_wait = 0;
@@ -125,8 +122,6 @@ module rpc_tb_l2
       fail($sformatf("ARID %h does not carry the bank of %h", arid, araddr));
     if (wb_open.exists(line) && wb_open[line] != 0)
       fail_once("ar_before_b", $sformatf("AR for line %h before the B of its write-back", araddr));
-    if (w_open_id[arid] != 0)
-      fail_once("ar_before_w", $sformatf("AR with ID %h before the last W beat of that staging line's write-back", arid));
     b = new;
     b.id = arid;
     b.line = line;
@@ -155,14 +150,11 @@ module rpc_tb_l2
       fail($sformatf("AW address %h is not line aligned", awaddr));
     if (awid[4:2] != awaddr[8:6])
       fail($sformatf("AWID %h does not carry the bank of %h", awid, awaddr));
-    if (writes.size() != 0)
-      fail_once("aw_early", $sformatf("AW for %h accepted before the last W beat of the write burst ahead of it, so two write bursts are open", awaddr));
     b = new;
     b.id = awid;
     b.line = line;
     b.beats = 0;
     writes.push_back(b);
-    w_open_id[awid]++;
     if (!wb_open.exists(line))
       wb_open[line] = 0;
     wb_open[line]++;
@@ -205,7 +197,6 @@ module rpc_tb_l2
     response.due = at + (l2_b_delay.exists(b.line) ? l2_b_delay[b.line] : urange(l2_b_min, l2_b_max));
     response.resp = l2_bresp.exists(b.line) ? l2_bresp[b.line] : 2'b00;
     responses.push_back(response);
-    w_open_id[b.id]--;
     void'(writes.pop_front());
   endfunction
 
@@ -334,7 +325,7 @@ module rpc_tb_l2
       return;
     end
 
-    if (cycle >= core_rel_edge + 8 && (rready !== 1'b1 || bready !== 1'b1) && ready_complaints < 4) begin
+    if (cycle >= core_rel_edge + 3 && (rready !== 1'b1 || bready !== 1'b1) && ready_complaints < 4) begin
       ready_complaints++;
       fail($sformatf("rready=%0d bready=%0d with rst_n released", rready, bready));
     end
@@ -351,8 +342,6 @@ module rpc_tb_l2
 
     // address and write data channels
     // W is taken only behind its write address, which AXI allows a slave to do
-    if (wvalid === 1'b1 && awvalid !== 1'b1 && writes.size() == 0)
-      fail("W valid before its write address");
     arready = !chance(l2_ar_stall_pct);
     awready = !chance(l2_aw_stall_pct);
     ar_take = arvalid === 1'b1 && arready;

@@ -34,7 +34,6 @@ module rpc_tb_scoreboard
   input logic         wready,
   input logic [127:0] wdata,
   input logic         wuser,
-  input logic [19:0]  scan_out,
   input logic         pwr_off_ack
 );
 
@@ -398,9 +397,6 @@ module rpc_tb_scoreboard
     end
     if (!core_judged())
       return;
-
-    if (scan_out !== 20'h0)
-      fail($sformatf("scan_out is %h in functional mode", scan_out));
 
     while (pending_cert.size() != 0 && pending_cert[0].accept_edge < at) begin
       request r;
