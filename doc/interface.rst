@@ -325,7 +325,10 @@ asserted.
 ----------------
 
 The registers are listed in the following table. Status fields are copies of
-core state, refreshed every few ``ring_clk`` cycles.
+core state, refreshed every few ``ring_clk`` cycles. A core event, such as an
+uncorrectable read, reaches its register bit within 8 ``ring_clk`` cycles, so a
+clear that is written sooner after the event can be followed by the bit
+setting again.
 
 =======  ================  ======  =======================================================
 Addr     Name              Access  Fields

@@ -29,7 +29,10 @@ module rpc_tb_test_errors;
     ring_expect(R_ERR_ADDR_HI, 32'h0000_00FF, {24'h0, addr[39:32]}, "ERR_ADDR_HI");
   endtask
 
+  // Events of earlier reads reach the ring registers up to 8 ring cycles late,
+  // so wait for them before the clear, or they set their bits again after it.
   task automatic clear_errors();
+    wait_ring(12);
     ring_write(R_ERR_STATUS, 32'h1F);
     ring_expect(R_ERR_STATUS, 32'h1F, 0, "ERR_STATUS after a write of ones");
   endtask
