@@ -341,8 +341,8 @@ Addr     Name              Access  Fields
 0x04     ``ERR_ADDR_LO``   RO      byte address 31:0 of the last uncorrectable read
 0x05     ``ERR_ADDR_HI``   RO      [7:0] byte address 39:32 of the same
 0x06     ``CORR_COUNT``    RO      [15:0] corrected words, saturating; a write clears it
-0x07     ``INJECT``        RW      [2:0] kind, [6:4] bank, [8] arm; arm clears once the
-                                   error is written
+0x07     ``INJECT``        RW      [2:0] kind, [6:4] bank, [8] arm, [20:16] bit; arm
+                                   clears once the error is written
 0x08     ``TAG_ERR``       RO      [7:0] banks with a tag parity error not yet walked
 0x10+b   ``BIST_RESULT``   RO      bank b: [11:0] failing macros, [16] done, [17] busy
 =======  ================  ======  =======================================================
@@ -357,16 +357,30 @@ its tag macro.
 -------------------
 
 ``INJECT`` corrupts the next write into bank ``[6:4]`` once ``arm`` is set.
-The kinds are listed below.
+Field ``[20:16]`` gives a bit position b from 0 to 31. The kinds are listed
+below. A payload word is 32 bits of the beat (word w is bits 32w+31 to 32w),
+and its SEC-DED field is {p, c5 .. c0}.
 
 ======  ===============================================================
 Kind    Effect
 ======  ===============================================================
 0       none; arm clears at once
-1       one bit of payload word 0 is inverted in the next port write
-2       two bits of payload word 0 are inverted in the next port write
+1       bit b of payload word 0 is inverted in the next port write
+2       bits b and (b+1) mod 32 of payload word 0 are inverted in the
+        next port write
 3       the parity bit is inverted in the next tag write with valid set
+4       bit b of every payload word is inverted in the next port write
+5       bits b and (b+1) mod 32 of every payload word are inverted in
+        the next port write
+6       bit p of every word's SEC-DED field is inverted in the next port
+        write
+7       bit c\ :sub:`j` of every word's SEC-DED field, with j = b mod 6,
+        is inverted in the next port write
 ======  ===============================================================
+
+A port write here is a write hit, or the replay of a write that missed. The
+payload bits are inverted after the check bits have been formed, so a read of
+the beat sees them as errors.
 
 8 Power sequence
 ================
