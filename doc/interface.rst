@@ -406,15 +406,15 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Their effects and minimum lengths are given in the following
 table.
 
-==============  ====================  ===================================================
-Reset           Minimum length        Effect
-==============  ====================  ===================================================
-``rst_n``       8 ``clk`` cycles      core logic, banks and the AXI master; the
-                                      sequencer returns to off; the ring registers keep
-                                      their values; ``rst_n`` is also ARESETn of the L2
-                                      port, which must reset with it
-``ring_rst_n``  4 ``ring_clk`` cycles ring node and registers; traffic goes on
-==============  ====================  ===================================================
+==============  =====================  ===================================================
+Reset           Minimum length         Effect
+==============  =====================  ===================================================
+``rst_n``       8 ``clk`` cycles       core logic, banks and the AXI master; the
+                                       sequencer returns to off; the ring registers keep
+                                       their values; ``rst_n`` is also ARESETn of the L2
+                                       port, which must reset with it
+``ring_rst_n``  4 ``ring_clk`` cycles  ring node and registers; traffic goes on
+==============  =====================  ===================================================
 
 A command register write (``BIST_CTRL`` start, ``INJECT`` arm) that reaches
 the core while ``rst_n`` is asserted is discarded, and its bit clears. After
