@@ -63,7 +63,7 @@ for name in sorted(gates):
                 "  always @(CLK or ENA or SE)\n    if (!CLK) enable_latch = ENA | SE;\n"
                 "  assign GCLK = CLK & enable_latch;\nendmodule\n")
 
-# Masters the netlists use
+# Kit masters the netlists use
 known = set(modules)
 for model in models:
     known.update(re.findall(r"^\s*module\s+(\w+)", open(model).read(), re.M))
@@ -72,8 +72,7 @@ defined = set()
 for netlist in netlists:
     source = open(netlist).read()
     defined.update(re.findall(r"^\s*module\s+(\w+)", source, re.M))
-    used.update(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", source, re.M))
-used -= {"module", "input", "output", "wire", "assign", "inout", "reg"}
+    used.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\\?\S+\s*\(", source, re.M))
 used -= defined
 
 # Physical-only cells have no function and get empty modules
