@@ -12,7 +12,6 @@ import odb
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["IN"])
 block = db.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
 
 scan_in_name = os.environ.get("SCAN_IN", "scan_in")
 scan_out_name = os.environ.get("SCAN_OUT", "scan_out")
