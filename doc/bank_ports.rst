@@ -114,7 +114,8 @@ Port                Dir    Width  Function
 ``ctl_hint_tag``    in     25     hint line tag
 ``ctl_hint_set``    in     6      hint line set
 ``ctl_inject_arm``  in     1      corrupt the next write of the kind below
-``ctl_inject_kind`` in     2      1 one data bit, 2 two data bits, 3 tag parity
+``ctl_inject_kind`` in     3      kind of Ancud-RPC Interface, section 7.3
+``ctl_inject_bit``  in     5      bit position of the injection
 ``sts_hint_ready``  out    1      the bank takes ctl_hint_valid at this edge
 ``sts_walk_done``   out    1      level: the last walk has ended; cleared by the
                                   next ctl pulse

@@ -68,7 +68,8 @@ module rpc_bank #(
   input  logic [24:0]  ctl_hint_tag,
   input  logic [5:0]   ctl_hint_set,
   input  logic         ctl_inject_arm,
-  input  logic [1:0]   ctl_inject_kind,
+  input  logic [2:0]   ctl_inject_kind,
+  input  logic [4:0]   ctl_inject_bit,
   output logic         sts_hint_ready,
   output logic         sts_walk_done,
   output logic         sts_flush_done,
@@ -238,7 +239,12 @@ module rpc_bank #(
 
   // Error injection
   logic         inject_arm_q;
-  logic [1:0]   inject_kind_q;
+  logic [2:0]   inject_kind_q;
+  logic [31:0]  inject_word_q;
+  logic [6:0]   inject_field_q;
+  logic         inject_all_q;
+  logic [127:0] inject_data_mask;
+  logic [27:0]  inject_check_mask;
   logic         inject_used_q;
   logic         inject_armed;
   logic         inject_tag;
@@ -404,6 +410,7 @@ module rpc_bank #(
   logic         read_first;
   logic         op_data;
   logic [127:0] inject_mask;
+  logic [31:0]  inject_check;
 
   // Tag words
   always_comb begin
@@ -537,7 +544,8 @@ module rpc_bank #(
   end
 
   // Injected data errors are inverted after the check bits are formed
-  assign inject_mask = (inject_data && access) ? {126'd0, (inject_kind_q == 2'd2), 1'b1} : 128'd0;
+  assign inject_mask = (inject_data && access) ? inject_data_mask : 128'd0;
+  assign inject_check = (inject_data && access) ? {4'd0, inject_check_mask} : 32'd0;
 
   logic [27:0] check_fields;
 
@@ -550,7 +558,7 @@ module rpc_bank #(
 
   assign data_address = bist_active ? bist_address : {td_set_q, td_beat_q};
   assign data_wdata = bist_active ? bist_pattern : (td_wdata_q ^ inject_mask);
-  assign check_wdata = bist_active ? bist_pattern[31:0] : {{4{td_poison_q}}, check_fields};
+  assign check_wdata = bist_active ? bist_pattern[31:0] : ({{4{td_poison_q}}, check_fields} ^ inject_check);
 
   // E register
   logic         e_response_q;
@@ -728,14 +736,31 @@ module rpc_bank #(
     end
   end
 
+  // Masks are formed when armed, so the write path sees registers only
+  logic [4:0] inject_next_bit;
+  logic       inject_payload;
+  logic       inject_pair;
+
+  assign inject_next_bit = ctl_inject_bit + 5'd1;
+  assign inject_payload = (ctl_inject_kind == 3'd1) || (ctl_inject_kind == 3'd2) || (ctl_inject_kind == 3'd4) || (ctl_inject_kind == 3'd5);
+  assign inject_pair = (ctl_inject_kind == 3'd2) || (ctl_inject_kind == 3'd5);
+
   always_ff @(posedge clk) begin
-    if (ctl_inject_arm) inject_kind_q <= ctl_inject_kind;
+    if (ctl_inject_arm) begin
+      inject_kind_q <= ctl_inject_kind;
+      inject_all_q <= ctl_inject_kind[2];
+      inject_word_q <= inject_payload ? ((32'd1 << ctl_inject_bit) | (inject_pair ? (32'd1 << inject_next_bit) : 32'd0)) : 32'd0;
+      inject_field_q <= (ctl_inject_kind == 3'd6) ? 7'b1000000 : ((ctl_inject_kind == 3'd7) ? (7'd1 << (ctl_inject_bit % 5'd6)) : 7'd0);
+    end
   end
 
+  assign inject_data_mask = {inject_all_q ? inject_word_q : 32'd0, inject_all_q ? inject_word_q : 32'd0, inject_all_q ? inject_word_q : 32'd0, inject_word_q};
+  assign inject_check_mask = {4{inject_field_q}};
+
   assign inject_armed = inject_arm_q && !inject_used_q && !sts_inject_done;
-  assign inject_data = inject_armed && ((inject_kind_q == 2'd1) || (inject_kind_q == 2'd2));
-  assign inject_tag = inject_armed && (inject_kind_q == 2'd3);
-  assign inject_done = (inject_armed && (inject_kind_q == 2'd0)) || (inject_data && write_hit) || inject_tag_done;
+  assign inject_data = inject_armed && (inject_kind_q != 3'd0) && (inject_kind_q != 3'd3);
+  assign inject_tag = inject_armed && (inject_kind_q == 3'd3);
+  assign inject_done = (inject_armed && (inject_kind_q == 3'd0)) || (inject_data && write_hit) || inject_tag_done;
 
   // ==========================================================================
   // Units

@@ -67,7 +67,8 @@ module bank_tb;
   logic [24:0]  ctl_hint_tag = '0;
   logic [5:0]   ctl_hint_set = '0;
   logic         ctl_inject_arm = 1'b0;
-  logic [1:0]   ctl_inject_kind = '0;
+  logic [2:0]   ctl_inject_kind = '0;
+  logic [4:0]   ctl_inject_bit = '0;
   logic         sts_hint_ready;
   logic         sts_walk_done;
   logic         sts_flush_done;
@@ -143,6 +144,7 @@ module bank_tb;
     .ctl_hint_set      (ctl_hint_set),
     .ctl_inject_arm    (ctl_inject_arm),
     .ctl_inject_kind   (ctl_inject_kind),
+    .ctl_inject_bit    (ctl_inject_bit),
     .sts_hint_ready    (sts_hint_ready),
     .sts_walk_done     (sts_walk_done),
     .sts_flush_done    (sts_flush_done),
@@ -852,7 +854,7 @@ module bank_tb;
 
     for (int kind = 0; kind < 3; kind++) begin
       @(negedge clk);
-      ctl_inject_kind = 2'(kind);
+      ctl_inject_kind = 3'(kind);
       ctl_inject_arm = 1'b1;
       if (kind > 0) push(0, 1'b1, 25'h500, 6'd12, 2'(kind), random_beat());
       wait_for(sts_inject_done, 100, "inject done");
@@ -877,9 +879,40 @@ module bank_tb;
     unchecked_next = 1'b0;
     access(1, 1'b1, 25'h500, 6'd12, 2'd2, random_beat());
 
+    // Kinds 4, 6 and 7 leave one corrected error in every word, kind 5 two
+    for (int kind = 4; kind < 8; kind++) begin
+      @(negedge clk);
+      ctl_inject_kind = 3'(kind);
+      ctl_inject_bit = 5'(kind * 7);
+      ctl_inject_arm = 1'b1;
+      push(0, 1'b1, 25'h500, 6'd12, 2'd3, random_beat());
+      wait_for(sts_inject_done, 100, "inject done");
+      @(negedge clk);
+      ctl_inject_arm = 1'b0;
+      ctl_inject_bit = 5'd0;
+      drain();
+      if (kind == 5) begin
+        error_next = 1'b1;
+        unchecked_next = 1'b1;
+        access(1, 1'b0, 25'h500, 6'd12, 2'd3);
+        error_next = 1'b0;
+        unchecked_next = 1'b0;
+      end else begin
+        corrected = 0;
+        fork
+          access(1, 1'b0, 25'h500, 6'd12, 2'd3);
+          begin
+            wait_for(rsp_valid, 40, "response");
+            corrected = sts_corr;
+          end
+        join
+        if (corrected != 4) fail($sformatf("kind %0d did not leave four corrected words", kind));
+      end
+    end
+
     // Kind 3 corrupts the tag written by the next fill
     @(negedge clk);
-    ctl_inject_kind = 2'd3;
+    ctl_inject_kind = 3'd3;
     ctl_inject_arm = 1'b1;
     push(2, 1'b0, 25'h501, 6'd13, 2'd0, '0);
     wait_for(sts_inject_done, 200, "tag inject done");
