@@ -591,12 +591,22 @@ given in the following table.
 Kind    Action
 ======  ===================================================================
 0       none; done at once
-1       data bit 0 of payload word 0 inverted in the next write hit,
+1       data bit b of payload word 0 inverted in the next write hit,
         after its check bits are formed
-2       data bits 0 and 1 of payload word 0 inverted in the same way
+2       data bits b and (b+1) mod 32 of payload word 0 inverted in the
+        same way
 3       parity bit inverted in the next tag write with valid set (fill or
         copy)
+4, 5    as 1 and 2, in every payload word of the beat
+6       bit p of every SEC-DED field of the beat inverted in the next
+        write hit
+7       bit c\ :sub:`j` of every SEC-DED field, j = b mod 6, inverted in
+        the same way
 ======  ===================================================================
+
+The bit position b is ``ctl_inject_bit``. The kind, and the masks that it and
+b give, are registered while ``ctl_inject_arm`` is high, so the write path
+sees only registers.
 
 A write hit includes a replayed write, and the replay of a write miss. A
 write to a set in error is not performed and leaves the injection armed.
