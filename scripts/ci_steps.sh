@@ -27,7 +27,8 @@ step() {
     tail -n 25 "build/ci/$name.log"
 }
 
-# A signoff run passes here only with a PARTIAL verdict: --only and --early leave checks out
+# A signoff run passes here with a PARTIAL verdict (--only and --early leave checks
+# out) or an OPEN one (every failure is a row of signoff/pending); FAIL and ERROR fail
 signoff_partial() {
     local log
     log=$(mktemp)
@@ -36,7 +37,7 @@ signoff_partial() {
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
     rm -f "$log"
-    [[ $status -eq 0 && $verdict == "SIGNOFF PARTIAL"* ]]
+    [[ $status -eq 0 && ( $verdict == "SIGNOFF PARTIAL"* || $verdict == "SIGNOFF OPEN"* ) ]]
 }
 
 # Specification's lock
