@@ -7,7 +7,7 @@ module rpc_core_link (
     input  logic             rst_n,
 
     input  logic             request_toggle,
-    input  logic [10:0]      command,
+    input  logic [15:0]      command,
     output logic             acknowledge_toggle,
     output logic [91:0]      snapshot,
 
@@ -30,7 +30,8 @@ module rpc_core_link (
     input  logic [7:0]       tag_err,
     input  logic [7:0]       inject_done,
     output logic [7:0]       inject_arm,
-    output logic [1:0]       inject_kind,
+    output logic [2:0]       inject_kind,
+    output logic [4:0]       inject_bit,
 
     input  logic             axi_read_error,
     input  logic             axi_write_error
@@ -70,14 +71,15 @@ module rpc_core_link (
     assign command_arm         = command[6];
     assign command_bist_bank   = command[9:7];
     assign command_start       = command[10];
-    assign kind_real           = ~command_kind[2] & |command_kind[1:0];
+    assign kind_real           = |command_kind;
 
     assign bist_start      = answer & command_start & bist_ready;
     assign bist_start_bank = command_bist_bank;
 
     // Error injection, armed until the bank reports the write
     logic [7:0] arm_q;
-    logic [1:0] kind_q;
+    logic [2:0] kind_q;
+    logic [4:0] bit_q;
     logic       inject_hit;
     logic       arm_now;
     logic       inject_held_q;
@@ -99,7 +101,8 @@ module rpc_core_link (
 
     always_ff @(posedge clk) begin
         if (arm_now) begin
-            kind_q <= command_kind[1:0];
+            kind_q <= command_kind;
+            bit_q  <= command[15:11];
         end
     end
 
@@ -115,6 +118,7 @@ module rpc_core_link (
 
     assign inject_arm  = arm_q;
     assign inject_kind = kind_q;
+    assign inject_bit  = bit_q;
 
     // Bank status, registered once
     logic [7:0][2:0] corr_q;

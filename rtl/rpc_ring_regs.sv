@@ -9,7 +9,7 @@ module rpc_ring_regs (
     input  logic        acknowledge_toggle,
     input  logic [91:0] snapshot,
     output logic        request_toggle,
-    output logic [10:0] command,
+    output logic [15:0] command,
 
     input  logic        access,
     input  logic        access_write,
@@ -29,7 +29,7 @@ module rpc_ring_regs (
     logic        arrived;
     logic        launch;
     logic        request_q;
-    logic [10:0] command_q;
+    logic [15:0] command_q;
 
     rpc_sync u_sync_acknowledge (
         .clk (clk),
@@ -53,11 +53,12 @@ module rpc_ring_regs (
     logic       inject_arm_q;
     logic [2:0] inject_bank_q;
     logic [2:0] inject_kind_q;
+    logic [4:0] inject_bit_q;
 
     always_ff @(posedge clk) begin
         if (launch) begin
             request_q <= ~request_q;
-            command_q <= {bist_start_q, bist_bank_q, inject_arm_q, inject_bank_q, inject_kind_q};
+            command_q <= {inject_bit_q, bist_start_q, bist_bank_q, inject_arm_q, inject_bank_q, inject_kind_q};
         end
     end
 
@@ -191,10 +192,12 @@ module rpc_ring_regs (
             inject_arm_q  <= 1'b0;
             inject_bank_q <= '0;
             inject_kind_q <= '0;
+            inject_bit_q  <= '0;
         end else if (write_inject) begin
             inject_arm_q  <= access_wdata[8];
             inject_bank_q <= access_wdata[6:4];
             inject_kind_q <= access_wdata[2:0];
+            inject_bit_q  <= access_wdata[20:16];
         end else if (arrived & snap_inject_done) begin
             inject_arm_q  <= 1'b0;
         end
@@ -236,7 +239,7 @@ module rpc_ring_regs (
             8'h04: read_data = {err_address_q[27:0], 4'd0};
             8'h05: read_data = {24'd0, err_address_q[35:28]};
             8'h06: read_data = {16'd0, corr_q};
-            8'h07: read_data = {23'd0, inject_arm_q, 1'b0, inject_bank_q, 1'b0, inject_kind_q};
+            8'h07: read_data = {11'd0, inject_bit_q, 7'd0, inject_arm_q, 1'b0, inject_bank_q, 1'b0, inject_kind_q};
             8'h08: read_data = {24'd0, tag_err_q};
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
                 read_data = {14'd0, result_busy, bist_done_q[result_bank], 4'd0, bist_fail_q[result_bank]};

@@ -50,7 +50,7 @@ module ring_tb;
     logic [31:0] access_wdata;
     logic [31:0] read_data;
     logic        request_toggle;
-    logic [10:0] command;
+    logic [15:0] command;
     logic        acknowledge_toggle;
     logic [91:0] snapshot;
 
@@ -73,7 +73,8 @@ module ring_tb;
     logic [7:0]       tag_err;
     logic [7:0]       inject_done;
     logic [7:0]       inject_arm;
-    logic [1:0]       inject_kind;
+    logic [2:0]       inject_kind;
+    logic [4:0]       inject_bit;
     logic             axi_read_error;
     logic             axi_write_error;
 
@@ -139,6 +140,7 @@ module ring_tb;
         .inject_done        (inject_done),
         .inject_arm         (inject_arm),
         .inject_kind        (inject_kind),
+        .inject_bit         (inject_bit),
         .axi_read_error     (axi_read_error),
         .axi_write_error    (axi_write_error)
     );
@@ -517,11 +519,14 @@ module ring_tb;
         ring_write(8'h07, 32'h0000_0120);
         settle();
         expect_read(8'h07, 32'h0000_0020, "INJECT kind 0");
-        ring_write(8'h07, 32'h0000_0125);
-        settle();
-        expect_read(8'h07, 32'h0000_0025, "INJECT kind 5");
         total_arms(arms_after);
-        if (arms_after != arms_before) fail("kind 0 or 5 armed a bank");
+        if (arms_after != arms_before) fail("kind 0 armed a bank");
+        ring_write(8'h07, 32'h0009_0125);
+        repeat (4) settle();
+        expect_read(8'h07, 32'h0009_0025, "INJECT kind 5 done");
+        total_arms(arms_after);
+        if (arms_after != arms_before + 1) fail("kind 5 not armed exactly once");
+        if (inject_kind != 3'd5 || inject_bit != 5'd9) fail("kind 5 or its bit not passed to the bank");
 
         // Reset stress: commands in flight, one reset or both at a random moment
         for (int iter = 0; iter < 300; iter++) begin
