@@ -62,8 +62,10 @@ R        4             clamp, column OR stages, port response register
 Each port has a port register, which takes the request fields at every
 acceptance, and a held flag, which is set while that request waits for its
 grant. The port register drives the port bus, so a request granted at edge 0
-is still on the bus during stage S. The port register holds the fields in the
-following table.
+is still on the bus during stage S. Its data fields are loaded from the pins
+with no logic between, behind one clock gate enabled by the acceptance. It
+also keeps the bank of the request decoded to one-hot, so that a held request
+needs no decode. The port register holds the fields in the following table.
 
 ===========  =====  ==============================
 Field        Bits   Source
@@ -71,7 +73,7 @@ Field        Bits   Source
 write        1      ``req_write``
 tag          25     ``req_addr[39:15]``
 set          6      ``req_addr[14:9]``
-bank         3      ``req_addr[8:6]``
+bank         8      ``req_addr[8:6]``, one-hot
 beat         2      ``req_addr[5:4]``
 id           6      ``req_id``
 wdata        128    ``req_wdata``
@@ -80,7 +82,8 @@ wdata        128    ``req_wdata``
 A request is accepted at an edge at which ``req_valid`` and the port's ready
 register are both high. The port's candidate in the cycle before an edge is
 its held request when the held flag is set, and otherwise the request on the
-pins when ``req_valid`` and the ready register are high. The held flag is set
+pins when ``req_valid`` and the ready register are high. The two never meet,
+because the ready register is low while a request is held. The held flag is set
 at an edge at which the candidate is not granted, and cleared at one at which
 it is. The ready register is loaded at every edge with the value
 
@@ -93,8 +96,10 @@ asserted.
 
 The port response register takes the output of the westmost OR stage at every
 edge at which that output or the register itself is valid, so it returns to
-zero one cycle after a response. It holds ``rsp_valid``, ``rsp_write``,
-``rsp_id``, ``rsp_data`` and ``rsp_err`` and drives the pins directly.
+zero one cycle after a response. Its fields sit behind a clock gate, and the
+reset loads them with zero through the same gate. It holds ``rsp_valid``,
+``rsp_write``, ``rsp_id``, ``rsp_data`` and ``rsp_err`` and drives the pins
+directly.
 
 3 West arbiter
 ==============
@@ -105,6 +110,13 @@ candidate at or after the bank's pointer, in the order 0 to 3 with wrap, and
 the pointer moves to the port after the granted one. A candidate that loses
 is granted within three more cycles, because each of the other ports can be
 granted ahead of it at most once. The pointers reset to port 0.
+
+The pointer is a one-hot register, and the order of the ports ahead of each
+other is decoded from it alone. A candidate from the pins therefore passes the
+bank decode, one AND-OR against the other candidates of its bank and the gates
+into the select, pointer, held and ready registers, with no carry chain. The
+held and ready registers take the port's loss: its candidate bit for a bank
+ANDed with any candidate ahead of it there, ORed over the banks.
 
 At edge 0 the grant of bank b is loaded into its bank select register, four
 one-hot bits. ``req_valid`` of the bank is the OR of them. Grants never wait
@@ -118,13 +130,18 @@ for a maintenance slot or a stop, so the worst hit is answered at edge 8.
 
 A bank asks for a slot with ``slot_req``, and for a replay also raises
 ``slot_replay`` and names the replay's port in ``slot_port``. The arbiter
-grants bank b a slot in a cycle in which no port is a candidate for bank b,
-and a replay slot only when, in addition, the replay's port is a candidate for
-no bank. When several banks ask for replays of one port in the same cycle,
-the lowest bank number wins and the others wait. So each port receives at
-most one response, from a port grant or a replay, for each edge. Each
-grant is loaded at edge 0 into the bank's slot registers, which drive
-``slot_grant``, ``slot_grant_replay`` and ``slot_grant_port``.
+grants bank b a slot in a cycle in which no port is a candidate for bank b.
+For each port, only the lowest bank that asks for a replay of that port is
+considered, and it is granted the replay slot only when, in addition, the port
+is a candidate for no bank. Otherwise it waits, and so do the higher banks
+that ask for the same port, even when they could be served. The lowest bank is
+found from the clamped bank outputs alone, so that no request pin reaches that
+choice, and the starvation stop (section 4.3) bounds the wait. So each port
+receives at most one response, from a port grant or a replay, for each edge.
+Each grant is loaded at edge 0 into the bank's slot registers, which drive
+``slot_grant`` and ``slot_grant_replay``. ``slot_grant_port`` is loaded
+with ``slot_port`` at every edge, because the bank reads it only with a replay
+grant.
 
 A replay request is granted only as a replay. A slot request that is not
 granted in a cycle counts one cycle of waiting.
@@ -145,10 +162,15 @@ that replay, and a grant that it cannot use passes as an empty cycle.
 
 Each bank has a 5-bit wait counter. It counts the cycles in which the bank's
 slot request is not granted, stops at 16 and clears in every cycle in which
-the request is granted or absent. While any counter stands at 16, every ready
-register is loaded low. The stop therefore holds back new requests until
-every port candidate for the bank, or for the replay's port, has been
-granted, and the slot follows within four cycles.
+the request is granted or absent. This cycle's grant depends on the request
+pins, so the counter register holds the count up to the cycle before, and the
+count of this cycle is completed from registers alone: the slot grant
+register, which holds the grant made in the cycle before, and a copy of that
+cycle's slot request. The count is therefore exact, and no request pin reaches
+it. While any counter stands at 16, every ready register is loaded low. The
+stop therefore holds back new requests until every port candidate for the
+bank, or for the replay's port, has been granted, and the slot follows within
+four cycles, or after the replays of that port by lower banks.
 
 5 Stops of req_ready
 ====================
@@ -365,21 +387,21 @@ Every crossing between ``clk`` and ``ring_clk``, and every asynchronous input,
 is listed in the following table. The synchronizers are two flops with no
 reset.
 
-=========================  ================  ===========  =============================
-Signal                     From              Scheme       Synchronizer or qualifier
-=========================  ================  ===========  =============================
-``pwr_off_req``            pin               synchronizer ``u_sequencer.u_sync_off_req``
-``pwr_bank_good``          pin               synchronizer ``u_sequencer.u_sync_bank_good``
-transfer request toggle    ``ring_clk``      synchronizer ``u_core_link.u_sync_request``
-transfer acknowledge       ``clk``           synchronizer ``u_ring_regs.u_sync_acknowledge``
-command word (11 bits)     ``ring_clk``      qualified    request toggle, taken by
-                                                          ``clk`` when it changes
-snapshot word (92 bits)    ``clk``           qualified    acknowledge toggle, taken by
-                                                          ``ring_clk`` when it changes
-``rst_n``                  pin               reset        ``u_core_reset``
-``ring_rst_n``             pin               reset        ``u_ring_reset``
-``test_mode``, ``scan_en`` pin               static       held in each mode
-=========================  ================  ===========  =============================
+==========================  ================  ============  =============================
+Signal                      From              Scheme        Synchronizer or qualifier
+==========================  ================  ============  =============================
+``pwr_off_req``             pin               synchronizer  ``u_sequencer.u_sync_off_req``
+``pwr_bank_good``           pin               synchronizer  ``u_sequencer.u_sync_bank_good``
+transfer request toggle     ``ring_clk``      synchronizer  ``u_core_link.u_sync_request``
+transfer acknowledge        ``clk``           synchronizer  ``u_ring_regs.u_sync_acknowledge``
+command word (11 bits)      ``ring_clk``      qualified     request toggle, taken by
+                                                            ``clk`` when it changes
+snapshot word (92 bits)     ``clk``           qualified     acknowledge toggle, taken by
+                                                            ``ring_clk`` when it changes
+``rst_n``                   pin               reset         ``u_core_reset``
+``ring_rst_n``              pin               reset         ``u_ring_reset``
+``test_mode``, ``scan_en``  pin               static        held in each mode
+==========================  ================  ============  =============================
 
 Each synchronized path is bounded by ``set_max_delay`` of one period of the
 faster clock, with a hold false path, so the held word is settled before the
@@ -503,13 +525,13 @@ any          ``rst_n`` asserted                              off          every 
 off          not off_req and bank_good                       bank reset   clocks on, targets all
 bank reset   counter at 15                                   bank reset   bank reset released
 bank reset   counter at 17                                   walk         clamp free, ``ctl_walk`` to targets
-walk         counter 2 or more and ``sts_walk_done``          ready        BIST run ends
+walk         counter 2 or more and ``sts_walk_done``         ready        BIST run ends
 ready        off_req                                         drain        targets all
 ready        BIST start taken, not off_req                   drain        targets the bank, BIST run begins
 drain        quiet for 4 cycles                              flush        ``ctl_flush`` to targets
 flush        counter 2 or more, ``sts_flush_done``, no BIST  off          clamp set, clocks off, bank reset
 flush        counter 2 or more, ``sts_flush_done``, BIST     BIST         ``ctl_bist`` to the bank
-BIST         counter 2 or more and ``sts_bist_done``          walk         result to the core link,
+BIST         counter 2 or more and ``sts_bist_done``         walk         result to the core link,
                                                                           ``ctl_walk`` to the bank
 ===========  ==============================================  ===========  ===================================
 

@@ -7,8 +7,8 @@ module rpc_arbiter (
     input  logic            rst_n,
 
     input  logic [3:0]      candidate,
-    input  logic [3:0][2:0] candidate_bank,
-    output logic [3:0]      granted,
+    input  logic [3:0][7:0] want,
+    output logic [3:0]      lost,
 
     input  logic [7:0]      slot_req,
     input  logic [7:0]      slot_replay,
@@ -23,22 +23,26 @@ module rpc_arbiter (
 
     logic [7:0][3:0] wants;
     logic [7:0][3:0] grant;
+    logic [7:0][3:0] bank_lost;
     logic [7:0]      bank_wanted;
-    logic [3:0][7:0] replay_ask;
-    logic [3:0][7:0] replay_win;
+    logic [7:0]      replay_first;
+    logic [7:0]      port_busy;
+    logic [7:0]      replay_win;
     logic [7:0]      slot_win;
     logic [7:0][3:0] select_q;
     logic [7:0]      slot_grant_q;
     logic [7:0]      slot_replay_q;
     logic [7:0][1:0] slot_port_q;
+    logic [7:0]      slot_req_q;
     logic [7:0][4:0] wait_q;
+    logic [7:0][4:0] wait_now;
     logic [7:0]      wait_full;
 
     // Port candidates per bank
     always_comb begin
         for (int b = 0; b < 8; b++) begin
             for (int p = 0; p < 4; p++) begin
-                wants[b][p] = candidate[p] & (candidate_bank[p] == 3'(b));
+                wants[b][p] = want[p][b];
             end
             bank_wanted[b] = |wants[b];
         end
@@ -53,34 +57,38 @@ module rpc_arbiter (
             .rst_n   (rst_n),
             .request (wants[b]),
             .advance (bank_wanted[b]),
-            .grant   (grant[b])
+            .grant   (grant[b]),
+            .lost    (bank_lost[b])
         );
     end
 
+    // A port wants one bank at most, so it lost when it lost at any bank
     always_comb begin
-        granted = '0;
+        lost = '0;
         for (int b = 0; b < 8; b++) begin
-            granted = granted | grant[b];
+            lost = lost | bank_lost[b];
         end
     end
 
-    // Replays: port idle on every bank, lowest bank first
+    // Lowest bank asking for a replay to each port
+    // This choice reads the bank outputs alone, so that no request pin
+    // reaches it. A lowest bank that is blocked below simply waits.
     always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            for (int b = 0; b < 8; b++) begin
-                replay_ask[p][b] = slot_req[b] & slot_replay[b] & (slot_port[b] == 2'(p)) & ~bank_wanted[b] & ~candidate[p];
+        for (int b = 0; b < 8; b++) begin
+            replay_first[b] = slot_req[b] & slot_replay[b];
+            for (int k = 0; k < b; k++) begin
+                replay_first[b] = replay_first[b] & ~(slot_req[k] & slot_replay[k] & (slot_port[k] == slot_port[b]));
             end
-            replay_win[p] = replay_ask[p] & (~replay_ask[p] + 1'b1);
         end
     end
 
-    // Slots only in cycles with no port candidate for the bank
+    // Slots only in cycles with no port candidate for the bank, replays
+    // only when the port has no candidate either
     always_comb begin
         for (int b = 0; b < 8; b++) begin
-            slot_win[b] = slot_req[b] & ~slot_replay[b] & ~bank_wanted[b];
-        end
-        for (int p = 0; p < 4; p++) begin
-            slot_win = slot_win | replay_win[p];
+            port_busy[b]  = candidate[slot_port[b]];
+            replay_win[b] = replay_first[b] & ~bank_wanted[b] & ~port_busy[b];
+            slot_win[b]   = (slot_req[b] & ~slot_replay[b] & ~bank_wanted[b]) | replay_win[b];
         end
     end
 
@@ -93,16 +101,14 @@ module rpc_arbiter (
         end else begin
             select_q      <= grant;
             slot_grant_q  <= slot_win;
-            slot_replay_q <= slot_win & slot_replay;
+            slot_replay_q <= replay_win;
         end
     end
 
-    for (genvar b = 0; b < 8; b++) begin : g_slot_port
-        always_ff @(posedge clk) begin
-            if (slot_win[b]) begin
-                slot_port_q[b] <= slot_port[b];
-            end
-        end
+    // The bank reads the port only with a replay grant, so it is loaded at
+    // every edge and no request pin reaches it.
+    always_ff @(posedge clk) begin
+        slot_port_q <= slot_port;
     end
 
     assign select            = select_q;
@@ -111,17 +117,32 @@ module rpc_arbiter (
     assign slot_grant_port   = slot_port_q;
 
     // Slot wait counters, stopping at 16
+    // This cycle's grant depends on the request pins, so the counter register
+    // runs one cycle behind, with that cycle's slot request, and the count is
+    // completed from the slot grant register, which holds the grant of the
+    // cycle before. No request pin reaches it, and the count is exact.
     for (genvar b = 0; b < 8; b++) begin : g_wait
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                wait_q[b] <= '0;
-            end else if (~slot_req[b] | slot_win[b]) begin
-                wait_q[b] <= '0;
-            end else if (~wait_q[b][4]) begin
-                wait_q[b] <= wait_q[b] + 5'd1;
+                slot_req_q[b] <= 1'b0;
+                wait_q[b]     <= '0;
+            end else begin
+                slot_req_q[b] <= slot_req[b];
+                wait_q[b]     <= wait_now[b];
             end
         end
-        assign wait_full[b] = wait_q[b][4];
+
+        always_comb begin
+            if (~slot_req_q[b] | slot_grant_q[b]) begin
+                wait_now[b] = '0;
+            end else if (wait_q[b][4]) begin
+                wait_now[b] = wait_q[b];
+            end else begin
+                wait_now[b] = wait_q[b] + 5'd1;
+            end
+        end
+
+        assign wait_full[b] = wait_now[b][4];
     end
 
     assign starved = |wait_full;

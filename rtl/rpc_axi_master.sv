@@ -86,7 +86,8 @@ module rpc_axi_master (
         .rst_n   (rst_n),
         .request (miss_valid),
         .advance (read_choose),
-        .grant   (miss_pick)
+        .grant   (miss_pick),
+        .lost    ()
     );
 
     always_ff @(posedge clk) begin
@@ -225,7 +226,8 @@ module rpc_axi_master (
         .rst_n   (rst_n),
         .request (wb_valid),
         .advance (write_choose),
-        .grant   (wb_pick)
+        .grant   (wb_pick),
+        .lost    ()
     );
 
     always_ff @(posedge clk) begin

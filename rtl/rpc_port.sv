@@ -14,9 +14,9 @@ module rpc_port (
     input  logic [5:0]   req_id,
 
     input  logic         open,
-    input  logic         granted,
+    input  logic         lost,
     output logic         candidate,
-    output logic [2:0]   candidate_bank,
+    output logic [7:0]   want,
     output logic         held,
     output logic [167:0] bus,
 
@@ -31,41 +31,50 @@ module rpc_port (
     logic         ready_q;
     logic         held_q;
     logic         accept;
+    logic [7:0]   decode;
+    logic [7:0]   bank_q;
     logic         write_q;
-    logic [35:0]  line_beat_q;
+    logic [30:0]  tag_set_q;
+    logic [1:0]   beat_q;
     logic [5:0]   id_q;
     logic [127:0] wdata_q;
     logic         rsp_valid_q;
+    logic         rsp_load;
     logic [135:0] rsp_fields_q;
 
     // Candidate: held request, else the pins
-    assign accept         = req_valid & ready_q;
-    assign candidate      = held_q | accept;
-    assign candidate_bank = held_q ? line_beat_q[4:2] : req_addr[8:6];
-    assign held           = held_q;
+    // The ready register is low while a request is held, so the two terms
+    // never meet and the held bank needs no multiplexer.
+    assign accept    = req_valid & ready_q;
+    assign decode    = 8'b1 << req_addr[8:6];
+    assign candidate = held_q | accept;
+    assign want      = (bank_q & {8{held_q}}) | (decode & {8{accept}});
+    assign held      = held_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_q  <= 1'b0;
             ready_q <= 1'b0;
         end else begin
-            held_q  <= candidate & ~granted;
-            ready_q <= open & ~(candidate & ~granted);
+            held_q  <= lost;
+            ready_q <= open & ~lost;
         end
     end
 
-    // Port register
+    // Port register, loaded from the pins without logic
     always_ff @(posedge clk) begin
         if (accept) begin
-            write_q     <= req_write;
-            line_beat_q <= req_addr[39:4];
-            id_q        <= req_id;
-            wdata_q     <= req_wdata;
+            write_q   <= req_write;
+            tag_set_q <= req_addr[39:9];
+            beat_q    <= req_addr[5:4];
+            id_q      <= req_id;
+            wdata_q   <= req_wdata;
+            bank_q    <= decode;
         end
     end
 
     // Bus word: write, tag, set, beat, id, wdata
-    assign bus = {write_q, line_beat_q[35:5], line_beat_q[1:0], id_q, wdata_q};
+    assign bus = {write_q, tag_set_q, beat_q, id_q, wdata_q};
 
     assign req_ready = ready_q & rst_n;
 
@@ -78,11 +87,13 @@ module rpc_port (
         end
     end
 
+    // The reset joins the load so that the fields can sit behind one clock
+    // gate rather than a multiplexer on every bit.
+    assign rsp_load = response[136] | rsp_valid_q | ~rst_n;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            rsp_fields_q <= '0;
-        end else if (response[136] | rsp_valid_q) begin
-            rsp_fields_q <= response[135:0];
+        if (rsp_load) begin
+            rsp_fields_q <= response[135:0] & {136{rst_n}};
         end
     end
 

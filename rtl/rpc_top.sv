@@ -300,9 +300,9 @@ module rpc_top (
     // =======================================================================
 
     logic [3:0]             open;
-    logic [3:0]             granted;
+    logic [3:0]             lost;
     logic [3:0]             candidate;
-    logic [3:0][2:0]        candidate_bank;
+    logic [3:0][7:0]        want;
     logic [3:0]             held;
     logic [3:0][167:0]      port_bus;
     logic [4:0][3:0][136:0] column_bus;
@@ -322,9 +322,9 @@ module rpc_top (
         .req_wdata      (sh0_req_wdata),
         .req_id         (sh0_req_id),
         .open           (open[0]),
-        .granted        (granted[0]),
+        .lost           (lost[0]),
         .candidate      (candidate[0]),
-        .candidate_bank (candidate_bank[0]),
+        .want           (want[0]),
         .held           (held[0]),
         .bus            (port_bus[0]),
         .response       (column_bus[0][0]),
@@ -345,9 +345,9 @@ module rpc_top (
         .req_wdata      (sh1_req_wdata),
         .req_id         (sh1_req_id),
         .open           (open[1]),
-        .granted        (granted[1]),
+        .lost           (lost[1]),
         .candidate      (candidate[1]),
-        .candidate_bank (candidate_bank[1]),
+        .want           (want[1]),
         .held           (held[1]),
         .bus            (port_bus[1]),
         .response       (column_bus[0][1]),
@@ -368,9 +368,9 @@ module rpc_top (
         .req_wdata      (tr0_req_wdata),
         .req_id         (tr0_req_id),
         .open           (open[2]),
-        .granted        (granted[2]),
+        .lost           (lost[2]),
         .candidate      (candidate[2]),
-        .candidate_bank (candidate_bank[2]),
+        .want           (want[2]),
         .held           (held[2]),
         .bus            (port_bus[2]),
         .response       (column_bus[0][2]),
@@ -391,9 +391,9 @@ module rpc_top (
         .req_wdata      (tr1_req_wdata),
         .req_id         (tr1_req_id),
         .open           (open[3]),
-        .granted        (granted[3]),
+        .lost           (lost[3]),
         .candidate      (candidate[3]),
-        .candidate_bank (candidate_bank[3]),
+        .want           (want[3]),
         .held           (held[3]),
         .bus            (port_bus[3]),
         .response       (column_bus[0][3]),
@@ -412,8 +412,8 @@ module rpc_top (
         .clk               (clk),
         .rst_n             (core_rst_n),
         .candidate         (candidate),
-        .candidate_bank    (candidate_bank),
-        .granted           (granted),
+        .want              (want),
+        .lost              (lost),
         .slot_req          (slot_req),
         .slot_replay       (slot_replay),
         .slot_port         (slot_port),

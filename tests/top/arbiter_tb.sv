@@ -21,9 +21,9 @@ module arbiter_tb;
 
     // Between ports and arbiter
     logic               cache_ready;
-    logic [3:0]         granted;
+    logic [3:0]         lost;
     logic [3:0]         candidate;
-    logic [3:0][2:0]    candidate_bank;
+    logic [3:0][7:0]    want;
     logic [3:0]         held;
     logic [3:0][167:0]  bus;
     logic [7:0]         slot_req;
@@ -56,9 +56,9 @@ module arbiter_tb;
             .req_wdata      (req_wdata[p]),
             .req_id         (req_id[p]),
             .open           (cache_ready & ~stop),
-            .granted        (granted[p]),
+            .lost           (lost[p]),
             .candidate      (candidate[p]),
-            .candidate_bank (candidate_bank[p]),
+            .want           (want[p]),
             .held           (held[p]),
             .bus            (bus[p]),
             .response       (137'd0),
@@ -74,8 +74,8 @@ module arbiter_tb;
         .clk               (clk),
         .rst_n             (rst_n),
         .candidate         (candidate),
-        .candidate_bank    (candidate_bank),
-        .granted           (granted),
+        .want              (want),
+        .lost              (lost),
         .slot_req          (slot_req),
         .slot_replay       (slot_replay),
         .slot_port         (slot_port),
@@ -195,19 +195,29 @@ module arbiter_tb;
 
     task automatic check_slots();
         bit [3:0] port_replayed;
-        bit [3:0][7:0] ask;
+        bit [3:0] port_asked;
+        int       lowest [4];
         port_replayed = '0;
-        for (int p = 0; p < 4; p++) ask[p] = '0;
+        port_asked = '0;
+
+        // Lowest bank asking for a replay to each port, before any blocking
+        for (int b = 7; b >= 0; b--) begin
+            if (slot_req_s[b] & slot_replay_s[b]) begin
+                port_asked[slot_port_s[b]] = 1'b1;
+                lowest[slot_port_s[b]] = b;
+            end
+        end
+
         for (int b = 0; b < 8; b++) begin
             bit bank_granted;
             bank_granted = |select[b];
             if (slot_grant[b] & bank_granted) fail($sformatf("slot and port grant to bank %0d", b));
             if (slot_grant[b] & ~slot_req_s[b]) fail($sformatf("slot grant to bank %0d without request", b));
             if (slot_req_s[b] & ~slot_replay_s[b] & ~bank_granted & ~slot_grant[b]) fail($sformatf("bank %0d not given a free slot", b));
-            if (slot_req_s[b] & slot_replay_s[b] & ~bank_granted & ~cand_now[slot_port_s[b]]) ask[slot_port_s[b]][b] = 1'b1;
             if (slot_grant_replay[b]) begin
                 if (~slot_replay_s[b] | (slot_grant_port[b] != slot_port_s[b])) fail($sformatf("bank %0d replay grant fields", b));
                 if (cand_now[slot_grant_port[b]]) fail($sformatf("replay to busy port %0d", slot_grant_port[b]));
+                if (lowest[slot_grant_port[b]] != b) fail($sformatf("replay of bank %0d granted over lower bank %0d", b, lowest[slot_grant_port[b]]));
                 if (port_replayed[slot_grant_port[b]]) fail($sformatf("two replays to port %0d", slot_grant_port[b]));
                 port_replayed[slot_grant_port[b]] = 1'b1;
                 replay_grants++;
@@ -215,12 +225,11 @@ module arbiter_tb;
             if (slot_grant[b]) slot_grants++;
             if (slot_grant[b] & slot_replay_s[b] & ~slot_grant_replay[b]) fail($sformatf("replay request of bank %0d granted as plain", b));
         end
+
+        // The lowest bank is granted unless its bank or its port has a candidate
         for (int p = 0; p < 4; p++) begin
-            for (int b = 0; b < 8; b++) begin
-                if (ask[p][b]) begin
-                    if (~slot_grant_replay[b]) fail($sformatf("lowest replay bank %0d for port %0d not granted", b, p));
-                    break;
-                end
+            if (port_asked[p] & ~|select[lowest[p]] & ~cand_now[p] & ~slot_grant_replay[lowest[p]]) begin
+                fail($sformatf("lowest replay bank %0d for port %0d not granted", lowest[p], p));
             end
         end
 

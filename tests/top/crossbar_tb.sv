@@ -78,7 +78,7 @@ module crossbar_tb;
     for (genvar p = 0; p < 4; p++) begin : g_port
         logic         req_ready;
         logic         candidate;
-        logic [2:0]   candidate_bank;
+        logic [7:0]   want;
         logic         held;
         logic [167:0] port_bus;
 
@@ -92,9 +92,9 @@ module crossbar_tb;
             .req_wdata      (128'd0),
             .req_id         (6'd0),
             .open           (1'b0),
-            .granted        (1'b0),
+            .lost           (1'b0),
             .candidate      (candidate),
-            .candidate_bank (candidate_bank),
+            .want           (want),
             .held           (held),
             .bus            (port_bus),
             .response       (column_bus[0][p]),

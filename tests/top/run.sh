@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/top/tests
+out=${OUT:-build/top/tests}
 mkdir -p "$out"
 rtl=(rtl/rpc_sync.sv rtl/rpc_reset_sync.sv rtl/rpc_clamp.sv rtl/rpc_clock_gate.sv
      rtl/rpc_round_robin.sv rtl/rpc_port.sv rtl/rpc_arbiter.sv rtl/rpc_spine_column.sv
