@@ -36,7 +36,7 @@ Core link              ``rpc_core_link``     1      clk        north
 Ring registers         ``rpc_ring_regs``     1      ring_clk   north
 Ring node              ``rpc_ring_node``     1      ring_clk   north
 Synchronizer           ``rpc_sync``          4      each       beside its user
-Reset synchronizer     ``rpc_reset_sync``    2      each       beside its domain
+Reset synchronizer     ``rpc_reset_sync``    3      each       beside its users
 =====================  ====================  =====  =========  =========================
 
 Bank column c, counted from the west, holds ``u_bank``\ c in the lower row and
@@ -294,7 +294,8 @@ issue one read every two cycles, more than the R channel can fill.
 ----------
 
 ``m_axi_rready`` is a register that is high from the third edge after
-``rst_n`` is released, ANDed with the synchronized core reset at the pin. Each
+``rst_n`` is released, ANDed at the pin with the AXI master's own reset
+synchronizer (section 15.1). Each
 R beat is registered once. ``fill_valid`` of bank ``m_axi_rid[4:2]`` is high
 for one cycle, and every bank receives the shared ``fill_stage``
 (``m_axi_rid[1:0]``), ``fill_data``, ``fill_last`` and ``fill_poison``.
@@ -329,7 +330,7 @@ once, and ``wb_done`` of bank ``m_axi_bid[4:2]`` pulses with ``wb_done_stage``
 read error event, and a B response other than OKAY the AXI write error event.
 Both events go to the core link (section 12), which keeps them until the ring
 has them. ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are ANDed
-with the synchronized core reset, so no valid is driven in reset.
+with the same synchronizer, so no valid is driven in reset.
 
 11 Register ring
 ================
@@ -398,7 +399,8 @@ command word (11 bits)      ``ring_clk``      qualified     request toggle, take
                                                             ``clk`` when it changes
 snapshot word (92 bits)     ``clk``           qualified     acknowledge toggle, taken by
                                                             ``ring_clk`` when it changes
-``rst_n``                   pin               reset         ``u_core_reset``
+``rst_n``                   pin               reset         ``u_core_reset``,
+                                                            ``u_axi_master.u_reset``
 ``ring_rst_n``              pin               reset         ``u_ring_reset``
 ``test_mode``, ``scan_en``  pin               static        held in each mode
 ==========================  ================  ============  =============================
@@ -577,6 +579,19 @@ through two edges of the clock. Every other flop has a synchronous reset from
 that output, or none. While ``test_mode`` is high the output is the pin
 itself, so the tester controls resets directly. Data registers that are only
 read behind a valid bit have no reset.
+
+``rst_n`` has two synchronizers. ``u_core_reset`` sits at the west edge and
+resets every core register, and gates ``req_ready`` and ``hint_ready``.
+``u_axi_master.u_reset`` sits in the east strip and drives only the gates of
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and
+``m_axi_rready``, because the core synchronizer is too far from the east pins
+for the 0.500 ns output budget. Both are cleared by the pin at once. Their
+release can differ by one edge, which no output shows: the AXI4 valid
+registers stay low long after the release, because the banks are still held
+in their clocked reset, and ``m_axi_rready`` and ``m_axi_bready`` rise with
+the AXI master's open register, which is set one edge after the core release
+and so never before the gate is open. Synthesis is told to keep the two
+synchronizers apart, since it would merge them.
 
 The effects of each reset are given in the following table.
 

@@ -5,6 +5,8 @@
 module rpc_axi_master (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              rst_pin_n,
+    input  logic              test_mode,
 
     input  logic [7:0]        miss_valid,
     output logic [7:0]        miss_ready,
@@ -59,6 +61,23 @@ module rpc_axi_master (
     input  logic              m_axi_rlast,
     input  logic              m_axi_ruser
 );
+
+    // -----------------------------------------------------------------------
+    // Output gate reset
+    // -----------------------------------------------------------------------
+
+    // The valid and ready outputs fall as soon as rst_n is asserted. Their
+    // gate has a synchronizer of its own beside the east pins, because the
+    // core one is at the west edge. The two release at the same edge or one
+    // apart, and every gated register is still low at either.
+    logic gate_rst_n;
+
+    rpc_reset_sync u_reset (
+        .clk        (clk),
+        .rst_n      (rst_pin_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (gate_rst_n)
+    );
 
     // -----------------------------------------------------------------------
     // Reads
@@ -131,7 +150,7 @@ module rpc_axi_master (
     end
 
     assign miss_ready    = miss_ready_q;
-    assign m_axi_arvalid = ar_valid_q & rst_n;
+    assign m_axi_arvalid = ar_valid_q & gate_rst_n;
     assign m_axi_arid    = ar_id_q;
     assign m_axi_araddr  = {ar_line_q, 6'd0};
 
@@ -186,8 +205,8 @@ module rpc_axi_master (
         end
     end
 
-    assign m_axi_rready  = open_q & rst_n;
-    assign m_axi_bready  = open_q & rst_n;
+    assign m_axi_rready  = open_q & gate_rst_n;
+    assign m_axi_bready  = open_q & gate_rst_n;
     assign fill_valid    = fill_valid_q;
     assign fill_stage    = fill_stage_q;
     assign fill_data     = fill_data_q;
@@ -278,7 +297,7 @@ module rpc_axi_master (
     end
 
     assign wb_ready      = wb_ready_q;
-    assign m_axi_awvalid = aw_valid_q & rst_n;
+    assign m_axi_awvalid = aw_valid_q & gate_rst_n;
     assign m_axi_awid    = aw_id_q;
     assign m_axi_awaddr  = {aw_line_q, 6'd0};
 
@@ -338,7 +357,7 @@ module rpc_axi_master (
     end
 
     assign wb_data_ready = wb_data_ready_q;
-    assign m_axi_wvalid  = out_valid_q & rst_n;
+    assign m_axi_wvalid  = out_valid_q & gate_rst_n;
     assign m_axi_wdata   = out_beat_q[127:0];
     assign m_axi_wlast   = out_beat_q[128];
     assign m_axi_wuser   = out_beat_q[129];

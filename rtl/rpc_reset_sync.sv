@@ -12,6 +12,9 @@ module rpc_reset_sync (
     logic stage1_q;
     logic stage2_q;
 
+    // Kept, because synthesis would merge two synchronizers of one pin that
+    // are placed at opposite edges of the die for their own loads.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_q <= 1'b0;

@@ -473,6 +473,8 @@ module rpc_top (
     rpc_axi_master u_axi_master (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .rst_pin_n     (rst_n),
+        .test_mode     (test_mode),
         .miss_valid    (miss_valid),
         .miss_ready    (miss_ready),
         .miss_tag      (miss_tag),

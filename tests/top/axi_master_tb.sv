@@ -8,6 +8,8 @@ module axi_master_tb;
 
     logic clk = 1'b0;
     logic rst_n;
+    logic rst_pin_n;
+    logic test_mode = 1'b0;
 
     always #1 clk = ~clk;
 
@@ -60,6 +62,9 @@ module axi_master_tb;
     logic [1:0]   m_axi_rresp;
     logic         m_axi_rlast;
     logic         m_axi_ruser;
+
+    // The pin reaches the master's own synchronizer for its output gate
+    assign rst_pin_n = rst_n;
 
     rpc_axi_master u_dut (.*);
 
