@@ -236,7 +236,8 @@ module rpc_top (
     logic [24:0]       ctl_hint_tag;
     logic [5:0]        ctl_hint_set;
     logic [7:0]        ctl_inject_arm;
-    logic [1:0]        ctl_inject_kind;
+    logic [2:0]        ctl_inject_kind;
+    logic [4:0]        ctl_inject_bit;
 
     // Sequencer outputs used across the top
     logic              bank_clamp;
@@ -576,7 +577,7 @@ module rpc_top (
     // =======================================================================
 
     logic        request_toggle;
-    logic [10:0] command;
+    logic [15:0] command;
     logic        acknowledge_toggle;
     logic [91:0] snapshot;
     logic        access;
@@ -611,6 +612,7 @@ module rpc_top (
         .inject_done        (sts_inject_done),
         .inject_arm         (ctl_inject_arm),
         .inject_kind        (ctl_inject_kind),
+        .inject_bit         (ctl_inject_bit),
         .axi_read_error     (axi_read_error),
         .axi_write_error    (axi_write_error)
     );
@@ -712,6 +714,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[0]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[0]),
         .sts_walk_done     (sts_walk_done_raw[0]),
         .sts_flush_done    (sts_flush_done_raw[0]),
@@ -785,6 +788,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[1]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[1]),
         .sts_walk_done     (sts_walk_done_raw[1]),
         .sts_flush_done    (sts_flush_done_raw[1]),
@@ -858,6 +862,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[2]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[2]),
         .sts_walk_done     (sts_walk_done_raw[2]),
         .sts_flush_done    (sts_flush_done_raw[2]),
@@ -931,6 +936,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[3]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[3]),
         .sts_walk_done     (sts_walk_done_raw[3]),
         .sts_flush_done    (sts_flush_done_raw[3]),
@@ -1004,6 +1010,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[4]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[4]),
         .sts_walk_done     (sts_walk_done_raw[4]),
         .sts_flush_done    (sts_flush_done_raw[4]),
@@ -1077,6 +1084,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[5]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[5]),
         .sts_walk_done     (sts_walk_done_raw[5]),
         .sts_flush_done    (sts_flush_done_raw[5]),
@@ -1150,6 +1158,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[6]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[6]),
         .sts_walk_done     (sts_walk_done_raw[6]),
         .sts_flush_done    (sts_flush_done_raw[6]),
@@ -1223,6 +1232,7 @@ module rpc_top (
         .ctl_hint_set      (ctl_hint_set),
         .ctl_inject_arm    (ctl_inject_arm[7]),
         .ctl_inject_kind   (ctl_inject_kind),
+        .ctl_inject_bit    (ctl_inject_bit),
         .sts_hint_ready    (sts_hint_ready_raw[7]),
         .sts_walk_done     (sts_walk_done_raw[7]),
         .sts_flush_done    (sts_flush_done_raw[7]),
