@@ -375,8 +375,8 @@ Register            Source and write action
 ==================  ===============================================================
 
 A ring write that sets start or arm in the same cycle as a snapshot clears it
-leaves the bit set. ``INJECT`` kinds 4 to 7 act as kind 0: nothing is
-corrupted and arm clears with the next snapshot.
+leaves the bit set. Every ``INJECT`` kind other than 0 is carried to the
+bank with its bit position, and kind 0 clears arm with the next snapshot.
 
 12 Clock crossings
 ==================
@@ -395,7 +395,7 @@ Signal                      From              Scheme        Synchronizer or qual
 ``pwr_bank_good``           pin               synchronizer  ``u_sequencer.u_sync_bank_good``
 transfer request toggle     ``ring_clk``      synchronizer  ``u_core_link.u_sync_request``
 transfer acknowledge        ``clk``           synchronizer  ``u_ring_regs.u_sync_acknowledge``
-command word (11 bits)      ``ring_clk``      qualified     request toggle, taken by
+command word (16 bits)      ``ring_clk``      qualified     request toggle, taken by
                                                             ``clk`` when it changes
 snapshot word (92 bits)     ``clk``           qualified     acknowledge toggle, taken by
                                                             ``ring_clk`` when it changes
