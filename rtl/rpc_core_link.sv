@@ -167,6 +167,7 @@ module rpc_core_link (
     logic        address_held_q;
     logic [35:0] address_q;
     logic [5:0]  corr_sum;
+    logic [5:0]  corr_sum_q;
     logic [16:0] corr_total;
     logic [15:0] corr_count;
     logic [15:0] corr_held_q;
@@ -183,7 +184,16 @@ module rpc_core_link (
         end
     end
 
-    assign corr_total = {1'b0, corr_held_q} + {11'd0, corr_sum};
+    // The banks' counts are summed one cycle ahead of the saturating add
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            corr_sum_q <= '0;
+        end else begin
+            corr_sum_q <= corr_sum;
+        end
+    end
+
+    assign corr_total = {1'b0, corr_held_q} + {11'd0, corr_sum_q};
     assign corr_count = corr_total[16] ? 16'hffff : corr_total[15:0];
 
     always_ff @(posedge clk) begin
@@ -200,7 +210,7 @@ module rpc_core_link (
         end else begin
             events_q <= events_q | events_new;
             if (address_new_q) address_held_q <= 1'b1;
-            if (|corr_sum) corr_held_q <= corr_count;
+            if (|corr_sum_q) corr_held_q <= corr_count;
             if (result_valid) result_held_q <= 1'b1;
         end
     end
