@@ -247,12 +247,15 @@ is copied to the tag macro by one tag write in a maintenance slot. The copy
 register takes the set, way and tag of a marked line when an access hits in
 that set, the way is valid and not reserved, and the register is free. The
 way is the lowest with a mark, or the one whose clean line this write hit
-marks. The copy then writes {parity, 1, 1, tag} and clears the mark. Its
-parity is taken from the stored word's parity, valid and dirty bits, which
-equal that of the tag in a set without error. A copy is dropped when its way
-becomes reserved, because the miss entry took the dirty state at allocation,
-and when its set was in error. Every mark has its own flop, so an uncopied
-mark is never lost.
+marks. The copy then writes {parity, 1, 1, tag} and clears the mark.
+
+A copy keeps the parity of the word it read. Its parity bit is the XOR of
+the stored parity, valid and dirty bits, so the word written fails the parity
+check exactly when the word read did, and a copy never hides a tag error
+behind fresh parity. In a set without error this equals the parity of the
+tag. A copy is dropped when its way becomes reserved, because the miss entry
+took the dirty state at allocation, and when its set was in error. Every mark
+has its own flop, so an uncopied mark is never lost.
 
 4.2 Miss entries
 ----------------
@@ -396,13 +399,14 @@ the staging line and no write-back of the same line waits for its B response.
 Fill beats are stored in the staging line as they arrive, in address order,
 and each is written to the data and check macros of the reserved way in its
 own slot. Beat 3's slot also writes the tag {parity, dirty, 1, tag}, where
-dirty is set for a write miss. The request is then replayed and answered as
-a hit, and after it the held requests of the line.
+dirty is set for a write miss, and releases the staging line after that last
+fill write. The request is then replayed and answered as a hit, and after it
+the held requests of the line.
 
 A write miss does not merge its beat into the staging line. Its replay, the
 first access to the filled line, writes the beat as a write hit, so the
-line holds the write when the request is answered. This matches the merge of
-the specification at every port and saves a 128-bit choice on the fill path.
+line holds the write when the request is answered. At the ports this cannot
+be told from a merge, and it saves a 128-bit choice on the fill path.
 
 The victim's write-back uses the tag captured at allocation. Fill poison
 (``fill_poison``) is stored with the beat. The beats written back carry the
@@ -465,6 +469,11 @@ candidate's port. A replay grant for another port is not used. Its S stage
 loads the request from the source instead of ``req_*``, and it is answered
 from stage E like a port request.
 
+The replay candidate loaded at the edge at which a replay starts is empty.
+The source's in-flight bit is set only at that edge, so a candidate chosen
+from the state before it would still name the started request, and the next
+grant would replay it a second time after it had been answered.
+
 A replay that is answered, or that allocates a miss entry, leaves the queue
 at edge 2. A replay that finds no resources stays in place with its age. The
 held requests of one line are therefore replayed in acceptance order, and
@@ -519,9 +528,13 @@ invalidate, evict, hint, flush, and among miss entries the lowest index
 first. A grant that finds no candidate is not used.
 
 Both candidates are chosen from registered state, and the grant inputs reach
-only their valid bits. After a grant is used, the candidate it used stays
-empty for one cycle while the owner moves on to its next step. The walk alone
-steps straight to its next set, so it takes consecutive slots. The top
+only their valid bits. After an operation grant is used, the whole operation
+candidate is empty for one cycle, not only the candidate of the granted
+operation's owner, while that owner moves on to its next step. A candidate
+loaded from the state before the grant could otherwise name the same
+operation again, and a fill slot or an invalidation would run twice. The walk
+alone steps straight to its next set, so it takes consecutive slots. A replay
+grant leaves the operation candidate as it is. The top
 grants from ``slot_req`` of the cycle before, so with a grant in every
 cycle other operations take every third slot.
 
