@@ -120,9 +120,11 @@ described in Ancud-RPC Integration Notes, section 4.
 
 A march test of one bank's twelve macros is started from the ring. The
 sequencer first drains the whole cache and flushes that bank, because the
-test overwrites every word. The bank then drives its macros directly, and the
-run ends with an invalidation walk of that bank. From the drain until the walk
-ends no port is ready and no hint lookup or fill is granted. BIST belongs to
+test overwrites every word. The bank then drives its macros directly and
+takes no maintenance slots, and the run ends with an invalidation walk of that
+bank. From the drain until the walk ends no port is ready and no hint lookup or
+fill is granted. Hints that reach the head of the queue in that time wait, and
+are looked up once the walk has ended. BIST belongs to
 the power sequencer because it uses the same drain, flush and walk steps, and
 ``STATUS`` shows codes 4, 5, 6 and 2 in turn.
 
@@ -131,17 +133,20 @@ the power sequencer because it uses the same drain, flush and walk steps, and
 
 The intent is shown by the runs in the following table. The testbench runs in
 two-state simulation (Ancud-RPC Testbench), so it cannot show that no unknown
-value passes a clamp, and a four-state run in Icarus is needed for that.
+value passes a clamp, and a four-state run in Icarus is needed for that. The
+four-state run and its results are given in Ancud-RPC Own Checks, sections 5
+and 11.
 
-=====================================  ================================================  ==================
+=====================================  ================================================  ===========================
 Check                                  Run                                               State
-=====================================  ================================================  ==================
-nothing unknown passes the clamps      four-state simulation of the final netlist,       not written yet
-                                       bank outputs forced unknown while off
-correct data after a power cycle       ``+test=power`` on the RTL, and the four-state    RTL run written,
-                                       netlist run above                                 netlist run not
+=====================================  ================================================  ===========================
+nothing unknown passes the clamps      four-state power cycle on the top's synthesized   pass; on the final
+                                       netlist with the banks' RTL, every bank output    netlist not run yet
+                                       and macro word unknown while off
+correct data after a power cycle       ``+test=power`` on the RTL, and the four-state    both pass
+                                       run above, which reads back eight lines
 separate supplies and grids            sign-off grid and IR checks on VDD and VDD_BANK   not run yet
-=====================================  ================================================  ==================
+=====================================  ================================================  ===========================
 
 The UPF is a hand-off view for the chip's power-aware tools. It uses only
 UPF 2.1 commands for domains, supplies and power states.

@@ -376,8 +376,9 @@ The rules are model-checked in Murphi in two models: one of the messages
 between a bank and the L2, and one of the bank pipeline cycle by cycle, with
 its tables and only the stalls and bypasses stated here. Writing them forced
 the decisions in the following table, all of which the bank follows. Each is a
-switch in the models, so that turning it off shows the failing case it
-prevents.
+switch in the models. Turning one off shows the failing case it prevents,
+except for the two rules of the mark copy, which the models' priorities and
+timing made redundant and the bank keeps all the same.
 
 ==================================================  ===========================
 Decision                                            Prevents
@@ -391,8 +392,14 @@ the victim's write-back is decided in TD of the     a write hit in the cycle of
 invalidating slot, from the entry's dirty flag      the invalidation being lost
 a mark copy is dropped once its way is reserved     a copy that marks the next
 or written                                          line of the way dirty
+a mark copy keeps the parity of the word it read    a copy that hides a tag
+                                                    parity error
 the stop after a fill lasts until the line's        a resident line that stays
 replays are done                                    pending
+the replay candidate loaded at the edge at which a  a request replayed after it
+replay starts is empty                              was answered
+the whole operation candidate is empty for one      an operation, such as a fill
+cycle after a used grant                            slot, run twice
 ==================================================  ===========================
 
 The model sizes, what they leave out and their results are given in Ancud-RPC
@@ -436,7 +443,8 @@ BIST is started for one bank from the ring (``BIST_CTRL``). The sequencer
 drains the whole cache and flushes that bank, because the march test overwrites
 every word, and the run ends with an invalidation walk of the bank. From the
 drain until the walk ends no port is ready and no hint lookup or fill is
-granted. The bank drives its macros directly during the march test and takes
+granted. Hints that reach the head of the queue in that time wait, and are
+looked up once the walk has ended (Ancud-RPC Interface, section 4). The bank drives its macros directly during the march test and takes
 no maintenance slots, which is safe only because nothing reaches it in that
 time. It reports done and one fail bit for each of its twelve macros in
 ``BIST_RESULT``. The march test is described in Ancud-RPC Bank, section 10.
@@ -453,6 +461,7 @@ The registers fall into three groups. ``ID`` and ``STATUS`` identify the block
 and give the power state. ``ERR_STATUS``, ``ERR_ADDR_LO``, ``ERR_ADDR_HI``,
 ``CORR_COUNT`` and ``TAG_ERR`` record errors. ``BIST_CTRL``, ``BIST_RESULT``
 and ``INJECT`` start BIST and error injection and report their results.
+The injection kinds, 0 to 7, are given in Ancud-RPC Interface, section 7.3.
 The ring and the core exchange one transfer at a time through a toggle
 handshake. Each transfer carries the command bits to the core and returns a
 snapshot of the core's status, so the status copies are refreshed every few
@@ -530,14 +539,15 @@ bounded by ``set_max_delay`` with a hold false path.
 11.1 Outline
 ------------
 
-The top is about 710 x 325 um, near 2.2:1. The banks sit in two rows of four,
-south and north of a horizontal spine, with channels of 10 um between
+The top is a rectangle near 2.2:1. The banks sit in two rows of four,
+south and north of a horizontal spine, with channels of at most 10 um between
 neighbours. Lower-row banks are placed R0 with their pins on the north edge,
 and upper-row banks are mirrored (MX) so that their pins face south onto the
 spine. The request, response and hint ports are on the west edge, the AXI4
 ports on the east edge and the ring ports on the north edge. The outline
-follows from the bank's in the following table, and Ancud-RPC Floorplan and
-Clock, section 2.1, gives the current sizes.
+follows from the bank's in the following table. The derivation with the
+current bank, and the snapping of the banks to their grid, are given in
+Ancud-RPC Floorplan and Clock, section 2.1.
 
 ============================  ============  ==========================================
 Item                          Size          Derivation
@@ -549,12 +559,12 @@ Spine tracks                  about 35/um   M2, M4 and M6 give about 64 per um, 
                                             which about 35 are usable over cells
 Spine height                  55 um         1,700 / 35 = 49 um, and room for clamps
                                             and column logic
-Width                         about 710 um  25 west strip + 4 bank widths + 3 x 10
+Width                         707.0 um      25 west strip + 4 bank widths + 3 x 10
                                             channels + 45 east strip
-Height                        about 325 um  2 bank heights + 55 spine + 5 margin
+Height                        324.6 um      2 bank heights + 55 spine + 5 margin
 ============================  ============  ==========================================
 
-The bank is about 150 x 130 um (1.15:1) with its pins on the spine edge. Its
+The bank is 151.8 x 132.3 um (1.15:1) with its pins on the spine edge. Its
 core is sized from the synthesized netlist, so that the cells and the twelve
 macros (7,374 um\ :sup:`2`) fill 53% of it at 1.15:1, and the bank stays near
 square however the cell count moves. Its macros line the edge away from the
