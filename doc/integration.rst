@@ -10,7 +10,7 @@ Ancud-RPC Integration Notes
 =======
 
 ``rpc_top`` is the ray payload cache of one shader cluster, placed once per
-cluster. It is a hard block of about 710 x 325 um with two supplies: the eight
+cluster. It is a hard block of 707.0 x 324.6 um with two supplies: the eight
 banks on VDD_BANK, which the package regulator switches, and everything else
 on the always-on VDD at the same voltage. Its ports, registers and ordering
 rules are given in Ancud-RPC Interface, and its design in Ancud-RPC
@@ -87,7 +87,10 @@ and the node that finds it zero executes the request and sends the response
 on with ``hop`` zero. Other nodes pass a response unchanged.
 
 The ring answers with the banks off and with ``rst_n`` asserted. Its register
-map is given in Ancud-RPC Interface, section 7.2. ``ring_rst_n`` resets the
+map is given in Ancud-RPC Interface, section 7.2. Status registers are copies
+of core state, and a core event reaches its register bit within 8
+``ring_clk`` cycles. Software that clears ``ERR_STATUS`` sooner after an event
+can see the bit set again. ``ring_rst_n`` resets the
 ring alone. While it is asserted the node sends nothing and drops what it
 receives, so a ring master must wait for it to end before it counts on a
 response from this block.
@@ -171,9 +174,27 @@ shift     1            1              ``clk`` and ``ring_clk`` both driven
                                       by the tester as one 100 MHz clock
 ========  ===========  =============  =====================================
 
-Chains 0 to 15 pass through the banks, two per bank (``scan_in[2b+1:2b]``
-for bank b). Chains 16 to 19 hold the top's own flops, and chain 19 holds the
-``ring_clk`` flops alone. ``test_mode`` makes every bank-output clamp
+Every SDFH scan flop of ASAP7 passes its inverted output to the next scan
+input, so a chain of odd length inverts what it shifts. The chains of the
+stitched netlists of placed runs bank-3 and top-3 are given in the following
+table. The tester must expect the inverted pattern on the inverting chains.
+
+=============  =====================  ============  ========  =========
+Chains         Flops                  Clock         Length    Inverting
+=============  =====================  ============  ========  =========
+0 to 14, even  chain 0 of a bank      ``clk``       2,226     no
+1 to 15, odd   chain 1 of a bank      ``clk``       2,225     yes
+16             top                    ``clk``       944       no
+17, 18         top                    ``clk``       943       yes
+19             top                    ``ring_clk``  250       no
+=============  =====================  ============  ========  =========
+
+Chains 2b and 2b+1 (``scan_in[2b+1:2b]``) pass through bank b and its scan
+clamp, which does not invert. The flops of the reset synchronizers have no
+scan twin and are on no chain. Lengths and inversions come from the chain
+records that the stitching writes (Ancud-RPC Own Checks, section 2.2). They
+change with the netlist, so the tester must take them from the record of the
+netlist it tests. ``test_mode`` makes every bank-output clamp
 transparent, so that the chains through the banks reach ``scan_out``, and both
 supplies must therefore be on during scan test. With ``test_mode`` high the
 reset pins act directly on the logic, bypassing their synchronizers, so the
