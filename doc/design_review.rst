@@ -116,11 +116,14 @@ L5    major     The clamps on the banks' scan       ``rpc_clamp`` passes its inp
                 through a bank fails its shift      ``test_mode`` low.                  placed netlists: pass. Four-state power
                 test.                                                                   cycle with ``test_mode`` low and every
                                                                                         bank output unknown: pass.
-B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 under a  trial clock tree of the bank, then
-                about 765 um from the southwest     double-width rule, 380 ps to the    insertion delay by flat timing of the
-                entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    top: not run yet. No run has reached
-                at SS, and 418 + 220 ps exceeds     The trunk counts against the SLVT   clock tree synthesis.
-                the 595 ps limit.                   share.
+B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 under a  trial clock tree of the placed bank (runs
+                about 765 um from the southwest     double-width rule, 380 ps to the    bank-4 and bank-5, record Runs bank-4 and
+                entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    bank-5, section 4): mean 184.0 ps at SS
+                at SS, and 418 + 220 ps exceeds     The trunk counts against the SLVT   from the bank's clock pin, within 190 ps,
+                the 595 ps limit.                   share.                              with 53.2 ps of register skew, on the
+                                                                                        placement estimate of the wires. Top
+                                                                                        trunk and insertion delay by flat timing
+                                                                                        of the top: not run yet.
 B2    major     A 25 um west strip, four 160 um     Banks of 150 x 130 um (1.15:1), a   floorplan check of the bank in CI, and of
                 banks and three channels make 695   45 um east strip for the AXI        the top on run top-3: pass. The top is
                 um, more than the 680 um outline.   master, and a 700 x 320 um top.     707.0 x 324.6 um with two rows of four
