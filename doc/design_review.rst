@@ -176,10 +176,10 @@ ID    Severity  Failing case                        Fix                         
 ====  ========  ==================================  ==================================  ==========================================
 P1    major     Stage A arbitrated from the         The pin-dependent part of the       synthesis of the top with ideal wires:
                 request pins. With the              arbiter is cut to about 9 cells:    worst path from a request pin +95.5 ps
-                specification's 425 ps input        one-hot round-robin pointers, the   (9 cells). Hit latency unchanged, all
-                budget the path could not meet      bank of a held request kept         twelve top-level runs pass. Placed
-                0.9434 ns. Placed, WNS was -398 ps  one-hot, and the replay winner      result: not run yet.
-                (runs top-2 and top-3).             chosen from bank outputs only
+                specification's 425 ps input        one-hot round-robin pointers, the   (9 cells). Hit latency unchanged, the
+                budget the path could not meet      bank of a held request kept         worst hit at edge 8 in the twelve
+                0.9434 ns. Placed, WNS was -398 ps  one-hot, and the replay winner      top-level runs, which pass. Placed
+                (run top-2).                        chosen from bank outputs only       result: not run yet.
                                                     (Ancud-RPC Top, sections 2 to 4).
 P2    major     The AXI4 valid and ready outputs    A second reset synchronizer in the  all twelve top-level runs: pass. Placed
                 were gated by the core reset        AXI4 master gates them, in the      result: not run yet.
