@@ -12,27 +12,41 @@ sequencer stays on VDD.
 
 ![Placed top, run top-3](runs/top_place.png)
 
-**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS
-and the whole sign-off runs are still open (see Status below).
+**Status: not signed off.** Both levels are placed and the bank has a trial
+clock tree. Routing, GDS, flat timing, IR drop and the whole sign-off runs are
+still open (see Status below).
 
 ## Targets and results
 
-The targets are the specification's. Each figure names the run that made it;
-the runs are recorded in `runs/`.
+The targets are the specification's. Each figure names the run that made it.
+The flow runs are recorded in `runs/`, the testbench in the testbench
+datasheet, and the own checks in the checks document.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 0.9434 ns | bank placed WNS -11.4 ps; top placed WNS -388.4 ps | bank-3, top-3 (placement, ideal clocks) |
-| Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | bench `+test=workload` on RTL |
-| Hit latency | 9 cycles | at most 8 edges on every certain hit | bench on RTL |
-| Cells, bank | about 21,000 (ceiling 42,000) | 21,034 synthesized, 1 staging line | bank-3 |
+| Core clock, SS 0.63 V 100 C | 0.9434 ns | bank placed WNS -11.4 ps; top placed WNS -388.4 ps before the stage A fix | bank-3, top-3 (placement, ideal clocks) |
+| Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
+| Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
+| Bank clock insertion (plan's split) | 190 ps of 595 ps | 184.0 ps mean at SS, 53.2 ps register skew (placement estimate of wires) | bank-5 trial tree |
+| Cells, bank | about 21,000 (ceiling 42,000) | 21,034 synthesized with 1 staging line; 21,727 with injection kinds 4 to 7 | bank-3, trial tree record |
 | Cells, top | about 17,000 (ceiling 34,000) | 19,020 synthesized | top-3 |
-| SLVT share | at most 32% | 9.6% bank, 5.8% top | bank-3, top-3 |
-| Bank outline and utilization | near square, 53% start | 151.8 x 132.3 um, 53% | bank-3 |
-| Top outline | near 2.2:1, channels at most 10 um | 707.0 x 324.6 um, 9.8 um channels | top-3 |
-| Insertion delay and skew | 595 ps, 100 ps | not measured yet | |
+| SLVT share | at most 32% | 9.6% bank, 5.8% top, placed | bank-3, top-3 |
+| Bank outline and utilization | near square, 53% start | 151.8 x 132.3 um, 53.0% | bank-3 |
+| Top outline | near 2.2:1, channels at most 10 um | 707.0 x 324.6 um (2.18:1), 9.8 um channels | top-3 |
+| Insertion delay and skew, flat | 595 ps, 100 ps | not measured yet | |
+| Setup and hold at SS and FF, routed | no violation | not measured yet | |
 | Static IR drop | 3% each rail at 1.25 x workload | not measured yet | |
-| Hold at FF | no violation | not measured yet | |
+
+Function, on RTL: the twelve testbench runs pass (`signoff run --only
+design,bench` on both levels); the Murphi models pass all eight checks and
+reproduce each of fifteen counterexamples; the reference model's 110 tests and
+4,948 SEC-DED vectors against the RTL pass. On the placed netlists the scan
+shift of all 20 chains, the four-state runs (no control output unknown after
+reset, and nothing unknown past the clamps in a power cycle), MBIST from the
+ring on every bank, SLVT share, cell count and utilization pass, and each of
+these checks fails on its bad input. Mutants: 25 of 30 and 13 of 20 in control
+logic are caught, against bars of 85% and 70%; this stands in
+`signoff/pending`.
 
 ## Tools
 
