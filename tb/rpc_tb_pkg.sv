@@ -598,7 +598,31 @@ package rpc_tb_pkg;
   line_t   set_lines[setkey_t][$];
   longint  tagerr_from[setkey_t];
   int      inject_next[8];
+  bit [127:0] inject_flip[8];
   request  bank_acc[8][$];
+
+  // Every write-back needs a write of its own since the line was last clean.
+  int      line_writes[line_t];
+  int      line_wbs[line_t];
+
+  // A flush writes back each dirty line of the bank once more, and no later
+  // write-back is due without a new write.
+  function automatic void settle_bank_counts(int bank);
+    line_t lines[$];
+    foreach (line_writes[line])
+      if (int'(line[2:0]) == bank)
+        lines.push_back(line);
+    foreach (lines[i]) begin
+      if (!line_wbs.exists(lines[i]))
+        line_wbs[lines[i]] = 0;
+      line_writes[lines[i]] = line_writes[lines[i]] > line_wbs[lines[i]] ? line_wbs[lines[i]] + 1 : line_wbs[lines[i]];
+    end
+  endfunction
+
+  function automatic void clean_counts();
+    line_writes.delete();
+    line_wbs.delete();
+  endfunction
 
   function automatic void forget_bank_residency(int bank);
     line_t lines[$];
@@ -633,6 +657,71 @@ package rpc_tb_pkg;
       beat_busy.delete({line, 2'(b)});
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Victim choice of one set without hints
+  // ---------------------------------------------------------------------------
+
+  // The tree of Ancud-RPC Bank, section 4.1: bit 0 points to ways 2 and 3 when
+  // set, bit 1 to way 1 and bit 2 to way 3. Free ways go before valid ones.
+  class set_model;
+    line_t    lines[4];
+    bit       valid[4];
+    bit       dirty[4];
+    bit [2:0] lru;
+
+    function new();
+      for (int w = 0; w < 4; w++) begin
+        valid[w] = 0;
+        dirty[w] = 0;
+      end
+      lru = 0;
+    endfunction
+
+    function int find(line_t line);
+      for (int w = 0; w < 4; w++)
+        if (valid[w] && lines[w] == line)
+          return w;
+      return -1;
+    endfunction
+
+    function void touch(int way);
+      lru[0] = !way[1];
+      if (way[1])
+        lru[2] = !way[0];
+      else
+        lru[1] = !way[0];
+    endfunction
+
+    // Follow each bit unless its side holds no way of the group.
+    function int pick(bit [3:0] group);
+      bit upper;
+      int way;
+      upper = lru[0];
+      if (upper && group[3:2] == 0)
+        upper = 0;
+      if (!upper && group[1:0] == 0)
+        upper = 1;
+      if (upper) begin
+        way = lru[2] ? 3 : 2;
+        if (!group[way])
+          way = way == 3 ? 2 : 3;
+      end
+      else begin
+        way = lru[1] ? 1 : 0;
+        if (!group[way])
+          way = 1 - way;
+      end
+      return way;
+    endfunction
+
+    function int victim();
+      bit [3:0] free;
+      for (int w = 0; w < 4; w++)
+        free[w] = !valid[w];
+      return pick(free != 0 ? free : 4'hF);
+    endfunction
+  endclass
 
   // ---------------------------------------------------------------------------
   // Statistics
@@ -676,6 +765,7 @@ package rpc_tb_pkg;
       inject_next[b] = 0;
       bank_acc[b].delete();
     end
+    clean_counts();
   endfunction
 
   // At pwr_off_ack every dirty value must be in the L2.
@@ -1131,6 +1221,7 @@ package rpc_tb_pkg;
     if (check)
       check_l2_against_model();
     forget_residency();
+    clean_counts();
     axi_quiet_check = 1;
   endtask
 

@@ -175,6 +175,10 @@ module rpc_tb_scoreboard
           v.state = V_MAYBE;
           v.learned = 0;
         end
+        5: begin
+          v.state = V_DOUBLE;
+          v.data = r.wdata ^ inject_flip[bank];
+        end
         default: ;
       endcase
       inject_next[bank] = 0;
@@ -183,6 +187,9 @@ module rpc_tb_scoreboard
       v.answered_at = -1;
       history[beat].push_back(v);
       r.value = v;
+      if (!line_writes.exists(line))
+        line_writes[line] = 0;
+      line_writes[line]++;
     end
     pending_cert.push_back(r);
     if (r.write)
@@ -370,13 +377,27 @@ module rpc_tb_scoreboard
       void'(wb_q.pop_front());
   endfunction
 
+  // A read serves an open request, and a write-back a write that no earlier
+  // write-back of the line has carried.
   function automatic void watch_l2(longint at);
-    if (arvalid && arready)
-      fills[arid].push_back(araddr[39:6]);
+    line_t line;
+    if (arvalid && arready) begin
+      line = araddr[39:6];
+      fills[arid].push_back(line);
+      if (!line_out.exists(line))
+        fail_once("read_without_request", $sformatf("AR for line %h with no open request to it", araddr));
+    end
     if (rvalid && rready && rlast && fills[rid].size() != 0)
       fill_edge[fills[rid].pop_front()] = at;
-    if (awvalid && awready)
+    if (awvalid && awready) begin
+      line = awaddr[39:6];
+      if (!line_wbs.exists(line))
+        line_wbs[line] = 0;
+      line_wbs[line]++;
+      if (line_wbs[line] > (line_writes.exists(line) ? line_writes[line] : 0))
+        fail_once("clean_write_back", $sformatf("write-back %0d of line %h, which had %0d writes since it was last clean", line_wbs[line], awaddr, line_writes.exists(line) ? line_writes[line] : 0));
       write_back_start(at);
+    end
     if (wvalid && wready)
       write_back_beat();
   endfunction

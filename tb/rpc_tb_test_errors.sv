@@ -14,8 +14,8 @@ module rpc_tb_test_errors;
   localparam bit [31:0] ERR_AXI_READ      = 32'h08;
   localparam bit [31:0] ERR_AXI_WRITE     = 32'h10;
 
-  function automatic bit [31:0] inject_word(int kind, int bank);
-    return 32'h100 | (32'(bank) << 4) | 32'(kind);
+  function automatic bit [31:0] inject_word(int kind, int bank, int position = 0);
+    return (32'(position) << 16) | 32'h100 | (32'(bank) << 4) | 32'(kind);
   endfunction
 
   // The command crosses to the core through a handshake of a few ring cycles.
@@ -183,6 +183,73 @@ module rpc_tb_test_errors;
     ring_expect(R_TAG_ERR, 32'hFF, 32'hC0, "TAG_ERR with banks 6 and 7 in error");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Every decoder of every bank, at every position
+  // ---------------------------------------------------------------------------
+
+  longint corr_expected;
+
+  // Bits b and (b+1) mod 32 of every payload word.
+  function automatic bit [127:0] pair_bits(int position);
+    bit [31:0] word;
+    word = (32'h1 << position) | (32'h1 << ((position + 1) % 32));
+    return {word, word, word, word};
+  endfunction
+
+  // One injected write and one read of the beat. A single error in each word
+  // is corrected and counted four times; a double one is returned as read.
+  task automatic inject_and_read(int kind, int bank, int position, line_t line, int beat);
+    request r;
+    ring_write(R_INJECT, inject_word(kind, bank, position));
+    wait_ring(8);
+    inject_next[bank] = kind == 5 ? 5 : 4;
+    inject_flip[bank] = pair_bits(position);
+    access(urange(0, 3), 1, line_addr(line, beat), rand128(), r);
+    inject_next[bank] = 0;
+    ring_expect(R_INJECT, 32'h1F_0177, (32'(position) << 16) | (32'(bank) << 4) | 32'(kind), $sformatf("INJECT after kind %0d at bit %0d in bank %0d", kind, position, bank));
+    access(urange(0, 3), 0, line_addr(line, beat), 0, r);
+    if (kind == 5 && !r.rsp_err)
+      fail($sformatf("bank %0d: bits %0d and %0d of every word inverted, answered without rsp_err", bank, position, (position + 1) % 32));
+    if (kind != 5 && r.rsp_err)
+      fail($sformatf("bank %0d: a kind %0d error at bit %0d was answered with rsp_err", bank, kind, position));
+    if (kind != 5)
+      corr_expected += 4;
+  endtask
+
+  task automatic every_decoder();
+    line_t line;
+    request r;
+    ring_write(R_CORR_COUNT, 0);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 0, "CORR_COUNT after a write");
+    corr_expected = 0;
+    for (int b = 0; b < 8; b++) begin
+      line = fresh_line(b, fresh_set(b));
+      fill_lines('{line}, 0);
+
+      // every data position, then every check bit and the parity bit
+      for (int position = 0; position < 32; position++)
+        inject_and_read(4, b, position, line, position % 4);
+      for (int j = 0; j < 6; j++)
+        inject_and_read(7, b, j + 6 * (b % 5), line, j % 4);
+      inject_and_read(6, b, b, line, 2);
+      ring_expect(R_CORR_COUNT, 32'hFFFF, 32'(corr_expected), $sformatf("CORR_COUNT after the single errors of bank %0d", b));
+
+      // four double errors, each pair of neighbours once over the eight banks
+      clear_errors();
+      for (int i = 0; i < 4; i++)
+        inject_and_read(5, b, 4 * b + i, line, i);
+      ring_expect(R_ERR_STATUS, 32'h1F, ERR_UNCORRECTABLE, $sformatf("ERR_STATUS after double errors in bank %0d", b));
+      expect_error_address(line_addr(line, 3));
+      ring_expect(R_CORR_COUNT, 32'hFFFF, 32'(corr_expected), $sformatf("CORR_COUNT after the double errors of bank %0d", b));
+
+      // a write leaves a good beat, and one double error stays for the write-back
+      for (int i = 1; i < 4; i++)
+        access(urange(0, 3), 1, line_addr(line, i), rand128(), r);
+      access(urange(0, 3), 0, line_addr(line, 1), 0, r);
+    end
+    clear_errors();
+  endtask
+
   task automatic run();
     line_t     double_line;
     line_t     poisoned;
@@ -195,7 +262,7 @@ module rpc_tb_test_errors;
     request    r;
     bit [31:0] value;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 150000;
     startup();
     clear_errors();
     single_and_double(double_line);
@@ -233,6 +300,7 @@ module rpc_tb_test_errors;
     access(2, 0, line_addr(spare, 1), 0, r);
     access(3, 0, line_addr(dirty_bad, 0), 0, r);
     clear_errors();
+    every_decoder();
     drain();
   endtask
 

@@ -263,6 +263,78 @@ module rpc_tb_test_order;
       l2_r_delay.delete(slow[i]);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A re-miss behind a write-back whose B the L2 holds back, in every bank
+  // ---------------------------------------------------------------------------
+
+  localparam int SLOW_B = 150;
+
+  int remiss_finished;
+
+  task automatic remiss_slow_b(int bank);
+    bit [5:0] set;
+    line_t    lines[$];
+    line_t    other;
+    line_t    victim;
+    longint   since;
+    longint   aw_at;
+    int       waited;
+    request   miss;
+    request   reread;
+    request   rewrite;
+    set = fresh_set(bank);
+    for (int i = 0; i < 4; i++)
+      lines.push_back(fresh_line(bank, set));
+    other = fresh_line(bank, set);
+    fill_lines(lines, 1);
+    foreach (lines[i])
+      l2_b_delay[lines[i]] = SLOW_B;
+    since = cycle;
+    miss = send(bank % 4, 0, line_addr(other, 0));
+
+    // the request follows the victim's write address at once
+    aw_at = -1;
+    waited = 0;
+    while (aw_at < 0 && waited < 2000) begin
+      foreach (aw_log[i])
+        if (aw_log[i].at >= since && setkey_of_line(aw_log[i].line) == setkey_of_line(other)) begin
+          aw_at = aw_log[i].at;
+          victim = aw_log[i].line;
+        end
+      @(core_tick);
+      waited++;
+    end
+    if (aw_at < 0) begin
+      fail($sformatf("bank %0d: a miss into a set of four dirty lines wrote none back", bank));
+      wait_req(miss);
+    end
+    else begin
+      reread = send((bank + 1) % 4, 0, line_addr(victim, 2));
+      rewrite = send((bank + 2) % 4, 1, line_addr(victim, 3), rand128());
+      wait_req(miss);
+      wait_req(reread);
+      wait_req(rewrite);
+      if (reread.answer_edge < aw_at + SLOW_B)
+        fail($sformatf("bank %0d: re-miss of %h answered %0d cycles after its write-back's address, before the B held for %0d", bank, {victim, 6'h0}, reread.answer_edge - aw_at, SLOW_B));
+    end
+    foreach (lines[i])
+      l2_b_delay.delete(lines[i]);
+    remiss_finished++;
+  endtask
+
+  task automatic remiss_every_bank();
+    remiss_finished = 0;
+    for (int b = 0; b < 8; b++) begin
+      automatic int bank = b;
+      fork
+        remiss_slow_b(bank);
+      join_none
+    end
+    while (remiss_finished < 8)
+      @(core_tick);
+    drain();
+  endtask
+
   task automatic run();
     watchdog_cycles = 30000;
     startup();
@@ -276,6 +348,7 @@ module rpc_tb_test_order;
       against_eviction(k, k % 2 == 0);
     hint_against_victim();
     held_then_write();
+    remiss_every_bank();
     drain();
   endtask
 

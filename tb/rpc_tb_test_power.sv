@@ -140,11 +140,18 @@ module rpc_tb_test_power;
   line_t walk_lines[$];
   bit [5:0] walk_set;
 
+  // The march takes 5,120 cycles. The bench sees the start taken up to a few
+  // ring cycles late, so done may come 200 cycles sooner after that.
+  localparam int MARCH_SEEN = 5120 - 200;
+
   task automatic bist_bank(int bank, bit busy);
     bit [31:0] value;
+    bit [31:0] result;
     longint    drained;
     longint    back;
     longint    requested;
+    longint    taken;
+    longint    done_at;
     int        quiet;
     int        waited;
     int        polls;
@@ -153,20 +160,35 @@ module rpc_tb_test_power;
     ring_write(R_BIST_CTRL, 32'h100 | 32'(bank));
 
     // drained: no port ready and nothing open for a while
-    quiet = 0;
-    waited = 0;
-    while (quiet < 20 && waited < 20000) begin
-      @(core_tick);
-      waited++;
-      if (ready_now == 0 && outstanding == 0 && l2_reads_open == 0 && l2_writes_open == 0)
-        quiet++;
-      else
+    fork
+      begin
         quiet = 0;
-    end
+        waited = 0;
+        while (quiet < 20 && waited < 20000) begin
+          @(core_tick);
+          waited++;
+          if (ready_now == 0 && outstanding == 0 && l2_reads_open == 0 && l2_writes_open == 0)
+            quiet++;
+          else
+            quiet = 0;
+        end
+      end
+      begin
+        polls = 0;
+        do begin
+          ring_read(R_BIST_CTRL, value);
+          polls++;
+        end while (value[8] && polls < 500);
+        taken = cycle;
+        if (value[8])
+          fail($sformatf("BIST of bank %0d: start never cleared", bank));
+      end
+    join
     if (quiet < 20)
       fail($sformatf("BIST of bank %0d: the cache never drained", bank));
     drained = cycle - 20;
     forget_bank_residency(bank);
+    settle_bank_counts(bank);
     total_walks++;
     if (busy) begin
       for (int i = 0; i < 6; i++)
@@ -185,6 +207,7 @@ module rpc_tb_test_power;
 
     // ports come back only when the march and the walk are over
     watch_stop = 0;
+    done_at = -1;
     fork
       watch_states('{PS_READY, PS_DRAIN, PS_FLUSH, PS_BIST, PS_WALK, PS_READY});
       begin
@@ -196,8 +219,15 @@ module rpc_tb_test_power;
         back = cycle;
         watch_stop = 1;
       end
+      while (!watch_stop && done_at < 0) begin
+        ring_read(R_BIST_RESULT + 8'(bank), result);
+        if (result[16])
+          done_at = cycle;
+      end
     join
-    note($sformatf("BIST of bank %0d: states seen %p", bank, seen));
+    note($sformatf("BIST of bank %0d: states seen %p, done %0d cycles after the start was seen taken", bank, seen, done_at - taken));
+    if (done_at >= 0 && done_at - taken < MARCH_SEEN)
+      fail($sformatf("BIST of bank %0d: BIST_RESULT done %0d cycles after the start was taken, sooner than the march", bank, done_at - taken));
     if (!(PS_BIST inside {seen}))
       fail($sformatf("STATUS never showed the BIST state during BIST of bank %0d", bank));
     foreach (ar_log[i])
@@ -236,6 +266,9 @@ module rpc_tb_test_power;
     forced_victim_check(walk_lines, 1, fresh_line(2, walk_set), "line hinted during BIST");
     foreach (lines[i])
       access(i % 4, 0, line_addr(lines[i], i % 4), 0, r);
+
+    // a second run of the same bank clears the first one's result
+    bist_bank(2, 0);
 
     // every other bank, idle
     for (int b = 0; b < 8; b++)

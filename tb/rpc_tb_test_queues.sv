@@ -114,17 +114,17 @@ module rpc_tb_test_queues;
   // Many dirty marks at once, then evictions
   // ---------------------------------------------------------------------------
 
-  task automatic many_marks();
+  task automatic many_marks(int bank, int sets);
     line_t  lines[$];
     line_t  more[$];
     request list[$];
-    full_sets(3, 8, 0, lines);
+    full_sets(bank, sets, 0, lines);
     drain();
     foreach (lines[i])
       list.push_back(send(i % 4, 1, line_addr(lines[i], i % 4), rand128(), cycle + 2));
-    for (int s = 0; s < 8; s += 2)
+    for (int s = 0; s < sets; s += 2)
       for (int k = 0; k < 4; k++)
-        more.push_back(make_line(new_tag(), 6'(lines[4 * s][8:3]), 3'd3));
+        more.push_back(make_line(new_tag(), 6'(lines[4 * s][8:3]), 3'(bank)));
     foreach (more[i])
       list.push_back(send(i % 4, 0, line_addr(more[i], 0), 0, cycle + 10));
     wait_all(list);
@@ -155,14 +155,93 @@ module rpc_tb_test_queues;
     wait_all(list);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Every port on one bank, bank by bank
+  // ---------------------------------------------------------------------------
+
+  // Port p reads and writes beat p only, so the model stays exact, and every
+  // request is a certain hit that must win within three cycles.
+  task automatic contention(int bank);
+    line_t  lines[$];
+    request list[$];
+    longint start;
+    int     late;
+    full_sets(bank, 1, 0, lines);
+    drain();
+    start = cycle + 2;
+    for (int c = 0; c < 24; c++)
+      for (int p = 0; p < 4; p++)
+        list.push_back(send(p, (c + p) % 4 == 0, line_addr(lines[(c + p) % 4], p), rand128(), start));
+    wait_all(list);
+    late = 0;
+    foreach (list[i])
+      if (!list[i].certain)
+        late++;
+    if (late != 0)
+      fail($sformatf("bank %0d under full contention: %0d of %0d requests were not certain hits", bank, late, list.size()));
+  endtask
+
+  // A miss behind four ports that hammer its bank. Each slot waits at most 16
+  // cycles before the stop, one more for the stop to reach req_ready and four
+  // for the requests already held in the port registers, about 24 in all. A
+  // miss to a free way needs five slots, four fill beats and its replay.
+  localparam int STARVE_DELAY = 20;
+  localparam int STARVE_BOUND = STARVE_DELAY + 5 * 24 + 50;
+
+  int starve_worst;
+
+  task automatic starved_bank(int bank);
+    line_t  lines[$];
+    line_t  line;
+    request list[$];
+    request miss;
+    longint start;
+    longint last;
+    int     latency;
+    full_sets(bank, 1, 0, lines);
+    line = fresh_line(bank, fresh_set(bank));
+    l2_r_delay[line] = STARVE_DELAY;
+    drain();
+    start = cycle + 2;
+    for (int c = 0; c < 100; c++)
+      for (int p = 0; p < 4; p++) begin
+        if (p == 0 && c == 10)
+          miss = send(0, 0, line_addr(line, 1), 0, start);
+        list.push_back(send(p, 0, line_addr(lines[(c + p) % 4], (c + p) % 4), 0, start));
+      end
+    wait_req(miss, 2000);
+    wait_all(list);
+    last = 0;
+    foreach (list[i])
+      if (list[i].accept_edge > last)
+        last = list[i].accept_edge;
+    latency = int'(miss.answer_edge - miss.accept_edge);
+    if (latency > starve_worst)
+      starve_worst = latency;
+    if (last < miss.accept_edge + STARVE_BOUND)
+      fail($sformatf("bank %0d: the hammer ended %0d cycles after the miss, before the bound of %0d", bank, last - miss.accept_edge, STARVE_BOUND));
+    if (latency > STARVE_BOUND)
+      fail($sformatf("bank %0d: a miss under full contention was answered after %0d cycles, more than %0d", bank, latency, STARVE_BOUND));
+    l2_r_delay.delete(line);
+  endtask
+
   task automatic run_queues();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     startup();
     held_queue_stop();
     starved_slot();
     hint_queue_full();
-    many_marks();
+    many_marks(3, 8);
+    for (int b = 0; b < 8; b++)
+      if (b != 3)
+        many_marks(b, 4);
     dirty_victims();
+    for (int b = 0; b < 8; b++)
+      contention(b);
+    starve_worst = 0;
+    for (int b = 0; b < 8; b++)
+      starved_bank(b);
+    note($sformatf("starved misses: worst latency %0d cycles, bound %0d", starve_worst, STARVE_BOUND));
     drain();
   endtask
 
@@ -303,8 +382,169 @@ module rpc_tb_test_queues;
     wait_all(list);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Pseudo-LRU victim order in every set of every bank
+  // ---------------------------------------------------------------------------
+
+  class plru_step;
+    line_t  line;
+    bit     write;
+    bit     miss;
+    bit     expect_wb;
+    line_t  victim;
+    longint since;
+    request r;
+  endclass
+
+  bit plru_started[8];
+  int plru_finished;
+  int plru_misses;
+  int plru_dirty;
+
+  // The model takes the access in the order of its own set.
+  function automatic plru_step plru_predict(set_model model, line_t line, bit write);
+    plru_step step;
+    int       way;
+    step = new();
+    step.line = line;
+    step.write = write;
+    step.since = cycle;
+    way = model.find(line);
+    step.miss = way < 0;
+    step.expect_wb = 0;
+    if (step.miss) begin
+      way = model.victim();
+      step.expect_wb = model.valid[way] && model.dirty[way];
+      step.victim = model.lines[way];
+      model.lines[way] = line;
+      model.valid[way] = 1;
+      model.dirty[way] = 0;
+      plru_misses++;
+      if (step.expect_wb)
+        plru_dirty++;
+    end
+    model.touch(way);
+    if (write)
+      model.dirty[way] = 1;
+    return step;
+  endfunction
+
+  // Hit or miss, and any write-back in the set, must be as the tree predicts.
+  function automatic void plru_check(plru_step step);
+    line_t   taken[$];
+    setkey_t key;
+    key = setkey_of_line(step.line);
+    if (count_ar(step.line, step.since) != (step.miss ? 1 : 0))
+      fail($sformatf("access of %h: %0d reads of the line on the L2, the pseudo-LRU model expects %0d", {step.line, 6'h0}, count_ar(step.line, step.since), step.miss));
+    foreach (aw_log[i])
+      if (aw_log[i].at >= step.since && setkey_of_line(aw_log[i].line) == key)
+        taken.push_back(aw_log[i].line);
+    if (step.expect_wb && (taken.size() != 1 || taken[0] != step.victim))
+      fail($sformatf("miss of %h wrote back %0d lines of its set, expected the dirty pseudo-LRU victim %h", {step.line, 6'h0}, taken.size(), {step.victim, 6'h0}));
+    if (!step.expect_wb && taken.size() != 0)
+      fail($sformatf("access of %h wrote back %h, and the pseudo-LRU model expects no write-back", {step.line, 6'h0}, {taken[0], 6'h0}));
+  endfunction
+
+  task automatic plru_one(set_model model, line_t line, bit write);
+    plru_step step;
+    step = plru_predict(model, line, write);
+    step.r = send(urange(0, 3), write, line_addr(line, urange(0, 3)), rand128());
+    wait_req(step.r);
+    plru_check(step);
+  endtask
+
+  // Two accesses on two ports, the second accepted at least one edge after the
+  // first, so that its table update falls between the first one's and its mark
+  // copy or invalidation.
+  task automatic plru_two(set_model first_model, line_t first_line, bit first_write, set_model second_model, line_t second_line, bit second_write);
+    plru_step first;
+    plru_step second;
+    int       port;
+    port = urange(0, 3);
+    first = plru_predict(first_model, first_line, first_write);
+    second = plru_predict(second_model, second_line, second_write);
+    first.r = send(port, first_write, line_addr(first_line, urange(0, 3)), rand128());
+    while (!first.r.accepted && !first.r.dropped)
+      @(core_tick);
+    second.r = send((port + 1) % 4, second_write, line_addr(second_line, urange(0, 3)), rand128());
+    wait_req(first.r);
+    wait_req(second.r);
+    plru_check(first);
+    plru_check(second);
+  endtask
+
+  // Sets s and s - 32 of a bank: four lines fill each, then six lines share
+  // each set, one access at a time or in pairs.
+  task automatic plru_pair(int bank, int set, bit first);
+    set_model upper;
+    set_model lower;
+    line_t    upper_lines[6];
+    line_t    lower_lines[6];
+    upper = new();
+    lower = new();
+    for (int i = 0; i < 6; i++) begin
+      upper_lines[i] = make_line(new_tag(), 6'(set), 3'(bank));
+      lower_lines[i] = make_line(new_tag(), 6'(set - 32), 3'(bank));
+    end
+
+    // The first two misses after the walk land one cycle apart; whichever
+    // replay comes first, the tree ends the same.
+    if (first) begin
+      plru_two(upper, upper_lines[0], 0, upper, upper_lines[1], 0);
+      plru_started[bank] = 1;
+    end
+    else begin
+      plru_one(upper, upper_lines[0], chance(40));
+      plru_one(upper, upper_lines[1], chance(40));
+    end
+    for (int i = 2; i < 4; i++)
+      plru_one(upper, upper_lines[i], chance(40));
+    for (int i = 0; i < 4; i++)
+      plru_one(lower, lower_lines[i], chance(40));
+
+    for (int k = 0; k < 8; k++) begin
+      if (chance(50))
+        plru_two(upper, upper_lines[urange(0, 5)], chance(50), lower, lower_lines[urange(0, 5)], chance(50));
+      else if (chance(50))
+        plru_one(upper, upper_lines[urange(0, 5)], chance(35));
+      else
+        plru_one(lower, lower_lines[urange(0, 5)], chance(35));
+    end
+  endtask
+
+  // Set 63 takes the first accesses after the walk; four pairs of a bank run at once.
+  task automatic plru_part(int bank, int part);
+    if (part != 0)
+      while (!plru_started[bank])
+        @(core_tick);
+    for (int i = 0; i < 8; i++)
+      plru_pair(bank, 63 - part - 4 * i, part == 0 && i == 0);
+  endtask
+
+  task automatic plru_all();
+    plru_finished = 0;
+    plru_misses = 0;
+    plru_dirty = 0;
+    for (int b = 0; b < 8; b++)
+      plru_started[b] = 0;
+    for (int b = 0; b < 8; b++)
+      for (int p = 0; p < 4; p++) begin
+        automatic int bank = b;
+        automatic int part = p;
+        fork
+          begin
+            plru_part(bank, part);
+            plru_finished++;
+          end
+        join_none
+      end
+    while (plru_finished < 32)
+      @(core_tick);
+    note($sformatf("pseudo-LRU: 512 sets, %0d misses, %0d dirty victims", plru_misses, plru_dirty));
+  endtask
+
   task automatic run_hints();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     startup();
     for (int keep = 0; keep < 4; keep++)
       forced_victim(keep, keep);
@@ -313,6 +553,16 @@ module rpc_tb_test_queues;
     for (int gap = 0; gap < 6; gap++)
       write_then_evict(gap);
     two_misses_one_way();
+    drain();
+
+    // an empty cache, so every set starts from the walk
+    power_down(1);
+    power_up();
+    l2_r_min = 2;
+    l2_r_max = 8;
+    l2_b_min = 2;
+    l2_b_max = 10;
+    plru_all();
     drain();
   endtask
 

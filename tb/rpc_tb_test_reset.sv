@@ -69,6 +69,141 @@ module rpc_tb_test_reset;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rst_n in every step of a miss and of a BIST run
+  // ---------------------------------------------------------------------------
+
+  // A write miss with a dirty victim and a read held behind it. rst_n lands k
+  // cycles after the miss is accepted, from invalidation to the last replay.
+  task automatic reset_in_miss(int bank, int k);
+    bit [5:0] set;
+    line_t    lines[$];
+    line_t    other;
+    request   list[$];
+    request   miss;
+    longint   at;
+    int       waited;
+    set = fresh_set(bank);
+    for (int i = 0; i < 4; i++)
+      lines.push_back(fresh_line(bank, set));
+    other = fresh_line(bank, set);
+    foreach (lines[i]) begin
+      list.push_back(send(i, 1, line_addr(lines[i], i), rand128()));
+      l2_b_delay[lines[i]] = 8;
+    end
+    l2_r_delay[other] = 10;
+    wait_all(list);
+    drain();
+    at = cycle + 2;
+    miss = send(bank % 4, 1, line_addr(other, 1), rand128(), at);
+    void'(send((bank + 1) % 4, 0, line_addr(other, 1), 0, at + 1));
+    waited = 0;
+    while (!miss.accepted && waited < 200) begin
+      @(core_tick);
+      waited++;
+    end
+    wait_cycles(k);
+    random_phase(clk_period_ns);
+    timed_core_reset(8);
+    after_core_reset(0);
+
+    // the cache is empty and the L2 holds whatever was written back in full
+    list.delete();
+    foreach (lines[i])
+      list.push_back(send(i, 0, line_addr(lines[i], i)));
+    list.push_back(send(bank % 4, 0, line_addr(other, 1)));
+    wait_all(list);
+    drain();
+    foreach (lines[i])
+      l2_b_delay.delete(lines[i]);
+    l2_r_delay.delete(other);
+  endtask
+
+  // A BIST run of a bank with dirty lines, while a slow read of another bank is
+  // still open; rst_n lands a delay after STATUS first shows the given state.
+  task automatic reset_in_bist(int bank, int state, int delay);
+    bit [5:0]  set;
+    line_t     lines[$];
+    line_t     slow;
+    request    list[$];
+    bit [31:0] value;
+    int        polls;
+    bit        bist_seen;
+    set = fresh_set(bank);
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(fresh_line(bank, set));
+      l2_b_delay[lines[i]] = 60;
+    end
+    slow = fresh_line((bank + 1) % 8, fresh_set((bank + 1) % 8));
+    l2_r_delay[slow] = 150;
+    foreach (lines[i])
+      list.push_back(send(i, 1, line_addr(lines[i], i), rand128()));
+    wait_all(list);
+    drain();
+    void'(send(0, 0, line_addr(slow, 0)));
+    wait_cycles(20);
+    ring_write(R_BIST_CTRL, 32'h100 | 32'(bank));
+
+    // a walk is taken only after the march has been seen
+    polls = 0;
+    bist_seen = 0;
+    do begin
+      ring_read(R_STATUS, value);
+      polls++;
+      if (value[2:0] == 3'(PS_BIST))
+        bist_seen = 1;
+    end while (!(value[2:0] == 3'(state) && (state != PS_WALK || bist_seen)) && polls < 1000);
+    if (polls >= 1000)
+      fail($sformatf("BIST of bank %0d: STATUS never showed power state %0d", bank, state));
+    wait_cycles(delay);
+    random_phase(clk_period_ns);
+    timed_core_reset(8);
+    after_core_reset(0);
+    ring_expect(R_BIST_RESULT + 8'(bank), 32'h2_0000, 0, "BIST_RESULT busy after rst_n in a BIST run", 200);
+    ring_expect(R_BIST_CTRL, 32'h100, 0, "BIST_CTRL start after rst_n in a BIST run");
+    list.delete();
+    foreach (lines[i])
+      list.push_back(send(i, 0, line_addr(lines[i], i)));
+    list.push_back(send(1, 0, line_addr(slow, 0)));
+    wait_all(list);
+    drain();
+    foreach (lines[i])
+      l2_b_delay.delete(lines[i]);
+    l2_r_delay.delete(slow);
+  endtask
+
+  // A full run after the interrupted ones must pass.
+  task automatic full_bist(int bank);
+    ring_write(R_BIST_CTRL, 32'h100 | 32'(bank));
+    ring_expect(R_BIST_CTRL, 32'h100, 0, "BIST_CTRL start taken", 200);
+    settle_bank_counts(bank);
+    ring_expect(R_BIST_RESULT + 8'(bank), 32'h3_0FFF, 32'h1_0000, "BIST_RESULT after a full run", 2000);
+    wait_ready(20000);
+    forget_bank_residency(bank);
+  endtask
+
+  task automatic reset_sweeps();
+    int saved[4];
+    saved = '{l2_r_min, l2_r_max, l2_b_min, l2_b_max};
+    l2_r_min = 2;
+    l2_r_max = 6;
+    l2_b_min = 2;
+    l2_b_max = 6;
+    for (int k = 0; k < 64; k++)
+      reset_in_miss(k % 8, k);
+    l2_r_min = saved[0];
+    l2_r_max = saved[1];
+    l2_b_min = saved[2];
+    l2_b_max = saved[3];
+    reset_in_bist(0, PS_DRAIN, 0);
+    reset_in_bist(1, PS_FLUSH, 0);
+    reset_in_bist(2, PS_BIST, 0);
+    reset_in_bist(3, PS_BIST, 2500);
+    reset_in_bist(5, PS_BIST, 4900);
+    reset_in_bist(6, PS_WALK, 0);
+    full_bist(3);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // rst_n
   // ---------------------------------------------------------------------------
 
@@ -76,7 +211,7 @@ module rpc_tb_test_reset;
     bit [31:0] value;
     int        length;
     request    r;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     startup();
 
     // ring registers that rst_n must leave alone
@@ -157,6 +292,7 @@ module rpc_tb_test_reset;
       wait_ready(20000);
       access(j % 4, 1, line_addr(fresh_line(1, fresh_set(1)), 0), rand128(), r);
     end
+    reset_sweeps();
     traffic(1);
     wait_cycles(300);
     traffic(0);
