@@ -44,9 +44,10 @@ reproduce each of fifteen counterexamples; the reference model's 110 tests and
 shift of all 20 chains, the four-state runs (no control output unknown after
 reset, and nothing unknown past the clamps in a power cycle), MBIST from the
 ring on every bank, SLVT share, cell count and utilization pass, and each of
-these checks fails on its bad input. Mutants: 25 of 30 and 13 of 20 in control
-logic are caught, against bars of 85% and 70%; this stands in
-`signoff/pending`.
+these checks fails on its bad input. Mutants: 28 of 30 (93%) and 15 of 20 in control
+logic (75%) are caught, against bars of 85% and 70%
+(`signoff run --only design,bench,mutants` on the testbench's commit
+"Testbench: pseudo-LRU victim order in every set...").
 
 ## Tools
 
