@@ -232,9 +232,14 @@ are missing from the L2 after the flush                     dirty ways of such a
 ==============================================  ==========  ==========================================
 
 Mutation testing (``signoff run signoff/rpc_top.toml --only
-design,bench,mutants``) caught 24 of 30 mutants (80%, bar 85%) and 12 of 20
-control mutants (60%, bar 70%). That run came before the testbench's answer
-to the survivors, which is in progress, so the mutant check is open.
+design,bench,mutants``) first caught 24 of 30 mutants (80%, bar 85%) and 12 of
+20 control mutants (60%, bar 70%). The testbench then gained directed runs for
+the survivors (pseudo-LRU victim order in every bank, injection kinds 4 to 7
+at every bit, full contention, a starved miss, a re-miss behind a slow B
+response, resets in each step of a miss and of BIST), and the same check
+caught 28 of 30 (93%) and 15 of 20 (75%). The two survivors of the first
+draw are the clamp's test-mode bypass, which no functional run can show, and
+one bit of the write-back record compare.
 
 5 Points to watch
 =================
