@@ -59,6 +59,11 @@ height (0.27 um) and the M4 pitch (0.048 um), so the macros' M4 pins are on
 track and no row is cut part way. The data macros end 86.2 um above the die
 edge, which leaves a logic band of 45 um under the pins.
 
+The two check macros of a column stand 1.2 um apart, the next step of that
+grid. Their lowest pins are 48 nm from the macro edge, and M4 needs 72 nm
+from the wide blockage of the macro below, so abutted macros left two
+spacing errors that the router could not remove (run bank-6).
+
 The tag macros sit in that band, 6.5 um or more below the pin edge, because
 stage TD starts there. Each one's pins face the middle of its way's channel,
 so the compare of way w and the enable of its data and check macros share
@@ -209,5 +214,35 @@ one clock gate (ICG with test enable) for each group of four or more flops
 with a common enable, and the scan stage joins every test enable to
 ``scan_en``.
 
-The clock trees are built in a later stage. Until then, clocks are ideal and
-placed timing carries the 28 ps setup uncertainty and the 5% derates.
+Until the tree is built, clocks are ideal and placed timing carries the
+28 ps setup uncertainty and the 5% derates.
+
+3.1 Bank tree
+-------------
+
+Inside the bank the clock pin feeds two root buffers placed at the pin, an
+SLVT buffer tree to the 112 clock gates (ICGx2 SLVT) and to the registers
+that no gate serves, and a tree below each gate. The SRAM clock pins are not
+left to the tree builder, which would clock them well ahead of the
+registers. Each SRAM gets its own copy of the nearest ungated leaf buffer,
+fed from that leaf's input, so it is clocked with its neighbouring
+registers. The steps and settings are described in the flow document.
+
+The bank's insertion delay is counted from the arrival at the loads of its
+clock pin, because the driving cell of the SDC stands in for the top's trunk.
+The trial tree on the placed bank is compared with the budget in the
+following table (run bank-5 and the current RTL, placement estimate).
+
+==========================  ==========  ==========  ==========
+Figure                      SS          TT          FF
+==========================  ==========  ==========  ==========
+Mean register latency       184.0 ps    143.3 ps    122.3 ps
+Latest register             218.2 ps    168.3 ps    142.1 ps
+Register skew               53.2 ps     39.6 ps     33.1 ps
+Macro clock pins            186 to 234  144 to 187  122 to 164
+Budget of the plan          190 ps
+==========================  ==========  ==========  ==========
+
+The mean meets the 190 ps budget at SS. The latest register is 28 ps past it,
+so the top's balance must carry the bank's own skew of 53 ps. No register or
+macro clock pin is over 60 ps of slew at any corner.

@@ -28,16 +28,32 @@ scan       ``scan.py``             ``2_5_scan.odb``          scan twins, test en
 global     ``global.tcl``          ``3_1_global.odb``        timing-driven global placement
 place      ``place.tcl``,          ``3_2_place.odb``         port buffers, repair, detailed
            ``report.tcl``                                    placement, timing report
+stitch     ``scan_stitch.py``      ``3_3_stitch.odb``        scan chains by location, and
+                                                             ``scan_chains.json``
+cts        ``cts.tcl``,            ``4_1_cts.odb``           clock tree, its insertion
+           ``clocks.tcl``                                    delay and slew at three
+                                                             corners
+repair     ``repair.tcl``          ``4_2_repair.odb``        SDC again on the tree, setup
+                                                             and hold repair, placement
+groute     ``groute.tcl``          ``5_1_grt.odb``           global route, repair on its
+                                                             parasitics
+route      ``route.tcl``           ``5_2_route.odb``         detailed route, antennas
+fill       ``fill.tcl``            ``5_3_fill.odb``          filler cells
+final      ``final.tcl``,          ``6_final.odb``           DEF, netlist, extracted SPEF,
+           ``clocks.tcl``                                    timing and clock reports
+gds        KLayout                 ``6_final.gds``           DEF streamed, cells merged
 abstract   ``abstract.tcl``        ``abstract/``             LEF, and Liberty at ss, ff
                                                              and tt, one corner a session
 =========  ======================  ========================  =============================
 
 The make targets are ``bank-STAGE`` and ``top-STAGE`` (for example
 ``bank-place``), from the repository's root either through ``make`` or as
-``make -f mk/flow.mk``. The top's floorplan builds the bank's abstract first.
-``bank-report`` and ``top-report`` time a placed database again,
-``bank-picture`` draws it, and ``bank-bumps`` prints the bump feed points for
-the sign-off configuration.
+``make -f mk/flow.mk``. The top's floorplan builds the bank's abstract first,
+and so the whole bank to GDS. ``bank-report`` and ``top-report`` time a
+placed database again, ``bank-picture`` draws it, and ``bank-bumps`` prints
+the bump feed points for the sign-off configuration. With
+``make -f mk/flow.mk LEVEL=rpc_bank``, ``clocks-STAGE`` measures the clock
+tree of any stage's database and ``picture-STAGE`` draws it.
 
 A stage runs again only when the hash of its inputs changes: the database
 before it, its scripts, the SDC and the settings of its stage. Dates play no
@@ -68,6 +84,12 @@ flow's own sessions free them (``test_pins.tcl``), so that repair buffers the
 scan enable's tree and shift paths stay timed. The timing report and sign-off
 hold them again.
 
+The chains are stitched on the placed database by ``scan_stitch.py``, whose
+method is described in the chapter on the project's own checks. The bank has
+chains 0 and 1 on ``clk``. The stage writes ``scan_chains.json`` beside the
+database, with each chain's length and inversion. Hold on the new scan paths
+is repaired with the rest after the clock tree.
+
 4 Checks
 ========
 
@@ -89,3 +111,87 @@ In shift mode, OpenSTA passes no clock edge through an ICG whose test enable
 is held at 1, although the gate is open. ``checks.tcl`` therefore holds only
 the flops' scan enables in that mode, so the registers behind the gates are
 checked as they run.
+
+5 Clock tree
+============
+
+The tree is built by ``cts.tcl`` on the stitched database. Its settings are
+given in the following table for the bank.
+
+==========================  ==================  ====================================
+Setting                     Bank                Purpose
+==========================  ==================  ====================================
+``CTS_BUFFERS``             BUFx4 to BUFx12f    SLVT tree buffers
+``CTS_SINK_BUFFER``         BUFx12f SLVT        leaf buffer
+``CTS_CLUSTER_SIZE``        16                  sinks a leaf
+``CTS_CLUSTER_DIAMETER``    40 um               leaf cluster size
+``CTS_GATE``                ICGx2 SLVT          every clock gate
+``CTS_WIRE_LAYER``          M5                  clock wire estimate
+``CTS_MIN_LAYER``           M4                  lowest clock routing layer
+``CTS_TRIM_PS``             8                   delay kept ahead of ungated flops
+``CTS_MACRO_REACH``         25 um               macro distance that gets a repeater
+``CTS_MAX_SLEW_PS``         60                  slew that sizes tree buffers up
+==========================  ==================  ====================================
+
+The steps are these:
+
+* The SRAM clock pins are taken off the clock net, so that the builder does
+  not give them a tree of their own, clocked ahead of the registers.
+* Every clock gate is swapped to ``CTS_GATE``, and the tree is built.
+* The builder delays the ungated registers by its estimate of the gated
+  branches, which runs long. Delay buffers are taken out of that chain, last
+  first, while the ungated registers' mean latency at SS stays more than
+  ``CTS_TRIM_PS`` after the gated registers' mean.
+* Each SRAM gets a copy of the nearest leaf buffer of the ungated registers,
+  fed from that leaf's input and placed beside it, so that the macro is
+  clocked with its neighbours and the leaf keeps its load. A macro further
+  than ``CTS_MACRO_REACH`` gets a repeater halfway.
+* The root buffers are moved to the clock pin.
+* A tree buffer is sized up (BUFx12f, BUFx16f, BUFx24) while one of its loads
+  sees more than ``CTS_MAX_SLEW_PS`` at SS, for up to three rounds.
+
+``clocks.tcl`` then reports, one corner a session, the registers' latencies
+as sign-off's port budgets count them (the midpoint of early and late
+arrival), the arrival at the clock pin's loads, the macros' latencies, and
+the slew at every pin of the tree. The bank's insertion delay is its mean
+register latency less the arrival at the clock pin, because the driving cell
+of the SDC stands in for the top's trunk.
+
+6 Repair and routing
+====================
+
+After the tree, every session sets ``::clock_tree_built`` before it reads the
+SDC, so that the port delays count from the registers' mean clock arrival.
+``repair.tcl`` repairs slew and capacitance, then setup with
+``REPAIR_SETUP_MARGIN`` and hold with ``REPAIR_HOLD_MARGIN``, in one session
+with both corners: setup binds at SS and hold at FF, and the fakeram views
+are read at both. Detailed placement follows.
+
+``groute.tcl`` routes signals on ``ROUTE_MIN_LAYER`` to ``ROUTE_MAX_LAYER``
+(M2 to M6 in the bank) and clocks from M4, with ``ROUTE_ADJUSTMENT`` of every
+layer's tracks held back. It runs without ``-allow_congestion``, so overflow
+that its extra iterations cannot remove stops the stage. Repair then runs
+again on the global route's parasitics, with incremental routes around each
+placement change. ``route.tcl`` runs the detailed router, then checks
+antennas. The kit's technology LEF gives no antenna rule, so the check finds
+nothing; a violation would be repaired with jumpers and routed again.
+``fill.tcl`` fills every gap in the rows with the fillers of all three
+flavours, because the placer matches each filler's implant to its
+neighbours.
+
+7 Final views
+=============
+
+``final.tcl`` writes ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (no
+fillers, taps or end caps), extracts ``6_final.spef`` with the kit's OpenRCX
+rules, and reads it for each corner before the SDC. The timing report
+(``reports/final_timing.txt``) is in functional mode, with the test pins held
+as sign-off holds them. ``clocks.tcl`` measures the routed tree from the
+SPEF. The GDS is streamed from the DEF by KLayout with the platform's layer
+map and technology file, the kit's cell layouts merged in; the fakeram
+macros have no layout and stay empty.
+
+``abstract.tcl`` writes the Liberty view at one corner a session from the
+final database and its SPEF, with the SDC read without its driving cell,
+because the timing model would count that cell into every arc. The ss
+session also writes the LEF abstract.

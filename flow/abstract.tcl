@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : Liberty view of a placed level at one corner, and its LEF
+# abstract.tcl : Liberty view of a level at one corner, and its LEF
 # ============================================================================
 
 # One corner a session: with several loaded, every view would get the slow
@@ -12,10 +12,16 @@ foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS)] {
 
 # The timing model would count a driving cell into every arc.
 set ::abstract_view 1
-read_sdc $::env(FLOW_SDC)
-source $::env(KIT_RC)
-set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+} else {
+    read_sdc $::env(FLOW_SDC)
+    source $::env(KIT_RC)
+    set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT)
 if {[info exists ::env(LEF)]} {

@@ -45,6 +45,11 @@ KIT_CELL_LEFS   := $(foreach vt,$(KIT_VT),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x
 KIT_SITE        := asap7sc7p5t
 KIT_TRACKS      := $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_RC          := $(KIT_DIR)/setRC.tcl
+KIT_RCX         := $(KIT_DIR)/rcx_patterns.rules
+KIT_GDS         := $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_STREAM      := $(FLOW_HOME)/util/def2stream.py
+KIT_LAYOUT_TECH_WRITER := $(FLOW_HOME)/util/generate_klayout_tech.py
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -57,6 +62,7 @@ KIT_TIE_HI      := TIEHIx1_ASAP7_75t_L H
 KIT_TIE_LO      := TIELOx1_ASAP7_75t_L L
 KIT_ICG         := ICGx1_ASAP7_75t_L
 KIT_TAP         := TAPCELL_ASAP7_75t_L
-KIT_FILL        := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# The filler placer needs the fillers of every flavour's implant
+KIT_FILL        := $(foreach vt,$(KIT_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 KIT_PORT_BUFFER := BUFx2_ASAP7_75t_R
 KIT_SEQ_LIB     := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

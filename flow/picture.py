@@ -35,7 +35,7 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         macros.append(inst.getBBox())
-    elif not master.isEndCap() and master.getType() != "CORE_WELLTAP":
+    elif not master.isEndCap() and master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
         box = inst.getBBox()
         rows, columns = pixels(box)
         density[rows, columns] += master.getWidth() * master.getHeight() / pixel_area / max(
@@ -50,6 +50,12 @@ for box in macros:
     image[rows, columns] = (170, 200, 240)
     image[rows.start, columns] = image[rows.stop - 1, columns] = (20, 40, 120)
     image[rows, columns.start] = image[rows, columns.stop - 1] = (20, 40, 120)
+
+# Clock buffers and clock gates orange
+for inst in block.getInsts():
+    if inst.getName().startswith(("clkbuf", "delaybuf")) or inst.getMaster().getName().startswith("ICG"):
+        rows, columns = pixels(inst.getBBox())
+        image[rows.start:rows.start + 2, columns.start:columns.start + 2] = (240, 130, 0)
 
 # Signal pins red, die frame black
 for bterm in block.getBTerms():

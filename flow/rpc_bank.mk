@@ -32,6 +32,7 @@ MACRO_CHECK         := fakeram7_256x32
 MACRO_TAG           := fakeram7_64x28
 MACRO_HALO          := 1.08
 MACRO_TAG_DEPTH     := 6.48
+MACRO_STACK_GAP     := 0.072
 MACRO_GRID_X        := 0.108
 MACRO_GRID_Y        := 2.16
 
@@ -66,6 +67,8 @@ PDN_M6_PITCH        := 5.4
 SCAN_ENABLE         := scan_en
 SCAN_STITCHED       := 0
 SCAN_CHAINS         := 2
+SCAN_DOMAINS        := clk:0,1
+SCAN_END_GUARD      := u_sync_
 LEVEL_TEST_PINS     := scan_en
 
 # ----------------------------------------------------------------------------
@@ -77,3 +80,42 @@ PLACE_PAD           := 1
 PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# SLVT buffers on M4 to M6, leaf clusters sized for 60 ps at the clock pins
+CTS_CLOCK_PORT      := clk
+CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER     := BUFx12f_ASAP7_75t_SL
+CTS_SINK_BUFFER     := BUFx12f_ASAP7_75t_SL
+CTS_UPSIZE          := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_GATE            := ICGx2_ASAP7_75t_SL
+CTS_MACRO_REACH     := 25
+CTS_TRIM_PS         := 8
+CTS_CLUSTER_SIZE    := 16
+CTS_CLUSTER_DIAMETER := 40
+CTS_MIN_LAYER       := M4
+CTS_WIRE_LAYER      := M5
+CTS_MAX_SLEW_PS     := 60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Repair aims past zero: extracted setup came out 5 ps worse than the
+# global route's estimate, and hold inside the bank reads a few ps worse in
+# flat timing than alone.
+REPAIR_SETUP_MARGIN := 15
+REPAIR_HOLD_MARGIN  := 15
+REPAIR_HOLD_BUFFERS := 30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+ROUTE_MIN_LAYER     := M2
+ROUTE_MAX_LAYER     := M6
+ROUTE_ADJUSTMENT    := 0.25
+ROUTE_ITERATIONS    := 64

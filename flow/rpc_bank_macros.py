@@ -64,15 +64,19 @@ print(f"logic channel width {channel:.3f} um")
 bottom = snap(core_y0, grid_y, up=True)
 x = core_x0
 place(data[0], snap(x, grid_x, up=True), bottom, "MY")
+# The stacked check macros stand apart by the next grid step: the lowest pin
+# of the upper one is 48 nm above its edge, and M4 wants 72 nm from the
+# lower one's blockage, which is wide metal.
+stacked = snap(bottom + check_height + float(os.environ["MACRO_STACK_GAP"]), grid_y, up=True)
 x += data_width + channel
-place(check[0], snap(x, grid_x), bottom + check_height, "R0")
+place(check[0], snap(x, grid_x), stacked, "R0")
 place(check[1], snap(x, grid_x), bottom, "MY")
 x += check_width + channel
 place(data[1], snap(x, grid_x), bottom, "R0")
 x += data_width
 place(data[2], snap(x, grid_x), bottom, "MY")
 x += data_width + channel
-place(check[2], snap(x, grid_x), bottom + check_height, "R0")
+place(check[2], snap(x, grid_x), stacked, "R0")
 place(check[3], snap(x, grid_x), bottom, "MY")
 x += check_width + channel
 place(data[3], snap(core_x1 - data_width, grid_x), bottom, "R0")

@@ -48,6 +48,29 @@ splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 opt_clean
 
+# A register that drives an output port can take the port's own name, and
+# OpenSTA then reads that port's node in a SPEF as the register's. Such
+# registers get _reg before their index.
+set ports {}
+foreach line [split [tee -q -s result.string select -list o:*] "\n"] {
+    if {[regexp {^[^/]+/(\S+)$} [string trim $line] -> name]} {
+        dict set ports $name 1
+    }
+}
+set renamed 0
+yosys cd $top
+foreach line [split [tee -q -s result.string select -list {t:$_*DFF*}] "\n"] {
+    if {![regexp {^[^/]+/(\S+?)(\[\d+\])?$} [string trim $line] -> base index]} {
+        continue
+    }
+    if {[dict exists $ports $base]} {
+        yosys rename "$base$index" "${base}_reg$index"
+        incr renamed
+    }
+}
+yosys cd ..
+puts "registers renamed from their ports: $renamed"
+
 # Flops
 set dont_use {}
 foreach pattern $::env(KIT_DONT_USE) {

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement targets of both levels
+# flow.mk : synthesis to GDS targets of both levels
 # ============================================================================
 
 SHELL           := /bin/bash
@@ -20,7 +20,8 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := synth floorplan macros pins power scan global place abstract checks report picture bumps
+STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route fill final gds \
+          abstract checks report picture bumps
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -77,7 +78,7 @@ $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
 FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS \
-                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_%,$(.VARIABLES))
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -188,6 +189,106 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
 	IN=$@ $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 
+# Scan chains, stitched by location on the placed level
+stitch: $(BUILD)/3_3_stitch.odb
+
+$(BUILD)/3_3_stitch.stamp: FORCE | $(BUILD)/3_2_place.odb
+	$(call stamp,$(BUILD)/3_2_place.odb flow/scan_stitch.py,SCAN_%)
+
+$(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
+	IN=$(BUILD)/3_2_place.odb OUT=$@ SCAN_RECORD=$(BUILD)/scan_chains.json \
+	    $(OPENROAD_PYTHON) -log $(LOG) flow/scan_stitch.py
+
+# Clock tree, with its insertion delay and slew at three corners
+cts: $(BUILD)/4_1_cts.odb
+
+$(BUILD)/4_1_cts.stamp: FORCE | $(BUILD)/3_3_stitch.odb
+	$(call stamp,$(BUILD)/3_3_stitch.odb flow/open.tcl flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% LEVEL_%)
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
+	IN=$(BUILD)/3_3_stitch.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/cts.tcl
+	for corner in ss tt ff; do \
+	    IN=$@ CORNER=$$corner OUT=$(BUILD)/reports/cts_clocks_$$corner.txt \
+	        $(OPENROAD) -log $(BUILD)/logs/cts_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/reports/cts_clocks_ss.txt
+
+# Timing repair on the built tree
+repair: $(BUILD)/4_2_repair.odb
+
+$(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl flow/repair.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
+
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
+	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/repair.tcl
+
+# Global route; overflow fails it
+groute: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.stamp: FORCE | $(BUILD)/4_2_repair.odb
+	$(call stamp,$(BUILD)/4_2_repair.odb flow/open.tcl flow/groute.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% LEVEL_%)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
+	IN=$(BUILD)/4_2_repair.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/groute.tcl
+
+# Detailed route and antennas
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_2_route.stamp: FORCE | $(BUILD)/5_1_grt.odb
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/open.tcl flow/route.tcl $(FLOW_SDC),KIT_% CTS_% ROUTE_% LEVEL_%)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	IN=$(BUILD)/5_1_grt.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/route.tcl
+
+# Filler cells
+fill: $(BUILD)/5_3_fill.odb
+
+$(BUILD)/5_3_fill.stamp: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb flow/fill.tcl,KIT_%)
+
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.stamp
+	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/fill.tcl
+
+# Final database, DEF, netlist, parasitics, timing and clocks
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.stamp: FORCE | $(BUILD)/5_3_fill.odb
+	$(call stamp,$(BUILD)/5_3_fill.odb flow/open.tcl flow/final.tcl flow/clocks.tcl $(FLOW_SDC),KIT_% CTS_% LEVEL_%)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	IN=$(BUILD)/5_3_fill.odb $(OPENROAD) -log $(LOG) flow/final.tcl
+	for corner in ss tt ff; do \
+	    IN=$@ SPEF=$(BUILD)/6_final.spef CORNER=$$corner OUT=$(BUILD)/reports/final_clocks_$$corner.txt \
+	        $(OPENROAD) -log $(BUILD)/logs/final_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/reports/final_clocks_ss.txt
+
+# GDS: the DEF streamed by KLayout with the platform's layer map, and the
+# kit's cells merged in. The fakeram macros have no layout.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/klayout.lyt: $(KIT_LAYOUT_TECH)
+	python3 $(KIT_LAYOUT_TECH_WRITER) --template $< --output $@ --reference-dir $(BUILD) \
+	    --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(LEVEL_LEFS)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SYNTH_TOP) -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map="" -r $(KIT_STREAM) 2>&1 | tee $(BUILD)/logs/6_gds.log
+	@if grep -q '^\[ERROR\]' $(BUILD)/logs/6_gds.log; then rm -f $@; exit 1; fi
+
+# Insertion delay and slew of any stage's tree, e.g. make LEVEL=rpc_bank -f mk/flow.mk clocks-4_2_repair
+clocks-%: $(BUILD)/%.odb
+	for corner in ss tt ff; do \
+	    IN=$< CORNER=$$corner OUT=$(BUILD)/reports/$*_clocks_$$corner.txt \
+	        $(OPENROAD) -log $(BUILD)/logs/$*_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/reports/$*_clocks_ss.txt
+
+# A small picture of any stage's database, e.g. make LEVEL=rpc_bank -f mk/flow.mk picture-6_final
+picture-%: $(BUILD)/%.odb
+	IN=$< OUT=$(BUILD)/reports/$*.png PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD_PYTHON) flow/picture.py
+
 # Bump feed points for the sign-off configuration's [power] table
 bumps: $(BUILD)/2_4_power.odb
 	@IN=$< RAILS="$(PDN_RAILS)" $(OPENROAD_PYTHON) flow/bumps.py 2> /dev/null | grep -v -E '^\[|^OpenROAD|^Features|license|memory leak'
@@ -225,17 +326,18 @@ $(BUILD)/checks.ok: $(BUILD)/checks.stamp
 	    $(OPENROAD_PYTHON) -log $(BUILD)/logs/facts.log flow/facts.py
 	touch $@
 
-# Abstract views of a placed level, one corner a session
+# Abstract views of the final level, one corner a session
 abstract: $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL)_ff.lib $(BUILD)/abstract/$(LEVEL)_tt.lib
 
-$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
+$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/6_final.stamp | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	IN=$(BUILD)/3_2_place.odb CORNER=ss OUT=$@ LEF=$(BUILD)/abstract/$(LEVEL).lef \
+	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=ss OUT=$@ LEF=$(BUILD)/abstract/$(LEVEL).lef \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_ss.log flow/abstract.tcl
 
-$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/3_2_place.stamp | $(BUILD)/3_2_place.odb
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/6_final.stamp | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
-	IN=$(BUILD)/3_2_place.odb CORNER=$* OUT=$@ $(OPENROAD) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl
+	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$* OUT=$@ \
+	    $(OPENROAD) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl
 
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/$(LEVEL)_ss.lib
 

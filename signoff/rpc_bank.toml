@@ -5,10 +5,14 @@
 include = "signoff/rpc_bank.limits.toml"
 design = "designs/rpc_bank.json"
 
+# The flow's build folder; another one for a kept copy of a run
+[vars]
+build = "build/rpc_bank"
+
 [files]
-synth = "build/rpc_bank/1_synth.v"
-odb   = "build/rpc_bank/6_final.odb"
-gds   = "build/rpc_bank/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -87,6 +91,20 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["miss_stage", "wb_stage"]
+reason = "with one staging line (STAGING_LINES = 1) the staging line index is always 0; the ports keep the two bits of the AXI ID's staging field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_last", "fill_stage[1]"]
+reason = "the bank counts each line's fill beats itself, and one staging line reads only the low bit of the index"
 
 # ----------------------------------------------------------------------------
 # Scan
