@@ -6,6 +6,9 @@
 # corner's clock-to-output and hide hold misses at the top.
 read_db $::env(IN)
 set corner $::env(CORNER)
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
 foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS)] {
     read_liberty $lib
 }

@@ -192,8 +192,11 @@ $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 # Scan chains, stitched by location on the placed level
 stitch: $(BUILD)/3_3_stitch.odb
 
+# A level that places hardened blocks reads their chain records too
+STITCH_RECORDS  := $(foreach record,$(SCAN_THROUGH),$(lastword $(subst =, ,$(record))))
+
 $(BUILD)/3_3_stitch.stamp: FORCE | $(BUILD)/3_2_place.odb
-	$(call stamp,$(BUILD)/3_2_place.odb flow/scan_stitch.py,SCAN_%)
+	$(call stamp,$(BUILD)/3_2_place.odb flow/scan_stitch.py $(STITCH_RECORDS),SCAN_%)
 
 $(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
 	IN=$(BUILD)/3_2_place.odb OUT=$@ SCAN_RECORD=$(BUILD)/scan_chains.json \
