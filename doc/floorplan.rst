@@ -230,19 +230,19 @@ registers. The steps and settings are described in the flow document.
 
 The bank's insertion delay is counted from the arrival at the loads of its
 clock pin, because the driving cell of the SDC stands in for the top's trunk.
-The trial tree on the placed bank is compared with the budget in the
-following table (run bank-5 and the current RTL, placement estimate).
+The routed tree, with extracted parasitics, is compared with the budget in
+the following table (run bank-7).
 
 ==========================  ==========  ==========  ==========
 Figure                      SS          TT          FF
 ==========================  ==========  ==========  ==========
-Mean register latency       184.0 ps    143.3 ps    122.3 ps
-Latest register             218.2 ps    168.3 ps    142.1 ps
-Register skew               53.2 ps     39.6 ps     33.1 ps
-Macro clock pins            186 to 234  144 to 187  122 to 164
+Mean register latency       172.5 ps    134.9 ps    115.6 ps
+Latest register             202.9 ps    157.1 ps    133.5 ps
+Register skew               51.8 ps     39.6 ps     33.4 ps
+Macro clock pins            179 to 212  138 to 169  118 to 149
 Budget of the plan          190 ps
 ==========================  ==========  ==========  ==========
 
-The mean meets the 190 ps budget at SS. The latest register is 28 ps past it,
-so the top's balance must carry the bank's own skew of 53 ps. No register or
+The mean meets the 190 ps budget at SS. The latest register is 13 ps past it,
+so the top's balance must carry the bank's own skew of 52 ps. No register or
 macro clock pin is over 60 ps of slew at any corner.

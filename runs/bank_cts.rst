@@ -76,33 +76,33 @@ of skew, so it was not kept. Larger leaf clusters (24 and 30 sinks) and
 =========
 
 The figures at SS are given in the following table. The last column is the
-same tree on the bank RTL with injection kinds 4 to 7 (21,727 cells), as the
-flow now builds it.
+same tree on the bank RTL with injection kinds 4 to 7 (21,702 cells, 112
+clock gates), as the flow builds it for run bank-7.
 
 ==============================  ===========  ===========  ===========
 Item                            bank-4       bank-5       current RTL
 ==============================  ===========  ===========  ===========
 Registers                       4,451        4,451        4,491
-Arrival at the clock pin        about 45 ps  15.9 ps      15.9 ps
-Mean latency from the pin       about 198    185.5 ps     184.0 ps
-Latest register from the pin    about 253    218.5 ps     218.2 ps
-Register skew                   83.7 ps      61.2 ps      53.2 ps
-Macro clock pins                276 to 330   211 to 246   202 to 250
+Arrival at the clock pin        about 45 ps  15.9 ps      16.3 ps
+Mean latency from the pin       about 198    185.5 ps     175.5 ps
+Latest register from the pin    about 253    218.5 ps     205.7 ps
+Register skew                   83.7 ps      61.2 ps      49.9 ps
+Macro clock pins from the pin   about 231    195 to 230   182 to 214
+                                to 285
 Worst register clock pin slew   153.7 ps     under 60     under 60
 Clock pins over 60 ps           130          0            0
 ==============================  ===========  ===========  ===========
 
-At TT the current tree reaches the registers at 143 ps on the mean from the
-pin with 40 ps of skew, and at FF at 122 ps with 33 ps. No clock pin of a
-register or macro is over 60 ps at any of the three corners. At SS four
-buffer inputs of the tree are up to 61.4 ps, on long wires of the upper
-levels.
+At TT the last tree reaches the registers at 137 ps on the mean from the pin
+with 38 ps of skew, and at FF at 117 ps with 31 ps. No clock pin of a
+register or macro, and no input of a tree buffer, is over 60 ps at any of
+the three corners.
 
-The mean insertion delay inside the bank, 184 ps at SS, is within the 190 ps
-budget. The latest register is 28 ps past it, so the skew across top and
-banks must carry the bank's own 53 ps. The macros are clocked up to 50 ps
-after the registers' mean, which gives their read paths that much less and
-their address and data inputs that much more.
+The mean insertion delay inside the bank, 175.5 ps at SS, is within the
+190 ps budget. The latest register is 16 ps past it, so the skew across top
+and banks must carry the bank's own 50 ps. The macros are clocked up to
+38 ps after the registers' mean, which gives their read paths that much
+less and their address and data inputs that much more.
 
 The tree of the current RTL is shown below: macros in blue, clock buffers and
 clock gates in orange.

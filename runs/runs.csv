@@ -5,3 +5,7 @@ bank-3,rpc_bank,detailed placement,23360,57,-11.4,-251.6,not timed,not routed,no
 top-1,rpc_top,repair (detailed placement failed),not measured,not measured,-437.7,-78007.5,not timed,not routed,not routed,not measured,top_place.rst
 top-2,rpc_top,detailed placement,29794,74,-397.9,-52237.4,not timed,not routed,not routed,165144,top_place.rst
 top-3,rpc_top,detailed placement,29909,74,-388.4,-28034.4,not timed,not routed,not routed,165135,top_place.rst
+bank-4,rpc_bank,clock tree (trial),not measured,not measured,not timed,not timed,not timed,not routed,not routed,not measured,bank_cts.rst
+bank-5,rpc_bank,clock tree (trial),24156,58,not timed,not timed,not timed,not routed,not routed,11253,bank_cts.rst
+bank-6,rpc_bank,GDS (router left 2 markers),28451,59,-5.3,-32.4,0.8,0,2,11593,bank_route.rst
+bank-7,rpc_bank,GDS,28997,59,-39.5,-577.7,8.4,0,0,11568,bank_route.rst
