@@ -397,6 +397,8 @@ module rpc_tb_test_queues;
   endclass
 
   bit plru_started[8];
+  bit plru_hold;
+  int plru_inflight;
   int plru_finished;
   int plru_misses;
   int plru_dirty;
@@ -445,11 +447,15 @@ module rpc_tb_test_queues;
       fail($sformatf("access of %h wrote back %h, and the pseudo-LRU model expects no write-back", {step.line, 6'h0}, {taken[0], 6'h0}));
   endfunction
 
-  task automatic plru_one(set_model model, line_t line, bit write);
+  task automatic plru_one(set_model model, line_t line, bit write, bit holder = 0);
     plru_step step;
+    while (plru_hold && !holder)
+      @(core_tick);
+    plru_inflight++;
     step = plru_predict(model, line, write);
     step.r = send(urange(0, 3), write, line_addr(line, urange(0, 3)), rand128());
     wait_req(step.r);
+    plru_inflight--;
     plru_check(step);
   endtask
 
@@ -460,6 +466,9 @@ module rpc_tb_test_queues;
     plru_step first;
     plru_step second;
     int       port;
+    while (plru_hold)
+      @(core_tick);
+    plru_inflight++;
     port = urange(0, 3);
     first = plru_predict(first_model, first_line, first_write);
     second = plru_predict(second_model, second_line, second_write);
@@ -469,12 +478,86 @@ module rpc_tb_test_queues;
     second.r = send((port + 1) % 4, second_write, line_addr(second_line, urange(0, 3)), rand128());
     wait_req(first.r);
     wait_req(second.r);
+    plru_inflight--;
     plru_check(first);
     plru_check(second);
   endtask
 
-  // Sets s and s - 32 of a bank: four lines fill each, then six lines share
-  // each set, one access at a time or in pairs.
+  // Four accesses to one bank accepted at one edge, on ports first to first + 3;
+  // bit 1 of writes makes the first two writes, bit 0 the last two.
+  task automatic plru_burst(set_model models[4], line_t lines[4], bit [1:0] writes, int first, output int granted_first);
+    plru_step steps[4];
+    longint   start;
+    longint   earliest;
+    bit       write;
+    start = cycle + 2;
+    for (int i = 0; i < 4; i++) begin
+      write = i < 2 ? writes[1] : writes[0];
+      steps[i] = plru_predict(models[i], lines[i], write);
+      steps[i].r = send((first + i) % 4, write, line_addr(lines[i], urange(0, 3)), rand128(), start);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_req(steps[i].r);
+      plru_check(steps[i]);
+    end
+    granted_first = first;
+    earliest = steps[0].r.answer_edge;
+    for (int i = 1; i < 4; i++)
+      if (steps[i].r.answer_edge < earliest) begin
+        earliest = steps[i].r.answer_edge;
+        granted_first = (first + i) % 4;
+      end
+    wait_cycles(4);
+  endtask
+
+  // Write hits to two clean lines of one set and read hits to the other, while
+  // no other access is open. Four requests accepted at one edge are granted from
+  // the bank's round-robin pointer on, which four reads of one line show and
+  // which is back in place after four grants. The two writes are granted first,
+  // so the first one's mark copy meets the first read's table update and must
+  // keep the second write's mark. That line is then made the victim of a miss,
+  // which must write it back. The model cannot know the order of the writes, so
+  // the tree is set again first by touching every way. The reads of each burst
+  // are of one line, so their order leaves nothing open.
+  task automatic plru_mark_pair(set_model model, line_t lines[6], set_model other);
+    set_model models[4];
+    line_t    burst[4];
+    int       order[4];
+    int       pointer;
+    int       way;
+    int       unused;
+    models = '{model, model, model, model};
+    burst = '{lines[2], lines[2], lines[2], lines[2]};
+    plru_burst(models, burst, 2'b00, 0, pointer);
+    models = '{model, model, other, other};
+    burst = '{lines[0], lines[1], other.lines[0], other.lines[0]};
+    plru_burst(models, burst, 2'b10, pointer, unused);
+
+    // touch the second write's way, then its sibling, then the other half
+    way = model.find(lines[1]);
+    order = '{way, way ^ 1, way ^ 2, way ^ 3};
+    foreach (order[i])
+      plru_one(model, model.lines[order[i]], 0, 1);
+    if (model.victim() != way)
+      fail("pseudo-LRU model: the touches did not make the written line the victim");
+    plru_one(model, lines[4], 0, 1);
+  endtask
+
+  task automatic plru_marks(set_model upper, line_t upper_lines[6], set_model lower, line_t lower_lines[6]);
+    while (plru_hold)
+      @(core_tick);
+    plru_hold = 1;
+    while (plru_inflight != 0)
+      @(core_tick);
+    wait_cycles(4);
+    plru_mark_pair(upper, upper_lines, lower);
+    plru_mark_pair(lower, lower_lines, upper);
+    plru_hold = 0;
+  endtask
+
+  // Sets s and s - 32 of a bank: four lines fill each, two are written and a
+  // fifth evicts one of them, then six lines share each set, one access at a
+  // time or in pairs.
   task automatic plru_pair(int bank, int set, bit first);
     set_model upper;
     set_model lower;
@@ -494,15 +577,16 @@ module rpc_tb_test_queues;
       plru_started[bank] = 1;
     end
     else begin
-      plru_one(upper, upper_lines[0], chance(40));
-      plru_one(upper, upper_lines[1], chance(40));
+      plru_one(upper, upper_lines[0], 0);
+      plru_one(upper, upper_lines[1], 0);
     end
     for (int i = 2; i < 4; i++)
-      plru_one(upper, upper_lines[i], chance(40));
+      plru_one(upper, upper_lines[i], 0);
     for (int i = 0; i < 4; i++)
-      plru_one(lower, lower_lines[i], chance(40));
+      plru_one(lower, lower_lines[i], 0);
+    plru_marks(upper, upper_lines, lower, lower_lines);
 
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 6; k++) begin
       if (chance(50))
         plru_two(upper, upper_lines[urange(0, 5)], chance(50), lower, lower_lines[urange(0, 5)], chance(50));
       else if (chance(50))
@@ -523,6 +607,8 @@ module rpc_tb_test_queues;
 
   task automatic plru_all();
     plru_finished = 0;
+    plru_hold = 0;
+    plru_inflight = 0;
     plru_misses = 0;
     plru_dirty = 0;
     for (int b = 0; b < 8; b++)
@@ -544,7 +630,7 @@ module rpc_tb_test_queues;
   endtask
 
   task automatic run_hints();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     startup();
     for (int keep = 0; keep < 4; keep++)
       forced_victim(keep, keep);
