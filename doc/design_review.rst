@@ -199,9 +199,10 @@ P4    major     The held-request queue depth had    D = T + P + 2, 8 entries at 
                                                     5).
 P5    minor     Error injection reached only word   ``INJECT`` kinds 4 to 7 and a bit   bank unit ``inject`` with the new kinds,
                 0 of a beat, so the decoders of     position (Ancud-RPC Interface,      ring unit test of kind 5 with a bit:
-                words 1 to 3 and most syndromes     section 7.3).                       pass. No top-level run uses kinds 4 to 7
-                could not be tested from the                                            yet.
-                ports.
+                words 1 to 3 and most syndromes     section 7.3).                       pass. ``+test=errors`` inverts every
+                could not be tested from the                                            data bit, check bit and parity bit of
+                ports.                                                                  every word of every bank, with exact
+                                                                                        ``CORR_COUNT``: pass.
 ====  ========  ==================================  ==================================  ==========================================
 
 4 Earlier failures

@@ -124,6 +124,14 @@ also the corrected data of a beat with a single-bit error. A poisoned or
 double value must arrive with ``m_axi_wuser`` high, and the L2 then holds it
 as poisoned with whatever data was sent.
 
+Only dirty lines are written back, and a write takes effect in one copy of a
+line only, so every write-back of a line needs a write of its own. The model
+counts, for each line, the writes accepted outside a set in error and the AW
+handshakes, and the second count may never pass the first. Both counts start
+again at every ``rst_n`` and at every ``pwr_off_ack``, after which no line is
+dirty. A BIST run leaves each line of its bank one write-back more than it has
+written back, for the flush, and no more.
+
 3.3 Flush check
 ---------------
 
@@ -161,6 +169,9 @@ Section    Check
 4          ``hint_ready`` low only after 16 hints since the reset
 2.4        AXI valid and payload held until the handshake
 2.4, 5     AW and AR addresses line-aligned, IDs carry the bank
+3.3, 5     an AR only for a line with an accepted request still open
+5          a write-back only for a line written since it was last clean
+           (section 3.2)
 5          an AR not before the B of a write-back of its line, W beats in the
            order of their AWs with ``WLAST`` on the fourth beat
 5          ``m_axi_rready`` and ``m_axi_bready`` high from the third edge
@@ -232,19 +243,24 @@ Run                         Drives and checks
                             even seeds give the L2 1 to 6 cycles of read
                             latency and 35% ready stalls, odd seeds the
                             default
-``+test=order``             the cases of Ancud-RPC Interface, section 3.4
+``+test=order``             the cases of Ancud-RPC Interface, section 3.4, and a
+                            re-miss behind a slow B in every bank
 ``+test=errors``            ``INJECT`` kinds 0 to 3, ``CORR_COUNT``,
                             ``ERR_STATUS``, ``ERR_ADDR_*``, ``TAG_ERR``, poison
-                            and AXI errors, a power cycle with bad beats
+                            and AXI errors, a power cycle with bad beats, then
+                            kinds 4 to 7 on every word of every bank
+                            (section 7.3)
 ``+test=power``             power-down in mid traffic with misses open, the off
                             state, ``pwr_bank_good`` low, both orders of the
                             power-up inputs, ``STATUS`` states, an idle cycle
-``+test=bist``              BIST of bank 2 under traffic, then of every other
-                            bank, through ``BIST_CTRL`` and ``BIST_RESULT``
+``+test=bist``              BIST of bank 2 under traffic, a second run of bank
+                            2, then every other bank, through ``BIST_CTRL`` and
+                            ``BIST_RESULT`` (section 7.6)
 ``+test=reset_core``        ``rst_n`` in mid traffic, with writes and reads open
                             on the L2, at 8 cycles and longer; ``rst_n`` in each
                             cycle of ``INJECT``, ``STATUS`` and ``BIST_CTRL``
-                            transfers
+                            transfers, in each cycle of a miss and in each
+                            state of a BIST run (section 7.5)
 ``+test=reset_ring``        ``ring_rst_n`` in mid traffic at 4 ring cycles, a
                             write in the first ring cycle after it, full-rate
                             hits across it, and in each half ring cycle of
@@ -254,11 +270,15 @@ Run                         Drives and checks
                             three ways of overlap, and across a ``BIST_CTRL``
                             transfer
 ``+test=queues``            held-request queue stop, a slot starved by port
-                            traffic, a full hint queue, 32 dirty marks at once,
-                            misses with dirty victims in every staging line
+                            traffic, a full hint queue, 16 to 32 dirty marks at
+                            once in every bank, misses with dirty victims in
+                            every staging line, full contention and a starved
+                            miss in every bank (section 7.4)
 ``+test=hints``             victim choice with hints, all ways hinted, a hint for
                             a line not resident, a write hit just before its
-                            eviction, two misses for one way
+                            eviction, two misses for one way, then after a power
+                            cycle the pseudo-LRU order in every set of every
+                            bank (section 7.2)
 ==========================  =====================================================
 
 In every run the ports keep their requests up through resets and power
@@ -296,6 +316,140 @@ hint against victim choice             a hint and a miss in one cycle; the victi
 It also holds a read of ``tr0`` for lack of a miss entry behind six slow
 misses, then writes the line from ``tr0``, and checks that the read is answered
 first with the old data.
+
+Last, every bank takes a miss into a set of four dirty lines whose B responses
+the L2 holds for 150 cycles. As soon as the victim's AW is seen, a read and a
+write of the victim follow on two other ports. The read must be answered with
+the written-back data, no sooner than 150 cycles after that AW, and the AR
+check of section 4 fails any read of the line before its B.
+
+7.2 Victim order
+----------------
+
+After a power cycle, so that every set starts from the walk, the hints run
+predicts every victim in all 512 sets with a model of the pseudo-LRU tree of
+Ancud-RPC Bank, section 4.1, and of the victim rule of Ancud-RPC Interface,
+section 4, which takes a free way first. No line of these sets is hinted. The
+model keeps the line, valid and dirty state of each way, and takes each access
+in the order of its own set, since every access in a set waits for the one
+before it. After each response the bench checks the prediction at the L2, as
+given in the following table.
+
+==========================  =====================================================
+Prediction                  Seen on the L2 since the access was sent
+==========================  =====================================================
+hit                         no AR of the line, no AW of a line of its set
+miss, free or clean victim  one AR of the line, no AW of a line of its set
+miss, dirty victim          one AR of the line, and one AW of its set, for the
+                            victim
+==========================  =====================================================
+
+A clean victim shows later, when its line is accessed again and misses. Sets s
+and s - 32 of a bank form a pair, and four pairs of each bank run at once from
+random ports. Each set is filled with four lines by reads. The first two
+accesses after the walk in every bank are misses to set 63, one edge apart,
+which take ways 0 and 2 in either order of their replays.
+
+Each pair then checks that a dirty mark survives a mark copy of its set. All
+other accesses wait meanwhile, so the bank's round-robin pointer moves only
+with this pair's grants. Four reads of one line accepted at one edge show the
+pointer by the order of their responses, and the pointer is back in place after
+the four grants. Four requests accepted at the next such edge are then granted
+in a known order: write hits to two clean lines of one set, then two reads of
+one line of the other set. The first write's mark copy meets the first read's
+table update, and the second write's mark must survive it. The ways of the set
+are touched again so that the second written line is the pseudo-LRU victim,
+and a miss in the set must write it back. Each set of the pair takes the
+writes once.
+
+Last, the sets of each pair share six lines in six random steps. Half of them
+send one access to each set on two ports, the second accepted at least one edge
+after the first, so that its table update falls between the first one's and
+the first one's mark copy or invalidation. About 3,300 misses and 750 dirty
+victims are checked.
+
+7.3 Error injection
+-------------------
+
+The errors run ends by reaching every decoder of every bank with ``INJECT``
+kinds 4 to 7 of Ancud-RPC Interface, section 7.3. One line of each bank is made
+resident. Each injection arms the bank, writes one beat of the line and reads
+it back, and ``INJECT`` must then read with ``arm`` clear and the kind, bank
+and bit as written. The injections of each bank are given in the following
+table.
+
+==========  ==========================  =============================================
+Kind        Bit positions               Expected read
+==========  ==========================  =============================================
+4           0 to 31                     the written data, ``rsp_err`` low, 4 counts
+7           j + 6 (bank mod 5), j from  the written data, ``rsp_err`` low, 4 counts
+            0 to 5
+6           the bank number             the written data, ``rsp_err`` low, 4 counts
+5           4 x bank to 4 x bank + 3    bits b and (b+1) mod 32 of every word
+                                        inverted, ``rsp_err`` high
+==========  ==========================  =============================================
+
+Every data position, every check bit c\ :sub:`0` to c\ :sub:`5` and the parity
+bit of every word of every bank is thus inverted once, and each pair of
+neighbouring bits once over the eight banks. ``CORR_COUNT`` is cleared at the
+start and must then read exactly 4 for each corrected read, after the single
+errors of each bank and again after its double errors. The double errors must
+set ``ERR_STATUS`` bit 0 alone and record the address of the last one. Three
+of the four beats are then written again, which must leave good beats, and the
+fourth reaches the L2 at the closing flush with ``m_axi_wuser`` set.
+
+7.4 Contention and starvation
+-----------------------------
+
+In each bank in turn, the four ports read and write one resident full set in
+every cycle for 24 rounds, port p on beat p alone. Every request must be a
+certain hit answered by the eighth edge, so no port waits for more than three
+grants.
+
+Then in each bank the four ports read a resident full set for 100 rounds, and
+port 0's eleventh request is a read of a line in a free set, which the L2
+answers 20 cycles after its AR. Ancud-RPC Interface, section 3.2, lowers every
+``req_ready`` once a slot request has waited 16 cycles. The slot follows within
+one more cycle for the stop to reach ``req_ready`` and four for the requests
+already held in the port registers, so each slot takes at most about 24
+cycles. A miss to a free way takes five slots, four fill beats and its replay
+(Ancud-RPC Specification, section 4.3), so it must be answered within
+
+    20 + 5 x 24 + 50 = 190 cycles
+
+of its acceptance, where 50 cycles cover the stages, the AXI handshakes and
+the L2's random stalls. The worst seen is 138 cycles. The bench also checks
+that the four ports keep the bank busy for at least 190 cycles after the miss
+is accepted, so a stop that never comes fails the bound.
+
+7.5 Resets in a miss and in BIST
+--------------------------------
+
+The core reset run lands ``rst_n`` in each step of a miss. A write miss into a
+set of four dirty lines, with a read of the same line held behind it, is reset
+0 to 63 cycles after its acceptance, in bank k mod 8 for offset k. Reads take
+10 cycles in the L2 and B responses 8, so the resets fall in the invalidation,
+the eviction reads, the write-back, the wait for B, the read, the fill, the
+replay and the held request's replay. After each reset the four lines and the
+missing line are read again from the L2.
+
+``rst_n`` also lands in BIST runs of banks with four dirty lines, while a read
+of another bank waits 150 cycles in the L2: in the drain, in the flush, at the
+start of the march, 2,500 and 4,900 cycles into it, and in the walk that ends
+it, each state found by polling ``STATUS``. After each, ``BIST_RESULT`` must
+read not busy and ``BIST_CTRL`` start clear, and the lines are read again from
+the L2. A full run of one of those banks must then pass.
+
+7.6 BIST results
+----------------
+
+Each BIST run of the bist run polls ``BIST_CTRL`` until start reads clear and
+then polls ``BIST_RESULT`` of the bank. Ancud-RPC Bank, section 10, gives the
+march 5,120 cycles. The bench sees the start taken up to a few ring cycles
+late, so done must not read set sooner than 4,920 cycles after that. Bank 2 is
+tested twice in a row, so the second run must clear the done bit and failing
+macros of the first. Every run must end done, not busy and with no failing
+macro.
 
 8 Review findings
 =================
@@ -421,11 +575,11 @@ walk after BIST             of the bank under test alone, as Ancud-RPC
 ``STATUS`` cache ready bit  set exactly in power state 3 (ready)
 command caught by a reset   either taken once or dropped, and its bit reads
                             clear afterwards
-``INJECT`` kinds 1 and 2    used only on write hits, with no other write to
-                            that bank in flight
+``INJECT`` kinds 1, 2 and   used only on write hits, with no other write to
+4 to 7                      that bank in flight, armed 8 ``ring_clk`` cycles
+                            before the write
 ==========================  ==================================================
 
 Power-down with ``pwr_off_req`` falling before ``pwr_off_ack``, a power-down
-requested during the power-up walk, a second ``BIST_CTRL`` start during a run
-and ``INJECT`` kinds 4 to 7 are not exercised, because the interface gives no
-outcome for them.
+requested during the power-up walk and a second ``BIST_CTRL`` start during a
+run are not exercised, because the interface gives no outcome for them.
