@@ -9,3 +9,4 @@ bank-4,rpc_bank,clock tree (trial),not measured,not measured,not timed,not timed
 bank-5,rpc_bank,clock tree (trial),24156,58,not timed,not timed,not timed,not routed,not routed,11253,bank_cts.rst
 bank-6,rpc_bank,GDS (router left 2 markers),28451,59,-5.3,-32.4,0.8,0,2,11593,bank_route.rst
 bank-7,rpc_bank,GDS,28997,59,-39.5,-577.7,8.4,0,0,11568,bank_route.rst
+top-4,rpc_top,detailed placement and scan stitching,28973,74,-213.9,-6965.6,not timed,not routed,not routed,166120,top_place_4.rst
