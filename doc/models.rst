@@ -66,7 +66,9 @@ a time, AW first and then the W beats in order. The read of the missing line
 is issued after the last W beat, and never while a write-back of the same
 line is open. The fill's beats are stored as they arrive, a write miss merges its
 beat into them, and the last beat installs the line and answers the
-request. A staging line is freed when its fill is done and its B response
+request. The RTL writes that beat at the miss's replay instead, as a write hit
+to the filled line (Ancud-RPC Bank, section 5.2), which the ports cannot tell
+from the merge. A staging line is freed when its fill is done and its B response
 has arrived.
 
 Each AXI channel holds one message. The L2 takes AR and AW at any time,
@@ -248,8 +250,7 @@ because it only removes acceptances. The other banks are left out, so the
 replay's port is never busy elsewhere. The replay candidate is chosen in a
 fixed order, miss entries first and then held entries by age, instead of
 round-robin. The operation candidate is left empty for one cycle after every
-grant, as the RTL does, while Ancud-RPC Bank, section 7.2 leaves out only the
-owner of the granted operation, which was not checked. With one staging line held until its B response, the read of a
+grant, as Ancud-RPC Bank, section 7.2 states. With one staging line held until its B response, the read of a
 line can never pass its write-back, so that rule is checked in the message
 model only. The L2's copy of a written-back line is kept with the staging
 line's write-back record, so the reuse of a staging line before its B
@@ -402,8 +403,8 @@ D1    A staging line whose write-back waits for its B response    M2       Speci
 D2    A line's write-back is open from the invalidation of its    M1, M3   Specification 5, Bank 5.5
       dirty victim until its B response, and a read of the line
       is not issued while it is open.
-D3    A write miss merges its beat as the fill beat of the same   M4       Bank 5.2
-      number arrives, after the victim's beats have left the
+D3    A write miss merges its beat as the fill beat of the same   M4       Bank 5.2 (the RTL
+      number arrives, after the victim's beats have left the               writes it at the replay)
       staging line.
 D4    The poison flag leaves with every W beat and is stored      M5, M6   Interface 5
       with every R beat.
@@ -414,8 +415,8 @@ D6    A write hit to a victim that is not yet invalidated sets    P2, P3   Speci
       TD of the invalidating slot.
 D7    A miss entry reserves its way from allocation until its     P4       Bank 4.2
       line's held requests have been replayed.
-D8    The replay candidate loaded at the edge at which a replay   P5, P6   Bank 7.2 for operations,
-      starts is empty, and so is the operation candidate loaded            not yet for replays
+D8    The replay candidate loaded at the edge at which a replay   P5, P6   Bank 6 for replays, 7.2
+      starts is empty, and so is the operation candidate loaded            for operations
       at the edge of a grant.
 D9    A line with a miss entry or a held request is pending, and  P7       Specification 4.4
       a new request to it is held.

@@ -496,12 +496,15 @@ Code  State        Clamp  Clocks  Bank reset  pwr_off_ack   Ports  Hint dispatch
 ====  ===========  =====  ======  ==========  ============  =====  =============
 0     off          set    off     asserted    high          low    discard
 1     bank reset   set    on      see below   low           low    discard
-2     walk         free   on      released    low           low    wait
+2     walk         free   on      released    low           low    see below
 3     ready        free   on      released    low           open   dispatch
 4     drain        free   on      released    low           low    wait
 5     flush        free   on      released    low           low    wait
 6     BIST         free   on      released    low           low    wait
 ====  ===========  =====  ======  ==========  ============  =====  =============
+
+Hints are discarded in the walk after power-up and wait in the walk that ends
+a BIST run (section 9).
 
 The clamp, clock enable, bank reset and the ``ctl_walk``, ``ctl_flush`` and
 ``ctl_bist`` pulses are registers. ``pwr_off_ack`` is a register that rises one
