@@ -34,7 +34,20 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 
 # Generic synthesis
-synth -top $top -flatten -noabc -run :fine
+# With SYNTH_KEEP_STATE set, arrays become flops one word at a time before
+# the memory passes can widen their words, and no state machine is recoded.
+# Every register then keeps the name and encoding that it has in the RTL,
+# which the equivalence check with the RTL pairs registers by.
+set fsm_args {}
+if {[info exists ::env(SYNTH_KEEP_STATE)] && $::env(SYNTH_KEEP_STATE)} {
+    yosys proc
+    flatten
+    opt_clean
+    memory_collect
+    memory_map
+    set fsm_args -nofsm
+}
+synth -top $top -flatten -noabc {*}$fsm_args -run :fine
 synth -top $top -flatten -noabc -run fine:check
 chformal -remove
 opt -purge
