@@ -202,14 +202,17 @@ $(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
 	IN=$(BUILD)/3_2_place.odb OUT=$@ SCAN_RECORD=$(BUILD)/scan_chains.json \
 	    $(OPENROAD_PYTHON) -log $(LOG) flow/scan_stitch.py
 
-# Clock tree, with its insertion delay and slew at three corners
+# Clock tree, with its insertion delay and slew at three corners. A level
+# that places hardened blocks builds their clock trunk after the tree with
+# the script in CTS_TRUNK.
 cts: $(BUILD)/4_1_cts.odb
 
 $(BUILD)/4_1_cts.stamp: FORCE | $(BUILD)/3_3_stitch.odb
-	$(call stamp,$(BUILD)/3_3_stitch.odb flow/open.tcl flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% LEVEL_%)
+	$(call stamp,$(BUILD)/3_3_stitch.odb flow/open.tcl flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC) $(CTS_TRUNK),KIT_% PLACE_% CTS_% LEVEL_%)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	IN=$(BUILD)/3_3_stitch.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/cts.tcl
+	$(if $(CTS_TRUNK),IN=$@ OUT=$@ $(OPENROAD) -log $(BUILD)/logs/4_1_trunk.log $(CTS_TRUNK))
 	for corner in ss tt ff; do \
 	    IN=$@ CORNER=$$corner OUT=$(BUILD)/reports/cts_clocks_$$corner.txt \
 	        $(OPENROAD) -log $(BUILD)/logs/cts_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
