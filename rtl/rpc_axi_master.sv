@@ -71,6 +71,10 @@ module rpc_axi_master (
     // core one is at the west edge. The two release at the same edge or one
     // apart, and every gated register is still low at either.
     logic gate_rst_n;
+    logic ar_valid_pin_q;
+    logic aw_valid_pin_q;
+    logic out_valid_pin_q;
+    logic open_pin_q;
 
     rpc_reset_sync u_reset (
         .clk        (clk),
@@ -150,7 +154,7 @@ module rpc_axi_master (
     end
 
     assign miss_ready    = miss_ready_q;
-    assign m_axi_arvalid = ar_valid_q & gate_rst_n;
+    assign m_axi_arvalid = ar_valid_pin_q & gate_rst_n;
     assign m_axi_arid    = ar_id_q;
     assign m_axi_araddr  = {ar_line_q, 6'd0};
 
@@ -205,8 +209,8 @@ module rpc_axi_master (
         end
     end
 
-    assign m_axi_rready  = open_q & gate_rst_n;
-    assign m_axi_bready  = open_q & gate_rst_n;
+    assign m_axi_rready  = open_pin_q & gate_rst_n;
+    assign m_axi_bready  = open_pin_q & gate_rst_n;
     assign fill_valid    = fill_valid_q;
     assign fill_stage    = fill_stage_q;
     assign fill_data     = fill_data_q;
@@ -297,7 +301,7 @@ module rpc_axi_master (
     end
 
     assign wb_ready      = wb_ready_q;
-    assign m_axi_awvalid = aw_valid_q & gate_rst_n;
+    assign m_axi_awvalid = aw_valid_pin_q & gate_rst_n;
     assign m_axi_awid    = aw_id_q;
     assign m_axi_awaddr  = {aw_line_q, 6'd0};
 
@@ -357,9 +361,32 @@ module rpc_axi_master (
     end
 
     assign wb_data_ready = wb_data_ready_q;
-    assign m_axi_wvalid  = out_valid_q & gate_rst_n;
+    assign m_axi_wvalid  = out_valid_pin_q & gate_rst_n;
     assign m_axi_wdata   = out_beat_q[127:0];
     assign m_axi_wlast   = out_beat_q[128];
     assign m_axi_wuser   = out_beat_q[129];
+
+    // -----------------------------------------------------------------------
+    // Pin registers
+    // -----------------------------------------------------------------------
+
+    // Copies of the valid and open registers that drive only the output
+    // gates, so that they sit at the east pins with the gate synchronizer
+    // while the originals stay with the logic that reads them. Kept, because
+    // synthesis would merge each copy with its original.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ar_valid_pin_q  <= 1'b0;
+            aw_valid_pin_q  <= 1'b0;
+            out_valid_pin_q <= 1'b0;
+            open_pin_q      <= 1'b0;
+        end else begin
+            ar_valid_pin_q  <= read_take | (ar_valid_q & ~m_axi_arready);
+            aw_valid_pin_q  <= address_take | (aw_valid_q & ~m_axi_awready);
+            out_valid_pin_q <= out_valid_next;
+            open_pin_q      <= 1'b1;
+        end
+    end
 
 endmodule
