@@ -21,7 +21,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # ----------------------------------------------------------------------------
 
 STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route fill final gds \
-          abstract checks report picture bumps
+          abstract checks report picture bumps feeds
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
 
@@ -290,6 +290,12 @@ clocks-%: $(BUILD)/%.odb
 	        $(OPENROAD) -log $(BUILD)/logs/$*_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
 	done
 	cat $(BUILD)/reports/$*_clocks_ss.txt
+
+# Feed points of a hardened level under its parent's straps, for the
+# sign-off configuration's [power] table
+feeds: $(BUILD)/2_4_power.odb
+	@IN=$< PARENT=$(FEED_PARENT) INSTANCE=$(FEED_INSTANCE) PIN_LAYER=$(PDN_TOP_LAYER) STRAP_LAYER=$(FEED_LAYER) \
+	    RAILS="$(PDN_RAILS)" $(OPENROAD_PYTHON) flow/feeds.py 2> /dev/null | grep -v -E '^\[|^OpenROAD|^Features|license|memory leak'
 
 # A small picture of any stage's database, e.g. make LEVEL=rpc_bank -f mk/flow.mk picture-6_final
 picture-%: $(BUILD)/%.odb
