@@ -13,6 +13,7 @@ SYNTH_FILES         := $(call json_list,$(DESIGN_FILE),files)
 SYNTH_BLACKBOXES    :=
 SYNTH_PERIOD_PS     := 943.4
 SYNTH_GATE_MIN_FLOPS := 4
+SYNTH_KEEP_STATE    := 1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -58,7 +59,17 @@ PDN_RAILS           := VDD_BANK VSS
 PDN_TOP_LAYER       := M6
 PDN_TAP_DISTANCE    := 25
 PDN_M5_PITCH        := 5.4
-PDN_M6_PITCH        := 5.4
+
+# Most of the drop at the tag macros was along the M6 pins, so they stand
+# at half the M5 pitch and take twice the top's feeds.
+PDN_M6_PITCH        := 2.7
+PDN_TAG_PITCH       := 1.08
+
+# The top feeds each rail from its M7 straps, one every 12.5 um, at every M6
+# pin of the rail that they cross; bank 0 (R0) gives the positions.
+FEED_PARENT         := build/rpc_top/2_4_power.odb
+FEED_INSTANCE       := u_bank0
+FEED_LAYER          := M7
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -110,6 +121,10 @@ CTS_MAX_SLEW_PS     := 60
 REPAIR_SETUP_MARGIN := 15
 REPAIR_HOLD_MARGIN  := 15
 REPAIR_HOLD_BUFFERS := 30
+
+# Last repair on the routed bank's extraction, before fill
+REPAIR_ECO_SETUP_MARGIN := 5
+REPAIR_ECO_HOLD_MARGIN  := 10
 
 # ----------------------------------------------------------------------------
 # Routing

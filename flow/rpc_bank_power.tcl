@@ -33,12 +33,21 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro grid
+# Macro grids
 # The macros' supply pins are M4 bars, reached from the M5 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells [list $::env(MACRO_DATA) $::env(MACRO_CHECK) $::env(MACRO_TAG)] \
+    -cells [list $::env(MACRO_DATA) $::env(MACRO_CHECK)] \
     -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A tag macro is read on every access and is only 14.6 um wide, so the core
+# straps give its bars two or three vias a net. Its own M5 straps, at a fifth
+# of the core pitch, share its current among more of them.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells $::env(MACRO_TAG) \
+    -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_TAG_PITCH) -offset 0.3
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
 
 pdngen
 
