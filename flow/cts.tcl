@@ -150,12 +150,19 @@ foreach inst [$block getInsts] {
 proc mean_latency {flops} {
     sta::worst_slack_cmd max
     set total 0.0
+    set count 0
     foreach flop $flops {
         set pin [get_pins [$flop getName]/CLK]
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+
+        # Registers of another clock, such as the ring's, are left out
+        if {![dict exists $arrival clk ss]} {
+            continue
+        }
         set total [expr {$total + [dict get $arrival clk ss]}]
+        incr count
     }
-    return [expr {$total / [llength $flops] * 1e12}]
+    return [expr {$total / $count * 1e12}]
 }
 while 1 {
     estimate_parasitics -placement
