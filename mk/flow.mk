@@ -20,7 +20,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route fill final gds \
+STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route eco fill final gds \
           abstract checks report picture bumps feeds
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
@@ -78,7 +78,7 @@ $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
 FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS \
-                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_%,$(.VARIABLES))
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -246,14 +246,26 @@ $(BUILD)/5_2_route.stamp: FORCE | $(BUILD)/5_1_grt.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	IN=$(BUILD)/5_1_grt.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/route.tcl
 
+# Repair on the routed level's own extraction, for a level that sets
+# ECO_ROUTED = 1 and has its own flow/LEVEL_eco.tcl; fill then takes its database
+eco: $(BUILD)/5_2_eco.odb
+
+$(BUILD)/5_2_eco.stamp: FORCE | $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_%)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
+	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_eco.tcl
+
+ROUTED          = $(BUILD)/$(if $(filter 1,$(ECO_ROUTED)),5_2_eco,5_2_route).odb
+
 # Filler cells
 fill: $(BUILD)/5_3_fill.odb
 
-$(BUILD)/5_3_fill.stamp: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/fill.tcl,KIT_%)
+$(BUILD)/5_3_fill.stamp: FORCE | $(ROUTED)
+	$(call stamp,$(ROUTED) flow/fill.tcl,KIT_%)
 
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.stamp
-	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/fill.tcl
+	IN=$(ROUTED) OUT=$@ $(OPENROAD) -log $(LOG) flow/fill.tcl
 
 # Final database, DEF, netlist, parasitics, timing and clocks
 final: $(BUILD)/6_final.odb
