@@ -93,11 +93,13 @@ set_output_delay {*}$ring -min    0 [get_ports ring_out_*]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Shift data has no function here, but the chains' inputs and outputs are
-# timed against the core clock like the request ports.
-set_input_delay  {*}$core -max 425 [get_ports scan_in*]
+# Shift data has no function in this mode, and the cluster's test controller
+# holds the chains' inputs and samples their outputs from registers beside
+# the cluster's edge. The ports therefore take 100 ps outside, so that the
+# chain ends may sit anywhere on the die, and keep their hold checks.
+set_input_delay  {*}$core -max 100 [get_ports scan_in*]
 set_input_delay  {*}$core -min   0 [get_ports scan_in*]
-set_output_delay {*}$core -max 425 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min   0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -141,10 +141,11 @@ the column's clock tap, clamps and response OR stage. Bank origins sit on a
 0.432 um grid, the common multiple of the site width and the M5 pitch, so the
 bank pins stay on the top's M5 tracks in both orientations.
 
-The port registers and the arbiter are held to the west strip, and the AXI4
-master to the east strip, by inclusive regions: their cells must stay inside,
-and other cells may join them. The regions take the cells by the names of
-their registers, because synthesis flattens the top.
+The placer is left free to place the port, arbiter and AXI4 logic between
+the banks' pins and the edge pins. Only the gates of the five AXI4 valid and
+ready outputs, the synchronizer that clears them and its test mode
+multiplexer are fixed before placement, beside their pins, so that the reset
+reaches those pins through a few cells.
 
 2.3 Pins
 --------
@@ -152,23 +153,29 @@ their registers, because synthesis flattens the top.
 The pins of the top are placed by interface, as listed in the following table.
 
 =====  ======================================================  =========
-Edge   Ports, in order                                         Layer
+Edge   Ports, south to north or west to east                   Layer
 =====  ======================================================  =========
-West   south to north: the write and read data of ``sh0_``     M4
-       and ``sh1_``, the other pins of all four ports and
-       ``hint_``, the write and read data of ``tr0_`` and
-       ``tr1_``
-East   ``m_axi_``                                              M4
+West   write data of ``sh0_`` and ``sh1_``; response of        M4
+       ``sh0_`` and ``sh1_``; the other pins of all four ports
+       and ``hint_``; response of ``tr0_`` and ``tr1_``; write
+       data of ``tr0_`` and ``tr1_``
+East   read data and response; read address and ID; the ten     M4
+       valid and ready pins; write response ID; write address
+       and ID; write data
 North  ``ring_``, ``pwr_``, over the west strip                M5
 South  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         M5
        ``scan_in``, ``scan_out``, over the west strip
 =====  ======================================================  =========
 
-The 232 request, address, ID and hint pins take about 57 um of the west edge
-level with the spine, so the arbiter sees them at the shortest distance. The
-north and south pins stay over the west strip, because the banks leave no
-rows near those edges for port buffers. ``clk`` is the first pin of the south
-edge, at the southwest corner.
+Both side edges are packed about the middle of the spine (162.6 um), so that
+no pin lies more than 93 um from it. The 1,292 west pins stand at three M4
+tracks a pin over 186 um, and the 374 east pins at five tracks a pin over
+90 um. The request, address, ID and hint pins sit level with the spine, where
+the arbiter is, and the response pins next to them, because the response
+registers also take the spine's response buses. The north and south pins stay
+over the west strip, because the banks leave no rows near those edges for
+port buffers. ``clk`` is the first pin of the south edge, at the southwest
+corner.
 
 2.4 Power grid
 --------------

@@ -44,8 +44,6 @@ FLOOR_MARGIN        := 2.5
 
 MACRO_BANK          := rpc_bank
 MACRO_HALO          := 1.08
-MACRO_WEST_LOGIC    := u_port0. u_port1. u_port2. u_port3. u_arbiter.
-MACRO_EAST_LOGIC    := u_axi_master.
 MACRO_GRID_X        := 0.432
 MACRO_GRID_Y        := 0.27
 
@@ -54,14 +52,26 @@ MACRO_GRID_Y        := 0.27
 # ----------------------------------------------------------------------------
 
 # South to north on the west and east edges, west to east on the others.
-# The ports' valid, address and ID pins, and the hints, sit level with the
-# spine, where the arbiter is; their write and read data fill the edge above
-# and below. North and south pins stay over the west strip, because the
-# banks leave no rows near those edges for their port buffers.
-PIN_WEST            := sh0_req_wdata sh0_rsp_ sh1_req_wdata sh1_rsp_ \
+# Both side edges are packed about the spine's middle (162.6 um), so that no
+# pin lies far from the spine: the west pins at three M4 tracks a pin, the
+# east pins at five. The ports' valid, address and ID pins, and the hints,
+# sit level with the spine, where the arbiter is. The response pins come
+# next, because their registers also take the spine's response buses, and
+# the write data lie furthest out. On the east edge the read data lie
+# south, the write data north, and the ten valid and ready pins together
+# between the address fields, where their gates are placed.
+PIN_WEST            := sh0_req_wdata sh1_req_wdata sh0_rsp_ sh1_rsp_ \
                        sh0_req_ sh1_req_ hint_ tr0_req_ tr1_req_ \
-                       tr0_req_wdata tr0_rsp_ tr1_req_wdata tr1_rsp_
-PIN_EAST            := m_axi_
+                       tr0_rsp_ tr1_rsp_ tr0_req_wdata tr1_req_wdata
+PIN_EAST            := m_axi_rdata m_axi_rresp m_axi_ruser m_axi_rlast m_axi_rid \
+                       m_axi_araddr m_axi_arid \
+                       m_axi_arvalid m_axi_arready m_axi_rvalid m_axi_rready \
+                       m_axi_bvalid m_axi_bready m_axi_awvalid m_axi_awready \
+                       m_axi_wvalid m_axi_wready \
+                       m_axi_bid m_axi_bresp m_axi_awid m_axi_awaddr \
+                       m_axi_wlast m_axi_wuser m_axi_wdata
+PIN_WEST_SPAN       := 69.5 255.7
+PIN_EAST_SPAN       := 117.8 207.4
 PIN_NORTH           := ring_ pwr_
 PIN_SOUTH           := clk rst_n test_mode scan_en scan_in scan_out
 PIN_NORTH_SPAN      := 0 24
@@ -108,3 +118,51 @@ PLACE_PAD           := 1
 PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's registers get the stock tree from the clock pin. The bank clock
+# gates are then taken off it and fed by an SLVT trunk that leaves the
+# tree's own wire where it branches, runs along the spine and splits in two
+# levels to one tap a bank column. Delay buffers ahead of the earlier side
+# bring the top's registers and the banks' registers to one mean latency.
+CTS_CLOCK_PORT      := clk
+CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
+CTS_SINK_BUFFER     := BUFx12f_ASAP7_75t_SL
+CTS_UPSIZE          := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_GATE            := ICGx2_ASAP7_75t_SL
+CTS_MACRO_REACH     := 25
+CTS_TRIM_PS         := 8
+CTS_CLUSTER_SIZE    := 16
+CTS_CLUSTER_DIAMETER := 40
+CTS_MIN_LAYER       := M4
+CTS_WIRE_LAYER      := M5
+CTS_MAX_SLEW_PS     := 60
+CTS_TRUNK           := flow/rpc_top_trunk.tcl
+CTS_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL
+CTS_TAP_BUFFER      := BUFx12f_ASAP7_75t_SL
+CTS_TRUNK_STEP      := 100
+CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_L
+CTS_DELAY_PS        := 25
+CTS_BALANCE_PS      := 10
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+REPAIR_SETUP_MARGIN := 15
+REPAIR_HOLD_MARGIN  := 15
+REPAIR_HOLD_BUFFERS := 30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals and clocks on M2 to M7; M8 and M9 carry power only.
+ROUTE_MIN_LAYER     := M2
+ROUTE_MAX_LAYER     := M7
+ROUTE_ADJUSTMENT    := 0.25
+ROUTE_ITERATIONS    := 64

@@ -54,21 +54,4 @@ for index, bank in enumerate(banks):
 
 print(f"spine {upper_y - lower_y - bank_height:.2f} um")
 
-# Strips
-# The port registers and the arbiter must stay in the west strip and the
-# AXI4 master in the east strip, beside their pins; other cells may join them.
-halo = float(os.environ["MACRO_HALO"])
-strips = {
-    "west_strip": (core.xMin() / dbu, columns[0] - halo, os.environ["MACRO_WEST_LOGIC"]),
-    "east_strip": (columns[3] + bank_width + halo, core.xMax() / dbu, os.environ["MACRO_EAST_LOGIC"]),
-}
-for name, (x0, x1, prefixes) in strips.items():
-    region = odb.dbRegion.create(block, name)
-    region.setRegionType("INCLUSIVE")
-    odb.dbBox.create(region, int(x0 * dbu), core.yMin(), int(x1 * dbu), core.yMax())
-    members = [i for i in block.getInsts() if i.getName().startswith(tuple(prefixes.split()))]
-    for inst in members:
-        region.addInst(inst)
-    print(f"{name} {x0:7.2f} to {x1:7.2f} um, {len(members)} cells of {prefixes}")
-
 odb.write_db(db, os.environ["OUT"])

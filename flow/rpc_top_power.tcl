@@ -1,5 +1,5 @@
 # ============================================================================
-# rpc_top_power.tcl : taps and the VDD, VDD_BANK and VSS grids of the top
+# rpc_top_power.tcl : taps, supply grids and AXI4 output gates
 # ============================================================================
 
 read_db $::env(IN)
@@ -57,5 +57,97 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(MACRO_BAN
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# AXI4 output gates
+# ----------------------------------------------------------------------------
+
+# The gates of the valid and ready pins, the synchronizer that clears them
+# and the cells between are fixed beside those pins before placement. The
+# placer would otherwise leave the synchronizer near rst_n, 400 um away.
+set block [ord::get_db_block]
+set seeds {}
+set pin_y {}
+foreach port {m_axi_arvalid m_axi_awvalid m_axi_wvalid m_axi_rready m_axi_bready} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach term [[$bterm getNet] getITerms] {
+        if {[$term isOutputSignal] && [lsearch -exact $seeds [$term getInst]] < 0} {
+            lappend seeds [$term getInst]
+        }
+    }
+}
+set gates $seeds
+foreach name {u_axi_master.u_reset.stage1_q u_axi_master.u_reset.stage2_q} {
+    lappend seeds [$block findInst $name]
+}
+
+# Cells on the way from the synchronizer to the gates, such as the test
+# mode multiplexer
+foreach term [[$block findInst u_axi_master.u_reset.stage2_q] getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+    }
+    foreach load [[$term getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [$inst getMaster] eq "" || [[$inst getMaster] isSequential]
+                || [lsearch -exact $seeds $inst] >= 0} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach next [[$output getNet] getITerms] {
+                    if {[lsearch -exact $gates [$next getInst]] >= 0 && [lsearch -exact $seeds $inst] < 0} {
+                        lappend seeds $inst
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Rows nearest the pins, east end first, a site apart and clear of the taps
+set target [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
+set core [$block getCoreArea]
+set gap [ord::microns_to_dbu 1.08]
+set rows [lsort -command [list apply {{target a b} {
+    expr {abs([[$a getBBox] yMin] - $target) < abs([[$b getBBox] yMin] - $target) ? -1 : 1}
+}} $target] [$block getRows]]
+foreach inst $seeds {
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    foreach row $rows {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMax] - 2 * $gap - $width}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+        while {$x > [$box xMax] - [ord::microns_to_dbu 30] && !$placed} {
+            set clear 1
+            foreach other [$block getInsts] {
+                if {[$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+                    continue
+                }
+                set them [$other getBBox]
+                if {[$them xMin] < $x + $width + $gap && $x - $gap < [$them xMax]
+                        && [$them yMin] < [$box yMax] && [$box yMin] < [$them yMax]} {
+                    set clear 0
+                    set x [expr {[$box xMin] + ([$them xMin] - $gap - $width - [$box xMin]) / $site * $site}]
+                    break
+                }
+            }
+            if {$clear} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$box yMin]
+                $inst setPlacementStatus FIRM
+                set placed 1
+            }
+        }
+        if {$placed} {
+            break
+        }
+    }
+    puts [format "fixed beside the AXI4 pins  %-40s %s" [$inst getName] [[$inst getMaster] getName]]
+}
 
 write_db $::env(OUT)

@@ -48,11 +48,13 @@ model = ["sim/fakeram7_64x28.v"]
 # Scan port budgets
 # ----------------------------------------------------------------------------
 
+# In functional mode the test controller drives and samples the scan ports
+# from registers beside the cluster's edge.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = ["*"]
