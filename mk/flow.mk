@@ -203,16 +203,20 @@ $(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
 	    $(OPENROAD_PYTHON) -log $(LOG) flow/scan_stitch.py
 
 # Clock tree, with its insertion delay and slew at three corners. A level
-# that places hardened blocks builds their clock trunk after the tree with
-# the script in CTS_TRUNK.
+# that places hardened blocks takes their clock gates off the clock before
+# the tree and builds their trunk after it, with the script in CTS_TRUNK.
 cts: $(BUILD)/4_1_cts.odb
 
 $(BUILD)/4_1_cts.stamp: FORCE | $(BUILD)/3_3_stitch.odb
 	$(call stamp,$(BUILD)/3_3_stitch.odb flow/open.tcl flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC) $(CTS_TRUNK),KIT_% PLACE_% CTS_% LEVEL_%)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
-	IN=$(BUILD)/3_3_stitch.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/cts.tcl
-	$(if $(CTS_TRUNK),IN=$@ OUT=$@ $(OPENROAD) -log $(BUILD)/logs/4_1_trunk.log $(CTS_TRUNK))
+	$(if $(CTS_TRUNK),IN=$(BUILD)/3_3_stitch.odb OUT=$(BUILD)/4_0_detach.odb TRUNK_STEP=detach \
+	    $(OPENROAD) -log $(BUILD)/logs/4_0_detach.log $(CTS_TRUNK))
+	IN=$(if $(CTS_TRUNK),$(BUILD)/4_0_detach.odb,$(BUILD)/3_3_stitch.odb) OUT=$(if $(CTS_TRUNK),$(BUILD)/4_0_tree.odb,$@) \
+	    $(OPENROAD) -log $(LOG) flow/cts.tcl
+	$(if $(CTS_TRUNK),IN=$(BUILD)/4_0_tree.odb OUT=$@ TRUNK_STEP=build \
+	    $(OPENROAD) -log $(BUILD)/logs/4_1_trunk.log $(CTS_TRUNK))
 	for corner in ss tt ff; do \
 	    IN=$@ CORNER=$$corner OUT=$(BUILD)/reports/cts_clocks_$$corner.txt \
 	        $(OPENROAD) -log $(BUILD)/logs/cts_clocks_$$corner.log flow/clocks.tcl > /dev/null || exit 1; \
