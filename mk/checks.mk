@@ -185,6 +185,103 @@ check-utilization: $(CHECKS)/bank/3_2_place.odb $(CHECKS)/bank/2_1_floorplan.odb
 	    rpc_top $(CHECKS)/top/3_2_place.odb
 
 # ----------------------------------------------------------------------------
+# The same checks on the final netlists and databases
+# ----------------------------------------------------------------------------
+
+# Sign-off needs the checks on what is handed over: each level's final
+# netlist, database and the chain records that its flow wrote. The targets
+# above stay for CI, which stops at placement.
+CHECKS_BANK_FINAL     ?= build/rpc_bank/6_final.v
+CHECKS_TOP_FINAL      ?= build/rpc_top/6_final.v
+CHECKS_BANK_FINAL_ODB ?= build/rpc_bank/6_final.odb
+CHECKS_TOP_FINAL_ODB  ?= build/rpc_top/6_final.odb
+CHECKS_BANK_CHAINS    ?= build/rpc_bank/scan_chains.json
+CHECKS_TOP_CHAINS     ?= build/rpc_top/scan_chains.json
+
+FINAL := $(CHECKS)/final
+
+.PHONY: check-final check-scan-bank-final check-scan-top-final check-power-cycle-final check-mbist-final \
+        check-slvt-final check-cells-final check-utilization-final
+
+check-final: check-scan-bank-final check-scan-top-final check-power-cycle-final check-mbist-final \
+             check-slvt-final check-cells-final check-utilization-final
+
+$(FINAL)/bank/6_final.v: $(CHECKS_BANK_FINAL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/top/6_final.v: $(CHECKS_TOP_FINAL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/bank/6_final.odb: $(CHECKS_BANK_FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/top/6_final.odb: $(CHECKS_TOP_FINAL_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/bank/scan_chains.json: $(CHECKS_BANK_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/top/scan_chains.json: $(CHECKS_TOP_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Scan shift through the chains as the flow stitched them
+check-scan-bank-final: $(FINAL)/bank/6_final.v $(FINAL)/bank/scan_chains.json
+	@mkdir -p $(FINAL)/scan_bank
+	python3 scripts/cell_models.py $(FINAL)/scan_bank/cells.v $(CHECKS_MACROS) -- $<
+	$(CHECKS_VERILATOR) --top-module scan_bank_tb --Mdir $(FINAL)/scan_bank/obj -o scan_bank_tb \
+	    tests/gate/scan_bank_tb.sv $< $(FINAL)/scan_bank/cells.v $(CHECKS_MACROS) > $(FINAL)/scan_bank/build.log 2>&1
+	$(FINAL)/scan_bank/obj/scan_bank_tb +cycles=$(call scan_cycles,$(FINAL)/bank/scan_chains.json) > $(FINAL)/scan_bank/run.log
+	python3 scripts/scan_check.py $(FINAL)/bank/scan_chains.json $(FINAL)/scan_bank/run.log
+
+check-scan-top-final: $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v $(FINAL)/top/scan_chains.json
+	@mkdir -p $(FINAL)/scan_top
+	python3 scripts/cell_models.py $(FINAL)/scan_top/cells.v $(CHECKS_MACROS) -- $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v
+	$(CHECKS_VERILATOR) --top-module scan_top_tb --Mdir $(FINAL)/scan_top/obj -o scan_top_tb \
+	    tests/gate/scan_top_tb.sv $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v $(FINAL)/scan_top/cells.v \
+	    $(CHECKS_MACROS) > $(FINAL)/scan_top/build.log 2>&1
+	$(FINAL)/scan_top/obj/scan_top_tb +cycles=$(call scan_cycles,$(FINAL)/top/scan_chains.json) > $(FINAL)/scan_top/run.log
+	python3 scripts/scan_check.py $(FINAL)/top/scan_chains.json $(FINAL)/scan_top/run.log
+
+# Power cycle with both levels' final netlists; the macro words are reached
+# by their escaped names (BANK_NETLIST)
+check-power-cycle-final: $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v
+	@mkdir -p $(FINAL)/power
+	python3 scripts/flop_refs.py $(FINAL)/top/6_final.v rpc_top $(FINAL)/power/top_flops.svh
+	python3 scripts/cell_models.py $(FINAL)/power/cells.v $(CHECKS_MACROS) -- $^
+	$(CHECKS_ICARUS) -I$(FINAL)/power -DBANK_NETLIST -DHANDSHAKE_TOGGLE=$(CHECKS_TOGGLE_NET) -s power_cycle_tb \
+	    -o $(FINAL)/power/power.vvp tests/gate/power_cycle_tb.sv tests/gate/l2_memory.sv $^ \
+	    $(CHECKS_MACROS) $(FINAL)/power/cells.v > $(FINAL)/power/build.log 2>&1
+	vvp -n $(FINAL)/power/power.vvp > $(FINAL)/power/run.log 2>&1
+	@grep -E '^(ready|pwr_off_ack|known|banks off|[0-9]+ flops)' $(FINAL)/power/run.log
+	$(CHECKS_VERDICT) $(FINAL)/power/run.log POWER
+
+# MBIST from the ring, both levels' final netlists
+check-mbist-final: $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v
+	@mkdir -p $(FINAL)/mbist
+	python3 scripts/cell_models.py $(FINAL)/mbist/cells.v $(CHECKS_MACROS) -- $^
+	$(CHECKS_VERILATOR) --top-module mbist_tb --Mdir $(FINAL)/mbist/obj -o mbist_tb tests/gate/mbist_tb.sv \
+	    tests/gate/l2_memory.sv $^ $(FINAL)/mbist/cells.v $(CHECKS_MACROS) > $(FINAL)/mbist/build.log 2>&1
+	$(FINAL)/mbist/obj/mbist_tb > $(FINAL)/mbist/run.log 2>&1
+	@grep -E '^bank' $(FINAL)/mbist/run.log
+	$(CHECKS_VERDICT) $(FINAL)/mbist/run.log MBIST
+
+# SLVT share, the clock trees included
+check-slvt-final: $(FINAL)/bank/6_final.v $(FINAL)/top/6_final.v
+	python3 scripts/slvt_share.py $^
+
+check-cells-final: $(FINAL)/bank/6_final.v $(FINAL)/top/6_final.v
+	python3 scripts/cell_ceiling.py rpc_bank $(FINAL)/bank/6_final.v rpc_top $(FINAL)/top/6_final.v
+
+check-utilization-final: $(FINAL)/bank/6_final.odb $(FINAL)/top/6_final.odb
+	$(CHECKS_ODB) scripts/utilization.py rpc_bank $(FINAL)/bank/6_final.odb rpc_top $(FINAL)/top/6_final.odb
+
+# ----------------------------------------------------------------------------
 # Each check on its bad input, which it must fail
 # ----------------------------------------------------------------------------
 

@@ -84,12 +84,40 @@
   release dut.u_bank``b.sts_tag_err;
 
 // Macro contents are lost with the supply
+`ifndef BANK_NETLIST
 `define LOSE_MACROS(b, w) \
   for (int address = 0; address < 256; address++) begin \
     dut.u_bank``b.g_way[w].u_data.u_macro.memory[address] = 'x; \
     dut.u_bank``b.g_way[w].u_check.u_macro.memory[address] = 'x; \
     if (address < 64) dut.u_bank``b.g_way[w].u_tag.u_macro.memory[address] = 'x; \
   end
+`else
+// A bank netlist keeps each macro's RTL path as one escaped name, in which
+// the way cannot be a macro argument.
+`define LOSE_MACROS(b, w) \
+  for (int address = 0; address < 256; address++) begin \
+    if (w == 0) begin \
+      dut.u_bank``b.\g_way[0].u_data.u_macro .memory[address] = 'x; \
+      dut.u_bank``b.\g_way[0].u_check.u_macro .memory[address] = 'x; \
+      if (address < 64) dut.u_bank``b.\g_way[0].u_tag.u_macro .memory[address] = 'x; \
+    end \
+    if (w == 1) begin \
+      dut.u_bank``b.\g_way[1].u_data.u_macro .memory[address] = 'x; \
+      dut.u_bank``b.\g_way[1].u_check.u_macro .memory[address] = 'x; \
+      if (address < 64) dut.u_bank``b.\g_way[1].u_tag.u_macro .memory[address] = 'x; \
+    end \
+    if (w == 2) begin \
+      dut.u_bank``b.\g_way[2].u_data.u_macro .memory[address] = 'x; \
+      dut.u_bank``b.\g_way[2].u_check.u_macro .memory[address] = 'x; \
+      if (address < 64) dut.u_bank``b.\g_way[2].u_tag.u_macro .memory[address] = 'x; \
+    end \
+    if (w == 3) begin \
+      dut.u_bank``b.\g_way[3].u_data.u_macro .memory[address] = 'x; \
+      dut.u_bank``b.\g_way[3].u_check.u_macro .memory[address] = 'x; \
+      if (address < 64) dut.u_bank``b.\g_way[3].u_tag.u_macro .memory[address] = 'x; \
+    end \
+  end
+`endif
 
 module power_cycle_tb;
 
