@@ -120,6 +120,11 @@ module rpc_tb_l2
       fail($sformatf("AR address %h is not line aligned", araddr));
     if (arid[4:2] != araddr[8:6])
       fail($sformatf("ARID %h does not carry the bank of %h", arid, araddr));
+    if (arid[1:0] != 2'd0)
+      fail($sformatf("ARID %h names staging line %0d of a bank that has one", arid, arid[1:0]));
+    foreach (reads[i])
+      if (reads[i].id[4:2] == arid[4:2])
+        fail_once("two_reads", $sformatf("AR for %h while bank %0d still has the read of %h open", araddr, arid[4:2], {reads[i].line, 6'h0}));
     if (wb_open.exists(line) && wb_open[line] != 0)
       fail_once("ar_before_b", $sformatf("AR for line %h before the B of its write-back", araddr));
     b = new;
@@ -150,6 +155,8 @@ module rpc_tb_l2
       fail($sformatf("AW address %h is not line aligned", awaddr));
     if (awid[4:2] != awaddr[8:6])
       fail($sformatf("AWID %h does not carry the bank of %h", awid, awaddr));
+    if (awid[1:0] != 2'd0)
+      fail($sformatf("AWID %h names staging line %0d of a bank that has one", awid, awid[1:0]));
     b = new;
     b.id = awid;
     b.line = line;

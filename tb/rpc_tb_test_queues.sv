@@ -225,8 +225,63 @@ module rpc_tb_test_queues;
     l2_r_delay.delete(line);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A read miss behind a write miss, filled under write traffic
+  // ---------------------------------------------------------------------------
+
+  // The write miss holds its entry while three reads of its line replay, so
+  // the read miss behind it takes another entry once the staging line is
+  // free. Write hits to a dirty set keep the bank busy while the read's beats
+  // are written. Neither the write miss nor the write hits may make the read
+  // line dirty, so it must not be written back at the closing flush, which the
+  // write-back count of section 3.2 checks.
+  task automatic second_entry(int bank);
+    line_t  hot[$];
+    line_t  first;
+    line_t  second;
+    request list[$];
+    request late;
+    longint start;
+    int     waited;
+    full_sets(bank, 1, 1, hot);
+    first = fresh_line(bank, fresh_set(bank));
+    second = fresh_line(bank, fresh_set(bank));
+    l2_r_delay[first] = 20;
+    l2_r_delay[second] = 40;
+    drain();
+
+    start = cycle + 2;
+    list.push_back(send(0, 1, line_addr(first, 0), rand128(), start));
+    list.push_back(send(0, 0, line_addr(first, 0), 0, start + 1));
+    list.push_back(send(1, 0, line_addr(first, 1), 0, start + 1));
+    list.push_back(send(2, 0, line_addr(first, 2), 0, start + 1));
+    late = send(3, 0, line_addr(second, 3), 0, start + 1);
+
+    waited = 0;
+    while (count_ar(second, start) == 0 && waited < 2000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("bank %0d: the read miss behind a write miss never reached the L2", bank));
+    hammer_writes(hot, cycle + 1, 120, list);
+    wait_req(late);
+    wait_all(list);
+    if (count_aw(second, start) != 0)
+      fail($sformatf("bank %0d: line %h was written back without a write", bank, {second, 6'h0}));
+    l2_r_delay.delete(first);
+    l2_r_delay.delete(second);
+  endtask
+
+  // Port p writes beat p of the given lines in every cycle from a start edge.
+  function automatic void hammer_writes(line_t lines[$], longint start, int cycles, ref request list[$]);
+    for (int c = 0; c < cycles; c++)
+      for (int p = 0; p < 4; p++)
+        list.push_back(send(p, 1, line_addr(lines[(c + p) % lines.size()], p), rand128(), start));
+  endfunction
+
   task automatic run_queues();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     startup();
     held_queue_stop();
     starved_slot();
@@ -242,6 +297,8 @@ module rpc_tb_test_queues;
     for (int b = 0; b < 8; b++)
       starved_bank(b);
     note($sformatf("starved misses: worst latency %0d cycles, bound %0d", starve_worst, STARVE_BOUND));
+    for (int b = 0; b < 8; b++)
+      second_entry(b);
     drain();
   endtask
 
