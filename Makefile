@@ -14,9 +14,12 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help ci
 
 help:
-	@echo "make ci        checks that run on every landing (see .ci/run)"
-	@echo "make model     Murphi models of the protocol and the bank pipeline"
-	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
+	@echo "make ci           checks that run on every landing (see .ci/run)"
+	@echo "make model        Murphi models of the protocol and the bank pipeline"
+	@echo "make signoff      both levels from a clean checkout to GDS, own checks, flat timing, sign-off"
+	@echo "make handoff      both levels to GDS and their views gathered in build/handoff"
+	@echo "make check-final  own checks on the final netlists and databases"
+	@echo "make flat-timing  both levels timed flat, with insertion delay and skew"
 
 ci:
 	bash scripts/ci_steps.sh
