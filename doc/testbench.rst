@@ -169,6 +169,9 @@ Section    Check
 4          ``hint_ready`` low only after 16 hints since the reset
 2.4        AXI valid and payload held until the handshake
 2.4, 5     AW and AR addresses line-aligned, IDs carry the bank
+5          IDs name staging line 0 and a bank has one read open at most,
+           since each bank has one staging line (Ancud-RPC Integration
+           Notes, section 2)
 3.3, 5     an AR only for a line with an accepted request still open
 5          a write-back only for a line written since it was last clean
            (section 3.2)
@@ -272,8 +275,9 @@ Run                         Drives and checks
 ``+test=queues``            held-request queue stop, a slot starved by port
                             traffic, a full hint queue, 16 to 32 dirty marks at
                             once in every bank, misses with dirty victims in
-                            every staging line, full contention and a starved
-                            miss in every bank (section 7.4)
+                            every staging line, full contention, a starved
+                            miss and a read miss in the second miss entry in
+                            every bank (section 7.4)
 ``+test=hints``             victim choice with hints, all ways hinted, a hint for
                             a line not resident, a write hit just before its
                             eviction, two misses for one way, then after a power
@@ -421,6 +425,15 @@ of its acceptance, where 50 cycles cover the stages, the AXI handshakes and
 the L2's random stalls. The worst seen is 138 cycles. The bench also checks
 that the four ports keep the bank busy for at least 190 cycles after the miss
 is accepted, so a stop that never comes fails the bound.
+
+Last, each bank takes a write miss from port 0, then three reads of the same
+line and a read miss of another line in the next cycle. The reads of the
+first line keep its miss entry replaying after its fill, so the read miss,
+which waits for the staging line, takes a second entry. Its fill waits 40
+cycles in the L2, and from its AR the four ports write one dirty resident set
+for 120 rounds, so its fill beats are written between port writes. The read
+miss must leave its line clean, and the write-back count of section 3.2 fails
+the run if the closing flush writes that line back.
 
 7.5 Resets in a miss and in BIST
 --------------------------------
@@ -583,3 +596,35 @@ command caught by a reset   either taken once or dropped, and its bit reads
 Power-down with ``pwr_off_req`` falling before ``pwr_off_ack``, a power-down
 requested during the power-up walk and a second ``BIST_CTRL`` start during a
 run are not exercised, because the interface gives no outcome for them.
+
+11 Bank behaviour the ports cannot show
+=======================================
+
+Some state of ``rpc_bank`` never reaches the ports of ``rpc_top``, so no run
+can fail on a change to it. The cases known from the bank's mutants are given
+in the following table.
+
+==============================  ==================================================
+Bank behaviour                  Reason it stays hidden
+==============================  ==================================================
+fields of miss entry 3          With one staging line, further entries are
+                                taken only while earlier ones replay after
+                                their fills. A fourth needs three entries
+                                replaying across two whole misses, which takes
+                                more held requests than the queue of eight can
+                                hold behind a stop.
+first replay after ``rst_n``    The starting point of the round-robin choice
+                                orders only replays of different lines, whose
+                                order Ancud-RPC Interface, section 3.4, leaves
+                                free.
+``sts_idle`` in stage S         The sequencer starts a flush only after four
+                                quiet cycles in a row, and an access in S is
+                                in TD one cycle later, which keeps
+                                ``sts_idle`` low.
+write enable of an idle macro   A macro ignores its write enable while its
+                                enable is low.
+hint clear lost in one set      A hint left on the victim way when an update of
+                                its set meets the invalidation or the fill is
+                                cleared by the replay hit that follows every
+                                fill, and the way is reserved until then.
+==============================  ==================================================
