@@ -276,8 +276,9 @@ Run                         Drives and checks
                             traffic, a full hint queue, 16 to 32 dirty marks at
                             once in every bank, misses with dirty victims in
                             every staging line, full contention, a starved
-                            miss and a read miss in the second miss entry in
-                            every bank (section 7.4)
+                            miss, the pseudo-LRU tree across a mark copy and a
+                            read miss in the second miss entry in every bank
+                            (section 7.4)
 ``+test=hints``             victim choice with hints, all ways hinted, a hint for
                             a line not resident, a write hit just before its
                             eviction, two misses for one way, then after a power
@@ -425,6 +426,13 @@ of its acceptance, where 50 cycles cover the stages, the AXI handshakes and
 the L2's random stalls. The worst seen is 138 cycles. The bench also checks
 that the four ports keep the bank busy for at least 190 cycles after the miss
 is accepted, so a stop that never comes fails the bound.
+
+In set 30 of every bank, filled from the walk, a write hit to the clean line
+of way 3 is followed in the next cycle by three reads of way 1 of another
+set, so the write's mark copy writes its tag while the bank's last table
+update is the other set's. A miss in the written set and reads of its old
+lines then show, against the pseudo-LRU model of section 7.2, that the copy
+left the set's tree as the write had set it.
 
 Last, each bank takes a write miss from port 0, then three reads of the same
 line and a read miss of another line in the next cycle. The reads of the

@@ -281,8 +281,9 @@ module rpc_tb_test_queues;
   endfunction
 
   task automatic run_queues();
-    watchdog_cycles = 50000;
+    watchdog_cycles = 60000;
     startup();
+    lru_across_copy();
     held_queue_stop();
     starved_slot();
     hint_queue_full();
@@ -684,6 +685,94 @@ module rpc_tb_test_queues;
     while (plru_finished < 32)
       @(core_tick);
     note($sformatf("pseudo-LRU: 512 sets, %0d misses, %0d dirty victims", plru_misses, plru_dirty));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pseudo-LRU state across a tag write of its set
+  // ---------------------------------------------------------------------------
+
+  // The mark copy of a write hit writes its set's tag in S while reads of
+  // another set hold the bank's last table update. The copy must leave its
+  // set's tree as the write left it. Each set fills in the order 0, 2, 1, 3
+  // from the walk; the write touches way 3 and the reads way 1 of the other
+  // set, so the two trees choose different victims, and a miss in the written
+  // set followed by reads of its old lines shows which way was taken.
+  localparam int COPY_SET = 30;
+
+  set_model copy_models[8];
+  set_model read_models[8];
+  line_t    copy_spare[8];
+
+  task automatic copy_fill(int bank);
+    set_model model;
+    set_model other;
+    bit [5:0] set;
+    set_taken[{3'(bank), 6'(COPY_SET)}] = 1;
+    set = fresh_set(bank);
+    model = new();
+    other = new();
+    copy_models[bank] = model;
+    read_models[bank] = other;
+    copy_spare[bank] = make_line(new_tag(), 6'(COPY_SET), 3'(bank));
+    for (int i = 0; i < 4; i++)
+      plru_one(model, make_line(new_tag(), 6'(COPY_SET), 3'(bank)), 0, 1);
+    for (int i = 0; i < 4; i++)
+      plru_one(other, make_line(new_tag(), set, 3'(bank)), 0, 1);
+  endtask
+
+  task automatic copy_burst(int bank);
+    plru_step steps[4];
+    longint   start;
+    drain();
+    start = cycle + 2;
+    steps[0] = plru_predict(copy_models[bank], copy_models[bank].lines[3], 1);
+    steps[0].r = send(0, 1, line_addr(copy_models[bank].lines[3], 0), rand128(), start);
+    for (int p = 1; p < 4; p++) begin
+      steps[p] = plru_predict(read_models[bank], read_models[bank].lines[1], 0);
+      steps[p].r = send(p, 0, line_addr(read_models[bank].lines[1], p), 0, start + 1);
+    end
+    foreach (steps[i]) begin
+      wait_req(steps[i].r);
+      plru_check(steps[i]);
+    end
+  endtask
+
+  task automatic copy_evict(int bank);
+    line_t old[4];
+    old = copy_models[bank].lines;
+    plru_one(copy_models[bank], copy_spare[bank], 0, 1);
+    foreach (old[i])
+      plru_one(copy_models[bank], old[i], 0, 1);
+  endtask
+
+  int copy_done;
+
+  task automatic lru_across_copy();
+    copy_done = 0;
+    for (int b = 0; b < 8; b++) begin
+      automatic int bank = b;
+      fork
+        begin
+          copy_fill(bank);
+          copy_done++;
+        end
+      join_none
+    end
+    while (copy_done < 8)
+      @(core_tick);
+    for (int b = 0; b < 8; b++)
+      copy_burst(b);
+    for (int b = 0; b < 8; b++) begin
+      automatic int bank = b;
+      fork
+        begin
+          copy_evict(bank);
+          copy_done++;
+        end
+      join_none
+    end
+    while (copy_done < 16)
+      @(core_tick);
   endtask
 
   task automatic run_hints();
