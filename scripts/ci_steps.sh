@@ -43,9 +43,9 @@ signoff_partial() {
 # Specification's lock
 step lock signoff lock
 
-# Function: design, bench and mutants on RTL
-step top_function signoff_partial signoff/rpc_top.toml --only lock,design,bench,mutants --out build/ci/rpc_top
-step bank_function signoff_partial signoff/rpc_bank.toml --only lock,design,bench --out build/ci/rpc_bank
+# Function: design, bench, coverage and mutants on RTL
+step top_function signoff_partial signoff/rpc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/rpc_top
+step bank_function signoff_partial signoff/rpc_bank.toml --only lock,design,bench,coverage --out build/ci/rpc_bank
 
 # Reference model and ECC tables
 step model make test-model
