@@ -19,19 +19,33 @@ reads them, and ``check-all`` runs all of them.
 
 The checks are listed in the following table.
 
-=====================  =========================================================
-Target                 Item
-=====================  =========================================================
-``check-scan-bank``    scan shift simulation of the bank's chains
-``check-scan-top``     scan shift simulation of the top's 20 chains
-``check-xstate``       four-state run of ``rpc_top`` after reset
-``check-power-cycle``  four-state power cycle with the bank outputs unknown
-``check-mbist``        BIST of every bank, started from the register ring
-``check-slvt``         SLVT share of each level and of the design
-``check-cells``        cell count of each level against its estimate
-``check-utilization``  utilization of each level over its own core
-``check-faults``       every check above on its bad input, which it must fail
-=====================  =========================================================
+=============================  =================================================
+Target                         Item
+=============================  =================================================
+``check-scan-bank``            scan shift simulation of the bank's chains
+``check-scan-top``             scan shift simulation of the top's 20 chains
+``check-xstate``               four-state run of ``rpc_top`` after reset
+``check-power-cycle``          four-state power cycle with the bank outputs
+                               unknown
+``check-mbist``                BIST of every bank, started from the register
+                               ring
+``check-slvt``                 SLVT share of each level and of the design
+``check-cells``                cell count of each level against its estimate
+``check-utilization``          utilization of each level over its own core
+``check-faults``               every check above on its bad input, which it
+                               must fail
+``check-final``                scan, power cycle, MBIST, SLVT share, cell count
+                               and utilization on the final netlists and
+                               databases (section 10)
+``flat-timing``                both levels timed flat, with the insertion delay
+                               and skew of the core clock (section 11)
+``check-fault-flat``           flat timing on a bank copy with a slow clock net
+``check-fault-flat-limit``     flat timing against a skew limit of 1 ps
+=============================  =================================================
+
+The targets up to ``check-faults`` read the synthesized netlists and the
+placed databases, which CI builds. Sign-off needs the final ones, which only
+``make signoff`` builds (section 13).
 
 A check fails when its tool, an input file or a line of its report is missing.
 A simulation passes only when its log holds the testbench's PASS line and no
@@ -93,18 +107,19 @@ ASAP7's SDFH has only the output QN, and each flop passes QN to the next scan
 input, so every flop inverts. A chain of odd length inverts what it shifts,
 and one of even length does not. The record holds each chain's length and
 inversion, and for the top's own chains the flops in order. The chains of the
-current design are given in the following table.
+routed bank of run bank-7 and of the top stitched on it are given in the
+following table.
 
 =========  ==============  ========  ========  =========
 Level      Chains          Clock     Length    Inverting
 =========  ==============  ========  ========  =========
-rpc_bank   0               clk       2,226     no
-rpc_bank   1               clk       2,225     yes
-rpc_top    0 to 15 (even)  clk       2,226     no
-rpc_top    1 to 15 (odd)   clk       2,225     yes
-rpc_top    16              clk       944       no
-rpc_top    17, 18          clk       943       yes
-rpc_top    19              ring_clk  250       no
+rpc_bank   0               clk       2,246     no
+rpc_bank   1               clk       2,245     yes
+rpc_top    0 to 15 (even)  clk       2,246     no
+rpc_top    1 to 15 (odd)   clk       2,245     yes
+rpc_top    16              clk       958       no
+rpc_top    17, 18          clk       957       yes
+rpc_top    19              ring_clk  260       no
 =========  ==============  ========  ========  =========
 
 The top's chains 0 to 15 pass bank b's chains 0 and 1 through the bank's scan
@@ -199,10 +214,10 @@ The pass rule has three parts:
   ``rsp_err`` low.
 
 The check leaves out the bank's own flops while off, which keep their values
-in the RTL. Only the outputs and the macro contents are lost. Top flops that
-are already unknown when the banks go off (data registers that were never
-loaded) are not judged, and their number is printed. The final netlist is not
-run yet.
+in the RTL and in the netlist. Only the outputs and the macro contents are
+lost. Top flops that are already unknown when the banks go off (data registers
+that were never loaded) are not judged, and their number is printed. The
+final netlists are run by ``check-power-cycle-final`` (section 10).
 
 6 MBIST
 =======
@@ -214,8 +229,8 @@ and for ``BIST_RESULT`` done, and requires the failing-macro field to equal
 the expected value (``+expect``, zero for the real macro models). The cache
 must be ready again after each run.
 
-The check leaves out macro faults other than a stuck read bit, and it runs
-the synthesized bank netlist until the final one exists.
+The check leaves out macro faults other than a stuck read bit. The final
+netlists of both levels are run by ``check-mbist-final`` (section 10).
 
 7 SLVT share
 ============
@@ -246,7 +261,147 @@ core give the starting utilization. The pass rule is a bank starting
 utilization from 52% to 54%, the specification's 53%. The placed figures have
 no target and fail only when the core is overfull.
 
-10 Bad inputs
+10 Final netlists
+=================
+
+``check-final`` runs the checks that sign-off needs on what is handed over.
+Each level's final netlist (``6_final.v``, without tap and fill cells), its
+final database and the chain record that its flow wrote
+(``scan_chains.json``) are copied into ``build/checks/final/`` first. The
+targets are given in the following table.
+
+===========================  ==================================================
+Target                       Inputs
+===========================  ==================================================
+``check-scan-bank-final``    bank netlist and the bank's chain record
+``check-scan-top-final``     top netlist with the bank netlist in every bank,
+                             and the top's chain record
+``check-power-cycle-final``  top netlist with the bank netlist in every bank
+``check-mbist-final``        top netlist with the bank netlist in every bank
+``check-slvt-final``         both netlists, clock trees and repair buffers
+                             included
+``check-cells-final``        both netlists
+``check-utilization-final``  both final databases
+===========================  ==================================================
+
+The testbenches and pass rules are those of sections 3 to 9. The power cycle
+is compiled with ``BANK_NETLIST``, because the macros of a bank netlist keep
+their RTL paths as escaped names (``\g_way[0].u_data.u_macro``), in which the
+way cannot be a macro argument. The bank netlist's flops keep their values
+while the banks are off, as in the RTL run. Each input can be named on the
+command line (``CHECKS_BANK_FINAL``, ``CHECKS_TOP_FINAL``,
+``CHECKS_BANK_FINAL_ODB``, ``CHECKS_TOP_FINAL_ODB``, ``CHECKS_BANK_CHAINS`` and
+``CHECKS_TOP_CHAINS``), and a missing one fails its target.
+
+11 Flat timing
+==============
+
+11.1 Method
+-----------
+
+Sign-off times each level alone, and the top reads the bank through its
+Liberty view. It does not judge the insertion delay and skew over top and
+banks, so ``flat-timing`` is the only measure of those two targets. It reads
+both levels into one OpenSTA session (``scripts/flat_timing.tcl``): the kit's
+Liberty at one corner, the bank's final netlist, the top's final netlist,
+linked as ``rpc_top``, the top's SPEF, and the bank's SPEF once for each of
+the eight copies by ``read_spef -path u_bankN``. The upper row is mirrored
+(MX), which does not change a copy's parasitics. The mode's SDC is read last,
+with ``::clock_tree_built`` set, so that the port delays count from the mean
+arrival of the flat tree.
+
+Each session holds exactly one corner, because with two loaded a clock's
+latency mixes them. The sessions are func and shift at SS and FF, the two
+corners of a mode side by side with one thread each. Every session gives the
+worst setup and hold slack with their end points, and the worst paths in
+``MODE_CORNER.paths``.
+
+In func mode the session also measures the core clock ``clk``. Every register
+clock pin is taken with the SDC's own helper (``::clock_arrival::measure``),
+which takes each register's active edge midway between early and late and
+leaves the clock gates out, and every macro clock pin with its rising edge.
+The insertion delay is the greatest of these latencies after the arrival at
+the ``clk`` port, which is zero, so it includes the delay of the SDC's
+driving cell on the port's net. The skew is the greatest latency less the
+least. Both are
+judged at SS and at FF. The ``ring_clk`` registers are not sinks of ``clk``
+and are not counted.
+
+``scripts/flat_summary.py`` prints one row for each session and the latency of
+each bank and of the top's own sinks, and fails on a negative slack, an
+insertion delay over 595 ps, a skew over 100 ps, or a missing or unfinished
+report. The limits are the specification's and are set in ``mk/signoff.mk``
+(``FLAT_INSERTION_PS``, ``FLAT_SKEW_PS``).
+
+11.2 Placed variant
+-------------------
+
+``flat-timing-placed`` runs the same sessions before the top is routed. It
+writes the netlist of the top's latest database before routing
+(``FLAT_TOP_ODB``, by default the last of ``3_3_stitch``, ``4_1_cts`` and
+``4_2_repair``) and estimated parasitics from its placement
+(``scripts/flat_views.tcl``), with the routed bank's netlist and SPEF. It tries
+the script and shows the shape of the tree, but it is not the measure of
+either target, because the top's wires are estimated and, before the clock
+tree stage, each top clock is one unbuffered net.
+
+11.3 Time
+---------
+
+At 261,000 instances (eight banks of 29,000 and a top of 29,000), a func
+session on the top before its clock tree took 4.5 to 5.4 minutes and 5.4 GB,
+because each top clock was one long net. With the top's tree built it took
+2.3 minutes, of which about 50 s went to reading, 60 s to the SDC's
+mean-arrival helper and 75 s to slack and the clock measure. A shift session
+took 1.5 minutes. The four sessions take about four minutes with two threads.
+
+12 SRAM power for sign-off
+==========================
+
+Sign-off adds ``[power] macro_mw`` for each macro cell to every instance of
+it. ``scripts/macro_power.py`` writes those lines from a sign-off report that
+holds the workload's figures (``bench_data_*``, ``bench_check_*`` and
+``bench_tag_*`` per cycle) and the specification's power at one access per
+cycle (2.2 mW for 256x128, 0.8 mW for 256x32 and 0.4 mW for 64x28). The bench
+counts the accesses of the whole cache, so one instance sees the sum of reads
+and writes divided by 32, eight banks of four ways. A tag read counts all
+four ways of a bank, and the bench already counts four tag reads for each
+access. With ``--window`` the rates of the 1,000-cycle hit window are used
+instead, to go with a ``[power]`` window of the same span.
+
+The rates are an average over the banks. The traffic of the workload spreads
+its lines over all eight banks, and the bank's power is taken from
+``u_bank0``. The top places no SRAM of its own and each bank copy counts with
+the bank run's power, so the top gets no ``macro_mw`` line.
+
+13 Full sign-off
+================
+
+``make signoff`` runs ``scripts/signoff_steps.sh``, which counts each step as
+passed or failed and fails when any step fails. The steps are given in the
+following table.
+
+================  ============================================================
+Step              Command
+================  ============================================================
+``checkout``      no tracked file differs from the commit, which is printed
+``bank_gds``      ``make bank-gds``
+``bank_views``    ``make bank-abstract``
+``top_gds``       ``make top-gds``
+``top_views``     ``make top-abstract``
+``own_checks``    ``make -k check-final``
+``flat_timing``   ``make flat-timing``
+``signoff_bank``  ``signoff run signoff/rpc_bank.toml``
+``signoff_top``   ``signoff run signoff/rpc_top.toml``
+================  ============================================================
+
+A sign-off step passes only with SIGNOFF PASS. OPEN, where every miss is on
+the pending list, counts as failed, since the design is not signed off then.
+The bank's run goes to ``build/signoff/rpc_bank``, where the top's ``levels``
+check reads it. Each step's log is kept in ``build/signoff/steps/``. The run
+takes hours and is not part of CI.
+
+14 Bad inputs
 =============
 
 ``check-faults`` makes each bad input in ``build/checks/faults/`` with a script
@@ -275,7 +430,30 @@ utilization         bank floorplan with a core a        ``shrink_core.py``      
 The MBIST value 492 is bit 3w+1, the check macro, of all four ways, since the
 four check macros share one model.
 
-11 Results
+The scripts of sections 10 to 13 have their own bad inputs, given in the
+following table with the line that each must print. The first two are make
+targets (``mk/signoff.mk``). The others were run by hand once.
+
+==================  ==================================  ============================  =================================
+Script              Bad input                           Maker                         Line seen
+==================  ==================================  ============================  =================================
+flat timing         u_bank7 read with every clock net   ``scale_spef_net.py``         skew 2116.0 ps over 100, to a
+                    (``^clk``) at ten times its                                       register of u_bank7
+                    resistance and capacitance
+flat timing         the placed reports against a skew   ``check-fault-flat-limit``    skew over 1
+                    limit of 1 ps
+macro power         the report of an early run, which   none                          has no figure
+                    holds no workload figures                                         bench_data_reads_per_cycle
+hand-off            the top, which has no final views   none                          no build/rpc_top/6_final.gds
+==================  ==================================  ============================  =================================
+
+The placed state fails both flat limits already, so the first row is judged
+by where the greatest latency lies, which the check requires to be in
+u_bank7. It was run on the top after its clock tree stage, where without the
+fault the greatest latency was at a top register (1,048.6 ps) and every bank
+reached 695.1 ps at most. With the fault, a u_bank7 register reached 2,750.5 ps.
+
+15 Results
 ==========
 
 The checks were run on the flow's synthesized netlists, the bank's floorplan
@@ -304,3 +482,58 @@ utilization  bank 53.0% at the floorplan, 56.7% placed; top 73.7%       pass
 The placed top has 11,000 cells more than its synthesized netlist, mostly
 repair buffers, which puts it at 1.76 times its estimate, still under the
 ceiling of 2.
+
+The top has no final netlist or database yet. The targets of section 10 were
+therefore run on the routed bank of run bank-7 (``6_final.v`` and
+``6_final.odb``) with the top's netlist written from its stitched placed
+database, tap cells aside, in place of the top's final ones
+(``CHECKS_TOP_FINAL`` and ``CHECKS_TOP_FINAL_ODB``). The results are given in
+the following table.
+
+============  ========================================================  ======
+Check         Figures                                                   Result
+============  ========================================================  ======
+scan, top     20 chains through the routed bank in all eight copies,    pass
+              lengths and inversions as the top's record gives them
+power cycle   2,949 of 3,138 top flops and 846 of 846 output bits       pass
+              known when off, none lost; 32 beats written back, ready
+              91 cycles after the power cycle
+MBIST         8 banks, failing macros 000                               pass
+SLVT share    routed bank 17.1%, placed top 3.9%, design 15.7%          pass
+cell count    routed bank 28,997 (1.38), placed top 28,564 (1.68)       pass
+utilization   routed bank 59.1%, placed top 73.8%                       pass
+============  ========================================================  ======
+
+``check-scan-bank-final`` was not run, because the bank's chain record had
+already been rewritten by a later placement of the bank, whose netlist is not
+routed yet. The bank's chains were shifted through the top instead, and
+their lengths (2,246 and 2,245) agree with the top's record. The routed bank
+has 8,000 cells more than its synthesized netlist, mostly hold and clock
+buffers, and SLVT clock buffers raise its share from 9.6% placed to 17.1%.
+
+Flat timing of the final netlists was not run, since the top is not routed,
+and neither was ``make signoff`` as a whole. The placed variant ran on the
+routed bank of run bank-7 with the top's database after its clock tree stage
+and estimated top parasitics. It is not the measure of either target, and
+its figures are given in the following table for the shape of the tree.
+
+=========  ========  =========  ======  =========  =====  ======
+Session    Setup     TNS        Hold    Insertion  Skew   Time
+=========  ========  =========  ======  =========  =====  ======
+func, SS   -1,195.8  -2,680 ns  -470.5  1,048.6    414.0  135 s
+func, FF   -852.0    -103 ns    -460.1  855.1      395.4  144 s
+shift, SS  5,046.1   0          -245.6  none       none   94 s
+shift, FF  5,340.5   0          -274.2  none       none   96 s
+=========  ========  =========  ======  =========  =====  ======
+
+Slack, insertion and skew are in ps, and the shift sessions measure no clock.
+At SS every bank's registers lie between
+634.5 and 695.1 ps, and the top's own registers between 724.0 and
+1,048.6 ps, so the top's registers arrive late against the banks. Every bank's
+clock pin reads the same 484.9 ps, because the estimate left 58 clock drivers
+of the top's trunk partly without parasitics. The top's trunk buffers carry
+the names of the nets that they drive (``clk_leaf_6``), so OpenSTA takes a
+SPEF node such as ``clk_leaf_35:1`` for a pin of the buffer and drops it (981
+warnings), and Verilator refuses such a netlist ("Instance has the same name
+as variable"). The top's final netlist must not keep those names, or the flat
+timing misses the trunk's wires and the scan and MBIST checks cannot build.

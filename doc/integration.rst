@@ -148,6 +148,10 @@ Skew over top and banks            100 ps       top registers balanced to the
                                                 bank registers
 =================================  ===========  ==================================
 
+Both figures are measured by flat timing of the final netlists and
+parasitics of both levels (Ancud-RPC Own Checks, section 11), since sign-off
+times each level alone.
+
 The port delays of Ancud-RPC Specification, section 12, count from the mean
 clock arrival at the block's port registers, not from the ``clk`` pin. The
 chip's clock tree must therefore balance the registers of the shader units,
@@ -175,27 +179,30 @@ shift     1            1              ``clk`` and ``ring_clk`` both driven
 ========  ===========  =============  =====================================
 
 Every SDFH scan flop of ASAP7 passes its inverted output to the next scan
-input, so a chain of odd length inverts what it shifts. The chains of the
-stitched netlists of placed runs bank-3 and top-3 are given in the following
-table. The tester must expect the inverted pattern on the inverting chains.
+input, so a chain of odd length inverts what it shifts. The chains are given
+in the following table, from the top's chain record, which was written when
+the placed top was stitched on the bank of run bank-7. The tester must expect
+the inverted pattern on the inverting chains.
 
 =============  =====================  ============  ========  =========
 Chains         Flops                  Clock         Length    Inverting
 =============  =====================  ============  ========  =========
-0 to 14, even  chain 0 of a bank      ``clk``       2,226     no
-1 to 15, odd   chain 1 of a bank      ``clk``       2,225     yes
-16             top                    ``clk``       944       no
-17, 18         top                    ``clk``       943       yes
-19             top                    ``ring_clk``  250       no
+0 to 14, even  chain 0 of a bank      ``clk``       2,246     no
+1 to 15, odd   chain 1 of a bank      ``clk``       2,245     yes
+16             top                    ``clk``       958       no
+17, 18         top                    ``clk``       957       yes
+19             top                    ``ring_clk``  260       no
 =============  =====================  ============  ========  =========
 
 Chains 2b and 2b+1 (``scan_in[2b+1:2b]``) pass through bank b and its scan
 clamp, which does not invert. The flops of the reset synchronizers have no
 scan twin and are on no chain. Lengths and inversions come from the chain
-records that the stitching writes (Ancud-RPC Own Checks, section 2.2). They
-change with the netlist, so the tester must take them from the record of the
-netlist it tests. ``test_mode`` makes every bank-output clamp
-transparent, so that the chains through the banks reach ``scan_out``, and both
+records that the stitching writes (``scan_chains.json`` of each level, see
+Ancud-RPC Own Checks, section 2.2). They change with the netlist, so the
+tester must take them from the record of the netlist it tests, which is the
+record of the same flow run as the hand-off's netlists. ``test_mode`` makes
+every bank-output clamp transparent, so that the chains through the banks
+reach ``scan_out``, and both
 supplies must therefore be on during scan test. With ``test_mode`` high the
 reset pins act directly on the logic, bypassing their synchronizers, so the
 tester controls both resets. The clock
@@ -205,24 +212,52 @@ modes of the table.
 7 Hand-off views
 ================
 
-The views handed to chip integration are listed in the following table. The
-UPF is written by hand and kept in the repository. The other views are built
-by make from a clean checkout, and none of them is committed. The make target
-that collects them into one hand-off folder does not exist yet, so their
-locations are not given here.
+The views handed to chip integration are built by make from a clean
+checkout. ``make handoff`` takes both levels to GDS with their abstracts,
+the bank first because the top is built on its views, and then copies every
+view into ``build/handoff/LEVEL/``. ``make handoff-gather`` copies the views as
+they stand, without building. Both fail when a view is missing, and then copy
+nothing. None of the views is committed, except the SDC and the UPF, which
+are kept in the repository.
 
-==========  ============================================================
-View        Content
-==========  ============================================================
-GDS         layout of ``rpc_top`` with the eight banks
-LEF         abstract of ``rpc_top`` and of ``rpc_bank``
-Liberty     timing model of ``rpc_top`` and of ``rpc_bank`` at the SS,
-            FF and TT corners
-Netlist     Verilog netlist of both levels
-SPEF        parasitics of both levels
-SDC         constraints of the func and shift modes
-UPF         power domains and states, ``upf/rpc_top.upf``
-==========  ============================================================
+Each level contributes the files in the following table, where LEVEL is
+``rpc_bank`` or ``rpc_top``.
+
+============  ======================  =======================================
+View          File                    Source
+============  ======================  =======================================
+GDS           ``LEVEL.gds``           ``build/LEVEL/6_final.gds``
+LEF           ``LEVEL.lef``           abstract of the final database
+Liberty       ``LEVEL_ss.lib``,       timing model of the final database at
+              ``LEVEL_tt.lib``,       SS, TT and FF, each written in a
+              ``LEVEL_ff.lib``        session of its own corner
+Netlist       ``LEVEL.v``             final netlist, without tap and fill
+                                      cells
+SPEF          ``LEVEL.spef``          parasitics extracted from the routed
+                                      database
+SDC           ``LEVEL.func.sdc``,     ``constraints/``, one file for each
+              ``LEVEL.shift.sdc``     mode
+UPF           ``rpc_top.upf``         ``upf/rpc_top.upf``, with the top only
+============  ======================  =======================================
+
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. The
+top's netlist and SPEF hold only its own cells and nets, with the eight banks
+as instances of ``rpc_bank``, whose views come with the bank. A flat analysis
+reads the bank's netlist into every copy and its SPEF with
+``read_spef -path u_bankN`` (Ancud-RPC Own Checks, section 11).
+
+``build/handoff/MANIFEST.txt`` lists every file with its level, view, corner
+or mode, its source, its run and its sha256. The run of a flow output is the
+stage that wrote it and the first 12 digits of that stage's stamp, the hash
+of its inputs and settings. The run of a committed file is the commit. The
+manifest's first line gives the commit of the hand-off, and says when
+tracked files differed from it.
+
+Note that each SDC sources the sign-off tool's helper (``source
+/opt/signoff/sdc.tcl``) for its port delays, which count from the mean clock
+arrival at the registers. An integrator without that tool must replace the
+``at_mean_arrival`` calls by ``-clock`` with the level's mean insertion delay
+as clock latency.
 
 8 Cautions
 ==========

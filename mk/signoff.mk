@@ -33,6 +33,7 @@ FLAT_BANK_SPEFS   ?=
 FLAT_TOP_STAGES   := 3_3_stitch 4_1_cts 4_2_repair
 FLAT_TOP_ODB      ?= $(lastword $(wildcard $(foreach stage,$(FLAT_TOP_STAGES),build/rpc_top/$(stage).odb)))
 FLAT_BANK_LIB     ?= build/rpc_bank/abstract/rpc_bank_ss.lib
+FLAT_PLACED       ?= $(FLAT)/placed
 
 # flat_run: OUT_DIR, TOP_NETLIST, TOP_SPEF, BANK_SPEFS, MODES, CORNERS.
 # The two corners of a mode run side by side, one thread each, since a
@@ -64,22 +65,23 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BA
 
 # An unrouted top with estimated parasitics and no built tree, with the
 # routed banks. It tries the script, and measures nothing of the target.
-$(FLAT)/placed/top.v $(FLAT)/placed/top.spef &: $(FLAT_TOP_ODB) $(FLAT_BANK_LIB) scripts/flat_views.tcl
-	@mkdir -p $(FLAT)/placed
-	IN=$(FLAT_TOP_ODB) NETLIST=$(FLAT)/placed/top.v SPEF=$(FLAT)/placed/top.spef BANK_LIB=$(FLAT_BANK_LIB) \
+$(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef &: $(FLAT_TOP_ODB) $(FLAT_BANK_LIB) scripts/flat_views.tcl
+	@mkdir -p $(FLAT_PLACED)
+	IN=$(FLAT_TOP_ODB) NETLIST=$(FLAT_PLACED)/top.v SPEF=$(FLAT_PLACED)/top.spef BANK_LIB=$(FLAT_BANK_LIB) \
 	    MODE_SDC=constraints/rpc_top.func.sdc KIT_LIBS_ss="$(KIT_LIBS_ss)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
-	    KIT_RC=$(KIT_RC) openroad -no_init -no_splash -threads 1 -exit -log $(FLAT)/placed/views.log scripts/flat_views.tcl
+	    KIT_RC=$(KIT_RC) openroad -no_init -no_splash -threads 1 -exit -log $(FLAT_PLACED)/views.log scripts/flat_views.tcl
 
-flat-timing-placed: $(FLAT)/placed/top.v $(FLAT)/placed/top.spef $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
-	$(call flat_run,$(FLAT)/placed,$(FLAT)/placed/top.v,$(FLAT)/placed/top.spef,$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
+flat-timing-placed: $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
+	$(call flat_run,$(FLAT_PLACED),$(FLAT_PLACED)/top.v,$(FLAT_PLACED)/top.spef,$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
 
-# Bad inputs. The clock port net of u_bank7 carries a hundred times its
-# resistance and capacitance, which must break the skew limit.
+# Bad inputs. Every clock net of u_bank7 (its clock port's net and its
+# tree) carries ten times its resistance and capacitance, which must break
+# the skew limit at that bank.
 $(FLAT)/faults/bank_slow_clock.spef: $(FLAT_BANK_SPEF) tests/cases/scale_spef_net.py
 	@mkdir -p $(@D)
-	python3 tests/cases/scale_spef_net.py $< $@ clk 100
+	python3 tests/cases/scale_spef_net.py $< $@ '^clk' 10
 
-check-fault-flat: $(FLAT)/placed/top.v $(FLAT)/placed/top.spef $(FLAT)/faults/bank_slow_clock.spef
+check-fault-flat: $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef $(FLAT)/faults/bank_slow_clock.spef
 	@if $(MAKE) --no-print-directory flat-run-fault > $(FLAT)/faults/check.log 2>&1; then \
 	    cat $(FLAT)/faults/check.log; echo "flat timing passed its bad input"; exit 1; fi
 	@grep -E '^FLAT FAIL func_ss: skew .* to u_bank7/' $(FLAT)/faults/check.log || \
@@ -88,13 +90,13 @@ check-fault-flat: $(FLAT)/placed/top.v $(FLAT)/placed/top.spef $(FLAT)/faults/ba
 
 .PHONY: flat-run-fault
 flat-run-fault:
-	$(call flat_run,$(FLAT)/faults,$(FLAT)/placed/top.v,$(FLAT)/placed/top.spef,u_bank7=$(FLAT)/faults/bank_slow_clock.spef,func,ss)
+	$(call flat_run,$(FLAT)/faults,$(FLAT_PLACED)/top.v,$(FLAT_PLACED)/top.spef,u_bank7=$(FLAT)/faults/bank_slow_clock.spef,func,ss)
 
 # The placed reports against a skew limit of 1 ps
 check-fault-flat-limit:
-	@if python3 scripts/flat_summary.py $(FLAT)/placed $(FLAT_INSERTION_PS) 1 func_ss > $(FLAT)/placed/limit.log 2>&1; then \
-	    cat $(FLAT)/placed/limit.log; echo "flat timing passed a skew limit of 1 ps"; exit 1; fi
-	@grep -E '^FLAT FAIL func_ss: skew' $(FLAT)/placed/limit.log
+	@if python3 scripts/flat_summary.py $(FLAT_PLACED) $(FLAT_INSERTION_PS) 1 func_ss > $(FLAT_PLACED)/limit.log 2>&1; then \
+	    cat $(FLAT_PLACED)/limit.log; echo "flat timing passed a skew limit of 1 ps"; exit 1; fi
+	@grep -E '^FLAT FAIL func_ss: skew' $(FLAT_PLACED)/limit.log
 	@echo "flat timing failed on its bad limit, as it must"
 
 # ----------------------------------------------------------------------------

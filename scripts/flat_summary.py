@@ -30,6 +30,7 @@ def read(path):
 
 
 failures = []
+notes = []
 rows = []
 groups = {}
 for session in sessions:
@@ -64,6 +65,9 @@ for session in sessions:
                                 f"{values['least_latency_ps'].split()[1]} to {values['greatest_latency_ps'].split()[1]}")
             groups[corner] = values.get("groups", [])
     rows.append(row)
+    if int(values.get("unannotated_drivers", 0)) or int(values.get("partially_annotated_drivers", 0)):
+        notes.append(f"{session}: {values['unannotated_drivers']} drivers without parasitics and "
+                     f"{values['partially_annotated_drivers']} in part, listed in {session}.annotation")
 
 
 def cell(value, form):
@@ -81,14 +85,17 @@ for mode, corner, setup, tns, hold, insertion, skew, sinks, seconds in rows:
 for corner, entries in groups.items():
     print()
     print(f"Clock latency by group, func {corner} (ps)")
-    print(f"{'group':<8} {'sinks':>6} {'least':>7} {'mean':>7} {'greatest':>8}")
+    print(f"{'group':<8} {'sinks':>6} {'least':>7} {'mean':>7} {'greatest':>8} {'clk pin':>8}")
     for entry in entries:
-        if len(entry) == 5:
-            print(f"{entry[0]:<8} {int(entry[1]):6d} {float(entry[2]):7.1f} {float(entry[3]):7.1f} {float(entry[4]):8.1f}")
+        if len(entry) == 6:
+            print(f"{entry[0]:<8} {int(entry[1]):6d} {float(entry[2]):7.1f} {float(entry[3]):7.1f} "
+                  f"{float(entry[4]):8.1f} {entry[5]:>8}")
         else:
             print(f"{entry[0]:<8} {0:6d}")
 
 print()
+for note in notes:
+    print(f"note: {note}")
 for failure in failures:
     print(f"FLAT FAIL {failure}")
 if failures:

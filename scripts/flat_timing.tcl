@@ -134,7 +134,8 @@ if {$mode eq "func"} {
     puts $out [format "insertion_ps %.1f" [expr {([lindex $most 0] - $port_arrival) * 1e12}]]
     puts $out [format "skew_ps %.1f" [expr {([lindex $most 0] - [lindex $least 0]) * 1e12}]]
 
-    # Spread of each bank and of the top's own sinks
+    # Spread of each bank and of the top's own sinks, and the arrival at
+    # each bank's clock pin
     foreach group [concat $banks top] {
         set values {}
         foreach sink $sinks {
@@ -151,11 +152,41 @@ if {$mode eq "func"} {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts $out [format "group %s %d %.1f %.1f %.1f" $group [llength $values] \
+        # A hierarchical pin has no timing vertex: take the earliest leaf
+        # load of the bank's own clock net, just inside its pin
+        set pin_arrival -
+        if {$group ne "top"} {
+            set earliest {}
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet $group/clk] -filter "direction == input"] {
+                if {[get_property $load is_hierarchical]} {
+                    continue
+                }
+                set arrival [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise 1]
+                if {[dict exists $arrival $name]} {
+                    lappend earliest [lindex [dict values [dict get $arrival $name]] 0]
+                }
+            }
+            if {[llength $earliest] > 0} {
+                set pin_arrival [format %.1f [expr {[tcl::mathfunc::min {*}$earliest] * 1e12}]]
+            }
+        }
+        puts $out [format "group %s %d %.1f %.1f %.1f %s" $group [llength $values] \
             [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {$mean * 1e12}] \
-            [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+            [expr {[tcl::mathfunc::max {*}$values] * 1e12}] $pin_arrival]
     }
 }
+
+# Nets that no SPEF annotates, beside the paths
+set annotation [file rootname $::env(OUT)].annotation
+sta::redirect_file_begin $annotation
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} [exec cat $annotation] -> unannotated
+regexp {Found (\d+) partially unannotated drivers} [exec cat $annotation] -> partial
+puts $out "unannotated_drivers $unannotated"
+puts $out "partially_annotated_drivers $partial"
 
 set finished [clock seconds]
 puts $out "load_s [expr {$loaded - $started}]"

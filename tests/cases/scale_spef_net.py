@@ -1,35 +1,38 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scale_spef_net.py : one net's resistance and capacitance scaled up
+# scale_spef_net.py : resistance and capacitance of some nets scaled up
 # ============================================================================
 #
-# Usage: scale_spef_net.py IN.spef OUT.spef NET FACTOR
-# Every capacitor and resistor of the net's D_NET, and its total, is scaled.
+# Usage: scale_spef_net.py IN.spef OUT.spef PATTERN FACTOR
+# Every capacitor and resistor of each D_NET whose name matches the regular
+# expression PATTERN, and its total, is scaled.
 
 import re
 import sys
 
 if len(sys.argv) != 5:
-    sys.exit("usage: scale_spef_net.py IN.spef OUT.spef NET FACTOR")
-source, target, net, factor = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+    sys.exit("usage: scale_spef_net.py IN.spef OUT.spef PATTERN FACTOR")
+source, target, pattern, factor = sys.argv[1], sys.argv[2], re.compile(sys.argv[3]), float(sys.argv[4])
 
 lines = open(source).read().split("\n")
-# A name map gives the net an index, which its D_NET then uses
-key = net
+# A name map gives each net an index, which its D_NET then uses
+names = {}
 for line in lines:
-    if re.match(r"^\*\d+ \S+$", line) and line.split(" ", 1)[1] == net:
-        key = line.split(" ", 1)[0]
-        break
+    if re.match(r"^\*\d+ \S+$", line):
+        index, name = line.split(" ", 1)
+        names[index] = name
 
 scaled = 0
+nets = 0
 inside = False
 section = None
 out = []
 for line in lines:
     if line.startswith("*D_NET "):
         fields = line.split()
-        inside = fields[1] == key
+        inside = bool(pattern.search(names.get(fields[1], fields[1])))
         if inside:
+            nets += 1
             line = f"*D_NET {fields[1]} {float(fields[2]) * factor:g}"
     elif inside and line.startswith("*END"):
         inside = False
@@ -43,6 +46,6 @@ for line in lines:
     out.append(line)
 
 if scaled == 0:
-    sys.exit(f"scale_spef_net: no net {net} in {source}")
+    sys.exit(f"scale_spef_net: no net matches {pattern.pattern} in {source}")
 open(target, "w").write("\n".join(out))
-print(f"scale_spef_net: {scaled} values of {net} ({key}) scaled by {factor:g} into {target}")
+print(f"scale_spef_net: {scaled} values of {nets} nets scaled by {factor:g} into {target}")
