@@ -12,8 +12,9 @@ Ancud-RPC Testbench
 The testbench ``rpc_tb`` drives ``rpc_top`` at its ports and checks every
 response, every L2 transfer and every register read against a reference model
 of its own. It was written from Ancud-RPC Interface, the requirements,
-Ancud-RPC Specification and Ancud-RPC Design Review, without the RTL. It
-never refers to a signal inside the design, uses no DPI, writes no file and
+Ancud-RPC Specification, Ancud-RPC Integration Notes and Ancud-RPC Design
+Review. Its checks come from those documents alone, and the RTL was read only
+to find which behaviour a surviving mutant changes. It never refers to a signal inside the design, uses no DPI, writes no file and
 overrides no parameter, so the same bench runs on the RTL and on the netlists.
 
 Verilator builds it with ``--binary --timing``. Each run is chosen by
