@@ -38,6 +38,9 @@ repair     ``repair.tcl``          ``4_2_repair.odb``        SDC again on the tr
 groute     ``groute.tcl``          ``5_1_grt.odb``           global route, repair on its
                                                              parasitics
 route      ``route.tcl``           ``5_2_route.odb``         detailed route, antennas
+eco        ``LEVEL_eco.tcl``       ``5_2_eco.odb``           repair on the routed level's
+                                                             extraction, routed again
+                                                             (bank only)
 fill       ``fill.tcl``            ``5_3_fill.odb``          filler cells
 final      ``final.tcl``,          ``6_final.odb``           DEF, netlist, extracted SPEF,
            ``clocks.tcl``                                    timing and clock reports
@@ -52,7 +55,8 @@ The make targets are ``bank-STAGE`` and ``top-STAGE`` (for example
 and so the whole bank to GDS. ``bank-report`` and ``top-report`` time a
 placed database again, ``bank-picture`` draws it, and ``bank-bumps`` prints
 the bump feed points for the sign-off configuration. With
-``make -f mk/flow.mk LEVEL=rpc_bank``, ``clocks-STAGE`` measures the clock
+``make -f mk/flow.mk LEVEL=rpc_bank``, ``feeds`` prints the bank's feed
+points under the top's M7 straps for the same table, ``clocks-STAGE`` measures the clock
 tree of any stage's database and ``picture-STAGE`` draws it.
 
 A stage runs again only when the hash of its inputs changes: the database
@@ -67,7 +71,16 @@ from the kit's Liberty. Flops with a common enable, four or more of them, get
 an ICG from ``clockgate``. Flops are renamed after their registers before
 mapping. DFFHQx4 is barred, because it has no scan twin, so every flop maps to
 DFFHQN or DFFLQN. The top reads ``rpc_bank`` as a black box with the RTL's
-ports. ``reports/synth_cells.txt`` records the cell count by kind and flavour.
+ports.
+
+The bank sets ``SYNTH_KEEP_STATE``. Its arrays are then mapped to flops one
+word at a time before Yosys's memory passes run, and no state machine is
+recoded. Without it the memory passes widened the words of the held-request
+queue and the miss entries (``u_held.attach_q`` held 16-bit words of four
+entries) and three state registers were recoded one-hot, so those registers
+had no partner of the same name in the RTL. Sign-off's comparison with the
+RTL then failed on 957 registers, most of them downstream of the unpaired
+ones. ``reports/synth_cells.txt`` records the cell count by kind and flavour.
 
 3 Scan
 ======
@@ -157,6 +170,47 @@ the slew at every pin of the tree. The bank's insertion delay is its mean
 register latency less the arrival at the clock pin, because the driving cell
 of the SDC stands in for the top's trunk.
 
+5.1 Top tree
+------------
+
+At the top, ``cts.tcl`` builds the tree of the top's own registers, and
+``rpc_top_trunk.tcl`` (``CTS_TRUNK``) feeds the eight bank clock gates. The
+script runs twice in the stage:
+
+* Before the tree, the bank clock gates are taken off the clock, so that the
+  builder neither delays the registers to match the banks' insertion delay
+  nor routes the gates through its own tree.
+* After the tree, the trunk leaves the tree's own buffered wire from the
+  clock pin at its last buffer before the first branch, near the middle of
+  the die. It runs along the spine with a repeater every ``CTS_TRUNK_STEP``
+  to the middle of the four columns and splits there twice, to one tap on
+  the spine's middle line for each bank column. Each tap drives the two gates
+  of its column, which are moved beside their banks' clock pins.
+* Leaf nets of the register tree that spread wider than ``CTS_LEAF_SPAN``
+  are cut into parts, each with its own copy of the leaf buffer, and every
+  leaf buffer is moved to the middle of its sinks.
+* The banks' registers are clocked later than their clock pins by the mean
+  of the shortest and longest clock tree path of the bank's slow view.
+  Delay buffers (``CTS_DELAY_BUFFER``) are put ahead of the earlier side,
+  the register tree or the trunk, until the two means at SS are within
+  ``CTS_BALANCE_PS`` or less than one buffer apart.
+
+The top's own settings are given in the following table. The other tree
+settings are the bank's.
+
+==========================  ==================  ====================================
+Setting                     Top                 Purpose
+==========================  ==================  ====================================
+``CTS_ROOT_BUFFER``         BUFx16f SLVT        root of the register tree
+``CTS_TRUNK_BUFFER``        BUFx16f SLVT        trunk repeaters and splits
+``CTS_TAP_BUFFER``          BUFx12f SLVT        one tap a bank column
+``CTS_TRUNK_STEP``          100 um              repeater distance on the trunk
+``CTS_LEAF_SPAN``           40 um               widest leaf net
+``CTS_DELAY_BUFFER``        BUFx4 LVT           balance between top and banks
+``CTS_DELAY_PS``            25                  delay of one such buffer at SS
+``CTS_BALANCE_PS``          10                  balance that ends the search
+==========================  ==================  ====================================
+
 6 Repair and routing
 ====================
 
@@ -175,6 +229,16 @@ again on the global route's parasitics, with incremental routes around each
 placement change. ``route.tcl`` runs the detailed router, then checks
 antennas. The kit's technology LEF gives no antenna rule, so the check finds
 nothing; a violation would be repaired with jumpers and routed again.
+The bank then runs ``rpc_bank_eco.tcl`` on the routed database. It extracts
+the parasitics in a session of its own (``rpc_bank_extract.tcl``), because
+extraction drops the router's patches from the database that it reads. The
+repair session reads them for each corner and repairs setup with
+``ECO_SETUP_MARGIN`` by sizing, threshold swaps, pin swaps and cloning, then
+hold with ``ECO_HOLD_MARGIN``. Buffering and buffer removal are left out,
+because both stopped OpenROAD with a segmentation fault on extracted
+parasitics. Every net on a new, resized or moved cell loses its wires and is
+routed again, globally and then in detail.
+
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its
 neighbours.

@@ -148,6 +148,7 @@ CTS_TRUNK_STEP      := 100
 CTS_DELAY_BUFFER    := BUFx4_ASAP7_75t_L
 CTS_DELAY_PS        := 25
 CTS_BALANCE_PS      := 10
+CTS_LEAF_SPAN       := 40
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -5,6 +5,12 @@
 include = "signoff/rpc_top.limits.toml"
 design = "design.json"
 
+# The bank's views. A top built on views kept aside names their folder, for
+# example -D bank_views=build/rpc_top/bank_views -D bank_gds=build/rpc_top/bank_views/rpc_bank.gds
+[vars]
+bank_views = "build/rpc_bank/abstract"
+bank_gds   = "build/rpc_bank/6_final.gds"
+
 [files]
 synth = "build/rpc_top/1_synth.v"
 odb   = "build/rpc_top/6_final.odb"
@@ -28,9 +34,9 @@ sdc  = ["constraints/rpc_top.shift.sdc"]
 
 [[macro]]
 name = "rpc_bank"
-lef  = "build/rpc_bank/abstract/rpc_bank.lef"
-gds  = "build/rpc_bank/6_final.gds"
-lib  = { slow = "build/rpc_bank/abstract/rpc_bank_ss.lib", typical = "build/rpc_bank/abstract/rpc_bank_tt.lib", fast = "build/rpc_bank/abstract/rpc_bank_ff.lib" }
+lef  = "$bank_views/rpc_bank.lef"
+gds  = "$bank_gds"
+lib  = { slow = "$bank_views/rpc_bank_ss.lib", typical = "$bank_views/rpc_bank_tt.lib", fast = "$bank_views/rpc_bank_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -48,12 +54,12 @@ model = ["sim/fakeram7_64x28.v"]
 # Scan port budgets
 # ----------------------------------------------------------------------------
 
-# In functional mode the test controller drives and samples the scan ports
-# from registers beside the cluster's edge.
+# In functional mode the test controller holds the scan inputs still and
+# samples the scan outputs from registers beside the cluster's edge.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.100]
+input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.100]
 
 [[timing.port]]
