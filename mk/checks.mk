@@ -206,29 +206,34 @@ FINAL := $(CHECKS)/final
 check-final: check-scan-bank-final check-scan-top-final check-power-cycle-final check-mbist-final \
              check-slvt-final check-cells-final check-utilization-final
 
-$(FINAL)/bank/6_final.v: $(CHECKS_BANK_FINAL)
-	@mkdir -p $(@D)
-	cp $< $@
+# A copy is refreshed whenever its source differs, newer or older, since the
+# inputs can be named on the command line.
+.PHONY: final-copies-always
+final-copies-always:
 
-$(FINAL)/top/6_final.v: $(CHECKS_TOP_FINAL)
+$(FINAL)/bank/6_final.v: $(CHECKS_BANK_FINAL) final-copies-always
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(FINAL)/bank/6_final.odb: $(CHECKS_BANK_FINAL_ODB)
+$(FINAL)/top/6_final.v: $(CHECKS_TOP_FINAL) final-copies-always
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(FINAL)/top/6_final.odb: $(CHECKS_TOP_FINAL_ODB)
+$(FINAL)/bank/6_final.odb: $(CHECKS_BANK_FINAL_ODB) final-copies-always
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(FINAL)/bank/scan_chains.json: $(CHECKS_BANK_CHAINS)
+$(FINAL)/top/6_final.odb: $(CHECKS_TOP_FINAL_ODB) final-copies-always
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(FINAL)/top/scan_chains.json: $(CHECKS_TOP_CHAINS)
+$(FINAL)/bank/scan_chains.json: $(CHECKS_BANK_CHAINS) final-copies-always
 	@mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
+
+$(FINAL)/top/scan_chains.json: $(CHECKS_TOP_CHAINS) final-copies-always
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
 
 # Scan shift through the chains as the flow stitched them
 check-scan-bank-final: $(FINAL)/bank/6_final.v $(FINAL)/bank/scan_chains.json

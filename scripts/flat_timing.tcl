@@ -104,11 +104,22 @@ if {$mode eq "func"} {
     set clock $::env(CLOCK)
     lassign [::clock_arrival::measure $clock] name pins means
     set sinks {}
+    set seen [dict create]
     dict for {pin corners} $pins {
-        lappend sinks [list [lindex [dict values $corners] 0] [get_full_name $pin] register]
+        set kind register
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set kind macro
+        }
+        lappend sinks [list [lindex [dict values $corners] 0] [get_full_name $pin] $kind]
+        dict set seen [get_full_name $pin] 1
     }
+
+    # The SRAM views already count as registers; any that does not is added
     set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
     foreach pin [get_pins -of_objects $macros -filter "direction == input && name == clk"] {
+        if {[dict exists $seen [get_full_name $pin]]} {
+            continue
+        }
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         if {[dict exists $arrival $name]} {
             lappend sinks [list [lindex [dict values [dict get $arrival $name]] 0] [get_full_name $pin] macro]
