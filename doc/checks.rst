@@ -323,9 +323,11 @@ leaves the clock gates out, and every macro clock pin with its rising edge.
 The insertion delay is the greatest of these latencies after the arrival at
 the ``clk`` port, which is zero, so it includes the delay of the SDC's
 driving cell on the port's net. The skew is the greatest latency less the
-least. Both are
-judged at SS and at FF. The ``ring_clk`` registers are not sinks of ``clk``
-and are not counted.
+least. Both are judged at SS and at FF. The ``ring_clk`` registers are not
+sinks of ``clk`` and are not counted. The SRAM views are registers to
+OpenSTA, so each bank has 4,503 sinks (4,491 flops and 12 macros). The
+summary also gives the arrival just inside each bank's clock pin, and notes
+every driver that no SPEF annotates (``MODE_CORNER.annotation``).
 
 ``scripts/flat_summary.py`` prints one row for each session and the latency of
 each bank and of the top's own sinks, and fails on a negative slack, an
