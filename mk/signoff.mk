@@ -63,8 +63,8 @@ endef
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
 	$(call flat_run,$(FLAT)/final,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
 
-# An unrouted top with estimated parasitics and no built tree, with the
-# routed banks. It tries the script, and measures nothing of the target.
+# The top's latest database before routing, with estimated parasitics, and
+# the routed banks. It tries the script and measures neither target.
 $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef &: $(FLAT_TOP_ODB) $(FLAT_BANK_LIB) scripts/flat_views.tcl
 	@mkdir -p $(FLAT_PLACED)
 	IN=$(FLAT_TOP_ODB) NETLIST=$(FLAT_PLACED)/top.v SPEF=$(FLAT_PLACED)/top.spef BANK_LIB=$(FLAT_BANK_LIB) \
