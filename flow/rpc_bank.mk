@@ -122,10 +122,6 @@ REPAIR_SETUP_MARGIN := 15
 REPAIR_HOLD_MARGIN  := 15
 REPAIR_HOLD_BUFFERS := 30
 
-# Last repair on the routed bank's extraction, before fill
-REPAIR_ECO_SETUP_MARGIN := 5
-REPAIR_ECO_HOLD_MARGIN  := 10
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -134,3 +130,17 @@ ROUTE_MIN_LAYER     := M2
 ROUTE_MAX_LAYER     := M6
 ROUTE_ADJUSTMENT    := 0.25
 ROUTE_ITERATIONS    := 64
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# A last repair on the routed bank's own extraction, between route and fill,
+# by threshold swaps, sizing, pin swaps and cloning. The straps under the
+# tag macros are patched in the same round, because any change costs a
+# detailed route as long as the first.
+ECO_ROUTED          := 1
+ECO_SETUP_ARGS      := -sequence vt_swap,sizeup,swap,clone -skip_buffering -skip_buffer_removal
+ECO_SETUP_MARGIN    := 8
+ECO_HOLD_MARGIN     := 6
+ECO_SCRIPTS         := flow/rpc_bank_straps.tcl
