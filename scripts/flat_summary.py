@@ -65,6 +65,11 @@ for session in sessions:
                                 f"{values['least_latency_ps'].split()[1]} to {values['greatest_latency_ps'].split()[1]}")
             groups[corner] = values.get("groups", [])
     rows.append(row)
+    log = os.path.join(folder, f"{session}.log")
+    if os.path.isfile(log):
+        lost = sum(1 for line in open(log, errors="replace") if ".spef line" in line and "not found" in line)
+        if lost:
+            notes.append(f"{session}: {lost} SPEF lines name a pin or net that the netlist lacks, see {log}")
     if int(values.get("unannotated_drivers", 0)) or int(values.get("partially_annotated_drivers", 0)):
         notes.append(f"{session}: {values['unannotated_drivers']} drivers without parasitics and "
                      f"{values['partially_annotated_drivers']} in part, listed in {session}.annotation")
