@@ -599,10 +599,21 @@ module rpc_bank #(
     e_way_q <= access ? match : (4'b0001 << td_way_q);
   end
 
+  // Assertions are armed by the first reset, because flops start at random
+  // values in random-start and gate-level runs. Only assertions read the
+  // bit, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // An own replay always finds its line, which its entry filled and still
   // reserves, so its entry leaves OWN without waiting for the compare.
   always_ff @(posedge clk) begin
-    if (rst_n && td_own_q) begin
+    if (checks_armed && rst_n && td_own_q) begin
       assert (served) else $error("own replay of a miss entry not answered");
     end
   end

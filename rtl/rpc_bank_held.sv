@@ -282,9 +282,18 @@ module rpc_bank_held (
   assign crowded_next = (count >= 4'(THRESHOLD + 1)) || ((count == 4'(THRESHOLD)) && !stop_finish) || ((count == 4'(THRESHOLD - 1)) && stop_enqueue);
   assign occupied = |valid_q;
 
+  // Armed by the first reset, like the bank's own assertions
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The stop threshold leaves room for every request still on its way
   always_ff @(posedge clk) begin
-    if (rst_n && enqueue) begin
+    if (checks_armed && rst_n && enqueue) begin
       assert (!(&valid_q)) else $error("held-request queue overflow");
     end
   end
