@@ -168,7 +168,7 @@ R4    critical  A tag word with bad parity can      While a way of a set fails p
 3 Findings of later work
 ========================
 
-Later work changed the architecture in the five points of the following
+Later work changed the architecture in the six points of the following
 table. Each was reviewed as the plan was.
 
 ====  ========  ==================================  ==================================  ==========================================
@@ -203,6 +203,13 @@ P5    minor     Error injection reached only word   ``INJECT`` kinds 4 to 7 and 
                 could not be tested from the                                            data bit, check bit and parity bit of
                 ports.                                                                  every word of every bank, with exact
                                                                                         ``CORR_COUNT``: pass.
+P6    minor     With one staging line the bank      None. The four entries stay, so     bank mutants from the top-level
+                never takes miss entry 3, and       that ``STAGING_LINES`` can be       testbench: 23 of 30, below the bar of
+                entry 2 only rarely: a fourth       raised without a new entry          26. The three survivors in entry 3 are
+                entry needs three entries           table. The mutants in them are      listed as pending. Entry 2 was reached
+                replaying across two whole misses,  pending as survivors that no port   4 times in a probe of 600 random
+                more held requests than the queue   shows.                              bursts into one bank, entry 3 never.
+                of eight holds.
 ====  ========  ==================================  ==================================  ==========================================
 
 4 Earlier failures
