@@ -232,14 +232,17 @@ $(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
 	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/repair.tcl
 
-# Global route; overflow fails it
+# Global route; overflow fails it. A level may name its own script in
+# ROUTE_GLOBAL_SCRIPT.
+GROUTE_SCRIPT   = $(or $(ROUTE_GLOBAL_SCRIPT),flow/groute.tcl)
+
 groute: $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_1_grt.stamp: FORCE | $(BUILD)/4_2_repair.odb
-	$(call stamp,$(BUILD)/4_2_repair.odb flow/open.tcl flow/groute.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_2_repair.odb flow/open.tcl $(GROUTE_SCRIPT) flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% LEVEL_%)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
-	IN=$(BUILD)/4_2_repair.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/groute.tcl
+	IN=$(BUILD)/4_2_repair.odb OUT=$@ $(OPENROAD) -log $(LOG) $(GROUTE_SCRIPT)
 
 # Detailed route and antennas
 route: $(BUILD)/5_2_route.odb
