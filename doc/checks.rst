@@ -495,6 +495,7 @@ the following table.
 ============  ========================================================  ======
 Check         Figures                                                   Result
 ============  ========================================================  ======
+scan, bank    2 chains of 2,246 and 2,245 flops, as recorded            pass
 scan, top     20 chains through the routed bank in all eight copies,    pass
               lengths and inversions as the top's record gives them
 power cycle   2,949 of 3,138 top flops and 846 of 846 output bits       pass
@@ -506,12 +507,12 @@ cell count    routed bank 28,997 (1.38), placed top 28,564 (1.68)       pass
 utilization   routed bank 59.1%, placed top 73.8%                       pass
 ============  ========================================================  ======
 
-``check-scan-bank-final`` was not run, because the bank's chain record had
-already been rewritten by a later placement of the bank, whose netlist is not
-routed yet. The bank's chains were shifted through the top instead, and
-their lengths (2,246 and 2,245) agree with the top's record. The routed bank
-has 8,000 cells more than its synthesized netlist, mostly hold and clock
-buffers, and SLVT clock buffers raise its share from 9.6% placed to 17.1%.
+The bank's own chain record has since been rewritten by a later placement of
+the bank, so ``check-scan-bank-final`` read the record kept with the bank's
+views in ``build/rpc_top/bank_views/``, whose chains the routed netlist of
+bank-7 matches. The routed bank has 8,000 cells more than its synthesized
+netlist, mostly hold and clock buffers, and SLVT clock buffers raise its share
+from 9.6% placed to 17.1%.
 
 Flat timing of the final netlists was not run, since the top is not routed,
 and neither was ``make signoff`` as a whole. The placed variant ran on the

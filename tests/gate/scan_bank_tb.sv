@@ -46,7 +46,8 @@ module scan_bank_tb;
   logic [24:0]  ctl_hint_tag = '0;
   logic [5:0]   ctl_hint_set = '0;
   logic         ctl_inject_arm = 1'b0;
-  logic [1:0]   ctl_inject_kind = '0;
+  logic [2:0]   ctl_inject_kind = '0;
+  logic [4:0]   ctl_inject_bit = '0;
 
   wire          rsp_valid;
   wire  [1:0]   rsp_port;
