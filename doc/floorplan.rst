@@ -253,3 +253,43 @@ Budget of the plan          190 ps
 The mean meets the 190 ps budget at SS. The latest register is 13 ps past it,
 so the top's balance must carry the bank's own skew of 52 ps. No register or
 macro clock pin is over 60 ps of slew at any corner.
+
+3.2 Top tree
+------------
+
+The top's tree is built in two parts, whose steps and settings are described
+in the flow document. The tree builder gives the top's own registers a tree
+from the clock pin, with a buffered wire from the southwest corner to the
+middle of the die, where the tree branches. The eight bank clock gates are
+kept off that tree. An SLVT trunk leaves the wire at its last buffer, runs
+along the spine's middle line and splits in two levels to one tap a bank
+column, whose two gates stand beside their banks' clock pins. Delay buffers
+ahead of the trunk then bring the banks' registers, at the bank's own mean
+insertion delay after their clock pins (173.9 ps at SS from its slow view),
+to the mean of the top's registers.
+
+The tree of run top-5, before routing, is given in the following table.
+Latencies count from the clock pin, and the banks' from their clock pins
+plus the bank's own mean.
+
+==========================  ==========  ==========  ==========
+Figure                      SS          TT          FF
+==========================  ==========  ==========  ==========
+Top registers, mean         657.0 ps    530.3 ps    463.9 ps
+Top registers, range        593 to 808  478 to 662  417 to 587
+Top register skew           214.9 ps    184.5 ps    169.7 ps
+Bank clock pins, mean       489.5 ps
+Bank registers, mean        663.4 ps
+Clock pins over 60 ps       0 of 2,884  0 of 2,884  0 of 2,884
+==========================  ==========  ==========  ==========
+
+This tree misses the plan. The insertion delay of 657 ps at SS is over the
+595 ps limit, and the trunk reaches the bank clock pins after 490 ps instead
+of 380 ps, because it leaves the register tree's own wire where that has
+already taken about 300 ps, and two delay buffers were added to meet the
+registers. The register tree itself is slow and uneven: the builder treats
+the 36 clock gates of the top as a tree of their own with 790 um of average
+wire, and balances it against the ungated registers with 46 delay buffers.
+The 215 ps of skew comes mostly from the gated port registers along the west
+pins and the ungated registers scattered along the spine, whose leaves had to
+be cut and moved to meet the clock pin slew.

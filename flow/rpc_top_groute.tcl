@@ -1,0 +1,55 @@
+# ============================================================================
+# rpc_top_groute.tcl : global route of the top, with repair
+# ============================================================================
+
+read_db $::env(IN)
+source flow/open.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/test_pins.tcl
+source $::env(KIT_RC)
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(CTS_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+set_dont_use $::env(KIT_DONT_USE)
+
+# Congestion
+# Overflow fails the stage: no -allow_congestion.
+set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $::env(BUILD)/reports/congestion.rpt \
+    -verbose
+
+# Repair on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+repair_design
+global_route -start_incremental
+
+# Long nets that cross a bank get their repeaters over it, up to 66 um
+# from the nearest row, so the legalizer may move cells that far.
+detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
+    -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+global_route -start_incremental
+detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_timing.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_guides $::env(BUILD)/5_1_grt.guide
+write_db $::env(OUT)
