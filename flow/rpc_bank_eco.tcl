@@ -35,64 +35,140 @@ proc footprint {inst} {
     return [list $cell [$inst getOrient] {*}[$inst getLocation]]
 }
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [footprint $inst]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
-# Buffering and buffer removal stopped OpenROAD with a segmentation fault on
-# extracted parasitics, so ECO_SETUP_ARGS leaves them out. New and resized
-# cells take estimated wires until they are routed.
+# Threshold swaps
+# Scan flops may take them too. Any other move of repair_timing needs new
+# wires, and buffering stopped OpenROAD with a segmentation fault on
+# extracted parasitics. A swap without the global router watching stops
+# OpenROAD too, so it is started, but never asked to route again, which
+# would take the detailed wires off every net that a swap touched.
 global_route -start_incremental
+unset_dont_use [get_lib_cells */SDF*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
-detailed_placement
-check_placement -verbose
 
-# Nets to route again
-# Every net on a new, moved or resized cell loses its wires, so that the
-# router reaches the pins where they are now.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
-        continue
+# The repair drops the parasitics of every net on a cell that it touched.
+# Threshold swaps keep the wires, so the extraction still holds for them.
+foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Useful skew
+# Registers that still miss setup get a later clock where a clock buffer or
+# gate on their branch takes a slower flavour, which keeps its wires. A swap
+# stays when the total negative slack improves, the worst setup slack does
+# not fall, and hold keeps ECO_SKEW_HOLD_PS or what it had. The swaps go
+# through the database, which keeps the extracted parasitics.
+proc clock_driver {inst} {
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set pin CLK
     }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+proc slacks {} {
+    return [list [sta::total_negative_slack -max] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+set skewed 0
+if {$::env(ECO_SKEW_FLAVOURS) ne ""} {
+    set tried [dict create]
+    for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
+        set drivers {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max 0] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+            if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set driver [clock_driver $inst]
+            for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+                set master [[$driver getMaster] getName]
+                if {![regexp {^(BUF|ICG)} $master]} {
+                    break
+                }
+                if {[lsearch $drivers $driver] < 0} {
+                    lappend drivers $driver
+                }
+                set driver [clock_driver $driver]
+            }
+        }
+        set kept 0
+        foreach driver $drivers {
+            set name [$driver getName]
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set master [[$driver getMaster] getName]
+            if {![regsub {_SL$} $master {} base]} {
+                continue
+            }
+            lassign [slacks] tns wns hold
+            set best [$driver getMaster]
+            set best_tns $tns
+            foreach flavour $::env(ECO_SKEW_FLAVOURS) {
+                set slower [[ord::get_db] findMaster ${base}_$flavour]
+                $driver swapMaster $slower
+                lassign [slacks] new_tns new_wns new_hold
+                if {$new_tns > $best_tns + 0.1 && $new_wns >= $wns - 0.01
+                    && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
+                    set best $slower
+                    set best_tns $new_tns
+                }
+            }
+            $driver swapMaster $best
+            if {[$best getName] ne $master} {
+                incr kept
+            }
+        }
+        incr skewed $kept
+        if {$kept == 0} {
+            break
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts "clock cells slowed for skew  $skewed"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Every cell must keep its footprint and its wires: a change that needs
+# new wires costs a detailed route as long as the first.
+set moved {}
+set swaps [open $::env(BUILD)/5_2_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+        lappend moved $name
+    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+        puts $swaps [list $name [[$inst getMaster] getName]]
     }
 }
-puts "nets routed again  [dict size $touched]"
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
-global_connect
-
-# Grid patches
-# Supply wires added here may cross signal wires, which the router then
-# moves.
-foreach script $::env(ECO_SCRIPTS) {
-    source $script
+close $swaps
+if {[llength $moved] > 0} {
+    error "cells changed their footprint or are new: [lrange $moved 0 9]"
 }
 
-# The router takes as long as a first route, however few nets changed, so
-# it runs only when something changed.
-if {[dict size $touched] > 0 || [llength $::env(ECO_SCRIPTS)] > 0} {
-    detailed_route \
-        -output_drc $::env(BUILD)/reports/eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -verbose 1
-}
-
-write_db $::env(OUT)
+# The swaps and grid patches go onto the routed database in a session of
+# their own, because the global router in this one has taken the wires off
+# every net that a swap touched.
+exec env IN=$::env(IN) OUT=$::env(OUT) SWAPS=$::env(BUILD)/5_2_eco_swaps.txt \
+    openroad -no_init -no_splash -exit flow/rpc_bank_apply.tcl >& $::env(BUILD)/logs/5_2_eco_apply.log
 
 # Timing on the new extraction
 exec env IN=$::env(OUT) OUT=$spef openroad -no_init -no_splash -exit flow/rpc_bank_extract.tcl \

@@ -17,8 +17,16 @@ set cover [expr {round(0.06 * $dbu)}]
 set m2 [$tech findLayer M2]
 set m5 [$tech findLayer M5]
 
+set margin [expr {round(1.5 * $dbu)}]
+set ::report $::env(BUILD)/reports/straps_drc.rpt
+proc drc_markers {area} {
+    drt::check_drc -box $area -output_file $::report
+    return [regexp -all -line {^violation type} [exec cat $::report]]
+}
+
 set extended 0
 set stacks 0
+set taken_back 0
 foreach name [list $::env(PDN_POWER) $::env(PDN_GROUND)] {
     set net [$block findNet $name]
     set straps {}
@@ -93,17 +101,29 @@ foreach name [list $::env(PDN_POWER) $::env(PDN_GROUND)] {
                 continue
             }
 
-            # Carry the strap up to the last of them, with a stack on each
+            # Carry the strap up to the last of them, with a stack on each.
+            # A patch that breaks a rule beside the routed wires is taken
+            # back, so that the router need not run again.
             set last [tcl::mathfunc::max {*}$joined]
-            odb::dbSBox_create $wire $m5 [$box xMin] $end [$box xMax] [expr {$last + $cover}] STRIPE
-            incr extended
+            set area [list [expr {$x - $margin}] [expr {$end - $margin}] \
+                          [expr {$x + $margin}] [expr {$last + $margin}]]
+            set markers [drc_markers $area]
+            set patch [list [odb::dbSBox_create $wire $m5 [$box xMin] $end [$box xMax] [expr {$last + $cover}] STRIPE]]
             foreach y $joined {
                 foreach via $stack {
-                    odb::dbSBox_create $wire $via $x $y STRIPE
+                    lappend patch [odb::dbSBox_create $wire $via $x $y STRIPE]
                 }
-                incr stacks
             }
+            if {[drc_markers $area] > $markers} {
+                foreach shape $patch {
+                    odb::dbSBox_destroy $shape
+                }
+                incr taken_back
+                continue
+            }
+            incr extended
+            incr stacks [llength $joined]
         }
     }
 }
-puts "straps carried to the tag halos  $extended, rails joined  $stacks"
+puts "straps carried to the tag rows  $extended, rails joined  $stacks, taken back  $taken_back"
