@@ -226,7 +226,11 @@ are read at both. Detailed placement follows.
 layer's tracks held back. It runs without ``-allow_congestion``, so overflow
 that its extra iterations cannot remove stops the stage. Repair then runs
 again on the global route's parasitics, with incremental routes around each
-placement change. ``route.tcl`` runs the detailed router, then checks
+placement change. At the top, ``rpc_top_groute.tcl`` (``ROUTE_GLOBAL_SCRIPT``)
+does the same with no track held back, because the spine's horizontal tracks
+are nearly all taken, and lets the legalizer move a repeater up to
+``ROUTE_DISPLACEMENT`` (80 um), because repair puts some over the banks.
+``route.tcl`` runs the detailed router, then checks
 antennas. The kit's technology LEF gives no antenna rule, so the check finds
 nothing; a violation would be repaired with jumpers and routed again.
 The bank then runs ``rpc_bank_eco.tcl`` on the routed database. It extracts
