@@ -248,10 +248,12 @@ reads the bank's netlist into every copy and its SPEF with
 
 ``build/handoff/MANIFEST.txt`` lists every file with its level, view, corner
 or mode, its source, its run and its sha256. The run of a flow output is the
-stage that wrote it and the first 12 digits of that stage's stamp, the hash
-of its inputs and settings. The run of a committed file is the commit. The
-manifest's first line gives the commit of the hand-off, and says when
-tracked files differed from it.
+stage that wrote it, the first 12 digits of that stage's stamp (the hash of
+its inputs and settings) and the time the file was written. The run of a
+committed file is the commit. The manifest's first line gives the commit of
+the hand-off, and says when tracked files differed from it. A flow view that
+is older than its level's final database fails the hand-off, because it
+belongs to an earlier run.
 
 Note that each SDC sources the sign-off tool's helper (``source
 /opt/signoff/sdc.tcl``) for its port delays, which count from the mean clock

@@ -12,6 +12,7 @@ import os
 import shutil
 import subprocess
 import sys
+import time
 
 # View, corner or mode, source, the flow stamp that dates it, copy's name
 VIEWS = [
@@ -51,6 +52,7 @@ modified = git("status", "--porcelain", "--untracked-files=no")
 # Every view of every level first, so that a missing one stops the copy
 rows = []
 missing = []
+stale = []
 for level in levels:
     views = [view for view in VIEWS] + ([UPF] if level == "rpc_top" else [])
     for view, corner, source, stage, name in views:
@@ -58,16 +60,25 @@ for level in levels:
         if not os.path.isfile(source):
             missing.append(source)
             continue
+        written = time.strftime("%H:%M:%S", time.gmtime(os.path.getmtime(source)))
         if stage:
             stamp = f"build/{level}/{stage}.stamp"
             run = f"{stage} {open(stamp).read().split()[0][:12]}" if os.path.isfile(stamp) else f"{stage} unstamped"
+            # Every flow view is written from the final database or after it
+            database = f"build/{level}/{stage}.odb"
+            if os.path.isfile(database) and os.path.getmtime(source) < os.path.getmtime(database) - 1:
+                stale.append(f"{source} is older than {database}")
         else:
             run = f"commit {commit}"
-        rows.append((level, view, corner or "-", source, run, os.path.join(level, name.format(level=level))))
+            written = ""
+        rows.append((level, view, corner or "-", source, f"{run} {written}".strip(),
+                     os.path.join(level, name.format(level=level))))
 
-if missing:
-    for source in missing:
-        print(f"HANDOFF FAIL no {source}")
+for source in missing:
+    print(f"HANDOFF FAIL no {source}")
+for message in stale:
+    print(f"HANDOFF FAIL {message}")
+if missing or stale:
     sys.exit(1)
 
 if os.path.isdir(out):
@@ -83,7 +94,8 @@ widths = [max(len(str(row[i])) for row in manifest + [("file", "level", "view", 
 with open(os.path.join(out, "MANIFEST.txt"), "w") as file:
     file.write(f"# Written by scripts/handoff.py at commit {commit}"
                f"{', with tracked files modified' if modified else ''}.\n")
-    file.write("# run: the flow stage and the hash of its inputs and settings (its stamp), or the commit.\n")
+    file.write("# run: the flow stage, the hash of its inputs and settings (its stamp) and the time the file\n"
+               "# was written (UTC), or the commit.\n")
     header = ("file", "level", "view", "corner", "source", "run")
     file.write("  ".join(h.ljust(w) for h, w in zip(header, widths)) + "  sha256\n")
     for row in manifest:
