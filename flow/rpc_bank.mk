@@ -148,4 +148,4 @@ ECO_SETUP_MARGIN    := 8
 ECO_SKEW_FLAVOURS   := L R
 ECO_SKEW_ROUNDS     := 4
 ECO_SKEW_HOLD_PS    := 8
-ECO_SCRIPTS         := flow/rpc_bank_straps.tcl
+ECO_SCRIPTS         := flow/rpc_bank_straps.py

@@ -19,9 +19,9 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 puts "cells swapped  $count"
 
-# Grid patches
-foreach script $::env(ECO_SCRIPTS) {
-    source $script
-}
-
 write_db $::env(OUT)
+
+# Grid patches, each a session of its own on the written database
+foreach script $::env(ECO_SCRIPTS) {
+    exec env IN=$::env(OUT) OUT=$::env(OUT) openroad -python -no_splash -exit $script >@ stdout 2>@ stderr
+}
