@@ -514,6 +514,25 @@ bank-7 matches. The routed bank has 8,000 cells more than its synthesized
 netlist, mostly hold and clock buffers, and SLVT clock buffers raise its share
 from 9.6% placed to 17.1%.
 
+Once run bank-8 was routed, the same targets ran on its final netlist,
+database and chain record, with the same top netlist. The results are given
+in the following table.
+
+============  ========================================================  ======
+Check         Figures                                                   Result
+============  ========================================================  ======
+scan, bank    2 chains of 2,238 and 2,237 flops, as recorded            pass
+power cycle   2,949 of 3,138 top flops and 846 of 846 output bits       pass
+              known when off, none lost; 32 beats written back
+MBIST         8 banks, failing macros 000                               pass
+SLVT share    routed bank 20.7%, placed top 3.9%, design 18.8%          pass
+cell count    routed bank 28,909 (1.38)                                 pass
+utilization   routed bank 59.9%                                         pass
+============  ========================================================  ======
+
+The top's record still counts 2,246 and 2,245 flops through each bank, so the
+scan check of the top waits for a top stitched on this bank.
+
 Flat timing of the final netlists was not run, since the top is not routed,
 and neither was ``make signoff`` as a whole. The placed variant ran on the
 routed bank of run bank-7 with the top's database after its clock tree stage
@@ -530,6 +549,8 @@ shift, FF  5,340.5   0          -274.2  none       none   96 s
 =========  ========  =========  ======  =========  =====  ======
 
 Slack, insertion and skew are in ps, and the shift sessions measure no clock.
+With the bank of run bank-8 in place of bank-7, the func sessions gave 407.3 ps
+of skew at SS and 388.1 ps at FF, and the same insertion delay.
 At SS every bank's registers lie between
 634.5 and 695.1 ps, and the top's own registers between 724.0 and
 1,048.6 ps, so the top's registers arrive late against the banks. Every bank's
