@@ -5,6 +5,10 @@
 include = "signoff/rpc_top.limits.toml"
 design = "design.json"
 
+# Eight banks and 30,000 cells of the top's own: every tool gets three times
+# its usual time.
+patience = 3
+
 # The bank's views. A top built on views kept aside names their folder, for
 # example -D bank_views=build/rpc_top/bank_views -D bank_gds=build/rpc_top/bank_views/rpc_bank.gds
 [vars]
