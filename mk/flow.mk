@@ -255,12 +255,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 
 # Repair on the routed level's own extraction, for a level that sets
 # ECO_ROUTED = 1 and has its own flow/LEVEL_eco.tcl, LEVEL_extract.tcl and
-# LEVEL_apply.tcl, the last of which sources the scripts in ECO_SCRIPTS;
-# fill then takes its database
+# LEVEL_apply.tcl; fill then takes its database
 eco: $(BUILD)/5_2_eco.odb
 
 $(BUILD)/5_2_eco.stamp: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl flow/$(LEVEL)_apply.tcl flow/test_pins.tcl $(ECO_SCRIPTS) $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
+	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl flow/$(LEVEL)_apply.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_eco.tcl
