@@ -101,10 +101,28 @@ Layer  Width (um)  Pitch     Use
 M1     0.018       rows      cell rails
 M2     0.018       rows      cell rails, joined to M1
 M5     0.12        5.4 um    vertical straps, joined to M2 and the macros
-M6     0.288       5.4 um    horizontal straps and supply pins
+M5     0.12        1.08 um   vertical straps over each tag macro, joined to
+                             its bars and to M6
+M6     0.288       2.7 um    horizontal straps and supply pins
 =====  ==========  ========  ==============================================
 
 Taps are 25 um apart in every row, inside the kit's 30 um rule.
+
+The bank's share of the static drop is 0.8% of 0.7 V, 5.6 mV on each rail,
+counted from the M6 pins where the top's M7 straps join them. Sign-off feeds
+each rail at those crossings, one M7 strap of each rail every 12.5 um, which
+``make -f mk/flow.mk LEVEL=rpc_bank feeds`` lists for the configuration.
+The fakeram views give each macro about 3.0 mW at the workload, whatever its
+size, so a tag macro (88 um2) draws sixteen times the current density of a
+data macro (1,400 um2), and the drop peaks there. With the M5 straps at the
+core pitch and M6 at 5.4 um, 1.6% was measured at the tag macros. Most of it
+was along M6, because the top feeds only the M6 straps, and the rest in the
+few M5 straps that cross a tag macro's bars. The tag straps and the M6 pitch
+of 2.7 um are sized for that. The tag grid keeps to the macro's outline,
+because with the halo added pdngen stopped the core straps below the last
+row under each tag macro, and the top rail of that row had no via to M5.
+These figures rest on the fakeram views' power, which is not the
+specification's estimate, and are estimates.
 
 2 Top
 =====

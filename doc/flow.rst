@@ -38,9 +38,9 @@ repair     ``repair.tcl``          ``4_2_repair.odb``        SDC again on the tr
 groute     ``groute.tcl``          ``5_1_grt.odb``           global route, repair on its
                                                              parasitics
 route      ``route.tcl``           ``5_2_route.odb``         detailed route, antennas
-eco        ``LEVEL_eco.tcl``       ``5_2_eco.odb``           repair on the routed level's
-                                                             extraction, routed again
-                                                             (bank only)
+eco        ``LEVEL_eco.tcl``       ``5_2_eco.odb``           threshold swaps and useful
+                                                             skew on the routed level's
+                                                             extraction (bank only)
 fill       ``fill.tcl``            ``5_3_fill.odb``          filler cells
 final      ``final.tcl``,          ``6_final.odb``           DEF, netlist, extracted SPEF,
            ``clocks.tcl``                                    timing and clock reports
@@ -233,15 +233,24 @@ are nearly all taken, and lets the legalizer move a repeater up to
 ``route.tcl`` runs the detailed router, then checks
 antennas. The kit's technology LEF gives no antenna rule, so the check finds
 nothing; a violation would be repaired with jumpers and routed again.
-The bank then runs ``rpc_bank_eco.tcl`` on the routed database. It extracts
-the parasitics in a session of its own (``rpc_bank_extract.tcl``), because
-extraction drops the router's patches from the database that it reads. The
-repair session reads them for each corner and repairs setup with
-``ECO_SETUP_MARGIN`` by sizing, threshold swaps, pin swaps and cloning, then
-hold with ``ECO_HOLD_MARGIN``. Buffering and buffer removal are left out,
-because both stopped OpenROAD with a segmentation fault on extracted
-parasitics. Every net on a new, resized or moved cell loses its wires and is
-routed again, globally and then in detail.
+The bank then runs ``rpc_bank_eco.tcl`` on the routed database, with
+changes that keep every wire. It extracts the parasitics in a session of its
+own (``rpc_bank_extract.tcl``), because extraction drops the router's
+patches from the database that it reads, and reads them for each corner.
+``repair_timing`` then swaps thresholds only, with ``ECO_SETUP_MARGIN``.
+Registers and clock gates that still miss setup get a later clock where a
+buffer or gate of their clock branch can take a slower flavour
+(``ECO_SKEW_FLAVOURS``). Such
+a swap is kept when the total negative slack improves, the worst setup
+slack does not fall and hold keeps ``ECO_SKEW_HOLD_PS``. Every change that
+needs new wires, a hold buffer among them, is refused, because a detailed
+route after it takes as long as the first (90 minutes on four threads).
+
+The swaps are written to ``5_2_eco_swaps.txt`` and applied to the routed
+database by ``rpc_bank_apply.tcl`` in a third session. The repair session
+cannot write the database itself, because OpenROAD stops on a swap unless
+the global router is running, and the global router then takes the wires
+off every net of a swapped cell.
 
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its

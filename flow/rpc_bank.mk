@@ -137,15 +137,14 @@ ROUTE_ITERATIONS    := 64
 
 # A last repair on the routed bank's own extraction, between route and fill,
 # by changes that keep every wire: threshold swaps, and slower clock cells
-# ahead of registers that still miss setup. Any other change, a hold buffer
-# too, costs a detailed route as long as the first (90 minutes on four
-# threads). The straps under the tag macros are patched in the same round
-# where no routed wire is in the way.
+# ahead of registers and clock gates that still miss setup. Any other
+# change, a hold buffer too, costs a detailed route as long as the first
+# (90 minutes on four threads). Hold keeps 6 ps for flat timing at the top.
 ECO_ROUTED          := 1
 ECO_SETUP_ARGS      := -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
                        -skip_buffering -skip_buffer_removal
 ECO_SETUP_MARGIN    := 8
 ECO_SKEW_FLAVOURS   := L R
-ECO_SKEW_ROUNDS     := 4
-ECO_SKEW_HOLD_PS    := 8
-ECO_SCRIPTS         := flow/rpc_bank_straps.py
+ECO_SKEW_ROUNDS     := 8
+ECO_SKEW_LEVELS     := 3
+ECO_SKEW_HOLD_PS    := 6

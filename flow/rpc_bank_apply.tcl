@@ -1,5 +1,5 @@
 # ============================================================================
-# rpc_bank_apply.tcl : threshold swaps and grid patches on the routed bank
+# rpc_bank_apply.tcl : threshold swaps on the routed bank
 # ============================================================================
 
 # A session of its own, without the global router, which takes the wires
@@ -20,8 +20,3 @@ close $swaps
 puts "cells swapped  $count"
 
 write_db $::env(OUT)
-
-# Grid patches, each a session of its own on the written database
-foreach script $::env(ECO_SCRIPTS) {
-    exec env IN=$::env(OUT) OUT=$::env(OUT) openroad -python -no_splash -exit $script >@ stdout 2>@ stderr
-}

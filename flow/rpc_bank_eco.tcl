@@ -60,11 +60,12 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Useful skew
-# Registers that still miss setup get a later clock where a clock buffer or
-# gate on their branch takes a slower flavour, which keeps its wires. A swap
-# stays when the total negative slack improves, the worst setup slack does
-# not fall, and hold keeps ECO_SKEW_HOLD_PS or what it had. The swaps go
-# through the database, which keeps the extracted parasitics.
+# Registers and clock gates that still miss setup get a later clock where a
+# clock buffer or gate on their branch takes a slower flavour, which keeps
+# its wires. A swap stays when the total negative slack improves, the worst
+# setup slack does not fall, and hold keeps ECO_SKEW_HOLD_PS or what it
+# had. The swaps go through the database, which keeps the extracted
+# parasitics.
 proc clock_driver {inst} {
     set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -92,11 +93,11 @@ if {$::env(ECO_SKEW_FLAVOURS) ne ""} {
         set drivers {}
         foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max 0] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-            if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+            if {$inst eq "NULL" || ![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
                 continue
             }
             set driver [clock_driver $inst]
-            for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+            for {set level 0} {$level < $::env(ECO_SKEW_LEVELS) && $driver ne "NULL"} {incr level} {
                 set master [[$driver getMaster] getName]
                 if {![regexp {^(BUF|ICG)} $master]} {
                     break
@@ -164,9 +165,9 @@ if {[llength $moved] > 0} {
     error "cells changed their footprint or are new: [lrange $moved 0 9]"
 }
 
-# The swaps and grid patches go onto the routed database in a session of
-# their own, because the global router in this one has taken the wires off
-# every net that a swap touched.
+# The swaps go onto the routed database in a session of their own, because
+# the global router in this one has taken the wires off every net that a
+# swap touched.
 exec env IN=$::env(IN) OUT=$::env(OUT) SWAPS=$::env(BUILD)/5_2_eco_swaps.txt \
     openroad -no_init -no_splash -exit flow/rpc_bank_apply.tcl >& $::env(BUILD)/logs/5_2_eco_apply.log
 

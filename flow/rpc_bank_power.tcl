@@ -42,9 +42,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # A tag macro is read on every access and is only 14.6 um wide, so the core
 # straps give its bars two or three vias a net. Its own M5 straps, at a fifth
-# of the core pitch, share its current among more of them.
-define_pdn_grid -name tags -voltage_domains CORE -macro -cells $::env(MACRO_TAG) \
-    -halo [list $halo $halo $halo $halo]
+# of the core pitch, share its current among more of them. The grid keeps
+# to the macro's outline: with the halo as well, pdngen stopped the core
+# straps below the last row under the macro, whose top rail then had no via
+# to M5 (1.05% on VSS against 0.62%).
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells $::env(MACRO_TAG) -halo {0 0 0 0}
 add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_TAG_PITCH) -offset 0.3
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
