@@ -290,7 +290,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	cat $(BUILD)/reports/final_clocks_ss.txt
 
 # GDS: the DEF streamed by KLayout with the platform's layer map, and the
-# kit's cells and the hardened blocks' layouts (LEVEL_GDS) merged in. The
+# kit's cells and the hardened blocks' layouts (BLOCK_GDS) merged in. The
 # fakeram macros have no layout.
 gds: $(BUILD)/6_final.gds
 
@@ -300,7 +300,7 @@ $(BUILD)/klayout.lyt: $(KIT_LAYOUT_TECH)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SYNTH_TOP) -rd in_def=$(BUILD)/6_final.def \
-	    -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd in_files="$(KIT_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd layer_map="" -r $(KIT_STREAM) 2>&1 | tee $(BUILD)/logs/6_gds.log
 	@if grep -q '^\[ERROR\]' $(BUILD)/logs/6_gds.log; then rm -f $@; exit 1; fi
 
