@@ -24,6 +24,7 @@ LEVEL_BLOCK         := rpc_bank
 LEVEL_LEFS          := $(BANK_VIEWS)/rpc_bank.lef
 LEVEL_LIBS_ss       := $(BANK_VIEWS)/rpc_bank_ss.lib
 LEVEL_LIBS_ff       := $(BANK_VIEWS)/rpc_bank_ff.lib
+BLOCK_GDS           := build/rpc_bank/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
