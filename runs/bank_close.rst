@@ -109,8 +109,9 @@ terms. On the routed bank it gave +0.6 ps in the eco session, with hold at
 =========
 
 The figures are given in the following table, from the sign-off runs at SS
-for setup and FF for hold (bank-8: ``build/signoff/bank.full2``, the flow
-of commit 30d9ff3 with the straps patch of commit b41f632).
+for setup and FF for hold (bank-8: ``build/signoff/bank.full2``, with the
+grid of commit d1ab365, the eco of commit 30d9ff3 and the straps patch of
+commit b41f632).
 
 ==============================  ==============  ==============
 Item                            bank-7          bank-8
