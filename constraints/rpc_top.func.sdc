@@ -95,9 +95,9 @@ set_output_delay {*}$ring -min    0 [get_ports ring_out_*]
 
 # Shift data has no function in this mode. The cluster's test controller
 # holds the chains' inputs still and samples their outputs from registers
-# beside the cluster's edge, so the inputs take no time outside and the
-# outputs 100 ps, and the chain ends may sit anywhere on the die. Chain 19
-# holds the ring's registers, so its ports are timed on ring_clk.
+# beside the cluster's edge, so both take 100 ps outside, and the chain ends
+# may sit anywhere on the die. Chain 19 holds the ring's registers, so its
+# ports are timed on ring_clk.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
                               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
                               scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
@@ -106,11 +106,11 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
                               scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
                               scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
                               scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay  {*}$core -max   0 $core_scan_in
+set_input_delay  {*}$core -max 100 $core_scan_in
 set_input_delay  {*}$core -min   0 $core_scan_in
 set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min   0 $core_scan_out
-set_input_delay  {*}$ring -max   0 [get_ports {scan_in[19]}]
+set_input_delay  {*}$ring -max 100 [get_ports {scan_in[19]}]
 set_input_delay  {*}$ring -min   0 [get_ports {scan_in[19]}]
 set_output_delay {*}$ring -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -min   0 [get_ports {scan_out[19]}]

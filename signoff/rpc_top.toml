@@ -63,7 +63,7 @@ model = ["sim/fakeram7_64x28.v"]
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
 [[timing.port]]
