@@ -596,6 +596,14 @@ the AXI master's open register, which is set one edge after the core release
 and so never before the gate is open. Synthesis is told to keep the two
 synchronizers apart, since it would merge them.
 
+The gated outputs leave from copies of the AXI4 master's valid and open
+registers (``ar_valid_pin_q``, ``aw_valid_pin_q``, ``out_valid_pin_q`` and
+``open_pin_q``), which load the same next state and drive nothing but the
+gates. The copies, the gates and ``u_axi_master.u_reset`` are placed at the
+east pins, while the originals stay with the logic that reads them. The
+copies are kept in synthesis, which would otherwise merge each with its
+original.
+
 The effects of each reset are given in the following table.
 
 ==============  ===============================================================
