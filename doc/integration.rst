@@ -209,6 +209,11 @@ tester controls both resets. The clock
 gates take ``scan_en`` as their test enable. Timing is signed off in the two
 modes of the table.
 
+In the func mode the test controller must hold ``scan_in`` still and sample
+``scan_out`` from registers beside the cluster's edge. Both are timed with
+100 ps outside the block, chains 0 to 18 on ``clk`` and chain 19 on
+``ring_clk``.
+
 7 Hand-off views
 ================
 

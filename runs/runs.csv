@@ -10,3 +10,6 @@ bank-5,rpc_bank,clock tree (trial),24156,58,not timed,not timed,not timed,not ro
 bank-6,rpc_bank,GDS (router left 2 markers),28451,59,-5.3,-32.4,0.8,0,2,11593,bank_route.rst
 bank-7,rpc_bank,GDS,28997,59,-39.5,-577.7,8.4,0,0,11568,bank_route.rst
 top-4,rpc_top,detailed placement and scan stitching,28973,74,-213.9,-6965.6,not timed,not routed,not routed,166120,top_place_4.rst
+top-5,rpc_top,detailed placement,28568,74,1.1,0.0,not timed,not routed,not routed,165946,top_place_5.rst
+top-5r,rpc_top,global route (detailed route stopped in its second iteration),not measured,74,-97.6 (global route),-3974.2 (global route),-29.2 (global route),0,72227 (router iteration 0),166793,top_route.rst
+bank-8,rpc_bank,GDS (routed eco),28909,60,-1.2,-1.2,6.7,0,0,11687,bank_close.rst
