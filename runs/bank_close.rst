@@ -78,6 +78,11 @@ stage carried the straps up where no routed wire was in the way, which was
 probe read at 0.48% and 0.62% on bank-8's placement. That grid has not been
 routed.
 
+The maps of the sign-off run are ``bank_ir_vdd_bank.png`` and
+``bank_ir_vss.png``, written by ``scripts/ir_map.py`` from its voltage tables
+(the worst drop of each pixel, blue for none and red at 0.8%). The white
+areas are the SRAM macros, whose pins the tables leave out.
+
 4 Setup from the slot grant
 ===========================
 
