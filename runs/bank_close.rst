@@ -81,7 +81,7 @@ routed.
 The maps of the sign-off run are ``bank_ir_vdd_bank.png`` and
 ``bank_ir_vss.png``, written by ``scripts/ir_map.py`` from its voltage tables
 (the worst drop of each pixel, blue for none and red at 0.8%). The white
-areas are the SRAM macros, whose pins the tables leave out.
+areas are the SRAM macros, which the tables give at one point each.
 
 4 Setup from the slot grant
 ===========================
