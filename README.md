@@ -40,7 +40,7 @@ document.
 | SLVT share | at most 32% | 20.7% bank (routed), 3.9% top (placed) | bank-8, top-5 |
 | Bank outline and utilization | near square, 53% start | 152.1 x 132.6 um, 59.9% routed | bank-8 |
 | Top outline | near 2.2:1, channels at most 10 um | 707.0 x 324.6 um (2.18:1) | top-5 |
-| Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.62%, VSS 1.19% | bank-8 |
+| Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.62%, VSS 1.19% (bank-8); 0.75% and 0.67% on the committed grid, with setup at -22.1 ps (bank-9) | bank-8, bank-9 |
 | Power, bank | | 42.1 mW at the workload's activity | bank-8 |
 | Insertion delay and skew, flat | 595 ps, 100 ps | not measured (the top is not routed) | |
 | Static IR drop, top | 3% each rail | not measured | |
@@ -128,10 +128,11 @@ routed to GDS with its views for the top, written one corner a session.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The bank's VSS drop (1.19% against 0.8%) and one setup endpoint (-1.2 ps).
-  The committed flow carries a fix of each, the tag grid kept to the macro
-  outline and a faster capture flop in the eco stage, which have not yet been
-  through a routed run and sign-off.
+- The bank's VSS drop (1.19% against 0.8%) and one setup endpoint (-1.2 ps)
+  in run bank-8, whose views the top uses. Run bank-9, on the committed flow
+  with the tag grid kept to the macro outline, meets the drop on both rails
+  (0.75% and 0.67%) but misses setup by 22.1 ps on two clock gate enables
+  behind the data macros and the slew limit on 4 pins.
 - The bank's mutant score (23 of 30), whose survivors no port shows.
 - The top's detailed route. Its global route converges only with every track
   in use, because the spine's horizontal tracks over bank columns 1 and 2 are
