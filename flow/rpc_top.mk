@@ -171,6 +171,13 @@ REPAIR_SETUP_MARGIN := 15
 REPAIR_HOLD_MARGIN  := 15
 REPAIR_HOLD_BUFFERS := 30
 
+# Hold repair may use the kit's delay cells. Most hold misses before repair
+# are at the port inputs, whose minimum budget is 0 ps from the mean clock
+# arrival, and BUFx2 chains met them with 6,259 buffers in run top-6, above
+# the top's cell ceiling; a delay cell gives more delay a cell (run top-7).
+REPAIR_LEVEL_SCRIPT := flow/rpc_top_repair.tcl
+REPAIR_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

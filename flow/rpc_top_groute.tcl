@@ -37,6 +37,8 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/cong
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+# Hold repair may take the kit's delay cells, as after the tree
+unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
     -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
 global_route -start_incremental

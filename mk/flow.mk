@@ -223,14 +223,17 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	done
 	cat $(BUILD)/reports/cts_clocks_ss.txt
 
-# Timing repair on the built tree
+# Timing repair on the built tree. A level may name its own script in
+# REPAIR_LEVEL_SCRIPT.
+TREE_REPAIR_SCRIPT = $(or $(REPAIR_LEVEL_SCRIPT),flow/repair.tcl)
+
 repair: $(BUILD)/4_2_repair.odb
 
 $(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl flow/repair.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl $(TREE_REPAIR_SCRIPT) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
-	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/repair.tcl
+	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) $(TREE_REPAIR_SCRIPT)
 
 # Global route; overflow fails it. A level may name its own script in
 # ROUTE_GLOBAL_SCRIPT.
