@@ -697,7 +697,9 @@ upsize
 
 # Every branch is brought to the latest branch's mean at SS, with delay
 # buffers of CTS_DELAY_PS and then of CTS_FINE_PS in front of it, while it
-# is more than CTS_BALANCE_PS early. A delay buffer costs more than its own
+# is more than CTS_BALANCE_PS early. The count of fine buffers is rounded
+# down, so that no branch ends later than the latest: a bank 9 ps early
+# that took one ended 10 ps late and set the flat insertion delay. A delay buffer costs more than its own
 # delay where it adds load, so a branch that ends more than CTS_BALANCE_PS
 # late loses the buffer next to its pin again.
 proc arrival_ss {pin_name} {
@@ -767,7 +769,7 @@ for {set round 0} {$round < 6} {incr round} {
             continue
         }
         set coarse [expr {int($early / $::env(CTS_DELAY_PS))}]
-        set fine [expr {int(round(($early - $coarse * $::env(CTS_DELAY_PS)) / $::env(CTS_FINE_PS)))}]
+        set fine [expr {int(($early - $coarse * $::env(CTS_DELAY_PS)) / $::env(CTS_FINE_PS))}]
         for {set n 0} {$n < $coarse} {incr n} {
             delay $pin $::env(CTS_DELAY_BUFFER)
         }
