@@ -133,6 +133,14 @@ PLACE_MAX_LAYER     := M7
 # for the column's own clock gates and registers, and the outer nodes
 # feed the taps of the west and east strips. The tree builder builds only
 # below those taps, and delay buffers bring every branch to the latest.
+#
+# Clock nets are routed on M6 and M7 and estimated as M6 (11.9 ohm/um,
+# against 19.3 on M5). The trunk cannot be widened instead: the kit's deck
+# bars M4 and M5 wires of an even multiple of the minimum width (M4.W.3,
+# M5.W.3), wants each via exactly as wide as its wire, and the detailed
+# router left Rect Only markers where double-width wires met vias. At
+# single width on M5 the trunk reached the banks 140 to 250 ps later than
+# at double width; on M6 it reaches them within 367 to 376 ps at SS.
 CTS_CLOCK_PORT      := clk
 CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
@@ -142,8 +150,8 @@ CTS_GATE            := ICGx2_ASAP7_75t_SL
 CTS_MACRO_REACH     := 25
 CTS_CLUSTER_SIZE    := 16
 CTS_CLUSTER_DIAMETER := 40
-CTS_MIN_LAYER       := M4
-CTS_WIRE_LAYER      := M5
+CTS_MIN_LAYER       := M6
+CTS_WIRE_LAYER      := M6
 CTS_MAX_SLEW_PS     := 60
 CTS_TRUNK           := flow/rpc_top_trunk.tcl
 CTS_ROOT_NETS       := clk_*_gates_net clk_*_registers_net clk_part_*_net ring_clk

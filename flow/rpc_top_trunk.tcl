@@ -406,11 +406,10 @@ if {$::env(TRUNK_STEP) eq "detach"} {
         }
     }
 
-    # Trunk nets get a rule of double spacing. Double width broke the
-    # kit's rectangle-only rule on M2 to M7 wherever a wide wire met a via
-    # of normal width: run top-6 ended its detailed route with 18 Rect Only
-    # markers on M4 and M5, and the 144 clock nets routed alone gave 348
-    # with the rule and none without it.
+    # Trunk nets get a rule of double spacing only. A double-width wire is
+    # barred by the kit's deck (M4.W.3, M5.W.3) and broke the rectangle-only
+    # rule wherever it met a via: run top-6 ended its detailed route with 18
+    # Rect Only markers on M4 and M5.
     create_ndr -name clock_trunk -spacing {*2}
     foreach net $trunk_nets {
         assign_ndr -ndr clock_trunk -net [$net getName]
