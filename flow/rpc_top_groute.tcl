@@ -27,7 +27,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-repair_design
+# repair_design legalizes the repeaters that it puts on long nets over a
+# bank with the placer's default reach (about 27 um), which fails there
+# (DPL-0036). They are then legalized with the reach of ROUTE_DISPLACEMENT,
+# and a second pass repairs what the first left.
+if {[catch {repair_design} message]} {
+    puts "repair_design stopped: $message"
+    detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
+    repair_design
+}
 global_route -start_incremental
 
 # Long nets that cross a bank get their repeaters over it, up to 66 um
