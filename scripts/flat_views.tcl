@@ -31,9 +31,9 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(KIT_RC)
 
-# Clock wires as the flow's tree and repair stages estimate them. The
-# platform's 51 ohm/um read the top's insertion about 70 ps high.
-set_wire_rc -clock -layer M5
+# Clock wires as the top's tree and repair stages estimate them, on M6.
+# The platform's 51 ohm/um read the top's insertion about 70 ps high.
+set_wire_rc -clock -layer M6
 
 estimate_parasitics -placement -spef_file $::env(SPEF)
 puts "flat_views: [llength [get_cells *]] cells, netlist $::env(NETLIST), estimated parasitics $::env(SPEF)"
