@@ -207,3 +207,19 @@ ROUTE_ITERATIONS    := 12
 # spine or a strip, up to 80 um away.
 ROUTE_GLOBAL_SCRIPT := flow/rpc_top_groute.tcl
 ROUTE_DISPLACEMENT  := 100 80
+
+# ----------------------------------------------------------------------------
+# Repair on the routed top
+# ----------------------------------------------------------------------------
+
+# As in the bank, the last setup repair works on the extracted wires by
+# threshold swaps alone, which keep every wire. The top's clock cells are
+# not slowed for useful skew: its misses at global route are at ports.
+ECO_ROUTED          := 1
+ECO_SETUP_ARGS      := -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+                       -skip_buffering -skip_buffer_removal
+ECO_SETUP_MARGIN    := 8
+ECO_SKEW_FLAVOURS   :=
+ECO_SKEW_ROUNDS     := 0
+ECO_SKEW_LEVELS     := 0
+ECO_SKEW_HOLD_PS    := 6
