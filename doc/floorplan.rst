@@ -140,18 +140,18 @@ specification's estimate, and are estimates.
 
 The top is sized from the bank's outline and from the horizontal wiring of
 the spine. Its width and height are derived in the following table for the
-current bank of 152.1 x 132.6 um.
+final bank of 152.024 x 132.542 um.
 
 ==============  =========  =================================================
 Item            Size (um)  Derivation
 ==============  =========  =================================================
 West strip      25         port registers, arbiter, response registers
-Banks           608.2      4 x 152.1
+Banks           608.1      4 x 152.024
 Channels        30         3 x 10
 East strip      45         AXI4 master, 374 pins on its edge
-Width           708.2      25 + 608.2 + 30 + 45
+Width           708.1      25 + 608.1 + 30 + 45
 Spine           80         about 2,900 wires over bank columns 1 and 2
-Height          350.1      2 x 132.6 + 80 + 2 x 2.5 margin
+Height          350.1      2 x 132.542 + 80 + 2 x 2.5 margin
 ==============  =========  =================================================
 
 The spine is sized by the busiest stretch of it, over bank columns 1 and 2.

@@ -650,7 +650,8 @@ Level       Die                   Aspect  Floorplan
 ==========  ====================  ======  ==================================
 rpc_bank    152.024 x 132.542 um  1.15:1  53% starting utilization, runs
                                           bank-8 and later
-rpc_top     708.212 x 350.134 um  2.02:1  80 um spine, commit 938ba04
+rpc_top     708.096 x 350.084 um  2.02:1  80 um spine on the bank's final
+                                          outline, run top-7
 ==========  ====================  ======  ==================================
 
 The top is wider than the plan's 55 um spine gave (2.18:1), because the
