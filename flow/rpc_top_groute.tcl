@@ -13,12 +13,19 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
 set_dont_use $::env(KIT_DONT_USE)
 
 # Congestion
-# Overflow fails the stage: no -allow_congestion.
+# Overflow fails the stage: no -allow_congestion. With ROUTE_CRITICAL_NETS,
+# that share of the nets, the least slack first, is assigned to layers by
+# resistance.
 set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 pin_access
+set critical_args {}
+if {[info exists ::env(ROUTE_CRITICAL_NETS)]} {
+    set critical_args [list -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS) -resistance_aware]
+}
 global_route \
     -congestion_iterations 50 \
     -congestion_report_file $::env(BUILD)/reports/congestion.rpt \
+    {*}$critical_args \
     -verbose
 
 # Repair on the routed estimate
