@@ -209,10 +209,9 @@ ROUTE_GLOBAL_SCRIPT := flow/rpc_top_groute.tcl
 ROUTE_DISPLACEMENT  := 100 80
 
 # A tenth of the nets, the least slack first, go on layers by resistance.
-# Without it the global router left long repeated nets over the banks on
-# the lower layers: setup at the first global route read -402.0 ps (TNS
-# -34,333.8 ps) with the test pins free, and -74.4 ps (-1,647.8 ps) with it
-# (run top-7).
+# With the test pins free, setup at the first global route read -402.0 ps
+# (TNS -34,333.8 ps) without it and -74.4 ps (-1,647.8 ps) with it, on the
+# same placement and tree (run top-7).
 ROUTE_CRITICAL_NETS := 10
 
 # ----------------------------------------------------------------------------
