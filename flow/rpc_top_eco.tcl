@@ -151,25 +151,9 @@ if {$::env(ECO_SKEW_FLAVOURS) ne ""} {
 }
 puts "clock cells slowed for skew  $skewed"
 
-# Registers that still miss setup take the fastest flavour themselves, for
-# its shorter setup time, on the same terms.
-set faster 0
-foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max 0] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-    if {$inst eq "NULL" || ![regsub {^(SDF\w+_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] {\1_SL} fastest]} {
-        continue
-    }
-    lassign [slacks] tns wns hold
-    set master [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster $fastest]
-    lassign [slacks] new_tns new_wns new_hold
-    if {$new_tns > $tns + 0.1 && $new_wns >= $wns - 0.01 && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
-        incr faster
-    } else {
-        $inst swapMaster $master
-    }
-}
-puts "registers made faster  $faster"
+# The bank's step that gives registers still missing setup the fastest
+# flavour is left out: get_property on the top's failing path ends stopped
+# OpenROAD with a segmentation fault (sta::Path::vertex).
 
 # Slew
 # A net that breaks the slew limit on the extracted wires gets the fastest
