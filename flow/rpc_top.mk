@@ -212,10 +212,14 @@ ROUTE_DISPLACEMENT  := 100 80
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# As in the bank, the last setup repair works on the extracted wires by
-# threshold swaps alone, which keep every wire. The top's clock cells are
-# not slowed for useful skew: its misses at global route are at ports.
-ECO_ROUTED          := 1
+# As in the bank, the last setup repair would work on the extracted wires
+# by threshold swaps alone, which keep every wire. The top's clock cells
+# are not slowed for useful skew: its misses at global route are at ports.
+# The stage is not used yet (ECO_ROUTED 0). On run top-7 its swaps took the
+# flow's TNS from -11,469.8 ps to -4,653.8 ps, but its own guard then found
+# hold delay cells whose footprint had changed after the slew step, and it
+# stopped without a database.
+ECO_ROUTED          := 0
 ECO_SETUP_ARGS      := -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
                        -skip_buffering -skip_buffer_removal
 ECO_SETUP_MARGIN    := 8
