@@ -75,6 +75,24 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "the AXI4 master moves whole 64-byte lines, so bits 5:0 of every read and write address are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sh0_req_addr[0]", "sh0_req_addr[1]", "sh0_req_addr[2]", "sh0_req_addr[3]",
+          "sh1_req_addr[0]", "sh1_req_addr[1]", "sh1_req_addr[2]", "sh1_req_addr[3]",
+          "tr0_req_addr[0]", "tr0_req_addr[1]", "tr0_req_addr[2]", "tr0_req_addr[3]",
+          "tr1_req_addr[0]", "tr1_req_addr[1]", "tr1_req_addr[2]", "tr1_req_addr[3]"]
+reason = "a request moves one 16-byte word, so bits 3:0 of its byte address are ignored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
