@@ -103,6 +103,85 @@ stage  = "layout"
 reason = "scan flops and the clock gates' test enables are joined to scan_en after synthesis, and the chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Synchronizers
+[[crossing]]
+scheme = "synchronizer"
+from   = ["pwr_off_req"]
+to     = ["u_sequencer.u_sync_off_req.stage1_q"]
+reason = "the power controller's off request is asynchronous to every clock and reaches the sequencer through two flops of clk"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["pwr_bank_good"]
+to     = ["u_sequencer.u_sync_bank_good.stage1_q"]
+reason = "the power controller's supply-good level is asynchronous to every clock and reaches the sequencer through two flops of clk"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["request_toggle"]
+to     = ["u_core_link.u_sync_request.stage1_q"]
+reason = "the ring inverts its request toggle once a transfer, and the core link takes it through two flops of clk"
+
+[[crossing]]
+scheme = "synchronizer"
+from   = ["acknowledge_toggle"]
+to     = ["u_ring_regs.u_sync_acknowledge.stage1_q"]
+reason = "the core link answers a transfer by inverting its acknowledge toggle, which the ring registers take through two flops of ring_clk"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_axi_master.u_reset.stage1_q", "u_axi_master.u_reset.stage2_q"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core's and the AXI master's own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
+modes  = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring's own synchronizer"
+
+# Held words of the ring transfer
+[[crossing]]
+scheme = "qualified"
+from   = ["command", "u_core_link.command_arm", "u_core_link.command_start"]
+reason = "the ring loads the command word at the edge that inverts its request toggle and holds it until the answer, and clk acts on it only in the answer cycle, when the synchronized request differs from the acknowledge. Its paths are bounded to one clk period, so it has settled by then"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bist_start_bank"]
+to     = ["u_sequencer.target_q"]
+reason = "the command's BIST bank selects the target at a drain begun by a taken start, which follows from the answer. A drain begun by pwr_off_req targets every bank and does not read it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["snapshot", "u_ring_regs.snap_*"]
+reason = "the core link loads the snapshot word at the edge that inverts its acknowledge toggle and holds it until the next answer, and ring_clk takes it only in the cycle in which the synchronized acknowledge changes. Its paths are bounded to one clk period, so it has settled by then"
+
+# Constant and held signals
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.wb_stage", "u_bank*.miss_stage"]
+reason = "the bank has one staging line, so its staging-line outputs are tied low inside it and its views carry no timing arc for them"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "each mode holds both at a fixed value by case analysis"
+
+# Taken on the reason
+[[crossing]]
+scheme = "other"
+from   = ["bist_start_bank"]
+to     = ["bist_bank"]
+reason = "the sequencer loads the BIST bank at every drain, so a drain begun by pwr_off_req can take the command's bank while the ring changes it. That drain clears bist_active, and the bank is read only while bist_active is high, so the value is never used before a taken start loads it again"
+
+# ----------------------------------------------------------------------------
 # Bumps: each rail's own, at 50 um pitch over the outline
 # ----------------------------------------------------------------------------
 
