@@ -190,14 +190,12 @@ REPAIR_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # Routing
 # ----------------------------------------------------------------------------
 
-# Signals and clocks on M2 to M7; M8 and M9 carry power only. A fifth of
-# every layer's tracks is held back, as the 80 um spine leaves room for it:
-# the global route then converges in nine extra iterations. The 55 um
-# spine had needed every track. The detailed router was down to 61
-# violations by its tenth iteration on the 80 um spine, nearly all Rect
-# Only markers where the clock trunk's double-width wires meet vias, and
-# removes them at a few an iteration. It stops after its twelfth, so that
-# the database and the router's report of the markers are written.
+# Signals on M2 to M7, clocks on M6 and M7; M8 and M9 carry power only. A
+# fifth of every layer's tracks is held back, as the 80 um spine leaves
+# room for it: the global route then converges in nine extra iterations.
+# The detailed router ended with no violation after its seventh iteration
+# in run top-7, and stops after its twelfth in any case, so that the
+# database and the router's report are always written.
 ROUTE_MIN_LAYER     := M2
 ROUTE_MAX_LAYER     := M7
 ROUTE_ADJUSTMENT    := 0.2
