@@ -190,14 +190,12 @@ REPAIR_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 # Routing
 # ----------------------------------------------------------------------------
 
-# Signals and clocks on M2 to M7; M8 and M9 carry power only. A fifth of
-# every layer's tracks is held back, as the 80 um spine leaves room for it:
-# the global route then converges in nine extra iterations. The 55 um
-# spine had needed every track. The detailed router was down to 61
-# violations by its tenth iteration on the 80 um spine, nearly all Rect
-# Only markers where the clock trunk's double-width wires meet vias, and
-# removes them at a few an iteration. It stops after its twelfth, so that
-# the database and the router's report of the markers are written.
+# Signals on M2 to M7, clocks on M6 and M7; M8 and M9 carry power only. A
+# fifth of every layer's tracks is held back, as the 80 um spine leaves
+# room for it: the global route then converges in nine extra iterations.
+# The detailed router ended with no violation after its seventh iteration
+# in run top-7, and stops after its twelfth in any case, so that the
+# database and the router's report are always written.
 ROUTE_MIN_LAYER     := M2
 ROUTE_MAX_LAYER     := M7
 ROUTE_ADJUSTMENT    := 0.2
@@ -218,10 +216,14 @@ ROUTE_CRITICAL_NETS := 10
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# As in the bank, the last setup repair works on the extracted wires by
-# threshold swaps alone, which keep every wire. The top's clock cells are
-# not slowed for useful skew: its misses at global route are at ports.
-ECO_ROUTED          := 1
+# As in the bank, the last setup repair would work on the extracted wires
+# by threshold swaps alone, which keep every wire. The top's clock cells
+# are not slowed for useful skew: its misses at global route are at ports.
+# The stage is not used yet (ECO_ROUTED 0). On run top-7 its swaps took the
+# flow's TNS from -11,469.8 ps to -4,653.8 ps, but its own guard then found
+# hold delay cells whose footprint had changed after the slew step, and it
+# stopped without a database.
+ECO_ROUTED          := 0
 ECO_SETUP_ARGS      := -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
                        -skip_buffering -skip_buffer_removal
 ECO_SETUP_MARGIN    := 8
