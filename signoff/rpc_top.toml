@@ -186,6 +186,10 @@ reason = "the sequencer loads the BIST bank at every drain, so a drain begun by 
 # ----------------------------------------------------------------------------
 
 [power]
+# Each bank draws its own sign-off figure of run bank-10, 44.8 mW at the bank
+# testbench's workload, from VDD_BANK
+macro_mw.rpc_bank = 44.8
+
 # Written by flow/bumps.py from build/rpc_top/2_4_power.odb: each bump sits on the rail's
 # nearest M9 strap and feeds it at 5 points over its 16 um pad
 sources.VDD_BANK = [
