@@ -18,3 +18,4 @@ bank-10,rpc_bank,GDS (routed eco),28870,60,2.3,0.0,7.8,0,0,11699,bank_close_10.r
 top-6a,rpc_top,detailed route (first tree; stopped in iteration 0),28727,68,-240.6 (after repair),not timed,not timed,0,17234 (router iteration 0),not measured,top_route_6.rst
 top-6,rpc_top,detailed route (iteration 40 of 64; not ended at the stop),36636,69,-12.1 (global route),-16.1 (global route),-25.3 (global route),0,18 (router iteration 40),166472,top_route_6.rst
 bank-10r,rpc_bank,GDS (routed eco from a clean checkout),28870,60,2.3,0.0,7.8,0,0,11699,bank_repro.rst
+top-7,rpc_top,GDS (routed; whole sign-off run top.7a),32982,69,-111.7 (routed),-7357.0 (routed),-243.8 (routed; shift),0,0 (router; sign-off drc pass),166217,top_route_7.rst

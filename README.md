@@ -10,15 +10,16 @@ placed eight times) sit on the switched supply VDD_BANK, and the top
 (`rpc_top`) with the hint queue, AXI4 master, register ring and power
 sequencer stays on VDD.
 
-![Top at global route, run top-6](runs/top_groute_6.png)
+![Routed top, run top-7](runs/top_final_7.png)
 
 **Status: not signed off.** The bank is signed off: its whole sign-off run
-(run bank-10, `build/signoff/bank.10`) ends in SIGNOFF PASS, and its views
-for the top are written from that run's database. The top is placed on an
-80 um spine, has a new clock tree within the insertion and skew limits on
-estimated parasitics, and a global route without overflow, but its detailed
-route has not ended, so it has no GDS, flat timing on final netlists or
-whole sign-off run yet (see Status below).
+(run bank-10, `build/signoff/bank.10`) ends in SIGNOFF PASS, and a rebuild
+from a clean checkout repeats every figure (run bank-10r). The top has been
+routed to GDS once on the bank's final views (run top-7) and run whole
+through sign-off (`build/signoff/top.7a`): function, equivalence, gate-level
+runs, LVS, power and the grid pass, and setup and hold, slew, clock slew,
+crossings, IR drop and the structure list were missed, each listed in
+`signoff/pending` (see Status below).
 
 ## Targets and results
 
@@ -30,21 +31,21 @@ document.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` (PASS) |
-| Core clock, top, placed | slack no worse than -47 ps | +0.0 ps at SS with ideal clocks, hold +0.2 ps | top-6 (placement) |
-| Core clock, top, global route | no violation | setup -12.1 ps (TNS -16.1 ps), hold -25.3 ps, with sign-off's case analysis on the global route's parasitics | top-6 (global route, tree of 0841afb) |
+| Core clock, top, placed | slack no worse than -47 ps | -0.9 ps at SS with ideal clocks | top-7 (placement) |
+| Core clock, top, routed | no violation | setup -111.7 ps (func, SS), hold -6.3 ps (func, FF), hold -243.8 ps (shift, SS) | top-7, sign-off `top.7a` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 569.0 ps and 68.9 ps at SS, 388.7 ps and 44.6 ps at FF, on the top's global route database (clock wires estimated as M5) with the routed bank; flat setup -169.1 ps at SS on stage S into bank 7; not measured on final netlists | top global route of commit 2e4311c with bank-10 (`build/flat_t3`) |
-| Top register tree | balanced to the banks | 518.6 to 548.4 ps at SS (29.7 ps skew), bank clock pins at 346 to 352 ps | top-clock runs |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 585.3 ps and 92.3 ps at SS, 417.1 ps and 70.7 ps at FF, on the final netlists and extractions of both levels; flat setup -199.2 ps at SS (func) | top-7 with bank-10 (`build/flat_t7a`) |
+| Top register tree | balanced to the banks | 503.2 to 566.0 ps at SS routed (62.8 ps skew), bank clock pins at 337 to 368 ps; 79 clock pins over the 60 ps slew limit at TT | top-7 |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,040 synthesized; 36,905 at global route, of which 21,181 buffers and tie cells, over the ceiling | synthesis of the frozen RTL, top global route of commit 2e4311c |
-| SLVT share | at most 32% | 18.7% bank (routed), 3.9% top (placed, top-5) | bank-10, top-5 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,040 synthesized; 32,982 routed, of which 15,732 logic (2,952 hold delay cells) | synthesis of the frozen RTL, top-7 |
+| SLVT share | at most 32% | 18.7% bank, 7.6% top (both routed) | bank-10, top-7 |
 | Bank outline and utilization | near square, 53% start | 152.0 x 132.5 um (1.15:1), 60.0% routed | bank-10 |
-| Top outline | near 2.2:1, channels at most 10 um | 708.2 x 350.1 um (2.02:1), 80 um spine | top-6 |
+| Top outline | near 2.2:1, channels at most 10 um | 708.1 x 350.1 um (2.02:1), 80 um spine, 68.6% routed | top-7 |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top | 3% each rail | not measured (no routed top) | |
+| Static IR drop, top's share | 1.6% each rail | VDD 2.80%, VSS 3.73% at the bumps; VDD_BANK not measured (no bank current in the top's power) | top-7, sign-off `top.7a` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -60,15 +61,15 @@ section 12.
 
 Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
-and the synthesized top passes its twelve. The bank's routed netlist is
-equivalent to the RTL, and its layout passes DRC, LVS and the routing checks
-(ASAP7 has no antenna rules). The own checks were run on the routed bank of
-run bank-10 with the top's global route database in place of its final
-netlist (`build/checks_b10`): scan shift through the bank's 2 and the top's
-20 chains, the four-state power cycle, MBIST from the ring on all eight
-banks, the SLVT share and utilization pass, and the top's cell count fails
-(36,905 cells against the ceiling of 34,000, 21,181 of them buffers and tie
-cells). Each own check fails on its bad input.
+and the top's synthesized and routed netlists pass its twelve runs from the
+same starts (sign-off `top.7a`). Both routed netlists are equivalent to
+their synthesized netlists and to the RTL, and the routed top passes LVS
+(ASAP7 has no antenna rules). The own checks were run on the final
+netlists of runs bank-10 and top-7 (`build/checks_t7a`): scan shift through
+the bank's 2 and the top's 20 chains, the four-state power cycle, MBIST
+from the ring on all eight banks, the SLVT share, the cell counts (top
+32,982 of 34,000) and utilization pass. Each own check fails on its bad
+input.
 
 The RTL is frozen at commit b1d963f (specification, section 13), with the
 outlines that the floorplans reached.
@@ -133,28 +134,27 @@ Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size, frozen; both
 testbenches; the bank signed off (SIGNOFF PASS, run bank-10, recorded in
 `runs/signoff.csv`) with its views for the top, written one corner a
-session; the top placed on an 80 um spine within the period; the top's
-clock tree rebuilt as an SLVT trunk with regional taps.
+session, and rebuilt from a clean checkout with the same figures (run
+bank-10r); the top routed to GDS with no router violation (run top-7) and
+run whole through sign-off; flat timing and the own checks on the final
+netlists of both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The top's detailed route (run top-6). It went from 22,545 violations
-  after the first iteration to 18 after the fortieth, all Rect Only markers
-  on M4 and M5, and had not ended at the time of this status. Routed alone,
-  the 144 clock nets with a non-default rule gave 348 Rect Only markers with
-  their rules and none without, so the trunk's double-width rule is the
-  likely cause. The route now stops after twelve iterations, so that the
-  database and the marker report are written.
-- The top's timing on extracted parasitics, its GDS, IR drop, gate-level runs
-  on a final netlist and its whole sign-off run, which all wait for the
-  routed top.
-- Flat timing on the final netlists, the only measure of the insertion
-  delay and skew limits. On the top's global route database and the routed
-  bank it reads 569.0 ps and 68.9 ps at SS with the clock wires estimated as
-  M5, within both limits. It also shows setup 169.1 ps short at SS on stage
-  S from the spine registers of column 0 into bank 7's tag macros, which the
-  top alone does not see, because the bank's view times its inputs at a
-  sharper slew than the long spine wires give.
-- The own scan, power-cycle and MBIST checks on a final top netlist, and
-  the top's cell count: 36,905 cells at global route against the ceiling of
-  34,000, with 6,259 hold buffers from repair and 11,310 BUFx2 in all.
+- Top setup and slew: -111.7 ps at SS and 167 pins over the slew limit, on
+  long repeated nets over the banks. Run top-7's global route assigned no
+  layers by resistance; on the same tree, assigning a tenth of the nets by
+  resistance took the flow's setup at global route from -472.6 ps to
+  -74.4 ps, and that setting is committed for the next run.
+- Top hold in shift mode, -243.8 ps at SS, between the ring_clk and clk
+  trees, which the flow's repair times as separate clocks.
+- Clock pin slew at the top: 79 pins over 60 ps at TT on routed leaf nets
+  of the hint queue.
+- Top IR drop: VDD 2.80% and VSS 3.73% against the top's 1.6%, in the
+  spine's rows next to the banks.
+- Flat timing: insertion delay 585.3 ps and skew 92.3 ps at SS are within
+  595 ps and 100 ps, but flat setup (-199.2 ps) and hold fail with the top's
+  paths.
+- The crossings and structure lists were written after the whole run and
+  pass in runs of their own on the same database; the next whole run will
+  show them with the rest.
