@@ -19,3 +19,4 @@ top-6a,rpc_top,detailed route (first tree; stopped in iteration 0),28727,68,-240
 top-6,rpc_top,detailed route (iteration 40 of 64; not ended at the stop),36636,69,-12.1 (global route),-16.1 (global route),-25.3 (global route),0,18 (router iteration 40),166472,top_route_6.rst
 bank-10r,rpc_bank,GDS (routed eco from a clean checkout),28870,60,2.3,0.0,7.8,0,0,11699,bank_repro.rst
 top-7,rpc_top,GDS (routed; whole sign-off run top.7a),32982,69,-111.7 (routed),-7357.0 (routed),-243.8 (routed; shift),0,0 (router; sign-off drc pass),166217,top_route_7.rst
+top-7c,rpc_top,GDS (routed; whole sign-off run top.7c),32929,69,-59.6 (routed),-1925.0 (routed),-240.8 (routed; shift),0,0 (router),166202,top_route_7.rst

@@ -306,3 +306,27 @@ Flat timing of run top-7c is in ``build/flat_t7c``. Its worst setup path
 runs from the column 0 spine register ``bus[628]`` into bank 7's encoder
 register ``data[28]``, and its only hold miss is in shift mode, from
 ``m_axi_bresp[1]`` to ``axi_write_error``.
+
+10 Sign-off of run top-7c
+=========================
+
+The whole sign-off run of run top-7c (``build/signoff/top.7c``, from the
+configuration of commit 6d21824, with the crossings and structure lists and
+the banks' power) gave the following results for the checks that differ
+from run top-7.
+
+==============  =======  =====================================================
+Check           Result   Figure or cause
+==============  =======  =====================================================
+structure       pass     the listed constant and unread ports
+crossings       pass     1,173 crossings under 12 entries
+gatesim         pass     24 of 24 runs
+electrical      open     85 pins over the 320 ps slew limit at SS
+slack           open     setup -59.6 ps (func, SS) from ``u_bank3/rsp_valid``
+                         to a clock gate's enable, output setup -47.4 ps;
+                         functional hold met; hold -240.8 ps (shift, SS)
+clocks          open     71 clock pins over 60 ps at TT, 80.3 ps the worst
+==============  =======  =====================================================
+
+The own checks on its final netlists (``build/checks_t7c``) pass as for
+run top-7, with 32,929 top cells and an SLVT share of 7.0%.

@@ -15,11 +15,12 @@ sequencer stays on VDD.
 **Status: not signed off.** The bank is signed off: its whole sign-off run
 (run bank-10, `build/signoff/bank.10`) ends in SIGNOFF PASS, and a rebuild
 from a clean checkout repeats every figure (run bank-10r). The top has been
-routed to GDS once on the bank's final views (run top-7) and run whole
-through sign-off (`build/signoff/top.7a`): function, equivalence, gate-level
-runs, LVS, power and the grid pass, and setup and hold, slew, clock slew,
-crossings, IR drop and the structure list were missed, each listed in
-`signoff/pending` (see Status below).
+routed to GDS on the bank's final views and run whole through sign-off
+twice: run top-7 (`build/signoff/top.7a`) and run top-7c
+(`build/signoff/top.7c`), whose global route assigns a tenth of the nets to
+layers by resistance. Function, equivalence, gate-level runs, crossings,
+LVS, DRC, power and the grid pass; setup and hold, slew, clock-pin slew and
+IR drop are missed, each listed in `signoff/pending` (see Status below).
 
 ## Targets and results
 
@@ -32,20 +33,20 @@ document.
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` (PASS) |
 | Core clock, top, placed | slack no worse than -47 ps | -0.9 ps at SS with ideal clocks | top-7 (placement) |
-| Core clock, top, routed | no violation | setup -111.7 ps (func, SS), hold -6.3 ps (func, FF), hold -243.8 ps (shift, SS) | top-7, sign-off `top.7a` |
+| Core clock, top, routed | no violation | setup -59.6 ps (func, SS), functional hold met, hold -240.8 ps (shift, SS) | top-7c, sign-off `top.7c` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 585.3 ps and 92.3 ps at SS, 417.1 ps and 70.7 ps at FF, on the final netlists and extractions of both levels; flat setup -199.2 ps at SS (func) | top-7 with bank-10 (`build/flat_t7a`) |
-| Top register tree | balanced to the banks | 503.2 to 566.0 ps at SS routed (62.8 ps skew), bank clock pins at 337 to 368 ps; 79 clock pins over the 60 ps slew limit at TT | top-7 |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 590.9 ps and 82.3 ps at SS, 420.2 ps and 59.7 ps at FF, on the final netlists and extractions of both levels; flat setup -141.0 ps at SS (func) | top-7c with bank-10 (`build/flat_t7c`) |
+| Top register tree | balanced to the banks | 521.0 to 568.0 ps at SS routed (47.0 ps skew), bank clock pins at 353 to 374 ps; 71 clock pins over the 60 ps slew limit at TT | top-7c |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,040 synthesized; 32,982 routed, of which 15,732 logic (2,952 hold delay cells) | synthesis of the frozen RTL, top-7 |
-| SLVT share | at most 32% | 18.7% bank, 7.6% top (both routed) | bank-10, top-7 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,040 synthesized; 32,929 routed (2,952 of them hold delay cells) | synthesis of the frozen RTL, top-7c |
+| SLVT share | at most 32% | 18.7% bank, 7.0% top (both routed) | bank-10, top-7c |
 | Bank outline and utilization | near square, 53% start | 152.0 x 132.5 um (1.15:1), 60.0% routed | bank-10 |
-| Top outline | near 2.2:1, channels at most 10 um | 708.1 x 350.1 um (2.02:1), 80 um spine, 68.6% routed | top-7 |
+| Top outline | near 2.2:1, channels at most 10 um | 708.1 x 350.1 um (2.02:1), 80 um spine, 68.6% routed | top-7, top-7c |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | VDD 2.80%, VSS 3.73% at the bumps; VDD_BANK not measured (no bank current in the top's power) | top-7, sign-off `top.7a` |
+| Static IR drop, top's share | 1.6% each rail | VDD 2.80%, VSS 3.86%, VDD_BANK 3.18% at the bumps, with each bank drawing 44.8 mW | top-7, `build/signoff/top.7a_ir` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -65,11 +66,11 @@ and the top's synthesized and routed netlists pass its twelve runs from the
 same starts (sign-off `top.7a`). Both routed netlists are equivalent to
 their synthesized netlists and to the RTL, and the routed top passes LVS
 (ASAP7 has no antenna rules). The own checks were run on the final
-netlists of runs bank-10 and top-7 (`build/checks_t7a`): scan shift through
-the bank's 2 and the top's 20 chains, the four-state power cycle, MBIST
-from the ring on all eight banks, the SLVT share, the cell counts (top
-32,982 of 34,000) and utilization pass. Each own check fails on its bad
-input.
+netlists of runs bank-10 and top-7c (`build/checks_t7c`), and of top-7
+before it: scan shift through the bank's 2 and the top's 20 chains, the
+four-state power cycle, MBIST from the ring on all eight banks, the SLVT
+share, the cell counts (top 32,929 of 34,000) and utilization pass. Each
+own check fails on its bad input.
 
 The RTL is frozen at commit b1d963f (specification, section 13), with the
 outlines that the floorplans reached.
@@ -135,26 +136,24 @@ reference model and its cases; the whole RTL at full size, frozen; both
 testbenches; the bank signed off (SIGNOFF PASS, run bank-10, recorded in
 `runs/signoff.csv`) with its views for the top, written one corner a
 session, and rebuilt from a clean checkout with the same figures (run
-bank-10r); the top routed to GDS with no router violation (run top-7) and
-run whole through sign-off; flat timing and the own checks on the final
-netlists of both levels.
+bank-10r); the top routed to GDS with no router violation and run whole
+through sign-off (runs top-7 and top-7c); flat timing and the own checks
+on the final netlists of both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup and slew: -111.7 ps at SS and 167 pins over the slew limit, on
-  long repeated nets over the banks. Run top-7's global route assigned no
-  layers by resistance; on the same tree, assigning a tenth of the nets by
-  resistance took the flow's setup at global route from -472.6 ps to
-  -74.4 ps, and that setting is committed for the next run.
-- Top hold in shift mode, -243.8 ps at SS, between the ring_clk and clk
-  trees, which the flow's repair times as separate clocks.
-- Clock pin slew at the top: 79 pins over 60 ps at TT on routed leaf nets
+- Top setup and slew: -59.6 ps at SS and 85 pins over the slew limit in
+  run top-7c, on long repeated nets over the banks (-111.7 ps and 167 pins
+  in run top-7, before a tenth of the nets was assigned to layers by
+  resistance).
+- Top hold in shift mode, -240.8 ps at SS, between the ring_clk and clk
+  trees, which the flow's repair times as separate clocks while scan_clk
+  clocks both in shift mode.
+- Clock-pin slew at the top: 71 pins over 60 ps at TT on routed leaf nets
   of the hint queue.
-- Top IR drop: VDD 2.80% and VSS 3.73% against the top's 1.6%, in the
-  spine's rows next to the banks.
-- Flat timing: insertion delay 585.3 ps and skew 92.3 ps at SS are within
-  595 ps and 100 ps, but flat setup (-199.2 ps) and hold fail with the top's
-  paths.
-- The crossings and structure lists were written after the whole run and
-  pass in runs of their own on the same database; the next whole run will
-  show them with the rest.
+- Top IR drop: VDD 2.80%, VSS 3.86% and VDD_BANK 3.18% against the top's
+  1.6%, the first two in the spine's rows next to the banks.
+- Flat timing: insertion delay 590.9 ps and skew 82.3 ps at SS are within
+  595 ps and 100 ps, but flat setup (-141.0 ps) and shift-mode hold
+  (-1.7 ps) fail.
+- The top has no recorded sign-off run yet, since none has passed.
