@@ -326,7 +326,14 @@ slack           open     setup -59.6 ps (func, SS) from ``u_bank3/rsp_valid``
                          to a clock gate's enable, output setup -47.4 ps;
                          functional hold met; hold -240.8 ps (shift, SS)
 clocks          open     71 clock pins over 60 ps at TT, 80.3 ps the worst
+ir              open     VDD 2.94%, VSS 3.94%, VDD_BANK 3.18% against 1.6%
+drc             pass     512 windows
 ==============  =======  =====================================================
+
+The run ends in SIGNOFF OPEN: 25 checks pass, and ir, slack, clocks,
+electrical and record are open, each under its row of the pending list.
+The record check is open because no passing run of the top has been
+recorded.
 
 The own checks on its final netlists (``build/checks_t7c``) pass as for
 run top-7, with 32,929 top cells and an SLVT share of 7.0%.

@@ -18,9 +18,11 @@ from a clean checkout repeats every figure (run bank-10r). The top has been
 routed to GDS on the bank's final views and run whole through sign-off
 twice: run top-7 (`build/signoff/top.7a`) and run top-7c
 (`build/signoff/top.7c`), whose global route assigns a tenth of the nets to
-layers by resistance. Function, equivalence, gate-level runs, crossings,
-LVS, DRC, power and the grid pass; setup and hold, slew, clock-pin slew and
-IR drop are missed, each listed in `signoff/pending` (see Status below).
+layers by resistance. The run of top-7c ends in SIGNOFF OPEN: 25 checks
+pass, among them function, equivalence, gate-level runs, crossings, LVS,
+DRC, power and the grid, and setup and hold, slew, clock-pin slew, IR drop
+and the record are missed, each listed in `signoff/pending` (see Status
+below).
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ document.
 | Top outline | near 2.2:1, channels at most 10 um | 708.1 x 350.1 um (2.02:1), 80 um spine, 68.6% routed | top-7, top-7c |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | VDD 2.80%, VSS 3.86%, VDD_BANK 3.18% at the bumps, with each bank drawing 44.8 mW | top-7, `build/signoff/top.7a_ir` |
+| Static IR drop, top's share | 1.6% each rail | VDD 2.94%, VSS 3.94%, VDD_BANK 3.18% at the bumps, with each bank drawing 44.8 mW | top-7c, sign-off `top.7c` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -151,7 +153,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   clocks both in shift mode.
 - Clock-pin slew at the top: 71 pins over 60 ps at TT on routed leaf nets
   of the hint queue.
-- Top IR drop: VDD 2.80%, VSS 3.86% and VDD_BANK 3.18% against the top's
+- Top IR drop: VDD 2.94%, VSS 3.94% and VDD_BANK 3.18% against the top's
   1.6%, the first two in the spine's rows next to the banks.
 - Flat timing: insertion delay 590.9 ps and skew 82.3 ps at SS are within
   595 ps and 100 ps, but flat setup (-141.0 ps) and shift-mode hold
