@@ -59,3 +59,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_hit_bytes_per_cycle"
 min = 64.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 247900.0
