@@ -185,8 +185,9 @@ module rpc_sequencer (
         end
     end
 
+    // Loaded only at a taken start, when the ring holds the command still
     always_ff @(posedge clk) begin
-        if (start_drain) begin
+        if (start_drain & ~off_req) begin
             bist_bank_q <= bist_start_bank;
         end
     end

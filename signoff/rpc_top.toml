@@ -155,13 +155,8 @@ reason = "the ring loads the command word at the edge that inverts its request t
 [[crossing]]
 scheme = "qualified"
 from   = ["bist_start_bank"]
-to     = ["u_sequencer.target_q"]
-reason = "the command's BIST bank selects the target at a drain begun by a taken start, which follows from the answer. A drain begun by pwr_off_req targets every bank and does not read it"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["snapshot", "u_ring_regs.snap_*"]
-reason = "the core link loads the snapshot word at the edge that inverts its acknowledge toggle and holds it until the next answer, and ring_clk takes it only in the cycle in which the synchronized acknowledge changes. Its paths are bounded to one clk period, so it has settled by then"
+to     = ["u_sequencer.target_q", "bist_bank"]
+reason = "the command's BIST bank selects the target and is loaded into the BIST bank register only at a drain begun by a taken start, which follows from the answer. A drain begun by pwr_off_req targets every bank and reads neither"
 
 # Constant and held signals
 [[crossing]]
@@ -173,13 +168,6 @@ reason = "the bank has one staging line, so its staging-line outputs are tied lo
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "each mode holds both at a fixed value by case analysis"
-
-# Taken on the reason
-[[crossing]]
-scheme = "other"
-from   = ["bist_start_bank"]
-to     = ["bist_bank"]
-reason = "the sequencer loads the BIST bank at every drain, so a drain begun by pwr_off_req can take the command's bank while the ring changes it. That drain clears bist_active, and the bank is read only while bist_active is high, so the value is never used before a taken start loads it again"
 
 # ----------------------------------------------------------------------------
 # Bumps: each rail's own, at 50 um pitch over the outline
