@@ -123,6 +123,13 @@ PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
 
+# The response registers gather from every bank, so the placer put them in
+# the spine 215 to 249 um from their pins, and the output budget of 425 ps
+# left too little for that wire (-47.4 ps on tr1_rsp_data[42], run
+# top-7c). They and the AXI4 master's output registers are moved beside
+# their pins after global placement; their inputs have the whole cycle.
+PLACE_PORT_REGISTERS := sh0_rsp_* sh1_rsp_* tr0_rsp_* tr1_rsp_* m_axi_*
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -152,7 +159,9 @@ CTS_CLUSTER_SIZE    := 16
 CTS_CLUSTER_DIAMETER := 40
 CTS_MIN_LAYER       := M6
 CTS_WIRE_LAYER      := M6
-CTS_MAX_SLEW_PS     := 60
+# Built to 45 ps on placement parasitics: routed leaf nets read up to
+# 80.3 ps at TT where placement had estimated under 60 (run top-7c).
+CTS_MAX_SLEW_PS     := 45
 CTS_TRUNK           := flow/rpc_top_trunk.tcl
 CTS_ROOT_NETS       := clk_*_gates_net clk_*_registers_net clk_part_*_net ring_clk
 CTS_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL
@@ -166,8 +175,13 @@ CTS_BALANCE_PS      := 8
 CTS_TARGET_PS       := 0
 CTS_PART_SPAN       := 50
 CTS_PART_SIZE       := 4
-CTS_DIRECT_SINKS    := 48
+# Gates of up to 72 registers (the ports' response registers among them)
+# drive leaf buffers of at most 20 registers each, with no tree between,
+# so that their clock arrives late enough for their enables.
+CTS_DIRECT_SINKS    := 72
 CTS_DIRECT_GATE     := ICGx5_ASAP7_75t_SL
+CTS_LEAF_SINKS      := 20
+CTS_RING_PORT       := ring_clk
 CTS_TREE_SIZES      := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
@@ -184,6 +198,8 @@ REPAIR_HOLD_BUFFERS := 30
 # arrival, and BUFx2 chains met them with 6,259 buffers in run top-6, above
 # the top's cell ceiling; a delay cell gives more delay a cell (run top-7).
 REPAIR_LEVEL_SCRIPT := flow/rpc_top_repair.tcl
+REPAIR_SCRIPTS      := flow/rpc_top_shift_hold.tcl
+REPAIR_SHIFT_SDC    := constraints/rpc_top.shift.sdc
 REPAIR_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -205,6 +221,7 @@ ROUTE_ITERATIONS    := 12
 # spine or a strip, up to 80 um away.
 ROUTE_GLOBAL_SCRIPT := flow/rpc_top_groute.tcl
 ROUTE_DISPLACEMENT  := 100 80
+ROUTE_SLEW_MARGIN   := 20
 
 # A tenth of the nets, the least slack first, go on layers by resistance.
 # With the test pins free, setup at the first global route read -402.0 ps

@@ -37,11 +37,15 @@ report_tns -digits 1
 # repair_design legalizes the repeaters that it puts on long nets over a
 # bank with the placer's default reach (about 27 um), which fails there
 # (DPL-0036). They are then legalized with the reach of ROUTE_DISPLACEMENT,
-# and a second pass repairs what the first left.
-if {[catch {repair_design} message]} {
+# and a second pass repairs what the first left. Detailed routing slowed
+# long nets beyond the global route's estimate (85 pins over the slew limit
+# in run top-7c, up to 562 ps, on wires partly on M2), so the repair works
+# to ROUTE_SLEW_MARGIN percent below the limits.
+set design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)]
+if {[catch {repair_design {*}$design_args} message]} {
     puts "repair_design stopped: $message"
     detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
-    repair_design
+    repair_design {*}$design_args
 }
 global_route -start_incremental
 

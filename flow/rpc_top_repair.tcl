@@ -47,3 +47,14 @@ report_tns -digits 1
 report_design_area
 
 write_db $::env(OUT)
+
+# Hold in shift mode
+# scan_clk clocks the core's and the ring's registers together there, and
+# paths between the two trees are live in every capture cycle, which the
+# session above times as two clocks. A session of its own repairs hold on
+# the shift SDC; the global route stage times functional setup again.
+if {[info exists ::env(REPAIR_SHIFT_SDC)]} {
+    exec env IN=$::env(OUT) OUT=$::env(OUT) openroad -no_init -no_splash -threads $::env(FLOW_THREADS) \
+        -exit flow/rpc_top_shift_hold.tcl >& $::env(BUILD)/logs/4_2_shift_hold.log
+    puts [exec grep -E {^shift} $::env(BUILD)/logs/4_2_shift_hold.log]
+}

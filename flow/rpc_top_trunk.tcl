@@ -78,6 +78,18 @@ proc sinks_middle {terms} {
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
 
+proc sinks_box {terms} {
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [centre [[$term getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
 # A buffer named NAME at (x, y) whose output drives the net NAME_net
 proc new_buffer {master name x y input} {
     global block db
@@ -665,6 +677,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set leaves 0
+set leaf_gates 0
 foreach inst $direct {
     set gated [[$inst findITerm GCLK] getNet]
     set registers [loads_of $gated]
@@ -679,15 +692,33 @@ foreach inst $direct {
     foreach term $registers {
         $term disconnect
     }
-    lassign [sinks_middle $registers] x y
-    set leaf [new_buffer $::env(CTS_SINK_BUFFER) [$inst getName]_leaf $x $y $gated]
-    foreach term $registers {
-        $term connect $leaf
+
+    # Routed leaf nets of 34 registers read 80 ps at TT where placement
+    # estimated under 60 (run top-7c), so a leaf buffer takes at most
+    # CTS_LEAF_SINKS registers, in groups along the longer side.
+    set count [expr {([llength $registers] + $::env(CTS_LEAF_SINKS) - 1) / $::env(CTS_LEAF_SINKS)}]
+    set size [expr {([llength $registers] + $count - 1) / $count}]
+    lassign [sinks_box $registers] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    incr leaf_gates
+    set ordered [lsort -real -index 0 [lmap term $registers {
+        list [lindex [centre [[$term getInst] getBBox]] $axis] $term
+    }]]
+    for {set group 0} {$group < $count} {incr group} {
+        set terms [lmap item [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            lindex $item 1
+        }]
+        lassign [sinks_middle $terms] x y
+        set name [$inst getName]_leaf[expr {$group > 0 ? $group : ""}]
+        set leaf [new_buffer $::env(CTS_SINK_BUFFER) $name $x $y $gated]
+        foreach term $terms {
+            $term connect $leaf
+        }
+        incr leaves
     }
-    incr leaves
 }
-puts "gates that drive their registers directly  [expr {[llength $direct] - $leaves}]"
-puts "gates that drive one leaf buffer           $leaves"
+puts "gates that drive their registers directly  [expr {[llength $direct] - $leaf_gates}]"
+puts "leaf buffers below gates                   $leaves"
 upsize
 
 # ----------------------------------------------------------------------------
@@ -786,6 +817,58 @@ global_connect
 upsize
 estimate_parasitics -placement
 report_branches "branches after the balance"
+
+# ----------------------------------------------------------------------------
+# Ring tree
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk enters at clk and at ring_clk with one edge, and
+# the ring's registers launch into the core's registers in every capture
+# cycle. The ring tree, which ended 240 ps ahead of the core's registers
+# (run top-7c, shift-mode hold -240.8 ps), gets delay buffers at its root
+# until its registers' mean at SS is within CTS_BALANCE_PS of the target.
+proc ring_mean {} {
+    global block
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [is_gate $inst] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise 1]
+        if {[dict exists $arrival ring_clk ss]} {
+            lappend latencies [expr {[dict get $arrival ring_clk ss] * 1e12}]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+set ring_port [$block findBTerm $::env(CTS_RING_PORT)]
+set ring_root [lindex [loads_of [$ring_port getNet]] 0]
+set ring_delays 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set early [expr {$target - [ring_mean]}]
+    puts [format "ring tree round %d: %.1f ps early at ss" $round $early]
+    if {$early <= $::env(CTS_BALANCE_PS)} {
+        break
+    }
+    set coarse [expr {int($early / $::env(CTS_DELAY_PS))}]
+    set fine [expr {int(($early - $coarse * $::env(CTS_DELAY_PS)) / $::env(CTS_FINE_PS))}]
+    for {set n 0} {$n < $coarse} {incr n} {
+        delay $ring_root $::env(CTS_DELAY_BUFFER)
+    }
+    for {set n 0} {$n < $fine} {incr n} {
+        delay $ring_root $::env(CTS_FINE_BUFFER)
+    }
+    incr ring_delays [expr {$coarse + $fine}]
+    if {$coarse + $fine == 0} {
+        break
+    }
+}
+puts "ring tree delay buffers  $ring_delays"
+global_connect
 
 # Legal rows for the trunk, the gates and the delay buffers
 detailed_placement

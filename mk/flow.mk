@@ -77,7 +77,7 @@ FLOW_SDC        := constraints/$(LEVEL).func.sdc
 $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
-FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS \
+FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS FLOW_THREADS \
                    $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
@@ -174,7 +174,7 @@ $(BUILD)/2_5_scan.odb: $(BUILD)/2_5_scan.stamp
 global: $(BUILD)/3_1_global.odb
 
 $(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
-	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
+	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/port_registers.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
@@ -230,7 +230,7 @@ TREE_REPAIR_SCRIPT = $(or $(REPAIR_LEVEL_SCRIPT),flow/repair.tcl)
 repair: $(BUILD)/4_2_repair.odb
 
 $(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl $(TREE_REPAIR_SCRIPT) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl $(TREE_REPAIR_SCRIPT) $(REPAIR_SCRIPTS) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
 	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) $(TREE_REPAIR_SCRIPT)
