@@ -639,23 +639,45 @@ is frozen. The remaining 25 ps of the insertion limit is margin.
 
 The RTL is frozen at commit b1d963f. Every later change to rtl/ must give its
 reason from a timing or sign-off report, a review row or a failing test, and
-is listed in this section with that reason. No change has been made since the
-freeze.
+is listed in this section with that reason. The changes made since the
+freeze are listed in the following table.
+
+=====================  ==========================================  ==========================================
+File                   Change                                      Reason
+=====================  ==========================================  ==========================================
+``rpc_sequencer.sv``   The BIST bank register (``bist_bank_q``)    The register took the ring's command word
+                       is loaded only at a drain begun by a        at every drain. A drain begun by
+                       taken BIST start (``start_drain`` and not   ``pwr_off_req`` alone can come while the
+                       ``off_req``), where it was loaded at        ring is changing that word, so the load
+                       every drain.                                was a clock-domain crossing that no
+                                                                   qualifier covered, and the crossing
+                                                                   check could pass it only as an
+                                                                   exception. A taken start follows the
+                                                                   transfer's answer, so the word is
+                                                                   settled at that edge and the crossing
+                                                                   is qualified like the target register.
+=====================  ==========================================  ==========================================
+
+The register is read only while a BIST run is active, so the change has no
+effect at the ports or in the ring's registers.
 
 The outlines that the floorplans reached are given in the following table.
-They are the outlines that join the locked limits.
+They join the locked limits as goals on die area, at most 20,150 um\ :sup:`2`
+for ``rpc_bank`` and 247,900 um\ :sup:`2` for ``rpc_top``.
 
-==========  ====================  ======  ==================================
-Level       Die                   Aspect  Floorplan
-==========  ====================  ======  ==================================
-rpc_bank    152.024 x 132.542 um  1.15:1  53% starting utilization, runs
-                                          bank-8 and later
-rpc_top     708.096 x 350.084 um  2.02:1  80 um spine on the bank's final
-                                          outline, run top-7
-==========  ====================  ======  ==================================
+==========  ====================  ======================  ======  ===============================
+Level       Die                   Area                    Aspect  Floorplan
+==========  ====================  ======================  ======  ===============================
+rpc_bank    152.024 x 132.542 um  20,149.6 um\ :sup:`2`   1.15:1  53% starting utilization, runs
+                                                                  bank-8 and later
+rpc_top     708.096 x 350.084 um  247,893.1 um\ :sup:`2`  2.02:1  80 um spine on the bank's
+                                                                  final outline, run top-7
+==========  ====================  ======================  ======  ===============================
 
-The top is wider than the plan's 55 um spine gave (2.18:1), because the
-spine's horizontal tracks over bank columns 1 and 2 carry about 2,900 wires.
-At 55 um the global route converged only with every track in use and the
-detailed router was left with 72,227 violations after its first iteration.
-At 80 um the global route converged with 20% of the resources in use.
+The top is the one outline that misses its target, near 2.2:1. The plan's
+55 um spine gave 2.18:1, but the spine's horizontal tracks over bank columns 1
+and 2 carry about 2,900 wires. At 55 um the global route converged only with
+every track in use and the detailed router was left with 72,227 violations
+after its first iteration. At 80 um it converged with a fifth of every layer's
+tracks held back. The derivation is given in Ancud-RPC Floorplan and
+Clock, section 2.1.
