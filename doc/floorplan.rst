@@ -29,6 +29,10 @@ Core                        149.6 x 130.1   height / width = 0.87
 Die                         151.8 x 132.3   1.08 um margin, four rows
 ==========================  ==============  =====================================
 
+The bank of runs bank-8 and later is 152.024 x 132.542 um
+(20,149.6 um\ :sup:`2`), and the locked limits hold its die area as a goal of
+at most 20,150 um\ :sup:`2`.
+
 Scan replacement adds 0.073 um2 to each of the 4,439 flops and the taps add
 about 50 um2, so placement starts from about 56% of the core. Port buffers and
 timing repair add a few points more.
@@ -169,10 +173,21 @@ before the write-back and fill buses were counted. Its global route
 converged only with no track held back, and the detailed router left 72,227
 violations after its first iteration.
 
-The outline is 2.02:1, against the plan's near 2.2:1 (700 x 320 um), because
-the spine is 25 um taller. Bank origins are snapped down to their grid
-(section 2.2), so the channels come out at 9.9 um, the strips at 24.6 um
-(west) and 45.5 um (east), and the spine at 79.7 um.
+Bank origins are snapped down to their grid (section 2.2), so the channels
+come out at 9.9 um, the strips at 24.6 um (west) and 45.5 um (east), and the
+spine at 79.7 um. The die is 708.096 x 350.084 um (247,893.1 um\ :sup:`2`),
+and the locked limits hold it as a goal of at most 247,900 um\ :sup:`2`.
+
+The outline is 2.02:1. It is the one outline target that is not at its
+figure, since the specification asks for a rectangle near 2.2:1, which the
+plan's 700 x 320 um met with a 55 um spine. The spine is 25 um taller for the
+wiring derived above. On the 54 um spine of run top-5 the global route
+converged only with no track held back, and the detailed router was left
+with 72,227 violations after its first iteration (Run top-5: Clock Tree,
+Repair and Global Route, sections 4 and 5). A narrower top would need a
+spine that carries fewer wires, for example the write-back data of each bank
+column merged on the spine as the response buses are, which is a change of
+the RTL after its freeze.
 
 2.2 Banks
 ---------
