@@ -203,30 +203,121 @@ line's fill, and after any write-back of the victim that precedes it
 3.4 Ordering
 ------------
 
-The outcome wherever requests can meet on one line or resource is given in
-the following table.
+Requests are ordered per beat. A request x takes effect before a request y
+to the same beat when both come from one port and x was accepted first, when
+x was accepted more than three cycles before y, or when x was answered at or
+before the edge at which y was accepted. For any other pair the order is
+free, and a read may return the data of either order. A read returns the data
+of the last write to its beat that takes effect before it, or the data that
+the L2 holds when no such write exists since the last power-up.
 
-======================================  ==================================================
-Case                                    Outcome
-======================================  ==================================================
-One port, one line, two requests        take effect and respond in acceptance order
-One port, different lines               take effect in any order; responses may pass each
-                                        other, and ``rsp_id`` tells them apart
-Two ports, one line, same cycle         take effect in grant order, which is free
-Two ports, one line, different cycles   take effect in grant order, which can differ from
-                                        acceptance order by up to three cycles; a
-                                        requester that needs order waits for the response
-Hit against the fill of its line        held, replayed after the fill, answered as a hit
-                                        on the filled line
-Hit against the eviction of its line    a request granted before the victim's tag is
-                                        invalidated hits, and a write is included in the
-                                        write-back; one granted later misses
-Write-back against a re-miss            the read of the line is issued only after the
-                                        write's B response, so the L2 returns the
-                                        written-back data
-Hint against victim choice              the one whose TD stage comes first acts first
-Ring access with the banks off          answered; status registers give the off state
-======================================  ==================================================
+The outcome wherever requests meet on one bank or one line is given in the
+following table, with the testbench runs (Ancud-RPC Testbench, section 7)
+that check it.
+
+=====================================  ============================================  ===================
+Case                                   Outcome                                       Run
+=====================================  ============================================  ===================
+Two or more ports to one bank in one   one request is granted and the others wait    ``order``,
+cycle                                  in their port registers, each granted         ``queues``
+                                       within three cycles of its acceptance; the
+                                       order among the ports is free
+One port, two requests to one line     take effect and respond in acceptance order   ``order``
+One port, different lines              take effect in any order; responses may       ``order``
+                                       pass each other, and ``rsp_id`` tells them
+                                       apart
+Two ports, one line, one cycle         take effect in grant order, which is free     ``order``
+Two ports, one line, different         as the rule above: free within three          ``order``
+cycles                                 cycles, acceptance order beyond
+A write and a read of one beat         the read returns the new data when the        ``order``,
+                                       write is before it by the rule above, the     ``random``
+                                       old data when the read is before the write,
+                                       and either when the order is free
+A request to a line under fill         held, and replayed after the fill's last      ``order``
+                                       beat in the order in which the requests
+                                       reached the bank, and answered as hits on
+                                       the filled line. Every ``req_ready`` is
+                                       low from the fill's last beat until the
+                                       replays are done, and requests accepted
+                                       later take the hit path
+A request to the victim of a miss      granted before the victim's tag is            ``order``
+                                       invalidated, it hits, and a write is
+                                       included in the write-back; granted later,
+                                       it misses and is answered after the line
+                                       is read again, behind the write-back
+A port request and a maintenance       the port request is granted; the slot is      ``queues``
+slot in one bank                       granted in a cycle with no port grant to
+                                       that bank, and a slot that has waited 16
+                                       cycles holds every ``req_ready`` low until
+                                       it is granted
+=====================================  ============================================  ===================
+
+Hints, the ring, BIST and power-down meet requests as given in the following
+table.
+
+=====================================  ============================================  ===================
+Case                                   Outcome                                       Run
+=====================================  ============================================  ===================
+A hint against victim choice in one    the lookup or the miss whose TD stage comes   ``order``
+set                                    first acts first, so the victim is chosen
+                                       from the hint bits as they stand at the
+                                       miss's TD
+A hint to a line being evicted         the eviction goes on. A lookup before the     ``hints`` (the hint
+                                       victim's tag is invalidated sets the bit,     leaves with the
+                                       which the eviction clears, and a later one    line)
+                                       finds the line not resident and has no
+                                       effect
+A hint to a line under fill            no effect, as the tag is written valid with   ``hints``
+                                       the fill's last beat
+Ring access during power-down or       every register answers. ``STATUS`` shows      ``power``
+with the banks off                     the states in turn, and its cache ready bit
+                                       is clear from the drain on
+``BIST_CTRL`` start during             not taken while ``pwr_off_req`` is high or    none (RTL)
+power-down, or during a BIST run       the cache is not ready. The start bit stays
+                                       set, and the run begins at the first
+                                       transfer after the cache is ready again
+                                       with ``pwr_off_req`` low
+BIST start and ``pwr_off_req`` in      the power-down is taken and the start waits   sequencer unit
+one cycle                              as in the row above                           test
+``INJECT`` armed during power-down     stays armed through the power cycle and       none (RTL)
+                                       acts on the first write of its kind after
+                                       power-up
+BIST with traffic                      requests accepted before the drain are        ``bist``
+                                       answered. No port is ready and no hint is
+                                       looked up from the drain until the walk
+                                       after the march ends. The tested bank's
+                                       dirty lines are written back, and its
+                                       lines are read again from the L2
+                                       afterwards. The other banks keep their
+                                       lines
+``pwr_off_req`` during a walk or a     read only in the ready state, so the          none (RTL)
+BIST run                               power-down starts when the walk ends. The
+                                       ports are then ready for one cycle, and a
+                                       request accepted in it is answered before
+                                       ``pwr_off_ack`` rises
+=====================================  ============================================  ===================
+
+The L2 traffic of one line is ordered as given in the following table.
+
+=====================================  ============================================  ===================
+Case                                   Outcome                                       Run
+=====================================  ============================================  ===================
+A write-back and a later read of one   the read is issued only after the write's B   ``order`` (re-miss
+line                                   response, so the L2 returns the written-back  behind a slow B in
+                                       data                                          every bank), and
+                                                                                     the AR check of
+                                                                                     every run
+A read and a write-back of one line    never both open, since a line that is being   none (RTL)
+                                       filled cannot be a victim or flushed, so at
+                                       most one burst of a line is open on the L2
+                                       port at a time
+Reads and writes of different lines    not ordered                                   ``random``
+=====================================  ============================================  ===================
+
+Rows marked "none (RTL)" give what the RTL does. The top-level testbench does
+not exercise them, and they may only be relied on as stated here. The grant
+order among ports, free above, is a round-robin in the RTL, and the testbench
+accepts either order. The sequencer unit test is ``tests/top/sequencer_tb.sv``.
 
 4 Resume hints
 ==============
@@ -387,17 +478,28 @@ the beat sees them as errors.
 
 After ``rst_n`` is released the sequencer is in its off state: clamps set,
 bank clocks stopped, bank reset asserted, ``pwr_off_ack`` high and every
-``req_ready`` low. Power-up starts when ``pwr_off_req`` is low and
-``pwr_bank_good`` is high. ``pwr_off_ack`` then falls, the banks run 16 clock
-cycles under reset, the clamps are released, and every bank writes all 64 of
-its tags invalid. ``req_ready`` rises when the walk has ended.
+``req_ready`` low. ``pwr_off_req`` and ``pwr_bank_good`` pass two-flop
+synchronizers, so the sequencer acts on a change at the third rising edge of
+``clk`` after it, or at the fourth when the change falls close to an edge.
 
-Power-down starts when ``pwr_off_req`` rises. Every ``req_ready`` falls, every
-accepted request is answered, every dirty line is written back and its B
-response received, the clamps are set, the bank clocks stop and the bank reset
-is asserted. ``pwr_off_ack`` then rises. VDD_BANK may be switched off only
-while ``pwr_off_ack`` is high. After a power cycle the cache is empty and
-every line is read again from the L2.
+Power-up starts when ``pwr_off_req`` is low and ``pwr_bank_good`` is high,
+in either order. ``pwr_off_ack`` falls at the edge at which the sequencer
+leaves the off state. The banks then run 16 clock edges under reset, the
+clamps are released, and every bank writes all 64 of its tags invalid.
+``req_ready`` rises when every bank has ended its walk, which took 91 cycles
+from the later of the two inputs in the power cycle on the final netlists
+of run top-7c (Ancud-RPC Power Intent, section 5).
+
+Power-down starts when ``pwr_off_req`` is seen high in the ready state.
+Every ``req_ready`` falls at the next edge, so a request can still be
+accepted at that edge. Every accepted request is answered, every dirty line
+is written back and its B response received, and then at one edge the
+clamps are set, the bank clocks stop and the bank reset is asserted.
+``pwr_off_ack`` rises one edge later. VDD_BANK may be switched off only while
+``pwr_off_ack`` is high. After a power cycle the cache is empty and every
+line is read again from the L2.
+
+The edges of each step are given in Ancud-RPC Power Intent, section 3.
 
 9 Resets
 ========

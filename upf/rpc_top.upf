@@ -135,8 +135,9 @@ set_isolation ISO_BANK_SCAN \
 # ---------------------------------------------------------------------------
 
 # pwr_off_req and pwr_bank_good pass two-flop synchronizers, so the
-# sequencer acts at the third rising edge of clk after a pin changes, at
-# the latest. Edges below count from that edge (edge 0).
+# sequencer acts at the third rising edge of clk after a pin changes, or at
+# the fourth when the change falls close to an edge. Edges below count from
+# the edge at which it acts (edge 0).
 
 # Power-down (pwr_off_req rises while the cache is ready)
 #   edge 0    drain starts; every req_ready falls at edge 1
