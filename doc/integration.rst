@@ -10,10 +10,10 @@ Ancud-RPC Integration Notes
 =======
 
 ``rpc_top`` is the ray payload cache of one shader cluster, placed once per
-cluster. It is a hard block of 707.0 x 324.6 um with two supplies: the eight
-banks on VDD_BANK, which the package regulator switches, and everything else
-on the always-on VDD at the same voltage. Its ports, registers and ordering
-rules are given in Ancud-RPC Interface, and its design in Ancud-RPC
+cluster. It is a hard block of 708.096 x 350.084 um with two supplies: the
+eight banks on VDD_BANK, which the package regulator switches, and everything
+else on the always-on VDD at the same voltage. Its ports, registers and
+ordering rules are given in Ancud-RPC Interface, and its design in Ancud-RPC
 Specification. This note gives what the block needs from its neighbours and
 what an integrator should watch for.
 
@@ -31,7 +31,90 @@ South          ``clk`` at the southwest corner, then ``rst_n``,
                ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
 =============  ==========================================================
 
-2 L2 port
+Every figure below names the run that made it. Those of the top come from
+run top-7c, the last routed top, and will change with the runs that close
+its timing.
+
+2 Clock
+=======
+
+2.1 Clock at the pin
+--------------------
+
+``clk`` enters at the southwest corner, as the first pin of the south edge,
+on M5, at the point nearest the cluster's clock spine. The chip must deliver
+there a clock of 0.9434 ns (1.06 GHz). The block was signed off with 28 ps of
+setup and 8 ps of hold uncertainty on every clock, so the jitter of the clock
+at the pin must fit within those figures. Every input, ``clk`` included, was
+timed as driven by a ``BUFx2_ASAP7_75t_R``, so the chip's last clock buffer
+must be no weaker.
+
+Inside the block the clock runs up the west strip to the spine and along it
+to one node a bank column (Ancud-RPC Floorplan and Clock, section 3). Every
+register of the block, the banks' included, is clocked from this one pin.
+``ring_clk`` enters on the north edge at 100 MHz and is asynchronous to
+``clk``.
+
+2.2 Insertion delay and skew
+----------------------------
+
+The insertion delay and skew are measured by flat timing of the final
+netlists and parasitics of both levels (Ancud-RPC Own Checks, section 11),
+because sign-off times each level alone. The figures of the final netlists
+of runs top-7c and bank-10 (``build/flat_t7c``) are given in the following
+table, as latencies from the ``clk`` pin in the functional mode.
+
+================================  ===========  ==================  ==================
+Figure                            Limit        SS                  FF
+================================  ===========  ==================  ==================
+Insertion delay, latest register  595 ps       590.9 ps            420.2 ps
+Skew over top and banks           100 ps       82.3 ps             59.7 ps
+Top registers                                  521.0 to 568.0 ps,  360.5 to 403.0 ps,
+                                               mean 542.6 ps       mean 380.5 ps
+Bank registers                                 508.6 to 590.9 ps   362.1 to 420.2 ps
+Bank clock pins                                353.1 to 373.5 ps   256.5 to 274.0 ps
+================================  ===========  ==================  ==================
+
+Both limits are met. In the same sessions 49 drivers had no parasitics (the
+16 unread address bits 3:0 of the ports, one cell of the top and four cells in
+each bank), flat setup failed by 141.0 ps at SS and shift-mode hold by 1.7 ps
+at FF, so these are not yet the figures of a signed-off block.
+
+2.3 Port budgets
+----------------
+
+Every port delay of the SDC counts from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. The chip's clock tree must therefore
+clock the registers of the shader units, the traversal units, the hint source
+and the L2 at that arrival, which lies one insertion delay after the ``clk``
+pin (542.6 ps at SS for the top's registers, section 2.2).
+
+The budget of an interface is the part of the cycle that the neighbour owns:
+for an input, from the neighbour's clock edge to the port, and for an output,
+from the port to the neighbour's capturing edge. The block owns the rest of
+the cycle, less the 28 ps setup uncertainty. The budgets are given in the
+following table.
+
+=====================  ================================  ============  ==========  ==========
+Interface              Ports                             Clock         Neighbour   Block
+=====================  ================================  ============  ==========  ==========
+Request and response   ``sh0_``, ``sh1_``, ``tr0_``,     ``clk``       425 ps      490.4 ps
+                       ``tr1_``
+Hint                   ``hint_``                         ``clk``       380 ps      535.4 ps
+L2                     ``m_axi_``                        ``clk``       500 ps      415.4 ps
+Register ring          ``ring_in_``, ``ring_out_``       ``ring_clk``  5,000 ps    4,972 ps
+Scan in the func mode  ``scan_in``, ``scan_out``         both          100 ps      section 7
+=====================  ================================  ============  ==========  ==========
+
+The minimum port delays are zero. An input must therefore not change before
+the block's mean clock arrival, and a neighbour whose register is clocked
+later than that arrival, or needs a hold time, must cover the difference
+itself. ``rst_n``, ``ring_rst_n`` and the power handshake inputs are bounded
+to one period of their clock from the pin, because each passes a
+synchronizer, and ``pwr_off_ack`` leaves from a register within one ``clk``
+period.
+
+3 L2 port
 =========
 
 The L2 port is an AXI4 master with 128-bit data and a 5-bit ID. Only the
@@ -76,7 +159,7 @@ later return its beats under an ID that the block has reused. AXI4 requires
 own logic through an internal synchronizer, so the L2 must either receive
 ``rst_n`` released synchronously to ``clk`` or synchronize it itself.
 
-3 Register ring
+4 Register ring
 ===============
 
 The block holds one ring node, on ``ring_clk``, in the always-on domain. It
@@ -90,19 +173,21 @@ The ring answers with the banks off and with ``rst_n`` asserted. Its register
 map is given in Ancud-RPC Interface, section 7.2. Status registers are copies
 of core state, and a core event reaches its register bit within 8
 ``ring_clk`` cycles. Software that clears ``ERR_STATUS`` sooner after an event
-can see the bit set again. ``ring_rst_n`` resets the
-ring alone. While it is asserted the node sends nothing and drops what it
-receives, so a ring master must wait for it to end before it counts on a
-response from this block.
+can see the bit set again. ``ring_rst_n`` resets the ring alone. While it is
+asserted the node sends nothing and drops what it receives, so a ring master
+must wait for it to end before it counts on a response from this block.
 
-4 Power controller
+5 Power controller
 ==================
+
+5.1 Handshake
+-------------
 
 The block does not switch VDD_BANK. It tells the cluster power controller when
 the banks may be switched off, and the controller tells it when they are on.
-The three signals are given in Ancud-RPC Interface, section 2.6. They are
-synchronized inside the block, so each must hold its level until the block has
-answered.
+The three signals are given in Ancud-RPC Interface, section 2.6. Both inputs
+pass two-flop synchronizers inside the block, so each must hold its level
+until the block has answered.
 
 The controller follows the steps in the following table.
 
@@ -132,39 +217,45 @@ specified. After ``rst_n`` the block is in its off state with
 ``pwr_off_ack`` high, so at a cold start the controller must lower
 ``pwr_off_req`` and raise ``pwr_bank_good`` before any request is accepted.
 
-5 Clocks and resets
-===================
+5.2 Cycle counts
+----------------
 
-``clk`` enters at the southwest corner, the point nearest the cluster's clock
-spine. The block was built for the clock values in the following table,
-measured at the slow corner on the extracted layout.
+The times that the controller and the requesters see are given in the
+following table, in ``clk`` cycles from the input's change. The steps behind
+them are given in Ancud-RPC Power Intent, section 3.
 
-=================================  ===========  ==================================
-Item                               Limit        Plan
-=================================  ===========  ==================================
-Insertion delay, pin to registers  595 ps       380 ps to the bank clock pins and
-                                                190 ps inside the banks
-Skew over top and banks            100 ps       top registers balanced to the
-                                                bank registers
-=================================  ===========  ==================================
+=========================================  ==========================================
+Interval                                   Cycles
+=========================================  ==========================================
+later power-up input to ``pwr_off_ack``    3, or 4 when the change falls close to a
+falling                                    ``clk`` edge
+later power-up input to ``req_ready``      91 in the power cycle on the final
+rising                                     netlists of run top-7c; the banks run 16
+                                           edges under reset, and the walk of their
+                                           64 sets takes most of the rest
+``pwr_off_req`` rising to the last edge    4, or 5 when the change falls close to an
+at which a request can be accepted         edge
+``pwr_off_req`` rising to ``pwr_off_ack``  284 in the same power cycle, with eight
+                                           dirty lines
+=========================================  ==========================================
 
-Both figures are measured by flat timing of the final netlists and
-parasitics of both levels (Ancud-RPC Own Checks, section 11), since sign-off
-times each level alone.
+The flush writes back every dirty line and waits for its B response. The W
+channel carries one beat a cycle, so each dirty line adds at least four
+cycles, and with every line of the cache dirty (2,048 lines) the write-back
+alone takes at least 8,192 cycles, plus the L2's stalls. The controller must
+not time the acknowledge out sooner. A power-down requested during the
+power-up walk or a BIST run starts when that walk ends.
 
-The port delays of Ancud-RPC Specification, section 12, count from the mean
-clock arrival at the block's port registers, not from the ``clk`` pin. The
-chip's clock tree must therefore balance the registers of the shader units,
-the traversal units and the L2 to that arrival, which is the block's insertion
-delay after the ``clk`` pin.
+6 Resets
+========
 
-``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Both resets are
-asserted asynchronously and released through synchronizers inside the block.
-Their minimum lengths are given in Ancud-RPC Interface, section 9. Asserting
-``rst_n`` loses the dirty lines. To keep them, the chip runs the power-down
-handshake of section 4 first.
+Both resets are asserted asynchronously and released through synchronizers
+inside the block. Their minimum lengths are given in Ancud-RPC Interface,
+section 9. Asserting ``rst_n`` loses the dirty lines. To keep them, the chip
+runs the power-down handshake of section 5 first. ``rst_n`` is also
+``ARESETn`` of the L2 port (section 3).
 
-6 Scan and test
+7 Scan and test
 ===============
 
 The block has full scan with 20 chains on ``scan_in`` and ``scan_out``. Two
@@ -180,15 +271,15 @@ shift     1            1              ``clk`` and ``ring_clk`` both driven
 
 Every SDFH scan flop of ASAP7 passes its inverted output to the next scan
 input, so a chain of odd length inverts what it shifts. The chains are given
-in the following table, from the top's chain record, which was written when
-the placed top was stitched on the bank of run bank-7. The tester must expect
-the inverted pattern on the inverting chains.
+in the following table, from the chain record of run top-7c, whose top was
+stitched on the bank of run bank-10. The tester must expect the inverted
+pattern on the inverting chains.
 
 =============  =====================  ============  ========  =========
 Chains         Flops                  Clock         Length    Inverting
 =============  =====================  ============  ========  =========
-0 to 14, even  chain 0 of a bank      ``clk``       2,246     no
-1 to 15, odd   chain 1 of a bank      ``clk``       2,245     yes
+0 to 14, even  chain 0 of a bank      ``clk``       2,238     no
+1 to 15, odd   chain 1 of a bank      ``clk``       2,237     yes
 16             top                    ``clk``       958       no
 17, 18         top                    ``clk``       957       yes
 19             top                    ``ring_clk``  260       no
@@ -202,19 +293,53 @@ Ancud-RPC Own Checks, section 2.2). They change with the netlist, so the
 tester must take them from the record of the netlist it tests, which is the
 record of the same flow run as the hand-off's netlists. ``test_mode`` makes
 every bank-output clamp transparent, so that the chains through the banks
-reach ``scan_out``, and both
-supplies must therefore be on during scan test. With ``test_mode`` high the
-reset pins act directly on the logic, bypassing their synchronizers, so the
-tester controls both resets. The clock
-gates take ``scan_en`` as their test enable. Timing is signed off in the two
-modes of the table.
+reach ``scan_out``, and both supplies must therefore be on during scan test.
+With ``test_mode`` high the reset pins act directly on the logic, bypassing
+their synchronizers, so the tester controls both resets. The clock gates take
+``scan_en`` as their test enable. Timing is signed off in the two modes of
+the table.
 
 In the func mode the test controller must hold ``scan_in`` still and sample
 ``scan_out`` from registers beside the cluster's edge. Both are timed with
 100 ps outside the block, chains 0 to 18 on ``clk`` and chain 19 on
 ``ring_clk``.
 
-7 Hand-off views
+8 Supplies and bumps
+====================
+
+The block's grid uses M1 to M9, and M8 and M9 carry power only, so the chip
+can route no signals over the block. VDD and VDD_BANK must be at the same
+voltage, since there are no level shifters, and VSS is shared.
+
+Each rail has its own bumps at 50 um pitch over the whole outline, 14 columns
+by 7 rows, 98 a rail. The rails' bump grids are offset from each other by half
+a pitch, as given in the following table. The bump in column i and row j lies
+50 i um east and 50 j um north of its rail's first bump, and sits on the
+nearest M9 strap of its rail.
+
+========  ===============  ===============================
+Rail      First bump (um)  M9 straps of the rail
+========  ===============  ===============================
+VDD       12.5, 12.5       vertical, at x = 4.538 + 50 i
+VDD_BANK  37.5, 12.5       vertical, at x = 40.738 + 50 i
+VSS       12.5, 37.5       vertical, at x = 10.138 + 50 i
+========  ===============  ===============================
+
+A bump's 16 um pad meets its strap over 16 um, so sign-off feeds the strap at
+five points 4 um apart under each pad, 490 points a rail. The points are
+written by ``flow/bumps.py`` from the top's power grid database
+(``make -f mk/flow.mk LEVEL=rpc_top bumps``) into the ``[power]`` sources of
+the top's sign-off configuration. A package whose bump map differs must have
+the drop run again on its own points.
+
+At these points the whole sign-off run of run top-7c gave a static drop of
+2.94% on VDD, 3.94% on VSS and 3.18% on VDD_BANK, against the top's share of
+1.6%, with each bank drawing its 44.8 mW of run bank-10. At the sign-off
+workload the block draws 373.3 mW, 358.4 mW of it in the banks. These figures
+are estimates, because the banks' power rests on their abstract and on
+typical-only SRAM views, and the drop is listed as pending.
+
+9 Hand-off views
 ================
 
 The views handed to chip integration are built by make from a clean
@@ -260,28 +385,42 @@ the hand-off, and says when tracked files differed from it. A flow view that
 is older than its level's final database fails the hand-off, because it
 belongs to an earlier run.
 
+The views leave out the following:
+
+- The bank's LEF is an abstract, and its Liberty a timing model of one
+  routed database. Every figure of the top that rests on them, its sign-off
+  timing, power and drop included, is an estimate for the inside of the
+  banks.
+- The SRAM macros have typical-only timing and power views, read at every
+  corner with a 10% derate in the constraints. Timing, power and drop
+  figures that involve the macros are therefore estimates.
+- The IR maps of the rails are not views of the hand-off. The sign-off run
+  writes each rail's node voltages (``build/signoff/top.7c/ir/``), and
+  ``runs/`` keeps pictures of the bank's VDD_BANK and VSS drop of run bank-10
+  and of the top's VDD drop of run top-7.
+- The UPF's isolation strategies name the clamps by their RTL instances,
+  which the netlist does not keep (Ancud-RPC Power Intent, section 2.2).
+- The top is not signed off, and its open items are listed in
+  ``signoff/pending``.
+
 Note that each SDC sources the sign-off tool's helper (``source
 /opt/signoff/sdc.tcl``) for its port delays, which count from the mean clock
 arrival at the registers. An integrator without that tool must replace the
 ``at_mean_arrival`` calls by ``-clock`` with the level's mean insertion delay
 as clock latency.
 
-8 Cautions
-==========
+10 Cautions
+===========
 
 The points below are easy to miss when the block is joined to the chip.
 
 - Every bank output is clamped in the RTL of the top, because the library has
-  no isolation cells. The UPF has no isolation strategy, so a power-aware
-  check will report the crossings from PD_BANK to PD_TOP, and each of them is
-  covered by a clamp.
-- VDD and VDD_BANK must be at the same voltage, since there are no level
-  shifters. VSS is shared.
-- Each rail has its own bumps at 50 um pitch over the whole outline. M8 and M9
-  carry the block's power grid, so the chip can route no signals over it.
+  no isolation cells. The UPF declares those clamps as the isolation of
+  PD_BANK's outputs, so a power-aware tool should insert no cell, but no
+  power-aware tool has read it (Ancud-RPC Power Intent, section 6).
 - The poison flag of a beat is stored as four copies in the check macro and
   read as set when two are set. Outside the block it is the single user bit
-  of section 2, which is its only copy.
+  of section 3, which is its only copy.
 - ``req_ready`` stays low after reset until the power-up walk has ended, and
   whenever a bank asks for a stop. The requesters take every response, since
   there is no response back-pressure.

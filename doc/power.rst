@@ -206,7 +206,7 @@ with eight dirty lines and the check's L2 model, ``pwr_off_ack`` rose 284
 cycles after ``pwr_off_req`` and 32 beats were written back.
 
 The controller's side of the handshake is described in Ancud-RPC Integration
-Notes, section 4.
+Notes, section 5.
 
 4 BIST
 ======
