@@ -512,7 +512,10 @@ edge after the state becomes off and falls at the edge that leaves it. It
 resets high with the rest of the off state. A 5-bit counter clears at every
 state change and counts the cycles in the state. A target register holds the
 banks that a walk, flush or march applies to: all eight for power-up and
-power-down, one for BIST. The done inputs are registered once and read only
+power-down, one for BIST. The BIST bank register, which names the bank under
+test to the core link, is loaded from the command word only at a drain begun
+by a taken start. A drain begun by ``pwr_off_req`` leaves it alone, since the
+ring may be changing the command word at that edge. The done inputs are registered once and read only
 from the third edge after their pulse, so a done level left from an earlier
 pulse is never taken.
 
