@@ -230,9 +230,9 @@ Interval                                   Cycles
 later power-up input to ``pwr_off_ack``    3, or 4 when the change falls close to a
 falling                                    ``clk`` edge
 later power-up input to ``req_ready``      91 in the power cycle on the final
-rising                                     netlists of run top-7c; the banks run 16
-                                           edges under reset, and the walk of their
-                                           64 sets takes most of the rest
+rising                                     netlists of run top-7c, of which the walk
+                                           of 64 sets takes most after the 16 edges
+                                           of bank reset
 ``pwr_off_req`` rising to the last edge    4, or 5 when the change falls close to an
 at which a request can be accepted         edge
 ``pwr_off_req`` rising to ``pwr_off_ack``  284 in the same power cycle, with eight

@@ -220,11 +220,11 @@ Case                                   Outcome                                  
 =====================================  ============================================  ===================
 Two or more ports to one bank in one   one request is granted and the others wait    ``order``,
 cycle                                  in their port registers, each granted         ``queues``
-                                       within three cycles of its acceptance; the
+                                       within three cycles of its acceptance. The
                                        order among the ports is free
 One port, two requests to one line     take effect and respond in acceptance order   ``order``
-One port, different lines              take effect in any order; responses may       ``order``
-                                       pass each other, and ``rsp_id`` tells them
+One port, different lines              take effect in any order, and responses may   ``order``
+                                       pass each other, so ``rsp_id`` tells them
                                        apart
 Two ports, one line, one cycle         take effect in grant order, which is free     ``order``
 Two ports, one line, different         as the rule above: free within three          ``order``
@@ -242,14 +242,14 @@ A request to a line under fill         held, and replayed after the fill's last 
                                        later take the hit path
 A request to the victim of a miss      granted before the victim's tag is            ``order``
                                        invalidated, it hits, and a write is
-                                       included in the write-back; granted later,
+                                       included in the write-back. Granted later,
                                        it misses and is answered after the line
                                        is read again, behind the write-back
-A port request and a maintenance       the port request is granted; the slot is      ``queues``
-slot in one bank                       granted in a cycle with no port grant to
-                                       that bank, and a slot that has waited 16
-                                       cycles holds every ``req_ready`` low until
-                                       it is granted
+A port request and a maintenance       the port request is granted, and the slot     ``queues``
+slot in one bank                       only in a cycle with no port grant to that
+                                       bank. A slot that has waited 16 cycles
+                                       holds every ``req_ready`` low until it is
+                                       granted
 =====================================  ============================================  ===================
 
 Hints, the ring, BIST and power-down meet requests as given in the following
@@ -267,8 +267,8 @@ A hint to a line being evicted         the eviction goes on. A lookup before the
                                        which the eviction clears, and a later one    line)
                                        finds the line not resident and has no
                                        effect
-A hint to a line under fill            no effect, as the tag is written valid with   ``hints``
-                                       the fill's last beat
+A hint to a line under fill            no effect, as the tag is written valid with   ``hints`` (a hint
+                                       the fill's last beat                          before the fill)
 Ring access during power-down or       every register answers. ``STATUS`` shows      ``power``
 with the banks off                     the states in turn, and its cache ready bit
                                        is clear from the drain on
@@ -277,8 +277,8 @@ power-down, or during a BIST run       the cache is not ready. The start bit sta
                                        set, and the run begins at the first
                                        transfer after the cache is ready again
                                        with ``pwr_off_req`` low
-BIST start and ``pwr_off_req`` in      the power-down is taken and the start waits   sequencer unit
-one cycle                              as in the row above                           test
+BIST start and ``pwr_off_req`` in      the power-down is taken and the start waits   none (RTL)
+one cycle                              as in the row above
 ``INJECT`` armed during power-down     stays armed through the power cycle and       none (RTL)
                                        acts on the first write of its kind after
                                        power-up
@@ -314,10 +314,9 @@ A read and a write-back of one line    never both open, since a line that is bei
 Reads and writes of different lines    not ordered                                   ``random``
 =====================================  ============================================  ===================
 
-Rows marked "none (RTL)" give what the RTL does. The top-level testbench does
-not exercise them, and they may only be relied on as stated here. The grant
-order among ports, free above, is a round-robin in the RTL, and the testbench
-accepts either order. The sequencer unit test is ``tests/top/sequencer_tb.sv``.
+Rows whose run is "none (RTL)" state what the RTL does, and the top-level
+testbench does not exercise them. The grant order among ports, free above, is
+a round-robin in the RTL, and the testbench accepts either order.
 
 4 Resume hints
 ==============

@@ -107,9 +107,10 @@ cell, which the kit does not have.
 Note that ``-instance`` expects a library cell instance. The clamps are
 module instances in the RTL, and synthesis flattens them into the crossbar's
 gates. In the synthesized netlist of run top-7c the clamp register is the
-flop ``bank_clamp``, which drives its inverted output, and no instance keeps
-a clamp's name. The instance names therefore hold for the RTL only, and a
-power-aware check of the netlist would need the gates that synthesis made.
+flop ``bank_clamp`` with an inverted output, and no instance keeps a clamp's
+name, only nets such as ``g_bank_edge[0].u_clamp.d[399]``. The instance names
+therefore hold for the RTL only, and a power-aware check of the netlist would
+need the gates that synthesis made.
 
 3 Power sequence
 ================
@@ -155,12 +156,12 @@ either order. Its steps are given in the following table.
 ==========  ====================================================================
 Edge        Event
 ==========  ====================================================================
-0           state bank reset; ``pwr_off_ack`` falls, the bank clock enable is
-            set and every bank is a target
+0           state bank reset, ``pwr_off_ack`` falls, the bank clock enable is
+            set and every bank becomes a target
 1 to 16     the banks' gated clocks run, and the banks see the bank reset at
             each of these 16 edges
 16          bank reset released
-18          state walk; clamps released and the walk pulse loaded for every bank
+18          state walk, clamps released and the walk pulse loaded for every bank
 19          the banks take the walk pulse and walk their 64 sets, one a
             maintenance slot
 W           the last bank raises ``sts_walk_done``, 64 to 68 cycles after edge
@@ -184,16 +185,16 @@ Its steps are given in the following table.
 ==========  ====================================================================
 Edge        Event
 ==========  ====================================================================
-0           state drain; every bank is a target
+0           state drain, and every bank becomes a target
 1           every ``req_ready`` low, so edge 1 is the last at which a request
             can be accepted
-Q           the fourth cycle in a row in which no port holds a request, no bank
-            select is set and every bank's ``sts_idle`` was high at the edge
-            before; state flush and the flush pulse loaded
+Q           state flush and the flush pulse loaded, at the end of the fourth
+            cycle in a row in which no port holds a request, no bank select is
+            set and every bank's ``sts_idle`` was high at the edge before
 Q + 1       the banks take the flush pulse and write back their dirty lines
-F           two or more edges after Q, with every bank's ``sts_flush_done``
-            registered high; state off, clamps set, bank clock enable cleared
-            and bank reset asserted at this one edge
+F           state off, with the clamps set, the bank clock enable cleared and
+            the bank reset asserted at this one edge, two or more edges after Q
+            and once every bank's ``sts_flush_done`` is registered high
 F + 1       ``pwr_off_ack`` rises
 ==========  ====================================================================
 
@@ -236,22 +237,22 @@ Check                                  Run                                      
 =====================================  ================================================  ==============================
 nothing unknown passes the clamps      four-state power cycle on the final netlists of   pass: 0 of 2,949 known top
                                        run top-7c, with the final bank netlist of run    flops and 0 of 845 known
-                                       bank-10 in every bank (``build/checks_t7c``);     output bits went unknown
+                                       bank-10 in every bank (``build/checks_t7c``),     output bits went unknown
                                        every bank output and macro word unknown for
                                        301 clock edges
 correct data after a power cycle       the same run, eight dirty lines written back      pass: 32 beats written back,
-                                       and read back from the L2; ``+test=power`` on     the eight lines read back
-                                       the RTL                                           with ``rsp_err`` low
+                                       and read back from the L2, and                    the eight lines read back
+                                       ``+test=power`` on the RTL                        with ``rsp_err`` low
 power-up and power-down                the same run                                      ready 91 cycles after the
-                                                                                         power cycle; ``pwr_off_ack``
-                                                                                         284 cycles after
-                                                                                         ``pwr_off_req``
+                                                                                         power cycle, and
+                                                                                         ``pwr_off_ack`` 284 cycles
+                                                                                         after ``pwr_off_req``
 MBIST from the ring                    the same netlists, every bank in turn             pass: failing macros 000 in
                                                                                          all eight banks
 separate supplies and grids            sign-off ``grid``                                 pass
-static IR drop of each rail            sign-off ``ir``, with each bank drawing 44.8 mW   VDD 2.94%, VSS 3.94%,
+static IR drop of each rail            sign-off ``ir``, with each bank drawing 44.8 mW   open: VDD 2.94%, VSS 3.94%,
                                                                                          VDD_BANK 3.18% against the
-                                                                                         top's 1.6%; listed as
+                                                                                         top's 1.6%, listed as
                                                                                          pending
 =====================================  ================================================  ==============================
 

@@ -140,12 +140,12 @@ set_isolation ISO_BANK_SCAN \
 # the edge at which it acts (edge 0).
 
 # Power-down (pwr_off_req rises while the cache is ready)
-#   edge 0    drain starts; every req_ready falls at edge 1
+#   edge 0    drain starts, and every req_ready falls at edge 1
 #   drain     ends after four cycles with no request held or in a bank
 #   flush     every bank writes back its dirty lines, and every B response
 #             returns
 #   edge F    clamps set, bank clock gates closed, bank reset asserted
-#   edge F+1  pwr_off_ack rises; VDD_BANK may then be switched off
+#   edge F+1  pwr_off_ack rises, after which VDD_BANK may be switched off
 
 # Power-up (pwr_off_req low and pwr_bank_good high)
 #   edge 0    pwr_off_ack falls and the bank clock gates open
