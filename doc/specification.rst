@@ -643,10 +643,10 @@ is listed in this section with that reason. The changes made since the
 freeze are listed in the following table.
 
 =====================  ==========================================  ==========================================
-File                   Change                                      Reason
+Commit and file        Change                                      Reason
 =====================  ==========================================  ==========================================
-``rpc_sequencer.sv``   The BIST bank register (``bist_bank_q``)    The register took the ring's command word
-                       is loaded only at a drain begun by a        at every drain. A drain begun by
+28d6888,               The BIST bank register (``bist_bank_q``)    The register took the ring's command word
+``rpc_sequencer.sv``   is loaded only at a drain begun by a        at every drain. A drain begun by
                        taken BIST start (``start_drain`` and not   ``pwr_off_req`` alone can come while the
                        ``off_req``), where it was loaded at        ring is changing that word, so the load
                        every drain.                                was a clock-domain crossing that no
