@@ -6,6 +6,11 @@ read_db $::env(IN)
 source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SHIFT_SDC)
+
+# The capture cycles of test take the functional paths on scan_clk, with
+# scan_en low, so the enable is freed here: sign-off's shift mode times
+# those paths, though the flow's Liberty disables them with scan_en held.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 source $::env(KIT_RC)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
