@@ -564,6 +564,10 @@ Width                         707.0 um      25 west strip + 4 bank widths + 3 x 
 Height                        324.6 um      2 bank heights + 55 spine + 5 margin
 ============================  ============  ==========================================
 
+The table gives the plan's estimate. The final top is 708.096 x 350.084 um
+(2.02:1) with an 80 um spine, because at 55 um the spine's horizontal tracks
+were all in use at global route (section 13).
+
 The bank is 151.8 x 132.3 um (1.15:1) with its pins on the spine edge. Its
 core is sized from the synthesized netlist, so that the cells and the twelve
 macros (7,374 um\ :sup:`2`) fill 53% of it at 1.15:1, and the bank stays near
@@ -583,8 +587,9 @@ column, which feeds the upper bank, the lower bank and the column's top logic.
 Each bank's clock passes a clock gate (``rpc_clock_gate``, an ICG with test
 enable) at its clock pin. The farthest bank's clock pin is about 750 um of wire
 from the entry. A first estimate for 765 um on the kit's SS tables gave 362 ps
-for a trunk of SLVT buffers and 418 ps for LVT, so the trunk is SLVT on M7 and
-M6 under a double-width rule. The top's registers are balanced to the banks'
+for a trunk of SLVT buffers and 418 ps for LVT, so the trunk is SLVT on M6 and
+M7 under a double-spacing rule. The kit's deck bars double-width wires on M4
+and M5, so the rule widens no wire. The top's registers are balanced to the banks'
 registers.
 
 11.3 Power grid and IR drop
