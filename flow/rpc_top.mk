@@ -159,9 +159,13 @@ CTS_CLUSTER_SIZE    := 16
 CTS_CLUSTER_DIAMETER := 40
 CTS_MIN_LAYER       := M6
 CTS_WIRE_LAYER      := M6
-# Built to 45 ps on placement parasitics: routed leaf nets read up to
-# 80.3 ps at TT where placement had estimated under 60 (run top-7c).
+# The builder's trees and the leaves below direct gates are built to 45 ps
+# on placement parasitics, since routed leaf nets read up to 80.3 ps at TT
+# where placement had estimated under 60 (run top-7c). The trunk and the
+# taps keep 60 ps: at 45 the upsizing split the trunk 15 times and the
+# banks' clock pins came 100 ps later (run top-8, first attempt).
 CTS_MAX_SLEW_PS     := 45
+CTS_TRUNK_SLEW_PS   := 60
 CTS_TRUNK           := flow/rpc_top_trunk.tcl
 CTS_ROOT_NETS       := clk_*_gates_net clk_*_registers_net clk_part_*_net ring_clk
 CTS_TRUNK_BUFFER    := BUFx16f_ASAP7_75t_SL

@@ -558,7 +558,7 @@ proc report_branches {title} {
 # ----------------------------------------------------------------------------
 
 # Buffers of the clock nets are sized up the steps of CTS_TREE_SIZES while
-# a load sees more than CTS_MAX_SLEW_PS at SS, for up to three rounds. A
+# a load sees more than CTS_TRUNK_SLEW_PS at SS, for up to three rounds. A
 # buffer of the largest size that still fails has its loads halved, and a
 # copy of it, fed from its input, drives the second half from its middle,
 # or it gets a repeater halfway to a single load.
@@ -583,7 +583,7 @@ proc upsize {} {
                 set vertex [lindex [[get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] vertices] 0]
                 set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
             }
-            if {$worst <= $::env(CTS_MAX_SLEW_PS) * 1e-12} {
+            if {$worst <= $::env(CTS_TRUNK_SLEW_PS) * 1e-12} {
                 continue
             }
             if {$size < [llength $sizes] - 1} {
