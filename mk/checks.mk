@@ -200,11 +200,19 @@ CHECKS_TOP_CHAINS     ?= build/rpc_top/scan_chains.json
 
 FINAL := $(CHECKS)/final
 
-.PHONY: check-final check-scan-bank-final check-scan-top-final check-power-cycle-final check-mbist-final \
-        check-slvt-final check-cells-final check-utilization-final
+# A final view that no flow run has written fails with its name. Under
+# make -n the checks that read it are still listed.
+CHECKS_FINAL_VIEWS := $(sort $(CHECKS_BANK_FINAL) $(CHECKS_TOP_FINAL) $(CHECKS_BANK_FINAL_ODB) $(CHECKS_TOP_FINAL_ODB) \
+                      $(CHECKS_BANK_CHAINS) $(CHECKS_TOP_CHAINS))
 
-check-final: check-scan-bank-final check-scan-top-final check-power-cycle-final check-mbist-final \
-             check-slvt-final check-cells-final check-utilization-final
+$(CHECKS_FINAL_VIEWS):
+	@echo "no $@: the level's flow has not reached its final stage"; exit 1
+
+.PHONY: check-final check-scan-bank-final check-scan-top-final check-xstate-final check-power-cycle-final \
+        check-mbist-final check-slvt-final check-cells-final check-utilization-final
+
+check-final: check-scan-bank-final check-scan-top-final check-xstate-final check-power-cycle-final \
+             check-mbist-final check-slvt-final check-cells-final check-utilization-final
 
 # A copy is refreshed whenever its source differs, newer or older, since the
 # inputs can be named on the command line.
@@ -252,6 +260,21 @@ check-scan-top-final: $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v $(FINAL)/to
 	    $(CHECKS_MACROS) > $(FINAL)/scan_top/build.log 2>&1
 	$(FINAL)/scan_top/obj/scan_top_tb +cycles=$(call scan_cycles,$(FINAL)/top/scan_chains.json) > $(FINAL)/scan_top/run.log
 	python3 scripts/scan_check.py $(FINAL)/top/scan_chains.json $(FINAL)/scan_top/run.log
+
+# Four-state run after reset, both levels' final netlists
+check-xstate-final: $(FINAL)/top/6_final.v $(FINAL)/bank/6_final.v
+	@mkdir -p $(FINAL)/xstate
+	python3 scripts/cell_models.py $(FINAL)/xstate/cells.v $(CHECKS_MACROS) -- $^
+	$(CHECKS_ICARUS) -DHANDSHAKE_TOGGLE=$(CHECKS_TOGGLE_NET) -s xstate_tb -o $(FINAL)/xstate/netlist.vvp \
+	    tests/gate/xstate_tb.sv tests/gate/l2_memory.sv $^ $(CHECKS_MACROS) $(FINAL)/xstate/cells.v \
+	    > $(FINAL)/xstate/build.log 2>&1
+	@status=0; for toggle in 0 1; do \
+	    log=$(FINAL)/xstate/toggle$$toggle.log; \
+	    vvp -n $(FINAL)/xstate/netlist.vvp +toggle=$$toggle > $$log 2>&1; \
+	    echo "request toggle $$toggle:"; \
+	    grep -E '^(ready|checked|STATUS)' $$log; \
+	    $(CHECKS_VERDICT) $$log XSTATE || status=1; \
+	done; exit $$status
 
 # Power cycle with both levels' final netlists; the macro words are reached
 # by their escaped names (BANK_NETLIST)

@@ -65,6 +65,11 @@ endef
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
 	$(call flat_run,$(FLAT)/final,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
 
+# A final view that no flow run has written fails with its name, as in
+# checks.mk
+$(filter-out $(CHECKS_FINAL_VIEWS),$(sort $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF))):
+	@echo "no $@: the level's flow has not reached its final stage"; exit 1
+
 # The top's latest database before routing, with estimated parasitics, and
 # the routed banks. It tries the script and measures neither target.
 $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef &: $(FLAT_TOP_ODB) $(FLAT_BANK_LIB) scripts/flat_views.tcl
@@ -105,9 +110,68 @@ check-fault-flat-limit:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+SIGNOFF_STEPS    := build/signoff/steps
+SIGNOFF_BANK_OUT := build/signoff/rpc_bank
+SIGNOFF_TOP_OUT  := build/signoff/rpc_top
 
-# Hours long and outside CI: both levels to GDS, the own checks on the final
-# netlists, flat timing, then the sign-off of each level
+.PHONY: signoff signoff-verdict signoff-checkout signoff-bank-gds signoff-top-gds signoff-own-checks \
+        signoff-flat-timing signoff-bank-run signoff-top-run signoff-handoff
+
+# Hours long and outside CI. Under -k every step whose inputs were made still
+# runs after another step fails, so one run shows every miss, and make
+# fails all the same.
 signoff:
-	bash scripts/signoff_steps.sh
+	$(MAKE) --no-print-directory -k signoff-verdict
+
+# signoff_step: NAME, COMMAND. The output goes to the terminal and to the
+# step's own log.
+define signoff_step
+	@echo "=== $(1): $(2)"
+	mkdir -p $(SIGNOFF_STEPS); set -o pipefail; $(2) 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log
+endef
+
+# The run stands for one commit only when no tracked file differs from it
+signoff-checkout:
+	git rev-parse HEAD
+	git status --porcelain --untracked-files=no
+	test -z "$$(git status --porcelain --untracked-files=no)"
+
+# The bank first: the top is floorplanned on its abstract and timed on its
+# Liberty views. Each level's ECO is a stage of its flow.
+# The flow is called here by $(MAKE) itself, so that make -n lists its
+# stages as well.
+signoff-bank-gds: signoff-checkout
+	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank gds)
+	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank abstract)
+
+signoff-top-gds: signoff-bank-gds
+	$(call signoff_step,top_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_top gds)
+
+# Own checks on the final netlists and databases of both levels, every one
+# of them run even after a failure
+signoff-own-checks: signoff-top-gds
+	$(call signoff_step,own_checks,$(MAKE) --no-print-directory -k check-final)
+
+signoff-flat-timing: signoff-top-gds
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+
+# A sign-off run that ends in PASS or OPEN has written its reports, which
+# the top's levels check and the hand-off read; the verdict is judged last.
+signoff-bank-run: signoff-bank-gds
+	$(call signoff_step,signoff_bank,signoff run signoff/rpc_bank.toml --out $(SIGNOFF_BANK_OUT))
+
+signoff-top-run: signoff-top-gds signoff-bank-run
+	$(call signoff_step,signoff_top,signoff run signoff/rpc_top.toml --out $(SIGNOFF_TOP_OUT))
+
+signoff-handoff: signoff-bank-run signoff-top-run
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff HANDOFF_BANK_SIGNOFF=$(SIGNOFF_BANK_OUT) \
+	    HANDOFF_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT))
+
+# Only SIGNOFF PASS counts: OPEN exits 0 with misses still pending
+signoff-verdict: signoff-own-checks signoff-flat-timing signoff-handoff
+	@status=0; for step in signoff_bank signoff_top; do \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_STEPS)/$$step.log | tail -n 1 | cut -d ' ' -f 1-2); \
+	    echo "$$step: $${verdict:-no verdict}"; \
+	    [[ $$verdict == "SIGNOFF PASS" ]] || status=1; \
+	done; \
+	if [[ $$status == 0 ]]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; exit $$status
