@@ -34,9 +34,9 @@ Target                         Item
 ``check-utilization``          utilization of each level over its own core
 ``check-faults``               every check above on its bad input, which it
                                must fail
-``check-final``                scan, power cycle, MBIST, SLVT share, cell count
-                               and utilization on the final netlists and
-                               databases (section 10)
+``check-final``                scan, four-state run, power cycle, MBIST, SLVT
+                               share, cell count and utilization on the final
+                               netlists and databases (section 10)
 ``flat-timing``                both levels timed flat, with the insertion delay
                                and skew of the core clock (section 11)
 ``check-fault-flat``           flat timing on a bank copy with a slow clock net
@@ -276,6 +276,8 @@ Target                       Inputs
 ``check-scan-bank-final``    bank netlist and the bank's chain record
 ``check-scan-top-final``     top netlist with the bank netlist in every bank,
                              and the top's chain record
+``check-xstate-final``       top netlist with the bank netlist in every bank,
+                             each start of the request toggle
 ``check-power-cycle-final``  top netlist with the bank netlist in every bank
 ``check-mbist-final``        top netlist with the bank netlist in every bank
 ``check-slvt-final``         both netlists, clock trees and repair buffers
@@ -291,7 +293,7 @@ way cannot be a macro argument. The bank netlist's flops keep their values
 while the banks are off, as in the RTL run. Each input can be named on the
 command line (``CHECKS_BANK_FINAL``, ``CHECKS_TOP_FINAL``,
 ``CHECKS_BANK_FINAL_ODB``, ``CHECKS_TOP_FINAL_ODB``, ``CHECKS_BANK_CHAINS`` and
-``CHECKS_TOP_CHAINS``), and a missing one fails its target.
+``CHECKS_TOP_CHAINS``), and a missing one fails its target with its name.
 
 11 Flat timing
 ==============
@@ -379,29 +381,11 @@ the bank run's power, so the top gets no ``macro_mw`` line.
 13 Full sign-off
 ================
 
-``make signoff`` runs ``scripts/signoff_steps.sh``, which counts each step as
-passed or failed and fails when any step fails. The steps are given in the
-following table.
-
-================  ============================================================
-Step              Command
-================  ============================================================
-``checkout``      no tracked file differs from the commit, which is printed
-``bank_gds``      ``make bank-gds``
-``bank_views``    ``make bank-abstract``
-``top_gds``       ``make top-gds``
-``top_views``     ``make top-abstract``
-``own_checks``    ``make -k check-final``
-``flat_timing``   ``make flat-timing``
-``signoff_bank``  ``signoff run signoff/rpc_bank.toml``
-``signoff_top``   ``signoff run signoff/rpc_top.toml``
-================  ============================================================
-
-A sign-off step passes only with SIGNOFF PASS. OPEN, where every miss is on
-the pending list, counts as failed, since the design is not signed off then.
-The bank's run goes to ``build/signoff/rpc_bank``, where the top's ``levels``
-check reads it. Each step's log is kept in ``build/signoff/steps/``. The run
-takes hours and is not part of CI.
+``make signoff`` runs ``check-final`` under ``-k`` on the final netlists and
+databases that it has just built, once both levels have reached GDS, so
+every check runs even after another fails, and any failure fails
+``make signoff``. Flat timing follows as a step of its own. The steps are
+given in Ancud-RPC Flow, section 9.
 
 14 Bad inputs
 =============
@@ -432,9 +416,11 @@ utilization         bank floorplan with a core a        ``shrink_core.py``      
 The MBIST value 492 is bit 3w+1, the check macro, of all four ways, since the
 four check macros share one model.
 
-The scripts of sections 10 to 13 have their own bad inputs, given in the
-following table with the line that each must print. The first two are make
-targets (``mk/signoff.mk``). The others were run by hand once.
+The scripts of sections 10 to 13 and the hand-off have their own bad inputs,
+given in the following table with the line that each must print. The flat
+timing rows are make targets (``check-fault-flat`` and
+``check-fault-flat-limit``), and so is the hand-off SDC row
+(``check-fault-handoff-sdc``). The others were run by hand once.
 
 ==================  ==================================  ============================  =================================
 Script              Bad input                           Maker                         Line seen
@@ -446,7 +432,11 @@ flat timing         the placed reports against a skew   ``check-fault-flat-limit
                     limit of 1 ps
 macro power         the report of an early run, which   none                          has no figure
                     holds no workload figures                                         bench_data_reads_per_cycle
-hand-off            the top, which has no final views   none                          no build/rpc_top/6_final.gds
+hand-off SDC        the func SDC at SS with             ``sdc_missing_port.py``       port 'hint_grant' not found
+                    ``hint_ready`` renamed
+                    ``hint_grant``
+hand-off            a top folder without a final        none                          HANDOFF FAIL no build/
+                    database (``build/rpc_top_none``)                                 rpc_top_none/6_final.odb
 ==================  ==================================  ============================  =================================
 
 The placed state fails both flat limits already, so the first row is judged
@@ -533,8 +523,48 @@ utilization   routed bank 59.9%                                         pass
 The top's record still counts 2,246 and 2,245 flops through each bank, so the
 scan check of the top waits for a top stitched on this bank.
 
-Flat timing of the final netlists was not run, since the top is not routed,
-and neither was ``make signoff`` as a whole. The placed variant ran on the
+The targets of section 10 were then run with ``make -k check-final`` on the
+final netlists, databases and chain records of runs bank-10
+(``build/rpc_bank``) and top-7c (``/var/cache/ancud-rpc/top_route/rpc_top_c``),
+named by the ``CHECKS_*_FINAL``, ``CHECKS_*_FINAL_ODB`` and ``CHECKS_*_CHAINS``
+variables, with two threads. The four-state run on the same netlists was run
+once ``check-xstate-final`` had been added. The outputs are in
+``/var/cache/ancud-rpc/h_handoff/checks/final/``. The power cycle and MBIST
+are given in the following table with the files that they read.
+
+============  ===============================  =================================  ======
+Check         Read                             Figures                            Result
+============  ===============================  =================================  ======
+power cycle   ``6_final.v`` of top-7c, with    2,949 of 3,138 top flops and 845   pass
+              ``6_final.v`` of bank-10 in      of 846 output bits known at
+              every bank and the SRAM models   ``pwr_off_ack``, none lost over
+              (``power/``)                     301 clock edges with the banks
+                                               off, 32 beats written back, ready
+                                               91 cycles after the power cycle
+MBIST         the same netlists (``mbist/``)   8 banks started from the ring,     pass
+                                               failing macros 000 over all
+                                               twelve macros, 255 ring reads
+                                               each
+============  ===============================  =================================  ======
+
+The other checks on the same inputs are given in the following table.
+
+============  ========================================================  ======
+Check         Figures                                                   Result
+============  ========================================================  ======
+scan, bank    2 chains, lengths and inversions as recorded              pass
+scan, top     20 chains through the bank netlist in all eight copies    pass
+four-state    each toggle start, 250 edges judged, 4 responses,         pass
+              ``STATUS`` 00000103
+SLVT share    bank 18.7%, top 7.0%, design 17.3%                        pass
+cell count    bank 28,870 (1.37), top 32,929 (1.94)                     pass
+utilization   bank 60.0% (``6_final.odb`` of bank-10), top 68.6%        pass
+              (``6_final.odb`` of top-7c)
+============  ========================================================  ======
+
+``check-final`` took 673 s and the four-state run 77 s.
+
+``make signoff`` was not run as a whole. The placed variant of flat timing ran on the
 routed bank of run bank-7 with the top's database after its clock tree stage
 and estimated top parasitics. It is not the measure of either target, and
 its figures are given in the following table for the shape of the tree.

@@ -328,3 +328,239 @@ macros have no layout and stay empty.
 final database and its SPEF, with the SDC read without its driving cell,
 because the timing model would count that cell into every arc. The ss
 session also writes the LEF abstract.
+
+8 Hand-off
+==========
+
+``make handoff`` gathers the views for chip integration into
+``build/handoff/`` from the final databases of both levels and from the
+sign-off runs made on them. It builds neither level, and a missing database,
+SPEF, netlist, GDS or sign-off report fails it before anything is copied. The
+sources are set by the variables in the following table, each of which can be
+given on the command line.
+
+========================  ============================  ====================================
+Variable                  Default                       Content
+========================  ============================  ====================================
+``HANDOFF_BANK``          ``build/rpc_bank``            bank's final database and SPEF
+``HANDOFF_TOP``           ``build/rpc_top``             top's final database, SPEF, netlist
+                                                        and GDS
+``HANDOFF_BANK_SIGNOFF``  ``build/signoff/rpc_bank``    bank's sign-off run (drop maps)
+``HANDOFF_TOP_SIGNOFF``   ``build/signoff/rpc_top``     top's sign-off run (drop maps and
+                                                        effective SDC)
+``HANDOFF_BANK_RUN``,     empty                         run names for the manifest and the
+``HANDOFF_TOP_RUN``                                     SDC headers
+========================  ============================  ====================================
+
+The work goes to ``build/handoff_work/``, where a record of each source
+(path, size and date of every file read) makes the views of a level again
+whenever the record changes, also when an older run is named. The sessions
+run three at a time with one thread each (``HANDOFF_JOBS``).
+
+8.1 Views
+---------
+
+The package holds the files in the following table, under ``rpc_bank/`` and
+``rpc_top/``.
+
+=============================  ===========================================================
+File                           Content
+=============================  ===========================================================
+``rpc_bank.lef``               abstract of the bank's final database
+``rpc_bank_ss.lib``,           timing model of the bank at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``ir/rpc_bank.RAIL.png``       drop maps of VDD_BANK and VSS
+``rpc_top.gds``                layout of the top with the bank's layout merged
+``rpc_top.lef``                abstract of the top's final database
+``rpc_top_ss.lib``,            timing model of the top at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``rpc_top.v``                  final netlist, the banks as instances of ``rpc_bank``
+``rpc_top.spef``               parasitics of the top for every corner
+``rpc_top.MODE.CORNER.sdc``    stand-alone constraints of ``func`` and ``shift`` at
+                               ``ss``, ``tt`` and ``ff`` (section 8.2)
+``rpc_top.upf``                power intent, with the power sequence in its comments
+``ir/rpc_top.RAIL.png``        drop maps of VDD, VDD_BANK and VSS
+=============================  ===========================================================
+
+The abstracts are written by ``abstract.tcl``, one corner a session, from the
+final database and its SPEF (section 7). The top's session reads the bank's
+model of the same corner, because ``abstract.tcl`` reads only the kit's
+libraries and would leave every path through a bank out. The bank's views of
+run bank-10 came out identical to those in ``build/rpc_bank/abstract/`` on
+which the top was built. ASAP7 has one set of extraction rules, so one SPEF
+serves every corner, and the sign-off runs' SPEF of each corner is the same
+extraction. Note that the top's SDC sets a driving cell on every input
+whether or not ``::abstract_view`` is set, so each input arc of the top's
+model includes a BUFx2 driving the port.
+
+8.2 Stand-alone SDC
+-------------------
+
+The SDC of each mode sources the sign-off tool's helper, whose
+``at_mean_arrival`` names the register nearest the registers' mean clock
+arrival as a reference pin for the port delays. An integrator does not have
+that helper, so the handed-off SDC gives the arrivals as numbers. They differ
+by corner, so there is one file for each mode and corner. Each file is made
+in three steps:
+
+1. OpenROAD reads the final database, its SPEF, the libraries of the corner
+   and the source SDC as the flow does (``scripts/handoff_arrivals.tcl``). It
+   records each clock's reference register with its early and late rising
+   arrival, and the setup and hold slack at every port.
+2. ``scripts/handoff_sdc.py write`` copies the source SDC. The helper is
+   replaced by ``set_propagated_clock [all_clocks]``, and every port delay
+   gets the reference register's arrival, the late one for ``-max`` and the
+   early one for ``-min``, added at inputs and subtracted at outputs. This is how OpenSTA
+   applies a reference pin, as its timing reports of run top-7c show. The
+   script fails when a line still needs the helper, or when the sign-off
+   run's ``effective.sdc`` names another reference register.
+3. OpenSTA reads the libraries, the final netlist, the SPEF and the written
+   SDC (``scripts/handoff_sdc_check.tcl``), and ``handoff_sdc.py judge``
+   fails on any message printed while the SDC is read (an unmatched object
+   gives a "not found" warning) and on any port whose setup or hold slack
+   differs from step 1 by more than 0.05 ps. A port on no timing path (an
+   unread input, or a test pin held by case analysis) has no slack to
+   compare and is counted apart. The supply ports of the database are not in
+   the netlist.
+
+The kit's clock gates have two falling arcs from CLK to GCLK, with the
+conditions ``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``, and a rising arc
+without one. With SE held at 1 in shift mode the first condition is true, and
+OpenSTA then disables the unconditional arc, so no register behind a clock
+gate sees a rising edge. With the kit's files, the shift session at SS
+clocked only 640 of the top's 3,138 registers and put their mean at
+477.2 ps, against 524.6 ps in sign-off. Steps 1 and 3 therefore read copies
+of the kit's SEQ libraries with the first condition removed
+(``scripts/mend_icg_liberty.py``), as sign-off does. The flow's own sessions
+read the kit's files unchanged.
+
+The arrivals of run top-7c are given in the following table, in ps. Every
+reference register is the one that sign-off run ``top.7c`` named.
+
+=====  ======  ========  ========================================  ======  ======  ======
+Mode   Corner  Clock     Reference register                        Early   Late    Mean
+=====  ======  ========  ========================================  ======  ======  ======
+func   SS      clk       ``u_core_link.address_new_data_q[13]``    506.15  579.15  542.65
+func   SS      ring_clk  ``u_ring_regs.acknowledge_seen_q``        303.93  348.90  326.43
+func   TT      clk       ``u_port1.bank_q[4]``                     408.15  466.17  437.16
+func   TT      ring_clk  ``u_ring_regs.err_address_q[13]``         245.72  281.79  263.75
+func   FF      clk       ``u_hint_queue.entry_q[521]``             354.98  405.98  380.51
+func   FF      ring_clk  ``u_ring_regs.err_address_q[0]``          215.67  246.97  231.34
+shift  SS      scan_clk  ``fill_data[122]``                        487.77  561.40  524.60
+shift  TT      scan_clk  ``m_axi_araddr_reg[36]``                  394.11  450.00  422.68
+shift  FF      scan_clk  ``u_core_link.address_q[1]``              344.57  392.64  368.05
+=====  ======  ========  ========================================  ======  ======  ======
+
+The mean is that of every register of the clock. The figures are estimates,
+because the top's tree drives the banks' clock pins as the bank's model gives
+them.
+
+8.3 Manifest
+------------
+
+``MANIFEST.txt`` lists every file with its view, corner or mode, source, run,
+the time its source was written and its sha256, and ``SHA256SUMS`` holds the
+same sums for ``sha256sum -c``. The run of a view is the run's name and the
+first 12 digits of the final stage's stamp, that of a drop map the sign-off
+run, and that of the UPF the commit. The first line gives the commit of the
+hand-off and says when tracked files differed from it. A GDS, netlist or SPEF
+older than its level's final database fails the hand-off, because it belongs
+to an earlier run. A figures section closes the manifest with the arrivals,
+the SDC check's lines and the worst drop of each map.
+
+Every figure that rests on a model rather than on the layout is marked as an
+estimate, for the reasons in the following table.
+
+===================  ===============================================================
+Files                Reason
+===================  ===============================================================
+bank Liberty         arcs through the SRAMs come from their typical-only views
+top Liberty          each bank is read through the bank's model
+top SDC              the banks' clock pins load the tree as the bank's model gives
+                     them
+bank drop maps       the SRAMs draw the specification's power per access
+top VDD_BANK, VSS    each bank is one load at its abstract pins, drawing its own
+                     sign-off power
+===================  ===============================================================
+
+8.4 Drop maps
+-------------
+
+``scripts/ir_map.py`` draws each rail from the sign-off run's
+``ir/RAIL.voltage.csv``, 300 pixels wide. Each pixel shows the worst drop of
+the cell pins under it, from blue (no drop) through green to red at the
+level's share of the limit, 0.8% of 0.7 V for the bank and 1.6% for the top,
+and is white where no pin lies. Drops above the share stay red. The top's
+VDD_BANK map holds eight points, one a bank, since sign-off sees each bank as
+one load on that rail.
+
+8.5 Run on bank-10 and top-7c
+-----------------------------
+
+``make handoff`` was run on the bank of run bank-10 (``build/rpc_bank``,
+sign-off run ``bank.10``) and the top of run top-7c
+(``/var/cache/ancud-rpc/top_route/rpc_top_c``, sign-off run ``top.7c``),
+with three sessions at a time. A run into an empty work folder took 229 s
+from the bank's abstracts to the copies, and a second such run wrote the
+same 23 files byte for byte. The SDC check gave the lines below.
+
+::
+
+    HANDOFF SDC PASS rpc_top.func.ss.sdc: read with no warning, 1,809 port slacks equal to the source SDC's within 0.05 ps, 0 ports on no path
+    HANDOFF SDC PASS rpc_top.shift.ss.sdc: read with no warning, 1,791 port slacks equal to the source SDC's within 0.05 ps, 18 ports on no path
+
+The other corners read the same. The greatest difference of a port slack was
+0.005 ps, the rounding of the written delays. The worst drops of the maps
+are those of the sign-off runs, 0.779% (VDD_BANK) and 0.692% (VSS) in the
+bank, and 2.936% (VDD), 3.177% (VDD_BANK) and 3.936% (VSS) at the top.
+
+``check-fault-handoff-sdc`` renames ``hint_ready`` to ``hint_grant`` in the
+func SDC at SS (``tests/cases/sdc_missing_port.py``) and requires the check
+to fail. It printed the lines below.
+
+::
+
+    HANDOFF SDC FAIL rpc_top.func.ss.sdc: Warning 366: rpc_top.func.ss.sdc line 81, port 'hint_grant' not found.
+    HANDOFF SDC FAIL rpc_top.func.ss.sdc: hint_ready setup INF hold INF, with the source SDC 112.561958 and 183.632111
+
+The package was not read into any tool other than OpenSTA. Its GDS is the
+flow's stream of run top-7c and was not checked again here.
+
+9 Full sign-off
+===============
+
+``make signoff`` rebuilds both levels from a clean checkout and judges them.
+It runs the steps in the following table as make targets, under ``-k``, so
+that every step whose inputs were made still runs after another fails, and
+make fails when any of them does.
+
+==================  ========================  =============================================
+Step                Needs                     Command
+==================  ========================  =============================================
+``checkout``                                  no tracked file differs from the commit
+``bank_gds``        ``checkout``              the bank's flow to GDS, its ECO stage
+                                              included
+``bank_views``      ``bank_gds``              the bank's abstracts
+``top_gds``         ``bank_views``            the top's flow to GDS
+``own_checks``      ``top_gds``               ``make -k check-final``
+``flat_timing``     ``top_gds``               ``make flat-timing``
+``signoff_bank``    ``bank_views``            ``signoff run signoff/rpc_bank.toml``
+``signoff_top``     ``top_gds``,              ``signoff run signoff/rpc_top.toml``
+                    ``signoff_bank``
+``handoff``         ``signoff_bank``,         ``make handoff`` on both sign-off runs
+                    ``signoff_top``
+``verdict``         ``own_checks``,           both sign-off runs end in SIGNOFF PASS
+                    ``flat_timing``,
+                    ``handoff``
+==================  ========================  =============================================
+
+A sign-off step passes when the run ends in PASS or OPEN, since both write
+the reports that the top's ``levels`` check and the hand-off read. Only the
+last step requires SIGNOFF PASS of both levels, because the design is not
+signed off while a miss stays open. The bank's run goes to
+``build/signoff/rpc_bank``, where the top's ``levels`` check reads it. Each
+step's output goes to the terminal and to ``build/signoff/steps/STEP.log``.
+The flow is called with ``$(MAKE)`` itself, so ``make -n signoff`` lists every
+stage of both levels. In a clean checkout the dry run also shows that the
+own checks and flat timing would stop on the missing final views, which only
+the real run writes. The run takes hours and is not part of CI.
