@@ -50,10 +50,10 @@ handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # Libraries of the timing sessions at one corner: the kit's, with its SEQ
 # files mended, the SRAMs and the bank's model (handoff_libs: CORNER)
-HANDOFF_KIT     := $(HANDOFF_WORK)/kit
-handoff_mended   = $(foreach lib,$(KIT_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib))))
-handoff_libs     = $(foreach lib,$(KIT_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)),$(lib))) \
-                   $(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$(1).lib
+HANDOFF_KIT          := $(HANDOFF_WORK)/kit
+handoff_mended        = $(foreach lib,$(KIT_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib))))
+handoff_libs          = $(foreach lib,$(KIT_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)),$(lib))) \
+                        $(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$(1).lib
 
 .PHONY: handoff handoff-views handoff-always check-fault-handoff-sdc
 
