@@ -7,9 +7,12 @@ source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SHIFT_SDC)
 
-# The capture cycles of test take the functional paths on scan_clk, with
-# scan_en low, so the enable is freed here: sign-off's shift mode times
-# those paths, though the flow's Liberty disables them with scan_en held.
+# With scan_en held high, the kit's clock gates pass no rising edge to
+# OpenSTA (a conditional fall arc disables the unconditional one), so no
+# gated register would have a clock. Sign-off mends that arc and times the
+# capture paths between the ring and core trees (-240.8 ps in run top-7c).
+# The enable is freed here, which times those paths and the shift paths
+# together.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 source $::env(KIT_RC)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

@@ -37,6 +37,13 @@ FLAT_TOP_ODB      ?= $(lastword $(wildcard $(foreach stage,$(FLAT_TOP_STAGES),bu
 FLAT_BANK_LIB     ?= build/rpc_bank/abstract/rpc_bank_ss.lib
 FLAT_PLACED       ?= $(FLAT)/placed
 
+# The kit's clock gates pass no rising edge to OpenSTA with their test
+# enable held high, so that in shift mode no gated register would have a
+# clock: flat timing reads the SEQ files mended as for the hand-off
+# (flat_libs: CORNER).
+flat_libs = $(foreach lib,$(KIT_LIBS_$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_KIT)/$(notdir $(lib)),$(lib)))
+FLAT_MENDED := $(call handoff_mended,ss) $(call handoff_mended,ff)
+
 # flat_run: OUT_DIR, TOP_NETLIST, TOP_SPEF, BANK_SPEFS, MODES, CORNERS.
 # The two corners of a mode run side by side, one thread each, since a
 # session holds exactly one corner.
@@ -48,7 +55,7 @@ define flat_run
 	        CORNER=$$corner MODE=$$mode MODE_SDC=constraints/rpc_top.$$mode.sdc CLOCK=$(FLAT_CLOCK) \
 	            OUT=$(1)/$${mode}_$$corner.txt TOP_NETLIST=$(2) TOP_SPEF=$(3) \
 	            BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) BANK_SPEFS="$(4)" \
-	            KIT_LIBS_ss="$(KIT_LIBS_ss)" KIT_LIBS_ff="$(KIT_LIBS_ff)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
+	            KIT_LIBS_ss="$(call flat_libs,ss)" KIT_LIBS_ff="$(call flat_libs,ff)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	            $(FLAT_STA) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	    wait; \
@@ -62,7 +69,7 @@ endef
 
 # Final netlists and extracted parasitics of both levels: the measure of
 # insertion delay and skew
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(FLAT_MENDED)
 	$(call flat_run,$(FLAT)/final,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
 
 # A final view that no flow run has written fails with its name, as in
@@ -78,7 +85,7 @@ $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef &: $(FLAT_TOP_ODB) $(FLAT_BANK_LIB)
 	    MODE_SDC=constraints/rpc_top.func.sdc KIT_LIBS_ss="$(KIT_LIBS_ss)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	    KIT_RC=$(KIT_RC) openroad -no_init -no_splash -threads 1 -exit -log $(FLAT_PLACED)/views.log scripts/flat_views.tcl
 
-flat-timing-placed: $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF)
+flat-timing-placed: $(FLAT_PLACED)/top.v $(FLAT_PLACED)/top.spef $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF) $(FLAT_MENDED)
 	$(call flat_run,$(FLAT_PLACED),$(FLAT_PLACED)/top.v,$(FLAT_PLACED)/top.spef,$(FLAT_BANK_SPEFS),$(FLAT_MODES),$(FLAT_CORNERS))
 
 # Bad inputs. Every clock net of u_bank7 (its clock port's net and its
