@@ -33,7 +33,11 @@ set_timing_derate -late  -net_delay  1.05
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The abstract views are written without a driving cell, because the timing
+# model would count it into every arc.
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
