@@ -342,48 +342,143 @@ typical-only SRAM views, and the drop is listed as pending.
 9 Hand-off views
 ================
 
-The views handed to chip integration are built by make from a clean
-checkout. ``make handoff`` takes both levels to GDS with their abstracts,
-the bank first because the top is built on its views, and then copies every
-view into ``build/handoff/LEVEL/``. ``make handoff-gather`` copies the views as
-they stand, without building. Both fail when a view is missing, and then copy
-nothing. None of the views is committed, except the SDC and the UPF, which
-are kept in the repository.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+the final databases and the sign-off runs made on them, and builds neither
+level. The databases are named by ``HANDOFF_BANK`` and ``HANDOFF_TOP``, the
+sign-off runs by ``HANDOFF_BANK_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``, and the
+run names that the manifest and the SDC headers carry by ``HANDOFF_BANK_RUN``
+and ``HANDOFF_TOP_RUN`` (Ancud-RPC Flow, section 8). ``make signoff`` runs the
+hand-off on the sign-off runs it has just made. A missing or empty source
+fails the hand-off before anything is copied, and each hand-off replaces the
+whole folder. Of the files, only the UPF is kept in the repository.
 
-Each level contributes the files in the following table, where LEVEL is
-``rpc_bank`` or ``rpc_top``.
+9.1 Files
+---------
 
-============  ======================  =======================================
-View          File                    Source
-============  ======================  =======================================
-GDS           ``LEVEL.gds``           ``build/LEVEL/6_final.gds``
-LEF           ``LEVEL.lef``           abstract of the final database
-Liberty       ``LEVEL_ss.lib``,       timing model of the final database at
-              ``LEVEL_tt.lib``,       SS, TT and FF, each written in a
-              ``LEVEL_ff.lib``        session of its own corner
-Netlist       ``LEVEL.v``             final netlist, without tap and fill
-                                      cells
-SPEF          ``LEVEL.spef``          parasitics extracted from the routed
-                                      database
-SDC           ``LEVEL.func.sdc``,     ``constraints/``, one file for each
-              ``LEVEL.shift.sdc``     mode
-UPF           ``rpc_top.upf``         ``upf/rpc_top.upf``, with the top only
-============  ======================  =======================================
+The package holds the files in the following table. The first part of each
+path is the level.
 
-ASAP7 has one set of extraction rules, so one SPEF serves every corner. The
-top's netlist and SPEF hold only its own cells and nets, with the eight banks
-as instances of ``rpc_bank``, whose views come with the bank. A flat analysis
-reads the bank's netlist into every copy and its SPEF with
-``read_spef -path u_bankN`` (Ancud-RPC Own Checks, section 11).
+==========================================  ========  ============================================
+File                                        View      Content
+==========================================  ========  ============================================
+``rpc_bank/rpc_bank.lef``                   LEF       abstract of the bank's final database
+``rpc_bank/rpc_bank_ss.lib``,               Liberty   timing model of the bank at SS, TT and FF,
+``rpc_bank_tt.lib``, ``rpc_bank_ff.lib``              each written in a session of its own corner
+``rpc_bank/ir/rpc_bank.VDD_BANK.png``,      IR map    static drop of the bank's sign-off run
+``rpc_bank.VSS.png``                                  (section 9.3)
+``rpc_top/rpc_top.gds``                     GDS       layout of the top with the bank's layout
+                                                      merged
+``rpc_top/rpc_top.lef``                     LEF       abstract of the top's final database
+``rpc_top/rpc_top_ss.lib``,                 Liberty   timing model of the top at SS, TT and FF,
+``rpc_top_tt.lib``, ``rpc_top_ff.lib``                each bank read through the bank's model of
+                                                      the same corner
+``rpc_top/rpc_top.v``                       Netlist   final netlist without tap and fill cells,
+                                                      the banks as instances of ``rpc_bank``
+``rpc_top/rpc_top.spef``                    SPEF      parasitics of the top's own nets, for every
+                                                      corner
+``rpc_top/rpc_top.MODE.CORNER.sdc``         SDC       stand-alone constraints of ``func`` and
+                                                      ``shift`` at ``ss``, ``tt`` and ``ff``, six
+                                                      files (section 9.2)
+``rpc_top/rpc_top.upf``                     UPF       power intent from ``upf/rpc_top.upf``, with
+                                                      the power sequence in its comments
+``rpc_top/ir/rpc_top.VDD.png``,             IR map    static drop of the top's sign-off run
+``rpc_top.VDD_BANK.png``,                             (section 9.3)
+``rpc_top.VSS.png``
+``MANIFEST.txt``, ``SHA256SUMS``            Manifest  every file with its source, run and sha256
+                                                      (section 9.4)
+==========================================  ========  ============================================
 
-``build/handoff/MANIFEST.txt`` lists every file with its level, view, corner
-or mode, its source, its run and its sha256. The run of a flow output is the
-stage that wrote it, the first 12 digits of that stage's stamp (the hash of
-its inputs and settings) and the time the file was written. The run of a
-committed file is the commit. The manifest's first line gives the commit of
-the hand-off, and says when tracked files differed from it. A flow view that
-is older than its level's final database fails the hand-off, because it
-belongs to an earlier run.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. A
+timing analysis of the top's netlist reads ``rpc_bank_CORNER.lib`` for the
+eight banks, as the hand-off's own SDC check does. The abstracts are written
+with the SDC's driving cell left out, so no input arc of a Liberty view
+includes a driver, and the chip's analysis times its own. The package of run top-7c
+(Ancud-RPC Flow, section 8.5) was written before the top's SDC left that cell
+out, and each input arc of its top Liberty includes a BUFx2 driving the port.
+
+9.2 Stand-alone SDC
+-------------------
+
+The constraints in ``constraints/`` count the port delays from a reference
+register that the sign-off tool's helper picks, the register whose clock
+arrival is nearest the registers' mean (section 2.3). The package's SDC needs
+no helper. It is written for one mode and one corner, with the clocks
+propagated and the reference register's arrival added into every port delay
+that counted from it. The late arrival goes into each ``-max`` delay and the
+early one into each ``-min`` delay, added at an input and subtracted at an
+output.
+
+The arrivals are measured in OpenROAD at the file's corner on the top's final
+database and SPEF, with the bank's model of the same corner. The hand-off
+fails unless each clock's reference register is the one that the top's
+sign-off run timed against in that mode and corner (its
+``timing/MODE/CORNER/effective.sdc``). The header of each file names the run
+and the first 12 digits of its final stamp, and gives each clock's reference
+register with its early, late and mean arrival. The arrivals of run top-7c,
+whose registers are those of sign-off run ``top.7c``, are given in Ancud-RPC
+Flow, section 8.2.
+
+A file holds only for the netlist and SPEF of its run, at its own corner,
+because its arrivals are fixed numbers and its clocks are propagated. Every
+change to the top's layout needs a new hand-off. The arrivals are estimates,
+because the top's tree drives the banks' clock pins as the bank's model gives
+them.
+
+Every file is read back in OpenSTA with the libraries of its corner, the
+final netlist and the SPEF. The hand-off fails on any message printed while
+the SDC is read and on any port whose setup or hold slack differs from the
+one under the source SDC (Ancud-RPC Flow, section 8.2). The six files of
+run top-7c passed (Ancud-RPC Flow, section 8.5).
+
+In the shift mode a single clock (``scan_clk``) is defined on ``clk`` and
+``ring_clk`` with ``scan_en`` and ``test_mode`` held at 1. With SE held high,
+OpenSTA disables the unconditional rising arc of the kit's clock gates, so no
+register behind a clock gate is clocked. The hand-off's sessions read copies
+of the kit's SEQ libraries with the conditional fall arc mended
+(``scripts/mend_icg_liberty.py``), as sign-off does, and a chip-level analysis
+of the shift mode must read the same mended copies.
+
+9.3 Drop maps
+-------------
+
+Each map is drawn from the node voltages of one rail in the level's sign-off
+run, 300 pixels wide with north up. A pixel shows the worst drop of the cell
+pins under it, from blue (no drop) through green to red at the level's share
+of the limit, as given in the following table. A drop above the share stays
+red, and a pixel with no pin under it is white. On VSS the drop is the rise
+above 0 V.
+
+========  ======================  ===============  ========================
+Level     Rails                   Red at           Sign-off run
+========  ======================  ===============  ========================
+rpc_bank  VDD_BANK, VSS           0.8% of 0.7 V    ``HANDOFF_BANK_SIGNOFF``
+rpc_top   VDD, VDD_BANK, VSS      1.6% of 0.7 V    ``HANDOFF_TOP_SIGNOFF``
+========  ======================  ===============  ========================
+
+The top's VDD_BANK map holds eight points, one a bank, because sign-off sees
+each bank as one load on that rail. The bank's maps are estimates, because
+the SRAMs draw the specification's power per access, and so are the top's
+VDD_BANK and VSS maps, because each bank is one load at its abstract pins.
+
+9.4 Manifest and checksums
+--------------------------
+
+``MANIFEST.txt`` lists every file with its view, corner or mode, source, run,
+the time its source was written, a note and its sha256. The run of a view is
+the run's name and the first 12 digits of its final stamp, that of a drop map
+the sign-off run, and that of the UPF the commit. The first line gives the
+commit of the hand-off and says when tracked files differed from it. The note
+marks as an estimate every file that rests on a model rather than on the
+layout, which is each Liberty view, each SDC and each drop map except the
+top's VDD. A closing section lists each SDC's arrivals, the lines of the SDC
+check and the worst drop of each map.
+
+``SHA256SUMS`` holds the same sums, and ``sha256sum -c SHA256SUMS`` in the
+package's folder checks a copy. A GDS, netlist or SPEF older than its level's
+final database fails the hand-off, because it belongs to an earlier run.
+
+9.5 Omissions
+-------------
 
 The views leave out the following:
 
@@ -391,23 +486,25 @@ The views leave out the following:
   routed database. Every figure of the top that rests on them, its sign-off
   timing, power and drop included, is an estimate for the inside of the
   banks.
+- The package holds no netlist, SPEF or GDS of the bank alone. A flat
+  analysis reads the bank's final netlist into every copy and its SPEF with
+  ``read_spef -path u_bankN`` from the bank's build folder (Ancud-RPC Own
+  Checks, section 11).
 - The SRAM macros have typical-only timing and power views, read at every
-  corner with a 10% derate in the constraints. Timing, power and drop
-  figures that involve the macros are therefore estimates.
-- The IR maps of the rails are not views of the hand-off. The sign-off run
-  writes each rail's node voltages (``build/signoff/top.7c/ir/``), and
-  ``runs/`` keeps pictures of the bank's VDD_BANK and VSS drop of run bank-10
-  and of the top's VDD drop of run top-7.
+  corner with a 10% derate in the bank's constraints. Timing, power and drop
+  figures that involve the macros are therefore estimates. The macros have
+  no layout, so the GDS holds them as empty cells.
+- The Liberty views carry timing only, with no power. The block's power is
+  given in section 8.
+- The drop maps are pictures. The node voltages stay in the sign-off runs
+  (``ir/RAIL.voltage.csv``), and a package whose bump map differs must have
+  the drop run again (section 8).
+- The kit's libraries, and the mended copies of its SEQ files, are not in the
+  package.
 - The UPF's isolation strategies name the clamps by their RTL instances,
   which the netlist does not keep (Ancud-RPC Power Intent, section 2.2).
 - The top is not signed off, and its open items are listed in
   ``signoff/pending``.
-
-Note that each SDC sources the sign-off tool's helper (``source
-/opt/signoff/sdc.tcl``) for its port delays, which count from the mean clock
-arrival at the registers. An integrator without that tool must replace the
-``at_mean_arrival`` calls by ``-clock`` with the level's mean insertion delay
-as clock latency.
 
 10 Cautions
 ===========
