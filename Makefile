@@ -17,7 +17,7 @@ help:
 	@echo "make ci           checks that run on every landing (see .ci/run)"
 	@echo "make model        Murphi models of the protocol and the bank pipeline"
 	@echo "make signoff      both levels from a clean checkout to GDS, own checks, flat timing, sign-off"
-	@echo "make handoff      both levels to GDS and their views gathered in build/handoff"
+	@echo "make handoff      views in build/handoff from the final databases and sign-off runs"
 	@echo "make check-final  own checks on the final netlists and databases"
 	@echo "make flat-timing  both levels timed flat, with insertion delay and skew"
 

@@ -107,7 +107,7 @@ Other entry points:
 | `make bank-gds`, `make top-gds` | the flow of one level to GDS (`bank-place`, `top-place` and the other stages too) |
 | `make check-all`, `make check-final` | the own checks on the placed and on the final netlists |
 | `make flat-timing` | insertion delay, skew, setup and hold of both levels in one session a corner and mode |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and UPF of both levels, with a manifest |
+| `make handoff` | LEF and Liberty per corner of both levels, the top's GDS, netlist, SPEF, UPF and SDC per mode and corner, drop maps, a manifest and checksums, from the final databases and sign-off runs without building |
 | `make signoff` | both levels from a clean checkout to GDS, the own checks, flat timing and both whole sign-off runs |
 
 The own scripts stand beside `signoff`, never in its place: only SIGNOFF PASS
