@@ -389,9 +389,9 @@ libraries and would leave every path through a bank out. The bank's views of
 run bank-10 came out identical to those in ``build/rpc_bank/abstract/`` on
 which the top was built. ASAP7 has one set of extraction rules, so one SPEF
 serves every corner, and the sign-off runs' SPEF of each corner is the same
-extraction. Note that the top's SDC sets a driving cell on every input
-whether or not ``::abstract_view`` is set, so each input arc of the top's
-model includes a BUFx2 driving the port.
+extraction. Both levels' SDC leave out the driving cell while
+``::abstract_view`` is set, so that no input arc of a model includes the
+BUFx2 that drives the port in timing.
 
 8.2 Stand-alone SDC
 -------------------
