@@ -20,16 +20,6 @@ global_placement \
 # Timing-driven placement adds buffers, which need their supplies
 global_connect
 
-# Port registers at their pins
-# A level may name output ports in PLACE_PORT_REGISTERS whose registers
-# belong beside their pins: the placer pulls them towards the sources of
-# their inputs, and the output budget leaves too little of the cycle for
-# the wire to the pin. Each register, with the buffers and inverters
-# between it and its pin, moves next to the pin; legalization follows.
-if {[info exists ::env(PLACE_PORT_REGISTERS)]} {
-    source flow/port_registers.tcl
-}
-
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

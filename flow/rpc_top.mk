@@ -123,13 +123,6 @@ PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
 
-# The response registers gather from every bank, so the placer put them in
-# the spine 215 to 249 um from their pins, and the output budget of 425 ps
-# left too little for that wire (-47.4 ps on tr1_rsp_data[42], run
-# top-7c). They and the AXI4 master's output registers are moved beside
-# their pins after global placement; their inputs have the whole cycle.
-PLACE_PORT_REGISTERS := sh0_rsp_* sh1_rsp_* tr0_rsp_* tr1_rsp_* m_axi_*
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

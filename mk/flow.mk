@@ -174,7 +174,7 @@ $(BUILD)/2_5_scan.odb: $(BUILD)/2_5_scan.stamp
 global: $(BUILD)/3_1_global.odb
 
 $(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
-	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/port_registers.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
+	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
