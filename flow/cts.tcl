@@ -233,8 +233,12 @@ while {[llength $root_flops] > 0 && [llength $tree_nets] == 0} {
     odb::dbNet_destroy $output
 }
 
-# Clock buffers one size up where a load sees more than the slew limit
+# Clock buffers one size up where a load sees more than the slew limit. A
+# level may give the buffers that drive no register a limit of their own
+# (CTS_TRUNK_SLEW_PS), so that a tighter limit at the leaves does not
+# grow every buffer up to the root.
 set sizes $::env(CTS_UPSIZE)
+set inner_limit [expr {[info exists ::env(CTS_TRUNK_SLEW_PS)] ? $::env(CTS_TRUNK_SLEW_PS) : $::env(CTS_MAX_SLEW_PS)}]
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set resized 0
@@ -244,13 +248,18 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set worst 0.0
+        set limit $inner_limit
         foreach term [[[$inst findITerm Y] getNet] getITerms] {
             if {[$term isInputSignal]} {
                 set vertex [lindex [[get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] vertices] 0]
                 set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
+                set master [[$term getInst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    set limit $::env(CTS_MAX_SLEW_PS)
+                }
             }
         }
-        if {$worst > $::env(CTS_MAX_SLEW_PS) * 1e-12} {
+        if {$worst > $limit * 1e-12} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
             incr resized
         }

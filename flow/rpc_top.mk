@@ -154,9 +154,11 @@ CTS_MIN_LAYER       := M6
 CTS_WIRE_LAYER      := M6
 # The builder's trees and the leaves below direct gates are built to 45 ps
 # on placement parasitics, since routed leaf nets read up to 80.3 ps at TT
-# where placement had estimated under 60 (run top-7c). The trunk and the
-# taps keep 60 ps: at 45 the upsizing split the trunk 15 times and the
-# banks' clock pins came 100 ps later (run top-8, first attempt).
+# where placement had estimated under 60 (run top-7c). Buffers that drive
+# no register keep 60 ps: at 45 the upsizing split the trunk 15 times and
+# the banks' clock pins came 100 ps later (run top-8, first attempt), and
+# with 45 on the builder's inner buffers the trunk grew to BUFx24 and the
+# banks' pins came 18 ps later (run top-8).
 CTS_MAX_SLEW_PS     := 45
 CTS_TRUNK_SLEW_PS   := 60
 CTS_TRUNK           := flow/rpc_top_trunk.tcl

@@ -558,7 +558,8 @@ proc report_branches {title} {
 # ----------------------------------------------------------------------------
 
 # Buffers of the clock nets are sized up the steps of CTS_TREE_SIZES while
-# a load sees more than CTS_TRUNK_SLEW_PS at SS, for up to three rounds. A
+# a load sees more than CTS_TRUNK_SLEW_PS at SS, or CTS_MAX_SLEW_PS where
+# the loads are registers, for up to three rounds. A
 # buffer of the largest size that still fails has its loads halved, and a
 # copy of it, fed from its input, drives the second half from its middle,
 # or it gets a repeater halfway to a single load.
@@ -579,11 +580,16 @@ proc upsize {} {
             }
             set loads [loads_of [[$inst findITerm Y] getNet]]
             set worst 0.0
+            set limit $::env(CTS_TRUNK_SLEW_PS)
             foreach term $loads {
                 set vertex [lindex [[get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] vertices] 0]
                 set worst [expr {max($worst, [$vertex slew rise max], [$vertex slew fall max])}]
+                set master [[$term getInst] getMaster]
+                if {[$master isSequential] && ![$master isBlock] && ![is_gate [$term getInst]]} {
+                    set limit $::env(CTS_MAX_SLEW_PS)
+                }
             }
-            if {$worst <= $::env(CTS_TRUNK_SLEW_PS) * 1e-12} {
+            if {$worst <= $limit * 1e-12} {
                 continue
             }
             if {$size < [llength $sizes] - 1} {
