@@ -11,6 +11,181 @@ module rpc_tb_test_reset;
   localparam real RING_PERIOD = 10.0;
 
   // ---------------------------------------------------------------------------
+  // Ports in reset
+  // ---------------------------------------------------------------------------
+
+  // No port may take a transfer from the first sample with its reset asserted.
+  // Judged once a first reset has been released, so a random start is never judged.
+  always begin
+    @(core_tick);
+    #0.15;
+    if (core_rel_edge > 0 && ctl_rst_n === 1'b0) begin
+      if (rpc_tb.req_ready !== 4'h0)
+        fail_once("req_ready_in_reset", $sformatf("req_ready %b with rst_n asserted", rpc_tb.req_ready));
+      if (rpc_tb.hint_ready !== 1'b0)
+        fail_once("hint_ready_in_reset", "hint_ready high with rst_n asserted");
+      if (rpc_tb.rready !== 1'b0 || rpc_tb.bready !== 1'b0)
+        fail_once("axi_ready_in_reset", $sformatf("m_axi_rready %b m_axi_bready %b with rst_n asserted", rpc_tb.rready, rpc_tb.bready));
+      if (rpc_tb.arvalid !== 1'b0 || rpc_tb.awvalid !== 1'b0 || rpc_tb.wvalid !== 1'b0)
+        fail_once("axi_valid_in_reset", "an AXI valid high with rst_n asserted");
+    end
+  end
+
+  // A packet taken at an edge with ring_rst_n low is dropped.
+  always begin
+    @(ring_tick);
+    #0.15;
+    if (ring_ever_reset && (ctl_ring_rst_n === 1'b0 || ring_rst_at_edge) && rpc_tb.ring_out_valid !== 1'b0)
+      fail_once("ring_out_in_reset", "ring_out_valid high with ring_rst_n asserted at the last edge or now");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank reset length
+  // ---------------------------------------------------------------------------
+
+  // After pwr_off_ack falls the banks spend 16 cycles in reset and 64 in the
+  // walk, so no port can be ready sooner.
+  localparam int POWER_UP_MIN = 16 + 64;
+
+  longint ack_fall_edge = -1;
+  logic   ack_before = 1'b1;
+
+  always begin
+    @(core_tick);
+    #0.15;
+    if (core_rel_edge == 0 || ctl_rst_n !== 1'b1) begin
+      ack_fall_edge = -1;
+      ack_before = 1'b1;
+    end
+    else begin
+      if (ack_before === 1'b1 && rpc_tb.pwr_off_ack === 1'b0)
+        ack_fall_edge = cycle;
+      if (rpc_tb.pwr_off_ack !== 1'b0)
+        ack_fall_edge = -1;
+      else if (ack_fall_edge >= 0 && rpc_tb.req_ready !== 4'h0) begin
+        if (cycle - ack_fall_edge < POWER_UP_MIN)
+          fail($sformatf("req_ready rose %0d edges after pwr_off_ack fell, sooner than the bank reset and the walk", cycle - ack_fall_edge));
+        ack_fall_edge = -1;
+      end
+      ack_before = rpc_tb.pwr_off_ack;
+    end
+  end
+
+  // Returns in the cycle that follows the edge at which pwr_off_ack falls.
+  task automatic wait_ack_fall();
+    int waited;
+    waited = 0;
+    do begin
+      @(core_tick);
+      #0.2;
+      waited++;
+    end while (rpc_tb.pwr_off_ack !== 1'b0 && waited < 400);
+    if (rpc_tb.pwr_off_ack !== 1'b0)
+      fail("pwr_off_ack did not fall at power-up");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transfer cadence
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [31:0] inject_word(int kind, int bank, int position);
+    return 32'h100 | 32'(kind) | (32'(bank) << 4) | (32'(position) << 16);
+  endfunction
+
+  // The ring starts a transfer a fixed number of ring edges after the last one
+  // returned, so the transfers keep one cadence. An INJECT arm of kind 0 clears
+  // with the next snapshot, and the first edge at which a read sees it clear is
+  // a fixed point of that cadence. INJECT is read at every edge until then, and
+  // the command is written two edges later. Returns the time of that write's edge.
+  task automatic command_on_cadence(bit [31:0] command, output real at);
+    int reads[$];
+    int seq;
+    bit found;
+    void'(ring_post(1, R_INJECT, 32'h100));
+    found = 0;
+    for (int i = 0; i < 32 && !found; i++) begin
+      @(ring_tick);
+      #1.0;
+      while (!found && reads.size() != 0 && ring_res_done.exists(reads[0])) begin
+        if (!ring_res_dropped[reads[0]] && ring_res_data[reads[0]][8] == 1'b0)
+          found = 1;
+        void'(reads.pop_front());
+      end
+      if (!found)
+        reads.push_back(ring_post(0, R_INJECT, 0));
+    end
+    if (!found)
+      fail("INJECT arm of kind 0 never read clear");
+    seq = ring_post(1, R_INJECT, command);
+    while (!ring_sent_at.exists(seq))
+      @(ring_tick);
+    at = ring_sent_at[seq] + RING_PERIOD / 2.0;
+  endtask
+
+  task automatic wait_until(real at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  // Power states read on the ring must follow the order given.
+  task automatic status_order(int order[$], string what);
+    bit [31:0] value;
+    int        state;
+    int        position;
+    int        polls;
+    position = 0;
+    polls = 0;
+    do begin
+      ring_read(R_STATUS, value);
+      polls++;
+      state = int'(value[2:0]);
+      while (position < order.size() && order[position] != state)
+        position++;
+      if (position == order.size()) begin
+        fail($sformatf("%s: STATUS power state %0d out of order", what, state));
+        return;
+      end
+      if (value[8] != (state == PS_READY))
+        fail($sformatf("%s: STATUS cache ready bit %0d in power state %0d", what, value[8], state));
+    end while (!(state == PS_READY && ready_now == 4'hF) && polls < 400);
+    if (state != PS_READY)
+      fail($sformatf("%s: STATUS never read ready", what));
+  endtask
+
+  // A write on port 0 into the bank under injection and reads of three other
+  // banks, presented while a reset is asserted and taken once the ports are ready.
+  function automatic void hold_requests(int bank, bit [5:0] sets[8], ref request list[$]);
+    list.delete();
+    list.push_back(send(0, 1, line_addr(fresh_line(bank, sets[bank]), 0), rand128()));
+    for (int p = 1; p < 4; p++)
+      list.push_back(send(p, 0, line_addr(fresh_line((bank + p) % 8, sets[(bank + p) % 8]), p)));
+    send_hint(fresh_line(bank, sets[bank]));
+  endfunction
+
+  // The held requests are answered, the write reads back, its injection is
+  // counted at most once (exactly once if no reset could discard it), and a
+  // new transfer reports the arm clear.
+  task automatic check_command(request list[$], bit exact, string what);
+    request    r;
+    bit [31:0] value;
+    wait_all(list);
+    access(1, 0, list[0].addr, 0, r);
+    wait_ring(10);
+    ring_read(R_CORR_COUNT, value);
+    if (exact ? value[15:0] != 16'd1 : value[15:0] > 16'd1)
+      fail_once(exact ? "injection_not_once" : "injection_twice", $sformatf("%s: CORR_COUNT reads %0d after one write with a kind 1 injection", what, value[15:0]));
+    ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm"});
+    ring_write(R_INJECT, 32'h100);
+    ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm of kind 0"});
+    ring_expect(R_STATUS, 32'h307, 32'h103, {what, ": STATUS"});
+  endtask
+
+  function automatic void sets_per_bank(output bit [5:0] sets[8]);
+    for (int b = 0; b < 8; b++)
+      sets[b] = fresh_set(b);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Checks after a reset
   // ---------------------------------------------------------------------------
 
@@ -204,6 +379,260 @@ module rpc_tb_test_reset;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets in each cycle of a ring transfer
+  // ---------------------------------------------------------------------------
+
+  // From the command's write edge to the start of the transfer after the one
+  // that carries it, with margin.
+  localparam int SWEEP_CYCLES = 68;
+  localparam int SWEEP_QUARTERS = 32;
+
+  // rst_n asserted in each clk cycle after an INJECT write, which the core may
+  // take before the reset, lose in it, or take again after it.
+  task automatic core_reset_on_transfer();
+    bit [5:0] sets[8];
+    request   list[$];
+    real      at;
+    int       bank;
+    string    what;
+    sets_per_bank(sets);
+    for (int j = 0; j < SWEEP_CYCLES; j++) begin
+      bank = j % 8;
+      what = $sformatf("rst_n %0d cycles after an INJECT write", j);
+      ring_write(R_CORR_COUNT, 0);
+      command_on_cadence(inject_word(1, bank, j % 32), at);
+      wait_until(at + (real'(j) + 0.5) * clk_period_ns);
+      assert_core_reset();
+      hold_requests(bank, sets, list);
+      fork
+        status_order('{PS_READY, PS_OFF, PS_RESET, PS_WALK, PS_READY}, what);
+        begin
+          #(8.0 * clk_period_ns);
+          release_core_reset();
+          wait_ready(4000);
+        end
+      join
+      check_command(list, 0, what);
+    end
+  endtask
+
+  // A second rst_n in each cycle of the bank reset and the first cycles of the
+  // walk, counted from the edge at which pwr_off_ack falls.
+  task automatic core_reset_in_bank_reset();
+    bit [5:0] sets[8];
+    request   list[$];
+    sets_per_bank(sets);
+    for (int k = 0; k < 20; k++) begin
+      timed_core_reset(8);
+      wait_ack_fall();
+      wait_cycles(k);
+      #0.2;
+      assert_core_reset();
+      hold_requests(k % 8, sets, list);
+      #(8.0 * clk_period_ns);
+      release_core_reset();
+      wait_ready(4000);
+      wait_all(list);
+    end
+  endtask
+
+  // ring_rst_n asserted in each quarter ring cycle after an INJECT write. A
+  // write hit in the bank runs while the ring is in reset, so an injection
+  // that the core took is carried out then. A second INJECT, written as soon
+  // as the ring takes a write, must keep its arm until its own error is written.
+  task automatic ring_reset_on_transfer();
+    line_t     first;
+    line_t     second;
+    request    r;
+    request    hit;
+    bit [31:0] value;
+    real       at;
+    int        bank;
+    int        other;
+    int        seq;
+    int        tries;
+    bit        taken;
+    string     what;
+    for (int k = 0; k < SWEEP_QUARTERS; k++) begin
+      bank = k % 8;
+      other = (k + 3) % 8;
+      what = $sformatf("ring_rst_n %0d quarter cycles after an INJECT write", k);
+      first = fresh_line(bank, fresh_set(bank));
+      second = fresh_line(other, fresh_set(other));
+      access(2, 0, line_addr(first, 1), 0, r);
+      command_on_cadence(inject_word(1, bank, k), at);
+      wait_until(at + (real'(k) + 0.5) * RING_PERIOD / 4.0);
+      assert_ring_reset();
+      hit = send(0, 1, line_addr(first, 1), rand128());
+      #(4.0 * RING_PERIOD);
+      release_ring_reset();
+
+      // the earliest write that the ring takes
+      taken = 0;
+      for (tries = 0; tries < 8 && !taken; tries++) begin
+        seq = ring_post(1, R_INJECT, inject_word(1, other, k));
+        while (!ring_res_done.exists(seq))
+          @(ring_tick);
+        taken = !ring_res_dropped[seq];
+      end
+      if (!taken)
+        fail($sformatf("%s: the ring took no write in 8 cycles after the reset", what));
+      wait_req(hit);
+      wait_ring(8);
+      ring_read(R_INJECT, value);
+      if (taken && value[8] != 1'b1)
+        fail_once("arm_lost_after_ring_reset", $sformatf("%s: INJECT reads %h, its arm clear before any write to bank %0d", what, value, other));
+
+      access(1, 1, line_addr(second, 2), rand128(), r);
+      access(3, 0, line_addr(second, 2), 0, r);
+      access(2, 0, line_addr(first, 1), 0, r);
+      wait_ring(10);
+      ring_read(R_CORR_COUNT, value);
+      if (value[15:0] < 16'd1 || value[15:0] > 16'd2)
+        fail_once("count_after_ring_reset", $sformatf("%s: CORR_COUNT reads %0d after reads of two beats, one of them injected for certain", what, value[15:0]));
+      ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm"});
+      ring_write(R_INJECT, 32'h100);
+      ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm of kind 0"});
+      ring_expect(R_STATUS, 32'h307, 32'h103, {what, ": STATUS"});
+      ring_write(R_CORR_COUNT, 0);
+    end
+  endtask
+
+  // ring_rst_n in each cycle of the bank reset, through a power cycle.
+  task automatic ring_reset_in_bank_reset();
+    request r;
+    for (int k = 0; k < 20; k++) begin
+      power_down(1);
+      random_phase(clk_period_ns);
+      ctl_pwr_off_req = 0;
+      ready_allow_from = cycle + 64;
+      wait_ack_fall();
+      axi_quiet_check = 0;
+      total_walks++;
+      wait_cycles(k);
+      #0.2;
+      timed_ring_reset(4);
+      wait_ready(4000);
+      wait_ring(6);
+      ring_registers_cleared();
+      ring_expect(R_STATUS, 32'h307, 32'h103, "STATUS after ring_rst_n in the bank reset");
+      access(k % 4, 1, line_addr(fresh_line(k % 8, fresh_set(k % 8)), 0), rand128(), r);
+    end
+  endtask
+
+  // Both resets at their minimum lengths, asserted together in each clk cycle
+  // after an INJECT write.
+  task automatic both_resets_on_transfer();
+    bit [5:0] sets[8];
+    request   list[$];
+    real      at;
+    int       bank;
+    string    what;
+    sets_per_bank(sets);
+    for (int j = 0; j < SWEEP_CYCLES; j++) begin
+      bank = j % 8;
+      what = $sformatf("both resets %0d cycles after an INJECT write", j);
+      command_on_cadence(inject_word(1, bank, j % 32), at);
+      wait_until(at + (real'(j) + 0.5) * clk_period_ns);
+      assert_core_reset();
+      assert_ring_reset();
+      hold_requests(bank, sets, list);
+      fork
+        begin
+          #(8.0 * clk_period_ns);
+          release_core_reset();
+        end
+        begin
+          #(4.0 * RING_PERIOD);
+          release_ring_reset();
+        end
+      join
+      wait_ring(6);
+      wait_ready(4000);
+      ring_registers_cleared();
+      check_command(list, 0, what);
+    end
+  endtask
+
+  // Power-up started in each clk cycle after an INJECT write, so that the bank
+  // reset meets every cycle of the transfer. Nothing can discard the command, so
+  // the write that follows must take its error exactly once.
+  task automatic power_up_on_transfer();
+    bit [5:0] sets[8];
+    request   list[$];
+    real      at;
+    int       bank;
+    string    what;
+    sets_per_bank(sets);
+    for (int j = 0; j < SWEEP_CYCLES; j++) begin
+      bank = j % 8;
+      what = $sformatf("power-up %0d cycles after an INJECT write", j);
+      power_down(1);
+      wait_ring(10);
+      ring_write(R_CORR_COUNT, 0);
+      hold_requests(bank, sets, list);
+      command_on_cadence(inject_word(1, bank, j % 32), at);
+      wait_until(at + (real'(j) + 0.5) * clk_period_ns);
+      ctl_pwr_off_req = 0;
+      ready_allow_from = cycle + 64;
+      fork
+        status_order('{PS_OFF, PS_RESET, PS_WALK, PS_READY}, what);
+        begin
+          wait_ack_fall();
+          axi_quiet_check = 0;
+          total_walks++;
+          wait_ready(4000);
+        end
+      join
+      check_command(list, 1, what);
+    end
+  endtask
+
+  // Both resets in each cycle of the bank reset.
+  task automatic both_resets_in_bank_reset();
+    bit [5:0] sets[8];
+    request   list[$];
+    sets_per_bank(sets);
+    for (int k = 0; k < 20; k++) begin
+      timed_core_reset(8);
+      wait_ack_fall();
+      wait_cycles(k);
+      #0.2;
+      assert_core_reset();
+      assert_ring_reset();
+      hold_requests(k % 8, sets, list);
+      fork
+        begin
+          #(8.0 * clk_period_ns);
+          release_core_reset();
+        end
+        begin
+          #(4.0 * RING_PERIOD);
+          release_ring_reset();
+        end
+      join
+      wait_ring(6);
+      wait_ready(4000);
+      wait_all(list);
+      ring_registers_cleared();
+    end
+  endtask
+
+  // Power cycles with every port, the hint port and the ring busy throughout.
+  task automatic power_cycles_in_traffic();
+    traffic(1);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(urange(100, 250));
+      power_down(1);
+      wait_cycles(urange(20, 80));
+      power_up();
+    end
+    wait_cycles(200);
+    traffic(0);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // rst_n
   // ---------------------------------------------------------------------------
 
@@ -211,7 +640,7 @@ module rpc_tb_test_reset;
     bit [31:0] value;
     int        length;
     request    r;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     startup();
 
     // ring registers that rst_n must leave alone
@@ -293,6 +722,8 @@ module rpc_tb_test_reset;
       access(j % 4, 1, line_addr(fresh_line(1, fresh_set(1)), 0), rand128(), r);
     end
     reset_sweeps();
+    core_reset_on_transfer();
+    core_reset_in_bank_reset();
     traffic(1);
     wait_cycles(300);
     traffic(0);
@@ -310,7 +741,7 @@ module rpc_tb_test_reset;
     request    list[$];
     longint    first;
     longint    last;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     startup();
     make_pool(6);
     traffic(1);
@@ -382,6 +813,8 @@ module rpc_tb_test_reset;
         fail($sformatf("STATUS read across ring_rst_n returned %h", value));
       wait_ring(6);
     end
+    ring_reset_in_bank_reset();
+    ring_reset_on_transfer();
     traffic(1);
     wait_cycles(300);
     traffic(0);
@@ -424,11 +857,14 @@ module rpc_tb_test_reset;
   endtask
 
   task automatic run_both();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 150000;
 
-    // no reset yet: junk on every input, nothing judged
+    // no reset yet: junk on every input and commands in the ring, nothing judged
     make_pool(6);
     traffic(1);
+    void'(ring_post(1, R_BIST_CTRL, 32'h100 | 32'(urange(0, 7))));
+    void'(ring_post(1, R_INJECT, inject_word(urange(1, 7), urange(0, 7), urange(0, 31))));
+    void'(ring_post(1, R_ERR_STATUS, urand()));
     wait_cycles(urange(40, 200));
     both_resets(0, 1);
     wait_cycles(300);
@@ -455,6 +891,10 @@ module rpc_tb_test_reset;
       forget_bank_residency(3);
       wait_ready(20000);
     end
+    both_resets_on_transfer();
+    both_resets_in_bank_reset();
+    power_up_on_transfer();
+    power_cycles_in_traffic();
     traffic(1);
     wait_cycles(300);
     traffic(0);
