@@ -75,6 +75,16 @@ is the truth again. The ring output is judged from the second ``ring_clk``
 edge under ``ring_rst_n``. ``scan_out`` is not checked, because the interface
 leaves it unspecified in functional mode.
 
+The outputs that take a transfer are held to more, because no port may take
+a transfer while the logic behind it is in reset (Ancud-RPC Specification,
+section 9). Once a first ``rst_n`` has been released, ``req_ready``,
+``hint_ready``, ``m_axi_rready``, ``m_axi_bready`` and the AXI valid signals
+must be low at every sample at which ``rst_n`` is low, from the first one
+after the assertion. Once a first ring reset has acted, ``ring_out_valid``
+must be low at every sample at which ``ring_rst_n`` is low or was low at the
+last ``ring_clk`` edge, so a packet taken in reset never leaves. These checks
+sit in ``rpc_tb_test_reset`` and act in every run.
+
 3 Reference model
 =================
 
@@ -171,6 +181,13 @@ Section    Check
            cycles after a reset or power-up starts, and from 16 cycles after
            ``pwr_off_req``
 4          ``hint_ready`` low only after 16 hints since the reset
+3.2, 4, 5  ``req_ready``, ``hint_ready``, ``m_axi_rready``, ``m_axi_bready``
+           and the AXI valid signals low from the assertion of ``rst_n``
+           (section 2)
+7.1        ``ring_out_valid`` low from the assertion of ``ring_rst_n`` and
+           after an edge taken in reset (section 2)
+8          ``req_ready`` no sooner than 80 edges after ``pwr_off_ack`` falls,
+           16 for the bank reset and 64 for the walk
 2.4        AXI valid and payload held until the handshake
 2.4, 5     AW and AR addresses line-aligned, IDs carry the bank
 5          IDs name staging line 0 and a bank has one read open at most,
@@ -267,15 +284,25 @@ Run                         Drives and checks
                             on the L2, at 8 cycles and longer; ``rst_n`` in each
                             cycle of ``INJECT``, ``STATUS`` and ``BIST_CTRL``
                             transfers, in each cycle of a miss and in each
-                            state of a BIST run (section 7.5)
+                            state of a BIST run (section 7.5); ``rst_n`` in
+                            each ``clk`` cycle of the transfer that carries an
+                            ``INJECT`` and in each cycle of the bank reset
+                            (section 7.8)
 ``+test=reset_ring``        ``ring_rst_n`` in mid traffic at 4 ring cycles, a
                             write in the first ring cycle after it, full-rate
                             hits across it, and in each half ring cycle of
-                            ``INJECT`` and ``STATUS`` transfers
-``+test=reset_both``        a start with no reset and noise on every input, then
-                            both resets at their minimum lengths, in mid traffic
-                            three ways of overlap, and across a ``BIST_CTRL``
-                            transfer
+                            ``INJECT`` and ``STATUS`` transfers; in each cycle
+                            of the bank reset, and in each quarter ring cycle
+                            of the transfer that carries an ``INJECT``
+                            (section 7.8)
+``+test=reset_both``        a start with no reset and noise and register writes
+                            on every input, then both resets at their minimum
+                            lengths, in mid traffic three ways of overlap,
+                            across a ``BIST_CTRL`` transfer, in each ``clk``
+                            cycle of the transfer that carries an ``INJECT``
+                            and in each cycle of the bank reset; power-up
+                            started in each ``clk`` cycle of that transfer, and
+                            power cycles in mid traffic (section 7.8)
 ``+test=queues``            held-request queue stop, a slot starved by port
                             traffic, a full hint queue, 16 to 32 dirty marks at
                             once in every bank, misses with dirty victims in
@@ -476,6 +503,155 @@ tested twice in a row, so the second run must clear the done bit and failing
 macros of the first. Every run must end done, not busy and with no failing
 macro.
 
+7.7 Reset coverage
+------------------
+
+Each reset is tested in the cases that the requirements ask for, by the runs
+in the following table. The bank reset is the clocked reset that the
+sequencer holds for 16 edges at every power-up (Ancud-RPC Specification,
+section 6). The bench can neither shorten it nor assert it alone, so its cases
+are reached through power cycles and through ``rst_n``, after which every
+power-up starts again.
+
+==============  ==========================  ==============  ==========================================
+Reset           Case                        Run             Scenario
+==============  ==========================  ==============  ==========================================
+``rst_n``       alone in mid traffic        reset_core      six resets under random traffic on every
+                                                            port, the hint port and the ring, one with
+                                                            a write-back burst and reads open on the
+                                                            L2, at 8 cycles and longer
+``rst_n``       access in the first cycle   every run       requests held on every port through each
+                after it                                    reset, taken at the first edge with
+                                                            ``req_ready`` high and never within 64
+                                                            edges of the release; a write, three
+                                                            reads and a hint held through each step
+                                                            of section 7.8
+``rst_n``       minimum length, alone       reset_core      8 cycles at a random phase in mid
+                                                            traffic, in each step of a miss, of a BIST
+                                                            run and of a transfer
+``rst_n``       minimum length, together    reset_both      with ``ring_rst_n`` at 4 ring cycles, in
+                                                            three overlaps in mid traffic, in each
+                                                            cycle of a transfer and of the bank reset
+``rst_n``       random start                reset_both      both resets together after noise and
+                                                            writes of ``BIST_CTRL``, ``INJECT`` and
+                                                            ``ERR_STATUS`` with no reset
+``rst_n``       each cycle of a transfer    reset_core      68 steps of one ``clk`` cycle
+``ring_rst_n``  alone in mid traffic        reset_ring      four resets under random traffic, and
+                                                            full-rate hits on four banks across one
+``ring_rst_n``  access in the first cycle   reset_ring      a ring write in the first ring cycle
+                after it                                    after each reset in mid traffic, and an
+                                                            ``INJECT`` write at the first edge that
+                                                            the ring takes after each transfer step
+``ring_rst_n``  minimum length, alone       reset_ring      4 ring cycles in every reset of the run
+``ring_rst_n``  minimum length, together    reset_both      as for ``rst_n``
+``ring_rst_n``  random start                reset_both      as for ``rst_n``
+``ring_rst_n``  each cycle of a transfer    reset_ring      32 steps of a quarter ring cycle
+bank reset      alone in mid traffic        reset_both,     four power cycles with random traffic on
+                                            power           every port, the hint port and the ring
+                                                            throughout; a power-down with misses open
+bank reset      access in the first cycle   reset_both      a write, three reads and a hint held
+                after it                                    through each power-up of the transfer
+                                                            steps, taken at the first ready edge,
+                                                            since the walk follows the bank reset
+bank reset      minimum length, alone       every run       ``req_ready`` no sooner than 80 edges
+                                                            after ``pwr_off_ack`` falls (section 4)
+bank reset      minimum length, together    reset_core,     ``rst_n``, ``ring_rst_n`` and both,
+                                            reset_ring,     asserted in each of the 20 cycles that
+                                            reset_both      follow the fall of ``pwr_off_ack``
+bank reset      random start                reset_both      the first power-up walks the banks from
+                                                            the state that the noise left
+bank reset      each cycle of a transfer    reset_both      power-up started in each of 68 ``clk``
+                                                            cycles
+==============  ==========================  ==============  ==========================================
+
+On RTL every flop starts from the simulator's initial value, so the random
+start of the table rests on the noise that the run drives before its first
+reset. Sign-off's gate-level check runs every run on the synthesized and the
+final netlist from three random starts and from all ones.
+
+7.8 Resets across a ring transfer
+---------------------------------
+
+The ring starts a transfer a fixed number of ``ring_clk`` edges after the
+last one returned, and the core answers within three ``clk`` cycles
+(Ancud-RPC Top, section 12.2), so the transfers keep one cadence. Each step
+of the sweeps finds its place in that cadence. It writes ``INJECT`` with arm
+set and kind 0, which the next snapshot clears, and reads ``INJECT`` at every
+``ring_clk`` edge. The first edge at which the arm reads clear is a fixed
+point of the cadence. Two edges later the step writes an ``INJECT`` of kind 1
+for one bank, and the reset is asserted j ``clk`` cycles (k quarter ring
+cycles for ``ring_rst_n``) plus half a step after that write's edge. On RTL
+the transfer that carries the command starts 20 ns after the write in every
+step, the core answers it 2.1 to 2.8 ns later, and the next transfer starts
+40 ns after it. This was measured once with a probe inside the design, in a
+build outside the bench. The 68 ``clk`` steps therefore span that transfer
+from 19.5 ns before its start to 43.7 ns after it, and the 32 quarter steps
+from 18.75 ns before to 58.75 ns after. The earlier sweeps of reset_core are
+timed from the write's edge alone, whose place in the cadence varies, so they
+do not reach every cycle of one transfer.
+
+The checks after each step are given in the following table.
+
+==================  ==============================================================
+Sweep               Checks after the step
+==================  ==============================================================
+``rst_n``           the held requests answered; ``STATUS`` read without pause,
+                    in the order ready, off, bank reset, walk, ready; the
+                    write read back with ``CORR_COUNT`` at most 1; the arm
+                    clear; a new arm of kind 0 cleared; ``STATUS`` ready
+``ring_rst_n``      a write hit in the bank under injection runs during the
+                    reset. The first ``INJECT`` write that the ring takes after
+                    it, for another bank, must still read armed 8 ring cycles
+                    later, before any write to that bank. Both beats read
+                    back with ``CORR_COUNT`` 1 or 2; the arm clear; a new arm
+                    of kind 0 cleared; ``STATUS`` ready
+both resets         the ring registers cleared, then as for ``rst_n``
+power-up            ``STATUS`` in the order off, bank reset, walk, ready; the
+                    held requests answered; ``CORR_COUNT`` exactly 1, since
+                    nothing can discard the command; the rest as for ``rst_n``
+==================  ==============================================================
+
+In the steps of the bank reset, a second reset or the ring reset is asserted
+in the middle of each of the 20 cycles after the edge at which
+``pwr_off_ack`` falls. The held requests must then be answered, and the
+power-up that follows must again keep ``req_ready`` low for 80 edges.
+
+One case fails, so run reset_ring fails and stands in ``signoff/pending``.
+In 24 of its 32 transfer steps, from 8 quarter cycles after the write on,
+the ``INJECT`` write that the ring takes first after the reset reads with
+its arm clear 8 ring cycles later, before any write to its bank, and its
+error is never written (rule ``arm_lost_after_ring_reset``). In those steps
+the core had taken the first command, and the write hit during the reset
+carried out that injection. The core's record of a finished injection has no
+reset (Ancud-RPC Top, section 12.3), so the first snapshot after the ring
+reset reports it done, and the ring clears the arm that it holds by then,
+which is the new one. Ancud-RPC Interface, section 7.2, clears arm only once
+the error is written. The RTL is frozen and was not changed. Clearing arm
+only with the snapshot of a transfer whose command carried it would close
+the case.
+
+Each new check was seen to fail once on a copy of the RTL, kept outside the
+repository, that breaks its rule: ``req_ready``, ``hint_ready`` and
+``m_axi_rready`` let through while ``rst_n`` is asserted, ``ring_out_valid``
+let through while ``ring_rst_n`` is asserted, a bank reset of 4 edges, and a
+core that reports every arm done without arming its bank, which the
+power-up steps catch with ``CORR_COUNT`` at 0.
+
+The three reset runs grew as given in the following table, in the bench as
+sign-off builds it on RTL. Both columns of times were taken one after the
+other on the shared machine, so they are comparable with each other only.
+The new steps add about 5 s to the 40 s that sign-off allows for all runs
+together. Sign-off's gate-level and mutant checks repeat the runs, and were
+not run with the new steps.
+
+==============  ==============  ==============  ===========  ===========
+Run             Cycles before   Cycles after    s before     s after
+==============  ==============  ==============  ===========  ===========
+reset_core      84,835          129,124         2.5          3.7
+reset_ring      10,098          45,832          0.3          1.3
+reset_both      5,167           120,629         0.1          3.1
+==============  ==============  ==============  ===========  ===========
+
 8 Review findings
 =================
 
@@ -577,7 +753,8 @@ refresh of status copies    a register is polled up to 12 times before a
 hint lookup latency         victim checks wait 64 idle cycles after the last
                             hint is taken
 outputs during a reset      judged from the eighth edge of ``rst_n`` and the
-                            second of ``ring_rst_n``
+                            second of ``ring_rst_n``, except the outputs that
+                            take a transfer (section 2)
 reset release               ``hint_ready`` may be low only with a full queue
                             from 8 cycles after ``rst_n`` rises; the ring may
                             drop a packet for 4 ring cycles after
