@@ -657,8 +657,12 @@ The three reset runs grew as given in the following table, in the bench as
 sign-off builds it on RTL. Both columns of times were taken one after the
 other on the shared machine, so they are comparable with each other only.
 The new steps add about 5 s to the 40 s that sign-off allows for all runs
-together. Sign-off's gate-level and mutant checks repeat the runs, and were
-not run with the new steps.
+together, and the twelve runs took 18.2 s in all. With them, sign-off's
+coverage and mutant checks of the top on RTL give the figures they gave
+before: 99.9% of lines, 98.8% of branches, 28 of 30 mutants and 16 of 20 in
+control logic. The bank's coverage check, which counts this bench too, also
+passes. The gate-level check, which repeats every run on two netlists from
+four starts, was not run with the new steps.
 
 ==============  ==============  ==============  ===========  ===========
 Run             Cycles before   Cycles after    s before     s after
