@@ -655,7 +655,7 @@ or a walk cut short by 8 edges or fewer.
 
 The three reset runs grew as given in the following table, in the bench as
 sign-off builds it on RTL. Both columns of times were taken one after the
-other on the shared machine, so they are comparable with each other only.
+other on one busy machine, so they are comparable with each other only.
 The new steps add about 5 s to the 40 s that sign-off allows for all runs
 together, and the twelve runs took 18.2 s in all. With them, sign-off's
 coverage and mutant checks of the top on RTL give the figures they gave
