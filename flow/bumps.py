@@ -14,9 +14,9 @@ die = block.getDieArea()
 layer = os.environ["PDN_TOP_LAYER"]
 pitch = 50.0
 
-# A bump's pad is 16 um across and meets its strap over that length. M9 is
-# thin enough that one point a bump overstates the drop about twice, so each
-# bump gives five points along the strap under its pad.
+# A bump's pad is 16 um across and meets every strap of its rail that runs
+# under it. M9 is thin enough that one point a bump overstates the drop about
+# twice, so each strap under the pad is fed at five points along the pad.
 pad = 16.0
 pad_points = 5
 
@@ -25,8 +25,8 @@ pad_points = 5
 offsets = [(37.5, 12.5), (12.5, 37.5), (12.5, 12.5)]
 rails = os.environ["RAILS"].split()
 
-print(f"# Written by flow/bumps.py from {os.environ['IN']}: each bump sits on the rail's")
-print(f"# nearest {layer} strap and feeds it at {pad_points} points over its {pad:.0f} um pad")
+print(f"# Written by flow/bumps.py from {os.environ['IN']}: each bump feeds every {layer}")
+print(f"# strap of its rail under its {pad:.0f} um pad at {pad_points} points")
 for rail, (x_offset, y_offset) in zip(rails, offsets):
     net = block.findNet(rail)
     straps = [box for wire in net.getSWires() for box in wire.getWires()
@@ -37,23 +37,28 @@ for rail, (x_offset, y_offset) in zip(rails, offsets):
         x = x_offset
         while x < die.xMax() / dbu:
             px, py = int(x * dbu), int(y * dbu)
+            half = int(pad / 2 * dbu)
 
             def distance(box):
                 dx = max(box.xMin() - px, 0, px - box.xMax())
                 dy = max(box.yMin() - py, 0, py - box.yMax())
                 return dx * dx + dy * dy
 
-            box = min(straps, key=distance)
-            horizontal = box.xMax() - box.xMin() > box.yMax() - box.yMin()
-            for n in range(pad_points):
-                along = int((n / (pad_points - 1) - 0.5) * pad * dbu)
-                if horizontal:
-                    fx = min(max(px + along, box.xMin()), box.xMax())
-                    fy = (box.yMin() + box.yMax()) // 2
-                else:
-                    fx = (box.xMin() + box.xMax()) // 2
-                    fy = min(max(py + along, box.yMin()), box.yMax())
-                points.append(f'["{layer}", {fx / dbu:.3f}, {fy / dbu:.3f}]')
+            # The straps under the pad, or the nearest one where none is
+            under = [box for box in straps
+                     if box.xMin() < px + half and px - half < box.xMax()
+                     and box.yMin() < py + half and py - half < box.yMax()]
+            for box in under or [min(straps, key=distance)]:
+                horizontal = box.xMax() - box.xMin() > box.yMax() - box.yMin()
+                for n in range(pad_points):
+                    along = int((n / (pad_points - 1) - 0.5) * pad * dbu)
+                    if horizontal:
+                        fx = min(max(px + along, box.xMin()), box.xMax())
+                        fy = (box.yMin() + box.yMax()) // 2
+                    else:
+                        fx = (box.xMin() + box.xMax()) // 2
+                        fy = min(max(py + along, box.yMin()), box.yMax())
+                    points.append(f'["{layer}", {fx / dbu:.3f}, {fy / dbu:.3f}]')
             x += pitch
         y += pitch
     print(f"sources.{rail} = [")

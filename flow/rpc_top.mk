@@ -95,9 +95,13 @@ PDN_GROUND          := VSS
 PDN_RAILS           := VDD_BANK VSS VDD
 PDN_TOP_LAYER       := M9
 PDN_TAP_DISTANCE    := 25
-PDN_M5_PITCH        := 10.8
+PDN_M5_PITCH        := 5.4
 PDN_M6_PITCH        := 10.8
-PDN_UPPER_PITCH     := 25
+PDN_M7_PITCH        := 12.5
+PDN_M7_OFFSETS      := 1.0 7.25
+PDN_UPPER_WIDTH     := 1.92
+PDN_UPPER_SPACING   := 1.2
+PDN_UPPER_PITCH     := 10
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -28,7 +28,6 @@ set_voltage_domain -name CORE -power $power -ground $ground -secondary_power $ba
 # Standard cell grid
 # M5 and M6 feed the strips and the spine, and stop at the banks, whose
 # abstracts block M1 to M6. M7 to M9 carry all three nets across the die.
-set upper $::env(PDN_UPPER_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -36,12 +35,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN
     -nets [list $power $ground]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5 \
     -nets [list $power $ground]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch [expr {$upper / 2.0}] -offset 1.0 \
+
+# M7 has two sets of the three nets at the same pitch, offset by half of it.
+# The first set is where the bank's own sign-off is fed from, so it must stay.
+foreach offset $::env(PDN_M7_OFFSETS) {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch $::env(PDN_M7_PITCH) -offset $offset \
+        -nets [list $power $ground $bank_power]
+}
+
+# M8 and M9 carry no signals, so their straps are as wide as the deck allows
+# (2 um, M8.W.5 and M9.W.5) less a margin, with its wide-metal spacing.
+set width $::env(PDN_UPPER_WIDTH)
+set spacing $::env(PDN_UPPER_SPACING)
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $::env(PDN_UPPER_PITCH) -offset 2.0 \
     -nets [list $power $ground $bank_power]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch $upper -offset 2.0 \
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $::env(PDN_UPPER_PITCH) -offset 2.0 \
     -nets [list $power $ground $bank_power]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch $upper -offset 2.0 \
-    -nets [list $power $ground $bank_power]
+
+# Connections
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -51,9 +62,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank grid
-# Each bank's M6 supply pins are reached from the M7 straps above it.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(MACRO_BANK) \
-    -halo [list $halo $halo $halo $halo]
+# Each bank's M6 supply pins are reached from the M7 straps above it. The
+# grid keeps to the bank's outline: with a halo, pdngen stopped the core's
+# M5 straps short of the row next to the bank, whose rail then had no via
+# over the whole bank width.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(MACRO_BANK) -halo {0 0 0 0}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
