@@ -13,7 +13,7 @@ The top's supply grid was sized again after the static drop of run top-7c
 (sign-off run ``top.7c``) had been traced layer by layer. The flow was run
 from the floorplan to placement with the new grid (build folder
 ``build/rpc_top``, on the synthesized netlist of run top-7c and the views
-of run bank-10).
+of run bank-10), and on to its own global route (section 6).
 
 The sign-off ``ir`` check cannot judge a placed database. Its ``power``
 step extracts the routed wires, and on the placed top of run top-7c
@@ -74,10 +74,10 @@ bank 3.
 3 Where the banks' current enters
 =================================
 
-Each bank is one instance with one power figure (``VDD_BANK.tcl``:
-``set ::so::watts [list "u_bank0" "0.0448" ...]`` and
-``psm::set_inst_power``), and the tool gives it one terminal at the middle
-of its pin set (``VDD_BANK.voltage.csv``)::
+Each bank is one instance with one power figure, which ``VDD_BANK.tcl``
+sets with ``psm::set_inst_power`` from
+``set ::so::watts [list "u_bank0" "0.0448" ...]``. The tool gives the bank
+one terminal at the middle of its pin set (``VDD_BANK.voltage.csv``)::
 
     u_bank5,VDD_BANK,M1,262.6290,282.0480,0.677762
 
@@ -89,11 +89,11 @@ for example::
     M6,258.6260,218.5980,M6,262.6290,218.5980,1.549e-03
     M6,258.6260,315.7980,M6,262.6290,315.7980,1.292e-03
 
-The current is therefore spread over 48 points of one line, not over the
-bank. The layout draws it over the whole bank (its own M5 straps, every
-5.4 um, meet every pin), so the M7 straps beside the middle carry most of
-it. In run top-7c the M7 straps 4.0 um and 8.5 um from the middle of bank 5
-took 15.9 mA and 9.3 mA of its 64 mA, and those at its edges 2 to 3 mA.
+The current is therefore taken at 48 points on one line, while the layout
+draws it over the whole bank, whose own M5 straps meet every pin every
+5.4 um. The M7 straps beside that line carry most of it. In run top-7c the
+M7 straps 4.0 um and 8.5 um from the middle of bank 5 took 15.9 mA and
+9.3 mA of its 64 mA, and those at its edges 2 to 3 mA.
 
 4 Grid
 ======
@@ -144,10 +144,11 @@ between via stacks, so the M5 straps are now every 5.4 um, as in the bank.
 M6 stays at 10.8 um because the spine's horizontal buses run on M2, M4 and
 M6. No straps were added on M3 or M4.
 
-The kit's traps for a grid above M6 are kept: the M6 to M7 vias use a cut
-pitch of 0.078 um and the M8 to M9 vias 0.114 um. The flow has no drop
-analysis of its own, and the sessions of section 1 set every layer's
-resistance, M8 and M9 included, to sign-off's values.
+As before, the M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9
+vias 0.114 um, because the kit's default via arrays break the deck's cut
+spacing there. The flow has no drop analysis of its own, and the sessions
+of section 1 set every layer's resistance, M8 and M9 included, to
+sign-off's values.
 
 5 Results
 =========
@@ -232,6 +233,29 @@ M7     1,600,547     1,334,859     -16.6%
 Both converged without overflow after eight extra iterations. The usage of
 the new grid's run was M2 37.65%, M4 30.19%, M5 9.99%, M6 19.40% and M7
 0.29% (37.86%, 30.69%, 9.15%, 18.20% and 0.23% on the old grid).
+
+The flow was then taken through the tree, repair and its own global route
+(``make -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=3 LEVEL_VIEWS= groute``),
+which also assigns a tenth of the nets to layers by resistance. It
+converged without overflow after ten extra iterations, against nine in run
+top-7c. Its usage is compared in the following table.
+
+=====  ===========  ===========
+Layer  Run top-7c   Run top-8
+=====  ===========  ===========
+M2     39.17%       38.45%
+M3     13.94%       13.51%
+M4     29.02%       28.77%
+M5     7.90%        8.71%
+M6     22.42%       23.44%
+M7     2.04%        2.92%
+=====  ===========  ===========
+
+The stage ended with setup -123.7 ps (TNS -1,221.5 ps) and hold +12.4 ps
+on the flow's own estimate, against -74.4 ps (TNS -786.2 ps) and +10.8 ps
+in run top-7c, with 32,840 cells. The worst endpoint is ``m_axi_arvalid``
+in both. The placement is a new run (setup -1.5 ps at placement, against
+-0.9 ps), and the cause of the difference was not looked into.
 
 7 Banks' current and the tool
 =============================
