@@ -1,19 +1,19 @@
 .. ===========================================================================
-.. top_grid_8.rst : the top's supply grid sized from its drop (run top-8)
+.. top_grid_8.rst : the top's supply grid sized from its drop (run top-8g)
 .. ===========================================================================
 
-=====================================
-Run top-8: Supply Grid of the Top
-=====================================
+======================================
+Run top-8g: Supply Grid of the Top
+======================================
 
 1 What ran
 ==========
 
 The top's supply grid was sized again after the static drop of run top-7c
-(sign-off run ``top.7c``) had been traced layer by layer. The flow was run
-from the floorplan to placement with the new grid (build folder
-``build/rpc_top``, on the synthesized netlist of run top-7c and the views
-of run bank-10), and on to its own global route (section 6).
+(sign-off run ``top.7c``) had been traced layer by layer. In run top-8g the
+flow was run from the floorplan to placement with the new grid (build
+folder ``build/rpc_top``, on the synthesized netlist of run top-7c and the
+views of run bank-10), and on to its own global route (section 6).
 
 The sign-off ``ir`` check cannot judge a placed database. Its ``power``
 step extracts the routed wires, and on the placed top of run top-7c
@@ -102,7 +102,7 @@ The layers of the bank, of run top-7c and of this run are compared in the
 following table (width and pitch of each rail's straps in um).
 
 =====  ======================  ======================  ==========================
-Layer  Bank                    Top, run top-7c         Top, run top-8
+Layer  Bank                    Top, run top-7c         Top, run top-8g
 =====  ======================  ======================  ==========================
 M1     0.018, rows             0.018, rows             0.018, rows
 M2     0.018, rows             0.018, rows             0.018, rows
@@ -160,9 +160,8 @@ Database and analysis                           VDD      VSS      VDD_BANK
 ==============================================  =======  =======  ========
 Run top-7c, routed, sign-off ``top.7c``         2.94%    3.94%    3.18%
 Run top-7c, placed, own analysis                2.51%    3.37%    3.18%
-Run top-8, placed, own analysis                 0.28%    1.16%    1.38%
-Top-7c cells on the new grid, sign-off          0.47%    1.16%    1.38%
-``pdn_1h``
+Run top-8g, placed, own analysis                0.28%    1.16%    1.38%
+Top-7c cells on the new grid, ``pdn_1h``        0.47%    1.16%    1.38%
 ==============================================  =======  =======  ========
 
 The sign-off run ``pdn_1h`` reports::
@@ -220,7 +219,7 @@ M2 to M7, a fifth of each layer held back, no tree) reported the following
 resources (``GRT-0053``, derated).
 
 =====  ============  ============  ========
-Layer  Run top-7c    Run top-8     Change
+Layer  Run top-7c    Run top-8g    Change
 =====  ============  ============  ========
 M2     2,624,872     2,624,951     0.0%
 M3     3,201,877     3,153,719     -1.5%
@@ -241,7 +240,7 @@ converged without overflow after ten extra iterations, against nine in run
 top-7c. Its usage is compared in the following table.
 
 =====  ===========  ===========
-Layer  Run top-7c   Run top-8
+Layer  Run top-7c   Run top-8g
 =====  ===========  ===========
 M2     39.17%       38.45%
 M3     13.94%       13.51%
@@ -275,7 +274,7 @@ Grid                          One terminal    Spread
 ============================  ==============  ==============
 Run top-7c                    3.18%           1.29%
 Without the second M7 set     1.67%           0.44%
-Run top-8                     1.38%           0.35%
+Run top-8g                    1.38%           0.35%
 ============================  ==============  ==============
 
 The second set of M7 straps serves mainly the tool's line of terminals,
