@@ -243,30 +243,37 @@ M6 feed the strips and the spine and stop at the banks, whose abstracts block
 M1 to M6. M7 to M9 carry all three nets across the die, and the M7 straps over
 each bank join its M6 supply pins. The grid is listed in the following table.
 
-=====  ==========  ========  ==============================================
-Layer  Width (um)  Pitch     Nets
-=====  ==========  ========  ==============================================
-M1     0.018       rows      VDD, VSS rails
-M2     0.018       rows      VDD, VSS rails
-M5     0.12        10.8 um   VDD, VSS
-M6     0.288       10.8 um   VDD, VSS
-M7     0.544       12.5 um   VDD, VSS, VDD_BANK
-M8     1.6         25 um     VDD, VSS, VDD_BANK
-M9     1.6         25 um     VDD, VSS, VDD_BANK, top pins
-=====  ==========  ========  ==============================================
+=====  ==========  ===============  ==============================================
+Layer  Width (um)  Pitch            Nets
+=====  ==========  ===============  ==============================================
+M1     0.018       rows             VDD, VSS rails
+M2     0.018       rows             VDD, VSS rails
+M5     0.12        5.4 um           VDD, VSS
+M6     0.288       10.8 um          VDD, VSS
+M7     0.544       12.5 um, twice   VDD, VSS, VDD_BANK, in two sets 6.25 um apart
+M8     1.92        10 um            VDD, VSS, VDD_BANK
+M9     1.92        10 um            VDD, VSS, VDD_BANK, top pins
+=====  ==========  ===============  ==============================================
+
+M8 and M9 carry no signal, so their straps are as wide as the deck allows
+(2 um) less a margin. M5 is twice as dense as M6 because the spine's
+horizontal buses use M6. The first M7 set is the one from which the bank's
+own sign-off is fed, and the second set halves the distance from a bank's
+M6 pins to an M7 strap. The bank grid has no halo: with a halo of 1.08 um
+the M5 straps stopped short of the row next to each bank, whose rail then
+had no via to M5 over the whole bank width. That defect set the drop of
+VDD and VSS in run top-7c (Runs top-8g: Top Supply Grid).
 
 The kit's default via arrays between M6 and M7 and between M8 and M9 break
 the deck's cut spacing, so those connections use cut pitches of 0.078 and
 0.114 um (46 and 74 nm between cuts, against the deck's 45 nm for V6).
 
 Each rail has its own bumps at 50 um pitch over the outline, 98 a rail. The
-rails' bump grids are offset from each other by half a pitch, and each bump
-sits on the nearest M9 strap of its rail. A bump's 16 um pad meets that
-strap over 16 um, so sign-off feeds the strap at five points 4 um apart
-under each pad rather than at one point, because the thin M9 strap would
-otherwise carry the whole current of a bump into a single node.
-``make -f mk/flow.mk LEVEL=rpc_top bumps`` (``flow/bumps.py``) lists the
-points for the configuration.
+rails' bump grids are offset from each other by half a pitch. A bump's 16 um
+pad covers every strap of its rail that runs under it, so sign-off feeds
+each of those straps at points 4 um apart under the pad rather than one
+strap at one point. ``make -f mk/flow.mk LEVEL=rpc_top bumps``
+(``flow/bumps.py``) lists the points for the configuration.
 
 2.5 Routing
 -----------
