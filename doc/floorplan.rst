@@ -262,7 +262,7 @@ own sign-off is fed, and the second set halves the distance from a bank's
 M6 pins to an M7 strap. The bank grid has no halo: with a halo of 1.08 um
 the M5 straps stopped short of the row next to each bank, whose rail then
 had no via to M5 over the whole bank width. That defect set the drop of
-VDD and VSS in run top-7c (Runs top-8g: Top Supply Grid).
+VDD and VSS in run top-7c (Run top-8g: Supply Grid of the Top).
 
 The kit's default via arrays between M6 and M7 and between M8 and M9 break
 the deck's cut spacing, so those connections use cut pitches of 0.078 and
