@@ -236,18 +236,17 @@ ROUTE_CRITICAL_NETS := 10
 # Repair on the routed top
 # ----------------------------------------------------------------------------
 
-# As in the bank, the last setup repair would work on the extracted wires
-# by threshold swaps alone, which keep every wire. The top's clock cells
-# are not slowed for useful skew: its misses at global route are at ports.
-# The stage is not used yet (ECO_ROUTED 0). On run top-7 its swaps took the
-# flow's TNS from -11,469.8 ps to -4,653.8 ps, but its own guard then found
-# hold delay cells whose footprint had changed after the slew step, and it
-# stopped without a database.
+# Rounds of repair on the routed top's extraction (flow/rpc_top_eco.tcl):
+# slew with a margin, setup and hold in functional mode, optionally hold on
+# the shift SDC, each change routed again by the detailed router. Tried on
+# run top-7c (run top-8a): the detailed route of the changes took as long
+# as a first route, and with the shift step the functional setup fell to
+# -283 ps (Runs top-8: Closure of the Top, section 4). The stage is not used
+# until a round is shown to gain.
 ECO_ROUTED          := 0
-ECO_SETUP_ARGS      := -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-                       -skip_buffering -skip_buffer_removal
+ECO_ROUNDS          := 1
+ECO_SHIFT_HOLD      := 0
+ECO_SLEW_MARGIN     := 10
 ECO_SETUP_MARGIN    := 8
-ECO_SKEW_FLAVOURS   :=
-ECO_SKEW_ROUNDS     := 0
-ECO_SKEW_LEVELS     := 0
-ECO_SKEW_HOLD_PS    := 6
+ECO_HOLD_MARGIN     := 10
+ECO_SETUP_ARGS      := -skip_gate_cloning

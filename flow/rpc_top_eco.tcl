@@ -1,6 +1,19 @@
 # ============================================================================
-# rpc_top_eco.tcl : timing repair on the routed top's extraction
+# rpc_top_eco.tcl : repair rounds on the routed top's extraction
 # ============================================================================
+
+# Each round works in sessions of its own: the functional repair (slew,
+# setup, hold) on the extraction, the shift-mode hold repair on the shift
+# SDC where ECO_SHIFT_HOLD is 1, and the detailed route of what they
+# changed. The shift step sees no functional constraint: on run top-7c,
+# whose ring tree was 240 ps early, its 595 delay cells broke the
+# functional bound of one clock period on the ring-to-core paths. Both modes are timed
+# as sign-off times them, with the test pins held by case analysis: with
+# them free, the repair spends itself on paths that neither mode has. The global router is
+# started incrementally from the routed database's guides, and takes the
+# wires off every net whose pins a repair changed or moved, so that the
+# detailed router routes only those nets again.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "rounds"}]
 
 read_db $::env(IN)
 source flow/open.tcl
@@ -10,234 +23,190 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
 set_dont_use $::env(KIT_DONT_USE)
 set block [ord::get_db_block]
 
-# Extracted parasitics
-# The last repair works on the extracted wires, read for each corner,
-# since only extraction sees the detailed route.
-set spef $::env(BUILD)/5_2_eco.spef
-exec env IN=$::env(IN) OUT=$spef openroad -no_init -no_splash -exit flow/rpc_top_extract.tcl \
-    >& $::env(BUILD)/logs/5_2_eco_extract.log
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source flow/test_pins.tcl
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# Cells before repair
-# A cell is kept by its footprint: the kit's flavours of one cell share
-# their layout apart from the implant, so a threshold swap needs no routing.
-proc footprint {inst} {
-    regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} cell
-    return [list $cell [$inst getOrient] {*}[$inst getLocation]]
-}
-set before [dict create]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [footprint $inst]
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc report_state {title} {
+    puts "$title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    sta::with_output_to_variable slews {report_check_types -max_slew -violators}
+    puts "pins over the slew limit  [regexp -all {VIOLATED} $slews]"
 }
 
-# Threshold swaps
-# Scan flops may take them too. Any other move of repair_timing needs new
-# wires, and buffering stopped OpenROAD with a segmentation fault on
-# extracted parasitics. A swap without the global router watching stops
-# OpenROAD too, so it is started, but never asked to route again, which
-# would take the detailed wires off every net that a swap touched.
-global_route -start_incremental
-unset_dont_use [get_lib_cells */SDF*]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
-
-# The repair drops the parasitics of every net on a cell that it touched.
-# Threshold swaps keep the wires, so the extraction still holds for them.
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
-report_worst_slack -max -digits 1
-report_tns -digits 1
-
-# Useful skew
-# Registers and clock gates that still miss setup get a later clock where a
-# clock buffer or gate on their branch takes a slower flavour, which keeps
-# its wires. A swap stays when the total negative slack improves, the worst
-# setup slack does not fall, and hold keeps ECO_SKEW_HOLD_PS or what it
-# had. The swaps go through the database, which keeps the extracted
-# parasitics.
-proc clock_driver {inst} {
-    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        set pin CLK
+# Masters before a repair
+proc masters {} {
+    global block
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return NULL
-    }
-    return [$driver getInst]
+    return $masters
 }
 
-proc slacks {} {
-    return [list [sta::total_negative_slack -max] [sta::worst_slack -max] [sta::worst_slack -min]]
-}
-
-set skewed 0
-if {$::env(ECO_SKEW_FLAVOURS) ne ""} {
-    for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
-        # Port budgets count from the registers' mean clock arrival, which
-        # the last round's swaps have moved: the SDC is read again, as
-        # sign-off reads it, and a cell refused before is tried again.
-        read_sdc $::env(FLOW_SDC)
-        source flow/test_pins.tcl
-        set tried [dict create]
-
-        set drivers {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max 0] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-            if {$inst eq "NULL" || ![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set driver [clock_driver $inst]
-            for {set level 0} {$level < $::env(ECO_SKEW_LEVELS) && $driver ne "NULL"} {incr level} {
-                set master [[$driver getMaster] getName]
-                if {![regexp {^(BUF|ICG)} $master]} {
-                    break
-                }
-                if {[lsearch $drivers $driver] < 0} {
-                    lappend drivers $driver
-                }
-                set driver [clock_driver $driver]
-            }
-        }
-        set kept 0
-        foreach driver $drivers {
-            set name [$driver getName]
-            if {[dict exists $tried $name]} {
-                continue
-            }
-            dict set tried $name 1
-            set master [[$driver getMaster] getName]
-            if {![regsub {_SL$} $master {} base]} {
-                continue
-            }
-            lassign [slacks] tns wns hold
-            set best [$driver getMaster]
-            set best_tns $tns
-            foreach flavour $::env(ECO_SKEW_FLAVOURS) {
-                set slower [[ord::get_db] findMaster ${base}_$flavour]
-                $driver swapMaster $slower
-                lassign [slacks] new_tns new_wns new_hold
-                if {$new_tns > $best_tns + 0.1 && $new_wns >= $wns - 0.01
-                    && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
-                    set best $slower
-                    set best_tns $new_tns
-                }
-            }
-            $driver swapMaster $best
-            if {[$best getName] ne $master} {
-                incr kept
-            }
-        }
-        incr skewed $kept
-        if {$kept == 0} {
-            break
+# Legalization around the repair's cells: every cell that the repair left
+# as it was is locked, so that only new and resized cells move.
+proc legalize {before} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "cells locked during legalization  [llength $locked]"
 }
-puts "clock cells slowed for skew  $skewed"
 
-# The bank's step that gives registers still missing setup the fastest
-# flavour is left out: get_property on the top's failing path ends stopped
-# OpenROAD with a segmentation fault (sta::Path::vertex).
+proc read_extraction {spef} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
 
-# Slew
-# A net that breaks the slew limit on the extracted wires gets the fastest
-# flavour of its driver, for its stronger drive, on the same terms.
-proc slew_violators {} {
-    sta::with_output_to_variable report {report_check_types -max_slew -violators}
-    set pins {}
-    foreach line [split $report "\n"] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins [string map {[ \\[ ] \\]} $pin]
+# ----------------------------------------------------------------------------
+# Functional repair
+# ----------------------------------------------------------------------------
+
+if {$step eq "func"} {
+    read_extraction $::env(ECO_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    report_state "functional mode before the round"
+
+    set before [masters]
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
+    unset_dont_use $::env(REPAIR_HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+    legalize $before
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+    global_connect
+    check_placement -verbose
+
+    # Nets that the router rerouted have estimated parasitics now
+    estimate_parasitics -global_routing
+    report_state "functional mode after the repair, on global route for changed nets"
+    write_db $::env(OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+
+# scan_clk clocks the core's and the ring's registers together, so paths
+# between the two trees are live in every capture cycle.
+if {$step eq "shift"} {
+    read_extraction $::env(ECO_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(REPAIR_SHIFT_SDC)
+
+    # With scan_en held high, the kit's clock gates pass no rising edge to
+    # OpenSTA, so no gated register would have a clock; sign-off mends
+    # that arc. The enable is freed here, which times the capture paths
+    # and the shift paths together.
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    report_state "shift mode before the repair"
+
+    set before [masters]
+    global_route -start_incremental
+    unset_dont_use $::env(REPAIR_HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+        -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+    legalize $before
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco_shift.rpt
+    global_connect
+    check_placement -verbose
+    write_db $::env(OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+if {$step eq "route"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    detailed_route \
+        -output_drc $::env(BUILD)/reports/eco_route_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -verbose 1
+    write_db $::env(OUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing report of a routed round
+# ----------------------------------------------------------------------------
+
+if {$step eq "report"} {
+    read_extraction $::env(ECO_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_MODE_SDC)
+    if {$::env(ECO_MODE_SDC) eq $::env(REPAIR_SHIFT_SDC)} {
+        unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    }
+    report_state "$::env(ECO_MODE_SDC) on the extraction"
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+# Each step runs in a session of its own on the last step's database.
+proc session {step in out args} {
+    exec env ECO_STEP=$step IN=$in OUT=$out {*}$args \
+        openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/rpc_top_eco.tcl \
+        >& $::env(BUILD)/logs/5_2_eco_${step}_[file tail [file rootname $out]].log
+}
+
+proc extract {in spef} {
+    exec env IN=$in OUT=$spef openroad -no_init -no_splash -exit flow/rpc_top_extract.tcl \
+        >& $::env(BUILD)/logs/5_2_eco_extract.log
+}
+
+proc summary {log} {
+    set text [exec cat $log]
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(functional|shift|constraints|worst slack|tns|pins over)} $line]} {
+            lappend lines $line
         }
     }
-    return $pins
+    puts [join $lines "\n"]
 }
 
-set stronger 0
-foreach pin [slew_violators] {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        continue
+set current $::env(IN)
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set spef $::env(BUILD)/5_2_eco_$round.spef
+    extract $current $spef
+    set base $::env(BUILD)/5_2_eco_$round
+    session func $current ${base}_func.odb ECO_SPEF=$spef
+    summary $::env(BUILD)/logs/5_2_eco_func_5_2_eco_${round}_func.log
+    set repaired ${base}_func.odb
+    if {$::env(ECO_SHIFT_HOLD)} {
+        session shift $repaired ${base}_shift.odb ECO_SPEF=$spef
+        summary $::env(BUILD)/logs/5_2_eco_shift_5_2_eco_${round}_shift.log
+        set repaired ${base}_shift.odb
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {$inst eq "NULL" || ![regsub {_(L|R)$} [[$inst getMaster] getName] {_SL} fastest]} {
-        continue
-    }
-    lassign [slacks] tns wns hold
-    set master [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster $fastest]
-    lassign [slacks] new_tns new_wns new_hold
-    if {$new_wns >= $wns - 0.01 && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
-        incr stronger
-    } else {
-        $inst swapMaster $master
-    }
-}
-puts "slew drivers made stronger  $stronger"
-puts "pins over the slew limit  [llength [slew_violators]]"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+    session route $repaired ${base}_route.odb
+    set current ${base}_route.odb
 
-# Threshold swaps once more, on the SDC as it reads after every swap
-read_sdc $::env(FLOW_SDC)
-source flow/test_pins.tcl
-report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# Every cell must keep its footprint and its wires: a change that needs
-# new wires costs a detailed route as long as the first.
-set moved {}
-set swaps [open $::env(BUILD)/5_2_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
-        lappend moved $name
-    } elseif {[[$inst getMaster] getName] ne [dict get $masters $name]} {
-        puts $swaps [list $name [[$inst getMaster] getName]]
+    # Both modes on the new extraction
+    set spef $::env(BUILD)/5_2_eco_${round}_routed.spef
+    extract $current $spef
+    foreach sdc [list $::env(FLOW_SDC) $::env(REPAIR_SHIFT_SDC)] {
+        session report $current ${base}_[file rootname [file tail $sdc]].odb ECO_SPEF=$spef ECO_MODE_SDC=$sdc
+        summary $::env(BUILD)/logs/5_2_eco_report_5_2_eco_${round}_[file rootname [file tail $sdc]].log
     }
 }
-close $swaps
-if {[llength $moved] > 0} {
-    error "cells changed their footprint or are new: [lrange $moved 0 9]"
-}
-
-# The swaps go onto the routed database in a session of their own, because
-# the global router in this one has taken the wires off every net that a
-# swap touched.
-exec env IN=$::env(IN) OUT=$::env(OUT) SWAPS=$::env(BUILD)/5_2_eco_swaps.txt \
-    openroad -no_init -no_splash -exit flow/rpc_top_apply.tcl >& $::env(BUILD)/logs/5_2_eco_apply.log
-
-# Timing on the new extraction
-exec env IN=$::env(OUT) OUT=$spef openroad -no_init -no_splash -exit flow/rpc_top_extract.tcl \
-    >& $::env(BUILD)/logs/5_2_eco_extract.log
-foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators
-report_design_area
+file copy -force $current $::env(OUT)

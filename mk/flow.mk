@@ -262,7 +262,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 eco: $(BUILD)/5_2_eco.odb
 
 $(BUILD)/5_2_eco.stamp: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl flow/$(LEVEL)_apply.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
+	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(wildcard flow/$(LEVEL)_apply.tcl) flow/test_pins.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_eco.tcl
