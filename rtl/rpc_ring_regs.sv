@@ -174,7 +174,9 @@ module rpc_ring_regs (
         end
     end
 
-    // Commands, cleared by the snapshot that reports them
+    // Commands, cleared by the snapshot that reports them. An arm clears only
+    // with the answer to a command that carried it, because the core may report
+    // an injection that it took before a ring reset.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bist_start_q <= 1'b0;
@@ -198,7 +200,7 @@ module rpc_ring_regs (
             inject_bank_q <= access_wdata[6:4];
             inject_kind_q <= access_wdata[2:0];
             inject_bit_q  <= access_wdata[20:16];
-        end else if (arrived & snap_inject_done) begin
+        end else if (arrived & snap_inject_done & command_q[6]) begin
             inject_arm_q  <= 1'b0;
         end
     end
