@@ -367,7 +367,8 @@ Register            Source and write action
                     clears it, and the count of a snapshot in the same cycle is
                     added to zero
 ``INJECT``          kind, bank and arm written by the ring; arm clears with a
-                    snapshot that reports the injection done
+                    snapshot that reports the injection done, in answer to a
+                    command that carried arm
 ``TAG_ERR``         copy of the banks' ``sts_tag_err``, from each snapshot
 ``BIST_RESULT``     busy is a copy of the sequencer's BIST bank; failing macros and
                     done load from a snapshot that reports a finished run, and
@@ -463,10 +464,13 @@ on them at most once, as follows:
 
 - start is taken when the sequencer is ready and ``pwr_off_req`` is low; the
   run begins at that edge and the snapshot reports it taken;
-- arm of a kind from 1 to 3 arms the named bank when no injection is armed or
+- arm of a kind from 1 to 7 arms the named bank when no injection is armed or
   waiting to be reported; the snapshot that follows the bank's
   ``sts_inject_done`` reports it done, and the core ignores the arm that
   arrives with that transfer;
+- a command without arm disarms the bank, since the ring no longer holds the
+  arm (after ``ring_rst_n`` or a write of arm 0), and an injection that was
+  not yet performed is dropped;
 - while ``rst_n`` is asserted the core answers every transfer with a snapshot
   of the off state in which taken and done repeat the command's start and arm,
   so a command that reaches the core in reset is discarded and its bit clears.
@@ -476,11 +480,18 @@ synchronized request in reset as outside it, so ``rst_n`` alone never leaves a
 transfer stuck. The core's record of a finished injection has no reset either,
 so an injection performed just before ``rst_n`` is still reported and its arm
 is never sent again. An injection armed but not yet performed is lost with the
-bank's state, and the next transfer arms the bank again. The ring's request toggle and command word are not reset
-either, and the ring starts no transfer while ``ring_rst_n`` is asserted, so a
-transfer in flight when the ring is reset completes with a stable command word
-and is answered once. Its snapshot is then discarded by the registers in reset,
-and the next transfer refreshes them.
+bank's state, and the next transfer arms the bank again.
+
+The ring's request toggle and command word are not reset either, and the ring
+starts no transfer while ``ring_rst_n`` is asserted, so a transfer in flight
+when the ring is reset completes with a stable command word and is answered
+once. Its snapshot is then discarded by the registers in reset, and the next
+transfer refreshes them. That transfer starts at the first edge after the
+reset, before the ring can take a write, so its command carries no arm. It
+disarms any bank that the core still holds armed, and the core's report of an
+injection performed during the reset arrives with it. The ring clears arm only
+with the answer to a command that carried arm, so that report never clears an
+arm written after the reset.
 
 13 Power sequencer
 ==================

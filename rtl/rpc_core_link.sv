@@ -89,12 +89,15 @@ module rpc_core_link (
     assign arm_now       = answer & command_arm & kind_real & ~|arm_q & ~inject_held_q;
     assign inject_report = inject_held_q | inject_hit | (command_arm & ~kind_real);
 
+    // A command without arm means that the ring no longer holds the arm (a ring
+    // reset or a write of arm 0), so the bank is disarmed too. Otherwise the
+    // injection would be reported against the next arm that the ring is given.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             arm_q <= '0;
         end else if (arm_now) begin
             arm_q <= 8'b1 << command_inject_bank;
-        end else if (inject_hit) begin
+        end else if (inject_hit | (answer & ~command_arm)) begin
             arm_q <= '0;
         end
     end
