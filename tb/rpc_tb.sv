@@ -418,7 +418,7 @@ module rpc_tb;
   endfunction
 
   function automatic bit known_test(string name);
-    string names[$] = '{"workload", "random", "order", "errors", "power", "bist", "reset_core", "reset_ring", "reset_both", "queues", "hints", "reset_ring_arm"};
+    string names[$] = '{"workload", "random", "order", "errors", "power", "bist", "reset_core", "reset_ring", "reset_both", "queues", "hints"};
     foreach (names[i])
       if (names[i] == name)
         return 1;

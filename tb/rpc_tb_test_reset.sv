@@ -440,8 +440,7 @@ module rpc_tb_test_reset;
   // write hit in the bank runs while the ring is in reset, so an injection
   // that the core took is carried out then. A second INJECT, written as soon
   // as the ring takes a write, must keep its arm until its own error is written.
-  // That rule is judged only when asked, because the RTL breaks it.
-  task automatic ring_reset_on_transfer(bit judge_arm);
+  task automatic ring_reset_on_transfer();
     line_t     first;
     line_t     second;
     request    r;
@@ -481,7 +480,7 @@ module rpc_tb_test_reset;
       wait_req(hit);
       wait_ring(8);
       ring_read(R_INJECT, value);
-      if (judge_arm && taken && value[8] != 1'b1)
+      if (taken && value[8] != 1'b1)
         fail_once("arm_lost_after_ring_reset", $sformatf("%s: INJECT reads %h, its arm clear before any write to bank %0d", what, value, other));
 
       access(1, 1, line_addr(second, 2), rand128(), r);
@@ -815,7 +814,7 @@ module rpc_tb_test_reset;
       wait_ring(6);
     end
     ring_reset_in_bank_reset();
-    ring_reset_on_transfer(0);
+    ring_reset_on_transfer();
     traffic(1);
     wait_cycles(300);
     traffic(0);
@@ -902,15 +901,6 @@ module rpc_tb_test_reset;
     drain();
   endtask
 
-  // The ring transfer steps with the arm rule judged, a run of its own so that
-  // its known failure leaves the other runs to coverage and mutants.
-  task automatic run_ring_arm();
-    watchdog_cycles = 60000;
-    startup();
-    ring_reset_on_transfer(1);
-    drain();
-  endtask
-
   initial begin
     while (!start_flag)
       @(core_tick);
@@ -924,10 +914,6 @@ module rpc_tb_test_reset;
     end
     if (test_name == "reset_both") begin
       run_both();
-      test_done = 1;
-    end
-    if (test_name == "reset_ring_arm") begin
-      run_ring_arm();
       test_done = 1;
     end
   end
