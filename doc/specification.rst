@@ -661,10 +661,32 @@ Commit and file        Change                                      Reason
                                                                    transfer's answer, so the word is
                                                                    settled at that edge and the crossing
                                                                    is qualified like the target register.
+f400861,               ``INJECT`` arm clears only with a snapshot  Testbench rule
+``rpc_ring_regs.sv``   that answers a command carrying arm         ``arm_lost_after_ring_reset`` failed in
+                       (``command_q[6]``), where any snapshot      run reset_ring_arm, in 24 of 32 steps
+                       that reported an injection done cleared     of ``ring_rst_n`` across an ``INJECT``
+                       it.                                         transfer (Ancud-RPC Testbench, section
+                                                                   7.8). An injection performed during the
+                                                                   ring reset was reported in the first
+                                                                   snapshot after it, which cleared an arm
+                                                                   written after the reset before its
+                                                                   error was written.
+d8e2434,               A command without arm disarms the bank      The same rule, where the core still
+``rpc_core_link.sv``   (``arm_q`` cleared), where only the         holds an injection armed before the
+                       bank's report of the write did.             ring reset and not yet performed. Its
+                                                                   later report cleared the arm written
+                                                                   after the reset, and that arm never
+                                                                   reached the bank, in each of 8 steps
+                                                                   of a build outside the repository
+                                                                   (Ancud-RPC Testbench, section 7.8).
 =====================  ==========================================  ==========================================
 
-The register is read only while a BIST run is active, so the change has no
-effect at the ports or in the ring's registers.
+The BIST bank register is read only while a BIST run is active, so that
+change has no effect at the ports or in the ring's registers. The two
+``INJECT`` changes are seen at the ring only after ``ring_rst_n``, or after
+a write of arm 0 while the core holds an injection not yet performed, which
+is then dropped. Both add no crossing, since the command word is already
+qualified by the transfer.
 
 The outlines that the floorplans reached are given in the following table.
 They join the locked limits as goals on die area, at most 20,150 um\ :sup:`2`

@@ -317,9 +317,6 @@ Run                         Drives and checks
                             bank (section 7.2)
 ==========================  =====================================================
 
-A thirteenth run, ``+test=reset_ring_arm``, is kept out of ``design.json``
-for the reasons given in section 7.8.
-
 In every run the ports keep their requests up through resets and power
 changes, so each reset and power-up is followed by an access in its first
 cycle, which may not be accepted before ``req_ready`` allows it.
@@ -548,8 +545,7 @@ Reset           Case                        Run             Scenario
 ``ring_rst_n``  minimum length, alone       reset_ring      4 ring cycles in every reset of the run
 ``ring_rst_n``  minimum length, together    reset_both      as for ``rst_n``
 ``ring_rst_n``  random start                reset_both      as for ``rst_n``
-``ring_rst_n``  each cycle of a transfer    reset_ring,     32 steps of a quarter ring cycle
-                                            reset_ring_arm
+``ring_rst_n``  each cycle of a transfer    reset_ring      32 steps of a quarter ring cycle
 bank reset      alone in mid traffic        reset_both,     four power cycles with random traffic on
                                             power           every port, the hint port and the ring
                                                             throughout; a power-down with misses open
@@ -620,29 +616,26 @@ in the middle of each of the 20 cycles after the edge at which
 ``pwr_off_ack`` falls. The held requests must then be answered, and the
 power-up that follows must again keep ``req_ready`` low for 80 edges.
 
-One case fails. In 24 of the 32 ring steps, from 8 quarter cycles after the
-write on, the ``INJECT`` write that the ring takes first after the reset
-reads with its arm clear 8 ring cycles later, before any write to its bank,
-and its error is never written (rule ``arm_lost_after_ring_reset``). In those steps
-the core had taken the first command, and the write hit during the reset
-carried out that injection. The core's record of a finished injection has no
-reset (Ancud-RPC Top, section 12.3), so the first snapshot after the ring
-reset reports it done, and the ring clears the arm that it holds by then,
-which is the new one. Ancud-RPC Interface, section 7.2, clears arm only once
-the error is written. The RTL is frozen and was not changed. Clearing arm
-only with the snapshot of a transfer whose command carried it would close
-the case.
+The rule that the first ``INJECT`` write taken after the ring reset keeps
+its arm (rule ``arm_lost_after_ring_reset``) failed on the RTL as frozen. In
+24 of the 32 ring steps, from 8 quarter cycles after the write on, that write
+read with its arm clear 8 ring cycles later, before any write to its bank,
+and its error was never written. In those steps the core had taken the first
+command, and the write hit during the reset carried out that injection. The
+first snapshot after the ring reset reported it done, and the ring cleared
+the arm that it held by then, which was the new one. The ring now clears arm
+only with the answer to a command that carried arm, and a command without
+arm disarms the bank (Ancud-RPC Top, section 12.3). Run reset_ring judges
+the rule, and all twelve runs pass in sign-off run ``ringarm.bench``.
 
-The rule is judged in a run of its own, ``+test=reset_ring_arm``, which
-repeats the ring steps of reset_ring and is listed in ``signoff/pending``.
-Run reset_ring makes the same steps without that one rule. The run is
-dispatched by ``rpc_tb`` but not listed in ``design.json``, for two reasons.
-Sign-off allows twelve runs, which the table of section 7 fills. A run that
-fails also stops sign-off's coverage and mutant checks of both levels, which
-then report an error and measure nothing. It is run with the bench that
-sign-off builds, as ``build/signoff/NAME/bench/obj/bench +test=reset_ring_arm
-+period_ns=0.9434`` from the project's root, where NAME is the folder of a
-sign-off run.
+No step of the bench leaves the first injection armed in the core through
+the ring reset, because the write hit during the reset always carries it
+out, so the disarm is not exercised by a run. A step with no write to the
+first bank during the reset was run once in a build outside the repository.
+With the ring change alone the second arm still read set after the write to
+its bank, ``CORR_COUNT`` read 0 after that beat was read, and the arm cleared
+only when the first bank was written, in each of 8 steps. With both changes
+the second beat carried its error and the first injection was dropped.
 
 Each new check was seen to fail once on a copy of the RTL, kept outside the
 repository, that breaks its rule: ``req_ready``, ``hint_ready`` and
@@ -670,7 +663,6 @@ Run             Cycles before   Cycles after    s before     s after
 reset_core      84,835          129,124         2.5          3.7
 reset_ring      10,098          45,832          0.3          1.3
 reset_both      5,167           120,629         0.1          3.1
-reset_ring_arm                  24,159                       0.7
 ==============  ==============  ==============  ===========  ===========
 
 8 Review findings
