@@ -685,8 +685,8 @@ The BIST bank register is read only while a BIST run is active, so that
 change has no effect at the ports or in the ring's registers. The two
 ``INJECT`` changes are seen at the ring only after ``ring_rst_n``, or after
 a write of arm 0 while the core holds an injection not yet performed, which
-is then dropped. Both add no crossing, since the command word is already
-qualified by the transfer.
+is then dropped, as the reference model already drops it. Both add no
+crossing, since the command word is already qualified by the transfer.
 
 The outlines that the floorplans reached are given in the following table.
 They join the locked limits as goals on die area, at most 20,150 um\ :sup:`2`
