@@ -626,7 +626,10 @@ first snapshot after the ring reset reported it done, and the ring cleared
 the arm that it held by then, which was the new one. The ring now clears arm
 only with the answer to a command that carried arm, and a command without
 arm disarms the bank (Ancud-RPC Top, section 12.3). Run reset_ring judges
-the rule, and all twelve runs pass in sign-off run ``ringarm.bench``.
+the rule, and all twelve runs pass in sign-off run ``ringarm.bench``. The
+top's coverage and mutants on the changed RTL give the figures of section 12
+with the same survivors (run ``ringarm.mut``), and the bank's coverage
+check, which counts this bench too, passes (run ``ringarm.bank``).
 
 No step of the bench leaves the first injection armed in the core through
 the ring reset, because the write hit during the reset always carries it
