@@ -627,7 +627,7 @@ the arm that it held by then, which was the new one. The ring now clears arm
 only with the answer to a command that carried arm, and a command without
 arm disarms the bank (Ancud-RPC Top, section 12.3). Run reset_ring judges
 the rule, and all twelve runs pass in sign-off run ``ringarm.bench``. The
-top's coverage and mutants on the changed RTL give the figures of section 12
+top's coverage and mutants on the changed RTL give the figures stated below,
 with the same survivors (run ``ringarm.mut``), and the bank's coverage
 check, which counts this bench too, passes (run ``ringarm.bank``).
 
