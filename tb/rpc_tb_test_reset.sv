@@ -387,6 +387,9 @@ module rpc_tb_test_reset;
   localparam int SWEEP_CYCLES = 68;
   localparam int SWEEP_QUARTERS = 32;
 
+  // A write of arm 0 reaches the core with the next transfer, well within this
+  localparam int DISARM_RING_CYCLES = 12;
+
   // rst_n asserted in each clk cycle after an INJECT write, which the core may
   // take before the reset, lose in it, or take again after it.
   task automatic core_reset_on_transfer();
@@ -436,6 +439,21 @@ module rpc_tb_test_reset;
     end
   endtask
 
+  // The earliest write that the ring takes after its reset, posted once a ring
+  // cycle until one is answered.
+  task automatic first_ring_write(bit [7:0] addr, bit [31:0] data, string what, output bit taken);
+    int seq;
+    taken = 0;
+    for (int tries = 0; tries < 8 && !taken; tries++) begin
+      seq = ring_post(1, addr, data);
+      while (!ring_res_done.exists(seq))
+        @(ring_tick);
+      taken = !ring_res_dropped[seq];
+    end
+    if (!taken)
+      fail($sformatf("%s: the ring took no write in 8 cycles after the reset", what));
+  endtask
+
   // ring_rst_n asserted in each quarter ring cycle after an INJECT write. A
   // write hit in the bank runs while the ring is in reset, so an injection
   // that the core took is carried out then. A second INJECT, written as soon
@@ -449,8 +467,6 @@ module rpc_tb_test_reset;
     real       at;
     int        bank;
     int        other;
-    int        seq;
-    int        tries;
     bit        taken;
     string     what;
     for (int k = 0; k < SWEEP_QUARTERS; k++) begin
@@ -467,16 +483,7 @@ module rpc_tb_test_reset;
       #(4.0 * RING_PERIOD);
       release_ring_reset();
 
-      // the earliest write that the ring takes
-      taken = 0;
-      for (tries = 0; tries < 8 && !taken; tries++) begin
-        seq = ring_post(1, R_INJECT, inject_word(1, other, k));
-        while (!ring_res_done.exists(seq))
-          @(ring_tick);
-        taken = !ring_res_dropped[seq];
-      end
-      if (!taken)
-        fail($sformatf("%s: the ring took no write in 8 cycles after the reset", what));
+      first_ring_write(R_INJECT, inject_word(1, other, k), what, taken);
       wait_req(hit);
       wait_ring(8);
       ring_read(R_INJECT, value);
@@ -495,6 +502,99 @@ module rpc_tb_test_reset;
       ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm of kind 0"});
       ring_expect(R_STATUS, 32'h307, 32'h103, {what, ": STATUS"});
       ring_write(R_CORR_COUNT, 0);
+    end
+  endtask
+
+  // The same sweep with no write to the armed bank until the ring has been
+  // reset and has taken a new arm for another bank. An arm that the core took
+  // before the reset must be dropped, so the new arm is carried out in its own
+  // bank and the old one never. The old arm is of kind 2, so that its error
+  // would show as rsp_err.
+  task automatic ring_reset_before_injection();
+    line_t     stale;
+    line_t     armed;
+    request    r;
+    bit [31:0] value;
+    real       at;
+    int        bank;
+    int        other;
+    bit        taken;
+    string     what;
+    for (int k = 0; k < SWEEP_QUARTERS; k++) begin
+      bank = (k + 5) % 8;
+      other = (k + 2) % 8;
+      what = $sformatf("ring_rst_n %0d quarter cycles after an INJECT write, its bank idle", k);
+      stale = fresh_line(bank, fresh_set(bank));
+      armed = fresh_line(other, fresh_set(other));
+      access(2, 0, line_addr(stale, 0), 0, r);
+      access(3, 0, line_addr(armed, 0), 0, r);
+      command_on_cadence(inject_word(2, bank, k), at);
+      wait_until(at + (real'(k) + 0.5) * RING_PERIOD / 4.0);
+      timed_ring_reset(4);
+      first_ring_write(R_INJECT, inject_word(1, other, k), what, taken);
+
+      // old bank written first; the new arm must outlast that write
+      access(0, 1, line_addr(stale, 0), rand128(), r);
+      wait_ring(10);
+      ring_read(R_INJECT, value);
+      if (taken && value[8] != 1'b1)
+        fail_once("arm_cleared_by_old_injection", $sformatf("%s: INJECT reads %h after a write to bank %0d, before any write to bank %0d", what, value, bank, other));
+
+      // new bank: one corrected word, then the arm clears
+      access(1, 1, line_addr(armed, 0), rand128(), r);
+      access(2, 0, line_addr(armed, 0), 0, r);
+      wait_ring(10);
+      ring_read(R_CORR_COUNT, value);
+      if (value[15:0] != 16'd1)
+        fail_once("injection_lost_after_ring_reset", $sformatf("%s: CORR_COUNT reads %0d after a write and a read of bank %0d under a kind 1 arm", what, value[15:0], other));
+      ring_expect(R_INJECT, 32'h100, 0, {what, ": INJECT arm after the write to its bank"});
+
+      // old bank reads back clean
+      access(3, 0, line_addr(stale, 0), 0, r);
+      if (r.rsp_err)
+        fail_once("old_injection_after_ring_reset", $sformatf("%s: bank %0d read with rsp_err after its arm was lost in the ring reset", what, bank));
+      wait_ring(10);
+      ring_read(R_ERR_STATUS, value);
+      if (value[0] != 1'b0)
+        fail_once("old_injection_after_ring_reset", $sformatf("%s: ERR_STATUS reads %h", what, value));
+      ring_write(R_ERR_STATUS, 32'h1F);
+      ring_write(R_CORR_COUNT, 0);
+    end
+  endtask
+
+  // INJECT written with arm and then with arm clear, from at once to several
+  // transfers later, before any write reaches the bank. A port write accepted
+  // from 12 ring cycles after the edge of the clear on must not be corrupted.
+  task automatic disarm_before_write();
+    line_t     line;
+    request    r;
+    bit [31:0] value;
+    int        bank;
+    int        seq;
+    string     what;
+    for (int d = 0; d < 8; d++) begin
+      bank = (d + 1) % 8;
+      what = $sformatf("INJECT arm 0 written %0d ring cycles after arm 1", 2 * d);
+      line = fresh_line(bank, fresh_set(bank));
+      access(0, 0, line_addr(line, 3), 0, r);
+      ring_write(R_INJECT, inject_word(2, bank, d));
+      wait_ring(2 * d);
+      seq = ring_post(1, R_INJECT, inject_word(2, bank, d) & ~32'h100);
+      while (!ring_res_done.exists(seq))
+        @(ring_tick);
+      if (ring_res_dropped[seq])
+        fail($sformatf("%s: the write of arm 0 was dropped outside a ring reset", what));
+      wait_until(ring_sent_at[seq] + RING_PERIOD / 2.0 + real'(DISARM_RING_CYCLES) * RING_PERIOD);
+      access(1, 1, line_addr(line, 3), rand128(), r);
+      access(2, 0, line_addr(line, 3), 0, r);
+      if (r.rsp_err)
+        fail_once("injection_after_disarm", $sformatf("%s: bank %0d read with rsp_err", what, bank));
+      wait_ring(10);
+      ring_read(R_ERR_STATUS, value);
+      if (value[0] != 1'b0)
+        fail_once("injection_after_disarm", $sformatf("%s: ERR_STATUS reads %h", what, value));
+      ring_expect(R_INJECT, 32'h1F_017F, inject_word(2, bank, d) & ~32'h100, {what, ": INJECT"});
+      ring_write(R_ERR_STATUS, 32'h1F);
     end
   endtask
 
@@ -815,6 +915,8 @@ module rpc_tb_test_reset;
     end
     ring_reset_in_bank_reset();
     ring_reset_on_transfer();
+    ring_reset_before_injection();
+    disarm_before_write();
     traffic(1);
     wait_cycles(300);
     traffic(0);
