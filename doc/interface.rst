@@ -472,6 +472,19 @@ A port write here is a write hit, or the replay of a write that missed. The
 payload bits are inverted after the check bits have been formed, so a read of
 the beat sees them as errors.
 
+An injection that has not yet been written is dropped when ``INJECT`` is
+written with ``arm`` 0 and when ``ring_rst_n`` is asserted. The bank then
+writes no error, and the next arm acts only on its own bank. The drop reaches
+the bank with the next ring transfer, so a port write into the bank may still
+carry the injection when it is accepted before one of these points:
+
+- after a write of ``arm`` 0, the 12th ``ring_clk`` edge after the edge at
+  which the node executes it;
+- after a ring reset, the response to the first ring request executed once
+  ``ring_rst_n`` is released.
+
+A port write accepted later is written without error.
+
 8 Power sequence
 ================
 
@@ -514,7 +527,8 @@ Reset           Minimum length         Effect
                                        sequencer returns to off; the ring registers keep
                                        their values; ``rst_n`` is also ARESETn of the L2
                                        port, which must reset with it
-``ring_rst_n``  4 ``ring_clk`` cycles  ring node and registers; traffic goes on
+``ring_rst_n``  4 ``ring_clk`` cycles  ring node and registers; traffic goes on, and an
+                                       injection not yet written is dropped (section 7.3)
 ==============  =====================  ===================================================
 
 A command register write (``BIST_CTRL`` start, ``INJECT`` arm) that reaches

@@ -387,7 +387,7 @@ module rpc_tb_test_reset;
   localparam int SWEEP_CYCLES = 68;
   localparam int SWEEP_QUARTERS = 32;
 
-  // A write of arm 0 reaches the core with the next transfer, well within this
+  // Ring cycles after a write of arm 0 until no port write can carry the injection
   localparam int DISARM_RING_CYCLES = 12;
 
   // rst_n asserted in each clk cycle after an INJECT write, which the core may
