@@ -293,8 +293,9 @@ Run                         Drives and checks
                             hits across it, and in each half ring cycle of
                             ``INJECT`` and ``STATUS`` transfers; in each cycle
                             of the bank reset, and in each quarter ring cycle
-                            of the transfer that carries an ``INJECT``
-                            (section 7.8)
+                            of the transfer that carries an ``INJECT``, with
+                            and without a write to its bank; ``INJECT`` arm
+                            cleared before a write (section 7.8)
 ``+test=reset_both``        a start with no reset and noise and register writes
                             on every input, then both resets at their minimum
                             lengths, in mid traffic three ways of overlap,
@@ -545,7 +546,9 @@ Reset           Case                        Run             Scenario
 ``ring_rst_n``  minimum length, alone       reset_ring      4 ring cycles in every reset of the run
 ``ring_rst_n``  minimum length, together    reset_both      as for ``rst_n``
 ``ring_rst_n``  random start                reset_both      as for ``rst_n``
-``ring_rst_n``  each cycle of a transfer    reset_ring      32 steps of a quarter ring cycle
+``ring_rst_n``  each cycle of a transfer    reset_ring      32 steps of a quarter ring cycle,
+                                                            with a write to the armed bank in
+                                                            the reset, and 32 without
 bank reset      alone in mid traffic        reset_both,     four power cycles with random traffic on
                                             power           every port, the hint port and the ring
                                                             throughout; a power-down with misses open
@@ -605,6 +608,12 @@ Sweep               Checks after the step
                     later, before any write to that bank. Both beats read
                     back with ``CORR_COUNT`` 1 or 2; the arm clear; a new arm
                     of kind 0 cleared; ``STATUS`` ready
+``ring_rst_n``,     the first bank is written only after the ring has taken a
+first bank idle     new arm of kind 1 for another bank, which must still read
+                    armed 10 ring cycles after the first bank's write. A write
+                    and a read of the second bank give ``CORR_COUNT`` exactly
+                    1 and clear the arm. The first bank reads back without
+                    ``rsp_err``, with ``ERR_STATUS`` bit 0 clear
 both resets         the ring registers cleared, then as for ``rst_n``
 power-up            ``STATUS`` in the order off, bank reset, walk, ready; the
                     held requests answered; ``CORR_COUNT`` exactly 1, since
@@ -631,14 +640,46 @@ top's coverage and mutants on the changed RTL give the figures stated below,
 with the same survivors (run ``ringarm.mut``), and the bank's coverage
 check, which counts this bench too, passes (run ``ringarm.bank``).
 
-No step of the bench leaves the first injection armed in the core through
-the ring reset, because the write hit during the reset always carries it
-out, so the disarm is not exercised by a run. A step with no write to the
-first bank during the reset was run once in a build outside the repository.
-With the ring change alone the second arm still read set after the write to
-its bank, ``CORR_COUNT`` read 0 after that beat was read, and the arm cleared
-only when the first bank was written, in each of 8 steps. With both changes
-the second beat carried its error and the first injection was dropped.
+In that sweep the write hit during the reset always carries out the first
+injection, so a second sweep of the same 32 steps leaves the first bank idle
+(row "first bank idle" above). Its first arm is of kind 2, so that an error
+written from it shows as ``rsp_err``. The first bank is written before the
+second, so that a kept injection would also clear the new arm early. In the
+steps in which the core took the first arm before the reset, only the disarm
+of Ancud-RPC Top, section 12.3, keeps that error out of the first bank.
+
+A last step writes ``INJECT`` with arm and kind 2, then with arm clear 0 to
+14 ring cycles later, in 8 steps of one bank each. A write into the bank
+accepted at the 12th ring edge after the clear or later is read back. It
+must give neither ``rsp_err`` nor ``ERR_STATUS`` bit 0, and ``INJECT`` must
+read with arm clear and kind, bank and bit as written.
+
+The checks of both are judged by the rules ``arm_cleared_by_old_injection``,
+``injection_lost_after_ring_reset``, ``old_injection_after_ring_reset`` and
+``injection_after_disarm``, and all twelve runs pass with them in sign-off
+run ``armtest.bench``. The rules were seen to fail on a copy of the RTL,
+kept outside the repository, in which the core's arm clears only with the
+bank's report, as before the disarm, and with the bench's limit of 20
+errors raised so that the run went on to its end. Every step of the run
+before the new ones passed on that copy, and then:
+
+::
+
+   BENCH FAIL cycle 51116: ring_rst_n 8 quarter cycles after an INJECT write, its bank idle: INJECT reads 00080021 after a write to bank 5, before any write to bank 2
+   BENCH FAIL cycle 51253: ring_rst_n 8 quarter cycles after an INJECT write, its bank idle: CORR_COUNT reads 0 after a write and a read of bank 2 under a kind 1 arm
+   BENCH FAIL cycle 51282: ring_rst_n 8 quarter cycles after an INJECT write, its bank idle: bank 5 read with rsp_err after its arm was lost in the ring reset
+   BENCH FAIL cycle 70213: INJECT arm 0 written 0 ring cycles after arm 1: bank 1 read with rsp_err
+   rule arm_cleared_by_old_injection broken 24 times
+   rule injection_after_disarm broken 16 times
+   rule injection_lost_after_ring_reset broken 24 times
+   rule old_injection_after_ring_reset broken 48 times
+
+The sweep failed in the 24 steps from 8 quarter cycles after the write on,
+in which the reset falls after the start of the transfer that carries the
+first arm (20 ns after the write, as above). It passed in the 8 steps
+before, in which the ring reset clears the arm before any transfer carries
+it. The arm-clear step failed in all 8 steps. The scoreboard also failed every read of a corrupted beat, and the
+flush check found the beats written back with ``m_axi_wuser`` set.
 
 Each new check was seen to fail once on a copy of the RTL, kept outside the
 repository, that breaks its rule: ``req_ready``, ``hint_ready`` and
@@ -667,6 +708,11 @@ reset_core      84,835          129,124         2.5          3.7
 reset_ring      10,098          45,832          0.3          1.3
 reset_both      5,167           120,629         0.1          3.1
 ==============  ==============  ==============  ===========  ===========
+
+The sweep with the first bank idle and the step that clears the arm take
+reset_ring from 45,832 to 75,270 cycles, and from 1.0 s to 1.8 s of the
+simulator's CPU time (sign-off runs ``ringarm.bench`` and
+``armtest.bench``). In the second run the twelve runs took 22.2 s in all.
 
 8 Review findings
 =================
