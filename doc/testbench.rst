@@ -713,6 +713,10 @@ The sweep with the first bank idle and the step that clears the arm take
 reset_ring from 45,832 to 75,270 cycles, and from 1.0 s to 1.8 s of the
 simulator's CPU time (sign-off runs ``ringarm.bench`` and
 ``armtest.bench``). In the second run the twelve runs took 22.2 s in all.
+Sign-off's coverage and mutant checks of the top on RTL with these steps
+give the figures above, 99.9% of lines, 98.8% of branches, 28 of 30 mutants
+and 16 of 20 in control logic, with the same survivors (run
+``armtest.mut``). The gate-level check was not run with them.
 
 8 Review findings
 =================
