@@ -57,8 +57,11 @@ routed leaves read up to 25 ps more than placement estimated, and every
 other buffer to 60 ps. A direct clock gate's registers get one leaf buffer
 for each group of at most 20 along the longer side of their box. The ring
 tree gets delay buffers at its root until its registers' mean at SS is
-within 8 ps of the core's target, since in shift mode one scan clock enters
-at both pins: 10 buffers for 256 ps.
+within 8 ps of the core's target, or no whole buffer fits, since in shift
+mode one scan clock enters at both pins. In run top-8c that took 10
+buffers for 256.1 ps and left the ring 10.2 ps early, and the shift-mode
+hold after the tree read -110.3 ps before its repair and +15.0 ps after it
+(placement parasitics).
 
 Moving the response and AXI4 output registers beside their pins, which
 was tried in the same run for the output setup miss, put 718 registers
@@ -81,3 +84,46 @@ of the flow with scan_en freed, the path ``command[12]`` to
 The flow now repairs hold in a session of its own on the shift SDC with
 scan_en freed, after the functional repair, and flat timing reads the
 kit's SEQ Liberty with that arc mended.
+
+4 Repair on the routed run top-7c (run top-8a)
+==============================================
+
+The top's eco stage was rewritten as rounds of repair on the routed
+database, each step in a session of its own: extraction, a functional
+repair (repair_design with a 10% margin, setup, hold) with the global
+router started incrementally so that it takes the wires off every changed
+net, a hold repair on the shift SDC with scan_en freed, and a detailed
+route of the changed nets. It ran once on the routed database of run top-7c
+(build folder ``top_a``).
+
+::
+
+    functional mode before the round     worst slack max -59.6, pins over the slew limit 85
+    Inserted 73 buffers in 82 nets (repair_design)
+    shift mode before the repair         worst slack min -240.8
+    Inserted 595 hold buffers (shift SDC)
+    Number of violations = 9269 (detailed route, iteration 0), 0 after iteration 7
+
+The detailed router worked over the whole die again and took about as long
+as a first route, 75.6 minutes on six threads (its first two attempts were stopped by the kernel's
+out-of-memory killer while two other routes ran). Sign-off on the result
+(``build/signoff/top.a1``, slack, electrical and clocks) and flat timing
+(mended Liberty) gave the following figures.
+
+===============================  ===================  ===================
+Item                             Run top-7c           Run top-8a
+===============================  ===================  ===================
+Setup, func SS                   -59.6 ps             -283.0 ps
+Endpoints missing setup          127                  258
+Hold, shift SS                   -240.8 ps            met
+Slew, pins over 320 ps at SS     85 (worst 562 ps)    54 (worst 760 ps)
+Flat insertion and skew, SS      590.9 ps, 82.3 ps    591.9 ps, 82.2 ps
+Flat hold, shift FF              -1.7 ps (unmended)   -11.2 ps
+===============================  ===================  ===================
+
+The shift-mode step closed shift hold with delay cells on the ring-to-core
+paths, and the functional mode bounds the same paths to one clock period
+(``u_core_link.command_start`` to ``ctl_walk[7]/D``), which it sees in no
+session of its own. The slew figures show that the rerouted long nets came
+out no better. The stage is therefore not used (``ECO_ROUTED`` 0), and the
+shift-mode skew is taken out in the tree instead (section 2).
