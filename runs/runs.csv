@@ -20,3 +20,9 @@ top-6,rpc_top,detailed route (iteration 40 of 64; not ended at the stop),36636,6
 bank-10r,rpc_bank,GDS (routed eco from a clean checkout),28870,60,2.3,0.0,7.8,0,0,11699,bank_repro.rst
 top-7,rpc_top,GDS (routed; whole sign-off run top.7a),32982,69,-111.7 (routed),-7357.0 (routed),-243.8 (routed; shift),0,0 (router; sign-off drc pass),166217,top_route_7.rst
 top-7c,rpc_top,GDS (routed; whole sign-off run top.7c),32929,69,-59.6 (routed),-1925.0 (routed),-240.8 (routed; shift),0,0 (router),166202,top_route_7.rst
+top-8,rpc_top,clock tree (every clock buffer to 45 ps; stopped),not measured,not measured,not timed,not timed,not timed,not routed,not routed,not measured,top_close_8.rst
+top-8b,rpc_top,global route (output registers moved to their pins; stopped in detailed route),35454 (global route),69,-92.9 (global route; test pins free),-3485.7 (global route; test pins free),13.4 (global route),0,not routed,166884,top_close_8.rst
+top-8a,rpc_top,eco round on the routed top-7c (not a flow run),33602,69,-283.0 (routed; sign-off top.a1),-24620.0 (routed; sign-off top.a1),met (shift; sign-off top.a1),0,0 (router),166270 (eco report),top_close_8.rst
+top-8c,rpc_top,GDS (routed; release run top.rel8c),33915,69,-74.4 (routed; flow),-3926.2 (routed; flow),1.0 (routed; flow),0,0 (router),166362 (global route),top_close_8.rst
+top-8c2,rpc_top,global route failed (GRT-0183 after 49 extra iterations),not measured,not measured,not timed,not timed,not timed,not converged,not routed,not measured,top_close_8.rst
+top-8g,rpc_top,placement and global route of the new grid (own run of the grid),not measured,not measured,-123.7 (global route; test pins free),not measured,not measured,0,not routed,not measured,top_grid_8.rst

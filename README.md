@@ -10,72 +10,80 @@ placed eight times) sit on the switched supply VDD_BANK, and the top
 (`rpc_top`) with the hint queue, AXI4 master, register ring and power
 sequencer stays on VDD.
 
-![Routed top, run top-7](runs/top_final_7.png)
+![Routed top, run top-8c](runs/top_final_8c.png)
 
-**Status: not signed off.** The bank is signed off: its whole sign-off run
-(run bank-10, `build/signoff/bank.10`) ends in SIGNOFF PASS, and a rebuild
-from a clean checkout repeats every figure (run bank-10r). The top has been
-routed to GDS on the bank's final views and run whole through sign-off
-twice: run top-7 (`build/signoff/top.7a`) and run top-7c
-(`build/signoff/top.7c`), whose global route assigns a tenth of the nets to
-layers by resistance. The run of top-7c ends in SIGNOFF OPEN: 25 checks
-pass, among them function, equivalence, gate-level runs, crossings, LVS,
-DRC, power and the grid, and setup and hold, slew, clock-pin slew, IR drop
-and the record are missed, each listed in `signoff/pending` (see Status
-below).
+**Status: the bank is signed off, the top is not.** The bank passes its
+whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
+clean checkout repeats every figure (run bank-10r), and `signoff run
+--release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
+checks). The top was routed again with the closure changes of runs top-8
+(run top-8c: ring tree balanced for shift mode, leaves built to 45 ps,
+global-route repair with a slew margin, the BIST bank register loaded only
+at a taken start) and run whole through `signoff run --release`
+(`build/signoff/top.rel8c`). It is not signed off: setup, slew and IR drop
+are still missed, each listed in `signoff/pending` with its figure, and the
+new supply grid that meets the IR limit (run top-8g) has not yet been
+routed with the rest of the flow (its global route did not converge in run
+top-8c2). `make signoff` from a clean checkout has not been run end to end.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made it.
 The flow runs are recorded in `runs/` (`runs/runs.csv` and one record a run),
 the testbench in the testbench datasheet, and the own checks in the checks
-document.
+document. Run top-8c ran the flow of commit 79445cc; the
+record of the closure runs is Runs top-8: Closure of the Top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` (PASS) |
-| Core clock, top, placed | slack no worse than -47 ps | -0.9 ps at SS with ideal clocks | top-7 (placement) |
-| Core clock, top, routed | no violation | setup -59.6 ps (func, SS), functional hold met, hold -240.8 ps (shift, SS) | top-7c, sign-off `top.7c` |
+| Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` and `bank.rel1` (PASS) |
+| Core clock, top, routed | no violation | setup -73.2 ps (func, SS, 194 endpoints), output setup -10.5 ps; functional hold met; shift mode: removal -49.6 ps and hold -10.6 ps at the ring's reset synchronizer (-240.8 ps between the trees in run top-7c) | top-8c, sign-off `top.rel8c` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 590.9 ps and 82.3 ps at SS, 420.2 ps and 59.7 ps at FF, on the final netlists and extractions of both levels; flat setup -141.0 ps at SS (func) | top-7c with bank-10 (`build/flat_t7c`) |
-| Top register tree | balanced to the banks | 521.0 to 568.0 ps at SS routed (47.0 ps skew), bank clock pins at 353 to 374 ps; 71 clock pins over the 60 ps slew limit at TT | top-7c |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 582.6 ps and 77.7 ps at SS, 413.0 ps and 63.1 ps at FF, on the final netlists and extractions of both levels; flat setup -106.5 ps at SS (func), hold -49.0 ps at SS (shift, ring reset synchronizer) | top-8c with bank-10 (`flat` of top-8c) |
+| Clock-pin slew, top | 60 ps at TT | no clock pin over 60 ps at SS or TT in the flow's clock report (worst 59.0 ps at SS, on the trunk); 71 pins over at TT in run top-7c; sign-off's clocks check of top-8c had not ended at the close |  top-8c, sign-off `top.rel8c` |
+| Signal slew, top | 320 ps | 44 pins over at SS, worst 388.5 ps (85 pins, 562 ps in run top-7c) | top-8c, sign-off `top.rel8c` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,040 synthesized; 32,929 routed (2,952 of them hold delay cells) | synthesis of the frozen RTL, top-7c |
-| SLVT share | at most 32% | 18.7% bank, 7.0% top (both routed) | bank-10, top-7c |
-| Bank outline and utilization | near square, 53% start | 152.0 x 132.5 um (1.15:1), 60.0% routed | bank-10 |
-| Top outline | near 2.2:1, channels at most 10 um | 708.1 x 350.1 um (2.02:1), 80 um spine, 68.6% routed | top-7, top-7c |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,020 synthesized; 33,915 routed (3,025 of them hold delay cells) | top-8c |
+| SLVT share | at most 32% | 18.7% bank, 6.6% top (both routed) | bank-10, top-8c |
+| Bank outline and utilization | near square, 53% start; die area at most 20,150 um2 | 152.0 x 132.5 um (1.15:1, 20,149.6 um2), 60.0% routed | bank-10 |
+| Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-8c |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | VDD 2.94%, VSS 3.94%, VDD_BANK 3.18% at the bumps, with each bank drawing 44.8 mW | top-7c, sign-off `top.7c` |
+| Static IR drop, top's share | 1.6% each rail | with the new grid on the cells and wires of run top-7c: VDD 0.47%, VSS 1.16%, VDD_BANK 1.38% (sign-off `pdn_1h`); run top-8c was routed on the old grid (VDD 2.94%, VSS 3.94%, VDD_BANK 3.18% in run top-7c); its ir check had not ended at the close | top-8g, top-8c |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
-the bank. Line coverage of the top is 99.9% and branch coverage 98.8%, of the
-bank 100% and 99.1% (90% needed). The Murphi models pass all eight checks and
-reproduce each of fifteen counterexamples, and the reference model's 110
-tests and 4,948 SEC-DED vectors against the RTL pass. Mutants of the top: 28
-of 30 and 16 of 20 in control logic. Mutants of the bank: 27 of 30 and 19 of
-20, caught by the bank testbench alone (run `bank.tb7`), which is the bank's
-main bench, so that a release judges it. The survivors (3, 8, 21 and control
-mutant 102) and why no port shows them are given in the testbench datasheet,
-section 12.
+the bank. The reset runs now sweep each reset over every cycle of a ring
+transfer and check every port from the reset's assertion (testbench
+datasheet, section 7.7). They found that an INJECT arm written in the first
+ring cycles after `ring_rst_n` could be cleared before its error was
+written, which the RTL now fixes (specification, section 13). Line coverage
+of the top is 99.9% and branch coverage 98.8%, of the bank 100% and 99.1%
+(90% needed). The Murphi models pass all eight checks and reproduce each of
+fifteen counterexamples, and the reference model's 110 tests and 4,948
+SEC-DED vectors against the RTL pass. Mutants of the top: 28 of 30 and 16
+of 20 in control logic. Mutants of the bank: 27 of 30 and 19 of 20, caught
+by the bank testbench alone (run `bank.tb7`). The survivors and why no port
+shows them are given in the testbench datasheet, section 12.
 
 Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
-and the top's synthesized and routed netlists pass its twelve runs from the
-same starts (sign-off `top.7a`). Both routed netlists are equivalent to
-their synthesized netlists and to the RTL, and the routed top passes LVS
-(ASAP7 has no antenna rules). The own checks were run on the final
-netlists of runs bank-10 and top-7c (`build/checks_t7c`), and of top-7
-before it: scan shift through the bank's 2 and the top's 20 chains, the
-four-state power cycle, MBIST from the ring on all eight banks, the SLVT
-share, the cell counts (top 32,929 of 34,000) and utilization pass. Each
-own check fails on its bad input.
+and the top's synthesized and routed netlists of run top-8c pass its twelve
+runs from the same starts (24 of 24 in `top.rel8c`). Both routed netlists
+are equivalent to their synthesized netlists and to the RTL, and the routed
+top passes LVS (ASAP7 has no antenna rules). The own checks on the final
+netlists of runs bank-10 and top-8c (scan shift through the bank's 2 and
+the top's 20 chains, the four-state power cycle with every bank output
+unknown while VDD_BANK is off, MBIST from the ring on all eight banks, the
+SLVT share, cell counts and utilization) all pass (`make check-final` on
+the final netlists of top-8c). Each own check fails on its bad input.
 
-The RTL is frozen at commit b1d963f (specification, section 13), with the
-outlines that the floorplans reached.
+Run top-8c was built from the RTL before the INJECT arm fix, so its netlist
+predates commit 31c7683. The RTL froze at commit b1d963f; the two changes
+after the freeze, with their reasons, are listed in the specification,
+section 13.
 
 ## Tools
 
@@ -134,28 +142,31 @@ level at a time.
 ## Status
 
 Closed: specification, interface and review table; the Murphi models; the
-reference model and its cases; the whole RTL at full size, frozen; both
-testbenches; the bank signed off (SIGNOFF PASS, run bank-10, recorded in
-`runs/signoff.csv`) with its views for the top, written one corner a
-session, and rebuilt from a clean checkout with the same figures (run
-bank-10r); the top routed to GDS with no router violation and run whole
-through sign-off (runs top-7 and top-7c); flat timing and the own checks
-on the final netlists of both levels.
+reference model and its cases; the whole RTL at full size; both
+testbenches, with every reset swept over a ring transfer; the bank signed
+off (SIGNOFF PASS in runs bank-10 and bank-10r, and in its release run
+`bank.rel1`), with its views for the top written one corner a session; the
+power intent with the clamps declared as PD_BANK's isolation (read by no
+installed tool in full, see the power chapter); `make handoff` with
+stand-alone SDC, manifest and checksums, tried on runs bank-10 and top-7c;
+the top routed to GDS with no router violation and run whole through
+sign-off (runs top-7, top-7c, top-8c); flat timing and the own checks on
+the final netlists of both levels.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup and slew: -59.6 ps at SS and 85 pins over the slew limit in
-  run top-7c, on long repeated nets over the banks (-111.7 ps and 167 pins
-  in run top-7, before a tenth of the nets was assigned to layers by
-  resistance).
-- Top hold in shift mode, -240.8 ps at SS, between the ring_clk and clk
-  trees, which the flow's repair times as separate clocks while scan_clk
-  clocks both in shift mode.
-- Clock-pin slew at the top: 71 pins over 60 ps at TT on routed leaf nets
-  of the hint queue.
-- Top IR drop: VDD 2.94%, VSS 3.94% and VDD_BANK 3.18% against the top's
-  1.6%, the first two in the spine's rows next to the banks.
-- Flat timing: insertion delay 590.9 ps and skew 82.3 ps at SS are within
-  595 ps and 100 ps, but flat setup (-141.0 ps) and shift-mode hold
-  (-1.7 ps) fail.
-- The top has no recorded sign-off run yet, since none has passed.
+- Top setup: -74.4 ps at SS in the flow's own timing of run top-8c (flat
+  -106.5 ps), at the request ports and on the spine's nets into the banks.
+- Top slew: 44 pins over 320 ps in run top-8c (85 in run top-7c), on long
+  nets partly on M2.
+- Flat shift-mode hold: -49.0 ps at the ring's reset synchronizer, whose
+  clock the balanced ring tree now delays.
+- Top IR drop: the new grid of run top-8g meets 1.6% on every rail on the
+  cells and wires of run top-7c, but the committed tree's global route does
+  not converge with it (run top-8c2), and run top-8c was routed on the old
+  grid.
+- No whole run of the top has passed, so none is recorded in
+  `runs/signoff.csv`, and release 1.0 is not named. `make signoff` has not
+  been run end to end from a clean checkout.
+- The top's eco stage (repair rounds on the routed extraction) is written
+  and switched off: on run top-7c it broke functional setup (run top-8a).
