@@ -196,6 +196,7 @@ slack           fail     setup -73.2 ps (func SS, ``tr0_req_addr[8]`` to
                          FF, all from ``ring_rst_n``; functional hold met
 electrical      fail     44 pins over 320 ps at SS (worst 388.5 ps), 27 at TT
                          and FF
+ir              fail     VDD 2.50%, VSS 3.28%, VDD_BANK 3.18% on the old grid
 ==============  =======  =====================================================
 
 The crossings check failed because the BIST bank register's new entry had

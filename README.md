@@ -51,7 +51,7 @@ record of the closure runs is Runs top-8: Closure of the Top.
 | Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-8c |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | with the new grid on the cells and wires of run top-7c: VDD 0.47%, VSS 1.16%, VDD_BANK 1.38% (sign-off `pdn_1h`); run top-8c was routed on the old grid (VDD 2.94%, VSS 3.94%, VDD_BANK 3.18% in run top-7c); its ir check had not ended at the close | top-8g, top-8c |
+| Static IR drop, top's share | 1.6% each rail | with the new grid on the cells and wires of run top-7c: VDD 0.47%, VSS 1.16%, VDD_BANK 1.38% (sign-off `pdn_1h`); run top-8c, routed on the old grid: VDD 2.50%, VSS 3.28%, VDD_BANK 3.18% (`top.rel8c`) | top-8g, top-8c |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
