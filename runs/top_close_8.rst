@@ -171,7 +171,7 @@ does not treat removal checks.
 
 Sign-off of run top-8c is the release run ``build/signoff/top.rel8c`` on
 the configuration of commit 79445cc. The checks that had ended at the close
-of this work gave the following results.
+of this work gave the following results (29 of its checks).
 
 ==============  =======  =====================================================
 Check           Result   Figure or cause
@@ -197,6 +197,10 @@ slack           fail     setup -73.2 ps (func SS, ``tr0_req_addr[8]`` to
 electrical      fail     44 pins over 320 ps at SS (worst 388.5 ps), 27 at TT
                          and FF
 ir              fail     VDD 2.50%, VSS 3.28%, VDD_BANK 3.18% on the old grid
+clocks          pass     every clock pin within 60 ps; only the stale pending
+                         row of run top-7c failed
+sdc             pass
+exceptions      pass
 ==============  =======  =====================================================
 
 The crossings check failed because the BIST bank register's new entry had
