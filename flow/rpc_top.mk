@@ -237,15 +237,19 @@ ROUTE_CRITICAL_NETS := 10
 # ----------------------------------------------------------------------------
 
 # Rounds of repair on the routed top's extraction (flow/rpc_top_eco.tcl):
-# slew with a margin, setup and hold in functional mode, optionally hold on
-# the shift SDC, each change routed again by the detailed router. Tried on
-# run top-7c (run top-8a): the detailed route of the changes took as long
-# as a first route, and with the shift step the functional setup fell to
-# -283 ps (Runs top-8: Closure of the Top, section 4). The stage is not used
-# until a round is shown to gain.
-ECO_ROUTED          := 0
+# slew with a margin, setup and hold in functional mode, hold on the shift
+# SDC, each change routed again by the detailed router, and both modes
+# reported on the new extraction. On run top-7c (run top-8a) the
+# functional round took setup from -59.6 ps to +94.5 ps on the global
+# route's estimate and slew misses from 85 to 20, but the shift step then
+# put 595 delay cells between the ring and core trees, 240 ps apart, and
+# functional setup fell to -283 ps (Runs top-8: Closure of the Top,
+# section 4). With the ring tree delayed to the core's mean, the shift step
+# is left the ring reset synchronizer, which no stage before it sees on
+# routed wires (run top-8c: removal -49.6 ps, hold -10.6 ps).
+ECO_ROUTED          := 1
 ECO_ROUNDS          := 1
-ECO_SHIFT_HOLD      := 0
+ECO_SHIFT_HOLD      := 1
 ECO_SLEW_MARGIN     := 10
 ECO_SETUP_MARGIN    := 8
 ECO_HOLD_MARGIN     := 10

@@ -12,6 +12,24 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
     -clock $::env(CTS_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_dont_use $::env(KIT_DONT_USE)
 
+# Non-default rules
+# The tree builder's rules on its root nets and the trunk's double spacing
+# are taken off. With them, the global route on the grid of run top-8g did
+# not converge: after 49 extra iterations the router dropped the rule of one
+# clock net after another and stopped with GRT-0183 (heap underflow) on
+# one (run top-8c2). On the same placement and tree it converged in ten
+# extra iterations without them, clocks still on M6 and M7 (Runs top-9:
+# Closure of the Top, section 1).
+set block [ord::get_db_block]
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "non-default rules taken off  $ruled nets"
+
 # Congestion
 # Overflow fails the stage: no -allow_congestion. With ROUTE_CRITICAL_NETS,
 # that share of the nets, the least slack first, is assigned to layers by
@@ -63,6 +81,19 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
 global_route -start_incremental
 detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_timing.rpt
+
+# The hold repair puts its cells on the ports' shared input wires: in run
+# top-8c a BUFx2 that it had put behind tr0_req_addr[8] drove 22 fF of
+# wire in 137 ps, on the worst setup path after routing, and no setup pass
+# came after it. A second setup pass resizes such cells, and the hold
+# repair then mends what that pass took.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
+    -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_setup.rpt
 global_connect
 check_placement -verbose
 

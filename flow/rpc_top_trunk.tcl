@@ -421,7 +421,9 @@ if {$::env(TRUNK_STEP) eq "detach"} {
     # Trunk nets get a rule of double spacing only. A double-width wire is
     # barred by the kit's deck (M4.W.3, M5.W.3) and broke the rectangle-only
     # rule wherever it met a via: run top-6 ended its detailed route with 18
-    # Rect Only markers on M4 and M5.
+    # Rect Only markers on M4 and M5. The global route takes every rule off
+    # again (flow/rpc_top_groute.tcl), since on the grid of run top-8g the
+    # router stopped on them.
     create_ndr -name clock_trunk -spacing {*2}
     foreach net $trunk_nets {
         assign_ndr -ndr clock_trunk -net [$net getName]
