@@ -26,7 +26,22 @@ if {[info exists ::env(SPEF)]} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT)
+# write_timing_model gives each constraint at one input transition, the
+# session's. A view is written at each of ABSTRACT_SLEWS on every data
+# input, and flow/liberty_slews.py makes their setup, hold, recovery and
+# removal figures tables over the constrained pin's transition.
+set inputs [all_inputs -no_clocks]
+set views {}
+foreach slew $::env(ABSTRACT_SLEWS) {
+    set_input_transition $slew $inputs
+    set view $::env(OUT).slew$slew
+    write_timing_model -library_name $::env(LEVEL)_$corner $view
+    lappend views $slew=$view
+}
+exec python3 flow/liberty_slews.py $::env(OUT) {*}$views >@ stdout 2>@ stderr
+foreach view $views {
+    file delete [lindex [split $view =] 1]
+}
 if {[info exists ::env(LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }

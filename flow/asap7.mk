@@ -66,3 +66,12 @@ KIT_TAP         := TAPCELL_ASAP7_75t_L
 KIT_FILL        := $(foreach vt,$(KIT_VT),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 KIT_PORT_BUFFER := BUFx2_ASAP7_75t_R
 KIT_SEQ_LIB     := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ----------------------------------------------------------------------------
+# Abstract views
+# ----------------------------------------------------------------------------
+
+# Input transitions, in ps, at which a level's timing view is written; its
+# constraints become tables over them (flow/liberty_slews.py). They span
+# the kit's own tables (5 to 320 ps).
+ABSTRACT_SLEWS  := 0 20 40 80 160 320

@@ -78,7 +78,7 @@ $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
 FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS FLOW_THREADS \
-                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_%,$(.VARIABLES))
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_% ABSTRACT_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -93,9 +93,11 @@ $(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib
 	cp $< $@
 
 # A stage runs again only when the hash of its inputs and settings changes.
+# The lists of a block's views are no setting: their files are inputs.
+STAMP_UNHASHED := LEVEL_VIEWS LEVEL_VIEW_FILES
 # stamp: FILES, SETTING PREFIXES
 define stamp
-	$(file >$@.settings,$(foreach v,$(sort $(filter $(2),$(.VARIABLES))),$(v)=$($(v))))
+	$(file >$@.settings,$(foreach v,$(sort $(filter-out $(STAMP_UNHASHED),$(filter $(2),$(.VARIABLES)))),$(v)=$($(v))))
 	@cat $(1) $@.settings | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL) $(basename $(@F)): inputs changed"; fi
 endef
@@ -108,6 +110,12 @@ LOG = $(BUILD)/logs/$(basename $(@F)).log
 # Views of a hardened block that this level places, built with the block's
 # own settings: none of this level's settings is passed on.
 LEVEL_VIEWS := $(LEVEL_LEFS) $(LEVEL_LIBS_ss) $(LEVEL_LIBS_ff)
+
+# Every stage that opens the design reads the block's views, so their
+# content is hashed into its stamp. A run may set LEVEL_VIEWS empty so as
+# not to build the block again; its stamps still cover the views.
+LEVEL_VIEW_FILES := $(LEVEL_LEFS) $(LEVEL_LIBS_ss) $(LEVEL_LIBS_ff)
+OPEN_INPUTS      := flow/open.tcl $(LEVEL_VIEW_FILES)
 ifneq ($(strip $(LEVEL_VIEWS)),)
 $(LEVEL_VIEWS) &: FORCE
 	@env $(addprefix -u ,$(FLOW_EXPORTS)) MAKEFLAGS= $(FLOW_MAKE) LEVEL=$(LEVEL_BLOCK) abstract
@@ -129,7 +137,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 floorplan: $(BUILD)/2_1_floorplan.odb
 
 $(BUILD)/2_1_floorplan.stamp: FORCE | $(BUILD)/1_synth.v $(LEVEL_VIEWS)
-	$(call stamp,$(BUILD)/1_synth.v flow/open.tcl flow/floorplan.tcl $(FLOW_SDC) $(LEVEL_VIEWS),KIT_% FLOOR_% LEVEL_%)
+	$(call stamp,$(BUILD)/1_synth.v $(OPEN_INPUTS) flow/floorplan.tcl $(FLOW_SDC),KIT_% FLOOR_% LEVEL_%)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	IN=$(BUILD)/1_synth.v OUT=$@ $(OPENROAD) -log $(LOG) flow/floorplan.tcl
@@ -174,7 +182,7 @@ $(BUILD)/2_5_scan.odb: $(BUILD)/2_5_scan.stamp
 global: $(BUILD)/3_1_global.odb
 
 $(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
-	$(call stamp,$(BUILD)/2_5_scan.odb flow/open.tcl flow/global.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
+	$(call stamp,$(BUILD)/2_5_scan.odb $(OPEN_INPUTS) flow/global.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
@@ -183,7 +191,7 @@ $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 place: $(BUILD)/3_2_place.odb
 
 $(BUILD)/3_2_place.stamp: FORCE | $(BUILD)/3_1_global.odb
-	$(call stamp,$(BUILD)/3_1_global.odb flow/open.tcl flow/place.tcl flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
+	$(call stamp,$(BUILD)/3_1_global.odb $(OPEN_INPUTS) flow/place.tcl flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
@@ -208,7 +216,7 @@ $(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
 cts: $(BUILD)/4_1_cts.odb
 
 $(BUILD)/4_1_cts.stamp: FORCE | $(BUILD)/3_3_stitch.odb
-	$(call stamp,$(BUILD)/3_3_stitch.odb flow/open.tcl flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC) $(CTS_TRUNK),KIT_% PLACE_% CTS_% LEVEL_%)
+	$(call stamp,$(BUILD)/3_3_stitch.odb $(OPEN_INPUTS) flow/cts.tcl flow/clocks.tcl flow/test_pins.tcl $(FLOW_SDC) $(CTS_TRUNK),KIT_% PLACE_% CTS_% LEVEL_%)
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/4_1_cts.stamp
 	$(if $(CTS_TRUNK),IN=$(BUILD)/3_3_stitch.odb OUT=$(BUILD)/4_0_detach.odb TRUNK_STEP=detach \
@@ -230,7 +238,7 @@ TREE_REPAIR_SCRIPT = $(or $(REPAIR_LEVEL_SCRIPT),flow/repair.tcl)
 repair: $(BUILD)/4_2_repair.odb
 
 $(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb flow/open.tcl $(TREE_REPAIR_SCRIPT) $(REPAIR_SCRIPTS) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_1_cts.odb $(OPEN_INPUTS) $(TREE_REPAIR_SCRIPT) $(REPAIR_SCRIPTS) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
 	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) $(TREE_REPAIR_SCRIPT)
@@ -242,7 +250,7 @@ GROUTE_SCRIPT   = $(or $(ROUTE_GLOBAL_SCRIPT),flow/groute.tcl)
 groute: $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_1_grt.stamp: FORCE | $(BUILD)/4_2_repair.odb
-	$(call stamp,$(BUILD)/4_2_repair.odb flow/open.tcl $(GROUTE_SCRIPT) flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_2_repair.odb $(OPEN_INPUTS) $(GROUTE_SCRIPT) flow/test_pins.tcl $(FLOW_SDC),KIT_% CTS_% REPAIR_% ROUTE_% LEVEL_%)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 	IN=$(BUILD)/4_2_repair.odb OUT=$@ $(OPENROAD) -log $(LOG) $(GROUTE_SCRIPT)
@@ -251,7 +259,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.stamp
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_2_route.stamp: FORCE | $(BUILD)/5_1_grt.odb
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/open.tcl flow/route.tcl $(FLOW_SDC),KIT_% CTS_% ROUTE_% LEVEL_%)
+	$(call stamp,$(BUILD)/5_1_grt.odb $(OPEN_INPUTS) flow/route.tcl $(FLOW_SDC),KIT_% CTS_% ROUTE_% LEVEL_%)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	IN=$(BUILD)/5_1_grt.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/route.tcl
@@ -262,7 +270,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 eco: $(BUILD)/5_2_eco.odb
 
 $(BUILD)/5_2_eco.stamp: FORCE | $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb flow/open.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(wildcard flow/$(LEVEL)_apply.tcl) flow/test_pins.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
+	$(call stamp,$(BUILD)/5_2_route.odb $(OPEN_INPUTS) flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(wildcard flow/$(LEVEL)_apply.tcl) flow/test_pins.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% LEVEL_% MACRO_% PDN_%)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_eco.tcl
@@ -282,7 +290,7 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.stamp
 final: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.stamp: FORCE | $(BUILD)/5_3_fill.odb
-	$(call stamp,$(BUILD)/5_3_fill.odb flow/open.tcl flow/final.tcl flow/clocks.tcl $(FLOW_SDC),KIT_% CTS_% LEVEL_%)
+	$(call stamp,$(BUILD)/5_3_fill.odb $(OPEN_INPUTS) flow/final.tcl flow/clocks.tcl $(FLOW_SDC),KIT_% CTS_% LEVEL_%)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	IN=$(BUILD)/5_3_fill.odb $(OPENROAD) -log $(LOG) flow/final.tcl
@@ -365,12 +373,14 @@ $(BUILD)/checks.ok: $(BUILD)/checks.stamp
 # Abstract views of the final level, one corner a session
 abstract: $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL)_ff.lib $(BUILD)/abstract/$(LEVEL)_tt.lib
 
-$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/6_final.stamp | $(BUILD)/6_final.odb
+ABSTRACT_SCRIPTS := flow/abstract.tcl flow/liberty_slews.py
+
+$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/6_final.stamp $(ABSTRACT_SCRIPTS) | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=ss OUT=$@ LEF=$(BUILD)/abstract/$(LEVEL).lef \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_ss.log flow/abstract.tcl
 
-$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/6_final.stamp | $(BUILD)/6_final.odb
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/6_final.stamp $(ABSTRACT_SCRIPTS) | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$* OUT=$@ \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl

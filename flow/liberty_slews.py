@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# liberty_slews.py : one timing view from views written at several input slews
+# ============================================================================
+"""Merge timing views that OpenSTA's write_timing_model wrote for one level
+and corner, each with another transition on every data input, into one view
+whose setup, hold, recovery and removal constraints are tables over the
+constrained pin's transition.
+
+write_timing_model gives each constraint as a single number, found at the
+input transition that the session sets. Without a driving cell that is 0 ps,
+so a view read at the top at 80 to 160 ps of slew, where the first cell
+behind a pin is slower, gave setup 26 to 41 ps too early (run top-8c:
+u_bank7/req_wdata[12], -46.1 ps at 0 ps, -21.1 ps at 80 ps, -6.2 ps at
+160 ps). Every other figure of the views must be equal, since no arc of
+this kind depends on an input's slew; a figure that differs stops the
+merge.
+
+Usage: liberty_slews.py OUT SLEW=FILE [SLEW=FILE ...]
+"""
+
+import re
+import sys
+
+CONSTRAINTS = ("setup_", "hold_", "recovery_", "removal_")
+TEMPLATE = "constraint_slews"
+
+
+def fail(message):
+    print(f"liberty_slews: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) < 3:
+        fail("usage: liberty_slews.py OUT SLEW=FILE [SLEW=FILE ...]")
+    out = sys.argv[1]
+    views = []
+    for argument in sys.argv[2:]:
+        slew, _, path = argument.partition("=")
+        try:
+            views.append((float(slew), open(path).read().split("\n")))
+        except (ValueError, OSError) as error:
+            fail(f"cannot read {argument}: {error}")
+    views.sort(key=lambda view: view[0])
+    slews = [slew for slew, _ in views]
+    if len(set(slews)) != len(slews) or slews[0] != 0.0:
+        fail(f"the slews must differ and start at 0: {slews}")
+    base = views[0][1]
+    for slew, lines in views[1:]:
+        if len(lines) != len(base):
+            fail(f"the view at {slew} ps has {len(lines)} lines, the one at 0 ps {len(base)}")
+
+    merged = []
+    timing_type = None
+    tables = 0
+    inserted = False
+    for number, line in enumerate(base):
+        others = [lines[number] for _, lines in views[1:]]
+        kind = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+        if kind:
+            timing_type = kind.group(1)
+        if re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            timing_type = None
+        # The template goes ahead of the first template of the view
+        if not inserted and re.match(r"\s*lu_table_template\(", line):
+            indent = line[: len(line) - len(line.lstrip())]
+            index = ", ".join(f"{slew:.5f}" for slew in slews)
+            merged += [f"{indent}lu_table_template({TEMPLATE}) {{",
+                       f"{indent}  variable_1 : constrained_pin_transition;",
+                       f"{indent}  index_1(\"{index}\");",
+                       f"{indent}}}"]
+            inserted = True
+        constraint = re.match(r"(\s*)(rise|fall)_constraint\(scalar\)\s*\{\s*$", line)
+        if constraint and timing_type and timing_type.startswith(CONSTRAINTS):
+            if any(other != line for other in others):
+                fail(f"line {number + 1} differs between the views: {line.strip()}")
+            merged.append(f"{constraint.group(1)}{constraint.group(2)}_constraint({TEMPLATE}) {{")
+            continue
+        values = re.match(r'(\s*)values\("([-0-9.eE+]+)"\);\s*$', line)
+        if values and timing_type and timing_type.startswith(CONSTRAINTS) \
+                and re.search(r"_constraint\(", merged[-1]):
+            row = [values.group(2)]
+            for other in others:
+                match = re.match(r'\s*values\("([-0-9.eE+]+)"\);\s*$', other)
+                if not match:
+                    fail(f"line {number + 1} is no scalar value in every view: {other.strip()}")
+                row.append(match.group(1))
+            merged.append(f'{values.group(1)}values("{", ".join(row)}");')
+            tables += 1
+            continue
+        if any(other != line for other in others):
+            fail(f"line {number + 1} differs between the views outside a constraint: {line.strip()}")
+        merged.append(line)
+
+    if not inserted:
+        fail("the view has no lu_table_template to put the slew template beside")
+    if tables == 0:
+        fail("the view has no constraint to turn into a table")
+    with open(out, "w") as handle:
+        handle.write("\n".join(merged))
+    print(f"liberty_slews: {tables} constraints as tables over {len(slews)} slews in {out}")
+
+
+if __name__ == "__main__":
+    main()
