@@ -29,3 +29,15 @@ test-ecc:
 	  status=$$?; \
 	  cat $(CASES_BUILD)/tb_secded.log; \
 	  test $$status -eq 0 && grep -Eq '^secded: [1-9][0-9]* passed, 0 failed$$' $(CASES_BUILD)/tb_secded.log
+
+# The merge of timing views at several input slews, on a good pair and on a
+# bad one, whose clock-to-output delay differs and must stop it
+.PHONY: test-views
+test-views:
+	mkdir -p $(CASES_BUILD)
+	python3 flow/liberty_slews.py $(CASES_BUILD)/view.lib 0=$(CASES_DIR)/view_slew_0.lib 40=$(CASES_DIR)/view_slew_40.lib
+	grep -q 'values("-46.00000, -31.00000");' $(CASES_BUILD)/view.lib
+	grep -q 'index_1("0.00000, 40.00000");' $(CASES_BUILD)/view.lib
+	@if python3 flow/liberty_slews.py $(CASES_BUILD)/view_bad.lib 0=$(CASES_DIR)/view_slew_0.lib \
+	    40=$(CASES_DIR)/view_slew_bad.lib; then echo "liberty_slews.py merged a bad view"; exit 1; fi
+	@echo "liberty_slews.py merged the good views and stopped on the bad one"

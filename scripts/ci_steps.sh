@@ -49,6 +49,7 @@ step bank_function signoff_partial signoff/rpc_bank.toml --only lock,design,benc
 
 # Reference model and ECC tables
 step model make test-model
+step views make test-views
 
 # Bank through global placement, floorplan and scan targets
 step bank_flow make ci-flow
