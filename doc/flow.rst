@@ -272,7 +272,15 @@ bank repairs slew once more after the hold buffers. At the top,
 ``rpc_top_groute.tcl`` (``ROUTE_GLOBAL_SCRIPT``) does the same, with a fifth
 of the tracks held back on the 80 um spine, and lets the legalizer move a
 repeater up to ``ROUTE_DISPLACEMENT`` (80 um), because repair puts some over
-the banks.
+the banks. It first takes the non-default rules off every net, the tree
+builder's on its root nets and the trunk's double spacing: on the supply
+grid of run top-8g the router, after 49 extra iterations, dropped the rule
+of one clock net after another and stopped with GRT-0183 (heap underflow)
+in run top-8c2, and on the same placement and tree without the rules it
+converged in ten. After its hold repair it runs setup and hold once more,
+since the hold repair's cells on the ports' shared input wires had made the
+worst setup path of run top-8c (a BUFx2 driving 22 fF in 137 ps behind
+``tr0_req_addr[8]``).
 ``route.tcl`` runs the detailed router for up to ``ROUTE_ITERATIONS``
 iterations, then checks antennas. The router writes the database and the
 places of its remaining markers (``reports/route_drc.rpt``) only when it
@@ -308,6 +316,16 @@ cannot write the database itself, because OpenROAD stops on a swap unless
 the global router is running, and the global router then takes the wires
 off every net of a swapped cell.
 
+The top runs ``rpc_top_eco.tcl`` on its routed database instead, in
+rounds (``ECO_ROUNDS``), each step a session of its own: extraction, the
+functional repair on it (slew with ``ECO_SLEW_MARGIN``, setup, hold), the
+hold repair on the shift SDC with the scan enable free
+(``ECO_SHIFT_HOLD``), the detailed route of every net that a repair changed
+or moved, and a report of both modes on a new extraction. Only routed
+wires show the ring reset synchronizer's removal miss in shift mode (run
+top-8c: -49.6 ps against +15 ps at placement), since the ring tree reaches
+it through three repeaters on M6 and M7.
+
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its
 neighbours.
@@ -328,6 +346,20 @@ macros have no layout and stay empty.
 final database and its SPEF, with the SDC read without its driving cell,
 because the timing model would count that cell into every arc. The ss
 session also writes the LEF abstract.
+
+OpenSTA's ``write_timing_model`` gives each setup and hold figure as a
+single number, found at the input transition that the session sets: with
+no driving cell, 0 ps. At the top, a bank input sees 40 to 160 ps, where
+the first cell behind the pin is slower, so the old single figures read
+setup up to 40 ps early (run top-8c: ``u_bank7/req_wdata[12]`` at -56.4 ps
+on the old view, -94.3 ps on the new one and -102.3 ps flat). The session
+therefore writes the view at each transition of ``ABSTRACT_SLEWS`` (0, 20,
+40, 80, 160 and 320 ps) on every data input, and ``liberty_slews.py``
+makes the setup, hold, recovery and removal figures tables over the
+constrained pin's transition. Every other figure must be equal in all the
+views, or the merge stops (CI step ``views``, on hand-written views in
+``tests/cases``). Every stage that opens a design hashes the block's views
+into its stamp, so that new views time the top again.
 
 8 Hand-off
 ==========

@@ -392,7 +392,10 @@ ASAP7 has one set of extraction rules, so one SPEF serves every corner. A
 timing analysis of the top's netlist reads ``rpc_bank_CORNER.lib`` for the
 eight banks, as the hand-off's own SDC check does. The abstracts are written
 with the SDC's driving cell left out, so no input arc of a Liberty view
-includes a driver, and the chip's analysis times its own. The package of run top-7c
+includes a driver, and the chip's analysis times its own. Each setup, hold,
+recovery and removal figure is a table over the input's transition (0 to
+320 ps), written from six views of the same database (Ancud-RPC Flow,
+section 7); beyond 320 ps the analysis extrapolates. The package of run top-7c
 (Ancud-RPC Flow, section 8.5) was written before the top's SDC left that cell
 out, and each input arc of its top Liberty includes a BUFx2 driving the port.
 
