@@ -118,6 +118,12 @@ check-fault-flat-limit:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_STEPS    := build/signoff/steps
+
+# Each level's flow at the thread count of its signed-off run, so that the
+# run repeats it: the bank at four threads (runs bank-10 and bank-10r), the
+# top at eight.
+SIGNOFF_BANK_THREADS := 4
+SIGNOFF_TOP_THREADS  := 8
 SIGNOFF_BANK_OUT := build/signoff/rpc_bank
 SIGNOFF_TOP_OUT  := build/signoff/rpc_top
 
@@ -148,11 +154,11 @@ signoff-checkout:
 # The flow is called here by $(MAKE) itself, so that make -n lists its
 # stages as well.
 signoff-bank-gds: signoff-checkout
-	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank gds)
-	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank abstract)
+	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) gds)
+	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) abstract)
 
 signoff-top-gds: signoff-bank-gds
-	$(call signoff_step,top_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_top gds)
+	$(call signoff_step,top_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=$(SIGNOFF_TOP_THREADS) gds)
 
 # Own checks on the final netlists and databases of both levels, every one
 # of them run even after a failure
