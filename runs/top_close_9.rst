@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. top_close_9.rst : closure runs of the top after run top-8c (runs top-9)
+.. ===========================================================================
+
+======================================
+Runs top-9: Closure of the Top
+======================================
+
+1 Global route on the new grid
+==============================
+
+Run top-8c2 put the committed tree and repair on the supply grid of run
+top-8g, and its global route did not converge: after 49 extra iterations
+the router took the non-default rule off one clock net after another
+(GRT-0273 on ``clknet_0__15086_``, then ``net41157``, ``net41158``) and
+stopped with GRT-0183 (heap underflow during 3D maze routing) on
+``net41159``. A congestion probe with overflow allowed ended the same way.
+
+Four probes were then run on the repair database of run top-8c2 (the
+placement and tree of the committed flow on the new grid), four threads
+each, with the router's own settings (a fifth of each layer held back,
+signals on M2 to M7). The nets that GRT-0273 named are clock nets of the
+ring tree's repeaters (``wire41166``, ``load_slew41164``, a BUFx24 and a
+BUFx12f on the ring tree), with the tree builder's rule ``CTS_NDR_38``.
+
+========================================  ======================  ====================  =====================
+Probe                                     Clock layers, rules     Extra iterations      Overflow at the end
+========================================  ======================  ====================  =====================
+a: five iterations, overflow allowed      M6-M7, rules taken off  5 (limit)             4,321 (M2 3,934)
+c: as a, on run top-8c (old grid)         M6-M7, rules taken off  5 (limit)             4,344 (M2 3,934)
+b: fifty iterations                       M5-M7, rules kept       10                    0
+d: fifty iterations                       M6-M7, rules taken off  10                    0
+========================================  ======================  ====================  =====================
+
+Probes a and c show the same overflow after five iterations on both grids:
+16 two-pin nets from repeaters that repair put at both edges of a bank
+(``x`` = 22 and 178 um), which cross 155 um where the bank's abstract
+bars M1 to M6, so that the router has to find them a way through the
+channels. On the old grid the extra iterations found it (run top-8c), and
+on the new grid they do too once the clock rules are gone (probe d, 4 min
+44 s). Probe d keeps the clocks on M6 and M7; probe b moved them onto M5
+(M7's clock demand fell from 6,364 to 765) and was not taken.
+
+Fix: ``rpc_top_groute.tcl`` takes every non-default rule off before it
+routes, the tree builder's on its root nets (128 nets in run top-8c2, 129
+in run top-9) and the trunk's double spacing, which the closing notes of
+the sign-off tool give as the cure for GRT-0183.
+
+2 Bank views against flat timing
+================================
+
+Run top-8c's hierarchical sign-off and its flat timing disagreed on the
+paths into the banks: flat setup was -106.5 ps at SS with a TNS of
+-39,365 ps, the hierarchical run -73.2 ps with -3,811 ps. One path read in
+both shows the cause. From ``g_column[3].u_column.select[4]`` through
+``u_bank7/req_wdata[12]``:
+
+=====================================  ==============  ==============
+Figure                                 Hierarchical    Flat
+=====================================  ==============  ==============
+Arrival at the bank's pin              1,370.8 ps      1,342.1 ps at the last top buffer
+Slew at the bank's pin                 122.5 ps        93.6 ps at the first bank cell
+Setup of the pin (view)                -41.5 ps        (none)
+First cell behind the pin              (in the view)   ``hold8461``, BUFx2 (RVT), 87.3 ps with its input wire
+Slack                                  -56.4 ps        -102.3 ps
+=====================================  ==============  ==============
+
+The bank's Liberty view gave each setup and hold figure as one number,
+written by ``write_timing_model`` at the session's input transition, which
+with no driving cell is 0 ps. The first cell behind most bank inputs is a
+hold buffer of the bank's own repair (BUFx2, RVT), whose delay at SS grows
+from 24.4 ps at 5 ps of input slew to 46.9 ps at 80 ps and 60.9 ps at
+160 ps. Written again at other input transitions on the same database, the
+same pin's setup read -46.1 ps at 0 ps, -31.7 ps at 40 ps, -21.1 ps at
+80 ps and -6.2 ps at 160 ps (rise). Of the bank's 2,896 data inputs, 2,742
+see more than 40 ps and 2,073 more than 80 ps at the top (run top-8c, SS).
+
+Fix: ``abstract.tcl`` writes each view at 0, 20, 40, 80, 160 and 320 ps
+and ``liberty_slews.py`` makes its 1,436 setup and hold figures tables
+over the constrained pin's transition. Read with the new view, the same
+run's worst path into a bank is -94.3 ps (``u_bank7/req_wdata[32]``),
+within 12 ps of flat timing. Hold figures fall with the slew as well
+(``req_wdata[12]``: 75.1 ps at 0 ps, 35.2 ps at 160 ps), so the old view
+asked the top for more hold delay at the bank pins than flat timing does.
+
+Every stage that opens a design now hashes the block's views into its
+stamp: before, only the floorplan did, and only when the run built the
+views, so that new views would not have timed the top again.
+
+3 Other changes
+===============
+
+- The global route's repair runs setup and hold once more after its hold
+  repair. In run top-8c a BUFx2 that the hold repair had put behind
+  ``tr0_req_addr[8]`` drove 22 fF in 137 ps on the worst setup path after
+  routing, and no setup pass came after it.
+- The eco stage is on, with the shift-mode hold step. In run top-8c the
+  shift-mode removal check at the ring's reset synchronizer read +15.0 ps
+  at placement and -49.6 ps routed, where the ring tree reaches
+  ``u_ring_reset.stage2_q`` through three repeaters (``clk_split_18``,
+  ``clk_split_14``, ``clk_split_5``, 135 ps). Only a repair on routed wires
+  sees it.
