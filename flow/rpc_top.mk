@@ -253,4 +253,7 @@ ECO_SHIFT_HOLD      := 1
 ECO_SLEW_MARGIN     := 10
 ECO_SETUP_MARGIN    := 8
 ECO_HOLD_MARGIN     := 10
-ECO_SETUP_ARGS      := -skip_gate_cloning
+# Setup by sizes and thresholds only, slew by sizing drivers to the kit's
+# limit (ps) less the margin: a net that a repair adds has no extracted wire.
+ECO_SETUP_ARGS      := -skip_gate_cloning -skip_buffering -skip_buffer_removal
+ECO_SLEW_LIMIT      := 320

@@ -62,6 +62,86 @@ proc legalize {before} {
     puts "cells locked during legalization  [llength $locked]"
 }
 
+# Slew by sizing: the driver of each net with a pin over its limit, less
+# ECO_SLEW_MARGIN percent, takes the next larger buffer or inverter of its
+# flavour, for up to four rounds. A driver of another kind, or one at the
+# largest size, is listed. No net is added, so every net keeps its extracted
+# wire.
+proc ladder {kind} {
+    global block
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_(L|R|SL)\$" [$master getName] -> drive f vt]} {
+                lappend sizes [list $vt $drive$f [$master getName]]
+            }
+        }
+    }
+    return $sizes
+}
+
+proc next_size {name} {
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> kind drive f vt]} {
+        return ""
+    }
+    set larger {}
+    foreach entry [ladder $kind] {
+        lassign $entry entry_vt entry_drive entry_name
+        if {$entry_vt ne $vt} {
+            continue
+        }
+        regexp {^(\d+)} $entry_drive -> number
+        if {$number > $drive} {
+            lappend larger [list $number $entry_name]
+        }
+    }
+    if {[llength $larger] == 0} {
+        return ""
+    }
+    return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+
+proc size_for_slew {} {
+    # The kit's limit less the margin, for the design as a whole, so that
+    # the violators' list holds the pins within the margin too
+    set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+    for {set round 1} {$round <= 4} {incr round} {
+        sta::with_output_to_variable text {report_check_types -max_slew -violators}
+        set drivers [dict create]
+        set left 0
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {$net eq ""} {
+                incr left
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set sized 0
+        foreach name [dict keys $drivers] {
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            set larger [next_size $master]
+            if {$larger eq ""} {
+                puts "slew: $name ($master) not sized"
+                incr left
+                continue
+            }
+            replace_cell $cell $larger
+            incr sized
+        }
+        puts "slew round $round: [dict size $drivers] drivers, $sized sized"
+        if {$sized == 0} {
+            break
+        }
+    }
+}
+
 proc read_extraction {spef} {
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
@@ -78,10 +158,15 @@ if {$step eq "func"} {
     read_sdc $::env(FLOW_SDC)
     report_state "functional mode before the round"
 
+    # Sizes and thresholds only: a net that a repair adds has no extracted
+    # wire, and the repair reads it as none. In run top-9 repair_design and
+    # repair_timing with buffering took setup from -62.8 ps to +100.9 ps on
+    # that reading, and the detailed route of their buffers to -83.0 ps.
     set before [masters]
     global_route -start_incremental
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    size_for_slew
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_ARGS)
+    report_state "functional mode after sizing, on the extraction"
     unset_dont_use $::env(REPAIR_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
@@ -90,9 +175,8 @@ if {$step eq "func"} {
     global_connect
     check_placement -verbose
 
-    # Nets that the router rerouted have estimated parasitics now
-    estimate_parasitics -global_routing
-    report_state "functional mode after the repair, on global route for changed nets"
+    # On the extraction still: the hold repair's nets read without wire
+    report_state "functional mode after the repair, on the extraction"
     write_db $::env(OUT)
     exit
 }
@@ -132,9 +216,28 @@ if {$step eq "shift"} {
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
+# The detailed router can stop with DRT-1231 on a pin that it finds no
+# access point for, on a net that no repair touched (run top-9e:
+# u_ring_regs.bist_done_q[7]/SE, ten minutes in). Such a net loses its wires
+# and the route starts again (ECO_CLEAR_PINS).
 if {$step eq "route"} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
+    foreach pin [expr {[info exists ::env(ECO_CLEAR_PINS)] ? $::env(ECO_CLEAR_PINS) : {}}] {
+        # The router prints the name as the database holds it, brackets
+        # escaped or not
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        set term [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+        set net [$term getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "wires taken off [$net getName] for $pin"
+    }
     detailed_route \
         -output_drc $::env(BUILD)/reports/eco_route_drc.rpt \
         -droute_end_iter $::env(ROUTE_ITERATIONS) \
@@ -198,7 +301,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         summary $::env(BUILD)/logs/5_2_eco_shift_5_2_eco_${round}_shift.log
         set repaired ${base}_shift.odb
     }
-    session route $repaired ${base}_route.odb
+    set clear {}
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {session route $repaired ${base}_route.odb ECO_CLEAR_PINS=$clear}]} {
+            break
+        }
+        set log [exec cat $::env(BUILD)/logs/5_2_eco_route_5_2_eco_${round}_route.log]
+        if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+            error "the eco's detailed route failed (attempt $attempt)"
+        }
+        lappend clear $pin
+        puts "detailed route stopped on $pin: again without its net's wires"
+    }
     set current ${base}_route.odb
 
     # Both modes on the new extraction
