@@ -100,3 +100,51 @@ views, so that new views would not have timed the top again.
   ``u_ring_reset.stage2_q`` through three repeaters (``clk_split_18``,
   ``clk_split_14``, ``clk_split_5``, 135 ps). Only a repair on routed wires
   sees it.
+
+4 Run top-9d
+============
+
+Run top-9d ran the flow of commit 2924023 (the global route without
+non-default rules, the second setup pass and the eco stage as first written)
+on the bank views of run bank-10 as they were, with single figures, in
+``/var/cache`` under ``top_d``, at eight threads. Its global route
+converged in nine extra iterations (20 min 34 s), the first on the new
+grid with the full flow. Detailed routing ended with no violation after
+its seventh iteration.
+
+The eco stage then ran one round. Its functional repair read the routed
+extraction, and with buffering allowed it read +100.9 ps where it began at
+-62.8 ps. Routed again and extracted, the same database read -83.0 ps: the
+repair's own repeaters (``wire448xx``, BUFx2 and BUFx3) drove 20 to 40 fF
+of new wire, which the repair had read as none (EST-0027, "no estimated
+parasitics"). 45 pins ended over the slew limit, most of them behind those
+repeaters, at up to 729 ps. The shift-mode step found -6.1 ps and put in
+three delay cells; shift-mode hold then read +8.8 ps on the extraction,
+the ring reset synchronizer's removal check included.
+
+==========================================  ==============  ==============
+Figure (flow's own report, SS/FF)           Run top-8c      Run top-9d
+==========================================  ==============  ==============
+Global route                                converged       converged, new grid
+Setup, routed, functional                   -74.4 ps        -83.0 ps
+TNS                                         -3,926.2 ps     -910.3 ps
+Hold, functional (FF)                       +1.0 ps         +10.1 ps
+Hold and removal, shift mode                -49.6 ps        +8.8 ps
+Pins over the slew limit                    44              45
+Cells                                       33,915          33,553
+==========================================  ==============  ==============
+
+5 Global route against extraction
+=================================
+
+On the routed database of run top-9d before its eco, the 400 worst setup
+endpoints were timed twice, once on the global route's own estimate (its
+guides read back) and once on the extraction. The 545 endpoints found in
+both lists read a median of 50.9 ps less slack on the extraction, and the
+worst read +12.6 ps on the estimate against -62.8 ps extracted. The global
+route's repair works to a margin of 15 ps, so it leaves most of this gap.
+On the worst extracted path (``g_column[0].u_column.select[7]`` to
+``u_bank4/req_wdata[35]``) a BUFx2 of the placer drove 40.9 fF with 231.5 ps
+of slew. This is the cause that the next run has to remove, by a wire
+model of the repair stages set from the extraction or by a margin that
+covers it; neither has been tried yet.
