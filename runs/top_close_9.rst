@@ -137,14 +137,26 @@ Cells                                       33,915          33,553
 5 Global route against extraction
 =================================
 
-On the routed database of run top-9d before its eco, the 400 worst setup
-endpoints were timed twice, once on the global route's own estimate (its
-guides read back) and once on the extraction. The 545 endpoints found in
-both lists read a median of 50.9 ps less slack on the extraction, and the
-worst read +12.6 ps on the estimate against -62.8 ps extracted. The global
-route's repair works to a margin of 15 ps, so it leaves most of this gap.
-On the worst extracted path (``g_column[0].u_column.select[7]`` to
-``u_bank4/req_wdata[35]``) a BUFx2 of the placer drove 40.9 fF with 231.5 ps
-of slew. This is the cause that the next run has to remove, by a wire
-model of the repair stages set from the extraction or by a margin that
-covers it; neither has been tried yet.
+The global route's repair ends on its own estimate, and the extraction
+after detailed routing reads worse. In the flow's own lines:
+
+================================  ===================  ===================
+Run                               Global route, end    Routed, extracted
+================================  ===================  ===================
+top-8c (single-figure views)      -67.5 ps, -1,679.8   -74.4 ps, -3,926.2
+top-9d (single-figure views)      -175.0 ps, -1,536.2  -62.8 ps, -2,138.1
+top-9e (views with tables)        -65.2 ps, -1,304.6   -123.9 ps, -8,941.6
+================================  ===================  ===================
+
+Each entry is the worst setup slack and the TNS in functional mode. The
+worst endpoint at the end of run top-9d's global route was an output
+(``m_axi_rready``, whose path from ``rst_n`` is bounded to one period less
+its output budget), and no repair could move it; the routed worst paths
+run into the banks. On the worst extracted path of run top-9d before its
+eco (``g_column[0].u_column.select[7]`` to ``u_bank4/req_wdata[35]``) a
+BUFx2 of the placer drove 40.9 fF with 231.5 ps of slew. An attempt to
+time the 400 worst endpoints on the global route read back from its guide
+file was void: OpenROAD does not estimate parasitics from a guide file
+that it has read (GRT-0008), so that session timed the wires as none, and
+its figures are not used. A wire model of the repair stages set from the
+extraction, or a margin that covers the gap, has not been tried yet.
