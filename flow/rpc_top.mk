@@ -154,7 +154,11 @@ CTS_GATE            := ICGx2_ASAP7_75t_SL
 CTS_MACRO_REACH     := 25
 CTS_CLUSTER_SIZE    := 16
 CTS_CLUSTER_DIAMETER := 40
-CTS_MIN_LAYER       := M6
+# Clocks route on M5 to M7. On M6 and M7 alone, with the grid's two M7
+# sets, the global route stopped on the trees' non-default rules (run
+# top-8c2, GRT-0183), and without the rules run top-9d's tree came 35 ps
+# later (Runs top-9: Closure of the Top, sections 1 and 6).
+CTS_MIN_LAYER       := M5
 CTS_WIRE_LAYER      := M6
 # The builder's trees and the leaves below direct gates are built to 45 ps
 # on placement parasitics, since routed leaf nets read up to 80.3 ps at TT
@@ -218,6 +222,8 @@ REPAIR_HOLD_CELLS   := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t
 ROUTE_MIN_LAYER     := M2
 ROUTE_MAX_LAYER     := M7
 ROUTE_ADJUSTMENT    := 0.2
+# Keep the clock nets' non-default rules (flow/rpc_top_groute.tcl)
+ROUTE_CLOCK_RULES   := 1
 ROUTE_ITERATIONS    := 12
 
 # Repeaters that repair puts on long nets over a bank are legalized into the

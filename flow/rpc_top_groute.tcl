@@ -13,22 +13,26 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
 set_dont_use $::env(KIT_DONT_USE)
 
 # Non-default rules
-# The tree builder's rules on its root nets and the trunk's double spacing
-# are taken off. With them, the global route on the grid of run top-8g did
-# not converge: after 49 extra iterations the router dropped the rule of one
-# clock net after another and stopped with GRT-0183 (heap underflow) on
-# one (run top-8c2). On the same placement and tree it converged in ten
-# extra iterations without them, clocks still on M6 and M7 (Runs top-9:
-# Closure of the Top, section 1).
+# With ROUTE_CLOCK_RULES at 0 the tree builder's rules on its root nets and
+# the trunk's double spacing are taken off. With the rules and clocks on M6
+# and M7, the global route on the grid of run top-8g did not converge: after
+# 49 extra iterations the router dropped the rule of one clock net after
+# another and stopped with GRT-0183 (heap underflow) on one (run top-8c2).
+# On the same placement and tree it converged in ten extra iterations either
+# without the rules or with clocks from M5 (Runs top-9: Closure of the Top,
+# section 1). Run top-9d, routed without them, read 6.4% more capacitance on
+# its clock nets than run top-8c and 35 ps more mean latency (section 6).
 set block [ord::get_db_block]
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
+if {!$::env(ROUTE_CLOCK_RULES)} {
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ruled
+        }
     }
+    puts "non-default rules taken off  $ruled nets"
 }
-puts "non-default rules taken off  $ruled nets"
 
 # Congestion
 # Overflow fails the stage: no -allow_congestion. With ROUTE_CRITICAL_NETS,

@@ -121,9 +121,9 @@ SIGNOFF_STEPS    := build/signoff/steps
 
 # Each level's flow at the thread count of its signed-off run, so that the
 # run repeats it: the bank at four threads (runs bank-10 and bank-10r), the
-# top at eight.
+# top at six (run top-9f).
 SIGNOFF_BANK_THREADS := 4
-SIGNOFF_TOP_THREADS  := 8
+SIGNOFF_TOP_THREADS  := 6
 SIGNOFF_BANK_OUT := build/signoff/rpc_bank
 SIGNOFF_TOP_OUT  := build/signoff/rpc_top
 

@@ -160,3 +160,29 @@ file was void: OpenROAD does not estimate parasitics from a guide file
 that it has read (GRT-0008), so that session timed the wires as none, and
 its figures are not used. A wire model of the repair stages set from the
 extraction, or a margin that covers the gap, has not been tried yet.
+
+6 Clock tree without its rules
+==============================
+
+Flat timing of run top-9d (its final netlist and extraction with bank-10's)
+read an insertion delay of 617.1 ps at SS, over the limit of 595 ps, where
+run top-8c had read 582.6 ps. The flow's own clock report at SS agrees:
+
+==================================  ==============  ==============
+Figure (final, SS)                  Run top-8c      Run top-9d
+==================================  ==============  ==============
+Mean register latency               542.6 ps        578.1 ps
+Greatest register latency           562.2 ps        608.0 ps
+Register skew                       54.5 ps         61.6 ps
+Greatest clock pin slew             59.0 ps        83.7 ps
+Bank clock pins (flat)              350 to 365 ps   384 to 400 ps
+==================================  ==============  ==============
+
+The 133 clock nets that both extractions hold carry 6.4% more capacitance
+in run top-9d (0.859 pF against 0.914 pF), and some trunk nets twice as
+much (``clk_trunk_column0_net``: 15.8 fF against 34.1 fF). Run top-9d
+routed its clocks without the double spacing, on the new grid whose second
+M7 set leaves fewer vertical tracks; this run does not separate the two.
+The next run keeps the rules and lets clocks use M5 as well, which probe b
+of section 1 showed to converge (``CTS_MIN_LAYER`` M5,
+``ROUTE_CLOCK_RULES`` 1).
