@@ -231,6 +231,10 @@ ROUTE_ITERATIONS    := 12
 ROUTE_GLOBAL_SCRIPT := flow/rpc_top_groute.tcl
 ROUTE_DISPLACEMENT  := 100 80
 ROUTE_SLEW_MARGIN   := 20
+# Setup at the global route works to this margin (ps): routed and extracted,
+# run top-9e read -123.9 ps (TNS -8,941.6 ps) where its global route had
+# ended at -65.2 ps (-1,304.6 ps), with the bank views' tables.
+ROUTE_SETUP_MARGIN  := 35
 
 # A tenth of the nets, the least slack first, go on layers by resistance.
 # With the test pins free, setup at the first global route read -402.0 ps

@@ -77,7 +77,7 @@ detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 # Hold repair may take the kit's delay cells, as after the tree
 unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
@@ -93,7 +93,7 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/cong
 # repair then mends what that pass took.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
     -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
 detailed_placement -max_displacement $::env(ROUTE_DISPLACEMENT)
