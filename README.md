@@ -102,7 +102,8 @@ CI runs `bash .ci/run`, which installs what it uses and calls
 `make ci` runs `signoff lock`, `signoff run --only
 lock,design,bench,coverage,mutants` on `rpc_top` and `--only
 lock,design,bench,coverage` on `rpc_bank`, the reference model's tests and the
-SEC-DED tables against the RTL, the bank flow through global placement with
+SEC-DED tables against the RTL, the merge of timing views at several input
+slews on a good and a bad case, the bank flow through global placement with
 its checks, the floorplan and scan target check and its fault case, and
 `signoff run --early` on both levels. It ends with a line `N passed, N
 failed`.
