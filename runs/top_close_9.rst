@@ -186,3 +186,39 @@ M7 set leaves fewer vertical tracks; this run does not separate the two.
 The next run keeps the rules and lets clocks use M5 as well, which probe b
 of section 1 showed to converge (``CTS_MIN_LAYER`` M5,
 ``ROUTE_CLOCK_RULES`` 1).
+
+7 Run top-9e
+============
+
+Run top-9e ran the flow of commit 4dde020 (run top-9d's flow with the bank
+views as tables over the input transition) at six threads, in
+``/var/cache`` under ``top_e``, on the views in ``bank_tables`` written by
+that commit's ``abstract.tcl`` from the final database of run bank-10 (its
+LEF equal byte for byte to the old one). Its eco stage then ran the flow of
+commit bb01e91 on the same routed database: sizes and thresholds only for
+setup, drivers sized for slew, and the detailed route started again
+without the wires of a net whose pin it found no access point for. The
+first eco, as written for run top-9d, had stopped in its detailed route
+with DRT-1231 on ``u_ring_regs.bist_done_q[7]/SE``, a pin of a net that no
+repair had touched; the second stopped on the same pin, routed again
+without that net's wires, and ended with no violation.
+
+=============================================  ==============  ==============
+Figure (flow's own report, SS/FF)              Before eco      After eco
+=============================================  ==============  ==============
+Setup, functional                              -123.9 ps       -52.9 ps
+TNS                                            -8,941.6 ps     -910.6 ps
+Hold, functional                               -13.9 ps        +10.7 ps
+Hold and removal, shift mode                   -24.9 ps        +7.9 ps
+Pins over the slew limit                       91              23
+=============================================  ==============  ==============
+
+On the extraction, before its nets were routed again, the eco's sizing
+read -13.4 ps (TNS -31.0 ps): 330 cells resized, 250 of them to a faster
+flavour, and 388 drivers sized for slew in four rounds, 81 left at the
+largest size or of a kind without one. Ten hold buffers in functional
+mode and 28 in shift mode were the only cells added. Routed again, setup
+lost another 40 ps, where nets of resized cells took new wires. The final
+top has 33,466 cells (2,876 delay cells). Its tree, routed without the
+rules as in run top-9d, reads a mean latency of 585.5 ps at SS, and 23
+clock pins are over 60 ps at SS in the flow's report.
