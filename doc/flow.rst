@@ -272,15 +272,19 @@ bank repairs slew once more after the hold buffers. At the top,
 ``rpc_top_groute.tcl`` (``ROUTE_GLOBAL_SCRIPT``) does the same, with a fifth
 of the tracks held back on the 80 um spine, and lets the legalizer move a
 repeater up to ``ROUTE_DISPLACEMENT`` (80 um), because repair puts some over
-the banks. It first takes the non-default rules off every net, the tree
-builder's on its root nets and the trunk's double spacing: on the supply
-grid of run top-8g the router, after 49 extra iterations, dropped the rule
-of one clock net after another and stopped with GRT-0183 (heap underflow)
-in run top-8c2, and on the same placement and tree without the rules it
-converged in ten. After its hold repair it runs setup and hold once more,
-since the hold repair's cells on the ports' shared input wires had made the
-worst setup path of run top-8c (a BUFx2 driving 22 fF in 137 ps behind
-``tr0_req_addr[8]``).
+the banks. Clocks route on M5 to M7 with the tree builder's rules on its
+root nets and the trunk's double spacing: on the supply grid of run top-8g,
+with clocks on M6 and M7 only, the router dropped the rule of one clock net
+after another after 49 extra iterations and stopped with GRT-0183 (heap
+underflow) in run top-8c2. On the same placement and tree it converged in
+ten either with M5 open to clocks or without the rules
+(``ROUTE_CLOCK_RULES`` 0, which takes them off). Runs top-9d and top-9e
+were routed without them, and their trees came 35 to 40 ps later than run
+top-8c's. Setup is repaired to ``ROUTE_SETUP_MARGIN`` (35 ps), since run
+top-9e's extraction read 59 ps below its global route's end. After its
+hold repair it runs setup and hold once more, since the hold repair's cells
+on the ports' shared input wires had made the worst setup path of run
+top-8c (a BUFx2 driving 22 fF in 137 ps behind ``tr0_req_addr[8]``).
 ``route.tcl`` runs the detailed router for up to ``ROUTE_ITERATIONS``
 iterations, then checks antennas. The router writes the database and the
 places of its remaining markers (``reports/route_drc.rpt``) only when it
@@ -318,13 +322,21 @@ off every net of a swapped cell.
 
 The top runs ``rpc_top_eco.tcl`` on its routed database instead, in
 rounds (``ECO_ROUNDS``), each step a session of its own: extraction, the
-functional repair on it (slew with ``ECO_SLEW_MARGIN``, setup, hold), the
+functional repair on it (drivers of nets within ``ECO_SLEW_MARGIN`` of the
+slew limit sized up, setup by sizes and thresholds only, hold), the
 hold repair on the shift SDC with the scan enable free
 (``ECO_SHIFT_HOLD``), the detailed route of every net that a repair changed
 or moved, and a report of both modes on a new extraction. Only routed
 wires show the ring reset synchronizer's removal miss in shift mode (run
 top-8c: -49.6 ps against +15 ps at placement), since the ring tree reaches
-it through three repeaters on M6 and M7.
+it through three repeaters on M6 and M7. The repair adds no net for setup
+or slew, because a net that it adds has no extracted wire and reads as
+none: in run top-9d repair_design and repair_timing with buffering read
++100.9 ps, and their own BUFx2 repeaters left -83.0 ps and 45 slew misses
+once routed. Sizes alone took run top-9e from -123.9 ps to -13.4 ps on the
+extraction and to -52.9 ps once the resized cells' nets were routed again.
+A detailed route that stops on a pin without an access point (DRT-1231),
+on a net that no repair touched, starts again without that net's wires.
 
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its

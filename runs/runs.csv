@@ -26,3 +26,6 @@ top-8a,rpc_top,eco round on the routed top-7c (not a flow run),33602,69,-283.0 (
 top-8c,rpc_top,GDS (routed; release run top.rel8c),33915,69,-74.4 (routed; flow),-3926.2 (routed; flow),1.0 (routed; flow),0,0 (router),166362 (global route),top_close_8.rst
 top-8c2,rpc_top,global route failed (GRT-0183 after 49 extra iterations),not measured,not measured,not timed,not timed,not timed,not converged,not routed,not measured,top_close_8.rst
 top-8g,rpc_top,placement and global route of the new grid (own run of the grid),not measured,not measured,-123.7 (global route; test pins free),not measured,not measured,0,not routed,not measured,top_grid_8.rst
+top-9d,rpc_top,GDS (routed on the new grid; sign-off top.9d stopped before ir and drc),33553,69,-83.0 (routed; sign-off top.9d),-910.3 (routed; flow),8.8 (routed; shift; flow),0,0 (router),166311 (global route),top_close_9.rst
+top-9e,rpc_top,GDS (routed on the new grid with table views; sign-off top.9e),33466,69,-52.9 (routed; sign-off top.9e),-910.6 (routed; flow),7.9 (routed; shift; flow),0,0 (router),166322 (global route),top_close_9.rst
+top-9f,rpc_top,detailed route (clock rules kept; running at the end of the session),33468 (global route),69,-64.1 (global route),-311.9 (global route),7.1 (global route),0,not routed,166311 (global route),top_close_9.rst

@@ -10,45 +10,50 @@ placed eight times) sit on the switched supply VDD_BANK, and the top
 (`rpc_top`) with the hint queue, AXI4 master, register ring and power
 sequencer stays on VDD.
 
-![Routed top, run top-8c](runs/top_final_8c.png)
+![Routed top, run top-9e](runs/top_final_9e.png)
 
 **Status: the bank is signed off, the top is not.** The bank passes its
 whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
 clean checkout repeats every figure (run bank-10r), and `signoff run
 --release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
-checks). The top was routed again with the closure changes of runs top-8
-(run top-8c: ring tree balanced for shift mode, leaves built to 45 ps,
-global-route repair with a slew margin, the BIST bank register loaded only
-at a taken start) and run whole through `signoff run --release`
-(`build/signoff/top.rel8c`). It is not signed off: setup, slew and IR drop
-are still missed, each listed in `signoff/pending` with its figure, and the
-new supply grid that meets the IR limit (run top-8g) has not yet been
-routed with the rest of the flow (its global route did not converge in run
-top-8c2). `make signoff` from a clean checkout has not been run end to end.
+checks). The top was routed on the new supply grid for the first time in
+runs top-9d and top-9e (Runs top-9: Closure of the Top): the global route
+converges once the clock nets' non-default rules are off, the bank's timing
+views give setup and hold as tables over the input transition, so that
+hierarchical and flat timing agree within 12 ps, and an eco stage on the
+routed extraction sizes drivers and repairs hold in both modes. Run top-9e
+is the best top so far and is not signed off: functional setup, slew and
+the flat insertion delay are missed, each listed in `signoff/pending` with
+its figure and cause. Run top-9f (the trees' rules kept with clocks on M5
+to M7, and a larger setup margin at global route) was started on the flow
+of commit b9ce83a and was in its detailed route when this status was
+written.
+`make signoff` from a clean checkout has not been run end to end.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made it.
 The flow runs are recorded in `runs/` (`runs/runs.csv` and one record a run),
 the testbench in the testbench datasheet, and the own checks in the checks
-document. Run top-8c ran the flow of commit 79445cc; the
-record of the closure runs is Runs top-8: Closure of the Top.
+document. Run top-9e ran the flow of commit 4dde020 and the eco stage of
+commit bb01e91; the record of its runs is Runs top-9: Closure of the Top,
+and that of the runs before it Runs top-8: Closure of the Top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` and `bank.rel1` (PASS) |
-| Core clock, top, routed | no violation | setup -73.2 ps (func, SS, 194 endpoints), output setup -10.5 ps; functional hold met; shift mode: removal -49.6 ps and hold -10.6 ps at the ring's reset synchronizer (-240.8 ps between the trees in run top-7c) | top-8c, sign-off `top.rel8c` |
+| Core clock, top, routed | no violation | setup -52.9 ps (func, SS, into `u_bank3` from the spine; flow TNS -910.6 ps); every hold and removal check met in both modes at SS, TT and FF, the ring reset synchronizer included (-49.6 ps removal in run top-8c) | top-9e, sign-off `top.9e` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 582.6 ps and 77.7 ps at SS, 413.0 ps and 63.1 ps at FF, on the final netlists and extractions of both levels; flat setup -106.5 ps at SS (func), hold -49.0 ps at SS (shift, ring reset synchronizer) | top-8c with bank-10 (`flat` of top-8c) |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 625.5 ps (over) and 74.7 ps at SS, 447.7 ps and 56.8 ps at FF, on the final netlists and extractions of both levels; flat setup -65.2 ps at SS (func); hold met in both modes at SS and FF (+15.6 ps, +7.8 ps) | top-9e with bank-10 (`flat` of top-9e) |
 | Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (71 pins over at TT in run top-7c) | top-8c, sign-off `top.rel8c` |
-| Signal slew, top | 320 ps | 44 pins over at SS, worst 388.5 ps (85 pins, 562 ps in run top-7c) | top-8c, sign-off `top.rel8c` |
+| Signal slew, top | 320 ps | 16 pins over at SS, worst 483.2 ps; 14 at TT, 20 at FF (44 pins in run top-8c) | top-9e, sign-off `top.9e` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,020 synthesized; 33,915 routed (3,025 of them hold delay cells) | top-8c |
-| SLVT share | at most 32% | 18.7% bank, 6.6% top (both routed) | bank-10, top-8c |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,466 routed (2,876 of them hold delay cells) | top-9e |
+| SLVT share | at most 32% | 18.7% bank, 7.7% top (both routed) | bank-10, top-9e |
 | Bank outline and utilization | near square, 53% start; die area at most 20,150 um2 | 152.0 x 132.5 um (1.15:1, 20,149.6 um2), 60.0% routed | bank-10 |
-| Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-8c |
+| Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-9e |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
 | Static IR drop, top's share | 1.6% each rail | with the new grid on the cells and wires of run top-7c: VDD 0.47%, VSS 1.16%, VDD_BANK 1.38% (sign-off `pdn_1h`); run top-8c, routed on the old grid: VDD 2.50%, VSS 3.28%, VDD_BANK 3.18% (`top.rel8c`) | top-8g, top-8c |
@@ -70,20 +75,19 @@ shows them are given in the testbench datasheet, section 12.
 
 Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
-and the top's synthesized and routed netlists of run top-8c pass its twelve
-runs from the same starts (24 of 24 in `top.rel8c`). Both routed netlists
-are equivalent to their synthesized netlists and to the RTL, and the routed
-top passes LVS (ASAP7 has no antenna rules). The own checks on the final
-netlists of runs bank-10 and top-8c (scan shift through the bank's 2 and
-the top's 20 chains, the four-state power cycle with every bank output
-unknown while VDD_BANK is off, MBIST from the ring on all eight banks, the
-SLVT share, cell counts and utilization) all pass (`make check-final` on
-the final netlists of top-8c). Each own check fails on its bad input.
+and the top's synthesized and routed netlists of run top-9e pass its twelve
+runs from the same starts (24 of 24 in `top.9e`). Both routed netlists are
+equivalent to their synthesized netlists and to the RTL. The own checks on
+the final netlists of runs bank-10 and top-9e (scan shift through the
+bank's 2 and the top's 20 chains, the four-state power cycle with every
+bank output unknown while VDD_BANK is off, MBIST from the ring on all eight
+banks, the SLVT share, cell counts and utilization) all pass (`make -k
+check-final` on the final netlists of top-9e). Each own check fails on its
+bad input.
 
-Run top-8c was built from the RTL before the INJECT arm fix, so its netlist
-predates commit 31c7683. The RTL froze at commit b1d963f; the two changes
-after the freeze, with their reasons, are listed in the specification,
-section 13.
+Run top-9e was built from the RTL with the INJECT arm fix. The RTL froze at
+commit b1d963f; the two changes after the freeze, with their reasons, are
+listed in the specification, section 13.
 
 ## Tools
 
@@ -146,28 +150,28 @@ Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size; both
 testbenches, with every reset swept over a ring transfer; the bank signed
 off (SIGNOFF PASS in runs bank-10 and bank-10r, and in its release run
-`bank.rel1`), with its views for the top written one corner a session; the
-power intent with the clamps declared as PD_BANK's isolation (read by no
-installed tool in full, see the power chapter); `make handoff` with
-stand-alone SDC, manifest and checksums, tried on runs bank-10 and top-7c;
-the top routed to GDS with no router violation and run whole through
-sign-off (runs top-7, top-7c, top-8c); flat timing and the own checks on
-the final netlists of both levels.
+`bank.rel1`), with its views for the top written one corner a session and
+now as tables over the input transition; the power intent with the clamps
+declared as PD_BANK's isolation (read by no installed tool in full, see the
+power chapter); `make handoff` with stand-alone SDC, manifest and
+checksums, tried on runs bank-10 and top-7c; the top routed to GDS on the
+new supply grid with no router violation and run whole through sign-off
+(runs top-9d, top-9e); every hold and removal check of the top in both
+modes; flat timing and the own checks on the final netlists of both
+levels (run top-9e).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup: -74.4 ps at SS in the flow's own timing of run top-8c (flat
-  -106.5 ps), at the request ports and on the spine's nets into the banks.
-- Top slew: 44 pins over 320 ps in run top-8c (85 in run top-7c), on long
-  nets partly on M2.
-- Flat shift-mode hold: -49.0 ps at the ring's reset synchronizer, whose
-  clock the balanced ring tree now delays.
-- Top IR drop: the new grid of run top-8g meets 1.6% on every rail on the
-  cells and wires of run top-7c, but the committed tree's global route does
-  not converge with it (run top-8c2), and run top-8c was routed on the old
-  grid.
+- Top setup: -52.9 ps at SS in sign-off of run top-9e (flat -65.2 ps), on
+  the spine's nets into the banks. The global route's repair ends about
+  60 ps above the routed extraction, and the eco round's sizing lost 40 ps
+  when its nets were routed again.
+- Top slew: 16 pins over 320 ps at SS in run top-9e, on long nets whose
+  drivers are at the largest buffer.
+- Flat insertion delay: 625.5 ps at SS against 595 ps in run top-9e; the
+  tree routed without its non-default rules came 35 to 40 ps later than in
+  run top-8c. Run top-9f keeps the rules, with clocks on M5 to M7.
 - No whole run of the top has passed, so none is recorded in
   `runs/signoff.csv`, and release 1.0 is not named. `make signoff` has not
-  been run end to end from a clean checkout.
-- The top's eco stage (repair rounds on the routed extraction) is written
-  and switched off: on run top-7c it broke functional setup (run top-8a).
+  been run end to end from a clean checkout; its bank part was started and
+  stopped to leave memory to the top's runs.
