@@ -222,3 +222,37 @@ lost another 40 ps, where nets of resized cells took new wires. The final
 top has 33,466 cells (2,876 delay cells). Its tree, routed without the
 rules as in run top-9d, reads a mean latency of 585.5 ps at SS, and 23
 clock pins are over 60 ps at SS in the flow's report.
+
+8 Sign-off runs
+===============
+
+Both routed tops were run through ``signoff run --release`` from their own
+checkouts (``build/signoff/top.9d`` and ``build/signoff/top.9e`` under
+their build folders), with the bank's release run ``bank.rel1`` beside
+them. The run of top-9d was stopped after its power check, before ir and
+drc, to leave memory to top-9e's run (its python process held 24.6 GB).
+
+==============  ===========================  ===========================
+Check           Run top-9d                   Run top-9e
+==============  ===========================  ===========================
+lock to design  pass                         pass
+crossings       pass (13 of 13)              pass (13 of 13)
+bench, rtl      pass                         pass
+coverage        pass                         pass
+gatesim         pass (24 of 24)              pass (24 of 24)
+lvs             pass                         pass
+placement       pass                         pass
+grid            pass                         pass
+macros          pass                         pass
+power           pass                         pass
+parasitics      pass                         pass
+corners         pass                         pass
+mutants         not reached                  pass
+slack           fail: -83.0 ps func SS       fail: -52.9 ps func SS
+electrical      fail: 43 pins at SS          fail: 16 pins at SS
+clocks, sdc     pass                         pass
+ir, drc         not run                      see below
+==============  ===========================  ===========================
+
+In both runs every hold and removal check passes in both modes at SS, TT
+and FF; the only slack item that fails is functional setup at SS.

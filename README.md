@@ -47,7 +47,7 @@ and that of the runs before it Runs top-8: Closure of the Top.
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
 | Insertion delay and skew, flat | 595 ps, 100 ps | 625.5 ps (over) and 74.7 ps at SS, 447.7 ps and 56.8 ps at FF, on the final netlists and extractions of both levels; flat setup -65.2 ps at SS (func); hold met in both modes at SS and FF (+15.6 ps, +7.8 ps) | top-9e with bank-10 (`flat` of top-9e) |
-| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (71 pins over at TT in run top-7c) | top-8c, sign-off `top.rel8c` |
+| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9e, sign-off `top.9e` |
 | Signal slew, top | 320 ps | 16 pins over at SS, worst 483.2 ps; 14 at TT, 20 at FF (44 pins in run top-8c) | top-9e, sign-off `top.9e` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
 | Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,466 routed (2,876 of them hold delay cells) | top-9e |
