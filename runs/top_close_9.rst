@@ -251,8 +251,20 @@ mutants         not reached                  pass
 slack           fail: -83.0 ps func SS       fail: -52.9 ps func SS
 electrical      fail: 43 pins at SS          fail: 16 pins at SS
 clocks, sdc     pass                         pass
-ir, drc         not run                      see below
+ir              not run                      pass on every rail (below)
+drc             not run                      not ended at this record
 ==============  ===========================  ===========================
 
 In both runs every hold and removal check passes in both modes at SS, TT
 and FF; the only slack item that fails is functional setup at SS.
+
+Run top-9e's ir check read VDD 0.39%, VSS 1.16% and VDD_BANK 1.38%
+(worst drop over the rail's 0.7 V, at the 980 bump feed points of the
+configuration), within the top's share of 1.6% on every rail, on the first
+top routed on the grid of run top-8g. The check reported FAIL only because
+its checkout still held the pending row ``rpc_top:ir`` ("nothing fails
+under the pending row: remove the row"); the row is gone from
+``signoff/pending``. The maps ``top9e_ir_vdd.png``, ``top9e_ir_vss.png``
+and ``top9e_ir_vdd_bank.png`` (made by ``scripts/ir_map.py`` from the
+run's voltage files) show each pixel's worst drop from blue (none) to red
+(1.6%); VDD_BANK is read at the eight banks' pins only.

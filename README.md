@@ -56,7 +56,7 @@ and that of the runs before it Runs top-8: Closure of the Top.
 | Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-9e |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | with the new grid on the cells and wires of run top-7c: VDD 0.47%, VSS 1.16%, VDD_BANK 1.38% (sign-off `pdn_1h`); run top-8c, routed on the old grid: VDD 2.50%, VSS 3.28%, VDD_BANK 3.18% (`top.rel8c`) | top-8g, top-8c |
+| Static IR drop, top's share | 1.6% each rail | VDD 0.39%, VSS 1.16%, VDD_BANK 1.38% on the new grid, routed (`ir` in `top.9e` failed only on the stale pending row of its checkout, since removed); maps `runs/top9e_ir_vdd.png`, `runs/top9e_ir_vss.png`, `runs/top9e_ir_vdd_bank.png`, blue no drop to red 1.6% | top-9e, sign-off `top.9e` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -156,9 +156,10 @@ declared as PD_BANK's isolation (read by no installed tool in full, see the
 power chapter); `make handoff` with stand-alone SDC, manifest and
 checksums, tried on runs bank-10 and top-7c; the top routed to GDS on the
 new supply grid with no router violation and run whole through sign-off
-(runs top-9d, top-9e); every hold and removal check of the top in both
-modes; flat timing and the own checks on the final netlists of both
-levels (run top-9e).
+(runs top-9d, top-9e); the top's static IR drop on every rail within 1.6%
+(run top-9e); every hold and removal check of the top in both modes; flat
+timing and the own checks on the final netlists of both levels (run
+top-9e).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
