@@ -174,7 +174,7 @@ Figure (final, SS)                  Run top-8c      Run top-9d
 Mean register latency               542.6 ps        578.1 ps
 Greatest register latency           562.2 ps        608.0 ps
 Register skew                       54.5 ps         61.6 ps
-Greatest clock pin slew             59.0 ps        83.7 ps
+Greatest clock pin slew             59.0 ps         83.7 ps
 Bank clock pins (flat)              350 to 365 ps   384 to 400 ps
 ==================================  ==============  ==============
 
