@@ -252,6 +252,7 @@ slack           fail: -83.0 ps func SS       fail: -52.9 ps func SS
 electrical      fail: 43 pins at SS          fail: 16 pins at SS
 clocks, sdc     pass                         pass
 ir              not run                      pass on every rail (below)
+routing         not run                      pass (6 of 6)
 drc             not run                      not ended at this record
 ==============  ===========================  ===========================
 
