@@ -9,9 +9,9 @@
 # (run top-9e2: banks 1 to 3 and 5 to 7 between x = 166 and 215 um), so
 # that 1,344 multiplexer outputs cross up to 320 um of spine to their bank
 # pins behind a select net of 168 loads. This step finds, for each bank,
-# the logic cells that drive its request pins within PULL_DEPTH levels and
-# serve that bank alone, and moves them to their pins at the bank's spine
-# edge: one long net per bus bit and per select bit then crosses the spine,
+# the logic cells that drive its request pins within PULL_DEPTH levels
+# (buffers count as none) and serve that bank alone, and moves them to their
+# pins at the bank's spine edge: one long net per bus bit and per select bit then crosses the spine,
 # and repair buffers it, instead of one per multiplexer output.
 
 set pull_block [ord::get_db_block]
@@ -25,6 +25,12 @@ proc pull_is_stop {inst} {
         if {[string match "${prefix}*" $name]} { return 1 }
     }
     return 0
+}
+
+# Buffers that global placement's repair strung along a long output count
+# as no level: the walk goes through them.
+proc pull_is_buffer {inst} {
+    return [string match {BUF*} [[$inst getMaster] getName]]
 }
 
 proc pull_driver {net} {
@@ -64,6 +70,26 @@ foreach bank $pull_banks {
             foreach n $front {
                 set drv [pull_driver $n]
                 if {$drv eq "" || [pull_is_stop $drv]} { continue }
+                # Through buffers to the logic cell, each buffer kept with it
+                set hops 0
+                while {[pull_is_buffer $drv] && $hops < 32} {
+                    set key [$drv getName]
+                    if {![info exists pull_owner($key)]} {
+                        set pull_owner($key) [list $bname]
+                        set pull_target($key) [list $drv $depth $px $py $side 1]
+                    } elseif {[lsearch -exact $pull_owner($key) $bname] < 0} {
+                        lappend pull_owner($key) $bname
+                    }
+                    set in ""
+                    foreach it [$drv getITerms] {
+                        if {[$it isInputSignal]} { set in [$it getNet] }
+                    }
+                    if {$in eq "" || $in eq "NULL"} { set drv ""; break }
+                    set drv [pull_driver $in]
+                    if {$drv eq "" || [pull_is_stop $drv]} { set drv ""; break }
+                    incr hops
+                }
+                if {$drv eq ""} { continue }
                 set key [$drv getName]
                 if {![info exists pull_owner($key)]} {
                     set pull_owner($key) [list $bname]
