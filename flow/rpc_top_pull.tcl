@@ -114,8 +114,49 @@ foreach bank $pull_banks {
     puts [format "pull: %s, %d request pins" $bname $pins]
 }
 
-# Move the cells that serve one bank; leave shared ones where they are.
-# Depth d sits d um from the bank's edge, at the mean x of its pins.
+# A cell moves only if each load of its output is a request pin of its bank
+# or another cell that moves with it: a select bit's OR that also feeds the
+# quiet-port term of the sequencer stays (run top-9h's first placement moved
+# it, and the sequencer's paths lost 140 ps).
+array set pull_moving {}
+foreach key [array names pull_owner] {
+    if {[llength $pull_owner($key)] == 1} { set pull_moving($key) [lindex $pull_owner($key) 0] }
+}
+set pull_changed 1
+array set pull_kept {}
+while {$pull_changed} {
+    set pull_changed 0
+    foreach key [array names pull_moving] {
+        set bname $pull_moving($key)
+        set inst [lindex $pull_target($key) 0]
+        set ok 1
+        foreach it [$inst getITerms] {
+            if {![$it isOutputSignal]} { continue }
+            set net [$it getNet]
+            if {$net eq "" || $net eq "NULL"} { continue }
+            if {[llength [$net getBTerms]] > 0} { set ok 0; break }
+            foreach load [$net getITerms] {
+                if {$load eq $it} { continue }
+                set li [$load getInst]
+                set ln [$li getName]
+                if {$ln eq $bname} {
+                    if {[string match req_* [[$load getMTerm] getName]]} { continue }
+                    set ok 0; break
+                }
+                if {[info exists pull_moving($ln)] && $pull_moving($ln) eq $bname} { continue }
+                set ok 0; break
+            }
+        }
+        if {!$ok} {
+            unset pull_moving($key)
+            incr pull_kept($bname)
+            set pull_changed 1
+        }
+    }
+}
+
+# Move the cells that serve one bank alone; leave shared ones where they
+# are. Depth d sits d um from the bank's edge, at the mean x of its pins.
 array set pull_moved {}
 array set pull_shared {}
 foreach key [array names pull_owner] {
@@ -124,6 +165,7 @@ foreach key [array names pull_owner] {
         incr pull_shared([llength $owners])
         continue
     }
+    if {![info exists pull_moving($key)]} { continue }
     lassign $pull_target($key) inst depth sx sy side count
     set x [expr {int($sx / $count)}]
     set y [expr {int($sy / $count) + $side * $depth * $pull_dbu}]
@@ -133,8 +175,9 @@ foreach key [array names pull_owner] {
 }
 foreach bank $pull_banks {
     set bname [$bank getName]
-    puts [format "pull: %s, %d cells moved to its pins" $bname \
-        [expr {[info exists pull_moved($bname)] ? $pull_moved($bname) : 0}]]
+    puts [format "pull: %s, %d cells moved to its pins, %d kept for loads elsewhere" $bname \
+        [expr {[info exists pull_moved($bname)] ? $pull_moved($bname) : 0}] \
+        [expr {[info exists pull_kept($bname)] ? $pull_kept($bname) : 0}]]
 }
 foreach n [lsort -integer [array names pull_shared]] {
     puts [format "pull: %d cells serve %d banks, left in place" $pull_shared($n) $n]
