@@ -134,13 +134,6 @@ PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
 
-# Each bank's request multiplexers move to its pins after global placement
-# (flow/rpc_top_pull.tcl): the cells within PULL_DEPTH levels of a request
-# pin that serve that bank alone.
-PLACE_LEVEL_SCRIPT  := flow/rpc_top_place.tcl
-PLACE_SCRIPTS       := flow/rpc_top_pull.tcl
-PULL_DEPTH          := 3
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
