@@ -529,3 +529,61 @@ With the trees' rules kept and M5 open to the clocks, the banks' clock
 pins come 45 to 50 ps earlier than in run top-9e, and the flat insertion
 delay is within the 595 ps limit; the eco round adds no clock cell, so the
 final tree is this one. The setup figures before the round are not final.
+
+15 Run top-9h: request multiplexers at their bank's pins
+========================================================
+
+Read from run top-9e2's final database, the cells that drive each bank's
+request pins (the last logic cell behind the pin's buffers) sit at:
+
+=====  ===========  ==================================
+Bank   Bank's x     Multiplexer x: min, median, max
+=====  ===========  ==================================
+0, 4   24.6 um      36.1, 49.2, 158.8 um (bank 0)
+1, 5   186.6 um     182.3, 203.0, 215.0 um (bank 1)
+2, 6   348.6 um     182.3, 205.7, 214.9 um (bank 2)
+3, 7   510.6 um     177.9, 205.5, 213.8 um (bank 3)
+=====  ===========  ==================================
+
+The port bus registers sit at x = 2.6 to 179.8 um and the select
+registers at x = 158.5 to 179.8 um, so wirelength puts every column's
+multiplexers at the west end of the spine, and 1,344 multiplexer outputs
+cross up to 320 um of spine to their pins. On the worst path of run
+top-9e2 the select register's QN drives 168 multiplexer cells through
+three buffers (206 ps), the OAI21 at x = 211.7 um takes 165 ps into its
+output wire, and two buffers and 200 um of wire take 253 ps more to
+``u_bank3/req_wdata[65]`` at x = 533.5 um.
+
+Run top-9h (commits 213d081, 14a890d and e6b3548, on run top-9g's global
+placement) moved each bank's multiplexer cells to its pins after global
+placement, so that one long net per bus bit and per select bit crosses
+the spine instead of one per multiplexer output: the cells within three
+logic levels of a request pin (buffers counted as none) that serve that
+bank alone and whose every load moves with them, 354 to 958 cells a
+bank. Its first placement also moved a select OR that feeds the
+sequencer's quiet-port term, which cost 20 sequencer paths up to 140 ps;
+the third commit keeps such cells. With it, every bank's multiplexers sat
+within 35 um of its first request pin.
+
+=============================================  ==============  ==============
+Figure (functional mode, SS)                   Run top-9g      Run top-9h
+=============================================  ==============  ==============
+Placement, ideal clocks (report.tcl)           -0.5 ps         -16.8 ps
+Placement TNS                                  -1.0 ps         -459.1 ps
+Buffers from repair_design at placement        156             4,123
+After the tree's repair, TNS                   -3,405.2 ps     -4,239.4 ps
+Worst path into ``u_bank3``, after the repair  -42.4 ps        -56.1 ps
+Global route, first report after repair        -110.8 ps       -122.5 ps
+Global route TNS, same report                  -2,653.1 ps     -7,415.0 ps
+=============================================  ==============  ==============
+
+Each bus bit's one net now runs from the port registers at the west end
+to all eight banks, and each select bit's from the arbiter to its bank's
+pins, and these proved slower than the multiplexer outputs that they
+replaced: at placement the worst path, ``g_column[0].u_column.bus[631]``
+to ``u_bank7/req_wdata[127]``, spent 440.7 ps in buffers. The run was
+stopped after its global route and the move taken out of the flow again
+(commit 42855bb). The distance from the ports and the arbiter at the
+west end to banks 3 and 7 stays the cause; fewer loads on each select
+register (one copy a slice of the word) or a register stage at the bank's
+request pins are the changes left.
