@@ -134,6 +134,13 @@ PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
 
+# Copies of each bank's select register after global placement, one for at
+# most CLONE_LOADS of its multiplexer cells (flow/rpc_top_clone.tcl)
+PLACE_LEVEL_SCRIPT  := flow/rpc_top_place.tcl
+PLACE_SCRIPTS       := flow/rpc_top_clone.tcl
+CLONE_REGISTERS     := g_column*u_column.select*
+CLONE_LOADS         := 48
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

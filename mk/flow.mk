@@ -78,7 +78,7 @@ $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
 FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS FLOW_THREADS \
-                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_% ABSTRACT_%,$(.VARIABLES))
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% CLONE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_% ABSTRACT_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -93,8 +93,9 @@ $(KIT_COPY)/%.lib: $(KIT_LIB_DIR)/%.lib
 	cp $< $@
 
 # A stage runs again only when the hash of its inputs and settings changes.
-# The lists of a block's views are no setting: their files are inputs.
-STAMP_UNHASHED := LEVEL_VIEWS LEVEL_VIEW_FILES
+# The lists of a block's views are no setting: their files are inputs, and
+# so are the placement step's scripts.
+STAMP_UNHASHED := LEVEL_VIEWS LEVEL_VIEW_FILES PLACE_SCRIPT PLACE_LEVEL_SCRIPT PLACE_SCRIPTS
 # stamp: FILES, SETTING PREFIXES
 define stamp
 	$(file >$@.settings,$(foreach v,$(sort $(filter-out $(STAMP_UNHASHED),$(filter $(2),$(.VARIABLES)))),$(v)=$($(v))))
@@ -187,14 +188,18 @@ $(BUILD)/3_1_global.stamp: FORCE | $(BUILD)/2_5_scan.odb
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	IN=$(BUILD)/2_5_scan.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/global.tcl
 
-# Repair and detailed placement, with the placed timing report
+# Repair and detailed placement, with the placed timing report. A level may
+# name its own script in PLACE_LEVEL_SCRIPT, and the scripts it sources in
+# PLACE_SCRIPTS.
 place: $(BUILD)/3_2_place.odb
 
+PLACE_SCRIPT    = $(or $(PLACE_LEVEL_SCRIPT),flow/place.tcl)
+
 $(BUILD)/3_2_place.stamp: FORCE | $(BUILD)/3_1_global.odb
-	$(call stamp,$(BUILD)/3_1_global.odb $(OPEN_INPUTS) flow/place.tcl flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% LEVEL_%)
+	$(call stamp,$(BUILD)/3_1_global.odb $(OPEN_INPUTS) $(PLACE_SCRIPT) $(PLACE_SCRIPTS) flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% CLONE_% LEVEL_%)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
-	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/place.tcl
+	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) $(PLACE_SCRIPT)
 	IN=$@ $(OPENROAD) -log $(BUILD)/logs/report.log flow/report.tcl
 
 # Scan chains, stitched by location on the placed level

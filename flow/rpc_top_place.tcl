@@ -1,0 +1,31 @@
+# ============================================================================
+# rpc_top_place.tcl : the top's placement step: copies of the registers with
+# the widest fanout (rpc_top_clone.tcl), then port buffers, repair and
+# detailed placement as in place.tcl
+# ============================================================================
+
+read_db $::env(IN)
+source flow/open.tcl
+read_sdc $::env(FLOW_SDC)
+source flow/test_pins.tcl
+source $::env(KIT_RC)
+set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
+set_dont_use $::env(KIT_DONT_USE)
+
+source flow/rpc_top_clone.tcl
+estimate_parasitics -placement
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
+# Legal rows
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(OUT)
