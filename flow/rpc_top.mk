@@ -134,11 +134,14 @@ PLACE_SETUP_MARGIN  := 0
 PLACE_MIN_LAYER     := M2
 PLACE_MAX_LAYER     := M7
 
-# Copies of each bank's select register after global placement, one for at
-# most CLONE_LOADS of its multiplexer cells (flow/rpc_top_clone.tcl)
+# Copies of the select registers of banks 1 to 3 and 5 to 7 after global
+# placement, one for at most CLONE_LOADS of their multiplexer cells
+# (flow/rpc_top_clone.tcl). Those banks' multiplexers sit beside the
+# arbiter; bank 0's and 4's sit over bank 0, and copies there took the
+# arbiter's outputs 130 um west (run top-9i's first placement: -53.8 ps).
 PLACE_LEVEL_SCRIPT  := flow/rpc_top_place.tcl
 PLACE_SCRIPTS       := flow/rpc_top_clone.tcl
-CLONE_REGISTERS     := g_column*u_column.select*
+CLONE_REGISTERS     := ^g_column\[[123]\]\.u_column\.select\[
 CLONE_LOADS         := 48
 
 # ----------------------------------------------------------------------------

@@ -6,8 +6,8 @@
 # Each bit of a bank's select register gates one port's 168 bus bits into
 # that bank's request word. In run top-9e2 the worst path left the select
 # register of bank 3 through three buffers to its 168 multiplexer cells
-# (206 ps) before the wire to the bank. Each register named by
-# CLONE_REGISTERS whose output reaches more than CLONE_LOADS cells, once the
+# (206 ps) before the wire to the bank. Each register that CLONE_REGISTERS
+# matches whose output reaches more than CLONE_LOADS cells, once the
 # buffers that global placement put on it are taken out, gets copies: its
 # loads are cut by position into groups of at most CLONE_LOADS, each copy
 # takes the same clock, data and scan enable and drives one group from the
@@ -85,13 +85,13 @@ proc clone_centre {loads} {
     return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
+# CLONE_REGISTERS is a regular expression on the register's name as the
+# RTL spells it (brackets unescaped)
 set clone_registers {}
 foreach inst [$clone_block getInsts] {
-    foreach pattern $::env(CLONE_REGISTERS) {
-        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-            lappend clone_registers $inst
-            break
-        }
+    if {![[$inst getMaster] isSequential]} { continue }
+    if {[regexp -- $::env(CLONE_REGISTERS) [string map {\\ {}} [$inst getName]]]} {
+        lappend clone_registers $inst
     }
 }
 if {![llength $clone_registers]} {
