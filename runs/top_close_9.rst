@@ -587,3 +587,47 @@ stopped after its global route and the move taken out of the flow again
 west end to banks 3 and 7 stays the cause; fewer loads on each select
 register (one copy a slice of the word) or a register stage at the bank's
 request pins are the changes left.
+
+16 Run top-9i: copies of the select registers
+=============================================
+
+On run top-9e2's worst path the select register's QN reached its 168
+multiplexer cells through three buffers (206 ps) before the multiplexer's
+own long output (section 15). Run top-9i (commits from 1b6c0ad on, on run
+top-9g's global placement) cuts each such net in the place stage: the
+buffers that global placement put on it come off, its loads are cut at
+the median of their wider spread into groups of at most 48, and a copy of
+the register, with the same clock, data and scan enable, drives each
+group from the group's centre (``flow/rpc_top_clone.tcl``). Sign-off's
+equivalence checks pair cloned registers with the RTL's one, and the
+stitch step puts each copy in a chain.
+
+The first placement copied all 32 select registers. Bank 0's and 4's
+multiplexers sit over bank 0, so their copies took the arbiter's outputs
+130 um west, and the placement read -53.8 ps
+(``tr1_req_valid`` to ``g_column[0].u_column.select[1]_copy2``). The run
+was started again with only banks 1 to 3 and 5 to 7 copied: 24 registers,
+102 buffers taken off, 72 copies.
+
+=============================================  ==============  ==============
+Figure (functional mode, SS)                   Run top-9g      Run top-9i
+=============================================  ==============  ==============
+Placement, ideal clocks, worst and TNS         -0.5, -1.0 ps   -0.6, -0.7 ps
+After the tree's repair, TNS                   -3,405.2 ps     -4,071.4 ps
+Into ``u_bank3/req_wdata``, after the repair   -42.4 ps        -44.1 ps
+Into the select registers, after the repair    -28.6 ps        -58.1 ps
+Global route, first report after repair        -110.8 ps       -110.7 ps
+Global route TNS, same report                  -2,653.1 ps     -2,138.3 ps
+Global route, final report                     -110.1 ps       -110.3 ps
+Global route TNS, final report                 -828.5 ps       -911.5 ps
+Cells after the global route                   33,288          33,788
+=============================================  ==============  ==============
+
+With placement's estimate of the wires, only two select paths into the
+banks fail in either run after the tree's repair (-7.7 and -8.7 ps): the
+bank paths that fail there start at the port bus registers. In run
+top-9e2 the select paths became the worst only once routed, so the
+copies are judged on the routed database. The copies' data inputs, four
+loads where there was one, lose 30 ps after the tree's repair, and the
+global route ends level with run top-9g's. Its detailed route was started
+to read the routed figures.
