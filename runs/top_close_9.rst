@@ -593,7 +593,7 @@ request pins are the changes left.
 
 On run top-9e2's worst path the select register's QN reached its 168
 multiplexer cells through three buffers (206 ps) before the multiplexer's
-own long output (section 15). Run top-9i (commits from 1b6c0ad on, on run
+own long output (section 15). Run top-9i (commits a8bd5df and c1f9807, on run
 top-9g's global placement) cuts each such net in the place stage: the
 buffers that global placement put on it come off, its loads are cut at
 the median of their wider spread into groups of at most 48, and a copy of
