@@ -291,6 +291,12 @@ ECO_SLEW_LIMIT      := 320
 # from -910.6 ps to -180.8 ps with 223 cells, hold unchanged at +10.7 ps
 # (Runs top-9: Closure of the Top, section 10).
 ECO_VT_SWAP         := 1
+# Then the cells on paths that still miss whose hold lies between
+# ECO_HOLD_MARGIN and twice it are swapped on trial and swapped back where
+# their hold then reads under ECO_HOLD_MARGIN. On run top-9g's routed round
+# it swapped the two held registers of ports 0 and 2 and took TNS from
+# -28.8 to -22.7 ps, worst -12.5 ps unchanged (Runs top-9, section 17).
+ECO_VT_TRIAL        := 1
 # Repeaters by repair_design in the round, for nets whose wire sets their
 # slew behind the largest driver, are off: on run top-9e's routed database
 # they put 70 buffers on 77 nets, and the round routed read -134.5 ps and

@@ -281,6 +281,35 @@ if {$step eq "route"} {
 # takes its SL flavour, worst paths first, unless its own hold slack, at
 # either corner, is below twice ECO_HOLD_MARGIN. Clock gates, the clock
 # network and the hold cells keep their flavour.
+# A register's hold is read at its data inputs as well as at its outputs; a
+# cell that drives a clock keeps its flavour. Returns {clocked hold}.
+proc vt_cell_hold {inst_name} {
+    global block
+    set inst [$block findInst $inst_name]
+    set master [$inst getMaster]
+    set clocked 0
+    set hold 1e6
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins -quiet $inst_name/[[$term getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[sta::is_clock $pin]} {
+            if {[$term isOutputSignal]} {
+                set clocked 1
+            }
+            continue
+        }
+        if {[$term isOutputSignal] || [$master isSequential]} {
+            set hold [expr {min($hold, [get_property $pin slack_min])}]
+        }
+    }
+    return [list $clocked $hold]
+}
+
 proc vt_swap_candidates {margin hold_floor done_name} {
     upvar $done_name done
     global block
@@ -320,28 +349,7 @@ proc vt_swap_candidates {margin hold_floor done_name} {
         if {$target eq "NULL"} {
             continue
         }
-        # A register's hold is read at its data inputs as well as at its
-        # outputs; a cell that drives a clock keeps its flavour.
-        set clocked 0
-        set hold 1e6
-        foreach term [$inst getITerms] {
-            if {[$term getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set pin [get_pins -quiet $inst_name/[[$term getMTerm] getName]]
-            if {$pin eq ""} {
-                continue
-            }
-            if {[sta::is_clock $pin]} {
-                if {[$term isOutputSignal]} {
-                    set clocked 1
-                }
-                continue
-            }
-            if {[$term isOutputSignal] || [$master isSequential]} {
-                set hold [expr {min($hold, [get_property $pin slack_min])}]
-            }
-        }
+        lassign [vt_cell_hold $inst_name] clocked hold
         if {$clocked || $hold < $hold_floor} {
             continue
         }
@@ -380,6 +388,37 @@ if {$step eq "vt"} {
         }
     }
     puts "threshold swaps in all  $total cells"
+
+    # Cells on paths that still miss whose hold lay under the floor but at
+    # least ECO_HOLD_MARGIN: swapped on trial, read again on the
+    # extraction, and swapped back where their hold then lies under
+    # ECO_HOLD_MARGIN (run top-9g: its worst path left its select register
+    # at L, hold 18.4 ps against the floor of 20 ps).
+    if {![info exists ::env(ECO_VT_TRIAL)] || $::env(ECO_VT_TRIAL)} {
+        set trial_done [dict create]
+        set trials [vt_swap_candidates 0 $::env(ECO_HOLD_MARGIN) trial_done]
+        set old [dict create]
+        foreach swap $trials {
+            lassign $swap name target
+            dict set old $name [[[$block findInst $name] getMaster] getName]
+            replace_cell [get_cells $name] $target
+        }
+        read_extraction $::env(ECO_SPEF)
+        set back 0
+        foreach swap $trials {
+            set name [lindex $swap 0]
+            lassign [vt_cell_hold $name] clocked hold
+            if {$hold < $::env(ECO_HOLD_MARGIN)} {
+                replace_cell [get_cells $name] [dict get $old $name]
+                incr back
+                puts [format "threshold trial: %s back to %s, hold %.1f ps" $name [dict get $old $name] $hold]
+            }
+        }
+        if {$back} {
+            read_extraction $::env(ECO_SPEF)
+        }
+        puts "threshold swaps on trial  [llength $trials] cells, $back swapped back"
+    }
     report_state "functional mode after the threshold swaps, on the same extraction"
     write_db $::env(OUT)
     exit
