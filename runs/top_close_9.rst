@@ -631,3 +631,69 @@ copies are judged on the routed database. The copies' data inputs, four
 loads where there was one, lose 30 ps after the tree's repair, and the
 global route ends level with run top-9g's. Its detailed route was started
 to read the routed figures.
+
+17 Run top-9g to its final database
+===================================
+
+Run top-9g's eco stage ran again by make on commit 6adbd00, from the
+routed database of section 14. Its eco round's detailed route stopped
+twice on DRT-1231 (no access point), at ``g_column[0].u_column.bus[544]/SI``
+and then at ``u_hint_queue.entry_q[494]/SI``, nets that no repair touched;
+each time the step took that net's wires off and routed again, and the
+third attempt ended clean (about three hours for the three attempts).
+Fill, final and GDS then ran by make.
+
+=============================================  ==============  ==============
+Figure (functional mode, SS)                   Run top-9e2     Run top-9g
+=============================================  ==============  ==============
+Routed, before the eco round                   -123.9 ps       -73.2 ps
+Eco round routed (flow, extraction)            -52.9 ps        -15.3 ps
+TNS, same                                      -910.6 ps       -100.1 ps
+Threshold swaps                                223 cells       129 cells
+After the swaps (flow, same extraction)        -27.0 ps        -12.5 ps
+TNS, same                                      -180.8 ps       -28.8 ps
+Hold (flow, FF)                                +10.7 ps        +10.7 ps
+Cells (no fill or taps), SL share              33,466, 8.4%    33,359, 10.0%
+=============================================  ==============  ==============
+
+The flow's final report has five endpoints under zero:
+``u_bank3/req_set[0]`` (-12.5 ps, from ``g_column[3].u_column.select[3]``,
+itself L, through a BUFx3 and a BUFx6f to 74 loads, an OAI21x1 of
+107.6 ps into its output wire and three buffers to the pin, whose setup
+in the bank's view is 158.3 ps at the 192.5 ps slew that it arrives
+with), and four inputs into the ports' held and ready registers (-5.3 to
+-2.0 ps, from ``sh1_req_addr[6]`` and ``tr1_req_addr[6]``): the input
+budget of 425 ps counts from the mean clock arrival of the top's
+registers, and these registers sit on the register branch of column 0,
+whose clock comes about 70 ps before the gated registers' (568.7 against
+499.7 ps in this report).
+
+Threshold swaps on trial (commit after 66c19c6, ``ECO_VT_TRIAL``): the
+threshold step skips a cell whose hold is under twice the eco's hold
+margin of 10 ps; the trial step swaps such cells on paths that still
+miss, reads the extraction again, and swaps back those whose hold then
+reads under 10 ps. Run outside make on run top-9g's routed round, it
+swapped the held registers of ports 0 and 2 (hold unchanged at +10.7 ps)
+and took TNS from -28.8 to -22.7 ps; the worst path stayed at -12.5 ps,
+since its select register's data input has too little hold for the SL
+flavour. Run top-9g's final database does not have these two swaps.
+
+Flat timing of run top-9g's final netlist and extraction with the bank of
+run bank-10 (``make flat-timing``):
+
+=============================================  ==============  ==============
+Flat                                           Run top-9e2     Run top-9g
+=============================================  ==============  ==============
+Setup, SS, functional mode                     -39.5 ps        -32.2 ps
+TNS, same                                      -741.4 ps       -280.4 ps
+Hold, SS and FF, both modes                    +15.6, +7.8 ps  +18.7, +7.8 ps
+Insertion delay and skew, SS                   625.5, 74.7 ps  579.4, 77.8 ps
+Insertion delay and skew, FF                   447.7, 56.8 ps  406.7, 51.7 ps
+Bank clock pins, SS                            395.2-408.1 ps  346.0-360.1 ps
+=============================================  ==============  ==============
+
+Flat, the worst path is ``g_column[3].u_column.select[3]`` to the tag
+macro's address in ``u_bank3`` (``g_way[1].u_tag.u_macro/addr_in[0]``), the
+same select path as the hierarchical one. Insertion delay and skew are
+within their limits at both corners: the flat timing's own limits pass
+for the first time, and setup is the one flat miss left.
