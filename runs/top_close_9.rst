@@ -668,7 +668,7 @@ registers, and these registers sit on the register branch of column 0,
 whose clock comes about 70 ps before the gated registers' (568.7 against
 499.7 ps in this report).
 
-Threshold swaps on trial (commit after 66c19c6, ``ECO_VT_TRIAL``): the
+Threshold swaps on trial (commit 807694a, ``ECO_VT_TRIAL``): the
 threshold step skips a cell whose hold is under twice the eco's hold
 margin of 10 ps; the trial step swaps such cells on paths that still
 miss, reads the extraction again, and swaps back those whose hold then
