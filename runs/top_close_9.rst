@@ -665,8 +665,8 @@ with), and four inputs into the ports' held and ready registers (-5.3 to
 -2.0 ps, from ``sh1_req_addr[6]`` and ``tr1_req_addr[6]``): the input
 budget of 425 ps counts from the mean clock arrival of the top's
 registers, and these registers sit on the register branch of column 0,
-whose clock comes about 70 ps before the gated registers' (568.7 against
-499.7 ps in this report).
+whose clock comes about 70 ps before that mean (499.7 against 568.7 ps
+in this report).
 
 Threshold swaps on trial (commit 807694a, ``ECO_VT_TRIAL``): the
 threshold step skips a cell whose hold is under twice the eco's hold
