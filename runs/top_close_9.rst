@@ -697,3 +697,8 @@ macro's address in ``u_bank3`` (``g_way[1].u_tag.u_macro/addr_in[0]``), the
 same select path as the hierarchical one. Insertion delay and skew are
 within their limits at both corners: the flat timing's own limits pass
 for the first time, and setup is the one flat miss left.
+
+``top_final_9g.png`` (flow/picture.py at 500 pixels, run by hand on run
+top-9g's ``6_final.odb``: banks in light blue, cell density in grey,
+orange for the tool's clock buffers and the clock gates) shows the final
+top.
