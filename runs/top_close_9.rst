@@ -630,7 +630,11 @@ top-9e2 the select paths became the worst only once routed, so the
 copies are judged on the routed database. The copies' data inputs, four
 loads where there was one, lose 30 ps after the tree's repair, and the
 global route ends level with run top-9g's. Its detailed route was started
-to read the routed figures.
+to read the routed figures, at six threads beside run top-9g's sign-off
+run and a CI trial; 32 minutes in it had passed only the first tenth of
+its first iteration (run top-9g's took three minutes for that tenth at
+eight threads alone), and it was stopped. The global route's database is
+kept, and the routed figures of the copies are not yet read.
 
 17 Run top-9g to its final database
 ===================================
