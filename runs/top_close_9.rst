@@ -724,17 +724,19 @@ Endpoints under zero, TNS                      14, -179.3 ps   5, -29.3 ps
 Hold and removal, every mode and corner        met             met
 Slew pins over 320 ps, SS / TT / FF            16 / 14 / 20    35 / 38 / 53
 Worst slew, SS                                 483.2 ps        380.5 ps
-Nets with slew misses, FF                      (not read)      3
+Nets with slew misses, SS and FF               (not read)      2 and 3
 gatesim                                        24 of 24        24 of 24
 ir, lvs, routing, grid, clocks                 pass            pass (see
                                                                below)
 =============================================  ==============  ==============
 
-Slew now misses on three nets only. At SS 34 of the 35 pins are loads of
+Slew now misses on four nets only. At SS 34 of the 35 pins are loads of
 ``net28457``, a BUFx24 at (241.7, 173.3) um with 49 AO32 and AND3 loads
 of the response OR stage at x = 210 to 230 um, whose wire spans 40 um
-north to south; at FF also ``net38018`` and ``net38021``, BUFx16f nets of
-the select trees with 48 and 71 multiplexer loads next to bank 1's pins.
+north to south, and the 35th is an INVx1 at (184.6, 338.6) um that a
+BUFx8 drives from 130 um south (``net28224``); at FF also ``net38018``
+and ``net38021``, BUFx16f nets of the select trees with 48 and 71
+multiplexer loads next to bank 1's pins.
 The eco round sizes such drivers only (its repeaters are off, section
 12), and each is already at the largest size, so a split of each net is
 the fix; the select copies of run top-9i cut the last two.

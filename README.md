@@ -10,26 +10,25 @@ placed eight times) sit on the switched supply VDD_BANK, and the top
 (`rpc_top`) with the hint queue, AXI4 master, register ring and power
 sequencer stays on VDD.
 
-![Routed top, run top-9e](runs/top_final_9e.png)
+![Final top, run top-9g](runs/top_final_9g.png)
 
 **Status: the bank is signed off, the top is not.** The bank passes its
 whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
 clean checkout repeats every figure (run bank-10r), and `signoff run
 --release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
-checks). The best top is run top-9e2: run top-9e's routed eco database with
-the eco stage's new threshold step, which swaps the cells on the worst
-paths to their SL flavour of the same outline, so that no wire changes
-(Runs top-9: Closure of the Top, sections 10 and 13). Its sign-off run
-`top.9e2` passes every hold and removal check and fails functional setup
-at SS by 27.0 ps (14 endpoints, from the select register of bank 3 over
-the spine into that bank) and slew on 16 pins; flat, the insertion delay
-is 625.5 ps against 595 ps. Each miss is listed in `signoff/pending` with
-its figure, its cause and the attempts made. Run top-9g, with the ring and
-power pins over the channel between banks 4 and 5 and the trees'
-non-default rules kept, is routed with no violation, but its eco stage
-has not ended, so it has no final database yet; timed flat before
-its eco round, its insertion delay is 580.7 ps at SS, within 595 ps (Runs
-top-9, section 14).
+checks). The best top is run top-9g: the ring and power pins over the
+channel between banks 4 and 5, the trees' non-default rules kept, and the
+eco stage with its threshold step (Runs top-9: Closure of the Top,
+sections 14, 17 and 18). Its sign-off run `top.9g` (every check but drc
+and the RTL-only ones, which CI runs) passes every hold and removal check
+and fails functional setup at SS by 12.5 ps (5 endpoints: one from the
+select register of bank 3 into that bank, four from port inputs into the
+ports' held and ready registers) and slew on 35 pins at SS, 34 of them on
+one net of 49 loads. Flat, its insertion delay and skew are within their
+limits (579.4 ps and 77.8 ps at SS) and setup misses by 32.2 ps. Each miss
+is listed in `signoff/pending` with its figure, its cause and the attempts
+made. Copies of the select registers (run top-9i) are routed globally and
+wait for their detailed route.
 `make signoff` from a clean checkout has not been run end to end.
 
 ## Targets and results
@@ -37,30 +36,31 @@ top-9, section 14).
 The targets are the specification's. Each figure names the run that made it.
 The flow runs are recorded in `runs/` (`runs/runs.csv` and one record a run),
 the testbench in the testbench datasheet, and the own checks in the checks
-document. Run top-9e ran the flow of commit 4dde020 and the eco stage of
-commit bb01e91; run top-9e2 is its eco database with the threshold step of
-commit dcb23bc, then fill, final and GDS by make. The record of these runs
+document. Run top-9g ran the flow of commit 294fabd to the eco stage,
+and the eco stage, fill, final and GDS of commit 6adbd00 by make (run
+top-9e ran the flow of commit 4dde020, and run top-9e2 is its eco
+database with the threshold step of commit dcb23bc). The record of these runs
 is Runs top-9: Closure of the Top, and that of the runs before them Runs
 top-8: Closure of the Top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` and `bank.rel1` (PASS) |
-| Core clock, top, routed | no violation | setup -27.0 ps (func, SS, 14 endpoints into `u_bank3`, TNS -179.3 ps; -52.9 ps before the threshold step, run top-9e); every hold and removal check met in both modes at SS, TT and FF, the ring reset synchronizer included | top-9e2, sign-off `top.9e2` |
+| Core clock, top, routed | no violation | setup -12.5 ps (func, SS, 5 endpoints, TNS -29.3 ps; -27.0 ps in run top-9e2); every hold and removal check met in both modes at SS, TT and FF, the ring reset synchronizer included | top-9g, sign-off `top.9g` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 625.5 ps (over) and 74.7 ps at SS, 447.7 ps and 56.8 ps at FF, on the final netlists and extractions of both levels; flat setup -39.5 ps at SS (func); hold met in both modes at SS and FF (+15.6 ps, +7.8 ps) | top-9e2 with bank-10 (`flat` of top-9e2) |
-| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes); the threshold step of top-9e2 touches no clock cell | top-9e, sign-off `top.9e` |
-| Signal slew, top | 320 ps | 16 pins over at SS, worst 483.2 ps; 14 at TT, 20 at FF (44 pins in run top-8c); eight are on the ring pins' nets, whose pins moved in commit 294fabd | top-9e2, sign-off `top.9e2` |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 579.4 ps and 77.8 ps at SS, 406.7 ps and 51.7 ps at FF, on the final netlists and extractions of both levels (625.5 ps in run top-9e2); flat setup -32.2 ps at SS (func); hold met in both modes at SS and FF (+18.7 ps, +7.8 ps) | top-9g with bank-10 (`make flat-timing` in run top-9g's checkout) |
+| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9g, sign-off `top.9g` |
+| Signal slew, top | 320 ps | 35 pins over at SS, worst 380.5 ps; 38 at TT, 53 at FF, on four nets, three of them of 48 to 71 loads (16 pins, worst 483.2 ps, in run top-9e2) | top-9g, sign-off `top.9g` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,466 routed (2,876 of them hold delay cells) | top-9e, top-9e2 |
-| SLVT share | at most 32% | 18.7% bank, 8.4% top (both routed; 2,807 of 33,466 cells at the top) | bank-10, top-9e2 |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,359 routed | top-9g |
+| SLVT share | at most 32% | 18.7% bank, 10.0% top (both routed; 3,337 of 33,359 cells at the top), 17.6% over the design | bank-10, top-9g (`make check-final`) |
 | Bank outline and utilization | near square, 53% start; die area at most 20,150 um2 | 152.0 x 132.5 um (1.15:1, 20,149.6 um2), 60.0% routed | bank-10 |
 | Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-9e |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | VDD 0.39%, VSS 1.16%, VDD_BANK 1.38% on the new grid, routed (`ir` in `top.9e` failed only on the stale pending row of its checkout, since removed); maps `runs/top9e_ir_vdd.png`, `runs/top9e_ir_vss.png`, `runs/top9e_ir_vdd_bank.png`, blue no drop to red 1.6% | top-9e, sign-off `top.9e` |
+| Static IR drop, top's share | 1.6% each rail | VDD 0.39%, VSS 1.16%, VDD_BANK 1.38% on the new grid, routed, in `top.9e` and again in `top.9g` (`ir` passes); maps `runs/top9e_ir_vdd.png`, `runs/top9e_ir_vss.png`, `runs/top9e_ir_vdd_bank.png`, blue no drop to red 1.6% | top-9e, sign-off `top.9e` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -79,15 +79,16 @@ shows them are given in the testbench datasheet, section 12.
 
 Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
-and the top's synthesized and routed netlists of runs top-9e and top-9e2
-pass its twelve runs from the same starts (24 of 24 in `top.9e` and in
-`top.9e2`). Both routed netlists are
+and the top's synthesized and routed netlists of runs top-9e, top-9e2 and
+top-9g pass its twelve runs from the same starts (24 of 24 in `top.9e`,
+`top.9e2` and `top.9g`). Both routed netlists are
 equivalent to their synthesized netlists and to the RTL. The own checks on
-the final netlists of runs bank-10 and top-9e (scan shift through the
+the final netlists of runs bank-10 and top-9g (scan shift through the
 bank's 2 and the top's 20 chains, the four-state power cycle with every
 bank output unknown while VDD_BANK is off, MBIST from the ring on all eight
 banks, the SLVT share, cell counts and utilization) all pass (`make -k
-check-final` on the final netlists of top-9e). Each own check fails on its
+check-final` on the final netlists of top-9g, as before on top-9e and
+top-9e2). Each own check fails on its
 bad input.
 
 Run top-9e was built from the RTL with the INJECT arm fix. The RTL froze at
@@ -162,31 +163,29 @@ power chapter); `make handoff` with stand-alone SDC, manifest and
 checksums, tried on runs bank-10 and top-7c; the top routed to GDS on the
 new supply grid with no router violation and run whole through sign-off
 (runs top-9d, top-9e); the top's static IR drop on every rail within 1.6%
-(run top-9e); every hold and removal check of the top in both modes; flat
-timing and the own checks on the final netlists of both levels (runs
-top-9e and top-9e2).
+(runs top-9e and top-9g); every hold and removal check of the top in both
+modes; the flat insertion delay and skew within their limits (run
+top-9g); the own checks on the final netlists of both levels (runs
+top-9e, top-9e2 and top-9g).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup: -27.0 ps at SS in sign-off of run top-9e2 (flat -39.5 ps),
-  from the select register of bank 3 across the spine into that bank.
-  Every cell on the path is SL and the rest is wire; the register's own
-  capture path and the paths out of the banks leave no room for a clock
-  move. Repair at the global route with margin, sizing on the routed
-  extraction, threshold swaps that keep the wires and repeaters in the eco
-  round were each tried (Runs top-9, sections 7, 10, 12 and 13); a select
-  register for each bank column, or a register stage at the bank's request
-  pins, is the change left.
-- Run top-9g's eco stage, its sign-off run and flat timing of its final
-  database; its stages are saved and `make` resumes it at the eco stage.
-- Top slew: 16 pins over 320 ps at SS in run top-9e2: eight on the ring
-  and power ports' nets, which ran along the north margin on M2 (the pins
-  now stand over the channel between banks 4 and 5, commit 294fabd), and
-  eight on spine nets of about 160 um behind the largest drivers.
-- Flat insertion delay: 625.5 ps at SS against 595 ps in runs top-9e and
-  top-9e2; the tree routed without its non-default rules came 35 to 40 ps
-  later than in run top-8c. Run top-9g's tree, routed with them, reads
-  580.7 ps (skew 79.4 ps) before its eco round, which adds no clock cell.
+- Top setup: -12.5 ps at SS in sign-off of run top-9g (flat -32.2 ps),
+  from the select register of bank 3 into that bank and from port inputs
+  into the ports' held and ready registers. Repair at the global route
+  with margin, sizing on the routed extraction, threshold swaps that keep
+  the wires, repeaters in the eco round, the multiplexers moved to their
+  bank's pins and threshold swaps on trial were each tried (Runs top-9,
+  sections 7, 10, 12, 13, 15 and 17); copies of the select registers (run
+  top-9i) are level with run top-9g at the global route and not yet
+  routed, and a register stage at the bank's request pins is the change
+  left after them.
+- Top slew: 35 pins over 320 ps at SS in run top-9g, 34 of them on one
+  BUFx24 net of 49 loads in the response OR stage, and at FF also on two
+  select nets that the copies of run top-9i split.
+- The top's drc check was stopped in sign-off run top.9e, had not ended
+  when run top.9e2 was recorded, and was left out of run top.9g until the
+  rest passes; the top has no drc verdict on its current layout.
 - No whole run of the top has passed, so none is recorded in
   `runs/signoff.csv`, and release 1.0 is not named. `make signoff` has not
   been run end to end from a clean checkout (about 7.5 hours: the bank at
