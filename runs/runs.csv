@@ -30,6 +30,6 @@ top-9d,rpc_top,GDS (routed on the new grid; sign-off top.9d stopped before ir an
 top-9e,rpc_top,GDS (routed on the new grid with table views; sign-off top.9e),33466,69,-52.9 (routed; sign-off top.9e),-910.6 (routed; flow),7.9 (routed; shift; flow),0,0 (router),166322 (global route),top_close_9.rst
 top-9f,rpc_top,detailed route (clock rules kept; stopped: resumed from the global route and killed in its third iteration by the kernel's out-of-memory killer with three detailed routes on the machine),33468 (global route),69,-64.1 (global route),-311.9 (global route),7.1 (global route),0,not routed,166311 (global route),top_close_9.rst
 top-9e2,rpc_top,GDS (run top-9e's eco database with the threshold step of commit dcb23bc; sign-off top.9e2),33466,69,-27.0 (routed; sign-off top.9e2),-179.3 (routed; sign-off top.9e2),10.7 (routed; func; flow),0,0 (router; wires of run top-9e),166322 (global route),top_close_9.rst
-top-9g,rpc_top,eco stage (north pins over the channel between banks 4 and 5; clock rules kept; eco round's detailed route killed by the out-of-memory killer, resumed outside make and stopped on DRT-1231; no final database),33295 (detailed route),69,-73.2 (routed before the eco round),-3200.5 (routed before the eco round),4.9 (routed before the eco round; func),0,0 (router),166261 (global route),top_close_9.rst
+top-9g,rpc_top,GDS (north pins over the channel between banks 4 and 5; clock rules kept; eco stage resumed by make on commit 6adbd00 after three route attempts; sign-off top.9g PARTIAL with slack and electrical open),33359,69,-12.5 (routed; sign-off top.9g),-29.3 (routed; sign-off top.9g),10.7 (routed; sign-off top.9g),0,0 (router),166281 (final),top_close_9.rst
 top-9h,rpc_top,global route (request multiplexers moved to their bank pins after global placement; stopped after the global route as worse than top-9g),38642 (global route),not read,-122.5 (global route; first report after repair),-7415.0 (global route; first report after repair),5.0 (global route),0,not routed,not read,top_close_9.rst
 top-9i,rpc_top,global route (copies of the select registers of banks 1 to 3 and 5 to 7 after global placement; detailed route stopped in its first iteration on a loaded machine),33788 (global route),69,-110.3 (global route),-911.5 (global route),13.4 (global route),0,not routed,166351 (global route),top_close_9.rst

@@ -726,9 +726,16 @@ Slew pins over 320 ps, SS / TT / FF            16 / 14 / 20    35 / 38 / 53
 Worst slew, SS                                 483.2 ps        380.5 ps
 Nets with slew misses, SS and FF               (not read)      2 and 3
 gatesim                                        24 of 24        24 of 24
-ir, lvs, routing, grid, clocks                 pass            pass (see
-                                                               below)
+ir, lvs, routing, grid, clocks                 pass            pass
+Verdict                                        (drc not        PARTIAL: 20
+                                               ended)          passed, open
+                                                               slack and
+                                                               electrical
 =============================================  ==============  ==============
+
+The run's own figures: hold slack +10.7 ps, 20,111 timed endpoints,
+power 373.16 mW, wire length 1,604,500 um; ``routing`` notes that nets
+with a non-default rule were held to the LEF's spacing.
 
 Slew now misses on four nets only. At SS 34 of the 35 pins are loads of
 ``net28457``, a BUFx24 at (241.7, 173.3) um with 49 AO32 and AND3 loads
