@@ -27,7 +27,9 @@ power      ``LEVEL_power.tcl``     ``2_4_power.odb``         taps and the supply
 scan       ``scan.py``             ``2_5_scan.odb``          scan twins, test enables
 global     ``global.tcl``          ``3_1_global.odb``        timing-driven global placement
 place      ``place.tcl``,          ``3_2_place.odb``         port buffers, repair, detailed
-           ``report.tcl``                                    placement, timing report
+           ``report.tcl``                                    placement, timing report (the
+                                                             top: ``rpc_top_place.tcl``
+                                                             with register copies first)
 stitch     ``scan_stitch.py``      ``3_3_stitch.odb``        scan chains by location, and
                                                              ``scan_chains.json``
 cts        ``cts.tcl``,            ``4_1_cts.odb``           clock tree, its insertion
@@ -247,6 +249,17 @@ Setting                     Top                 Purpose
 6 Repair and routing
 ====================
 
+The top's place stage (``rpc_top_place.tcl``) first copies the select
+registers of banks 1 to 3 and 5 to 7 (``rpc_top_clone.tcl``,
+``CLONE_REGISTERS``, ``CLONE_LOADS``): the buffers that global placement
+put on each register's output come off, its loads are cut at the median of
+their wider spread into groups of at most 48, and a copy with the same
+clock, data and scan enable drives each group from its centre; the stitch
+step puts the copies in chains, and sign-off's equivalence checks pair
+cloned registers with the RTL's one. Run top-9i, the first with it, was
+level with run top-9g at the global route and has not been routed yet
+(Runs top-9: Closure of the Top, section 16).
+
 After the tree, every session sets ``::clock_tree_built`` before it reads the
 SDC, so that the port delays count from the registers' mean clock arrival.
 ``repair.tcl`` repairs slew and capacitance, then setup with
@@ -336,7 +349,20 @@ none: in run top-9d repair_design and repair_timing with buffering read
 once routed. Sizes alone took run top-9e from -123.9 ps to -13.4 ps on the
 extraction and to -52.9 ps once the resized cells' nets were routed again.
 A detailed route that stops on a pin without an access point (DRT-1231),
-on a net that no repair touched, starts again without that net's wires.
+on a net that no repair touched, starts again without that net's wires
+(run top-9g needed three attempts).
+
+After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
+R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL
+flavour, whose outline and pins are the same, so that the extraction stays
+valid and nothing is routed again; a cell whose hold lies under twice
+``ECO_HOLD_MARGIN`` keeps its flavour, and so does a cell that drives a
+clock. The trial step (``ECO_VT_TRIAL``) then swaps such cells on paths
+that still miss, reads the extraction again, and swaps back those whose
+hold reads under ``ECO_HOLD_MARGIN``. The threshold step took run top-9e's
+routed round from -52.9 ps to -27.0 ps and run top-9g's from -15.3 ps to
+-12.5 ps; the trial step, run outside make on run top-9g's routed round,
+took its TNS from -28.8 to -22.7 ps (Runs top-9, sections 10 and 17).
 
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its
