@@ -393,7 +393,7 @@ run top-9e, and routed with no violation in its second attempt, 77
 minutes, 21.2 GB at its peak).
 
 =============================================  ==============  ==============
-Functional mode, SS, routed and extracted      Round of top-9e Round with
+Functional mode, SS, routed and extracted      Top-9e round    Round with
                                                (no repeaters)  repeaters
 =============================================  ==============  ==============
 Worst setup slack                              -52.9 ps        -134.5 ps
