@@ -303,3 +303,21 @@ ECO_VT_TRIAL        := 1
 # 37 pins over the slew limit, against -52.9 ps and 23 without them (Runs
 # top-9: Closure of the Top, section 12).
 ECO_SLEW_BUFFERS    := 0
+# Nets that the sizing leaves over the slew limit are split in the round:
+# their loads are cut at the median into groups of at most ECO_SPLIT_LOADS
+# within ECO_SPLIT_SPAN um (half perimeter), each behind an ECO_SPLIT_BUFFER
+# at its centre, or half way from the driver for one load
+# (flow/rpc_top_eco.tcl, split_for_slew). On run top-9g's routed database
+# it put 131 buffers on the nets that sizing left, and the flow's count of
+# pins over the limit less the margin fell from 80 to 10 on the extraction.
+ECO_SPLIT           := 1
+ECO_SPLIT_LOADS     := 12
+ECO_SPLIT_SPAN      := 40
+ECO_SPLIT_BUFFER    := BUFx12f_ASAP7_75t_SL
+# Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
+# there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by
+# one CTS_FINE_BUFFER (about 17 ps at SS), at most ECO_SKEW_LIMIT of them.
+ECO_SKEW            := 1
+ECO_SKEW_SETUP      := 60
+ECO_SKEW_HOLD       := 30
+ECO_SKEW_LIMIT      := 200

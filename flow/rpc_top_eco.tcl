@@ -148,6 +148,179 @@ proc size_for_slew {} {
     }
 }
 
+# Nets that sizing leaves over the slew limit are split. In run top-9g's
+# round the net of a BUFx24 with 49 loads in the response OR stage, spread
+# over 30 by 40 um, read 222 ps of wire delay and 380.5 ps of slew at its
+# far loads at sign-off, and a BUFx8 net ran 130 um to one inverter. The
+# loads are cut at the median of the longer side of their box until a group
+# holds at most ECO_SPLIT_LOADS loads within ECO_SPLIT_SPAN um (half
+# perimeter), and each group gets an ECO_SPLIT_BUFFER at its centre, or half
+# way from the driver where it is one load. Clock nets and nets with a port
+# are left as they are, and listed. Returns the number of buffers.
+proc load_groups {loads} {
+    if {[llength $loads] <= 1} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $::env(ECO_SPLIT_LOADS) && $width + $height <= $::env(ECO_SPLIT_SPAN)} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+        [load_groups [lrange $sorted $half end]]]
+}
+
+proc split_for_slew {} {
+    global block
+    sta::with_output_to_variable text {report_check_types -max_slew -violators}
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    set buffers 0
+    set index 0
+    dict for {name net} $nets {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0
+                || [sta::is_clock [lindex [get_pins -of_objects $net] 0]]} {
+            puts "slew split: $name left, a clock net or one with a port"
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+            set term [sta::sta_to_db_pin $pin]
+            lassign [$term getAvgXY] found x y
+            if {!$found} {
+                set box [[$term getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set x [ord::dbu_to_microns $x]
+            set y [ord::dbu_to_microns $y]
+            if {[$term isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend loads [list $pin $x $y]
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            puts "slew split: $name left, no driver or no load"
+            continue
+        }
+        set groups [load_groups $loads]
+        foreach group $groups {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                lappend pins [lindex $load 0]
+                set sx [expr {$sx + [lindex $load 1]}]
+                set sy [expr {$sy + [lindex $load 2]}]
+            }
+            set x [expr {$sx / [llength $group]}]
+            set y [expr {$sy / [llength $group]}]
+            if {[llength $group] == 1} {
+                set x [expr {($x + [lindex $driver 0]) / 2.0}]
+                set y [expr {($y + [lindex $driver 1]) / 2.0}]
+            }
+            insert_buffer -load_pins $pins -net $net -buffer_cell $::env(ECO_SPLIT_BUFFER) \
+                -location [list $x $y] -buffer_name eco_split_$index -net_name eco_split_net_$index
+            incr index
+            incr buffers
+        }
+        puts "slew split: $name, [llength $loads] loads in [llength $groups] groups"
+    }
+    return $buffers
+}
+
+# Useful skew: a register whose data input misses its setup limit or lies
+# within the margin of it, while its outputs keep ECO_SKEW_SETUP ps of setup
+# and that input ECO_SKEW_HOLD ps of hold, is clocked later by one
+# CTS_FINE_BUFFER on its clock pin; the hold repair that follows sees the
+# scan input. Clock gates are left as they are. In run top-9g four port inputs missed by up to 5.4 ps
+# into the ports' held and ready registers, which sit on column 0's register
+# branch about 70 ps before the mean clock arrival that the input budget
+# counts from, with 128 ps or more of setup at their outputs and 57 ps or
+# more of hold at their inputs. Returns the number of buffers.
+proc skew_late_registers {} {
+    global block
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+        lappend names [get_full_name [$path_end pin]]
+    }
+    set buffers 0
+    foreach pin_name $names {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [$pin is_top_level_port]} {
+            continue
+        }
+        set inst_name [get_full_name [$pin instance]]
+        set cell [get_cells $inst_name]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {[[$db_inst getMaster] isBlock] || ![[$db_inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin ""
+        set setup 1e6
+        set hold 1e6
+        foreach cell_pin [get_pins -of_objects $cell] {
+            set term [sta::sta_to_db_pin $cell_pin]
+            # A register's clock pin has the signal type CLOCK
+            if {[$term getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[sta::is_clock $cell_pin] && [$term getIoType] eq "INPUT"} {
+                set clock_pin $cell_pin
+            } elseif {[$term isOutputSignal]} {
+                if {[sta::is_clock $cell_pin]} {
+                    # A clock gate: its output is a clock
+                    set setup -1e6
+                }
+                set slack [get_property $cell_pin slack_max]
+                if {$slack ne ""} {
+                    set setup [expr {min($setup, $slack)}]
+                }
+            }
+        }
+        # Hold is read at the data input that misses setup; the scan input's
+        # hold, live in the functional mode too, is left to the hold repair
+        set slack [get_property $pin slack_min]
+        if {$slack ne ""} {
+            set hold $slack
+        }
+        if {$clock_pin eq "" || $setup < $::env(ECO_SKEW_SETUP) || $hold < $::env(ECO_SKEW_HOLD)
+                || $buffers >= $::env(ECO_SKEW_LIMIT)} {
+            puts [format "useful skew: %s left, setup %.1f ps, output setup %.1f ps, input hold %.1f ps" \
+                $inst_name [get_property $pin slack_max] $setup $hold]
+            continue
+        }
+        set box [$db_inst getBBox]
+        insert_buffer -load_pins [list $clock_pin] -buffer_cell $::env(CTS_FINE_BUFFER) \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_skew_$buffers -net_name eco_skew_net_$buffers
+        puts [format "useful skew: %s clocked later, setup %.1f ps" $inst_name [get_property $pin slack_max]]
+        incr buffers
+    }
+    return $buffers
+}
+
 proc read_extraction {spef} {
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
@@ -170,7 +343,19 @@ if {$step eq "func"} {
     # that reading, and the detailed route of their buffers to -83.0 ps.
     set before [masters]
     global_route -start_incremental
+    # The clock buffers go in first: after the sizing below, whose swaps
+    # drop their nets' parasitics in the session, a test on run top-9g's
+    # routed database read -5,969.4 ps once they were in, and -73.2 ps
+    # (unchanged) with them put in first.
+    if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+        puts "useful skew buffers  [skew_late_registers]"
+        report_state "functional mode after the useful skew, on the extraction"
+    }
     size_for_slew
+    if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
+        puts "slew split buffers  [split_for_slew]"
+        report_state "functional mode after the slew split, on the extraction"
+    }
 
     # A net whose wire sets its slew even behind the largest driver gets
     # repeaters (run top-9e: 16 pins over the limit after the round, among
@@ -459,7 +644,7 @@ proc summary {log} {
     set text [exec cat $log]
     set lines {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(functional|shift|constraints|threshold|worst slack|tns|pins over)} $line]} {
+        if {[regexp {^(functional|shift|constraints|threshold|worst slack|tns|pins over|slew split buffers|useful skew buffers)} $line]} {
             lappend lines $line
         }
     }
