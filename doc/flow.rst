@@ -352,6 +352,32 @@ A detailed route that stops on a pin without an access point (DRT-1231),
 on a net that no repair touched, starts again without that net's wires
 (run top-9g needed three attempts).
 
+Two steps of the functional repair add nets all the same, each where its
+nets are short or its cause is a wire that the extraction shows. First,
+registers whose data input misses setup or lies within ``ECO_SETUP_MARGIN``
+of it, with ``ECO_SKEW_HOLD`` ps of hold at that input and ``ECO_SKEW_SETUP``
+ps of setup at their outputs, are clocked later by one ``CTS_FINE_BUFFER``
+(about 17 ps at SS) placed at the register (``ECO_SKEW``): in run top-9g
+four port inputs missed by up to 5.4 ps into the ports' held and ready
+registers, which sit on column 0's register branch about 70 ps before the
+mean clock arrival that the input budget counts from, with 128 ps of setup
+at their outputs. Clock gates are left as they are, and the scan input's
+hold is left to the hold repair. This step runs before the sizing: after
+it, with the sized cells' parasitics dropped in the session, the same
+buffers read -5,969.4 ps on run top-9g's routed database. Second, after the
+sizing, every net still over the slew limit less the margin is split
+(``ECO_SPLIT``): its loads are cut at the median of the longer side of
+their box until a group holds at most ``ECO_SPLIT_LOADS`` loads within
+``ECO_SPLIT_SPAN`` um, and each group is driven by an ``ECO_SPLIT_BUFFER``
+at its centre, or half way from the driver where the group is one load.
+Run top-9g's last slew misses were of that kind: a BUFx24 whose 49 loads in
+the response OR stage lay over 30 by 40 um read 222 ps of wire delay, and a
+BUFx8 net ran 130 um to one inverter. On run top-9g's routed database the
+two steps put in 18 clock buffers and 131 split buffers, and the round's
+estimate on the extraction read +6.0 ps, no TNS and 10 pins over the
+margined slew limit, against -4.3 ps and 148 pins without them; the routed
+figures are in Runs top-9 (section 19).
+
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL
 flavour, whose outline and pins are the same, so that the extraction stays
