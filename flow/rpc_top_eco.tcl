@@ -664,7 +664,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         summary $::env(BUILD)/logs/5_2_eco_shift_5_2_eco_${round}_shift.log
         set repaired ${base}_shift.odb
     }
-    set clear {}
+    # Pins on which an earlier run of the same placement stopped
+    # (ECO_CLEAR_PINS_FIRST, on make's command line): the router names them
+    # late, after 1 h 43 min of run top-9j's first attempt, which stopped on
+    # the same pin as run top-9g's
+    set clear [expr {[info exists ::env(ECO_CLEAR_PINS_FIRST)] ? $::env(ECO_CLEAR_PINS_FIRST) : {}}]
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {session route $repaired ${base}_route.odb ECO_CLEAR_PINS=$clear}]} {
             break
