@@ -257,8 +257,9 @@ their wider spread into groups of at most 48, and a copy with the same
 clock, data and scan enable drives each group from its centre; the stitch
 step puts the copies in chains, and sign-off's equivalence checks pair
 cloned registers with the RTL's one. Run top-9i, the first with it, was
-level with run top-9g at the global route and has not been routed yet
-(Runs top-9: Closure of the Top, section 16).
+level with run top-9g at the global route, and routed it read -44.2 ps
+(TNS -353.0 ps) where run top-9g read -73.2 ps (TNS -3,200.5 ps) before
+the eco round (Runs top-9: Closure of the Top, sections 16 and 19).
 
 After the tree, every session sets ``::clock_tree_built`` before it reads the
 SDC, so that the port delays count from the registers' mean clock arrival.
@@ -375,8 +376,11 @@ the response OR stage lay over 30 by 40 um read 222 ps of wire delay, and a
 BUFx8 net ran 130 um to one inverter. On run top-9g's routed database the
 two steps put in 18 clock buffers and 131 split buffers, and the round's
 estimate on the extraction read +6.0 ps, no TNS and 10 pins over the
-margined slew limit, against -4.3 ps and 148 pins without them; the routed
-figures are in Runs top-9 (section 19).
+margined slew limit, against -4.3 ps and 148 pins without them. In run
+top-9i, with 27 clock buffers and 131 split buffers, the round read
+-7.0 ps and 12 pins over the margined limit once routed, and +0.4 ps after
+the threshold step, against run top-9g's -15.3 ps, 51 pins and -12.5 ps
+(Runs top-9, section 19).
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL
