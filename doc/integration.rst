@@ -62,26 +62,26 @@ register of the block, the banks' included, is clocked from this one pin.
 The insertion delay and skew are measured by flat timing of the final
 netlists and parasitics of both levels (Ancud-RPC Own Checks, section 11),
 because sign-off times each level alone. The figures of the final netlists
-of runs top-9g and bank-10 (``make flat-timing`` in run top-9g's checkout,
+of runs top-9i and bank-10 (``make flat-timing`` in run top-9i's checkout,
 ``build/flat/final``) are given in the following table, as latencies from
 the ``clk`` pin in the functional mode.
 
 ================================  ===========  ==================  ==================
 Figure                            Limit        SS                  FF
 ================================  ===========  ==================  ==================
-Insertion delay, latest register  595 ps       579.4 ps            406.7 ps
-Skew over top and banks           100 ps       77.8 ps             51.7 ps
-Top registers                                  513.3 to 579.4 ps,  357.5 to 398.9 ps,
-                                               mean 532.5 ps       mean 370.9 ps
-Bank registers                                 501.6 to 577.5 ps   355.1 to 406.7 ps
-Bank clock pins                                346.0 to 360.1 ps   249.4 to 260.6 ps
+Insertion delay, latest register  595 ps       578.1 ps            406.5 ps
+Skew over top and banks           100 ps       78.3 ps             52.7 ps
+Top registers                                  513.5 to 578.1 ps,  357.3 to 398.8 ps,
+                                               mean 532.3 ps       mean 371.3 ps
+Bank registers                                 499.8 to 576.4 ps   353.8 to 406.5 ps
+Bank clock pins                                344.2 to 359.1 ps   248.2 to 260.3 ps
 ================================  ===========  ==================  ==================
 
-Both limits are met, and hold is met in both modes at SS and FF (+18.7 ps
-and +7.8 ps). In the same sessions 50 drivers had no parasitics, and flat
-setup failed by 32.2 ps at SS (the select path into bank 3 that sign-off
-run top.9g shows at -12.5 ps), so these are not yet the figures of a
-signed-off block.
+Both limits are met, and hold is met in both modes at SS and FF (+2.2 ps
+at the least). In the same sessions 50 drivers had no parasitics, and flat
+setup failed by 12.5 ps at SS (a select path into bank 7's tag macro,
+which sign-off run top.9i meets with the bank's view), so these are not
+yet the figures of a signed-off block.
 
 2.3 Port budgets
 ----------------
@@ -90,7 +90,7 @@ Every port delay of the SDC counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
 clock the registers of the shader units, the traversal units, the hint source
 and the L2 at that arrival, which lies one insertion delay after the ``clk``
-pin (532.5 ps at SS for the top's registers in run top-9g, section 2.2).
+pin (532.3 ps at SS for the top's registers in run top-9i, section 2.2).
 
 The budget of an interface is the part of the cycle that the neighbour owns:
 for an input, from the neighbour's clock edge to the port, and for an output,

@@ -10,25 +10,25 @@ placed eight times) sit on the switched supply VDD_BANK, and the top
 (`rpc_top`) with the hint queue, AXI4 master, register ring and power
 sequencer stays on VDD.
 
-![Final top, run top-9g](runs/top_final_9g.png)
+![Final top, run top-9i](runs/top_final_9i.png)
 
 **Status: the bank is signed off, the top is not.** The bank passes its
 whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
 clean checkout repeats every figure (run bank-10r), and `signoff run
 --release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
-checks). The best top is run top-9g: the ring and power pins over the
-channel between banks 4 and 5, the trees' non-default rules kept, and the
-eco stage with its threshold step (Runs top-9: Closure of the Top,
-sections 14, 17 and 18). Its sign-off run `top.9g` (every check but drc
-and the RTL-only ones, which CI runs) passes every hold and removal check
-and fails functional setup at SS by 12.5 ps (5 endpoints: one from the
-select register of bank 3 into that bank, four from port inputs into the
-ports' held and ready registers) and slew on 35 pins at SS, 34 of them on
-one net of 49 loads. Flat, its insertion delay and skew are within their
-limits (579.4 ps and 77.8 ps at SS) and setup misses by 32.2 ps. Each miss
-is listed in `signoff/pending` with its figure, its cause and the attempts
-made. Copies of the select registers (run top-9i) are routed globally and
-wait for their detailed route.
+checks). The best top is run top-9i: run top-9g's floorplan and tree, with
+copies of the select registers of six banks after global placement, and an
+eco round that clocks some registers one buffer later and splits the nets
+that sizing leaves over the slew limit (Runs top-9: Closure of the Top,
+sections 16, 19 and 21). Its sign-off run `top.9i` (every check but drc
+and the RTL-only ones, which CI runs) meets setup, hold, recovery and
+removal in both modes at SS, TT and FF (setup +0.7 ps at SS, hold +1.6 ps
+at the least), and fails slew on 12 pins at every corner: the inputs of
+the split buffers on two nets that an inverter drives along the spine to
+all eight banks (845.6 ps at the worst). Flat, its insertion delay and
+skew are within their limits (578.1 ps and 78.3 ps at SS) and setup misses
+by 12.5 ps. Each miss is listed in `signoff/pending` with its figure, its
+cause and the attempts made. The top's drc has no verdict on this layout.
 `make signoff` from a clean checkout has not been run end to end.
 
 ## Targets and results
@@ -36,26 +36,28 @@ wait for their detailed route.
 The targets are the specification's. Each figure names the run that made it.
 The flow runs are recorded in `runs/` (`runs/runs.csv` and one record a run),
 the testbench in the testbench datasheet, and the own checks in the checks
-document. Run top-9g ran the flow of commit 294fabd to the eco stage,
-and the eco stage, fill, final and GDS of commit 6adbd00 by make (run
-top-9e ran the flow of commit 4dde020, and run top-9e2 is its eco
-database with the threshold step of commit dcb23bc). The record of these runs
+document. Run top-9i ran the flow of commit c1f9807 from global placement to the
+detailed route, on run top-9g's databases before it, and the eco stage,
+fill, final and GDS of commit 5f8bb25 by make (run top-9g ran the flow of
+commit 294fabd to the eco stage and the rest of commit 6adbd00; run top-9e
+ran the flow of commit 4dde020, and run top-9e2 is its eco database with
+the threshold step of commit dcb23bc). The record of these runs
 is Runs top-9: Closure of the Top, and that of the runs before them Runs
 top-8: Closure of the Top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` and `bank.rel1` (PASS) |
-| Core clock, top, routed | no violation | setup -12.5 ps (func, SS, 5 endpoints, TNS -29.3 ps; -27.0 ps in run top-9e2); every hold and removal check met in both modes at SS, TT and FF, the ring reset synchronizer included | top-9g, sign-off `top.9g` |
+| Core clock, top, routed | no violation | setup +0.7 ps (func, SS; -12.5 ps in run top-9g), hold +1.6 ps at the least (shift, FF); every setup, hold, recovery and removal check met in both modes at SS, TT and FF (`slack` passes) | top-9i, sign-off `top.9i` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
-| Insertion delay and skew, flat | 595 ps, 100 ps | 579.4 ps and 77.8 ps at SS, 406.7 ps and 51.7 ps at FF, on the final netlists and extractions of both levels (625.5 ps in run top-9e2); flat setup -32.2 ps at SS (func); hold met in both modes at SS and FF (+18.7 ps, +7.8 ps) | top-9g with bank-10 (`make flat-timing` in run top-9g's checkout) |
-| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9g, sign-off `top.9g` |
-| Signal slew, top | 320 ps | 35 pins over at SS, worst 380.5 ps; 38 at TT, 53 at FF, on four nets, three of them of 48 to 71 loads (16 pins, worst 483.2 ps, in run top-9e2) | top-9g, sign-off `top.9g` |
+| Insertion delay and skew, flat | 595 ps, 100 ps | 578.1 ps and 78.3 ps at SS, 406.5 ps and 52.7 ps at FF, on the final netlists and extractions of both levels; flat setup -12.5 ps at SS (func; -32.2 ps in run top-9g); hold met in both modes at SS and FF (+2.2 ps at the least) | top-9i with bank-10 (`make flat-timing` in run top-9i's checkout) |
+| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9g, sign-off `top.9g` (top.9i: see its record) |
+| Signal slew, top | 320 ps | 12 pins over at SS, TT and FF, worst 845.6 ps, all inputs of split buffers on two nets that run along the spine to every bank (35 pins at SS, worst 380.5 ps, in run top-9g) | top-9i, sign-off `top.9i` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
-| Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,359 routed | top-9g |
-| SLVT share | at most 32% | 18.7% bank, 10.0% top (both routed; 3,337 of 33,359 cells at the top), 17.6% over the design | bank-10, top-9g (`make check-final`) |
+| Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,980 routed, 20 under the ceiling | top-9i (`make check-final`) |
+| SLVT share | at most 32% | 18.7% bank, 9.4% top (both routed; 3,187 of 33,980 cells at the top), 17.5% over the design | bank-10, top-9i (`make check-final`) |
 | Bank outline and utilization | near square, 53% start; die area at most 20,150 um2 | 152.0 x 132.5 um (1.15:1, 20,149.6 um2), 60.0% routed | bank-10 |
 | Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-9e |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
@@ -79,16 +81,16 @@ shows them are given in the testbench datasheet, section 12.
 
 Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
-and the top's synthesized and routed netlists of runs top-9e, top-9e2 and
-top-9g pass its twelve runs from the same starts (24 of 24 in `top.9e`,
-`top.9e2` and `top.9g`). Both routed netlists are
+and the top's synthesized and routed netlists of runs top-9e, top-9e2,
+top-9g and top-9i pass its twelve runs from the same starts (24 of 24 in
+`top.9e`, `top.9e2`, `top.9g` and `top.9i`). Both routed netlists are
 equivalent to their synthesized netlists and to the RTL. The own checks on
-the final netlists of runs bank-10 and top-9g (scan shift through the
+the final netlists of runs bank-10 and top-9i (scan shift through the
 bank's 2 and the top's 20 chains, the four-state power cycle with every
 bank output unknown while VDD_BANK is off, MBIST from the ring on all eight
 banks, the SLVT share, cell counts and utilization) all pass (`make -k
-check-final` on the final netlists of top-9g, as before on top-9e and
-top-9e2). Each own check fails on its
+check-final` on the final netlists of top-9i, as before on top-9e,
+top-9e2 and top-9g). Each own check fails on its
 bad input.
 
 Run top-9e was built from the RTL with the INJECT arm fix. The RTL froze at
@@ -163,29 +165,31 @@ power chapter); `make handoff` with stand-alone SDC, manifest and
 checksums, tried on runs bank-10 and top-7c; the top routed to GDS on the
 new supply grid with no router violation and run whole through sign-off
 (runs top-9d, top-9e); the top's static IR drop on every rail within 1.6%
-(runs top-9e and top-9g); every hold and removal check of the top in both
-modes; the flat insertion delay and skew within their limits (run
-top-9g); the own checks on the final netlists of both levels (runs
-top-9e, top-9e2 and top-9g).
+(runs top-9e and top-9g); every setup, hold, recovery and removal check
+of the top in both modes at every corner (sign-off run top.9i); the flat
+insertion delay and skew within their limits (runs top-9g and top-9i);
+the own checks on the final netlists of both levels (runs top-9e,
+top-9e2, top-9g and top-9i).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Top setup: -12.5 ps at SS in sign-off of run top-9g (flat -32.2 ps),
-  from the select register of bank 3 into that bank and from port inputs
-  into the ports' held and ready registers. Repair at the global route
-  with margin, sizing on the routed extraction, threshold swaps that keep
-  the wires, repeaters in the eco round, the multiplexers moved to their
-  bank's pins and threshold swaps on trial were each tried (Runs top-9,
-  sections 7, 10, 12, 13, 15 and 17); copies of the select registers (run
-  top-9i) are level with run top-9g at the global route and not yet
-  routed, and a register stage at the bank's request pins is the change
-  left after them.
-- Top slew: 35 pins over 320 ps at SS in run top-9g, 34 of them on one
-  BUFx24 net of 49 loads in the response OR stage, and at FF also on two
-  select nets that the copies of run top-9i split.
+- Top slew: 12 pins over 320 ps at every corner in sign-off of run
+  top-9i, the inputs of the eco round's split buffers on `fill_last` and
+  `fill_stage[1]`, which an INVx13 at the spine's east end drives to one
+  pin of each bank; the split gave each bank pin its own buffer half way to
+  the driver, so the inverter's net still runs 243 um along the spine.
+  Sizing, repeaters by repair_design and the median split were each tried
+  (Runs top-9, sections 12, 19 and 21); a chain of repeaters along the
+  spine for such nets is the change left.
+- Flat setup: -12.5 ps at SS in run top-9i, from a select register into a
+  tag macro's address in bank 7, a path that the hierarchical sign-off
+  meets with the bank's view. The top's margins in sign-off are thin:
+  setup +0.7 ps at SS and hold +1.6 ps at FF in shift mode.
+- A weakness, not a miss: the top has 33,980 cells, 20 under its ceiling
+  of 34,000, and a run that adds buffers can break the cell check.
 - The top's drc check was stopped in sign-off run top.9e, had not ended
-  when run top.9e2 was recorded, and was left out of run top.9g until the
-  rest passes; the top has no drc verdict on its current layout.
+  when run top.9e2 was recorded, and was left out of runs top.9g and
+  top.9i until the rest passes; the top has no drc verdict on its current layout.
 - No whole run of the top has passed, so none is recorded in
   `runs/signoff.csv`, and release 1.0 is not named. `make signoff` has not
   been run end to end from a clean checkout (about 7.5 hours: the bank at
