@@ -380,7 +380,13 @@ margined slew limit, against -4.3 ps and 148 pins without them. In run
 top-9i, with 27 clock buffers and 131 split buffers, the round read
 -7.0 ps and 12 pins over the margined limit once routed, and +0.4 ps after
 the threshold step, against run top-9g's -15.3 ps, 51 pins and -12.5 ps
-(Runs top-9, section 19).
+(Runs top-9, section 19). The split's rule for a group of one load is
+wrong for a net whose loads lie along the spine: ``fill_last`` and
+``fill_stage[1]``, each driven from the spine's east end to one pin of
+every bank, got a buffer half way to each bank pin, so the driver's net
+still ran 243 um and its eight buffer inputs read up to 845.6 ps in
+sign-off run top.9i (section 21). Such a net needs a chain of repeaters
+along the spine, which the step does not build yet.
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL
