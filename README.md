@@ -53,7 +53,7 @@ top-8: Closure of the Top.
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
 | Insertion delay and skew, flat | 595 ps, 100 ps | 578.1 ps and 78.3 ps at SS, 406.5 ps and 52.7 ps at FF, on the final netlists and extractions of both levels; flat setup -12.5 ps at SS (func; -32.2 ps in run top-9g); hold met in both modes at SS and FF (+2.2 ps at the least) | top-9i with bank-10 (`make flat-timing` in run top-9i's checkout) |
-| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9g, sign-off `top.9g` (top.9i: see its record) |
+| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9i, sign-off `top.9i` (and `top.9g`) |
 | Signal slew, top | 320 ps | 12 pins over at SS, TT and FF, worst 845.6 ps, all inputs of split buffers on two nets that run along the spine to every bank (35 pins at SS, worst 380.5 ps, in run top-9g) | top-9i, sign-off `top.9i` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
 | Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,980 routed, 20 under the ceiling | top-9i (`make check-final`) |
