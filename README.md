@@ -36,9 +36,10 @@ cause and the attempts made. The top's drc has no verdict on this layout.
 The targets are the specification's. Each figure names the run that made it.
 The flow runs are recorded in `runs/` (`runs/runs.csv` and one record a run),
 the testbench in the testbench datasheet, and the own checks in the checks
-document. Run top-9i ran the flow of commit c1f9807 from global placement to the
-detailed route, on run top-9g's databases before it, and the eco stage,
-fill, final and GDS of commit 5f8bb25 by make (run top-9g ran the flow of
+document. Run top-9i ran the place, tree and global-route stages of commit c1f9807
+on run top-9g's databases before them; its detailed route was begun by
+make at commit b9940ff, and the eco stage, fill, final and GDS ran by make
+at commit 5f8bb25, whose changes from b9940ff are in the eco stage only (run top-9g ran the flow of
 commit 294fabd to the eco stage and the rest of commit 6adbd00; run top-9e
 ran the flow of commit 4dde020, and run top-9e2 is its eco database with
 the threshold step of commit dcb23bc). The record of these runs
