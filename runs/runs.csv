@@ -32,5 +32,5 @@ top-9f,rpc_top,detailed route (clock rules kept; stopped: resumed from the globa
 top-9e2,rpc_top,GDS (run top-9e's eco database with the threshold step of commit dcb23bc; sign-off top.9e2),33466,69,-27.0 (routed; sign-off top.9e2),-179.3 (routed; sign-off top.9e2),10.7 (routed; func; flow),0,0 (router; wires of run top-9e),166322 (global route),top_close_9.rst
 top-9g,rpc_top,GDS (north pins over the channel between banks 4 and 5; clock rules kept; eco stage resumed by make on commit 6adbd00 after three route attempts; sign-off top.9g PARTIAL with slack and electrical open),33359,69,-12.5 (routed; sign-off top.9g),-29.3 (routed; sign-off top.9g),10.7 (routed; sign-off top.9g),0,0 (router),166281 (final),top_close_9.rst
 top-9h,rpc_top,global route (request multiplexers moved to their bank pins after global placement; stopped after the global route as worse than top-9g),38642 (global route),not read,-122.5 (global route; first report after repair),-7415.0 (global route; first report after repair),5.0 (global route),0,not routed,not read,top_close_9.rst
-top-9i,rpc_top,GDS (copies of the select registers of banks 1 to 3 and 5 to 7 after global placement; eco round with useful skew and slew split of commit 5f8bb25; sign-off top.9i: slack met; electrical open on 12 split-buffer inputs),33980,69,+0.7 (routed; sign-off top.9i),0.0 (routed; sign-off top.9i),1.6 (routed; sign-off top.9i; shift FF),0,0 (router),166403 (final),top_close_9.rst
+top-9i,rpc_top,GDS (copies of the select registers of banks 1 to 3 and 5 to 7 after global placement; eco round with useful skew and slew split of commit 5f8bb25; sign-off top.9i FAIL with 20 passed: slack only on its stale pending row; electrical open on 12 split-buffer inputs),33980,69,+0.7 (routed; sign-off top.9i),0.0 (routed; sign-off top.9i),1.6 (routed; sign-off top.9i; shift FF),0,0 (router),166403 (final),top_close_9.rst
 top-9j,rpc_top,eco stage (run top-9g's routed database with the eco round of commit 5f8bb25; first eco route stopped on DRT-1231 after 1 h 43 min; second stopped by hand to free the machine),not read,69,+6.0 (eco estimate before routing),0.0 (eco estimate before routing),10.5 (eco estimate before routing),0,not routed,not read,top_close_9.rst
