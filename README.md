@@ -23,7 +23,9 @@ that sizing leaves over the slew limit (Runs top-9: Closure of the Top,
 sections 16, 19 and 21). Its sign-off run `top.9i` (every check but drc
 and the RTL-only ones, which CI runs) meets setup, hold, recovery and
 removal in both modes at SS, TT and FF (setup +0.7 ps at SS, hold +1.6 ps
-at the least), and fails slew on 12 pins at every corner: the inputs of
+at the least; its verdict is FAIL because slack's pending row, removed
+since, had nothing left under it), passes 20 checks, and fails slew on 12
+pins at every corner: the inputs of
 the split buffers on two nets that an inverter drives along the spine to
 all eight banks (845.6 ps at the worst). Flat, its insertion delay and
 skew are within their limits (578.1 ps and 78.3 ps at SS) and setup misses
