@@ -16,7 +16,7 @@ sequencer stays on VDD.
 whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
 clean checkout repeats every figure (run bank-10r), and `signoff run
 --release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
-checks). The best top is run top-9i: run top-9g's floorplan and tree, with
+checks). The best top is run top-9i: run top-9g's floorplan, pins and global placement, with
 copies of the select registers of six banks after global placement, and an
 eco round that clocks some registers one buffer later and splits the nets
 that sizing leaves over the slew limit (Runs top-9: Closure of the Top,
