@@ -314,6 +314,15 @@ ECO_SPLIT           := 1
 ECO_SPLIT_LOADS     := 12
 ECO_SPLIT_SPAN      := 40
 ECO_SPLIT_BUFFER    := BUFx12f_ASAP7_75t_SL
+# A net whose split buffers would lie more than ECO_CHAIN_REACH um from its
+# driver is grouped again within ECO_CHAIN_SPAN um and, with two groups or
+# more, its group buffers are chained away from the driver. The bank columns
+# stand 162 um apart and a column's two bank pins 80 um apart across the
+# spine; in run top-9i's round the star of half-way buffers on two nets to
+# all eight banks left the driver's net about 240 um long (845.6 ps of slew
+# at sign-off, top.9i).
+ECO_CHAIN_REACH     := 120
+ECO_CHAIN_SPAN      := 100
 # Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
 # there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by
 # one CTS_FINE_BUFFER (about 17 ps at SS), at most ECO_SKEW_LIMIT of them.

@@ -157,7 +157,23 @@ proc size_for_slew {} {
 # perimeter), and each group gets an ECO_SPLIT_BUFFER at its centre, or half
 # way from the driver where it is one load. Clock nets and nets with a port
 # are left as they are, and listed. Returns the number of buffers.
-proc load_groups {loads} {
+#
+# Where those buffers would lie more than ECO_CHAIN_REACH um (Manhattan)
+# from the driver, the buffers on the driver's net only move the long wire
+# in front of them. In run top-9i's round, fill_last and fill_stage[1],
+# driven from the spine's east end to one pin of each of the eight banks,
+# got a buffer half way to each bank pin: the driver's net still ran about
+# 240 um and read 845.6 ps at its buffer inputs at sign-off (top.9i). Such a
+# net's loads are grouped again within ECO_CHAIN_SPAN um, and where that
+# gives two groups or more, the groups are chained: each group's buffer
+# stands at its centre and drives the group and the next group's buffer
+# away from the driver, and the driver drives the nearest buffer only. For
+# the fill nets that is one buffer in the spine at each bank column (a pair
+# of pins 80 um apart), on hops of 162 um.
+proc load_groups {loads {span ""}} {
+    if {$span eq ""} {
+        set span $::env(ECO_SPLIT_SPAN)
+    }
     if {[llength $loads] <= 1} {
         return [list $loads]
     }
@@ -169,14 +185,46 @@ proc load_groups {loads} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= $::env(ECO_SPLIT_LOADS) && $width + $height <= $::env(ECO_SPLIT_SPAN)} {
+    if {[llength $loads] <= $::env(ECO_SPLIT_LOADS) && $width + $height <= $span} {
         return [list $loads]
     }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $index $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
-        [load_groups [lrange $sorted $half end]]]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [load_groups [lrange $sorted $half end] $span]]
+}
+
+# Each group as {pins x y}: its centre, or half way from the driver for one
+# load where half_way is set
+proc group_places {groups driver half_way} {
+    set places {}
+    foreach group $groups {
+        set pins {}
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            lappend pins [lindex $load 0]
+            set sx [expr {$sx + [lindex $load 1]}]
+            set sy [expr {$sy + [lindex $load 2]}]
+        }
+        set x [expr {$sx / [llength $group]}]
+        set y [expr {$sy / [llength $group]}]
+        if {$half_way && [llength $group] == 1} {
+            set x [expr {($x + [lindex $driver 0]) / 2.0}]
+            set y [expr {($y + [lindex $driver 1]) / 2.0}]
+        }
+        lappend places [list $pins $x $y \
+            [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]]
+    }
+    return $places
+}
+
+# The input pin of the buffer that now drives pin
+proc buffer_input {pin} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
 }
 
 proc split_for_slew {} {
@@ -224,27 +272,37 @@ proc split_for_slew {} {
             continue
         }
         set groups [load_groups $loads]
-        foreach group $groups {
-            set pins {}
-            set sx 0.0
-            set sy 0.0
-            foreach load $group {
-                lappend pins [lindex $load 0]
-                set sx [expr {$sx + [lindex $load 1]}]
-                set sy [expr {$sy + [lindex $load 2]}]
+        set places [group_places $groups $driver 1]
+        set reach [tcl::mathfunc::max {*}[lmap place $places {lindex $place 3}]]
+        if {$reach > $::env(ECO_CHAIN_REACH)} {
+            set chain [load_groups $loads $::env(ECO_CHAIN_SPAN)]
+            if {[llength $chain] > 1} {
+                # Farthest first: each buffer takes its group and the input
+                # of the buffer put in before it
+                set next {}
+                foreach place [lsort -real -decreasing -index 3 [group_places $chain $driver 0]] {
+                    lassign $place pins x y
+                    insert_buffer -load_pins [concat $pins $next] -net $net \
+                        -buffer_cell $::env(ECO_SPLIT_BUFFER) -location [list $x $y] \
+                        -buffer_name eco_chain_$index -net_name eco_chain_net_$index
+                    set next [get_full_name [buffer_input [lindex $pins 0]]]
+                    incr index
+                    incr buffers
+                }
+                puts [format "slew split: %s, %d loads chained in %d groups (star reach %.1f um)" \
+                    $name [llength $loads] [llength $chain] $reach]
+                continue
             }
-            set x [expr {$sx / [llength $group]}]
-            set y [expr {$sy / [llength $group]}]
-            if {[llength $group] == 1} {
-                set x [expr {($x + [lindex $driver 0]) / 2.0}]
-                set y [expr {($y + [lindex $driver 1]) / 2.0}]
-            }
+        }
+        foreach place $places {
+            lassign $place pins x y
             insert_buffer -load_pins $pins -net $net -buffer_cell $::env(ECO_SPLIT_BUFFER) \
                 -location [list $x $y] -buffer_name eco_split_$index -net_name eco_split_net_$index
             incr index
             incr buffers
         }
-        puts "slew split: $name, [llength $loads] loads in [llength $groups] groups"
+        puts [format "slew split: %s, %d loads in %d groups (reach %.1f um)" \
+            $name [llength $loads] [llength $groups] $reach]
     }
     return $buffers
 }
