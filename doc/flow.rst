@@ -385,8 +385,17 @@ wrong for a net whose loads lie along the spine: ``fill_last`` and
 ``fill_stage[1]``, each driven from the spine's east end to one pin of
 every bank, got a buffer half way to each bank pin, so the driver's net
 still ran 243 um and its eight buffer inputs read up to 845.6 ps in
-sign-off run top.9i (section 21). Such a net needs a chain of repeaters
-along the spine, which the step does not build yet.
+sign-off run top.9i (section 21). Where the buffers of a net would lie
+more than ``ECO_CHAIN_REACH`` (120 um) from its driver, its loads are now
+grouped again within ``ECO_CHAIN_SPAN`` (100 um) and, where that gives two
+groups or more, the groups are chained: each group's buffer stands at the
+group's centre and drives the group and the buffer of the next group away
+from the driver, and the driver drives the nearest buffer only. The bank
+columns stand 162 um apart and a column's two bank pins 80 um apart across
+the spine, so each fill net gets one buffer in the spine at each of the
+four columns. On run top-9i's routed database the step chained those two
+nets (star reach 270.1 and 269.8 um) and no other, and put in 123 split
+buffers in all against 131 (run top-9k, Runs top-9, section 22).
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL

@@ -323,6 +323,14 @@ ECO_SPLIT_BUFFER    := BUFx12f_ASAP7_75t_SL
 # at sign-off, top.9i).
 ECO_CHAIN_REACH     := 120
 ECO_CHAIN_SPAN      := 100
+# After the eco stage, its threshold step runs once more with the setup
+# uncertainty at the banks' clock pins raised from the clock's 28 ps to
+# MARGIN_UNCERTAINTY (flow/rpc_top_margin.tcl): flat timing of run top-9i
+# read -12.5 ps at SS into bank 7's tag macro on a path whose bank pin the
+# hierarchical timing, with the bank's views, read at +13.4 ps, so the views
+# read up to 26 ps better than flat timing on the paths into the banks.
+MARGIN_UNCERTAINTY  := 58
+MARGIN_CLOCK_PINS   := u_bank*/clk
 # Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
 # there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by
 # one CTS_FINE_BUFFER (about 17 ps at SS), at most ECO_SKEW_LIMIT of them.

@@ -20,7 +20,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Level targets
 # ----------------------------------------------------------------------------
 
-STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route eco fill final gds \
+STAGES := synth floorplan macros pins power scan global place stitch cts repair groute route eco margin fill final gds \
           abstract checks report picture bumps feeds
 
 .PHONY: $(addprefix bank-,$(STAGES)) $(addprefix top-,$(STAGES))
@@ -78,7 +78,7 @@ $(shell mkdir -p $(BUILD)/logs $(BUILD)/reports)
 
 # Settings reach the scripts through the environment
 FLOW_EXPORTS    := LEVEL BUILD FLOW_SDC SYNTH_LIBS FLOW_THREADS \
-                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% CLONE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_% ABSTRACT_%,$(.VARIABLES))
+                   $(filter KIT_% SYNTH_% FLOOR_% MACRO_% PIN_% PDN_% SCAN_% PLACE_% CLONE_% LEVEL_% CTS_% REPAIR_% ROUTE_% ECO_% MARGIN_% ABSTRACT_%,$(.VARIABLES))
 export $(FLOW_EXPORTS)
 
 # Yosys reads Liberty uncompressed: a run-time copy outside the repository
@@ -280,7 +280,19 @@ $(BUILD)/5_2_eco.stamp: FORCE | $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 	IN=$(BUILD)/5_2_route.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_eco.tcl
 
-ROUTED          = $(BUILD)/$(if $(filter 1,$(ECO_ROUTED)),5_2_eco,5_2_route).odb
+# Threshold swaps for a setup margin at chosen clock pins, on the eco's
+# routed database, for a level that sets MARGIN_UNCERTAINTY and has its own
+# flow/LEVEL_margin.tcl. Its settings are not ECO_ ones, so that the eco
+# stage's stamp does not depend on them.
+margin: $(BUILD)/5_2_margin.odb
+
+$(BUILD)/5_2_margin.stamp: FORCE | $(BUILD)/5_2_eco.odb
+	$(call stamp,$(BUILD)/5_2_eco.odb $(OPEN_INPUTS) flow/$(LEVEL)_margin.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% MARGIN_% LEVEL_% MACRO_% PDN_%)
+
+$(BUILD)/5_2_margin.odb: $(BUILD)/5_2_margin.stamp
+	IN=$(BUILD)/5_2_eco.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_margin.tcl
+
+ROUTED          = $(BUILD)/$(if $(MARGIN_UNCERTAINTY),5_2_margin,$(if $(filter 1,$(ECO_ROUTED)),5_2_eco,5_2_route)).odb
 
 # Filler cells
 fill: $(BUILD)/5_3_fill.odb
