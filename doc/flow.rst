@@ -40,9 +40,14 @@ repair     ``repair.tcl``          ``4_2_repair.odb``        SDC again on the tr
 groute     ``groute.tcl``          ``5_1_grt.odb``           global route, repair on its
                                                              parasitics
 route      ``route.tcl``           ``5_2_route.odb``         detailed route, antennas
-eco        ``LEVEL_eco.tcl``       ``5_2_eco.odb``           threshold swaps and useful
-                                                             skew on the routed level's
-                                                             extraction (bank only)
+eco        ``LEVEL_eco.tcl``       ``5_2_eco.odb``           repair on the routed level's
+                                                             extraction: threshold swaps
+                                                             and useful skew, and at the
+                                                             top slew splits, hold repair
+                                                             and a detailed route
+margin     ``rpc_top_margin.tcl``  ``5_2_margin.odb``        threshold swaps for a setup
+                                                             margin at the banks' clock
+                                                             pins (top only)
 fill       ``fill.tcl``            ``5_3_fill.odb``          filler cells
 final      ``final.tcl``,          ``6_final.odb``           DEF, netlist, extracted SPEF,
            ``clocks.tcl``                                    timing and clock reports
@@ -395,7 +400,8 @@ columns stand 162 um apart and a column's two bank pins 80 um apart across
 the spine, so each fill net gets one buffer in the spine at each of the
 four columns. On run top-9i's routed database the step chained those two
 nets (star reach 270.1 and 269.8 um) and no other, and put in 123 split
-buffers in all against 131 (run top-9k, Runs top-9, section 22).
+buffers in all against 131, and the routed round had no pin over the
+slew limit (run top-9k, Runs top-9, section 22).
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL
@@ -408,6 +414,21 @@ hold reads under ``ECO_HOLD_MARGIN``. The threshold step took run top-9e's
 routed round from -52.9 ps to -27.0 ps and run top-9g's from -15.3 ps to
 -12.5 ps; the trial step, run outside make on run top-9g's routed round,
 took its TNS from -28.8 to -22.7 ps (Runs top-9, sections 10 and 17).
+
+At the top, stage ``5_2_margin`` (``rpc_top_margin.tcl``) runs the same
+threshold step once more on the eco database and a new extraction of it,
+with the setup uncertainty at ``MARGIN_CLOCK_PINS`` (the eight banks'
+clock pins) raised from the clock's 28 ps to ``MARGIN_UNCERTAINTY``
+(58 ps) in that session only, and reports both modes on the flow's own
+SDCs. The bank's views read the paths into a bank up to 26 ps better than
+flat timing of both final netlists does (run top-9i: +13.4 ps at
+``u_bank7/req_valid`` against -12.5 ps flat on the same path, a cause not
+traced), and flat timing is where the top's insertion delay and skew are
+measured. The stage's settings are not ``ECO_`` ones, so that the eco
+stage's stamp does not depend on them. In run top-9l it swapped 841 cells
+to SL, the margined setup went from -20.9 ps to -4.6 ps, the flow's own
+figures stayed at +2.5 ps setup and +6.6 ps hold, and flat timing passed
+with +2.7 ps of setup at SS (Runs top-9, section 23).
 
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its
