@@ -62,26 +62,27 @@ register of the block, the banks' included, is clocked from this one pin.
 The insertion delay and skew are measured by flat timing of the final
 netlists and parasitics of both levels (Ancud-RPC Own Checks, section 11),
 because sign-off times each level alone. The figures of the final netlists
-of runs top-9i and bank-10 (``make flat-timing`` in run top-9i's checkout,
+of runs top-9l and bank-10 (``make flat-timing`` in run top-9l's checkout,
 ``build/flat/final``) are given in the following table, as latencies from
 the ``clk`` pin in the functional mode.
 
 ================================  ===========  ==================  ==================
 Figure                            Limit        SS                  FF
 ================================  ===========  ==================  ==================
-Insertion delay, latest register  595 ps       578.1 ps            406.5 ps
-Skew over top and banks           100 ps       78.3 ps             52.7 ps
-Top registers                                  513.5 to 578.1 ps,  357.3 to 398.8 ps,
-                                               mean 532.3 ps       mean 371.3 ps
-Bank registers                                 499.8 to 576.4 ps   353.8 to 406.5 ps
-Bank clock pins                                344.2 to 359.1 ps   248.2 to 260.3 ps
+Insertion delay, latest register  595 ps       578.2 ps            406.5 ps
+Skew over top and banks           100 ps       77.0 ps             51.6 ps
+Top registers                                  514.2 to 578.2 ps,  358.8 to 398.8 ps,
+                                               mean 532.6 ps       mean 371.5 ps
+Bank registers                                 501.1 to 576.5 ps   354.9 to 406.5 ps
+Bank clock pins                                345.5 to 359.1 ps   249.2 to 260.3 ps
 ================================  ===========  ==================  ==================
 
-Both limits are met, and hold is met in both modes at SS and FF (+2.2 ps
-at the least). In the same sessions 50 drivers had no parasitics, and flat
-setup failed by 12.5 ps at SS (a select path into bank 7's tag macro,
-which sign-off run top.9i meets with the bank's view), so these are not
-yet the figures of a signed-off block.
+Both limits are met, and setup and hold are met in both modes at SS and
+FF (setup +2.7 ps at SS, a select path into bank 7's tag macro; hold
++4.0 ps at the least). In the same sessions 50 drivers had no parasitics:
+the same undriven and unloaded nets as in earlier runs, listed in each
+session's annotation file. The top has no whole sign-off run that passes
+yet, so these are not yet the figures of a signed-off block.
 
 2.3 Port budgets
 ----------------
@@ -90,7 +91,7 @@ Every port delay of the SDC counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
 clock the registers of the shader units, the traversal units, the hint source
 and the L2 at that arrival, which lies one insertion delay after the ``clk``
-pin (532.3 ps at SS for the top's registers in run top-9i, section 2.2).
+pin (532.6 ps at SS for the top's registers in run top-9l, section 2.2).
 
 The budget of an interface is the part of the cycle that the neighbour owns:
 for an input, from the neighbour's clock edge to the port, and for an output,
