@@ -564,6 +564,34 @@ utilization   bank 60.0% (``6_final.odb`` of bank-10), top 68.6%        pass
 
 ``check-final`` took 673 s and the four-state run 77 s.
 
+The same targets were run with ``make -k check-final`` in run top-9l's
+checkout (commit dc8e7c9) on the final netlists, databases and chain
+records of runs bank-10 and top-9l, the flow's own build of both levels
+(``build/checks/final`` there). Every target passed:
+
+============  ========================================================  ======
+Check         Figures                                                   Result
+============  ========================================================  ======
+scan, bank    2 chains, lengths and inversions as recorded              pass
+scan, top     20 chains through the bank netlist in all eight copies    pass
+four-state    each toggle start, 250 edges judged, 4 responses,         pass
+              ``STATUS`` 00000103
+power cycle   3,012 of 3,210 top flops and 845 of 846 output bits       pass
+              known at ``pwr_off_ack``, none lost over 301 clock
+              edges with the banks off, 32 beats written back, ready
+              91 cycles after the power cycle
+MBIST         8 banks started from the ring, failing macros 000 over    pass
+              all twelve macros, 255 ring reads each
+SLVT share    bank 18.7%, top 11.8%, design 17.8%                       pass
+cell count    bank 28,870 (1.37), top 33,972 (2.00, ceiling 34,000)     pass
+utilization   bank 60.0%, top 68.6%                                     pass
+============  ========================================================  ======
+
+Flat timing of the same final netlists and extractions (``make
+flat-timing``) passed: setup +2.7 ps at SS, hold +4.0 ps at the least,
+insertion delay 578.2 ps and skew 77.0 ps at SS (Runs top-9: Closure of
+the Top, section 23).
+
 ``make signoff`` was not run as a whole. The placed variant of flat timing ran on the
 routed bank of run bank-7 with the top's database after its clock tree stage
 and estimated top parasitics. It is not the measure of either target, and
