@@ -110,7 +110,7 @@ $(HANDOFF_WORK)/rpc_top/signoff.txt: handoff-always
 # The ss session also writes the LEF
 $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib: $(HANDOFF_WORK)/rpc_bank/database.txt flow/abstract.tcl constraints/rpc_bank.func.sdc
 	IN=$(HANDOFF_BANK)/6_final.odb SPEF=$(HANDOFF_BANK)/6_final.spef CORNER=$* OUT=$@ \
-	    $(if $(filter ss,$*),LEF=$(@D)/rpc_bank.lef) LEVEL=rpc_bank FLOW_SDC=constraints/rpc_bank.func.sdc \
+	    $(if $(filter ss,$*),LEF=$(@D)/rpc_bank.lef) LEVEL=rpc_bank FLOW_SDC=constraints/rpc_bank.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_bank_$*.log 2>&1
 
@@ -118,7 +118,7 @@ $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib: $(HANDOFF_WORK)/rpc_bank/database.txt f
 $(HANDOFF_WORK)/rpc_top/rpc_top_%.lib: $(HANDOFF_WORK)/rpc_top/database.txt $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib \
                                        flow/abstract.tcl constraints/rpc_top.func.sdc
 	IN=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP)/6_final.spef CORNER=$* OUT=$@ \
-	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc \
+	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$*.lib" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_top_$*.log 2>&1
 
