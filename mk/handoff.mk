@@ -36,6 +36,12 @@ HANDOFF_BANK_RAILS   := VDD_BANK VSS
 HANDOFF_TOP_RAILS    := VDD VDD_BANK VSS
 HANDOFF_BANK_SCALE   := 0.8
 HANDOFF_TOP_SCALE    := 1.6
+# The top's view is written at one input transition, 0 ps: OpenSTA carries
+# the transition of a data input through the ring clock's test multiplexer
+# onto the clock-to-output arcs of the ring's outputs (ring_out_valid read
+# 492.7 ps at 0 ps and more at 20 ps, FF, run top-9l), so the views at
+# several transitions differ outside their constraints and cannot be merged.
+HANDOFF_TOP_SLEWS    := 0
 
 HANDOFF_BANK_VIEWS   := $(HANDOFF_WORK)/rpc_bank/rpc_bank.lef \
                         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rpc_bank/rpc_bank_$(corner).lib)
@@ -118,7 +124,7 @@ $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib: $(HANDOFF_WORK)/rpc_bank/database.txt f
 $(HANDOFF_WORK)/rpc_top/rpc_top_%.lib: $(HANDOFF_WORK)/rpc_top/database.txt $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib \
                                        flow/abstract.tcl constraints/rpc_top.func.sdc
 	IN=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP)/6_final.spef CORNER=$* OUT=$@ \
-	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
+	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(HANDOFF_TOP_SLEWS)" \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$*.lib" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_top_$*.log 2>&1
 
