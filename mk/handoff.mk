@@ -38,10 +38,11 @@ HANDOFF_BANK_SCALE   := 0.8
 HANDOFF_TOP_SCALE    := 1.6
 # The top's view is written at one input transition, 0 ps: in run top-9l
 # the views at 0 to 320 ps differed outside their constraints, first at the
-# clock-to-output arc of ring_out_valid from ring_clk (492.7 ps and more at
-# 1.44 fF, FF), so they could not be merged. A data input's transition
-# seems to reach the ring clock's network through its test multiplexer in
-# OpenSTA; the cause was not traced further.
+# clock-to-output arc of ring_out_valid from ring_clk (492.7 ps at 0 ps and
+# 1.44 fF, FF, another figure at a larger transition), so they could not be
+# merged. A data input's transition seems to reach the ring clock's
+# network through its test multiplexer in OpenSTA; the cause was not traced
+# further.
 HANDOFF_TOP_SLEWS    := 0
 
 HANDOFF_BANK_VIEWS   := $(HANDOFF_WORK)/rpc_bank/rpc_bank.lef \
