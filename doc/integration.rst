@@ -397,9 +397,15 @@ timing analysis of the top's netlist reads ``rpc_bank_CORNER.lib`` for the
 eight banks, as the hand-off's own SDC check does. The abstracts are written
 with the SDC's driving cell left out, so no input arc of a Liberty view
 includes a driver, and the chip's analysis times its own. Each setup, hold,
-recovery and removal figure is a table over the input's transition (0 to
-320 ps), written from six views of the same database (Ancud-RPC Flow,
-section 7); beyond 320 ps the analysis extrapolates. The package of run top-7c
+recovery and removal figure of the bank's view is a table over the input's
+transition (0 to 320 ps), written from six views of the same database
+(Ancud-RPC Flow, section 7); beyond 320 ps the analysis extrapolates. The
+top's view is written at 0 ps of input transition alone, so its figures
+are single numbers at that transition: in run top-9l its views at 0 to
+320 ps differed outside their constraints, first at the clock-to-output
+arc of ``ring_out_valid`` from ``ring_clk``, and could not be merged (cause
+not traced). The package of run top-9l (``make handoff`` in its checkout,
+with sign-off runs bank.rel1 and top.9l) holds 23 files. The package of run top-7c
 (Ancud-RPC Flow, section 8.5) was written before the top's SDC left that cell
 out, and each input arc of its top Liberty includes a BUFx2 driving the port.
 
@@ -501,6 +507,9 @@ The views leave out the following:
   corner with a 10% derate in the bank's constraints. Timing, power and drop
   figures that involve the macros are therefore estimates. The macros have
   no layout, so the GDS holds them as empty cells.
+- The top's Liberty view gives each constraint at 0 ps of input
+  transition only (section 9.1), where the first cell behind a top input
+  is fastest; at a slower input the real setup figure is larger.
 - The Liberty views carry timing only, with no power. The block's power is
   given in section 8.
 - The drop maps are pictures. The node voltages stay in the sign-off runs
