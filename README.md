@@ -12,7 +12,8 @@ sequencer stays on VDD.
 
 ![Final top, run top-9l](runs/top_final_9l.png)
 
-**Status: the bank is signed off, the top is not.** The bank passes its
+**Status: both levels pass a whole sign-off run (SIGNOFF PASS); release
+1.0 is not named.** The bank passes its
 whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
 clean checkout repeats every figure (run bank-10r), and `signoff run
 --release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
@@ -20,12 +21,21 @@ checks). The best top is run top-9l: run top-9i's routed database, an eco
 round that chains the split buffers of nets whose loads lie along the
 spine (run top-9k), and a stage that swaps cells on the paths into the
 banks to SL for a 30 ps margin that flat timing needs (Runs top-9: Closure
-of the Top, sections 22, 23 and 25). Its whole sign-off run `top.9l`
-@@VERDICT@@
-Flat timing of run top-9l passes for the first time: setup +2.7 ps at SS,
-hold +4.0 ps at the least, insertion delay 578.2 ps and skew 77.0 ps at
-SS (limits 595 and 100 ps). `make signoff` from a clean checkout has not
-been run end to end.
+of the Top, sections 22, 23 and 25). Its whole sign-off run `top.9l2`
+(every check, drc included; started in run top-9l's checkout at commit
+fcb876d, whose later commits there changed only the hand-off, documents
+and records) passes 29 checks with setup +4.8 ps at SS, hold +2.5 ps at
+the least, no pin over the slew limit and static IR drop within 1.38%, and
+ends in SIGNOFF PASS; it was written with `--record`, and its figures are
+the top's rows of `runs/signoff.csv`. The run before it on the same
+layout, `top.9l`, failed only on a pending row that nothing failed under
+any more and on the bank's release run, which predated two RTL files; the
+bank's whole run on the current RTL, `bank.11`, passes (SIGNOFF PASS, 29
+checks). Flat timing of run top-9l passes for the first time: setup
++2.7 ps at SS, hold +4.0 ps at the least, insertion delay 578.2 ps and
+skew 77.0 ps at SS (limits 595 and 100 ps). Not yet done: one `make
+signoff` from a clean checkout, and `signoff run --release` on the top, so
+release 1.0 is not named.
 
 ## Targets and results
 
@@ -45,13 +55,13 @@ Top, and that of the runs before them Runs top-8: Closure of the Top.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank, routed, SS 0.63 V 100 C | 0.9434 ns, no violation | setup +2.3 ps, hold +7.8 ps (FF) | bank-10, sign-off `bank.10` and `bank.rel1` (PASS) |
-| Core clock, top, routed | no violation | setup +4.8 ps (func, SS), hold +2.5 ps at the least (shift, FF); every setup, hold, recovery and removal check met in both modes at SS, TT and FF (`slack` passes) | top-9l, sign-off `top.9l` |
+| Core clock, top, routed | no violation | setup +4.8 ps (func, SS), hold +2.5 ps at the least (shift, FF); every setup, hold, recovery and removal check met in both modes at SS, TT and FF (`slack` passes) | top-9l, sign-off `top.9l2` (PASS) and `top.9l` |
 | Hit bandwidth, four ports on four banks | 64 B per cycle | 64.0 B per cycle over 1,000 cycles | testbench `+test=workload` on RTL |
 | Hit latency | 9 cycles | at most 8 edges on every certain hit | all twelve testbench runs on RTL |
 | Bank clock insertion (plan's split) | 190 ps of 595 ps | 198.1 ps mean at SS, 61.7 ps skew, routed | bank-10 |
 | Insertion delay and skew, flat | 595 ps, 100 ps | 578.2 ps and 77.0 ps at SS, 406.5 ps and 51.6 ps at FF, on the final netlists and extractions of both levels; flat setup +2.7 ps at SS (-12.5 ps in run top-9i) and hold met in both modes at SS and FF (+4.0 ps at the least): `FLAT PASS` | top-9l with bank-10 (`make flat-timing` in run top-9l's checkout) |
-| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9l, sign-off `top.9l` (and `top.9i`, `top.9g`) |
-| Signal slew, top | 320 ps | no pin over at SS, TT and FF in either mode, worst 298.0 ps at SS (`electrical` passes every item; 12 pins over, worst 845.6 ps, in run top-9i) | top-9l, sign-off `top.9l` |
+| Clock-pin slew, top | 60 ps at TT | every clock pin within the limit at every corner in sign-off (`clocks` passes) | top-9l, sign-off `top.9l2` (PASS) and `top.9l` |
+| Signal slew, top | 320 ps | no pin over at SS, TT and FF in either mode, worst 298.0 ps at SS (`electrical` passes every item; 12 pins over, worst 845.6 ps, in run top-9i) | top-9l, sign-off `top.9l2` (PASS) and `top.9l` |
 | Cells, bank | about 21,000 (ceiling 42,000) | 20,821 synthesized, 28,870 placed | bank-10 |
 | Cells, top | about 17,000 (ceiling 34,000) | 18,006 synthesized; 33,972 routed, 28 under the ceiling | top-9l (`make check-final`) |
 | SLVT share | at most 32% | 18.7% bank, 11.8% top (both routed; 3,996 of 33,972 cells at the top), 17.8% over the design | bank-10, top-9l (`make check-final`) |
@@ -59,7 +69,7 @@ Top, and that of the runs before them Runs top-8: Closure of the Top.
 | Top outline | near 2.2:1, channels at most 10 um; die area at most 247,900 um2 | 708.1 x 350.1 um (2.02:1, 247,893.1 um2), 80 um spine | top-9e |
 | Static IR drop, bank's share | 0.8% each rail | VDD_BANK 0.78%, VSS 0.69% | bank-10 |
 | Power, bank | | 44.8 mW at the bank testbench's workload | bank-10 |
-| Static IR drop, top's share | 1.6% each rail | VDD 0.44%, VSS 1.16%, VDD_BANK 1.38%, routed, in `top.9l` (`ir` passes; VDD 0.39% in `top.9e`, the rest equal); maps of run top-9e `runs/top9e_ir_vdd.png`, `runs/top9e_ir_vss.png`, `runs/top9e_ir_vdd_bank.png`, blue no drop to red 1.6% | top-9l, sign-off `top.9l`; maps top-9e |
+| Static IR drop, top's share | 1.6% each rail | VDD 0.44%, VSS 1.16%, VDD_BANK 1.38%, routed, in `top.9l` (`ir` passes); maps `runs/top9l_ir_vdd.png`, `runs/top9l_ir_vss.png`, `runs/top9l_ir_vdd_bank.png` (the last at the eight bank pins only), blue no drop to red 1.6% | top-9l, sign-off `top.9l2` (PASS) and `top.9l` |
 
 Function, on RTL: the top-level testbench's twelve runs pass on both
 levels, and the bank testbench's ten runs at the bank's own ports pass on
@@ -154,18 +164,34 @@ level at a time.
 Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size; both
 testbenches, with every reset swept over a ring transfer; the bank signed
-off (SIGNOFF PASS in runs bank-10 and bank-10r, and in its release run
-`bank.rel1`), with its views for the top written one corner a session and
-now as tables over the input transition; the power intent with the clamps
-declared as PD_BANK's isolation (read by no installed tool in full, see the
-power chapter); `make handoff` with stand-alone SDC, manifest and
-checksums, tried on runs bank-10 and top-7c; the top routed to GDS with no
-router violation; in the whole sign-off run top.9l of run top-9l, every
-setup, hold, recovery and removal check of the top in both modes at every
-corner, every slew, capacitance and clock-pin limit, static IR drop on
-every rail within 1.6%, drc and the rest of 27 checks; flat timing of run
+off (SIGNOFF PASS in runs bank-10 and bank-10r, in its release run
+`bank.rel1`, and in `bank.11` on the current RTL, 29 checks), with its
+views for the top written one corner a session and as tables over the
+input transition; the power intent with the clamps declared as PD_BANK's
+isolation (read by no installed tool in full, see the power chapter);
+`make handoff` with stand-alone SDC, manifest and checksums, built on runs
+bank-10 and top-9l (sign-off runs bank.rel1 and top.9l, 23 files); the top routed to GDS with no
+router violation; the top's whole sign-off run top.9l2 of run top-9l
+(SIGNOFF PASS with 29 checks: every setup, hold, recovery and removal
+check in both modes at every corner, every slew, capacitance and
+clock-pin limit, static IR drop on every rail within 1.6%, drc, levels on
+bank.11, and the rest), its figures recorded in `runs/signoff.csv`; flat timing of run
 top-9l, with insertion delay and skew within their limits; the own checks
 on the final netlists of both levels (runs top-9e, top-9e2, top-9g, top-9i
 and top-9l).
 
-@@OPEN@@
+Open:
+
+- `make signoff` has not been run end to end from a clean checkout: it
+  rebuilds both levels (about 7.5 hours with both sign-off runs, longer
+  than a session allows to land in), so the top's sign-off rests on the
+  whole runs top.9l2 and bank.11 of run top-9l's checkout. `signoff run
+  --release` has not been run on the top, and release 1.0 is not named.
+- Weaknesses, not misses: the top has 33,972 cells, 28 under its ceiling
+  of 34,000; its margins are thin (setup +4.8 ps at SS, hold +2.5 ps at
+  FF in shift mode, flat setup +2.7 ps); the bank's views read the paths
+  into a bank up to 26 ps better than flat timing, for a cause not traced,
+  and the margin stage stands in for it; the eco's useful-skew step read
+  -1,404.1 ps in its own session after its clock buffers (runs top-9i and
+  top-9k), not traced, while the routed reports are sane; the top's
+  hand-off Liberty is written at 0 ps of input transition alone.
