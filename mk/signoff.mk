@@ -121,9 +121,16 @@ SIGNOFF_STEPS    := build/signoff/steps
 
 # Each level's flow at the thread count of its signed-off run, so that the
 # run repeats it: the bank at four threads (runs bank-10 and bank-10r), the
-# top at six (run top-9f).
+# top at eight (runs top-9i to top-9l).
 SIGNOFF_BANK_THREADS := 4
-SIGNOFF_TOP_THREADS  := 6
+SIGNOFF_TOP_THREADS  := 8
+# Both sign-off runs apply the release bars, under which an open item fails,
+# at a pinned number of jobs
+SIGNOFF_RUN_FLAGS    := --release -j 6
+# Steps side by side: the bank's sign-off run beside the top's flow, and the
+# own checks and flat timing beside the top's sign-off run. Each flow runs
+# its stages one at a time all the same.
+SIGNOFF_JOBS         := 2
 SIGNOFF_BANK_OUT := build/signoff/rpc_bank
 SIGNOFF_TOP_OUT  := build/signoff/rpc_top
 
@@ -134,7 +141,7 @@ SIGNOFF_TOP_OUT  := build/signoff/rpc_top
 # runs after another step fails, so one run shows every miss, and make
 # fails all the same.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-verdict
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-verdict
 
 # signoff_step: NAME, COMMAND. The output goes to the terminal and to the
 # step's own log.
@@ -154,30 +161,30 @@ signoff-checkout:
 # The flow is called here by $(MAKE) itself, so that make -n lists its
 # stages as well.
 signoff-bank-gds: signoff-checkout
-	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) gds)
-	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) abstract)
+	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) gds)
+	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) abstract)
 
 signoff-top-gds: signoff-bank-gds
-	$(call signoff_step,top_gds,$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=$(SIGNOFF_TOP_THREADS) gds)
+	$(call signoff_step,top_gds,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=$(SIGNOFF_TOP_THREADS) gds)
 
 # Own checks on the final netlists and databases of both levels, every one
 # of them run even after a failure
 signoff-own-checks: signoff-top-gds
-	$(call signoff_step,own_checks,$(MAKE) --no-print-directory -k check-final)
+	$(call signoff_step,own_checks,$(MAKE) --no-print-directory -j 1 -k check-final)
 
 signoff-flat-timing: signoff-top-gds
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory -j 1 flat-timing)
 
 # A sign-off run that ends in PASS or OPEN has written its reports, which
 # the top's levels check and the hand-off read; the verdict is judged last.
 signoff-bank-run: signoff-bank-gds
-	$(call signoff_step,signoff_bank,signoff run signoff/rpc_bank.toml --out $(SIGNOFF_BANK_OUT))
+	$(call signoff_step,signoff_bank,signoff run signoff/rpc_bank.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_BANK_OUT))
 
 signoff-top-run: signoff-top-gds signoff-bank-run
-	$(call signoff_step,signoff_top,signoff run signoff/rpc_top.toml --out $(SIGNOFF_TOP_OUT))
+	$(call signoff_step,signoff_top,signoff run signoff/rpc_top.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP_OUT))
 
 signoff-handoff: signoff-bank-run signoff-top-run
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff HANDOFF_BANK_SIGNOFF=$(SIGNOFF_BANK_OUT) \
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j 1 handoff HANDOFF_BANK_SIGNOFF=$(SIGNOFF_BANK_OUT) \
 	    HANDOFF_TOP_SIGNOFF=$(SIGNOFF_TOP_OUT))
 
 # Only SIGNOFF PASS counts: OPEN exits 0 with misses still pending
