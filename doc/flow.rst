@@ -680,8 +680,8 @@ Step                Needs                     Command
 ``top_gds``         ``bank_views``            the top's flow to GDS
 ``own_checks``      ``top_gds``               ``make -k check-final``
 ``flat_timing``     ``top_gds``               ``make flat-timing``
-``signoff_bank``    ``bank_views``            ``signoff run signoff/rpc_bank.toml``
-``signoff_top``     ``top_gds``,              ``signoff run signoff/rpc_top.toml``
+``signoff_bank``    ``bank_views``            ``signoff run signoff/rpc_bank.toml --release``
+``signoff_top``     ``top_gds``,              ``signoff run signoff/rpc_top.toml --release``
                     ``signoff_bank``
 ``handoff``         ``signoff_bank``,         ``make handoff`` on both sign-off runs
                     ``signoff_top``
@@ -689,6 +689,15 @@ Step                Needs                     Command
                     ``flat_timing``,
                     ``handoff``
 ==================  ========================  =============================================
+
+Two steps run at a time (``SIGNOFF_JOBS``), so the bank's sign-off run
+goes beside the top's flow, and the own checks and flat timing beside the
+top's sign-off run. Each flow still runs one stage at a time, the bank's at
+four threads and the top's at eight, the counts of their signed-off runs
+(bank-10 and top-9i to top-9l), since a stage repeats exactly only at the
+same count. Both sign-off runs take ``--release -j 6``, so that one
+``make signoff`` is also the release run, under whose bars an open item
+fails.
 
 A sign-off step passes when the run ends in PASS or OPEN, since both write
 the reports that the top's ``levels`` check and the hand-off read. Only the
