@@ -121,9 +121,11 @@ B1    critical  The farthest bank's clock pin is    An SLVT trunk on M7 and M6 u
                 entry. An LVT trunk takes 418 ps    bank pin and 190 ps in the bank.    bank-5, section 4): mean 184.0 ps at SS
                 at SS, and 418 + 220 ps exceeds     The trunk counts against the SLVT   from the bank's clock pin, within 190 ps,
                 the 595 ps limit.                   share.                              with 53.2 ps of register skew, on the
-                                                                                        placement estimate of the wires. Top
-                                                                                        trunk and insertion delay by flat timing
-                                                                                        of the top: not run yet.
+                                                                                        placement estimate of the wires. Flat
+                                                                                        timing of run top-9l's final netlists
+                                                                                        and extraction: insertion delay 578.2 ps
+                                                                                        and skew 77.0 ps at SS, within 595 ps
+                                                                                        and 100 ps.
 B2    major     A 25 um west strip, four 160 um     Banks of 150 x 130 um (1.15:1), a   floorplan check of the bank in CI, and of
                 banks and three channels make 695   45 um east strip for the AXI        the top on run top-3: pass. The top is
                 um, more than the 680 um outline.   master, and a 700 x 320 um top.     707.0 x 324.6 um with two rows of four
@@ -178,13 +180,14 @@ P1    major     Stage A arbitrated from the         The pin-dependent part of th
                 request pins. With the              arbiter is cut to about 9 cells:    worst path from a request pin +95.5 ps
                 specification's 425 ps input        one-hot round-robin pointers, the   (9 cells). Hit latency unchanged, the
                 budget the path could not meet      bank of a held request kept         worst hit at edge 8 in the twelve
-                0.9434 ns. Placed, WNS was -398 ps  one-hot, and the replay winner      top-level runs, which pass. Placed
-                (run top-2).                        chosen from bank outputs only       result: not run yet.
-                                                    (Ancud-RPC Top, sections 2 to 4).
-P2    major     The AXI4 valid and ready outputs    A second reset synchronizer in the  all twelve top-level runs: pass. Placed
-                were gated by the core reset        AXI4 master gates them, in the      result: not run yet.
-                synchronizer at the west edge and   east strip (Ancud-RPC Top, section
-                missed their 500 ps budget by 339   10).
+                0.9434 ns. Placed, WNS was -398 ps  one-hot, and the replay winner      top-level runs, which pass. Routed
+                (run top-2).                        chosen from bank outputs only       result: every setup path of run top-9l
+                                                    (Ancud-RPC Top, sections 2 to 4).   meets timing in sign-off run top.9l2
+                                                                                        (worst +4.8 ps at SS).
+P2    major     The AXI4 valid and ready outputs    A second reset synchronizer in the  all twelve top-level runs: pass. Routed
+                were gated by the core reset        AXI4 master gates them, in the      result: every output path of run top-9l
+                synchronizer at the west edge and   east strip (Ancud-RPC Top, section  meets its budget in sign-off run
+                missed their 500 ps budget by 339   10).                                top.9l2.
                 ps (run top-3).
 P3    minor     The staging-line count was open     ``STAGING_LINES`` = 1. One line     cell count of the synthesized bank:
                 from 1 to 3 and sets the bank's     brings the bank nearest 21,000      21,034. Bank unit tests with 1, 2 and 3
