@@ -699,7 +699,8 @@ coverage and mutant checks of the top on RTL give the figures they gave
 before: 99.9% of lines, 98.8% of branches, 28 of 30 mutants and 16 of 20 in
 control logic. The bank's coverage check, which counts this bench too, also
 passes. The gate-level check, which repeats every run on two netlists from
-four starts, was not run with the new steps.
+four starts, passed with the new steps in sign-off run top.9l2 (24 of 24
+items, 531 s).
 
 ==============  ==============  ==============  ===========  ===========
 Run             Cycles before   Cycles after    s before     s after
@@ -716,7 +717,8 @@ simulator's CPU time (sign-off runs ``ringarm.bench`` and
 Sign-off's coverage and mutant checks of the top on RTL with these steps
 give the figures above, 99.9% of lines, 98.8% of branches, 28 of 30 mutants
 and 16 of 20 in control logic, with the same survivors (run
-``armtest.mut``). The gate-level check was not run with them.
+``armtest.mut``). The gate-level check of sign-off run top.9l2 ran with
+them and passed.
 
 8 Review findings
 =================
