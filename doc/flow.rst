@@ -462,7 +462,13 @@ therefore writes the view at each transition of ``ABSTRACT_SLEWS`` (0, 20,
 makes the setup, hold, recovery and removal figures tables over the
 constrained pin's transition. Every other figure must be equal in all the
 views, or the merge stops (CI step ``views``, on hand-written views in
-``tests/cases``). Every stage that opens a design hashes the block's views
+``tests/cases``). The one exception is a table row whose entries all lie
+within 0.01 ps of those at 0 ps, which keeps its figures at 0 ps. OpenSTA
+passes a slew through an arc that case analysis turns off at another pin,
+so at the top the transition of ``ring_rst_n`` reaches the clock-to-output
+arc of ``ring_out_valid`` through the ring reset's test multiplexer (an
+AOI21 whose ``test_mode`` input is held at 0), by up to 4.1 fs between 0
+and 320 ps on run top-9l's final database, at every corner. Every stage that opens a design hashes the block's views
 into its stamp, so that new views time the top again.
 
 8 Hand-off

@@ -400,12 +400,10 @@ includes a driver, and the chip's analysis times its own. Each setup, hold,
 recovery and removal figure of the bank's view is a table over the input's
 transition (0 to 320 ps), written from six views of the same database
 (Ancud-RPC Flow, section 7); beyond 320 ps the analysis extrapolates. The
-top's view is written at 0 ps of input transition alone, so its figures
-are single numbers at that transition: in run top-9l its views at 0 to
-320 ps differed outside their constraints, first at the clock-to-output
-arc of ``ring_out_valid`` from ``ring_clk``, and could not be merged (cause
-not traced). The package of run top-9l (``make handoff`` in its checkout,
-with sign-off runs bank.rel1 and top.9l) holds 23 files. The package of run top-7c
+top's view is written the same way. The package of run top-9l (``make
+handoff`` in its checkout, with sign-off runs bank.rel1 and top.9l) holds
+23 files, and its top view was written at 0 ps of input transition alone,
+with single figures, before the merge accepted the top's views. The package of run top-7c
 (Ancud-RPC Flow, section 8.5) was written before the top's SDC left that cell
 out, and each input arc of its top Liberty includes a BUFx2 driving the port.
 

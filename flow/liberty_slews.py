@@ -14,7 +14,12 @@ behind a pin is slower, gave setup 26 to 41 ps too early (run top-8c:
 u_bank7/req_wdata[12], -46.1 ps at 0 ps, -21.1 ps at 80 ps, -6.2 ps at
 160 ps). Every other figure of the views must be equal, since no arc of
 this kind depends on an input's slew; a figure that differs stops the
-merge.
+merge. The one exception is a table row whose entries all lie within
+NEAR_PS of those at 0 ps, which keeps its figures at 0 ps. OpenSTA still
+passes a slew through an arc that case analysis has turned off at another
+pin, so at the top the transition of ring_rst_n reached the clock-to-output
+arc of ring_out_valid through the ring reset's test multiplexer, by up to
+4.1 fs between 0 and 320 ps (run top-9l).
 
 Usage: liberty_slews.py OUT SLEW=FILE [SLEW=FILE ...]
 """
@@ -24,6 +29,25 @@ import sys
 
 CONSTRAINTS = ("setup_", "hold_", "recovery_", "removal_")
 TEMPLATE = "constraint_slews"
+NEAR_PS = 0.01
+ROW = re.compile(r'(\s*)values\("([-0-9.eE+, ]+)"\);\s*$')
+
+
+def near(line, others):
+    """True when line and every other are table rows of equal length whose
+    entries lie within NEAR_PS of each other."""
+    match = ROW.match(line)
+    if not match:
+        return False
+    base = [float(entry) for entry in match.group(2).split(",")]
+    for other in others:
+        other_match = ROW.match(other)
+        if not other_match or other_match.group(1) != match.group(1):
+            return False
+        entries = [float(entry) for entry in other_match.group(2).split(",")]
+        if len(entries) != len(base) or any(abs(a - b) > NEAR_PS for a, b in zip(base, entries)):
+            return False
+    return True
 
 
 def fail(message):
@@ -54,6 +78,7 @@ def main():
     merged = []
     timing_type = None
     tables = 0
+    kept = 0
     inserted = False
     for number, line in enumerate(base):
         others = [lines[number] for _, lines in views[1:]]
@@ -90,7 +115,9 @@ def main():
             tables += 1
             continue
         if any(other != line for other in others):
-            fail(f"line {number + 1} differs between the views outside a constraint: {line.strip()}")
+            if not near(line, others):
+                fail(f"line {number + 1} differs between the views outside a constraint: {line.strip()}")
+            kept += 1
         merged.append(line)
 
     if not inserted:
@@ -100,6 +127,8 @@ def main():
     with open(out, "w") as handle:
         handle.write("\n".join(merged))
     print(f"liberty_slews: {tables} constraints as tables over {len(slews)} slews in {out}")
+    if kept:
+        print(f"liberty_slews: {kept} rows outside the constraints differ by at most {NEAR_PS} ps and keep their figures at 0 ps")
 
 
 if __name__ == "__main__":

@@ -30,14 +30,19 @@ test-ecc:
 	  cat $(CASES_BUILD)/tb_secded.log; \
 	  test $$status -eq 0 && grep -Eq '^secded: [1-9][0-9]* passed, 0 failed$$' $(CASES_BUILD)/tb_secded.log
 
-# The merge of timing views at several input slews, on a good pair and on a
-# bad one, whose clock-to-output delay differs and must stop it
+# The merge of timing views at several input slews, on a good pair, on one
+# whose clock-to-output delay differs by 4 fs and keeps the figure at 0 ps,
+# and on two bad ones, 20 fs and 5 ps apart there, which must stop it
 .PHONY: test-views
 test-views:
 	mkdir -p $(CASES_BUILD)
 	python3 flow/liberty_slews.py $(CASES_BUILD)/view.lib 0=$(CASES_DIR)/view_slew_0.lib 40=$(CASES_DIR)/view_slew_40.lib
 	grep -q 'values("-46.00000, -31.00000");' $(CASES_BUILD)/view.lib
 	grep -q 'index_1("0.00000, 40.00000");' $(CASES_BUILD)/view.lib
-	@if python3 flow/liberty_slews.py $(CASES_BUILD)/view_bad.lib 0=$(CASES_DIR)/view_slew_0.lib \
-	    40=$(CASES_DIR)/view_slew_bad.lib; then echo "liberty_slews.py merged a bad view"; exit 1; fi
-	@echo "liberty_slews.py merged the good views and stopped on the bad one"
+	python3 flow/liberty_slews.py $(CASES_BUILD)/view_near.lib 0=$(CASES_DIR)/view_slew_0.lib 40=$(CASES_DIR)/view_slew_near.lib
+	grep -q 'values("30.00000, 40.00000");' $(CASES_BUILD)/view_near.lib
+	@for bad in far bad; do \
+	    if python3 flow/liberty_slews.py $(CASES_BUILD)/view_$$bad.lib 0=$(CASES_DIR)/view_slew_0.lib \
+	        40=$(CASES_DIR)/view_slew_$$bad.lib; then echo "liberty_slews.py merged the $$bad view"; exit 1; fi; \
+	done
+	@echo "liberty_slews.py merged the good views and stopped on the bad ones"

@@ -36,14 +36,6 @@ HANDOFF_BANK_RAILS   := VDD_BANK VSS
 HANDOFF_TOP_RAILS    := VDD VDD_BANK VSS
 HANDOFF_BANK_SCALE   := 0.8
 HANDOFF_TOP_SCALE    := 1.6
-# The top's view is written at one input transition, 0 ps: in run top-9l
-# the views at 0 to 320 ps differed outside their constraints, first at the
-# clock-to-output arc of ring_out_valid from ring_clk (492.7 ps at 0 ps and
-# 1.44 fF, FF, another figure at a larger transition), so they could not be
-# merged. A data input's transition seems to reach the ring clock's
-# network through its test multiplexer in OpenSTA; the cause was not traced
-# further.
-HANDOFF_TOP_SLEWS    := 0
 
 HANDOFF_BANK_VIEWS   := $(HANDOFF_WORK)/rpc_bank/rpc_bank.lef \
                         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rpc_bank/rpc_bank_$(corner).lib)
@@ -126,7 +118,7 @@ $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib: $(HANDOFF_WORK)/rpc_bank/database.txt f
 $(HANDOFF_WORK)/rpc_top/rpc_top_%.lib: $(HANDOFF_WORK)/rpc_top/database.txt $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib \
                                        flow/abstract.tcl constraints/rpc_top.func.sdc
 	IN=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP)/6_final.spef CORNER=$* OUT=$@ \
-	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(HANDOFF_TOP_SLEWS)" \
+	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$*.lib" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_top_$*.log 2>&1
 

@@ -1,4 +1,4 @@
-/* A timing view for the test of flow/liberty_slews.py, written by hand: view_slew_0 at 0 ps of input transition, view_slew_40 at 40 ps, view_slew_bad at 40 ps with a clock-to-output delay that no input transition can change */
+/* A timing view for the test of flow/liberty_slews.py, written by hand: view_slew_0 at 0 ps of input transition, view_slew_40 at 40 ps, view_slew_near and view_slew_far at 40 ps with a clock-to-output delay 4 fs and 20 fs later, view_slew_bad at 40 ps with a clock-to-output delay that no input transition can change */
 library (case_ss) {
   time_unit                      : "1ps";
   capacitive_load_unit (1,fF);
