@@ -75,3 +75,12 @@ KIT_SEQ_LIB     := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # constraints become tables over them (flow/liberty_slews.py). They span
 # the kit's own tables (5 to 320 ps).
 ABSTRACT_SLEWS  := 0 20 40 80 160 320
+ABSTRACT_CLOCK  := clk
+
+# The transition that the top's clock gates give the bank's clock pin, at
+# which the bank's view finds its clock latencies: flat timing of run
+# top-9l read 25.5 ps at u_bank7 at SS, 0.83 of sign-off's figure on the
+# view's late pin load, which gives 18 and 15 ps at TT and FF
+BANK_CLOCK_SLEW_ss := 25
+BANK_CLOCK_SLEW_tt := 18
+BANK_CLOCK_SLEW_ff := 15

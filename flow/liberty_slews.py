@@ -21,7 +21,16 @@ pin, so at the top the transition of ring_rst_n reached the clock-to-output
 arc of ring_out_valid through the ring reset's test multiplexer, by up to
 4.1 fs between 0 and 320 ps (run top-9l).
 
-Usage: liberty_slews.py OUT SLEW=FILE [SLEW=FILE ...]
+write_timing_model also writes the view without the SDC's derates, and a
+timing run that reads it derates its delay arcs but not its checks, so the
+bank's own paths behind its inputs went 5% short (run top-9l: setup at
+u_bank7/req_valid 26 ps better than flat timing). DERATES holds, for each
+input, edge and slew, what the derates add to its setup and hold checks
+(written by flow/abstract.tcl), and each setup and hold table gets it.
+CLOCK=CAP gives the clock pin's load at the early analysis, beside the late
+one that the view holds.
+
+Usage: liberty_slews.py OUT DERATES CLOCK=CAP SLEW=FILE [SLEW=FILE ...]
 """
 
 import re
@@ -56,11 +65,23 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: liberty_slews.py OUT SLEW=FILE [SLEW=FILE ...]")
+    if len(sys.argv) < 5:
+        fail("usage: liberty_slews.py OUT DERATES CLOCK=CAP SLEW=FILE [SLEW=FILE ...]")
     out = sys.argv[1]
+    derates = {}
+    try:
+        for line in open(sys.argv[2]):
+            port, edge, slew, setup, hold = line.split()
+            derates[(port, edge, float(slew))] = {"setup": float(setup), "hold": float(hold)}
+    except (ValueError, OSError) as error:
+        fail(f"cannot read the derates {sys.argv[2]}: {error}")
+    clock_pin, _, clock_early = sys.argv[3].partition("=")
+    try:
+        clock_early = float(clock_early)
+    except ValueError:
+        fail(f"no clock pin load in {sys.argv[3]}")
     views = []
-    for argument in sys.argv[2:]:
+    for argument in sys.argv[4:]:
         slew, _, path = argument.partition("=")
         try:
             views.append((float(slew), open(path).read().split("\n")))
@@ -76,12 +97,26 @@ def main():
             fail(f"the view at {slew} ps has {len(lines)} lines, the one at 0 ps {len(base)}")
 
     merged = []
+    pin = None
+    edge = None
+    derated = 0
+    clock_loads = 0
     timing_type = None
     tables = 0
     kept = 0
     inserted = False
     for number, line in enumerate(base):
         others = [lines[number] for _, lines in views[1:]]
+        named = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
+        if named:
+            pin = named.group(1)
+        load = re.match(r"(\s*)capacitance\s*:\s*([0-9.]+)\s*;", line)
+        if load and pin == clock_pin and all(other == line for other in others):
+            merged.append(line)
+            for side in ("rise", "fall"):
+                merged.append(f"{load.group(1)}{side}_capacitance_range ({clock_early:.4f}, {load.group(2)});")
+            clock_loads += 1
+            continue
         kind = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if kind:
             timing_type = kind.group(1)
@@ -101,6 +136,7 @@ def main():
             if any(other != line for other in others):
                 fail(f"line {number + 1} differs between the views: {line.strip()}")
             merged.append(f"{constraint.group(1)}{constraint.group(2)}_constraint({TEMPLATE}) {{")
+            edge = constraint.group(2)
             continue
         values = re.match(r'(\s*)values\("([-0-9.eE+]+)"\);\s*$', line)
         if values and timing_type and timing_type.startswith(CONSTRAINTS) \
@@ -111,6 +147,14 @@ def main():
                 if not match:
                     fail(f"line {number + 1} is no scalar value in every view: {other.strip()}")
                 row.append(match.group(1))
+            side = "setup" if timing_type.startswith("setup_") else "hold" if timing_type.startswith("hold_") else None
+            if side:
+                for index, slew in enumerate(slews):
+                    key = (pin, edge, slew)
+                    if key not in derates:
+                        fail(f"no derate for {pin} {edge} at {slew} ps")
+                    row[index] = f"{float(row[index]) + derates[key][side]:.5f}"
+                derated += 1
             merged.append(f'{values.group(1)}values("{", ".join(row)}");')
             tables += 1
             continue
@@ -124,9 +168,12 @@ def main():
         fail("the view has no lu_table_template to put the slew template beside")
     if tables == 0:
         fail("the view has no constraint to turn into a table")
+    if clock_loads != 1:
+        fail(f"the clock pin {clock_pin} has {clock_loads} loads in the view, not one")
     with open(out, "w") as handle:
         handle.write("\n".join(merged))
-    print(f"liberty_slews: {tables} constraints as tables over {len(slews)} slews in {out}")
+    print(f"liberty_slews: {tables} constraints as tables over {len(slews)} slews in {out}, "
+          f"{derated} of them derated")
     if kept:
         print(f"liberty_slews: {kept} rows outside the constraints differ by at most {NEAR_PS} ps and keep their figures at 0 ps")
 

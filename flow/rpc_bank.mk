@@ -159,3 +159,11 @@ ECO_SKEW_FLAVOURS   := L R
 ECO_SKEW_ROUNDS     := 8
 ECO_SKEW_LEVELS     := 3
 ECO_SKEW_HOLD_PS    := 6
+
+# ----------------------------------------------------------------------------
+# Abstract views
+# ----------------------------------------------------------------------------
+
+ABSTRACT_CLOCK_SLEW_ss := $(BANK_CLOCK_SLEW_ss)
+ABSTRACT_CLOCK_SLEW_tt := $(BANK_CLOCK_SLEW_tt)
+ABSTRACT_CLOCK_SLEW_ff := $(BANK_CLOCK_SLEW_ff)

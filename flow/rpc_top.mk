@@ -325,11 +325,12 @@ ECO_CHAIN_REACH     := 120
 ECO_CHAIN_SPAN      := 100
 # After the eco stage, its threshold step runs once more with the setup
 # uncertainty at the banks' clock pins raised from the clock's 28 ps to
-# MARGIN_UNCERTAINTY (flow/rpc_top_margin.tcl): flat timing of run top-9i
-# read -12.5 ps at SS into bank 7's tag macro on a path whose bank pin the
-# hierarchical timing, with the bank's views, read at +13.4 ps, so the views
-# read up to 26 ps better than flat timing on the paths into the banks.
-MARGIN_UNCERTAINTY  := 58
+# MARGIN_UNCERTAINTY (flow/rpc_top_margin.tcl). The bank's views once read
+# the paths into a bank up to 26 ps better than flat timing, since they
+# carried no derates, and run top-9l took 58 ps. With the derates in the
+# views, the 150 tightest bank pins of run top-9l read within 1.2 ps of
+# flat timing, and 10 ps are kept for what a view still leaves out.
+MARGIN_UNCERTAINTY  := 38
 MARGIN_CLOCK_PINS   := u_bank*/clk
 # Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
 # there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by

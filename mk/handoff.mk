@@ -111,6 +111,7 @@ $(HANDOFF_WORK)/rpc_top/signoff.txt: handoff-always
 $(HANDOFF_WORK)/rpc_bank/rpc_bank_%.lib: $(HANDOFF_WORK)/rpc_bank/database.txt flow/abstract.tcl constraints/rpc_bank.func.sdc
 	IN=$(HANDOFF_BANK)/6_final.odb SPEF=$(HANDOFF_BANK)/6_final.spef CORNER=$* OUT=$@ \
 	    $(if $(filter ss,$*),LEF=$(@D)/rpc_bank.lef) LEVEL=rpc_bank FLOW_SDC=constraints/rpc_bank.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
+	    ABSTRACT_CLOCK=$(ABSTRACT_CLOCK) ABSTRACT_CLOCK_SLEW_$*=$(BANK_CLOCK_SLEW_$*) \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_bank_$*.log 2>&1
 
@@ -119,6 +120,7 @@ $(HANDOFF_WORK)/rpc_top/rpc_top_%.lib: $(HANDOFF_WORK)/rpc_top/database.txt $(HA
                                        flow/abstract.tcl constraints/rpc_top.func.sdc
 	IN=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP)/6_final.spef CORNER=$* OUT=$@ \
 	    $(if $(filter ss,$*),LEF=$(@D)/rpc_top.lef) LEVEL=rpc_top FLOW_SDC=constraints/rpc_top.func.sdc ABSTRACT_SLEWS="$(ABSTRACT_SLEWS)" \
+	    ABSTRACT_CLOCK=$(ABSTRACT_CLOCK) \
 	    KIT_LIBS_$*="$(KIT_LIBS_$*)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS) $(HANDOFF_WORK)/rpc_bank/rpc_bank_$*.lib" \
 	    $(HANDOFF_OPENROAD) flow/abstract.tcl > $(HANDOFF_WORK)/logs/rpc_top_$*.log 2>&1
 
