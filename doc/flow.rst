@@ -468,8 +468,27 @@ passes a slew through an arc that case analysis turns off at another pin,
 so at the top the transition of ``ring_rst_n`` reaches the clock-to-output
 arc of ``ring_out_valid`` through the ring reset's test multiplexer (an
 AOI21 whose ``test_mode`` input is held at 0), by up to 4.1 fs between 0
-and 320 ps on run top-9l's final database, at every corner. Every stage that opens a design hashes the block's views
-into its stamp, so that new views time the top again.
+and 320 ps on run top-9l's final database, at every corner.
+
+``write_timing_model`` also sets the SDC's derates aside, and a timing run
+that reads the view derates its delay arcs but not its checks. The bank's
+own path behind an input was therefore timed without its 5% late derate
+and its capture clock without its 5% early one, and the views read the
+paths into a bank up to 29 ps better than flat timing (run top-9l at SS:
+``u_bank7/req_valid`` +28.7 ps on the view, +2.7 ps flat). The session
+therefore finds each data input's required times at every transition with
+the derates and without them, and ``liberty_slews.py`` adds the difference
+to that input's setup and hold tables. On bank-10's database it adds up to
+30.6 ps of setup and 22.2 ps of hold at SS. The view also gives the clock
+pin its early load as a capacitance range, and the bank's view finds its
+clock latencies at the transition that the top's clock gates give its
+clock pin (``BANK_CLOCK_SLEW``: 25, 18 and 15 ps at SS, TT and FF) rather
+than at 0 ps. On run top-9l's final top, the 150 tightest bank pins then
+read between 1.2 ps below and the same as flat timing at SS in functional
+mode (Runs top-9: Closure of the Top, section 27).
+
+Every stage that opens a design hashes the block's views into its stamp,
+so that new views time the top again.
 
 8 Hand-off
 ==========

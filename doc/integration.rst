@@ -399,11 +399,19 @@ with the SDC's driving cell left out, so no input arc of a Liberty view
 includes a driver, and the chip's analysis times its own. Each setup, hold,
 recovery and removal figure of the bank's view is a table over the input's
 transition (0 to 320 ps), written from six views of the same database
-(Ancud-RPC Flow, section 7); beyond 320 ps the analysis extrapolates. The
-top's view is written the same way. The package of run top-9l (``make
+(Ancud-RPC Flow, section 7); beyond 320 ps the analysis extrapolates.
+Each setup and hold table includes what the 5% derates of the level's SDC
+add to that check, since a timing run derates a view's delay arcs but not
+its checks. The bank's view takes 25, 18 and 15 ps of transition at its
+clock pin (SS, TT and FF), which the top's clock gates give it, and its
+clock pin gives the early and late loads as a range. The top's view is
+written the same way, with no transition at its clock port, so its clock
+latencies hold for a sharp edge there. Every figure of either view
+rests on the fakeram macros' typical-only timing and on the views'
+single clock transition, and is an estimate. The package of run top-9l (``make
 handoff`` in its checkout, with sign-off runs bank.rel1 and top.9l) holds
-23 files, and its top view was written at 0 ps of input transition alone,
-with single figures, before the merge accepted the top's views. The package of run top-7c
+23 files. Its views were written before they carried the derates, and its
+top view at 0 ps of input transition alone, with single figures. The package of run top-7c
 (Ancud-RPC Flow, section 8.5) was written before the top's SDC left that cell
 out, and each input arc of its top Liberty includes a BUFx2 driving the port.
 
