@@ -717,10 +717,10 @@ Step                Needs                     Command
 
 Two steps run at a time (``SIGNOFF_JOBS``), so the bank's sign-off run
 goes beside the top's flow, and the own checks and flat timing beside the
-top's sign-off run. Each flow still runs one stage at a time, the bank's at
-four threads and the top's at eight, the counts of their signed-off runs
-(bank-10 and top-9i to top-9l), since a stage repeats exactly only at the
-same count. Both sign-off runs take ``--release -j 6``, so that one
+top's sign-off run. Each flow still runs one stage at a time, at a pinned
+thread count, since a stage repeats exactly only at the same count: the
+bank's at four, as its signed-off runs bank-10 and bank-10r, and the top's
+at twelve. Both sign-off runs take ``--release -j 6``, so that one
 ``make signoff`` is also the release run, under whose bars an open item
 fails.
 

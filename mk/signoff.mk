@@ -119,11 +119,11 @@ check-fault-flat-limit:
 
 SIGNOFF_STEPS    := build/signoff/steps
 
-# Each level's flow at the thread count of its signed-off run, so that the
-# run repeats it: the bank at four threads (runs bank-10 and bank-10r), the
-# top at eight (runs top-9i to top-9l).
+# Each level's flow at a pinned thread count, so that the run repeats: the
+# bank at four, as its signed-off runs bank-10 and bank-10r, and the top at
+# twelve, since its stages run alone once the bank's sign-off run is done.
 SIGNOFF_BANK_THREADS := 4
-SIGNOFF_TOP_THREADS  := 8
+SIGNOFF_TOP_THREADS  := 12
 # Both sign-off runs apply the release bars, under which an open item fails,
 # at a pinned number of jobs
 SIGNOFF_RUN_FLAGS    := --release -j 6
