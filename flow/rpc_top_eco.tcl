@@ -318,6 +318,15 @@ proc split_for_slew {} {
 # more of hold at their inputs. Returns the number of buffers.
 proc skew_late_registers {} {
     global block
+
+    # The port budgets count from the register nearest each clock's mean
+    # arrival, so clocking that one later would move every budget with it
+    # (run top-9l: tr0_rsp_data_reg[89], 17.0 ps)
+    set references {}
+    foreach clock {clk ring_clk} {
+        lappend references [get_full_name [lindex [at_mean_arrival $clock] 3]]
+    }
+
     set names {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
@@ -364,7 +373,7 @@ proc skew_late_registers {} {
             set hold $slack
         }
         if {$clock_pin eq "" || $setup < $::env(ECO_SKEW_SETUP) || $hold < $::env(ECO_SKEW_HOLD)
-                || $buffers >= $::env(ECO_SKEW_LIMIT)} {
+                || $buffers >= $::env(ECO_SKEW_LIMIT) || [get_full_name $clock_pin] in $references} {
             puts [format "useful skew: %s left, setup %.1f ps, output setup %.1f ps, input hold %.1f ps" \
                 $inst_name [get_property $pin slack_max] $setup $hold]
             continue
@@ -407,6 +416,11 @@ if {$step eq "func"} {
     # (unchanged) with them put in first.
     if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
         puts "useful skew buffers  [skew_late_registers]"
+        # The incremental update after insert_buffer left endpoints without
+        # a required time, whose slack then read as minus their arrival (run
+        # top-9l: -1,404.1 ps against -44.2 ps), so the design is timed again
+        # in full.
+        sta::find_timing -full_update
         report_state "functional mode after the useful skew, on the extraction"
     }
     size_for_slew
