@@ -58,10 +58,14 @@ PDN_GROUND          := VSS
 PDN_RAILS           := VDD_BANK VSS
 PDN_TOP_LAYER       := M6
 PDN_TAP_DISTANCE    := 25
-PDN_M5_PITCH        := 5.4
+# The worst drop lies at the end of a row beside a macro's halo, whose rail
+# is fed from one side only. At 5.4 um a clock leaf buffer there, 3.2 um
+# from the next strap, dropped 5.45 mV in run bank-10 and 5.69 mV in a
+# rebuild (0.78% and 0.81% against 0.8%), so the straps stand closer.
+PDN_M5_PITCH        := 4.32
 
 # Most of the drop at the tag macros was along the M6 pins, so they stand
-# at half the M5 pitch and take twice the top's feeds.
+# at 2.7 um and take twice the top's feeds.
 PDN_M6_PITCH        := 2.7
 PDN_TAG_PITCH       := 1.08
 
