@@ -153,9 +153,16 @@ puts "clock cells slowed for skew  $skewed"
 
 # Registers that still miss setup take the fastest flavour themselves, for
 # its shorter setup time, on the same terms.
+# The endpoints are named before any swap, since a swap leaves the path
+# ends of the search behind, and get_property on one of them then aborts
+# OpenSTA (run clean-3).
 set faster 0
+set endpoints [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 400 -slack_max 0] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    dict set endpoints [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach name [dict keys $endpoints] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
     if {$inst eq "NULL" || ![regsub {^(SDF\w+_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] {\1_SL} fastest]} {
         continue
     }
