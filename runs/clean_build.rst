@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. clean_build.rst : make signoff from a clean checkout
+.. ===========================================================================
+
+==============================================================
+Runs clean-1 to clean-4: make signoff from a Clean Checkout
+==============================================================
+
+1 What ran
+==========
+
+Each run is ``make signoff`` in a clean clone of main whose ``build`` folder
+is a link to an empty folder under ``/var/cache``, so every stage of both
+levels runs from synthesis. The run's own steps are given in Ancud-RPC
+Flow, section 9: the bank to GDS and its views at four threads, then the
+top to GDS at twelve threads beside the bank's sign-off run, then the own
+checks, flat timing and the top's sign-off run, both sign-off runs with
+``--release -j 6``, and the hand-off. Runs clean-2 to clean-4 are the
+same command started again in the same clone after ``git pull``, so make
+kept every stage whose stamp still matched.
+
+=========  =======  ===================================  ==========================================
+Run        Commit   Time                                 End
+=========  =======  ===================================  ==========================================
+clean-1    26a9de3  18:08 to 19:40, 1 h 31 min           stopped by hand once the bank had reached
+                                                         GDS, so that its views would carry the
+                                                         derates
+clean-2    1a3dc11  19:40 to 19:55, 15 min               bank's sign-off run ``SIGNOFF FAIL`` on
+                                                         ``ir``; stopped by hand with the top in
+                                                         its clock tree stage
+clean-3    2a4a0e9  19:55 to 21:29, 1 h 34 min           bank's eco stage aborted in OpenSTA;
+           deb45f6  21:37 to 21:43, 6 min                the eco again: setup -8.4 ps, stopped
+                                                         by hand
+clean-4    1deb601  from 21:43                           see section 5
+=========  =======  ===================================  ==========================================
+
+2 Runs clean-1 and clean-2
+==========================
+
+Run clean-1 rebuilt the bank. Its stamps and outputs up to global
+placement were equal, byte for byte, to those of run bank-10, which had
+been made before the stamps also hashed the block's views. From detailed
+placement on the databases differ. The detailed placement's log differs in
+one line only::
+
+    [INFO DPL-0020] Mirrored 8349 instances      (run bank-10)
+    [INFO DPL-0020] Mirrored 8351 instances      (run clean-1)
+
+The placer's mirroring step therefore does not always repeat at the same
+thread count and inputs, although run bank-10r had repeated run bank-10
+exactly. The cause was not traced.
+
+Run clean-2 kept the bank's stages and wrote its views with the derates
+(Runs top-9: Closure of the Top, section 27). The bank's sign-off run
+passed 28 checks and failed on ``ir``::
+
+    FAIL  ir           1 of 2 items passed, 451 s
+            fail drop/VDD_BANK: 0.81257 % (at most 0.8), 5.69 mV at clkbuf_leaf_26_clk (94.338, 73.17)
+
+3 The bank's drop
+=================
+
+The worst drop of run bank-10 lay at the same cell, 5.45 mV (0.78%). The
+average drop over the bank is 0.18 mV, and only 23 points lie over 4 mV,
+all between x = 66.7 and 95.7 um and y = 73.2 and 120.2 um. The cell is a
+clock leaf buffer at the west end of a row that starts at x = 93.7 um,
+beside the halo of way 2's data macro (x = 75.9 to 92.6 um), so its rail
+is fed from the east only. The VDD_BANK strap at x = 93.4 um lies in the
+halo, where no rail reaches it, and the next one stands at 98.8 um, 4.4 um
+from the cell.
+
+Run clean-3 set the M5 straps every 4.32 um in place of 5.4 um. Its
+bank's eco stage aborted in ``get_property`` on a path end, once a
+threshold swap had left the search's path ends behind. The step now names
+its endpoints before it swaps (commit deb45f6), and the eco then ran to
+its end. The denser straps cost setup from the repair stage on, as given
+in the following table (the flow's own reports, func, SS), and run clean-3
+was stopped.
+
+=============================================  ==============  ==============
+Figure                                         Run clean-1     Run clean-3
+                                               (5.4 um)        (4.32 um)
+=============================================  ==============  ==============
+Setup after the tree's repair                  -10.1 ps        -22.1 ps
+Setup after global route                       -1.3 ps         -12.0 ps
+Setup routed, before the eco                   -13.8 ps        -27.0 ps
+Setup after the eco                            +0.9 ps         -8.4 ps
+=============================================  ==============  ==============
+
+Run clean-4 keeps the straps every 5.4 um and moves their offset from 0.3
+to 1.87 um (commit 1deb601). The offset was found from the macros'
+positions, which the macro script fixes: rows are cut one halo (1.08 um)
+around each data and check macro, and at 1.87 um every such row end lies
+within 3.3 um of a strap of each net, against up to 5.4 um before. The
+row end of the worst cell lies 1.2 um from its VDD_BANK strap. The power
+stage of run clean-4 put the VDD_BANK straps at x = 3.142 + 5.4 k um and
+the VSS straps at 2.950 + 5.4 k um, as intended.
+
+4 The top on the derated views
+==============================
+
+A probe (``make -f mk/flow.mk LEVEL=rpc_top groute`` at eight threads,
+commit 1a3dc11, in a clone of its own) took run clean-2's databases on from the top's clock tree
+to global route, on clean-2's bank with the derated views. Its figures
+against run top-9i's at the same stages, on the views before the
+derates, are given in the following table (the flow's own reports, func,
+SS).
+
+=============================================  ==============  ==============
+Figure                                         Run top-9i      Probe
+=============================================  ==============  ==============
+Cells after the tree's repair                  33,101          33,029
+Hold buffers of that repair                    2,616           2,514
+Global route, after its repairs                -110.3 ps       -106.4 ps
+TNS, same report                               -911.5 ps       -1,906.9 ps
+Cells after global route                       33,788          33,870
+=============================================  ==============  ==============
+
+The worst path at global route is a port path in both runs
+(``m_axi_arvalid`` and ``u_bank3/scan_in[1]``), which the eco stage takes
+on. The TNS doubled, since the derated views show the paths into the
+banks as flat timing does. The probe's 33,870 cells leave 130 under the
+ceiling of 34,000 before the detailed route and the eco stage, which
+added 184 cells in run top-9l.
