@@ -35,4 +35,8 @@ top-9h,rpc_top,global route (request multiplexers moved to their bank pins after
 top-9i,rpc_top,GDS (copies of the select registers of banks 1 to 3 and 5 to 7 after global placement; eco round with useful skew and slew split of commit 5f8bb25; sign-off top.9i FAIL with 20 passed: slack only on its stale pending row; electrical open on 12 split-buffer inputs),33980,69,+0.7 (routed; sign-off top.9i),0.0 (routed; sign-off top.9i),1.6 (routed; sign-off top.9i; shift FF),0,0 (router),166403 (final),top_close_9.rst
 top-9j,rpc_top,eco stage (run top-9g's routed database with the eco round of commit 5f8bb25; first eco route stopped on DRT-1231 after 1 h 43 min; second stopped by hand to free the machine),not read,69,+6.0 (eco estimate before routing),0.0 (eco estimate before routing),10.5 (eco estimate before routing),0,not routed,not read,top_close_9.rst
 top-9k,rpc_top,eco stage (run top-9i's routed database with the chained split of commit 4527c55; fill and final stopped: run top-9l takes its eco database on),not read,69,+2.5 (eco report after the threshold step),0.0 (eco report after the threshold step),6.6 (eco report; shift 1.3),0,0 (router),not read,top_close_9.rst
-top-9l,rpc_top,GDS (run top-9k's eco database with the margin stage of commit dc8e7c9: 841 cells to SL for 30 ps of setup margin at the bank pins; sign-off top.9l2 PASS with 29 checks, recorded in runs/signoff.csv; top.9l before it FAIL on a stale pending row and on the bank's release run predating two RTL files),33972,69,+4.8 (routed; sign-off top.9l2),0.0 (routed; sign-off top.9l2),2.5 (routed; sign-off top.9l2; shift FF),0,0 (router; drc PASS in sign-off top.9l and top.9l2),166401 (final),top_close_9.rst
+top-9l,rpc_top,"GDS (run top-9k's eco database with the margin stage of commit dc8e7c9: 841 cells to SL for 30 ps of setup margin at the bank pins; sign-off top.9l2 PASS with 29 checks, recorded in runs/signoff.csv; top.9l before it FAIL on a stale pending row and on the bank's release run predating two RTL files)",33972,69,+4.8 (routed; sign-off top.9l2),0.0 (routed; sign-off top.9l2),2.5 (routed; sign-off top.9l2; shift FF),0,0 (router; drc PASS in sign-off top.9l and top.9l2),166401 (final),top_close_9.rst
+clean-1,rpc_bank,GDS (make signoff from a clean checkout at commit 26a9de3; stopped once the bank reached GDS so that its views would carry the derates),not read,not read,+0.9 (eco report),0.0 (eco report),not read,not read,not read,not read,clean_build.rst
+clean-2,rpc_bank,sign-off (run clean-1's bank with the derated views at commit 1a3dc11; bank's sign-off run SIGNOFF FAIL on ir: VDD_BANK 0.81%; the top stopped in its clock tree stage),not read,not read,not read,not read,not read,not read,not read,not read,clean_build.rst
+clean-3,rpc_bank,GDS (M5 straps every 4.32 um at commit 2a4a0e9; eco aborted in OpenSTA and ran again at deb45f6; stopped),not read,not read,-8.4 (eco report),-8.4 (eco report),6.6 (eco report),not read,not read,not read,clean_build.rst
+top-10p,rpc_top,global route (probe on run clean-2's bank with the derated views; commit 1a3dc11),33870,69,-106.4 (global route),-1906.9 (global route),14.7 (global route),0,not routed,166375,clean_build.rst
