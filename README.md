@@ -12,29 +12,18 @@ sequencer stays on VDD.
 
 ![Final top, run top-9l](runs/top_final_9l.png)
 
-**Status: both levels pass a whole sign-off run (SIGNOFF PASS); release
-1.0 is not named.** The bank passes its
-whole sign-off run (run bank-10, `build/signoff/bank.10`), a rebuild from a
-clean checkout repeats every figure (run bank-10r), and `signoff run
---release` passes on it (`build/signoff/bank.rel1`, SIGNOFF PASS with 29
-checks). The best top is run top-9l: run top-9i's routed database, an eco
-round that chains the split buffers of nets whose loads lie along the
-spine (run top-9k), and a stage that swaps cells on the paths into the
-banks to SL for a 30 ps margin that flat timing needs (Runs top-9: Closure
-of the Top, sections 22, 23 and 25). Its whole sign-off run `top.9l2`
-(every check, drc included; started in run top-9l's checkout at commit
-fcb876d, whose later commits there changed only the hand-off, documents
-and records) passes 29 checks with setup +4.8 ps at SS, hold +2.5 ps at
-the least, no pin over the slew limit and static IR drop within 1.38%, and
-ends in SIGNOFF PASS; it was written with `--record`, and its figures are
-the top's rows of `runs/signoff.csv`. The run before it on the same
-layout, `top.9l`, failed only on a pending row that nothing failed under
-any more and on the bank's release run, which predated two RTL files; the
-bank's whole run on the current RTL, `bank.11`, passes (SIGNOFF PASS, 29
-checks). Flat timing of run top-9l passes for the first time: setup
-+2.7 ps at SS, hold +4.0 ps at the least, insertion delay 578.2 ps and
-skew 77.0 ps at SS (limits 595 and 100 ps). Not yet done: one `make
-signoff` from a clean checkout, and `signoff run --release` on the top, so
+**Status: not signed off at this commit.** The layouts of runs bank-10
+and top-9l passed whole sign-off runs (`bank.11` and `top.9l2`, SIGNOFF
+PASS with 29 checks each) and flat timing, and their figures stand in the
+table below. Since then the bank's timing views carry the derates of its
+SDC, which `write_timing_model` had left out, so that they read the paths
+into a bank as flat timing does (they had read them up to 29 ps better);
+run top-9l still passes sign-off's timing on the new views (setup
++2.6 ps, `top.9l_views`). The bank's M5 straps start at a new offset,
+because a clean rebuild of the bank dropped 0.81% on VDD_BANK against
+0.8%. Both changes make new layouts of both levels, so the layouts of the
+current commit are those of one `make signoff` from a clean checkout,
+which is still running (run clean-4, Runs clean-1 to clean-4), and
 release 1.0 is not named.
 
 ## Targets and results
@@ -163,11 +152,12 @@ level at a time.
 
 Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size; both
-testbenches, with every reset swept over a ring transfer; the bank signed
-off (SIGNOFF PASS in runs bank-10 and bank-10r, in its release run
+testbenches, with every reset swept over a ring transfer; the bank of run
+bank-10 signed off (SIGNOFF PASS in runs bank-10 and bank-10r, in its release run
 `bank.rel1`, and in `bank.11` on the current RTL, 29 checks), with its
-views for the top written one corner a session and as tables over the
-input transition; the power intent with the clamps declared as PD_BANK's
+views for the top written one corner a session, as tables over the
+input transition and with the SDC's derates in every setup and hold
+table; the power intent with the clamps declared as PD_BANK's
 isolation (read by no installed tool in full, see the power chapter);
 `make handoff` with stand-alone SDC, manifest and checksums, built on runs
 bank-10 and top-9l (sign-off runs bank.rel1 and top.9l, 23 files); the top routed to GDS with no
@@ -182,16 +172,21 @@ and top-9l).
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout: it
-  rebuilds both levels (about 7.5 hours with both sign-off runs, longer
-  than a session allows to land in), so the top's sign-off rests on the
-  whole runs top.9l2 and bank.11 of run top-9l's checkout. `signoff run
-  --release` has not been run on the top, and release 1.0 is not named.
-- Weaknesses, not misses: the top has 33,972 cells, 28 under its ceiling
-  of 34,000; its margins are thin (setup +4.8 ps at SS, hold +2.5 ps at
-  FF in shift mode, flat setup +2.7 ps); the bank's views read the paths
-  into a bank up to 26 ps better than flat timing, for a cause not traced,
-  and the margin stage stands in for it; the eco's useful-skew step read
-  -1,404.1 ps in its own session after its clock buffers (runs top-9i and
-  top-9k), not traced, while the routed reports are sane; the top's
-  hand-off Liberty is written at 0 ps of input transition alone.
+- No layout of the current commit is signed off. One `make signoff` from
+  a clean checkout (run clean-4, Runs clean-1 to clean-4) builds both
+  levels anew, since the bank's views now carry the derates and its M5
+  straps start at a new offset. Its bank must pass the drop of 0.8% that
+  a rebuild missed at 0.81% (run clean-2); its top is the first built on
+  the derated views, which doubled the TNS at global route (probe top-10p:
+  -1,906.9 ps against -911.5 ps in run top-9i). Both sign-off runs of
+  `make signoff` apply the release bars. Release 1.0 is not named.
+- The bank's detailed placement does not always repeat: run clean-1
+  mirrored two cells more than run bank-10 at the same inputs and thread
+  count, and the layouts part from there (cause not traced).
+- Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
+  its ceiling of 34,000, and the probe top-10p had 33,870 before its
+  detailed route; run top-9l's margins are thin (setup +4.8 ps at SS,
+  +2.6 ps on the derated views, hold +2.5 ps at FF in shift mode, flat
+  setup +2.7 ps). The derated views were compared with flat timing at SS
+  in functional mode only (within 1.2 ps at the 150 tightest bank pins),
+  and their clock transitions at TT and FF are estimates from SS.
