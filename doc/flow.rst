@@ -482,7 +482,7 @@ to that input's setup and hold tables. On bank-10's database it adds up to
 30.6 ps of setup and 22.2 ps of hold at SS. The view also gives the clock
 pin its early load as a capacitance range, and the bank's view finds its
 clock latencies at the transition that the top's clock gates give its
-clock pin (``BANK_CLOCK_SLEW``: 25, 18 and 15 ps at SS, TT and FF) rather
+clock pin (``BANK_CLOCK_SLEW``: 25, 19 and 16 ps at SS, TT and FF) rather
 than at 0 ps. On run top-9l's final top, the 150 tightest bank pins then
 read between 1.2 ps below and the same as flat timing at SS in functional
 mode (Runs top-9: Closure of the Top, section 27).

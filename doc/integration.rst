@@ -402,7 +402,7 @@ transition (0 to 320 ps), written from six views of the same database
 (Ancud-RPC Flow, section 7); beyond 320 ps the analysis extrapolates.
 Each setup and hold table includes what the 5% derates of the level's SDC
 add to that check, since a timing run derates a view's delay arcs but not
-its checks. The bank's view takes 25, 18 and 15 ps of transition at its
+its checks. The bank's view takes 25, 19 and 16 ps of transition at its
 clock pin (SS, TT and FF), which the top's clock gates give it, and its
 clock pin gives the early and late loads as a range. The top's view is
 written the same way, with no transition at its clock port, so its clock

@@ -79,8 +79,8 @@ ABSTRACT_CLOCK  := clk
 
 # The transition that the top's clock gates give the bank's clock pin, at
 # which the bank's view finds its clock latencies: flat timing of run
-# top-9l read 25.5 ps at u_bank7 at SS, 0.83 of sign-off's figure on the
-# view's late pin load, which gives 18 and 15 ps at TT and FF
+# top-9l read 25.5, 19.1 to 19.4 and 16.0 to 16.3 ps at the first clock
+# buffers inside the banks at SS, TT and FF (early analysis)
 BANK_CLOCK_SLEW_ss := 25
-BANK_CLOCK_SLEW_tt := 18
-BANK_CLOCK_SLEW_ff := 15
+BANK_CLOCK_SLEW_tt := 19
+BANK_CLOCK_SLEW_ff := 16
