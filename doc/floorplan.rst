@@ -112,8 +112,9 @@ Layer  Width (um)  Pitch     Use
 =====  ==========  ========  ==============================================
 M1     0.018       rows      cell rails
 M2     0.018       rows      cell rails, joined to M1
-M5     0.12        5.4 um    vertical straps from 1.87 um, joined to M2 and
-                             the macros
+M5     0.12        5.4 um    vertical straps, joined to M2 and the macros,
+                             and a pair at a row end east of a macro where
+                             the next strap lies over 2 um away
 M5     0.12        1.08 um   vertical straps over each tag macro, joined to
                              its bars and to M6
 M6     0.288       2.7 um    horizontal straps and supply pins
@@ -139,13 +140,15 @@ specification's estimate, and are estimates.
 
 Rows are cut one halo around each data and check macro, so the rail of a
 row beside a macro is fed from one side only, and its end lies up to one
-M5 pitch from the next strap of its net. With the straps from 0.3 um, a
-clock leaf buffer at such a row end, 4.4 um from its strap, set the
-worst VDD_BANK drop: 5.45 mV in run bank-10 and 5.69 mV in a rebuild
-(0.78% and 0.81%). The straps now start at 1.87 um, the offset at which
-every row end beside a data or check macro lies within 3.3 um of a strap
-of each net. Straps every 4.32 um were tried as well and cost 12 ps of
-setup from repair on (Runs clean-1 to clean-4, section 3).
+M5 pitch from the next strap of its net. A clock leaf buffer at such a row
+end east of way 2's data macro, 4.4 um from its strap, set the worst
+VDD_BANK drop: 5.45 mV in run bank-10 and 5.69 mV in a rebuild (0.78% and
+0.81%). A strap pair of each net now stands at every row end east of a
+data or check macro whose next strap lies over 2 um away, which puts two
+pairs beside data macros 0 and 2. The macros' pins are all on their west
+edges, where the straps keep their place: straps every 4.32 um, or the
+whole set moved to within 0.3 to 1.5 um of those edges, read 12 to 16 ps
+worse setup at global route (Runs clean-1 to clean-6, section 3).
 
 2 Top
 =====

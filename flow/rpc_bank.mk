@@ -59,16 +59,8 @@ PDN_RAILS           := VDD_BANK VSS
 PDN_TOP_LAYER       := M6
 PDN_TAP_DISTANCE    := 25
 PDN_M5_PITCH        := 5.4
-
-# The worst drop lies at the end of a row beside a macro's halo, whose rail
-# is fed from one side only. With the straps at 0.3 um from the core's
-# edge, the row ends lay up to 5.4 um from the nearest strap of their net,
-# and a clock leaf buffer 4.4 um from one dropped 5.45 mV in run bank-10 and
-# 5.69 mV in run clean-2 (0.78% and 0.81% against 0.8%). At 1.87 um every
-# row end beside a data or check macro lies within 3.3 um of a strap of
-# each net, and the buffer's row end within 1.2 um. Straps every 4.32 um
-# cost 12 ps of setup from repair on (run clean-3).
-PDN_M5_OFFSET       := 1.87
+PDN_M5_OFFSET       := 0.3
+PDN_ROW_END_REACH   := 2.0
 
 # Most of the drop at the tag macros was along the M6 pins, so they stand
 # at 2.7 um and take twice the top's feeds.
