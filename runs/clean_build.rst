@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==============================================================
-Runs clean-1 to clean-4: make signoff from a Clean Checkout
+Runs clean-1 to clean-6: make signoff from a Clean Checkout
 ==============================================================
 
 1 What ran
@@ -15,7 +15,7 @@ levels runs from synthesis. The run's own steps are given in Ancud-RPC
 Flow, section 9: the bank to GDS and its views at four threads, then the
 top to GDS at twelve threads beside the bank's sign-off run, then the own
 checks, flat timing and the top's sign-off run, both sign-off runs with
-``--release -j 6``, and the hand-off. Runs clean-2 to clean-4 are the
+``--release -j 6``, and the hand-off. Runs clean-2 to clean-6 are the
 same command started again in the same clone after ``git pull``, so make
 kept every stage whose stamp still matched.
 
@@ -31,7 +31,12 @@ clean-2    1a3dc11  19:40 to 19:55, 15 min               bank's sign-off run ``S
 clean-3    2a4a0e9  19:55 to 21:29, 1 h 34 min           bank's eco stage aborted in OpenSTA;
            deb45f6  21:37 to 21:43, 6 min                the eco again: setup -8.4 ps, stopped
                                                          by hand
-clean-4    1deb601  from 21:43                           see section 5
+clean-4    1deb601  21:43 to 22:02, 19 min               stopped by hand in the bank's global
+                                                         route, so that the views would take the
+                                                         measured clock transitions
+clean-5    b4f9c90  22:02 to 22:21, 19 min               bank's global route -17.5 ps, stopped by
+                                                         hand
+clean-6    6b522d1  from 22:21                           see section 5
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -87,14 +92,23 @@ Setup routed, before the eco                   -13.8 ps        -27.0 ps
 Setup after the eco                            +0.9 ps         -8.4 ps
 =============================================  ==============  ==============
 
-Run clean-4 keeps the straps every 5.4 um and moves their offset from 0.3
-to 1.87 um (commit 1deb601). The offset was found from the macros'
-positions, which the macro script fixes: rows are cut one halo (1.08 um)
-around each data and check macro, and at 1.87 um every such row end lies
-within 3.3 um of a strap of each net, against up to 5.4 um before. The
-row end of the worst cell lies 1.2 um from its VDD_BANK strap. The power
-stage of run clean-4 put the VDD_BANK straps at x = 3.142 + 5.4 k um and
-the VSS straps at 2.950 + 5.4 k um, as intended.
+Runs clean-4 and clean-5 kept the straps every 5.4 um and moved their
+offset from 0.3 to 1.87 um (commit 1deb601), the offset at which every row
+end beside a data or check macro lies within 3.3 um of a strap of each
+net, against up to 5.4 um before. It also put straps within 0.3 to 1.5 um
+of the macros' west edges, where all their pins lie (no nearer than
+1.9 um before). Global route then read -17.5 ps after its repairs against
+-1.3 ps in run clean-1, and its repair started at
+``g_way[2].u_data.u_macro/wd_in[114]`` (-37.4 ps), a write data pin of way
+2's data macro. Run clean-5 was stopped.
+
+Run clean-6 keeps the straps at 0.3 um and adds a strap pair of each net
+at every row end east of a data or check macro whose next strap lies over
+2 um away (``PDN_ROW_END_REACH``, commit 6b522d1). Its power stage put two
+pairs, at x = 18.98 and 19.17 um beside way 0's data macro and at 93.82
+and 94.02 um beside way 2's, the row end of the worst cell, and left the
+rest of the grid and the count of pdngen's warnings (109, all PDN-0110 at
+the macros' M4 bars) as before.
 
 4 The top on the derated views
 ==============================

@@ -19,12 +19,12 @@ table below. Since then the bank's timing views carry the derates of its
 SDC, which `write_timing_model` had left out, so that they read the paths
 into a bank as flat timing does (they had read them up to 29 ps better);
 run top-9l still passes sign-off's timing on the new views (setup
-+2.6 ps, `top.9l_views`). The bank's M5 straps start at a new offset,
-because a clean rebuild of the bank dropped 0.81% on VDD_BANK against
-0.8%. Both changes make new layouts of both levels, so the layouts of the
-current commit are those of one `make signoff` from a clean checkout,
-which is still running (run clean-4, Runs clean-1 to clean-4), and
-release 1.0 is not named.
++2.6 ps, `top.9l_views`). The bank's grid has two more M5 strap pairs,
+at the row ends beside two data macros, because a clean rebuild of the
+bank dropped 0.81% on VDD_BANK against 0.8% there. Both changes make new
+layouts of both levels, so the layouts of the current commit are those of
+one `make signoff` from a clean checkout, which has not ended (run
+clean-6, Runs clean-1 to clean-6), and release 1.0 is not named.
 
 ## Targets and results
 
@@ -173,9 +173,9 @@ and top-9l).
 Open:
 
 - No layout of the current commit is signed off. One `make signoff` from
-  a clean checkout (run clean-4, Runs clean-1 to clean-4) builds both
-  levels anew, since the bank's views now carry the derates and its M5
-  straps start at a new offset. Its bank must pass the drop of 0.8% that
+  a clean checkout (run clean-6, Runs clean-1 to clean-6) builds both
+  levels anew, since the bank's views now carry the derates and its grid
+  has two more strap pairs. Its bank must pass the drop of 0.8% that
   a rebuild missed at 0.81% (run clean-2); its top is the first built on
   the derated views, which doubled the TNS at global route (probe top-10p:
   -1,906.9 ps against -911.5 ps in run top-9i). Both sign-off runs of
