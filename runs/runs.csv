@@ -40,3 +40,5 @@ clean-1,rpc_bank,GDS (make signoff from a clean checkout at commit 26a9de3; stop
 clean-2,rpc_bank,sign-off (run clean-1's bank with the derated views at commit 1a3dc11; bank's sign-off run SIGNOFF FAIL on ir: VDD_BANK 0.81%; the top stopped in its clock tree stage),not read,not read,not read,not read,not read,not read,not read,not read,clean_build.rst
 clean-3,rpc_bank,GDS (M5 straps every 4.32 um at commit 2a4a0e9; eco aborted in OpenSTA and ran again at deb45f6; stopped),not read,not read,-8.4 (eco report),-8.4 (eco report),6.6 (eco report),not read,not read,not read,clean_build.rst
 top-10p,rpc_top,global route (probe on run clean-2's bank with the derated views; commit 1a3dc11),33870,69,-106.4 (global route),-1906.9 (global route),14.7 (global route),0,not routed,166375,clean_build.rst
+clean-4,rpc_bank,global route (M5 straps from 1.87 um at commit 1deb601; stopped to take the measured clock transitions),not read,not read,not read,not read,not read,not read,not routed,not read,clean_build.rst
+clean-5,rpc_bank,global route (run clean-4's stages at commit b4f9c90; stopped: 16 ps worse than run clean-1 at global route),28991,60,-17.5 (global route),-61.3 (global route),13.3 (global route),0,not routed,11713,clean_build.rst
