@@ -136,3 +136,21 @@ on. The TNS doubled, since the derated views show the paths into the
 banks as flat timing does. The probe's 33,870 cells leave 130 under the
 ceiling of 34,000 before the detailed route and the eco stage, which
 added 184 cells in run top-9l.
+
+5 Run clean-6
+=============
+
+Run clean-6's bank repeats run clean-1's figures up to the tree's repair
+and parts at global route, where the two strap pairs take M5 tracks. The
+flow's own reports (func, SS) are given in the following table.
+
+=============================================  ==============  ==============  ==============
+Figure                                         Run clean-1     Runs clean-4,   Run clean-6
+                                                               clean-5
+=============================================  ==============  ==============  ==============
+Setup after the tree's repair                  -10.1 ps        -16.9 ps        -10.1 ps
+Setup after global route                       -1.3 ps         -17.5 ps        -5.8 ps
+TNS after global route                         -1.3 ps         -61.3 ps        -5.8 ps
+=============================================  ==============  ==============  ==============
+
+STATUS_CLEAN6
