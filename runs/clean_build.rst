@@ -153,4 +153,10 @@ Setup after global route                       -1.3 ps         -17.5 ps        -
 TNS after global route                         -1.3 ps         -61.3 ps        -5.8 ps
 =============================================  ==============  ==============  ==============
 
-STATUS_CLEAN6
+At 23:41 the bank's detailed route had ended its first optimization
+iteration with 1,493 violations, where the run was stopped with the rest
+of the work. Its stages up to global route are kept in its build folder
+by their stamps, and ``make signoff`` in the same clone takes it on from
+the detailed route. Not yet run on the current commit: the bank's eco,
+views and release-bar sign-off run, the whole top, the own checks, flat
+timing, the top's release-bar sign-off run and the hand-off.

@@ -42,3 +42,4 @@ clean-3,rpc_bank,GDS (M5 straps every 4.32 um at commit 2a4a0e9; eco aborted in 
 top-10p,rpc_top,global route (probe on run clean-2's bank with the derated views; commit 1a3dc11),33870,69,-106.4 (global route),-1906.9 (global route),14.7 (global route),0,not routed,166375,clean_build.rst
 clean-4,rpc_bank,global route (M5 straps from 1.87 um at commit 1deb601; stopped to take the measured clock transitions),not read,not read,not read,not read,not read,not read,not routed,not read,clean_build.rst
 clean-5,rpc_bank,global route (run clean-4's stages at commit b4f9c90; stopped: 16 ps worse than run clean-1 at global route),28991,60,-17.5 (global route),-61.3 (global route),13.3 (global route),0,not routed,11713,clean_build.rst
+clean-6,rpc_bank,detailed route (a strap pair at two row ends beside data macros at commit 6b522d1; stopped in the route's first optimization iteration with 1493 violations),not read,not read,-5.8 (global route),-5.8 (global route),14.8 (global route),0,not routed,not read,clean_build.rst
