@@ -160,3 +160,49 @@ by their stamps, and ``make signoff`` in the same clone takes it on from
 the detailed route. Not yet run on the current commit: the bank's eco,
 views and release-bar sign-off run, the whole top, the own checks, flat
 timing, the top's release-bar sign-off run and the hand-off.
+
+6 The Placement's Mirroring Step (probe h_dpl)
+==============================================
+
+Runs bank-10 and bank-10r mirrored 8,349 cells in the placement stage and
+run clean-1 mirrored 8,351 on an equal global placement database, so the
+placement stage was run again on run clean-6's global placement database
+in a scratch clone of commit 10f8306 (probe h_dpl, ``make -f mk/flow.mk
+LEVEL=rpc_bank FLOW_THREADS=4 place``), each time with its output removed.
+The variable ``PAD_PROBE`` only lengthens the process environment; no
+script reads it.
+
+==================================================  =========  ==============
+Run of the stage                                    Mirrored   Database
+==================================================  =========  ==============
+Three runs, environment of make unchanged           8,351      equal, a5d8db8e
+``flow/asap7.mk`` of commit da37c25 (18 lines       8,350      937e3d4f
+fewer settings exported)
+``PAD_PROBE`` of 200 characters                     8,351      90a31e8c
+``PAD_PROBE`` of 400 characters                     8,351      a5d8db8e
+==================================================  =========  ==============
+
+A copy of ``flow/place.tcl`` that writes the database after
+``repair_design``, after ``repair_timing`` and after
+``detailed_placement`` was run with ``PAD_PROBE`` of 1 and of 201
+characters. The three intermediate databases of the two runs are equal
+byte for byte, and the stage's outputs differ (0c2d4105 and 6e5f9992).
+The part is therefore ``optimize_mirroring``, the only command between
+the last equal database and the output besides ``check_placement``. Its
+result depends on the process's memory layout, which the environment's
+length shifts, and not only on its inputs and thread count: at the same
+environment it repeats exactly. A scratch session that read the placed
+database and ran only ``detailed_placement`` and ``optimize_mirroring``
+gave the same result under five environment lengths, so the order that
+changes comes from the objects that the stage made before, not from the
+database as read. OpenROAD's pull request 10573 ("dpl: make
+optimize_mirroring deterministic") names the same step; whether the
+installed build (26Q2) carries it was not read.
+
+A rebuild therefore repeats a layout byte for byte only in the same
+clone with the same environment, as in runs bank-10 and bank-10r; a
+clone at another path, or a change to the exported settings of
+``flow/asap7.mk``, may mirror other cells and part from there, as run
+clean-1 did. No flow change was made while run clean-6 builds: leaving
+the step out, or ordering its input, changes every stamp from the
+placement stage on at both levels.

@@ -180,9 +180,12 @@ Open:
   the derated views, which doubled the TNS at global route (probe top-10p:
   -1,906.9 ps against -911.5 ps in run top-9i). Both sign-off runs of
   `make signoff` apply the release bars. Release 1.0 is not named.
-- The bank's detailed placement does not always repeat: run clean-1
-  mirrored two cells more than run bank-10 at the same inputs and thread
-  count, and the layouts part from there (cause not traced).
+- A layout repeats byte for byte only in the same clone and environment:
+  the placement stage's `optimize_mirroring` gives a result that depends
+  on the process's memory layout, which the environment's length shifts
+  (8,349, 8,350 or 8,351 mirrored cells on equal inputs; probe h_dpl,
+  Runs clean-1 to clean-6, section 6). Run clean-1 parted from run
+  bank-10 there.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
   its ceiling of 34,000, and the probe top-10p had 33,870 before its
   detailed route; run top-9l's margins are thin (setup +4.8 ps at SS,
