@@ -190,6 +190,10 @@ Open:
   its ceiling of 34,000, and the probe top-10p had 33,870 before its
   detailed route; run top-9l's margins are thin (setup +4.8 ps at SS,
   +2.6 ps on the derated views, hold +2.5 ps at FF in shift mode, flat
-  setup +2.7 ps). The derated views were compared with flat timing at SS
-  in functional mode only (within 1.2 ps at the 150 tightest bank pins),
-  and their clock transitions at TT and FF are estimates from SS.
+  setup +2.7 ps). The derated views were compared with flat timing at
+  the 150 tightest bank input pins in functional mode (SS setup within
+  -1.2 to 0.0 ps; FF hold +0.7 ps and TT hold +1.1 ps median, TT hold
+  down to -6.5 ps), with views at clock transitions of 15 and 18 ps at
+  FF and TT, before the flat figures of 16 and 19 ps replaced them; paths
+  out of the banks and the other cases were not compared (Runs top-9,
+  section 27).
