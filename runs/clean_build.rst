@@ -36,7 +36,8 @@ clean-4    1deb601  21:43 to 22:02, 19 min               stopped by hand in the 
                                                          measured clock transitions
 clean-5    b4f9c90  22:02 to 22:21, 19 min               bank's global route -17.5 ps, stopped by
                                                          hand
-clean-6    6b522d1  from 22:21                           see section 5
+clean-6    6b522d1  22:21 to 23:45                       see section 5; stopped with the session
+clean-7    10f8306  from 23:58                           see section 7
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -206,3 +207,59 @@ clone at another path, or a change to the exported settings of
 clean-1 did. No flow change was made while run clean-6 builds: leaving
 the step out, or ordering its input, changes every stamp from the
 placement stage on at both levels.
+
+7 Run clean-7: the Bank Signed Off
+=================================
+
+Run clean-7 is ``make signoff`` in run clean-6's clone after ``git pull``
+to commit 10f8306, whose flow equals commit 6b522d1's (later commits
+changed records and documents). Make kept the bank's stages up to global
+route by their stamps and began at the detailed route (23:58). The
+detailed route ended at 01:07 with no violation and no antenna
+violation, four threads, beside probe runs of eight threads. The eco
+stage read +0.2 ps of setup and +8.0 ps of hold at SS in its own report,
+and the bank reached GDS at 01:11 and its three views at 01:13 (1,436
+constraints as tables over six input transitions, all of them derated).
+The top's flow and the bank's sign-off run then started side by side.
+
+The bank's sign-off run (``signoff run signoff/rpc_bank.toml --release
+-j 6``, ``build/signoff/rpc_bank`` of the clone) ended at 01:22::
+
+    SIGNOFF PASS rpc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check compared 20 figures with ``runs/signoff.csv`` and
+passed. The main figures against run bank-10's are given in the following
+table (sign-off's own figures).
+
+=============================================  ==============  ==============
+Figure                                         Run bank-10     Run clean-7
+=============================================  ==============  ==============
+Verdict                                        PASS            PASS, release
+                                                               bars
+Setup WNS, func, SS                            +2.3 ps         +0.5 ps
+Hold WNS, FF                                   +7.8 ps         +8.0 ps
+Drop, VDD_BANK                                 0.78%           0.60%
+Drop, VSS                                      0.69%           0.63%
+Worst signal slew, SS                          0.260 ns        0.250 ns
+Clock-pin slew, TT                             not read        26.3 ps
+Port register skew, SS                         36.9 ps         34.0 ps
+Clock insertion, mean SS                       198.1 ps        197.9 ps
+Power at the workload                          44.8 mW         44.8 mW
+Placed cells                                   28,870          28,893
+Utilization                                    60.0%           60.0%
+Wire length                                    272,593 um      272,595 um
+Router and DRC violations                      0, 0            0, 0
+=============================================  ==============  ==============
+
+The worst setup path runs from the input ``slot_grant`` to
+``g_encode[2].u_encode.data[19]/D`` (+0.47 ps), a port path whose budget
+is the specification's. The worst drop on both rails now lies at the
+clock buffer ``clkbuf_2_2_0_clk_regs`` at (67.3, 120.2) um, in the upper
+logic field, and no longer at the row end beside data macro 2, where the
+two strap pairs took it from 0.81% (run clean-2) to under 0.6%. The drop
+maps are ``runs/clean7_bank_ir_vdd_bank.png`` and
+``runs/clean7_bank_ir_vss.png`` (blue no drop to red 0.8%), and the
+layout ``runs/clean7_bank_final.png``.
+
+The bank's setup slack of +0.5 ps is thinner than run bank-10's +2.3 ps.
+It is a sign-off pass, and the top reads the bank through its views.

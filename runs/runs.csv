@@ -43,3 +43,4 @@ top-10p,rpc_top,global route (probe on run clean-2's bank with the derated views
 clean-4,rpc_bank,global route (M5 straps from 1.87 um at commit 1deb601; stopped to take the measured clock transitions),not read,not read,not read,not read,not read,not read,not routed,not read,clean_build.rst
 clean-5,rpc_bank,global route (run clean-4's stages at commit b4f9c90; stopped: 16 ps worse than run clean-1 at global route),28991,60,-17.5 (global route),-61.3 (global route),13.3 (global route),0,not routed,11713,clean_build.rst
 clean-6,rpc_bank,detailed route (a strap pair at two row ends beside data macros at commit 6b522d1; stopped in the route's first optimization iteration with 1493 violations),not read,not read,-5.8 (global route),-5.8 (global route),14.8 (global route),0,not routed,not read,clean_build.rst
+clean-7,rpc_bank,"GDS and sign-off (run clean-6 resumed at commit 10f8306, flow of 6b522d1; release-bar sign-off run SIGNOFF PASS with 29 checks, drop 0.60% VDD_BANK and 0.63% VSS)",28893,60,+0.5 (sign-off),0.0 (sign-off),+8.0 (sign-off FF),0,0,11701,clean_build.rst
