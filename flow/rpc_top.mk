@@ -214,7 +214,15 @@ CTS_TREE_SIZES      := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 
 REPAIR_SETUP_MARGIN := 15
-REPAIR_HOLD_MARGIN  := 15
+# Hold margin before routing: the SDC's hold uncertainty (8 ps) is in every
+# check already, and the eco stage repairs hold on the routed extraction
+# with its own margin (ECO_HOLD_MARGIN). At 15 ps the repair stage put a
+# delay cell on 1,122 scan inputs that read 0 to 15 ps of hold, most of
+# them above 8 ps; at 8 ps it inserted 338 cells fewer on the same tree
+# (2,367 hold cells against 2,705, probe h_rep on run clean-7's clock tree
+# database), which the top's cell ceiling needs (34,026 cells at global
+# route in run clean-7).
+REPAIR_HOLD_MARGIN  := 8
 REPAIR_HOLD_BUFFERS := 30
 
 # Hold repair may use the kit's delay cells. Most hold misses before repair
