@@ -37,7 +37,10 @@ clean-4    1deb601  21:43 to 22:02, 19 min               stopped by hand in the 
 clean-5    b4f9c90  22:02 to 22:21, 19 min               bank's global route -17.5 ps, stopped by
                                                          hand
 clean-6    6b522d1  22:21 to 23:45                       see section 5; stopped with the session
-clean-7    10f8306  from 23:58                           see section 7
+clean-7    10f8306  23:58 to 02:40, 2 h 42 min           bank signed off (section 7); the top
+                                                         stopped by hand in its detailed route
+                                                         for a flow change (section 8)
+clean-8    fd54dcd  from 02:40                           see section 9
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -209,7 +212,7 @@ the step out, or ordering its input, changes every stamp from the
 placement stage on at both levels.
 
 7 Run clean-7: the Bank Signed Off
-=================================
+==================================
 
 Run clean-7 is ``make signoff`` in run clean-6's clone after ``git pull``
 to commit 10f8306, whose flow equals commit 6b522d1's (later commits
@@ -263,3 +266,71 @@ layout ``runs/clean7_bank_final.png``.
 
 The bank's setup slack of +0.5 ps is thinner than run bank-10's +2.3 ps.
 It is a sign-off pass, and the top reads the bank through its views.
+
+8 The Top of Run clean-7, and the Cell Ceiling
+=============================================
+
+The top of run clean-7 started at 01:13 at twelve threads and reached
+global route at 02:16. On the derated views of the new bank it read much
+better at global route than probe top-10p on run clean-2's bank, but it
+held 26 cells over the top's ceiling of 34,000 before its detailed route
+and its eco stage, which added 184 cells in run top-9l. The flow's own
+reports (func, SS, and hold at FF) are given in the following table.
+
+=============================================  ==============  ==============
+Figure                                         Probe top-10p   Run clean-7
+=============================================  ==============  ==============
+After the tree's repair, setup / hold          -275.4 / +13.5  -284.1 / +13.1
+Global route, setup                            -106.4 ps       -56.8 ps
+Global route, TNS                              -1,906.9 ps     -612.1 ps
+Global route, hold                             +14.7 ps        +8.1 ps
+Cells at global route                          33,870          34,026
+=============================================  ==============  ==============
+
+Of run clean-7's 34,026 cells, 2,705 are hold cells after the tree's
+repair (2,527 in the functional session, 178 on the shift SDC) and 81
+more came at global route. A session on its tree database read the hold
+slack of every register data input before repair (probe h_rep, a Tcl
+session with the flow's own setup, four threads): 1,122 scan
+inputs and 1,368 other data inputs read under the repair margin of 15 ps,
+but only 133 and 1,120 under 0 ps. The SDC's hold uncertainty of 8 ps is
+in every check already, and the eco stage repairs hold again on the
+routed extraction with its own margin of 10 ps, so a margin of 15 ps
+before routing put delay cells on inputs that the eco stage judges again
+on routed wires; how many of them routing would have left above 10 ps
+was not measured. The repair stage of the same tree database at a margin of
+8 ps (probe h_rep, four threads) inserted 2,217 functional and 150 shift
+hold cells against 2,527 and 178, 338 fewer, at the same setup
+(-284.1 ps) and with +5.0 ps of hold on its estimate. The repair and
+global-route stages now take 8 ps (commit fd54dcd), and run clean-7 was
+stopped 24 minutes into its detailed route so that run clean-8 takes the
+top from its repair stage.
+
+Two other measures were tried on the probe's copy and rejected. Removing
+every buffer before the placement step's repair (``remove_buffers``)
+gave 12,137 new buffers and -1,306.1 ps against 674 and -279.7 ps on the
+same global placement database. The signal wire estimate of the kit
+(32.3 ohm/um) matches the global route: its guides put nets of 50 to
+150 um on layers of 31.7 ohm/um on average, and only the 1,398 nets over
+150 um on 23.6 ohm/um, too few to change the placement's repeaters much.
+
+Probe top-10p was taken on at eight threads (nice 10) on its global
+route database, to see how the eco stage meets the derated views. Its
+detailed route took 1 h 13 min and ended with no violation. The eco
+stage's functional round read:
+
+=============================================  ==================  ==========
+Eco step (probe top-10p, extraction)           Setup / TNS (ps)    Hold (ps)
+=============================================  ==================  ==========
+Routed, before the round                       -60.8 / -2,051.5    +6.7
+After 117 useful-skew clock buffers            -54.0 / -1,475.3    +6.7
+After 121 slew split buffers                   -52.9 / -1,064.6    -2.4
+After sizing                                   -12.4 / -97.6       -2.4
+After hold repair                              -12.4 / -97.6       +9.6
+=============================================  ==================  ==========
+
+Its shift-mode step read -5.7 ps of hold before its repair. The probe
+was stopped at 02:36 in the eco's detailed route, which had stopped on a
+pin without access (DRT-1231) and was routing again without that net's
+wires, to free its eight threads; its threshold and margin steps were not
+reached.
