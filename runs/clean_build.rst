@@ -268,7 +268,7 @@ The bank's setup slack of +0.5 ps is thinner than run bank-10's +2.3 ps.
 It is a sign-off pass, and the top reads the bank through its views.
 
 8 The Top of Run clean-7, and the Cell Ceiling
-=============================================
+==============================================
 
 The top of run clean-7 started at 01:13 at twelve threads and reached
 global route at 02:16. On the derated views of the new bank it read much
