@@ -592,9 +592,9 @@ flat-timing``) passed: setup +2.7 ps at SS, hold +4.0 ps at the least,
 insertion delay 578.2 ps and skew 77.0 ps at SS (Runs top-9: Closure of
 the Top, section 23).
 
-``make signoff`` has not yet run to its end. Runs clean-1 to clean-6 are
-its first runs from a clean checkout (Runs clean-1 to clean-6), and the
-checks above ran on the final netlists of runs bank-10 and top-9l. The placed variant of flat timing ran on the
+``make signoff`` has not yet run to its end (runs clean-1 to clean-8,
+Clean-Build Runs), and the checks above ran on the final netlists of
+runs bank-10 and top-9l. The placed variant of flat timing ran on the
 routed bank of run bank-7 with the top's database after its clock tree stage
 and estimated top parasitics. It is not the measure of either target, and
 its figures are given in the following table for the shape of the tree.

@@ -148,7 +148,7 @@ data or check macro whose next strap lies over 2 um away, which puts two
 pairs beside data macros 0 and 2. The macros' pins are all on their west
 edges, where the straps keep their place: straps every 4.32 um, or the
 whole set moved to within 0.3 to 1.5 um of those edges, read 11 to 16 ps
-worse setup at global route (Runs clean-1 to clean-6, section 3).
+worse setup at global route (Clean-Build Runs, section 3).
 
 2 Top
 =====

@@ -271,7 +271,11 @@ SDC, so that the port delays count from the registers' mean clock arrival.
 ``repair.tcl`` repairs slew and capacitance, then setup with
 ``REPAIR_SETUP_MARGIN`` and hold with ``REPAIR_HOLD_MARGIN``, in one session
 with both corners: setup binds at SS and hold at FF, and the fakeram views
-are read at both. Detailed placement follows. The bank repairs slew and
+are read at both. The top's hold margin before routing is 8 ps, the SDC's
+hold uncertainty, since its eco stage repairs hold again on the routed
+extraction with 10 ps; at 15 ps the top's repair put 338 more delay cells
+on the same tree (Clean-Build Runs, section 8). Detailed placement
+follows. The bank repairs slew and
 capacitance ``REPAIR_SLEW_MARGIN`` (20%) inside the limits, because the
 estimates before detailed routing run short on long nets. In run bank-9 a
 scan hop of 66 um from an SDFHx1 read 370 ps of slew once extracted, against

@@ -2,9 +2,9 @@
 .. clean_build.rst : make signoff from a clean checkout
 .. ===========================================================================
 
-==============================================================
-Runs clean-1 to clean-6: make signoff from a Clean Checkout
-==============================================================
+====================================================
+Clean-Build Runs: make signoff from a Clean Checkout
+====================================================
 
 1 What ran
 ==========

@@ -24,7 +24,7 @@ at the row ends beside two data macros, because a clean rebuild of the
 bank dropped 0.81% on VDD_BANK against 0.8% there. Both changes make new
 layouts of both levels, so the layouts of the current commit are those of
 one `make signoff` from a clean checkout, which has not ended (run
-clean-6, Runs clean-1 to clean-6), and release 1.0 is not named.
+clean-6, Clean-Build Runs), and release 1.0 is not named.
 
 ## Targets and results
 
@@ -173,7 +173,7 @@ and top-9l).
 Open:
 
 - No layout of the current commit is signed off. One `make signoff` from
-  a clean checkout (run clean-6, Runs clean-1 to clean-6) builds both
+  a clean checkout (run clean-6, Clean-Build Runs) builds both
   levels anew, since the bank's views now carry the derates and its grid
   has two more strap pairs. Its bank must pass the drop of 0.8% that
   a rebuild missed at 0.81% (run clean-2); its top is the first built on
@@ -184,7 +184,7 @@ Open:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
   (8,349, 8,350 or 8,351 mirrored cells on equal inputs; probe h_dpl,
-  Runs clean-1 to clean-6, section 6). Run clean-1 parted from run
+  Clean-Build Runs, section 6). Run clean-1 parted from run
   bank-10 there.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
   its ceiling of 34,000, and the probe top-10p had 33,870 before its
