@@ -37,10 +37,10 @@ clean-4    1deb601  21:43 to 22:02, 19 min               stopped by hand in the 
 clean-5    b4f9c90  22:02 to 22:21, 19 min               bank's global route -17.5 ps, stopped by
                                                          hand
 clean-6    6b522d1  22:21 to 23:45                       see section 5; stopped with the session
-clean-7    10f8306  23:58 to 02:40, 2 h 42 min           bank signed off (section 7); the top
+clean-7    10f8306  23:58 to 02:31, 2 h 33 min           bank signed off (section 7); the top
                                                          stopped by hand in its detailed route
                                                          for a flow change (section 8)
-clean-8    fd54dcd  from 02:40                           see section 9
+clean-8    fd54dcd  from 02:31                           see section 9
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -303,7 +303,7 @@ was not measured. The repair stage of the same tree database at a margin of
 hold cells against 2,527 and 178, 338 fewer, at the same setup
 (-284.1 ps) and with +5.0 ps of hold on its estimate. The repair and
 global-route stages now take 8 ps (commit fd54dcd), and run clean-7 was
-stopped 24 minutes into its detailed route so that run clean-8 takes the
+stopped 22 minutes into its detailed route so that run clean-8 takes the
 top from its repair stage.
 
 Two other measures were tried on the probe's copy and rejected. Removing
@@ -330,7 +330,7 @@ After hold repair                              -12.4 / -97.6       +9.6
 =============================================  ==================  ==========
 
 Its shift-mode step read -5.7 ps of hold before its repair. The probe
-was stopped at 02:36 in the eco's detailed route, which had stopped on a
+was stopped at 02:18 in the eco's detailed route, which had stopped on a
 pin without access (DRT-1231) and was routing again without that net's
 wires, to free its eight threads; its threshold and margin steps were not
 reached.
