@@ -22,9 +22,12 @@ run top-9l still passes sign-off's timing on the new views (setup
 +2.6 ps, `top.9l_views`). The bank's grid has two more M5 strap pairs,
 at the row ends beside two data macros, because a clean rebuild of the
 bank dropped 0.81% on VDD_BANK against 0.8% there. Both changes make new
-layouts of both levels, so the layouts of the current commit are those of
-one `make signoff` from a clean checkout, which has not ended (run
-clean-6, Clean-Build Runs), and release 1.0 is not named.
+layouts of both levels, built by one `make signoff` from a clean
+checkout (Clean-Build Runs). Its bank, run clean-7, passed its whole
+sign-off run under the release bars (SIGNOFF PASS, 29 checks: setup
++0.5 ps, hold +8.0 ps, drop 0.60% on VDD_BANK and 0.63% on VSS). Its top
+is being built (run clean-8) and has not been signed off, and release 1.0
+is not named.
 
 ## Targets and results
 
@@ -172,14 +175,15 @@ and top-9l).
 
 Open:
 
-- No layout of the current commit is signed off. One `make signoff` from
-  a clean checkout (run clean-6, Clean-Build Runs) builds both
-  levels anew, since the bank's views now carry the derates and its grid
-  has two more strap pairs. Its bank must pass the drop of 0.8% that
-  a rebuild missed at 0.81% (run clean-2); its top is the first built on
-  the derated views, which doubled the TNS at global route (probe top-10p:
-  -1,906.9 ps against -911.5 ps in run top-9i). Both sign-off runs of
-  `make signoff` apply the release bars. Release 1.0 is not named.
+- The top of the current commit is not signed off. The `make signoff`
+  from a clean checkout signed off its bank (run clean-7) and builds its
+  top (run clean-8). Run clean-7's top read -56.8 ps and TNS -612.1 ps at
+  global route on the new views, but held 34,026 cells, over the ceiling
+  of 34,000 before its route and eco; the repair stages' hold margin is
+  now 8 ps (338 cells fewer on the same tree, Clean-Build Runs,
+  section 8), and run clean-8 builds the top again from its repair
+  stage. Both sign-off runs of `make signoff` apply the release bars.
+  Release 1.0 is not named.
 - A layout repeats byte for byte only in the same clone and environment:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
@@ -187,8 +191,8 @@ Open:
   Clean-Build Runs, section 6). Run clean-1 parted from run
   bank-10 there.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000, and the probe top-10p had 33,870 before its
-  detailed route; run top-9l's margins are thin (setup +4.8 ps at SS,
+  its ceiling of 34,000; the bank of run clean-7 has +0.5 ps of setup at
+  sign-off; run top-9l's margins are thin (setup +4.8 ps at SS,
   +2.6 ps on the derated views, hold +2.5 ps at FF in shift mode, flat
   setup +2.7 ps). The derated views were compared with flat timing at
   the 150 tightest bank input pins in functional mode (SS setup within
