@@ -334,3 +334,31 @@ was stopped at 02:18 in the eco's detailed route, which had stopped on a
 pin without access (DRT-1231) and was routing again without that net's
 wires, to free its eight threads; its threshold and margin steps were not
 reached.
+
+9 Run clean-8
+=============
+
+Run clean-8 is ``make signoff`` in the same clone after ``git pull`` to
+commit fd54dcd, started at 02:31. Make kept the bank and its views, ran
+the bank's sign-off run again under the release bars (``SIGNOFF PASS``,
+29 checks, 02:45), and took the top on from its repair stage at twelve
+threads. The repair stage at twelve threads gave the probe's figures at
+four: 32,920 cells after the functional session and 33,070 after the
+150 hold cells of the shift session, setup -284.1 ps, hold +5.0 ps. The
+flow's own reports at global route are given in the following table.
+
+=============================================  ==============  ==============
+Figure                                         Run clean-7     Run clean-8
+=============================================  ==============  ==============
+Hold margin of repair and global route         15 ps           8 ps
+Cells after the tree's repair                  33,415          33,070
+Global route, setup                            -56.8 ps        -57.3 ps
+Global route, TNS                              -612.1 ps       -1,000.8 ps
+Global route, hold                             +8.1 ps         +8.0 ps
+Hold cells put in at global route              81              64
+Cells at global route                          34,026          33,628
+=============================================  ==============  ==============
+
+The global route left 372 cells under the ceiling for the detailed route
+and the eco stage. The TNS is 389 ps worse; the cause was not traced.
+The detailed route began at 03:07.
