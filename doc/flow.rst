@@ -724,9 +724,13 @@ goes beside the top's flow, and the own checks and flat timing beside the
 top's sign-off run. Each flow still runs one stage at a time, at a pinned
 thread count, since a stage repeats exactly only at the same count: the
 bank's at four, as its signed-off runs bank-10 and bank-10r, and the top's
-at twelve. Both sign-off runs take ``--release -j 6``, so that one
-``make signoff`` is also the release run, under whose bars an open item
-fails.
+at twelve. Both sign-off runs take ``--release``, so that one ``make
+signoff`` is also the release run, under whose bars an open item fails.
+The bank's run takes six jobs beside the top's flow at twelve threads,
+and the top's run ten beside the own checks at four threads and flat
+timing at one; the top's run top.9l2 at twelve jobs gave the figures of
+run top.9l at six in 71 minutes against 101 (Runs top-9: Closure of the
+Top, section 25).
 
 A sign-off step passes when the run ends in PASS or OPEN, since both write
 the reports that the top's ``levels`` check and the hand-off read. Only the

@@ -125,8 +125,13 @@ SIGNOFF_STEPS    := build/signoff/steps
 SIGNOFF_BANK_THREADS := 4
 SIGNOFF_TOP_THREADS  := 12
 # Both sign-off runs apply the release bars, under which an open item fails,
-# at a pinned number of jobs
-SIGNOFF_RUN_FLAGS    := --release -j 6
+# at a pinned number of jobs: the bank's at six beside the top's flow at
+# twelve threads, the top's at ten beside the own checks at four threads
+# (CHECKS_THREADS) and flat timing at one. The top's run top.9l2 at twelve
+# jobs gave the figures of run top.9l at six in 71 minutes against 101
+# (Runs top-9: Closure of the Top, section 25).
+SIGNOFF_RUN_FLAGS     := --release -j 6
+SIGNOFF_TOP_RUN_FLAGS := --release -j 10
 # Steps side by side: the bank's sign-off run beside the top's flow, and the
 # own checks and flat timing beside the top's sign-off run. Each flow runs
 # its stages one at a time all the same.
@@ -181,7 +186,7 @@ signoff-bank-run: signoff-bank-gds
 	$(call signoff_step,signoff_bank,signoff run signoff/rpc_bank.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_BANK_OUT))
 
 signoff-top-run: signoff-top-gds signoff-bank-run
-	$(call signoff_step,signoff_top,signoff run signoff/rpc_top.toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_TOP_OUT))
+	$(call signoff_step,signoff_top,signoff run signoff/rpc_top.toml $(SIGNOFF_TOP_RUN_FLAGS) --out $(SIGNOFF_TOP_OUT))
 
 signoff-handoff: signoff-bank-run signoff-top-run
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j 1 handoff HANDOFF_BANK_SIGNOFF=$(SIGNOFF_BANK_OUT) \
