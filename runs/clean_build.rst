@@ -40,7 +40,10 @@ clean-6    6b522d1  22:21 to 23:45                       see section 5; stopped 
 clean-7    10f8306  23:58 to 02:31, 2 h 33 min           bank signed off (section 7); the top
                                                          stopped by hand in its detailed route
                                                          for a flow change (section 8)
-clean-8    fd54dcd  from 02:31                           see section 9
+clean-8    fd54dcd  02:31 to about 03:40                 the top's detailed route ended by the
+                                                         session's stop (section 9)
+clean-9    929745f  from 03:30, next session             on a new machine with an empty cache:
+                                                         every stage from synthesis (section 10)
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -362,3 +365,29 @@ Cells at global route                          34,026          33,628
 The global route left 372 cells under the ceiling for the detailed route
 and the eco stage. The TNS is 389 ps worse; the cause was not traced.
 The detailed route began at 03:07.
+
+The session's stop at about 03:40 ended run clean-8 in its detailed route.
+
+10 Run clean-9: Every Stage Again on a New Machine
+==================================================
+
+The next session began on a new machine whose ``/var/cache`` was empty,
+so no stage of runs clean-1 to clean-8 was left. Run clean-9 is ``make
+signoff`` in the same clone path (``/work/rel_b``), with ``build`` a link
+to a new, empty folder under ``/var/cache``. It began at 03:30:54 at
+commit 5c6e5ca and was stopped by hand at 03:32 in the bank's floorplan
+stage, after the bank's synthesis, to take commit 929745f, which runs the
+top's sign-off run at ten jobs instead of six (Ancud-RPC Flow,
+section 9); make kept the bank's synthesis by its stamp, and the run
+stands for commit 929745f from 03:32:26. The top's synthesis was run by
+hand at 03:31 beside the bank's stages (``make -f mk/flow.mk
+LEVEL=rpc_top FLOW_THREADS=12 synth``, 1 min), since it reads no view of
+the bank, and make keeps it by its stamp. The continuous-integration
+steps ran once on the new machine beside the bank (clean clone of commit
+5c6e5ca, empty HOME, ``bash .ci/run``): 10 passed, 0 failed, 31 min.
+
+The bank's placement stage mirrored 8,351 cells, as runs clean-1 and
+clean-6 did, and the flow's own reports repeat run clean-6's figures:
+-10.1 ps after the tree's repair, -5.8 ps and TNS -5.8 ps after global
+route (func, SS). The detailed route began at 04:09.
+
