@@ -592,7 +592,7 @@ flat-timing``) passed: setup +2.7 ps at SS, hold +4.0 ps at the least,
 insertion delay 578.2 ps and skew 77.0 ps at SS (Runs top-9: Closure of
 the Top, section 23).
 
-``make signoff`` has not yet run to its end (runs clean-1 to clean-8,
+``make signoff`` has not yet run to its end (runs clean-1 to clean-9,
 Clean-Build Runs), and the checks above ran on the final netlists of
 runs bank-10 and top-9l. The placed variant of flat timing ran on the
 routed bank of run bank-7 with the top's database after its clock tree stage

@@ -81,8 +81,11 @@ Both limits are met, and setup and hold are met in both modes at SS and
 FF (setup +2.7 ps at SS, a select path into bank 7's tag macro; hold
 +4.0 ps at the least). In the same sessions 50 drivers had no parasitics:
 the same undriven and unloaded nets as in earlier runs, listed in each
-session's annotation file. The top has no whole sign-off run that passes
-yet, so these are not yet the figures of a signed-off block.
+session's annotation file. These are the figures of runs bank-10 and
+top-9l, whose whole sign-off runs passed (``bank.rel1`` and ``top.9l2``).
+The layouts of the current commit are those that ``make signoff`` builds
+from a clean checkout (Clean-Build Runs), whose top has not reached its
+sign-off run yet; their figures replace these once it has.
 
 2.3 Port budgets
 ----------------
