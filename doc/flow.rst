@@ -703,8 +703,10 @@ make fails when any of them does.
 Step                Needs                     Command
 ==================  ========================  =============================================
 ``checkout``                                  no tracked file differs from the commit
-``bank_gds``        ``checkout``              the bank's flow to GDS, its ECO stage
-                                              included
+``bank_groute``     ``checkout``              the bank's flow to global route, four threads
+``bank_route``      ``bank_groute``           the bank's detailed route, eight threads
+``bank_gds``        ``bank_route``            the rest of the bank's flow to GDS, its ECO
+                                              stage included, four threads
 ``bank_views``      ``bank_gds``              the bank's abstracts
 ``top_gds``         ``bank_views``            the top's flow to GDS
 ``own_checks``      ``top_gds``               ``make -k check-final``
@@ -724,7 +726,12 @@ goes beside the top's flow, and the own checks and flat timing beside the
 top's sign-off run. Each flow still runs one stage at a time, at a pinned
 thread count, since a stage repeats exactly only at the same count: the
 bank's at four, as its signed-off runs bank-10 and bank-10r, and the top's
-at twelve. Both sign-off runs take ``--release``, so that one ``make
+at twelve. The bank's detailed route alone runs at eight threads: on run
+clean-9's global route database it wrote the same database, byte for
+byte, at eight threads as at four, with the same count of violations
+after each of its eight iterations, in 1 h 48 min against 3 h 12 min
+(probe h_drt and run clean-9, Clean-Build Runs, section 10). No other
+stage was compared across thread counts. Both sign-off runs take ``--release``, so that one ``make
 signoff`` is also the release run, under whose bars an open item fails.
 The bank's run takes six jobs beside the top's flow at twelve threads,
 and the top's run ten beside the own checks at four threads and flat

@@ -124,6 +124,13 @@ SIGNOFF_STEPS    := build/signoff/steps
 # twelve, since its stages run alone once the bank's sign-off run is done.
 SIGNOFF_BANK_THREADS := 4
 SIGNOFF_TOP_THREADS  := 12
+# The bank's detailed route alone at eight threads: on run clean-9's global
+# route database it wrote the same database, byte for byte, at eight threads
+# (probe h_drt, 1 h 48 min) as at four (run clean-9, 3 h 12 min), with the
+# same violations after every iteration (Clean-Build Runs, section 10).
+# Every other stage of the bank runs at four. No stamp hashes the thread
+# count, so a build routed at four keeps its route.
+SIGNOFF_BANK_ROUTE_THREADS := 8
 # Both sign-off runs apply the release bars, under which an open item fails,
 # at a pinned number of jobs: the bank's at six beside the top's flow at
 # twelve threads, the top's at ten beside the own checks at four threads
@@ -166,6 +173,8 @@ signoff-checkout:
 # The flow is called here by $(MAKE) itself, so that make -n lists its
 # stages as well.
 signoff-bank-gds: signoff-checkout
+	$(call signoff_step,bank_groute,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) groute)
+	$(call signoff_step,bank_route,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_ROUTE_THREADS) route)
 	$(call signoff_step,bank_gds,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) gds)
 	$(call signoff_step,bank_views,$(MAKE) --no-print-directory -j 1 -f mk/flow.mk LEVEL=rpc_bank FLOW_THREADS=$(SIGNOFF_BANK_THREADS) abstract)
 

@@ -391,3 +391,25 @@ clean-6 did, and the flow's own reports repeat run clean-6's figures:
 -10.1 ps after the tree's repair, -5.8 ps and TNS -5.8 ps after global
 route (func, SS). The detailed route began at 04:09.
 
+The new machine is slower (Intel Xeon at 2.0 GHz, 15 cores). The bank's
+detailed route at four threads took 3 h 12 min (04:09 to 07:27), against
+1 h 9 min for the same stage of run clean-7; its first iteration alone
+took 44 min. It ended with no violation and no antenna violation, after
+10,337, 1,493, 1,176, 21, 16, 4, 4 and 0 violations at its eight
+iterations (1,493 after the iteration numbered 1, as in run clean-6).
+
+To see whether the route repeats at another thread count, a scratch
+clone of commit 929745f took a copy of run clean-9's stages up to global
+route and ran the route stage alone at eight threads,
+nice 10, from 05:34 beside the run (``make -f mk/flow.mk LEVEL=rpc_bank
+FLOW_THREADS=8 route``; probe h_drt). Make kept every copied stage by its
+stamp and ran only the route. It took 1 h 48 min, gave the same count of
+violations after each iteration, and wrote a database equal byte for byte
+to run clean-9's (MD5 f209c8c9...). The route's time at four threads
+includes the hour and a half that both ran side by side.
+
+``make signoff`` now routes the bank at eight threads
+(``SIGNOFF_BANK_ROUTE_THREADS``) and runs the bank's other stages at four
+as before. Only the route stage was compared across thread counts. No stamp hashes the thread count, so run clean-9
+keeps its route.
+

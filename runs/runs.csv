@@ -49,3 +49,4 @@ clean-7t,rpc_top,"detailed route (run clean-7's top on the bank of run clean-7, 
 h_rep,rpc_top,"repair (probe: run clean-7's tree database with a hold margin of 8 ps at four threads; 338 cells fewer)",33077 (repair),69,-284.1 (repair),-3728.2 (repair),5.0 (repair),not routed,not routed,166252,clean_build.rst
 clean-8,rpc_top,"detailed route (make signoff resumed at commit fd54dcd: hold margin 8 ps before routing; the bank's release-bar sign-off run again SIGNOFF PASS)",33628 (global route),69,-57.3 (global route),-1000.8 (global route),8.0 (global route),0,not routed,not read,clean_build.rst
 clean-9,rpc_bank,"detailed route (make signoff from a clean checkout on a new machine with an empty cache, commit 929745f; placement mirrored 8,351 cells as runs clean-1 and clean-6; the flow's own reports repeat run clean-6's)",28893 (global route),60,-5.8 (global route),-5.8 (global route),14.8 (global route),0,not routed,20149.6,clean_build.rst
+h_drt,rpc_bank,"detailed route (probe: run clean-9's global route database routed again at eight threads, nice 10, commit 929745f; 1 h 48 min against 3 h 12 min at four; database equal byte for byte)",28893 (global route),60,not timed,not timed,not timed,0,0,20149.6,clean_build.rst
