@@ -413,3 +413,32 @@ includes the hour and a half that both ran side by side.
 as before. Only the route stage was compared across thread counts. No stamp hashes the thread count, so run clean-9
 keeps its route.
 
+The bank's eco stage read +0.2 ps of setup and +8.0 ps of hold at SS in
+its own report, as in run clean-7. The bank reached GDS at 07:36 and its
+three views at 07:42 (1,436 constraints as tables over six input
+transitions, all of them derated). Its release-bar sign-off run
+(``signoff run signoff/rpc_bank.toml --release -j 6``,
+``build/signoff/rpc_bank`` of the clone) ran from 07:42 to 08:00 beside
+the top's flow at twelve threads::
+
+    PASS  ir           2 of 2 items passed, 1082 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rpc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of section 7's table equal run clean-7's (the worst signal
+slew was not read): setup +0.471 ps (``slot_grant`` to
+``g_encode[2].u_encode.data[19]/D``), hold +8.0 ps at FF, drop 0.597% on
+VDD_BANK and 0.628% on VSS at ``clkbuf_2_2_0_clk_regs``, clock-pin slew
+26.3 ps at TT, port register skew 34.0 ps, mean insertion 197.9 ps at SS,
+power 44.813 mW, 28,893 placed cells, utilization 60.0%, wire length
+272,595 um, no router or drc violation; 20,656 timed
+endpoints. The drop maps that ``scripts/ir_map.py`` makes from this run's
+voltage files (red at 0.8%) and the layout picture of its final database
+(``flow/picture.py``, 600 pixels wide) are equal byte for byte to run
+clean-7's committed pictures (section 7). The bank of the clean build
+thus repeats on a new machine at the same clone path; the databases of
+the two runs were not compared, as run clean-7's are gone.
+
+The top's flow began at 07:42 at twelve threads.
+

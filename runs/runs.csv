@@ -46,7 +46,7 @@ clean-6,rpc_bank,detailed route (a strap pair at two row ends beside data macros
 clean-7,rpc_bank,"GDS and sign-off (run clean-6 resumed at commit 10f8306, flow of 6b522d1; release-bar sign-off run SIGNOFF PASS with 29 checks, drop 0.60% VDD_BANK and 0.63% VSS)",28893,60,+0.5 (sign-off),0.0 (sign-off),+8.0 (sign-off FF),0,0,11701,clean_build.rst
 top-10p2,rpc_top,"eco stage (probe top-10p's global route taken on at eight threads, nice 10, commit 10f8306: detailed route 1 h 13 min with no violation; eco round -12.4 ps and TNS -97.6 ps on its estimate before routing; stopped in the eco's route)",33877 (route),69,-60.8 (routed extraction),-2051.5 (routed extraction),6.7 (routed extraction),0,0,not read,clean_build.rst
 clean-7t,rpc_top,"detailed route (run clean-7's top on the bank of run clean-7, commit 10f8306; stopped 22 min into the route for the hold margin change)",34026 (global route),69,-56.8 (global route),-612.1 (global route),8.1 (global route),0,not routed,not read,clean_build.rst
-h_rep,rpc_top,"repair (probe: run clean-7's tree database with a hold margin of 8 ps at four threads; 338 cells fewer)",33077 (repair),69,-284.1 (repair),-3728.2 (repair),5.0 (repair),not routed,not routed,166252,clean_build.rst
-clean-8,rpc_top,"detailed route (make signoff resumed at commit fd54dcd: hold margin 8 ps before routing; the bank's release-bar sign-off run again SIGNOFF PASS)",33628 (global route),69,-57.3 (global route),-1000.8 (global route),8.0 (global route),0,not routed,not read,clean_build.rst
-clean-9,rpc_bank,"detailed route (make signoff from a clean checkout on a new machine with an empty cache, commit 929745f; placement mirrored 8,351 cells as runs clean-1 and clean-6; the flow's own reports repeat run clean-6's)",28893 (global route),60,-5.8 (global route),-5.8 (global route),14.8 (global route),0,not routed,20149.6,clean_build.rst
+h_rep,rpc_top,repair (probe: run clean-7's tree database with a hold margin of 8 ps at four threads; 338 cells fewer),33077 (repair),69,-284.1 (repair),-3728.2 (repair),5.0 (repair),not routed,not routed,166252,clean_build.rst
+clean-8,rpc_top,detailed route (make signoff resumed at commit fd54dcd: hold margin 8 ps before routing; the bank's release-bar sign-off run again SIGNOFF PASS),33628 (global route),69,-57.3 (global route),-1000.8 (global route),8.0 (global route),0,not routed,not read,clean_build.rst
+clean-9,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (make signoff from a clean checkout on a new machine with an empty cache, commit 929745f; every sign-off figure equal to run clean-7's: setup +0.471 ps, hold +8.0 ps, drop 0.597% VDD_BANK and 0.628% VSS, 44.813 mW)",28893 (global route),60,0.2 (eco),0.0 (eco),8.0 (eco),0,0,20149.6,clean_build.rst
 h_drt,rpc_bank,"detailed route (probe: run clean-9's global route database routed again at eight threads, nice 10, commit 929745f; 1 h 48 min against 3 h 12 min at four; database equal byte for byte)",28893 (global route),60,not timed,not timed,not timed,0,0,20149.6,clean_build.rst
