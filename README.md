@@ -23,11 +23,12 @@ run top-9l still passes sign-off's timing on the new views (setup
 at the row ends beside two data macros, because a clean rebuild of the
 bank dropped 0.81% on VDD_BANK against 0.8% there. Both changes make new
 layouts of both levels, built by one `make signoff` from a clean
-checkout (Clean-Build Runs). Its bank, run clean-7, passed its whole
-sign-off run under the release bars (SIGNOFF PASS, 29 checks: setup
+checkout (Clean-Build Runs). Its bank passed its whole sign-off run
+under the release bars in run clean-7 and again, with every figure
+equal, in run clean-9 on a new machine (SIGNOFF PASS, 29 checks: setup
 +0.5 ps, hold +8.0 ps, drop 0.60% on VDD_BANK and 0.63% on VSS). Its top
-is being built (run clean-8) and has not been signed off, and release 1.0
-is not named.
+is being built (run clean-9) and has not been signed off, and release
+1.0 is not named.
 
 ## Targets and results
 
@@ -176,14 +177,18 @@ and top-9l).
 Open:
 
 - The top of the current commit is not signed off. The `make signoff`
-  from a clean checkout signed off its bank (run clean-7) and builds its
-  top (run clean-8). Run clean-7's top read -56.8 ps and TNS -612.1 ps at
-  global route on the new views, but held 34,026 cells, over the ceiling
-  of 34,000 before its route and eco; the repair stages' hold margin is
-  now 8 ps (338 cells fewer on the same tree, Clean-Build Runs,
-  section 8), and run clean-8 builds the top again from its repair
-  stage. Both sign-off runs of `make signoff` apply the release bars.
-  Release 1.0 is not named.
+  from a clean checkout signed off its bank (runs clean-7 and clean-9)
+  and builds its top (run clean-9, on a new machine with an empty cache,
+  where every stage ran again from synthesis). Run clean-8's top, with
+  the repair stages' hold margin of 8 ps, held 33,628 cells at global
+  route, 372 under the ceiling of 34,000, at -57.3 ps (Clean-Build Runs,
+  section 9). The new machine is slower: the bank's detailed route took
+  3 h 12 min at four threads, half of it beside a probe, against 1 h 9 min
+  in run clean-7, so the top's flow, its eco stage and its sign-off run
+  go on past this commit. The bank's detailed route now runs at eight threads,
+  which wrote the same database, byte for byte, as four (probe h_drt,
+  section 10). Both sign-off runs of `make signoff` apply the release
+  bars. Release 1.0 is not named.
 - A layout repeats byte for byte only in the same clone and environment:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
@@ -191,7 +196,7 @@ Open:
   Clean-Build Runs, section 6). Run clean-1 parted from run
   bank-10 there.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000; the bank of run clean-7 has +0.5 ps of setup at
+  its ceiling of 34,000; the bank of runs clean-7 and clean-9 has +0.5 ps of setup at
   sign-off; run top-9l's margins are thin (setup +4.8 ps at SS,
   +2.6 ps on the derated views, hold +2.5 ps at FF in shift mode, flat
   setup +2.7 ps). The derated views were compared with flat timing at
