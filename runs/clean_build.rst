@@ -440,5 +440,13 @@ clean-7's committed pictures (section 7). The bank of the clean build
 thus repeats on a new machine at the same clone path; the databases of
 the two runs were not compared, as run clean-7's are gone.
 
-The top's flow began at 07:42 at twelve threads.
+The top's flow began at 07:42 at twelve threads and reached its clock
+tree at 08:21. Its repair stage (08:21 to 08:30) gave run clean-8's
+figures: 2,217 hold cells and 32,920 cells after the functional session,
+150 more hold cells in the shift session (shift hold -78.9 ps before,
++8.1 ps after), 33,070 cells, setup -284.1 ps, TNS -3,728.2 ps, hold
++5.0 ps (the flow's own report, func, SS). Global route began at 08:30.
+The session's stop ends the run there; ``make signoff`` in the same clone
+takes it on from its stamps. CI's steps on the new machine at commit
+3cd8dba: 10 passed, 0 failed, 30 min 28 s beside the top's flow.
 
