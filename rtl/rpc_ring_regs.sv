@@ -55,10 +55,19 @@ module rpc_ring_regs (
     logic [2:0] inject_kind_q;
     logic [4:0] inject_bit_q;
 
+    // A new arm goes out only after one command without arm, so that the core
+    // drops an injection that it still holds before it takes the new one
+    logic bist_written_q;
+    logic inject_written_q;
+    logic disarm_q;
+    logic launch_arm;
+
+    assign launch_arm = inject_arm_q & ~disarm_q;
+
     always_ff @(posedge clk) begin
         if (launch) begin
             request_q <= ~request_q;
-            command_q <= {inject_bit_q, bist_start_q, bist_bank_q, inject_arm_q, inject_bank_q, inject_kind_q};
+            command_q <= {inject_bit_q, bist_start_q, bist_bank_q, launch_arm, inject_bank_q, inject_kind_q};
         end
     end
 
@@ -174,9 +183,31 @@ module rpc_ring_regs (
         end
     end
 
-    // Commands, cleared by the snapshot that reports them. An arm clears only
-    // with the answer to a command that carried it, because the core may report
-    // an injection that it took before a ring reset.
+    // Commands, cleared by the snapshot that reports them. The snapshot answers
+    // the command launched last, so a register written since that launch keeps
+    // its bit. An arm clears only with the answer to a command that carried it,
+    // because the core may report an injection that it took before a ring reset.
+    logic write_arm_carried;
+
+    assign write_arm_carried = write_inject & access_wdata[8] & (launch ? launch_arm : command_q[6]);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_written_q   <= 1'b0;
+            inject_written_q <= 1'b0;
+            disarm_q         <= 1'b0;
+        end else begin
+            if (write_bist_ctrl) bist_written_q <= 1'b1;
+            else if (launch) bist_written_q <= 1'b0;
+
+            if (write_inject) inject_written_q <= 1'b1;
+            else if (launch) inject_written_q <= 1'b0;
+
+            if (write_arm_carried) disarm_q <= 1'b1;
+            else if (launch) disarm_q <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             bist_start_q <= 1'b0;
@@ -184,7 +215,7 @@ module rpc_ring_regs (
         end else if (write_bist_ctrl) begin
             bist_start_q <= access_wdata[8];
             bist_bank_q  <= access_wdata[2:0];
-        end else if (arrived & snap_bist_taken) begin
+        end else if (arrived & snap_bist_taken & ~bist_written_q) begin
             bist_start_q <= 1'b0;
         end
     end
@@ -200,7 +231,7 @@ module rpc_ring_regs (
             inject_bank_q <= access_wdata[6:4];
             inject_kind_q <= access_wdata[2:0];
             inject_bit_q  <= access_wdata[20:16];
-        end else if (arrived & snap_inject_done & command_q[6]) begin
+        end else if (arrived & snap_inject_done & command_q[6] & ~inject_written_q) begin
             inject_arm_q  <= 1'b0;
         end
     end
