@@ -45,7 +45,8 @@ Port                   Dir    Width  Function
 ``req_wdata``          in     128    write beat
 ``slot_grant``         in     1      a maintenance slot is granted; never with req_valid
 ``slot_grant_replay``  in     1      the slot also frees the response slot of the port
-                                     in ``slot_grant_port``
+                                     in ``slot_grant_port``; high only with
+                                     ``slot_grant``
 ``slot_grant_port``    in     2      port whose response slot is free
 =====================  =====  =====  ===================================================
 
@@ -59,7 +60,7 @@ Port                   Dir    Width  Function
 ``rsp_port``           out    2      port that receives it
 ``rsp_write``          out    1      copy of the request's write bit
 ``rsp_id``             out    6      copy of the request's ID
-``rsp_data``           out    128    read beat; zero for a write and when idle
+``rsp_data``           out    128    read beat; zero for a write
 ``rsp_err``            out    1      error (interface, section 6)
 ``slot_req``           out    1      the bank asks for a maintenance slot
 ``slot_replay``        out    1      the slot is wanted for a replay to ``slot_port``
@@ -68,6 +69,8 @@ Port                   Dir    Width  Function
                                      queue at its threshold, or replays of a filled
                                      line pending
 =====================  =====  =====  ===================================================
+
+Every ``rsp_`` output is zero while ``rsp_valid`` is low.
 
 1.4 Miss, fill and write-back (to and from the AXI4 master)
 -----------------------------------------------------------

@@ -409,7 +409,9 @@ A read of an address that is not in the map returns zero, and a write to it
 is ignored. While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and
 input packets are dropped. The ring registers are reset by ``ring_rst_n``
 alone, and answer at any time, with the banks off and with ``rst_n``
-asserted.
+asserted. ``ring_rst_n`` clears every register except ``ID`` to zero. The
+status copies (``STATUS``, ``TAG_ERR`` and the busy bit of ``BIST_RESULT``)
+are loaded again by the first ring transfer after the reset.
 
 7.2 Register map
 ----------------
@@ -428,7 +430,8 @@ Addr     Name              Access  Fields
 0x02     ``BIST_CTRL``     RW      [2:0] bank, [8] start; start clears when the run begins
 0x03     ``ERR_STATUS``    RW1C    [0] uncorrectable read, [1] poisoned read, [2] tag
                                    parity, [3] AXI read error, [4] AXI write error
-0x04     ``ERR_ADDR_LO``   RO      byte address 31:0 of the last uncorrectable read
+0x04     ``ERR_ADDR_LO``   RO      [31:4] byte address bits 31:4 of the last
+                                   uncorrectable or poisoned read, [3:0] zero
 0x05     ``ERR_ADDR_HI``   RO      [7:0] byte address 39:32 of the same
 0x06     ``CORR_COUNT``    RO      [15:0] corrected words, saturating; a write clears it
 0x07     ``INJECT``        RW      [2:0] kind, [6:4] bank, [8] arm, [20:16] bit; arm
@@ -436,6 +439,8 @@ Addr     Name              Access  Fields
 0x08     ``TAG_ERR``       RO      [7:0] banks with a tag parity error not yet walked
 0x10+b   ``BIST_RESULT``   RO      bank b: [11:0] failing macros, [16] done, [17] busy
 =======  ================  ======  =======================================================
+
+Bits not listed read as zero, and writes to them are ignored.
 
 The power state codes of ``STATUS`` are: 0 off, 1 bank reset, 2 walk, 3 ready,
 4 drain, 5 flush, 6 BIST.
