@@ -488,7 +488,9 @@ carry the injection when it is accepted before one of these points:
 - after a ring reset, the response to the first ring request executed once
   ``ring_rst_n`` is released.
 
-A port write accepted later is written without error.
+A port write accepted later is written without error. A write of ``INJECT``
+with ``arm`` 1 replaces an injection not yet written, by the same point as a
+write of ``arm`` 0.
 
 8 Power sequence
 ================

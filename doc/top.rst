@@ -359,25 +359,39 @@ Register            Source and write action
 ``STATUS``          copy of the sequencer state and ``pwr_off_ack``, from each
                     snapshot; cache ready is state 3
 ``BIST_CTRL``       bank and start written by the ring; start clears with a
-                    snapshot that reports the command taken
+                    snapshot that reports the command taken, unless the
+                    register was written at or after that command's launch
 ``ERR_STATUS``      each bit set by the event bits of a snapshot; a write of 1
                     clears a bit, and a snapshot's event wins over a clear
 ``ERR_ADDR_LO/HI``  loaded from a snapshot that carries a new error address
 ``CORR_COUNT``      the snapshot's count added with saturation at 0xFFFF; a write
                     clears it, and the count of a snapshot in the same cycle is
                     added to zero
-``INJECT``          kind, bank and arm written by the ring; arm clears with a
-                    snapshot that reports the injection done, in answer to a
-                    command that carried arm
+``INJECT``          kind, bank, bit and arm written by the ring; arm clears
+                    with a snapshot that reports the injection done, in answer
+                    to a command that carried arm, unless the register was
+                    written at or after that command's launch
 ``TAG_ERR``         copy of the banks' ``sts_tag_err``, from each snapshot
 ``BIST_RESULT``     busy is a copy of the sequencer's BIST bank; failing macros and
                     done load from a snapshot that reports a finished run, and
-                    clear for the command's bank when start clears
+                    clear for the command's bank with a snapshot that reports
+                    the command taken
 ==================  ===============================================================
 
-A ring write that sets start or arm in the same cycle as a snapshot clears it
-leaves the bit set. Every ``INJECT`` kind other than 0 is carried to the
-bank with its bit position, and kind 0 clears arm with the next snapshot.
+``BIST_CTRL`` and ``INJECT`` each have a written bit, which a ring write sets
+and the launch of a transfer clears. A write at the launch edge sets it,
+because the launched command carries the value from before the write. A
+snapshot answers the command launched last, so a start or arm written at or
+after that launch, up to the snapshot's own edge, is never cleared by it.
+
+When ``INJECT`` is written with arm 1 while the last launched command carried
+arm, a disarm bit is set, and the next command carries arm 0. Its launch
+clears the disarm bit, and the command after it carries the new arm. The core
+therefore drops the injection that it still holds, as for a write of arm 0,
+before it takes the new one. ``INJECT`` reads the written fields and arm 1
+meanwhile. Every ``INJECT`` kind other than 0 is carried to the bank with its
+bit position, and kind 0 is reported done at once, so its arm clears with the
+answer to the first command that carries it.
 
 12 Clock crossings
 ==================
@@ -459,8 +473,10 @@ cycle, the lowest bank's address is kept.
 ------------------------
 
 A command's bits stay set in the ring until a snapshot reports them, and the
-ring sends them again with every transfer until then. The core therefore acts
-on them at most once, as follows:
+ring sends them again with every transfer until then. A snapshot answers the
+command launched last, and a start or arm written since that launch stays set
+(section 11.2), so the answer to an older command never clears a newer write.
+The core therefore acts on each written start or arm at most once, as follows:
 
 - start is taken when the sequencer is ready and ``pwr_off_req`` is low; the
   run begins at that edge and the snapshot reports it taken;
@@ -468,9 +484,11 @@ on them at most once, as follows:
   waiting to be reported; the snapshot that follows the bank's
   ``sts_inject_done`` reports it done, and the core ignores the arm that
   arrives with that transfer;
-- a command without arm disarms the bank, since the ring no longer holds the
-  arm (after ``ring_rst_n`` or a write of arm 0), and an injection that was
-  not yet performed is dropped;
+- a command without arm disarms the bank, and an injection that was not yet
+  performed is dropped. The ring sends one when it no longer holds the arm
+  (after ``ring_rst_n`` or a write of arm 0), and once between an arm already
+  sent and an arm 1 written over it, so the old injection is dropped before
+  the new arm arrives;
 - while ``rst_n`` is asserted the core answers every transfer with a snapshot
   of the off state in which taken and done repeat the command's start and arm,
   so a command that reaches the core in reset is discarded and its bit clears.
