@@ -83,11 +83,23 @@ for net in block.getNets():
                 layer = box.getTechLayer() if not box.isVia() else None
                 if layer is not None:
                     supply_layers.add(layer.getName())
+
+# Signal wiring: every layer that a routed wire or its vias touch
+decoder = odb.dbWireDecoder()
+skipped = (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE)
 signal_layers = set()
 for net in block.getNets():
-    if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
-        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-            signal_layers.add(shape.getTechLayer().getName())
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder.begin(net.getWire())
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.VIA or opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            signal_layers.update((via.getBottomLayer().getName(), via.getTopLayer().getName()))
+        elif opcode not in skipped:
+            signal_layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
 
 # Starting utilization: the synthesized cells and the macros at the floorplan
 start = odb.dbDatabase.create()

@@ -197,22 +197,23 @@ CHECKS_BANK_FINAL_ODB ?= build/rpc_bank/6_final.odb
 CHECKS_TOP_FINAL_ODB  ?= build/rpc_top/6_final.odb
 CHECKS_BANK_CHAINS    ?= build/rpc_bank/scan_chains.json
 CHECKS_TOP_CHAINS     ?= build/rpc_top/scan_chains.json
+CHECKS_TOP_FLOORPLAN  ?= build/rpc_top/2_1_floorplan.odb
 
 FINAL := $(CHECKS)/final
 
 # A final view that no flow run has written fails with its name. Under
 # make -n the checks that read it are still listed.
 CHECKS_FINAL_VIEWS := $(sort $(CHECKS_BANK_FINAL) $(CHECKS_TOP_FINAL) $(CHECKS_BANK_FINAL_ODB) $(CHECKS_TOP_FINAL_ODB) \
-                      $(CHECKS_BANK_CHAINS) $(CHECKS_TOP_CHAINS))
+                      $(CHECKS_BANK_CHAINS) $(CHECKS_TOP_CHAINS) $(CHECKS_TOP_FLOORPLAN))
 
 $(CHECKS_FINAL_VIEWS):
 	@echo "no $@: the level's flow has not reached its final stage"; exit 1
 
 .PHONY: check-final check-scan-bank-final check-scan-top-final check-xstate-final check-power-cycle-final \
-        check-mbist-final check-slvt-final check-cells-final check-utilization-final
+        check-mbist-final check-slvt-final check-cells-final check-utilization-final check-floorplan-top-final
 
 check-final: check-scan-bank-final check-scan-top-final check-xstate-final check-power-cycle-final \
-             check-mbist-final check-slvt-final check-cells-final check-utilization-final
+             check-mbist-final check-slvt-final check-cells-final check-utilization-final check-floorplan-top-final
 
 # A copy is refreshed whenever its source differs, newer or older, since the
 # inputs can be named on the command line.
@@ -240,6 +241,10 @@ $(FINAL)/bank/scan_chains.json: $(CHECKS_BANK_CHAINS) final-copies-always
 	cmp -s $< $@ || cp $< $@
 
 $(FINAL)/top/scan_chains.json: $(CHECKS_TOP_CHAINS) final-copies-always
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(FINAL)/top/2_1_floorplan.odb: $(CHECKS_TOP_FLOORPLAN) final-copies-always
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
@@ -308,6 +313,15 @@ check-cells-final: $(FINAL)/bank/6_final.v $(FINAL)/top/6_final.v
 
 check-utilization-final: $(FINAL)/bank/6_final.odb $(FINAL)/top/6_final.odb
 	$(CHECKS_ODB) scripts/utilization.py rpc_bank $(FINAL)/bank/6_final.odb rpc_top $(FINAL)/top/6_final.odb
+
+# Floorplan and scan targets of the routed top. Its facts are written with
+# the top's own flow settings, which only mk/flow.mk exports.
+$(FINAL)/top/floorplan_facts.json: $(FINAL)/top/6_final.odb $(FINAL)/top/2_1_floorplan.odb flow/facts.py flow/rpc_top.mk
+	$(MAKE) --no-print-directory -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=$(CHECKS_THREADS) facts \
+	    FACTS_IN=$< FACTS_FLOORPLAN=$(FINAL)/top/2_1_floorplan.odb FACTS_OUT=$@
+
+check-floorplan-top-final: $(FINAL)/top/floorplan_facts.json
+	python3 scripts/check_floorplan.py $<
 
 # ----------------------------------------------------------------------------
 # Each check on its bad input, which it must fail

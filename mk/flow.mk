@@ -44,13 +44,35 @@ ci-flow:
 check-floorplan: ci-flow
 	python3 scripts/check_floorplan.py build/rpc_bank/floorplan_facts.json
 
-# The bad case must be caught: every fault it lists has to fail the check
-check-floorplan-fault:
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.json > build/check_floorplan_bad.log; then \
-	    cat build/check_floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+# Bad cases, a bank and a top, and the FAIL line that each fault they list
+# must give
+FLOORPLAN_BANK_FAULTS := 'g_way\[0\]\.u_data faces a logic channel' 'every signal pin is on the spine edge' \
+                         'every flop has scan' 'signal routing ends at M6' 'sized for 53% utilization' \
+                         'logic band between pins and arrays'
+FLOORPLAN_TOP_FAULTS  := 'no row inside a macro keep-out' 'every macro is fixed' 'every scan flop.s enable' \
+                         'every clock gate.s test enable' 'every flop has scan' '20 scan chains have their ports' \
+                         'signal routing ends at M7' 'the power grid ends at M9' 'no signal wire or pin above M7' \
+                         'near 2\.2:1' 'eight banks' 'two rows of four' 'lower row R0' 'upper row MX' \
+                         'channel u_bank2 to u_bank3' 'sized for an 80 um spine' 'spine 80 um' 'west strip' \
+                         'east strip' 'request, response and hint ports west' 'AXI4 ports east' 'ring ports north' \
+                         'clk enters at the southwest corner'
+
+# floorplan_fault: CASE, LOG, FAIL LINES
+define floorplan_fault
+	@if python3 scripts/check_floorplan.py $(1) > $(2); then \
+	    cat $(2); echo "check_floorplan.py passed $(1)"; exit 1; \
 	fi
-	@grep FAIL build/check_floorplan_bad.log
-	@echo "check_floorplan.py caught the bad floorplan"
+	@grep FAIL $(2)
+	@status=0; for line in $(3); do \
+	    grep -q -E "^FAIL  .*$$line" $(2) || { echo "check_floorplan.py missed a fault of $(1): $$line"; status=1; }; \
+	done; exit $$status
+	@echo "check_floorplan.py caught every fault of $(1)"
+endef
+
+check-floorplan-fault:
+	@mkdir -p build
+	$(call floorplan_fault,tests/cases/floorplan_bad.json,build/check_floorplan_bad.log,$(FLOORPLAN_BANK_FAULTS))
+	$(call floorplan_fault,tests/cases/floorplan_top_bad.json,build/check_floorplan_top_bad.log,$(FLOORPLAN_TOP_FAULTS))
 
 ci-early-bank: ci-flow
 	signoff run signoff/rpc_bank.toml --early build/rpc_bank/3_1_global.odb --out build/signoff/rpc_bank.early | tee build/rpc_bank/early.log
@@ -386,6 +408,13 @@ $(BUILD)/checks.ok: $(BUILD)/checks.stamp
 	IN=$(BUILD)/3_1_global.odb FLOORPLAN=$(BUILD)/2_1_floorplan.odb OUT=$(BUILD)/floorplan_facts.json \
 	    $(OPENROAD_PYTHON) -log $(BUILD)/logs/facts.log flow/facts.py
 	touch $@
+
+# Floorplan facts of any database of the level, for the own checks:
+# FACTS_IN, FACTS_FLOORPLAN, FACTS_OUT
+.PHONY: facts
+facts:
+	IN=$(FACTS_IN) FLOORPLAN=$(FACTS_FLOORPLAN) OUT=$(FACTS_OUT) \
+	    $(OPENROAD_PYTHON) -log $(basename $(FACTS_OUT)).log flow/facts.py
 
 # Abstract views of the final level, one corner a session
 abstract: $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL)_ff.lib $(BUILD)/abstract/$(LEVEL)_tt.lib

@@ -115,9 +115,13 @@ if level == "rpc_top":
         for west, east in zip(row, row[1:]):
             channel = east["box"][0] - west["box"][2]
             check(0 <= channel <= 10.0, f"channel {west['name']} to {east['name']} ({channel:.1f} um)")
+    check(settings.get("FLOOR_SPINE") == "80", "the floorplan is sized for an 80 um spine")
     if lower and upper:
-        spine = min(m["box"][1] for m in upper) - max(m["box"][3] for m in lower)
-        check(50.0 <= spine <= 60.0, f"spine about 55 um ({spine:.1f} um)")
+        # Row snapping only narrows the spine: both core edges move inward
+        # onto the 0.27 um row grid and the upper row's origin is snapped down
+        # onto it, so up to three steps (0.81 um) come off the 80 um.
+        spine = round(min(m["box"][1] for m in upper) - max(m["box"][3] for m in lower), 3)
+        check(80.0 - 3 * 0.27 <= spine <= 80.0, f"spine 80 um, less up to 0.81 um of row snapping ({spine:.2f} um)")
         west_strip = min(m["box"][0] for m in banks) - die_x0
         east_strip = die_x1 - max(m["box"][2] for m in banks)
         check(20.0 <= west_strip <= 30.0, f"west strip about 25 um ({west_strip:.1f} um)")
