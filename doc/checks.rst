@@ -36,7 +36,8 @@ Target                         Item
                                must fail
 ``check-final``                scan, four-state run, power cycle, MBIST, SLVT
                                share, cell count and utilization on the final
-                               netlists and databases (section 10)
+                               netlists and databases, and the top's floorplan
+                               targets on its final database (section 10)
 ``flat-timing``                both levels timed flat, with the insertion delay
                                and skew of the core clock (section 11)
 ``check-fault-flat``           flat timing on a bank copy with a slow clock net
@@ -270,30 +271,46 @@ final database and the chain record that its flow wrote
 (``scan_chains.json``) are copied into ``build/checks/final/`` first. The
 targets are given in the following table.
 
-===========================  ==================================================
-Target                       Inputs
-===========================  ==================================================
-``check-scan-bank-final``    bank netlist and the bank's chain record
-``check-scan-top-final``     top netlist with the bank netlist in every bank,
-                             and the top's chain record
-``check-xstate-final``       top netlist with the bank netlist in every bank,
-                             each start of the request toggle
-``check-power-cycle-final``  top netlist with the bank netlist in every bank
-``check-mbist-final``        top netlist with the bank netlist in every bank
-``check-slvt-final``         both netlists, clock trees and repair buffers
-                             included
-``check-cells-final``        both netlists
-``check-utilization-final``  both final databases
-===========================  ==================================================
+=============================  ================================================
+Target                         Inputs
+=============================  ================================================
+``check-scan-bank-final``      bank netlist and the bank's chain record
+``check-scan-top-final``       top netlist with the bank netlist in every bank,
+                               and the top's chain record
+``check-xstate-final``         top netlist with the bank netlist in every bank,
+                               each start of the request toggle
+``check-power-cycle-final``    top netlist with the bank netlist in every bank
+``check-mbist-final``          top netlist with the bank netlist in every bank
+``check-slvt-final``           both netlists, clock trees and repair buffers
+                               included
+``check-cells-final``          both netlists
+``check-utilization-final``    both final databases
+``check-floorplan-top-final``  top's final database and its floorplan database
+=============================  ================================================
 
-The testbenches and pass rules are those of sections 3 to 9. The power cycle
+The testbenches and pass rules of the other targets are those of sections 3
+to 9. The power cycle
 is compiled with ``BANK_NETLIST``, because the macros of a bank netlist keep
 their RTL paths as escaped names (``\g_way[0].u_data.u_macro``), in which the
 way cannot be a macro argument. The bank netlist's flops keep their values
 while the banks are off, as in the RTL run. Each input can be named on the
 command line (``CHECKS_BANK_FINAL``, ``CHECKS_TOP_FINAL``,
-``CHECKS_BANK_FINAL_ODB``, ``CHECKS_TOP_FINAL_ODB``, ``CHECKS_BANK_CHAINS`` and
-``CHECKS_TOP_CHAINS``), and a missing one fails its target with its name.
+``CHECKS_BANK_FINAL_ODB``, ``CHECKS_TOP_FINAL_ODB``, ``CHECKS_BANK_CHAINS``,
+``CHECKS_TOP_CHAINS`` and ``CHECKS_TOP_FLOORPLAN``), and a missing one fails
+its target with its name.
+
+``check-floorplan-top-final`` holds the routed top to the floorplan and scan
+targets with ``scripts/check_floorplan.py``, the script that CI runs on the
+placed bank (Ancud-RPC Flow, section 4). ``flow/facts.py`` writes the facts
+of the final database, with the floorplan database for the starting
+utilization, through ``make -f mk/flow.mk LEVEL=rpc_top facts``, so that it
+reads the top's own flow settings. The spine must measure the
+specification's 80 um less at most 0.81 um. Both core edges lie on the
+0.27 um row grid inside the margins and the upper bank row is snapped down
+onto it, so snapping can take up to three steps off the spine and never adds
+to it. The final top of Ancud-RPC Floorplan and Clock, section 2.1, has a
+79.7 um spine. On a routed database the facts also give every layer that a
+signal wire or via touches.
 
 11 Flat timing
 ==============

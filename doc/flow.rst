@@ -122,10 +122,13 @@ core or overlaps another.
 ``check-floorplan`` holds the placed bank and the flow's settings to the
 floorplan and scan targets with ``scripts/check_floorplan.py``, on facts that
 ``facts.py`` writes. ``check-floorplan-fault`` runs the same script on
-``tests/cases/floorplan_bad.json``, a bank with known faults, and passes only
-if every fault fails the check. ``ci-early-bank`` and ``ci-early-top`` run
-sign-off's early checks on the globally placed bank and on the top's
-netlist.
+``tests/cases/floorplan_bad.json``, a bank with known faults, and on
+``tests/cases/floorplan_top_bad.json``, a top with 23 known faults,
+and passes only if each listed fault gives its FAIL line. The top is held to
+the same targets on its final database by ``check-final`` (Ancud-RPC Own
+Checks, section 10), since CI builds no top layout. ``ci-early-bank`` and
+``ci-early-top`` run sign-off's early checks on the globally placed bank and
+on the top's netlist.
 
 In shift mode, OpenSTA passes no clock edge through an ICG whose test enable
 is held at 1, although the gate is open. ``checks.tcl`` therefore holds only
