@@ -54,14 +54,15 @@ for bterm in block.getBTerms():
                          "side": side(box, die), "layer": box.getTechLayer().getName(),
                          "box": microns(box)})
 
-# Scan: an enable counts when its net leads back to scan_en through buffers
+# Scan: an enable counts when its net leads back to scan_en through buffers.
+# The kit's hold cells (HB) are buffers too: hold repair puts one on scan_en.
 scan_enable = block.findNet(os.environ["SCAN_ENABLE"])
 
 
 def source(net):
     while net is not None:
         drivers = [t for t in net.getITerms() if t.isOutputSignal()]
-        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
             return net
         inputs = [t for t in drivers[0].getInst().getITerms() if t.isInputSignal()]
         net = inputs[0].getNet()
