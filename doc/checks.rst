@@ -124,8 +124,9 @@ rpc_top    19              ring_clk  260       no
 =========  ==============  ========  ========  =========
 
 The top's chains 0 to 15 pass bank b's chains 0 and 1 through the bank's scan
-clamp, an AND with ``test_mode``, which does not invert. The four flops of the
-two reset synchronizers have no scan twin and are on no chain.
+clamp, an AND with ``test_mode``, which does not invert. The six flops of the
+three reset synchronizers (``u_core_reset``, ``u_ring_reset`` and
+``u_axi_master.u_reset``) have no scan twin and are on no chain.
 
 3 Scan shift simulation
 =======================

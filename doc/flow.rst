@@ -97,7 +97,7 @@ DFFLQN by SDFH or SDFL of the same drive, joins each scan enable and each
 clock gate's test enable to ``scan_en``, and loops each scan input back to
 its own flop until the chains are stitched after placement. Flops with an
 asynchronous reset have no twin and keep their place in no chain: at the top
-these are the four flops of the two reset synchronizers.
+these are the six flops of the three reset synchronizers (``SCAN_EXCLUDE``).
 
 The functional SDC holds ``scan_en`` and ``test_mode`` by case analysis. The
 flow's own sessions free them (``test_pins.tcl``), so that repair buffers the

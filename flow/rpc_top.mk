@@ -121,7 +121,7 @@ SCAN_CHAINS         := 20
 SCAN_DOMAINS        := clk:16,17,18 ring_clk:19
 SCAN_END_GUARD      := u_sync_
 SCAN_THROUGH        := rpc_bank=build/rpc_bank/scan_chains.json
-SCAN_EXCLUDE        := u_core_reset. u_ring_reset.
+SCAN_EXCLUDE        := u_core_reset. u_ring_reset. u_axi_master.u_reset.
 LEVEL_TEST_PINS     := scan_en test_mode
 
 # ----------------------------------------------------------------------------
