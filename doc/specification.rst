@@ -679,6 +679,19 @@ d8e2434,               A command without arm disarms the bank      The same rule
                                                                    reached the bank, in each of 8 steps
                                                                    of a build outside the repository
                                                                    (Ancud-RPC Testbench, section 7.8).
+02af351,               A snapshot clears ``BIST_CTRL`` start or    The testbench's bist and errors runs
+``rpc_ring_regs.sv``   ``INJECT`` arm only when the register was   failed with the register written again
+                       not written since the answered command      1 to 6 ring edges after a first write
+                       was launched (``bist_written_q``,           or an injection. A second BIST start was
+                       ``inject_written_q``). An arm 1 written     cleared by the answer to the first and
+                       while the last command carried arm goes     never ran, a new arm was lost, and an
+                       out after one command without arm           arm dropped or replaced while the core
+                       (``disarm_q``).                             held it was still written into its old
+                                                                   bank, because the core refuses a new arm
+                                                                   while it holds one and no command
+                                                                   without arm came between them
+                                                                   (Ancud-RPC Interface, sections 3.4, 7.2
+                                                                   and 7.3).
 =====================  ==========================================  ==========================================
 
 The BIST bank register is read only while a BIST run is active, so that
@@ -687,6 +700,10 @@ change has no effect at the ports or in the ring's registers. The two
 a write of arm 0 while the core holds an injection not yet performed, which
 is then dropped, as the reference model already drops it. Both add no
 crossing, since the command word is already qualified by the transfer.
+The command register change is seen only when ``BIST_CTRL`` or ``INJECT``
+is written while a transfer is in flight, or ``INJECT`` is written with arm 1
+after a command that carried arm. Its three bits are ``ring_clk`` registers
+reset by the ring reset, so it adds no crossing either.
 
 The outlines that the floorplans reached are given in the following table.
 They join the locked limits as goals on die area, at most 20,150 um\ :sup:`2`
