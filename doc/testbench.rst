@@ -273,13 +273,17 @@ Run                         Drives and checks
                             ``ERR_STATUS``, ``ERR_ADDR_*``, ``TAG_ERR``, poison
                             and AXI errors, a power cycle with bad beats, then
                             kinds 4 to 7 on every word of every bank
-                            (section 7.3)
+                            (section 7.3), then ``INJECT`` written again 1 to
+                            6 ring edges after an arm, a disarm or an
+                            injected write (section 7.9)
 ``+test=power``             power-down in mid traffic with misses open, the off
                             state, ``pwr_bank_good`` low, both orders of the
                             power-up inputs, ``STATUS`` states, an idle cycle
 ``+test=bist``              BIST of bank 2 under traffic, a second run of bank
-                            2, then every other bank, through ``BIST_CTRL`` and
-                            ``BIST_RESULT`` (section 7.6)
+                            2, then six pairs of starts for two banks, 1 to 6
+                            ring edges apart, and every bank not yet tested,
+                            through ``BIST_CTRL`` and ``BIST_RESULT``
+                            (sections 7.6 and 7.9)
 ``+test=reset_core``        ``rst_n`` in mid traffic, with writes and reads open
                             on the L2, at 8 cycles and longer; ``rst_n`` in each
                             cycle of ``INJECT``, ``STATUS`` and ``BIST_CTRL``
@@ -496,9 +500,9 @@ the L2. A full run of one of those banks must then pass.
 7.6 BIST results
 ----------------
 
-Each BIST run of the bist run polls ``BIST_CTRL`` until start reads clear and
-then polls ``BIST_RESULT`` of the bank. Ancud-RPC Bank, section 10, gives the
-march 5,120 cycles. The bench sees the start taken up to a few ring cycles
+Each single BIST run of the bist run polls ``BIST_CTRL`` until start reads
+clear and then polls ``BIST_RESULT`` of the bank. Ancud-RPC Bank, section 10,
+gives the march 5,120 cycles. The bench sees the start taken up to a few ring cycles
 late, so done must not read set sooner than 4,920 cycles after that. Bank 2 is
 tested twice in a row, so the second run must clear the done bit and failing
 macros of the first. Every run must end done, not busy and with no failing
@@ -720,6 +724,67 @@ and 16 of 20 in control logic, with the same survivors (run
 ``armtest.mut``). The gate-level check of sign-off run top.9l2 ran with
 them and passed.
 
+7.9 Command registers
+---------------------
+
+``BIST_CTRL`` start and ``INJECT`` arm are sent to the core with every
+transfer until a snapshot reports them (Ancud-RPC Top, section 12.3), and
+the interface puts no limit on when software writes them again. The bist
+and errors runs therefore write each register a second time at a chosen
+``ring_clk`` edge, 1 to 6 edges after the first write, so that the second
+write falls before, during and after the transfer that carries the first.
+The ring master holds such a write until the edge that it names, and the
+run fails if the write is executed at any other edge.
+
+In the bist run, ``BIST_CTRL`` is written with start for bank a and then for
+bank b, in six pairs of banks after the two runs of bank 2. The start of
+bank a may be overwritten before any transfer carries it, since a start
+clears only when its run begins (Ancud-RPC Interface, sections 3.4 and 7.2).
+``BIST_RESULT`` of both banks is polled for 16,000 ``clk`` cycles. Bank b
+must show busy and then done with no failing macro, bank a must not show
+busy after bank b has, and ``BIST_CTRL`` must then read bank b with start
+clear. On RTL bank a was tested first at spacings 4 to 6. Every bank that
+no pair has tested is then tested alone as in section 7.6.
+
+The errors run checks the ``INJECT`` cases of the following table at every
+spacing from 1 to 6, with banks that change with the spacing. The new arm is
+kind 2 at bit 7, which inverts bits 7 and 8 of word 0, and every port write
+is a write hit followed by a read of its beat.
+
+==========================  ==================================================
+Case                        First write, then the second
+==========================  ==================================================
+after an injection          kind 1 at bit 3 armed, a write hit into the bank,
+                            then the kind 2 arm 1 to 6 edges after the write
+                            is answered. The write is sent just after a
+                            falling ``ring_clk`` edge, so that its answer
+                            falls in the high phase and edge 1 can be
+                            reached. ``CORR_COUNT`` must count the kind 1
+                            beat once.
+after a kind 0 arm          kind 0 armed, then the kind 2 arm for the same
+                            bank
+after a disarm              kind 5 at bit 3 armed for 16 ring cycles with no
+                            write into its bank, then arm 0, then the kind 2
+                            arm, for another bank and for the same bank. Arm 0
+                            is written at four successive edges of the
+                            transfer cadence, found from a kind 0 arm as in
+                            section 7.8, so that the pair falls both within
+                            one transfer interval and across a transfer start.
+while armed                 kind 5 at bit 3 armed, then the kind 2 arm, for
+                            another bank and for the same bank, also 16
+                            ring cycles apart
+==========================  ==================================================
+
+After the second write and 16 ring cycles, ``INJECT`` must read the kind 2
+fields with arm set. A write into the old bank, where it differs, must read
+back without ``rsp_err``, and ``INJECT`` must still read armed 12 ring cycles
+later. The write into the new bank must read back with exactly bits 7 and 8
+of word 0 inverted and ``rsp_err`` high, and ``INJECT`` must then read the
+same fields with arm clear (Ancud-RPC Interface, sections 7.2 and 7.3). The
+scoreboard's injection model follows the same rules, so a write of
+``INJECT`` with arm set replaces an injection not yet written and a write
+with arm clear drops it.
+
 8 Review findings
 =================
 
@@ -845,14 +910,17 @@ walk after BIST             of the bank under test alone, as Ancud-RPC
 ``STATUS`` cache ready bit  set exactly in power state 3 (ready)
 command caught by a reset   either taken once or dropped, and its bit reads
                             clear afterwards
+``BIST_CTRL`` written       a start not yet taken may be replaced, so only the
+again before its start      run of the bank written last is required
+is taken
 ``INJECT`` kinds 1, 2 and   used only on write hits, with no other write to
-4 to 7                      that bank in flight, armed 8 ``ring_clk`` cycles
-                            before the write
+4 to 7                      that bank in flight, armed at least 8
+                            ``ring_clk`` cycles before the write
 ==========================  ==================================================
 
-Power-down with ``pwr_off_req`` falling before ``pwr_off_ack``, a power-down
-requested during the power-up walk and a second ``BIST_CTRL`` start during a
-run are not exercised, because the interface gives no outcome for them.
+Power-down with ``pwr_off_req`` falling before ``pwr_off_ack`` and a
+power-down requested during the power-up walk are not exercised, because the
+interface gives no outcome for them.
 
 11 Bank bench
 =============

@@ -460,6 +460,7 @@ package rpc_tb_pkg;
     bit         dropped;
     longint     accept_edge;
     longint     answer_edge;
+    longint     answer_ring_edge;
     bit         rsp_err;
     bit [127:0] rsp_data;
     bit         certain;
@@ -600,6 +601,15 @@ package rpc_tb_pkg;
   int      inject_next[8];
   bit [127:0] inject_flip[8];
   request  bank_acc[8][$];
+
+  // A write of INJECT with arm set replaces any injection not yet written, so
+  // the model holds one at most.
+  function automatic void model_inject(int bank, int effect, bit [127:0] flip = 128'h0);
+    for (int b = 0; b < 8; b++)
+      inject_next[b] = 0;
+    inject_next[bank] = effect;
+    inject_flip[bank] = flip;
+  endfunction
 
   // Every write-back needs a write of its own since the line was last clean.
   int      line_writes[line_t];
@@ -858,6 +868,7 @@ package rpc_tb_pkg;
     bit        write;
     bit [7:0]  addr;
     bit [31:0] data;
+    longint    at_edge;
   } ring_cmd_t;
 
   ring_cmd_t ring_q[$];
@@ -868,17 +879,21 @@ package rpc_tb_pkg;
   bit [31:0] ring_res_data[int];
   longint    ring_res_edge[int];
   real       ring_sent_at[int];
+  longint    ring_exec_edge[int];
 
   function automatic bit mapped(bit [7:0] addr);
     return addr <= 8'h08 || (addr >= 8'h10 && addr <= 8'h17);
   endfunction
 
-  function automatic int ring_post(bit write, bit [7:0] addr, bit [31:0] data);
+  // A command with at_edge waits in the queue until the ring_clk edge of that
+  // number can execute it.
+  function automatic int ring_post(bit write, bit [7:0] addr, bit [31:0] data, longint at_edge = -1);
     ring_cmd_t c;
     c.seq = ring_seq++;
     c.write = write;
     c.addr = addr;
     c.data = data;
+    c.at_edge = at_edge;
     ring_q.push_back(c);
     return c.seq;
   endfunction
@@ -936,16 +951,14 @@ package rpc_tb_pkg;
     wait_cycles(settle);
   endtask
 
-  task automatic ring_access(bit write, bit [7:0] addr, bit [31:0] data, output bit [31:0] value, output bit ok);
-    int seq;
+  task automatic ring_result(int seq, output bit [31:0] value, output bit ok);
     int waited;
-    seq = ring_post(write, addr, data);
     waited = 0;
     while (!ring_res_done.exists(seq)) begin
       @(ring_tick);
       waited++;
       if (waited > 200) begin
-        fail($sformatf("ring access %0d to %h never completed", seq, addr));
+        fail($sformatf("ring access %0d never completed", seq));
         value = 0;
         ok = 0;
         return;
@@ -953,6 +966,10 @@ package rpc_tb_pkg;
     end
     ok = !ring_res_dropped[seq];
     value = ring_res_data[seq];
+  endtask
+
+  task automatic ring_access(bit write, bit [7:0] addr, bit [31:0] data, output bit [31:0] value, output bit ok);
+    ring_result(ring_post(write, addr, data), value, ok);
   endtask
 
   task automatic ring_read(bit [7:0] addr, output bit [31:0] value);
@@ -968,6 +985,32 @@ package rpc_tb_pkg;
     ring_access(1, addr, data, value, ok);
     if (!ok)
       fail($sformatf("ring write of %h dropped outside a ring reset", addr));
+  endtask
+
+  // A ring write executed at a given ring_clk edge, which must not have passed.
+  task automatic ring_check_at(int seq, bit [7:0] addr, longint at_edge);
+    bit [31:0] value;
+    bit        ok;
+    ring_result(seq, value, ok);
+    if (!ok)
+      fail($sformatf("ring write of %h dropped outside a ring reset", addr));
+    else if (ring_exec_edge[seq] != at_edge)
+      fail($sformatf("ring write of %h executed at ring edge %0d, not at %0d", addr, ring_exec_edge[seq], at_edge));
+  endtask
+
+  task automatic ring_write_at(bit [7:0] addr, bit [31:0] data, longint at_edge);
+    ring_check_at(ring_post(1, addr, data, at_edge), addr, at_edge);
+  endtask
+
+  // Two writes of one register, the second executed exactly spacing ring_clk
+  // edges after the first. The first goes at the given edge, or as soon as it can.
+  task automatic ring_write_pair(bit [7:0] addr, bit [31:0] first, bit [31:0] second, int spacing, longint at = -1);
+    int seq;
+    if (at < 0)
+      at = ring_cycle + 2;
+    seq = ring_post(1, addr, first, at);
+    ring_write_at(addr, second, at + spacing);
+    ring_check_at(seq, addr, at);
   endtask
 
   // Status fields are refreshed every few ring cycles, so poll for a while.

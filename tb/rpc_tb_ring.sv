@@ -152,7 +152,7 @@ module rpc_tb_ring
   function automatic void step();
     packet_t next;
     check_output();
-    if (ring_q.size() != 0) begin
+    if (ring_q.size() != 0 && ring_q[0].at_edge <= ring_cycle + 1) begin
       next.seq = ring_q[0].seq;
       next.valid = 1;
       next.resp = 0;
@@ -161,6 +161,7 @@ module rpc_tb_ring
       next.addr = ring_q[0].addr;
       next.data = ring_q[0].data;
       ring_sent_at[next.seq] = $realtime;
+      ring_exec_edge[next.seq] = ring_cycle + 1;
       void'(ring_q.pop_front());
     end
     else if (ring_background)

@@ -256,6 +256,7 @@ module rpc_tb_scoreboard
     if (trace_ports)
       note($sformatf("port %0d answers %s %h id %0d err %0d data %h", p, r.write ? "write" : "read", r.addr, r.id, rsp_err[p], rsp_data[p]));
     r.answer_edge = at;
+    r.answer_ring_edge = ring_cycle;
     r.rsp_err = rsp_err[p];
     r.rsp_data = rsp_data[p];
 

@@ -250,6 +250,165 @@ module rpc_tb_test_errors;
     clear_errors();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // INJECT written again while a command is on its way to the core
+  // ---------------------------------------------------------------------------
+
+  // A spacing counts ring_clk edges between the edges that execute two writes.
+  // Every new arm is kind 2 at bit 7.
+  localparam bit [127:0] WORD0_BITS_7_8 = 128'h180;
+
+  line_t command_lines[$];
+
+  function automatic bit [31:0] inject_value(int kind, int bank, int position, bit armed);
+    return (32'(position) << 16) | (32'(armed) << 8) | (32'(bank) << 4) | 32'(kind);
+  endfunction
+
+  task automatic inject_expect(bit [31:0] expected, string what);
+    bit [31:0] value;
+    ring_read(R_INJECT, value);
+    if ((value & 32'h1F_0177) != expected)
+      fail($sformatf("%s: INJECT reads %h, expected %h", what, value & 32'h1F_0177, expected));
+  endtask
+
+  // A write hit to beat 1 to 3 of the bank's line and a read of the beat, which
+  // must show the kind 2 error at bits 7 and 8 of word 0 when it is expected.
+  // Beat 0 is left for the kind 1 injection.
+  task automatic command_write(int bank, bit double, string what);
+    bit [39:0]  addr;
+    bit [127:0] data;
+    bit [127:0] flipped;
+    request     r;
+    addr = line_addr(command_lines[bank], urange(1, 3));
+    data = rand128();
+    access(urange(0, 3), 1, addr, data, r);
+    access(urange(0, 3), 0, addr, 0, r);
+    flipped = r.rsp_data ^ data;
+    if (double && (!r.rsp_err || flipped != WORD0_BITS_7_8))
+      fail($sformatf("%s: the write into bank %0d read back with rsp_err %0d and bits %h inverted, expected bits 7 and 8 of word 0", what, bank, r.rsp_err, flipped));
+    if (!double && (r.rsp_err || flipped != 0))
+      fail($sformatf("%s: the write into bank %0d read back with rsp_err %0d and bits %h inverted, expected no error", what, bank, r.rsp_err, flipped));
+  endtask
+
+  // The new arm stays until its own write, which takes the error.
+  task automatic new_arm_written(int old_bank, int bank, string what);
+    inject_expect(inject_value(2, bank, 7, 1), {what, ", before the writes"});
+    if (old_bank != bank) begin
+      command_write(old_bank, 0, what);
+      wait_ring(12);
+      inject_expect(inject_value(2, bank, 7, 1), {what, ", after the write into the old bank"});
+    end
+    command_write(bank, 1, what);
+    ring_expect(R_INJECT, 32'h1F_0177, inject_value(2, bank, 7, 0), {what, ", after the write into its bank"});
+  endtask
+
+  // The kind 2 arm is executed spacing edges after the injected write is
+  // answered. The write is sent just after a ring_clk falling edge, so that it
+  // is answered in the high phase that follows and edge 1 can still be reached.
+  task automatic arm_after_injection(int bank, int spacing);
+    string     what;
+    request    r;
+    bit [39:0] addr;
+    what = $sformatf("INJECT kind 2 armed %0d ring edges after a kind 1 injection into bank %0d", spacing, bank);
+    wait_ring(12);
+    ring_write(R_CORR_COUNT, 0);
+    ring_write(R_INJECT, inject_value(1, bank, 3, 1));
+    model_inject(bank, 1);
+    wait_ring(16);
+    addr = line_addr(command_lines[bank], 0);
+    @(ring_tick);
+    r = send(urange(0, 3), 1, addr, rand128(), cycle + 2);
+    wait_req(r);
+    model_inject(bank, 5, WORD0_BITS_7_8);
+    ring_write_at(R_INJECT, inject_value(2, bank, 7, 1), r.answer_ring_edge + spacing);
+    wait_ring(16);
+    new_arm_written(bank, bank, what);
+    access(urange(0, 3), 0, addr, 0, r);
+    ring_expect(R_CORR_COUNT, 32'hFFFF, 1, {what, ": CORR_COUNT after reading the kind 1 beat"});
+  endtask
+
+  task automatic arm_after_kind0(int bank, int spacing);
+    string what;
+    what = $sformatf("INJECT kind 2 armed %0d ring edges after a kind 0 arm of bank %0d", spacing, bank);
+    model_inject(bank, 5, WORD0_BITS_7_8);
+    ring_write_pair(R_INJECT, inject_value(0, bank, 0, 1), inject_value(2, bank, 7, 1), spacing);
+    wait_ring(16);
+    new_arm_written(bank, bank, what);
+  endtask
+
+  // The ring starts a transfer a fixed number of edges after the last one
+  // returned. A kind 0 arm clears with the next snapshot, so the edge of the
+  // first read that sees it clear is a fixed point of that cadence.
+  task automatic cadence_point(output longint point);
+    int reads[$];
+    bit found;
+    ring_write(R_INJECT, 32'h100);
+    found = 0;
+    point = ring_cycle;
+    for (int i = 0; i < 32 && !found; i++) begin
+      @(ring_tick);
+      #1.0;
+      while (!found && reads.size() != 0 && ring_res_done.exists(reads[0])) begin
+        if (!ring_res_dropped[reads[0]] && ring_res_data[reads[0]][8] == 1'b0) begin
+          found = 1;
+          point = ring_exec_edge[reads[0]];
+        end
+        void'(reads.pop_front());
+      end
+      if (!found)
+        reads.push_back(ring_post(0, R_INJECT, 0));
+    end
+    if (!found)
+      fail("INJECT arm of kind 0 never read clear");
+  endtask
+
+  // A kind 5 injection armed and never written, then arm 0 and a new arm.
+  // Whether a transfer starts between the two writes depends on where they fall
+  // in the transfer cadence, so the pair is placed at four edges of it.
+  task automatic arm_after_disarm(int old_bank, int bank, int spacing, int phase);
+    string  what;
+    longint point;
+    what = $sformatf("INJECT kind 2 into bank %0d armed %0d ring edges after arm 0 dropped kind 5 in bank %0d, cadence phase %0d", bank, spacing, old_bank, phase);
+    cadence_point(point);
+    ring_write_at(R_INJECT, inject_value(5, old_bank, 3, 1), point + 2);
+    model_inject(old_bank, 5, pair_bits(3));
+    wait_ring(16);
+    inject_expect(inject_value(5, old_bank, 3, 1), {what, ", kind 5 armed"});
+    model_inject(bank, 5, WORD0_BITS_7_8);
+    ring_write_pair(R_INJECT, 32'h0, inject_value(2, bank, 7, 1), spacing, point + 28 + phase);
+    wait_ring(16);
+    new_arm_written(old_bank, bank, what);
+  endtask
+
+  task automatic rewrite_while_armed(int old_bank, int bank, int spacing);
+    string what;
+    what = $sformatf("INJECT kind 2 into bank %0d written %0d ring edges after kind 5 armed in bank %0d", bank, spacing, old_bank);
+    model_inject(bank, 5, WORD0_BITS_7_8);
+    ring_write_pair(R_INJECT, inject_value(5, old_bank, 3, 1), inject_value(2, bank, 7, 1), spacing);
+    wait_ring(16);
+    new_arm_written(old_bank, bank, what);
+  endtask
+
+  task automatic command_registers();
+    command_lines.delete();
+    for (int b = 0; b < 8; b++)
+      command_lines.push_back(fresh_line(b, fresh_set(b)));
+    fill_lines(command_lines, 0);
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      arm_after_injection(spacing, spacing);
+      arm_after_kind0((spacing + 4) % 8, spacing);
+      for (int phase = 0; phase < 4; phase++) begin
+        arm_after_disarm((spacing + phase) % 8, (spacing + phase + 3) % 8, spacing, phase);
+        arm_after_disarm((spacing + phase + 1) % 8, (spacing + phase + 1) % 8, spacing, phase);
+      end
+      rewrite_while_armed((spacing + 5) % 8, spacing, spacing);
+      rewrite_while_armed(spacing - 1, spacing - 1, spacing);
+    end
+    rewrite_while_armed(2, 6, 16);
+    rewrite_while_armed(4, 4, 16);
+    clear_errors();
+  endtask
+
   task automatic run();
     line_t     double_line;
     line_t     poisoned;
@@ -262,7 +421,7 @@ module rpc_tb_test_errors;
     request    r;
     bit [31:0] value;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     startup();
     clear_errors();
     single_and_double(double_line);
@@ -301,6 +460,7 @@ module rpc_tb_test_errors;
     access(3, 0, line_addr(dirty_bad, 0), 0, r);
     clear_errors();
     every_decoder();
+    command_registers();
     drain();
   endtask
 

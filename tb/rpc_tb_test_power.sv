@@ -238,6 +238,63 @@ module rpc_tb_test_power;
     note($sformatf("BIST of bank %0d: ports back %0d cycles after the request", bank, cycle - requested));
   endtask
 
+  // Two starts written spacing ring edges apart. The second start clears only
+  // when its own run begins, so its bank must be tested, and after the first
+  // bank if the first start was taken before the second write.
+  bit bist_tested[8];
+
+  task automatic bist_pair(int first, int second, int spacing);
+    string     what;
+    bit [31:0] value;
+    bit        busy_first;
+    bit        busy_second;
+    bit        done_second;
+    longint    limit;
+    what = $sformatf("BIST starts of banks %0d and %0d written %0d ring edges apart", first, second, spacing);
+    drain();
+    ring_write_pair(R_BIST_CTRL, 32'h100 | 32'(first), 32'h100 | 32'(second), spacing);
+    busy_first = 0;
+    busy_second = 0;
+    done_second = 0;
+    limit = cycle + 16000;
+    while (!done_second && cycle < limit) begin
+      ring_read(R_BIST_RESULT + 8'(first), value);
+      if (value[17] && !busy_first) begin
+        if (busy_second)
+          fail($sformatf("%s: bank %0d tested after bank %0d", what, first, second));
+        busy_first = 1;
+        forget_bank_residency(first);
+        settle_bank_counts(first);
+        total_walks++;
+      end
+      ring_read(R_BIST_RESULT + 8'(second), value);
+      if (value[17] && !busy_second) begin
+        busy_second = 1;
+        forget_bank_residency(second);
+        settle_bank_counts(second);
+        total_walks++;
+      end
+      done_second = busy_second && !value[17] && value[16];
+    end
+    if (!busy_second) begin
+      ring_read(R_BIST_CTRL, value);
+      fail($sformatf("%s: bank %0d never tested in 16000 cycles, bank %0d tested %0d times, BIST_CTRL reads %h", what, second, first, busy_first, value & 32'h107));
+    end
+    else if (!done_second)
+      fail($sformatf("%s: the run of bank %0d did not end in 16000 cycles", what, second));
+    if (busy_second && busy_first)
+      note($sformatf("%s: bank %0d tested, then bank %0d", what, first, second));
+    else if (busy_second)
+      note($sformatf("%s: bank %0d tested, bank %0d not", what, second, first));
+    wait_ready();
+    ring_expect(R_BIST_RESULT + 8'(second), 32'h3_0FFF, 32'h1_0000, {what, ": BIST_RESULT of the second bank"});
+    if (busy_first)
+      ring_expect(R_BIST_RESULT + 8'(first), 32'h3_0FFF, 32'h1_0000, {what, ": BIST_RESULT of the first bank"});
+    ring_expect(R_BIST_CTRL, 32'h107, 32'(second), {what, ": BIST_CTRL after the runs"});
+    bist_tested[second] |= busy_second;
+    bist_tested[first] |= busy_first;
+  endtask
+
   task automatic run_bist();
     request r;
     line_t  lines[$];
@@ -270,11 +327,16 @@ module rpc_tb_test_power;
     // a second run of the same bank clears the first one's result
     bist_bank(2, 0);
 
-    // every other bank, idle
+    // two starts close together, then every bank not yet tested, idle
+    bist_pair(2, 0, 1);
+    bist_pair(0, 1, 2);
+    bist_pair(1, 3, 3);
+    bist_pair(3, 4, 4);
+    bist_pair(7, 5, 5);
+    bist_pair(5, 6, 6);
     for (int b = 0; b < 8; b++)
-      if (b != 2) begin
+      if (b != 2 && !bist_tested[b])
         bist_bank(b, 0);
-      end
     traffic(1);
     wait_cycles(300);
     traffic(0);
