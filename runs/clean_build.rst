@@ -44,6 +44,12 @@ clean-8    fd54dcd  02:31 to about 03:40                 the top's detailed rout
                                                          session's stop (section 9)
 clean-9    929745f  from 03:30, next session             on a new machine with an empty cache:
                                                          every stage from synthesis (section 10)
+clean-10   14a4639  19:33 to 21:10, 1 h 37 min           again on a new machine with an empty
+                                                         cache: the bank to GDS and its sign-off
+                                                         run, SIGNOFF PASS (section 11)
+           eb1c362  from 20:29                           the top of the mended ring command
+                                                         registers, in its detailed route when
+                                                         the session ended (section 11)
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -449,4 +455,76 @@ figures: 2,217 hold cells and 32,920 cells after the functional session,
 The session's stop ends the run there; ``make signoff`` in the same clone
 takes it on from its stamps. CI's steps on the new machine at commit
 3cd8dba: 10 passed, 0 failed, 30 min 28 s beside the top's flow.
+
+11 Run clean-10: the Bank Once More, and the Top of the Mended Ring
+===================================================================
+
+The next session began on another new machine (AMD EPYC, 15 cores), again
+with an empty ``/var/cache``. Run clean-10 is a clone of main at the same
+path (``/work/rel_b``), ``build`` a link to a new, empty folder. The bank's
+half of ``make signoff`` ran first at commit 14a4639 (``make
+signoff-bank-run``: the checkout test, the bank to global route and its
+views at four threads, its route at eight, and its release-bar sign-off
+run), from 19:33 to 21:10.
+
+The bank repeats run clean-9 exactly. Its placement mirrored 8,351
+cells, its global route read -5.8 ps, its routed database is equal byte
+for byte to run clean-9's (MD5 f209c8c9...), and its eco stage read
++0.2 ps of setup and +8.0 ps of hold. The detailed route took 52 min at
+eight threads (19:58 to 20:50; 3 h 12 min at four on the last machine). The
+sign-off run (``signoff run signoff/rpc_bank.toml --release -j 6``) took
+10 min 27 s::
+
+    PASS  mutants      2 of 2 items passed, 627 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rpc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal runs clean-7 and clean-9: setup +0.471 ps at SS, hold
++8.0 ps at FF, drop 0.628% on the worse rail, clock-pin slew 26.3 ps,
+port skew 34.0 ps, 44.813 mW, 28,893 placed cells, wire 272,595 um. The
+layout picture of its final database (``flow/picture.py``, 600 pixels)
+is equal byte for byte to ``runs/clean7_bank_final.png``.
+
+The top takes the RTL whose ring command registers keep a start or an arm
+written during a transfer (commit 02af351; Ancud-RPC Specification,
+section 13). The clone was pulled to commit eb1c362 at 20:29, while the
+bank was routing, since no stage of the bank reads that RTL; the top's
+synthesis ran then and its flow at 21:00, once the bank's views were
+written (``make -f mk/flow.mk LEVEL=rpc_top FLOW_THREADS=12 gds``, the
+command of ``make signoff``'s step ``top_gds``). The flow's own reports
+(func, SS) are given in the following table with run clean-8's, whose
+RTL had the old registers.
+
+=========================  =====================  =====================
+Stage                      clean-8 (fd54dcd)      clean-10 (eb1c362)
+=========================  =====================  =====================
+Synthesized cells          not read               17,952
+Mirrored at placement      not read               12,967
+Tree repair: cells         33,070                 33,003
+Tree repair: setup, TNS    -284.1 ps, -3,728.2    -285.6 ps, -4,671.2
+Tree repair: hold          +5.0 ps                +6.0 ps
+Global route: cells        33,628                 33,439
+Global route: setup, TNS   -57.3 ps, -1,000.8     -111.5 ps, -4,750.8
+Global route: hold         +8.0 ps                +8.1 ps
+Overflow                   0                      0
+=========================  =====================  =====================
+
+The global route ends 54 ps worse than run clean-8's, with
+``m_axi_arvalid`` its worst endpoint. A timing session on the global
+route database with placement parasitics (outside the flow) puts the
+worst paths on ``u_bank3/req_valid`` (-161.0 ps), the AXI master's read
+pick registers (-113.9 ps) and ``miss_ready`` (-100.9 ps), and gives
+``m_axi_arvalid`` +99.1 ps, so the two estimates disagree on that port.
+The picture of the global route database (``runs/clean10_top_grt.png``)
+shows the top's logic in the spine with a dense group west of its middle,
+between banks 1 and 5. The eco stage has to recover this, and its result
+decides whether the layout can be signed off. The detailed route began at
+22:03.
+
+The floorplan and scan target check (``check-floorplan-top-final``) was
+run on a copy of this run's global route database (facts written by
+``make -f mk/flow.mk LEVEL=rpc_top facts``, commit 931e949): 0 failed,
+spine 79.68 um, six channels of 10.0 um, strips of 24.6 and 45.4 um, every
+flop on a chain but the six of the three reset synchronizers. It has not
+yet run on a routed top.
 
