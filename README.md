@@ -12,23 +12,23 @@ sequencer stays on VDD.
 
 ![Final top, run top-9l](runs/top_final_9l.png)
 
-**Status: not signed off at this commit.** The layouts of runs bank-10
-and top-9l passed whole sign-off runs (`bank.11` and `top.9l2`, SIGNOFF
-PASS with 29 checks each) and flat timing, and their figures stand in the
-table below. Since then the bank's timing views carry the derates of its
-SDC, which `write_timing_model` had left out, so that they read the paths
-into a bank as flat timing does (they had read them up to 29 ps better);
-run top-9l still passes sign-off's timing on the new views (setup
-+2.6 ps, `top.9l_views`). The bank's grid has two more M5 strap pairs,
-at the row ends beside two data macros, because a clean rebuild of the
-bank dropped 0.81% on VDD_BANK against 0.8% there. Both changes make new
-layouts of both levels, built by one `make signoff` from a clean
-checkout (Clean-Build Runs). Its bank passed its whole sign-off run
-under the release bars in run clean-7 and again, with every figure
-equal, in run clean-9 on a new machine (SIGNOFF PASS, 29 checks: setup
-+0.5 ps, hold +8.0 ps, drop 0.60% on VDD_BANK and 0.63% on VSS). Its top
-is being built (run clean-9) and has not been signed off, and release
-1.0 is not named.
+**Status: not signed off at this commit.** The ring command registers
+were mended after the last signed-off layout: a snapshot no longer clears
+a `BIST_CTRL` start or an `INJECT` arm written during the transfer that it
+answers, and an arm written over one that the core may hold goes out after
+a command without arm (specification, section 13). That changes the top,
+so the top of this commit has to be laid out and signed off again. The
+bank is unchanged: its layout from a clean checkout passed its whole
+sign-off run under the release bars in runs clean-7, clean-9 and clean-10
+(SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60% on
+VDD_BANK and 0.63% on VSS), with a routed database equal byte for byte in
+runs clean-9 and clean-10 on two machines. The new top (run clean-10)
+reached its eco stage at -47 ps of setup after the eco's repair, so it
+does not meet timing yet (Clean-Build Runs, section 11). The layouts of
+runs bank-10 and top-9l, on the RTL before the mend, passed whole
+sign-off runs (`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each)
+and flat timing, and the top's figures in the table below are theirs.
+Release 1.0 is not named.
 
 ## Targets and results
 
@@ -70,16 +70,25 @@ the bank. The reset runs now sweep each reset over every cycle of a ring
 transfer and check every port from the reset's assertion (testbench
 datasheet, section 7.7). They found that an INJECT arm written in the first
 ring cycles after `ring_rst_n` could be cleared before its error was
-written, which the RTL now fixes (specification, section 13). Line coverage
+written, which the RTL now fixes (specification, section 13). The `bist`
+and `errors` runs write `BIST_CTRL` or `INJECT` a second time 1 to 6 ring
+edges after the first write or after an injected write is answered, and
+while an injection is armed or just dropped (testbench datasheet). On the
+ring registers before commit 02af351 the `bist` run lost the second BIST
+start and the `errors` run failed 118 checks; on the current RTL every run
+passes (`signoff run --only lock,design,bench,coverage,mutants` on commit
+931e949: bench 16 of 16). Line coverage
 of the top is 99.9% and branch coverage 98.8%, of the bank 100% and 99.1%
 (90% needed). The Murphi models pass all eight checks and reproduce each of
 fifteen counterexamples, and the reference model's 110 tests and 4,948
 SEC-DED vectors against the RTL pass. Mutants of the top: 28 of 30 and 16
-of 20 in control logic. Mutants of the bank: 27 of 30 and 19 of 20, caught
+of 20 in control logic (the same run). Mutants of the bank: 27 of 30 and 19 of 20, caught
 by the bank testbench alone (run `bank.tb7`). The survivors and why no port
 shows them are given in the testbench datasheet, section 12.
 
-Gate level: the bank's synthesized and routed netlists pass the bank
+Gate level, own checks and flat timing on the top's netlists are of run
+top-9l, whose RTL predates the ring register change; none has run on a
+final top of the current RTL. Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
 and the top's synthesized and routed netlists of runs top-9e, top-9e2,
 top-9g, top-9i and top-9l pass its twelve runs from the same starts (24 of
@@ -93,9 +102,11 @@ check-final` on the final netlists of top-9l, as before on top-9e,
 top-9e2, top-9g and top-9i). Each own check fails on its
 bad input.
 
-Run top-9e was built from the RTL with the INJECT arm fix. The RTL froze at
-commit b1d963f; the two changes after the freeze, with their reasons, are
-listed in the specification, section 13.
+The RTL froze at commit b1d963f. The changes after the freeze, with their
+reasons, are listed in the specification, section 13. Runs top-9e to
+top-9l were built from the RTL with the first two `INJECT` changes; the
+ring command register change of commit 02af351 is in run clean-10's top
+alone.
 
 ## Tools
 
@@ -116,7 +127,8 @@ lock,design,bench,coverage,mutants` on `rpc_top` and `--only
 lock,design,bench,coverage` on `rpc_bank`, the reference model's tests and the
 SEC-DED tables against the RTL, the merge of timing views at several input
 slews on a good and a bad case, the bank flow through global placement with
-its checks, the floorplan and scan target check and its fault case, and
+its checks, the floorplan and scan target check and its bad bank and top
+cases, and
 `signoff run --early` on both levels. It ends with a line `N passed, N
 failed`.
 
@@ -126,7 +138,7 @@ Other entry points:
 |---|---|
 | `make model` | the Murphi models, outside CI |
 | `make bank-gds`, `make top-gds` | the flow of one level to GDS (`bank-place`, `top-place` and the other stages too) |
-| `make check-all`, `make check-final` | the own checks on the placed and on the final netlists |
+| `make check-all`, `make check-final` | the own checks on the placed and on the final netlists; `check-final` also holds the routed top to its floorplan and scan targets |
 | `make flat-timing` | insertion delay, skew, setup and hold of both levels in one session a corner and mode |
 | `make handoff` | LEF and Liberty per corner of both levels, the top's GDS, netlist, SPEF, UPF and SDC per mode and corner, drop maps, a manifest and checksums, from the final databases and sign-off runs without building |
 | `make signoff` | both levels from a clean checkout to GDS, the own checks, flat timing and both whole sign-off runs |
@@ -155,54 +167,48 @@ level at a time.
 ## Status
 
 Closed: specification, interface and review table; the Murphi models; the
-reference model and its cases; the whole RTL at full size; both
-testbenches, with every reset swept over a ring transfer; the bank of run
-bank-10 signed off (SIGNOFF PASS in runs bank-10 and bank-10r, in its release run
-`bank.rel1`, and in `bank.11` on the current RTL, 29 checks), with its
-views for the top written one corner a session, as tables over the
-input transition and with the SDC's derates in every setup and hold
-table; the power intent with the clamps declared as PD_BANK's
-isolation (read by no installed tool in full, see the power chapter);
-`make handoff` with stand-alone SDC, manifest and checksums, built on runs
-bank-10 and top-9l (sign-off runs bank.rel1 and top.9l, 23 files); the top routed to GDS with no
-router violation; the top's whole sign-off run top.9l2 of run top-9l
-(SIGNOFF PASS with 29 checks: every setup, hold, recovery and removal
-check in both modes at every corner, every slew, capacitance and
-clock-pin limit, static IR drop on every rail within 1.6%, drc, levels on
-bank.11, and the rest), its figures recorded in `runs/signoff.csv`; flat timing of run
-top-9l, with insertion delay and skew within their limits; the own checks
-on the final netlists of both levels (runs top-9e, top-9e2, top-9g, top-9i
-and top-9l).
+reference model and its cases; the whole RTL at full size, with the ring
+command registers mended; both testbenches, with every reset swept over a
+ring transfer and every command register written again during a transfer;
+the bank signed off from a clean checkout (runs clean-7, clean-9 and
+clean-10, release bars, SIGNOFF PASS with 29 checks), with its views for
+the top written one corner a session, as tables over the input transition
+and with the SDC's derates in every setup and hold table; the power intent
+with the clamps declared as PD_BANK's isolation (read by no installed tool
+in full, see the power chapter); `make handoff` with stand-alone SDC,
+manifest and checksums, built on runs bank-10 and top-9l; the floorplan and
+scan target check on the top's final database in `make check-final` and
+`make signoff` (run on run clean-10's global route database: 0 failed).
+On the RTL before the ring register change, run top-9l passed the top's
+whole sign-off run top.9l2 (SIGNOFF PASS with 29 checks), flat timing and
+the own checks on the final netlists, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The top of the current commit is not signed off. The `make signoff`
-  from a clean checkout signed off its bank (runs clean-7 and clean-9)
-  and builds its top (run clean-9, on a new machine with an empty cache,
-  where every stage ran again from synthesis). Run clean-8's top, with
-  the repair stages' hold margin of 8 ps, held 33,628 cells at global
-  route, 372 under the ceiling of 34,000, at -57.3 ps (Clean-Build Runs,
-  section 9). The new machine is slower: the bank's detailed route took
-  3 h 12 min at four threads, half of it beside a probe, against 1 h 9 min
-  in run clean-7, so the top's flow, its eco stage and its sign-off run
-  go on past this commit. The bank's detailed route now runs at eight threads,
-  which wrote the same database, byte for byte, as four (probe h_drt,
-  section 10). Both sign-off runs of `make signoff` apply the release
-  bars. Release 1.0 is not named.
+- The top of the current RTL is not signed off. Run clean-10's top
+  (commit eb1c362, on run clean-10's bank) ended global route at
+  -111.5 ps, 54 ps worse than run clean-8's on the old RTL, and the
+  eco stage's repair on its routed extraction left -47.1 ps (TNS
+  -1,858.5 ps, 7 pins over the slew limit). The worst paths are the
+  crossbar's select copies of column 2 and the port and arbiter registers
+  beside them, as in the closure of runs top-9; the new placement puts a
+  dense group of the top's logic west of the spine's middle (Clean-Build
+  Runs, section 11). Detailed route, eco route, margin, fill, final, the
+  own checks, flat timing, the top's sign-off run and the hand-off are
+  not run to an end on the current commit, and the floorplan check has
+  not run on a routed top. The top's margins were thin before (run
+  top-9l: setup +4.8 ps at SS), so a small change in synthesis moves its
+  placement and its timing by tens of picoseconds.
 - A layout repeats byte for byte only in the same clone and environment:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
   (8,349, 8,350 or 8,351 mirrored cells on equal inputs; probe h_dpl,
-  Clean-Build Runs, section 6). Run clean-1 parted from run
-  bank-10 there.
+  Clean-Build Runs, section 6). The bank repeated byte for byte across
+  two machines at the same clone path (runs clean-9 and clean-10).
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000; the bank of runs clean-7 and clean-9 has +0.5 ps of setup at
-  sign-off; run top-9l's margins are thin (setup +4.8 ps at SS,
-  +2.6 ps on the derated views, hold +2.5 ps at FF in shift mode, flat
-  setup +2.7 ps). The derated views were compared with flat timing at
-  the 150 tightest bank input pins in functional mode (SS setup within
-  -1.2 to 0.0 ps; FF hold +0.7 ps and TT hold +1.1 ps median, TT hold
-  down to -6.5 ps), with views at clock transitions of 15 and 18 ps at
-  FF and TT, before the flat figures of 16 and 19 ps replaced them; paths
-  out of the banks and the other cases were not compared (Runs top-9,
-  section 27).
+  its ceiling of 34,000; the bank has +0.5 ps of setup at sign-off; run
+  top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
+  views, hold +2.5 ps at FF in shift mode, flat setup +2.7 ps). The
+  derated views were compared with flat timing at the 150 tightest bank
+  input pins in functional mode only (Runs top-9, section 27).
+- Release 1.0 is not named.
