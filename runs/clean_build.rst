@@ -517,9 +517,34 @@ pick registers (-113.9 ps) and ``miss_ready`` (-100.9 ps), and gives
 ``m_axi_arvalid`` +99.1 ps, so the two estimates disagree on that port.
 The picture of the global route database (``runs/clean10_top_grt.png``)
 shows the top's logic in the spine with a dense group west of its middle,
-between banks 1 and 5. The eco stage has to recover this, and its result
-decides whether the layout can be signed off. The detailed route began at
-22:03.
+between banks 1 and 5. The detailed route ran from 22:03 to 23:20 and ended with no violation
+and no antenna violation.
+
+The eco stage (one round) read the routed extraction at -59.7 ps, TNS
+-3,907.9 ps, with 28 pins over the slew limit (func, SS), and its steps
+gave the following.
+
+================================  ========  ==========  ==========
+Step                              Setup     TNS         Slew pins
+================================  ========  ==========  ==========
+Routed extraction                 -59.7 ps  -3,907.9    28
+Useful skew (112 buffers)         -50.8 ps  -3,168.9    28
+Slew split (120 buffers)          -50.8 ps  -3,041.3    5
+Sizing                            -47.1 ps  -1,858.5    7
+Hold repair (func)                -47.1 ps  -1,858.5    7
+================================  ========  ==========  ==========
+
+The worst endpoints before the round are the crossbar's select copies of
+column 2 (``g_column[2].u_column.select[4]_copy2`` first), then those of
+columns 1 and 3, the ports' ``held`` and ``ready_q`` registers and the
+arbiter's pick registers, the same classes as in the closure of runs top-9
+(Runs top-9: Closure of the Top). The shift session read hold -23.7 ps
+before its repair. The eco's detailed route stopped on DRT-1231 at
+``u_sequencer.bank_good/SE`` and started again at 00:11 without that
+net's wires, as the stage provides. A round that leaves -47 ps cannot give
+a layout that meets timing, so this top is not signed off; the margin,
+fill, final and GDS stages and the sign-off run were not reached in the
+session.
 
 The floorplan and scan target check (``check-floorplan-top-final``) was
 run on a copy of this run's global route database (facts written by
