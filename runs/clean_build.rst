@@ -517,7 +517,7 @@ pick registers (-113.9 ps) and ``miss_ready`` (-100.9 ps), and gives
 ``m_axi_arvalid`` +99.1 ps, so the two estimates disagree on that port.
 The picture of the global route database (``runs/clean10_top_grt.png``)
 shows the top's logic in the spine with a dense group west of its middle,
-between banks 1 and 5. The detailed route ran from 22:03 to 23:20 and ended with no violation
+between banks 1 and 5. The detailed route ran from 22:03 to 23:22 and ended with no violation
 and no antenna violation.
 
 The eco stage (one round) read the routed extraction at -59.7 ps, TNS
