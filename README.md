@@ -193,10 +193,10 @@ Open:
   crossbar's select copies of column 2 and the port and arbiter registers
   beside them, as in the closure of runs top-9; the new placement puts a
   dense group of the top's logic west of the spine's middle (Clean-Build
-  Runs, section 11). Detailed route, eco route, margin, fill, final, the
-  own checks, flat timing, the top's sign-off run and the hand-off are
-  not run to an end on the current commit, and the floorplan check has
-  not run on a routed top. The top's margins were thin before (run
+  Runs, section 11). Its detailed route ended with no violation; the eco
+  route, margin, fill, final, the own checks, flat timing, the top's
+  sign-off run and the hand-off are not run to an end on the current
+  commit, and the floorplan check has not run on a routed top. The top's margins were thin before (run
   top-9l: setup +4.8 ps at SS), so a small change in synthesis moves its
   placement and its timing by tens of picoseconds.
 - A layout repeats byte for byte only in the same clone and environment:
