@@ -369,8 +369,18 @@ Two steps of the functional repair add nets all the same, each where its
 nets are short or its cause is a wire that the extraction shows. First,
 registers whose data input misses setup or lies within ``ECO_SETUP_MARGIN``
 of it, with ``ECO_SKEW_HOLD`` ps of hold at that input and ``ECO_SKEW_SETUP``
-ps of setup at their outputs, are clocked later by one ``CTS_FINE_BUFFER``
-(about 17 ps at SS) placed at the register (``ECO_SKEW``): in run top-9g
+ps of setup at their outputs, are clocked later by a chain of
+``CTS_FINE_BUFFER`` cells (about 17 ps each at SS) placed at the register
+(``ECO_SKEW``): one for each 17 ps that the input misses the margin by, up
+to ``ECO_SKEW_STEPS``, as long as the two figures hold before the last
+buffer, and ``ECO_SKEW_LIMIT`` buffers in all. Every figure is read before
+the first buffer goes in. The crossbar's select copies of run clean-10
+missed by up to 59.7 ps with 130.2 ps of setup at their outputs and 88.8 ps
+of hold at their inputs, so one buffer each left them up to 40 ps short;
+with chains of up to four, the functional step on the same routed
+database and extraction read -38.7 ps (TNS -665.7 ps) after its repair,
+against -47.1 ps (TNS -1,858.5 ps) with one (probe eco-c10, section 12 of
+Clean-Build Runs). In run top-9g
 four port inputs missed by up to 5.4 ps into the ports' held and ready
 registers, which sit on column 0's register branch about 70 ps before the
 mean clock arrival that the input budget counts from, with 128 ps of setup
@@ -409,6 +419,25 @@ four columns. On run top-9i's routed database the step chained those two
 nets (star reach 270.1 and 269.8 um) and no other, and put in 123 split
 buffers in all against 131, and the routed round had no pin over the
 slew limit (run top-9k, Runs top-9, section 22).
+
+The shift step sees no functional constraint, so the functional step
+writes, beside its database, every net whose driver has less than
+``ECO_SHIFT_GUARD`` (150 ps) of functional setup, over the largest delay
+cell's 130 ps at SS, and the loads of those nets under the same figure. The
+shift step holds those nets (``set_dont_touch``) through its hold repair,
+so that no delay cell goes between such a driver and its loads, and then
+puts the smallest delay cell on each endpoint pin that still misses hold,
+unless that pin is itself on the list, in up to three passes; a miss that
+is left is reported by name. In run clean-10, before this guard, the shift
+step put an HB4 (129.9 ps at SS) behind the request ports
+``sh0_req_addr[6]`` and ``sh1_req_addr[6]``, whose paths into the
+crossbar's select copies had missed by 59.7 ps, and the routed round read
+-118.1 ps on them. 86 of its 88 delay cells sat behind input ports.
+
+The eco's detailed route of run clean-10 stopped 45 minutes in on
+DRT-1231 at ``u_sequencer.bank_good/SE``, which no repair had touched, and
+routed clean once that net had lost its wires; ``ECO_CLEAR_PINS_FIRST`` in
+``flow/rpc_top.mk`` clears it before the first attempt.
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL

@@ -343,7 +343,22 @@ MARGIN_CLOCK_PINS   := u_bank*/clk
 # Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
 # there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by
 # one CTS_FINE_BUFFER (about 17 ps at SS), at most ECO_SKEW_LIMIT of them.
+# A register takes up to ECO_SKEW_STEPS such buffers, one for each 17 ps
+# that it misses by, as long as both figures hold before the last one: run
+# clean-10's select copies missed by up to 59.7 ps with 130.2 ps of setup at
+# their outputs and 88.8 ps of hold at their inputs.
 ECO_SKEW            := 1
 ECO_SKEW_SETUP      := 60
 ECO_SKEW_HOLD       := 30
 ECO_SKEW_LIMIT      := 200
+ECO_SKEW_STEPS      := 4
+# The shift step leaves alone every net whose driver has less functional
+# setup than this (ps), over the largest delay cell's 130 ps at SS, and
+# mends the hold misses that remain at their endpoints: in run clean-10 it
+# put an HB4 behind two request ports, and the routed functional setup fell
+# from -59.7 ps to -118.1 ps.
+ECO_SHIFT_GUARD     := 150
+# The eco's detailed route of run clean-10 stopped after 45 minutes on
+# DRT-1231 at this pin, which no repair had touched, and routed clean once
+# its net had lost its wires; the net is cleared before the first attempt.
+ECO_CLEAR_PINS_FIRST := u_sequencer.bank_good/SE

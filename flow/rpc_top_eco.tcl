@@ -309,13 +309,20 @@ proc split_for_slew {} {
 
 # Useful skew: a register whose data input misses its setup limit or lies
 # within the margin of it, while its outputs keep ECO_SKEW_SETUP ps of setup
-# and that input ECO_SKEW_HOLD ps of hold, is clocked later by one
-# CTS_FINE_BUFFER on its clock pin; the hold repair that follows sees the
-# scan input. Clock gates are left as they are. In run top-9g four port inputs missed by up to 5.4 ps
-# into the ports' held and ready registers, which sit on column 0's register
-# branch about 70 ps before the mean clock arrival that the input budget
-# counts from, with 128 ps or more of setup at their outputs and 57 ps or
-# more of hold at their inputs. Returns the number of buffers.
+# and that input ECO_SKEW_HOLD ps of hold, is clocked later by a chain of
+# CTS_FINE_BUFFERs on its clock pin: one for each CTS_FINE_PS that the input
+# misses the margin by, up to ECO_SKEW_STEPS, as long as its outputs and its
+# input keep those figures before the last buffer (as before the only one). The hold repair that follows sees the
+# scan input. Clock gates are left as they are. In run top-9g four port
+# inputs missed by up to 5.4 ps into the ports' held and ready registers,
+# which sit on column 0's register branch about 70 ps before the mean clock
+# arrival that the input budget counts from, with 128 ps or more of setup at
+# their outputs and 57 ps or more of hold at their inputs. In run clean-10
+# the crossbar's select copies missed by up to 59.7 ps with 130.2 ps of setup
+# at their outputs and 88.8 ps of hold at their inputs, and one buffer each
+# left them up to 40 ps short. Every figure is read before the first buffer
+# goes in, since the incremental update after insert_buffer leaves endpoints
+# without a required time (run top-9l). Returns the number of buffers.
 proc skew_late_registers {} {
     global block
 
@@ -332,6 +339,7 @@ proc skew_late_registers {} {
             -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
         lappend names [get_full_name [$path_end pin]]
     }
+    set chosen {}
     set buffers 0
     foreach pin_name $names {
         set pin [get_pins -quiet $pin_name]
@@ -372,20 +380,79 @@ proc skew_late_registers {} {
         if {$slack ne ""} {
             set hold $slack
         }
+        set input [get_property $pin slack_max]
         if {$clock_pin eq "" || $setup < $::env(ECO_SKEW_SETUP) || $hold < $::env(ECO_SKEW_HOLD)
                 || $buffers >= $::env(ECO_SKEW_LIMIT) || [get_full_name $clock_pin] in $references} {
             puts [format "useful skew: %s left, setup %.1f ps, output setup %.1f ps, input hold %.1f ps" \
-                $inst_name [get_property $pin slack_max] $setup $hold]
+                $inst_name $input $setup $hold]
             continue
         }
-        set box [$db_inst getBBox]
-        insert_buffer -load_pins [list $clock_pin] -buffer_cell $::env(CTS_FINE_BUFFER) \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name eco_skew_$buffers -net_name eco_skew_net_$buffers
-        puts [format "useful skew: %s clocked later, setup %.1f ps" $inst_name [get_property $pin slack_max]]
-        incr buffers
+        set miss [expr {$::env(ECO_SETUP_MARGIN) - $input}]
+        set steps [expr {max(1, int(ceil($miss / $::env(CTS_FINE_PS))))}]
+        set steps [expr {min($steps, $::env(ECO_SKEW_STEPS),
+            1 + int(($setup - $::env(ECO_SKEW_SETUP)) / $::env(CTS_FINE_PS)),
+            1 + int(($hold - $::env(ECO_SKEW_HOLD)) / $::env(CTS_FINE_PS)),
+            $::env(ECO_SKEW_LIMIT) - $buffers)}]
+        incr buffers $steps
+        lappend chosen [list $db_inst [get_full_name $clock_pin] $steps]
+        puts [format "useful skew: %s clocked later by %d buffers, setup %.1f ps, output setup %.1f ps, input hold %.1f ps" \
+            $inst_name $steps $input $setup $hold]
     }
-    return $buffers
+
+    set index 0
+    foreach register $chosen {
+        lassign $register db_inst clock_name steps
+        set box [$db_inst getBBox]
+        for {set step 0} {$step < $steps} {incr step} {
+            insert_buffer -load_pins [list [get_pins $clock_name]] -buffer_cell $::env(CTS_FINE_BUFFER) \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+            incr index
+        }
+    }
+    return $index
+}
+
+# Shift-mode hold misses left by the repair, mended at the endpoint itself:
+# a delay cell on the endpoint pin alone, the smallest of REPAIR_HOLD_CELLS,
+# in up to three passes. An endpoint with less than ECO_SHIFT_GUARD ps of
+# functional setup is left as it is and reported. Names are read before a cell goes in, since the
+# incremental update leaves the path ends dangling. Returns the number of
+# cells.
+proc hold_at_endpoints {guarded_pins} {
+    set cells 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set misses {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max 0 -sort_by_slack] {
+            lappend misses [get_full_name [$path_end pin]]
+        }
+        set added 0
+        foreach pin_name $misses {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || [$pin is_top_level_port]} {
+                puts "shift hold: $pin_name left (a port)"
+                continue
+            }
+            if {[dict exists $guarded_pins $pin_name]} {
+                puts "shift hold: $pin_name left (guarded), [format %.1f [get_property $pin slack_min]] ps"
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set box [$inst getBBox]
+            insert_buffer -load_pins [list $pin] -buffer_cell [lindex $::env(REPAIR_HOLD_CELLS) 0] \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name eco_hold_$cells -net_name eco_hold_net_$cells
+            incr cells
+            incr added
+        }
+        puts "shift hold: pass $pass, [llength $misses] endpoints under zero, $added cells"
+        sta::find_timing -full_update
+        if {!$added} {
+            break
+        }
+    }
+    return $cells
 }
 
 proc read_extraction {spef} {
@@ -450,6 +517,43 @@ if {$step eq "func"} {
 
     # On the extraction still: the hold repair's nets read without wire
     report_state "functional mode after the repair, on the extraction"
+
+    # Nets whose driver has less than ECO_SHIFT_GUARD ps of functional setup,
+    # for the shift step, which sees no functional constraint
+    set guard [open $::env(OUT).guard w]
+    set guarded 0
+    set drivers {}
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $::env(ECO_SHIFT_GUARD)} {
+            lappend drivers [get_nets -quiet -of_objects $pin]
+        }
+    }
+    foreach port [all_inputs] {
+        set slack [get_property $port slack_max]
+        if {$slack ne "" && $slack < $::env(ECO_SHIFT_GUARD)} {
+            lappend drivers [get_nets -quiet [get_full_name $port]]
+        }
+    }
+    foreach net $drivers {
+        if {$net eq ""} {
+            continue
+        }
+        puts $guard "net [get_full_name $net]"
+        incr guarded
+        # and its loads under the same figure
+        foreach load [get_pins -quiet -of_objects $net] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            set slack [get_property $load slack_max]
+            if {$slack ne "" && $slack < $::env(ECO_SHIFT_GUARD)} {
+                puts $guard "pin [get_full_name $load]"
+            }
+        }
+    }
+    close $guard
+    puts "nets guarded for the shift step  $guarded"
     write_db $::env(OUT)
     exit
 }
@@ -472,11 +576,47 @@ if {$step eq "shift"} {
     unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
     report_state "shift mode before the repair"
 
+    # The functional step's guarded nets keep their loads: a hold buffer
+    # there would delay functional paths that the shift SDC does not time.
+    # In run clean-10 this step put an HB4 (129.9 ps at SS) behind the ports
+    # sh0_req_addr[6] and sh1_req_addr[6], and the functional setup of the
+    # crossbar's select copies fell from -59.7 ps to -118.1 ps on the
+    # routed extraction. Hold misses whose path has no other net are then
+    # mended at their own endpoint, unless that endpoint is itself guarded.
+    set guarded {}
+    set guarded_pins [dict create]
+    if {[file exists $::env(IN).guard]} {
+        set file [open $::env(IN).guard]
+        foreach line [split [string trim [read $file]] "\n"] {
+            lassign $line kind name
+            if {$kind eq "net"} {
+                set net [get_nets -quiet $name]
+                if {$net ne ""} {
+                    lappend guarded $net
+                }
+            } else {
+                dict set guarded_pins $name 1
+            }
+        }
+        close $file
+    } elseif {[info exists ::env(ECO_SHIFT_GUARD)]} {
+        error "no list of guarded nets beside $::env(IN)"
+    }
+    puts "nets guarded  [llength $guarded]"
+    if {[llength $guarded]} {
+        set_dont_touch $guarded
+    }
+
     set before [masters]
     global_route -start_incremental
     unset_dont_use $::env(REPAIR_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+    if {[llength $guarded]} {
+        unset_dont_touch $guarded
+    }
+    report_state "shift mode after the repair"
+    puts "endpoint hold cells  [hold_at_endpoints $guarded_pins]"
     legalize $before
     global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco_shift.rpt
     global_connect
