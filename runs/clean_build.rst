@@ -553,3 +553,122 @@ spine 79.68 um, six channels of 10.0 um, strips of 24.6 and 45.4 um, every
 flop on a chain but the six of the three reset synchronizers. It has not
 yet run on a routed top.
 
+
+12 Run clean-10's Eco, and Run clean-11
+=======================================
+
+Run clean-10's top went on after that session's stop. Its eco route ended
+at 00:59 with no violation, and its margin, fill, final and GDS stages by
+01:14. The eco's own reports (func, SS) then read:
+
+=====================================  ========  ==========  ========
+Step                                   Setup     TNS         Hold
+=====================================  ========  ==========  ========
+Round before its route (above)         -47.1 ps  -1,858.5    -6.3 ps
+Routed round, new extraction           -118.1    -9,988.1    +7.8 ps
+Threshold swaps (76 cells)             -111.9    -9,798.8    +7.8 ps
+=====================================  ========  ==========  ========
+
+A timing session on its last database and extraction (outside the flow,
+``5_2_margin.odb``, func, SS) gives the cause. The worst path runs from
+the port ``sh0_req_addr[6]`` to ``g_column[2].u_column.select[1]_copy3``
+(-118.1 ps), and its first cell is ``hold44805``, an HB4 of 129.9 ps at
+SS between the port and the port's own repeater. The shift step had put
+it there, and an HB4 behind ``sh1_req_addr[6]`` too (-96.5 ps through
+it). That step repairs hold on the shift SDC with the scan enable free, and
+sees no functional constraint. Of its 88 delay cells, 86 sit behind input
+ports, where the shift SDC's input delay counts from the scan clock's mean
+arrival. The functional setup through them reads -118.1 and -96.5 ps at
+the two HB4 and +8.5 ps or more at the others. On the database that the
+shift step took in, shift-mode hold read -0.2 ps with the scan enable held
+at 1 and -14.6 ps with it free (the session read the SDC before the
+extraction; the step itself read -23.7 ps).
+
+The functional paths that miss are those of runs top-9: the request
+ports' bank bits (``tr1_req_addr[8]`` first) into the crossbar's select
+copies, the ports' ``held`` and ``ready_q`` registers and the arbiter's
+pick registers. On the routed database before the round (routed
+extraction), the worst of them miss by 59.7 ps with 130 to 417 ps of setup
+at their outputs and 62 to 89 ps of hold at their inputs. The eco's useful
+skew had clocked each of them one fine buffer (about 17 ps) later. The
+select registers that are not copies keep 6 to 35 ps of setup at their
+outputs and get no buffer.
+
+Commit 64ca7c8 changes the eco stage, after these readings
+(Ancud-RPC Flow, the eco section):
+
+- The functional step writes every net whose driver has under 150 ps of
+  functional setup, and the loads of those nets under the same figure.
+  The shift step holds those nets through its hold repair and then puts
+  the smallest delay cell on each endpoint that still misses, unless the
+  endpoint is on the list.
+- Useful skew gives a register one fine buffer for each 17 ps that it
+  misses by, up to four, as long as its outputs keep 60 ps of setup and
+  its input 30 ps of hold before the last buffer; 200 buffers in all, as
+  before.
+- The pin of the DRT-1231 stop is cleared before the first route.
+
+Probe eco-c10 ran the new functional and shift steps on run clean-10's
+routed database and extraction, outside make, at eight threads. The
+functional step put 200 skew buffers on 92 registers, 120 split buffers
+and 96 hold cells, and read -38.7 ps (TNS -665.7 ps) after its repair,
+against -47.1 ps (TNS -1,858.5 ps) in the run. It listed 19,907 nets.
+The shift step read -23.7 ps of hold before its repair and +7.0 ps after
+it, with 86 delay cells, none on a listed net (``sh0_req_addr[6]`` and
+``sh1_req_addr[6]`` got none; ``u_port0.bank_q[6]`` got one at its own
+data input), and no miss was left for the endpoint step. Its database held
+33,948 cells, 52 under the top's ceiling of 34,000, which leaves no room
+for a second round.
+
+Run clean-11 is ``make signoff`` in run clean-10's clone after ``git
+pull`` to commit 64ca7c8, started at 02:54. Make ran the top's scan and
+stitch stages again (the scan exclusion of commit 3e1f80a), which left
+their databases as they were, so the top's flow began again at its eco
+stage on run clean-10's routed database; the bank's release-bar sign-off
+run went side by side. The eco route ran at twelve threads beside that
+run and a dry run of CI, in one attempt (1 h 9 min, no violation). The
+eco's own reports (func, SS; hold at FF):
+
+=====================================  ========  ==========  ========
+Step                                   Setup     TNS         Hold
+=====================================  ========  ==========  ========
+Routed extraction before the round     -59.7 ps  -3,907.9    -6.9 ps
+Useful skew (200 buffers)              -50.8     -1,849.2    -8.5
+Slew split (120 buffers)               -50.8     -1,721.6    -8.5
+Sizing, hold repair                    -38.7     -665.7      -6.3
+Shift step (86 cells), shift mode      not read  not read    +7.0
+Routed round, new extraction           -43.7     -1,149.6    +3.6
+Threshold swaps (52 cells)             -43.7     -1,095.9    +3.6
+=====================================  ========  ==========  ========
+
+The shift step read shift-mode hold at -23.7 ps before its repair and
++7.0 ps after it, and the routed round +3.6 ps in shift mode. Against run clean-10 the
+routed round is 74.4 ps better (-43.7 against -118.1 ps), and 15.9 ps
+better than the routed database before any round, but the top still
+misses setup. A timing session on the eco's database and routed
+extraction (outside the flow, SDC read before the extraction) reads
+-35.0 ps and TNS -527.7 ps with 50 endpoints under zero: the select
+registers that are not copies (``g_column[2].u_column.select[5]`` first,
+whose outputs keep 6 to 35 ps of setup), the copies of bank 4's select
+bit 0 in column 3, ``slot_grant_replay[7]``, and the enables of the
+request ports' clock gates (``clk_gate_21/ENA``, -15.7 ps), all from the
+request ports' bank bits or valid. These registers sit between a request
+port, whose budget leaves 518 ps of the cycle, and the crossbar or the
+arbiter beyond them, so that no skew helps them. 
+``make signoff`` then ran to its end (log outside the repository). Its
+flat timing failed (func SS setup -38.2 ps, ``tr1_req_addr[8]`` to
+``g_column[2].u_column.select[5]/D``; insertion 603.9 ps over 595 and skew
+105.1 ps over 100 at ``g_column[2].u_column.select[2]_copy2/CLK``; shift FF
+hold -0.8 ps at ``ring_out_addr[7]``). The top's sign-off run ended::
+
+    SIGNOFF FAIL rpc_top (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+with setup -41.6 ps at SS (73 of 9,367 endpoints), port-register skew
+68.4 ps at SS against 47.2 ps (32 of 2,355 port registers, the worst the
+select copy with four skew buffers, clocked at 603.9 ps against a mean of
+535.5 ps) and three pins over the slew limit at two split buffers
+(``eco_split_1844656/A``, 403.8 ps). The bank's sign-off run in the same
+``make signoff`` passed (29 checks). The chains of up to four skew buffers
+(commit 64ca7c8) break the specification's port skew limit, so
+``ECO_SKEW_STEPS`` must come back to one, or be bounded by that limit, in
+the next run.
