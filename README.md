@@ -185,7 +185,13 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The top of the current RTL is not signed off. Run clean-10's top
+- The top of the current RTL is not signed off. Run clean-11 (`make
+  signoff` at commit 64ca7c8, Clean-Build Runs, section 12): the eco's
+  routed round reads -43.7 ps, and the top's sign-off run says SIGNOFF
+  FAIL on slack (-41.6 ps), clocks (port-register skew 68.4 ps against
+  47.2 ps, from the eco's chains of skew buffers) and electrical (three
+  slew pins at split buffers); flat timing fails too. The bank passes.
+- Run clean-10's top
   (commit eb1c362, on run clean-10's bank) ended global route at
   -111.5 ps, 54 ps worse than run clean-8's on the old RTL, and the
   eco stage's repair on its routed extraction left -47.1 ps (TNS
