@@ -380,10 +380,16 @@ of hold at their inputs, so one buffer each left them up to 40 ps short;
 with chains of up to four, the functional step on the same routed
 database and extraction read -38.7 ps (TNS -665.7 ps) after its repair,
 against -47.1 ps (TNS -1,858.5 ps) with one (probe eco-c10, section 12 of
-Clean-Build Runs). In run clean-11 the chains took a select copy's clock to
-603.9 ps against a mean of 535.5 ps, and sign-off failed the port
-register skew (68.4 ps against 47.2 ps): the number of buffers is not yet
-bounded by that limit. In run top-9g
+Clean-Build Runs). No buffer takes a register's clock arrival at SS (midway
+between early and late, as the clock report reads it) past ``ECO_SKEW_LATEST`` (584 ps,
+under the specification's insertion delay of 595 ps), nor, for a register
+whose data input comes from an input port or whose outputs reach an output
+port, past the mean clock arrival of the sign-off helper
+(``mean_clock_arrival clk ss``) plus ``ECO_SKEW_PORT_SPREAD`` (36 ps,
+under the clocks check's 5% of the period, 47.2 ps). In run clean-11
+chains without these bounds took a select copy's clock to 603.9 ps against
+a mean of 535.5 ps, and sign-off failed the port register skew (68.4 ps).
+In run top-9g
 four port inputs missed by up to 5.4 ps into the ports' held and ready
 registers, which sit on column 0's register branch about 70 ps before the
 mean clock arrival that the input budget counts from, with 128 ps of setup

@@ -143,6 +143,10 @@ PLACE_LEVEL_SCRIPT  := flow/rpc_top_place.tcl
 PLACE_SCRIPTS       := flow/rpc_top_clone.tcl
 CLONE_REGISTERS     := ^g_column\[[123]\]\.u_column\.select\[
 CLONE_LOADS         := 48
+# The register itself keeps only its CLONE_KEEP loads of least setup slack
+# on the placement estimate (the gates to its bank's valid and port pins
+# among them), and its copies take all the others.
+CLONE_KEEP          := 8
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -352,6 +356,15 @@ ECO_SKEW_SETUP      := 60
 ECO_SKEW_HOLD       := 30
 ECO_SKEW_LIMIT      := 200
 ECO_SKEW_STEPS      := 4
+# No buffer takes a register's clock past these (ps, SS): a register on a
+# port path stays within ECO_SKEW_PORT_SPREAD of the mean clock arrival,
+# under the clocks check's window of 5% of the period (47.2 ps), and every
+# register under ECO_SKEW_LATEST, under the specification's insertion delay
+# of 595 ps. Both leave about 11 ps for the route and the extraction. In run
+# clean-11 chains of four buffers put a select copy at 603.9 ps against a
+# mean of 535.5 ps: port skew 68.4 ps, flat insertion 603.9 ps.
+ECO_SKEW_PORT_SPREAD := 36
+ECO_SKEW_LATEST     := 584
 # The shift step leaves alone every net whose driver has less functional
 # setup than this (ps), over the largest delay cell's 130 ps at SS, and
 # mends the hold misses that remain at their endpoints: in run clean-10 it

@@ -111,6 +111,27 @@ if {[llength $clone_strip]} {
 puts [format "clone: %d registers, %d buffers taken off their outputs" \
     [llength $clone_registers] [llength [lsort -unique $clone_strip]]]
 
+# Setup slack at a load's input pin, on the placement estimate
+proc clone_slack {it} {
+    set pin [get_pins -quiet "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+    if {$pin eq ""} {
+        error "clone: no timing pin for [[$it getInst] getName]/[[$it getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" ? 1e6 : $slack}]
+}
+
+# The register itself keeps its CLONE_KEEP loads of least setup slack, and
+# the copies take every other load. In run clean-11 the copies kept 130 to
+# 417 ps of setup at their outputs, while the select registers themselves,
+# which kept the group of 48 multiplexer cells nearest them besides the
+# gates to their banks' valid and port pins, kept 6 to 35 ps: squeezed
+# between a request port and a bank pin, they missed setup at their inputs
+# by up to 41.6 ps at sign-off, and no useful skew could help them.
+if {[info exists ::env(CLONE_KEEP)]} {
+    estimate_parasitics -placement
+}
+
 set clone_count 0
 foreach inst $clone_registers {
     set out [clone_output $inst]
@@ -118,16 +139,27 @@ foreach inst $clone_registers {
     set net [$out getNet]
     set loads [clone_loads $net $inst]
     if {[llength $loads] <= $::env(CLONE_LOADS)} { continue }
-    set groups [clone_cut $loads $::env(CLONE_LOADS)]
 
-    # The register keeps the group nearest to it
-    lassign [$inst getLocation] rx ry
-    set keep 0
-    set best ""
-    for {set g 0} {$g < [llength $groups]} {incr g} {
-        lassign [clone_centre [lindex $groups $g]] cx cy
-        set d [expr {abs($cx - $rx) + abs($cy - $ry)}]
-        if {$best eq "" || $d < $best} { set best $d; set keep $g }
+    if {[info exists ::env(CLONE_KEEP)]} {
+        set ranked [lsort -real -index 3 [lmap load $loads {list {*}$load [clone_slack [lindex $load 0]]}]]
+        set kept [lrange $ranked 0 [expr {$::env(CLONE_KEEP) - 1}]]
+        set rest [lmap load [lrange $ranked $::env(CLONE_KEEP) end] {lrange $load 0 2}]
+        set groups [concat [list [lmap load $kept {lrange $load 0 2}]] [clone_cut $rest $::env(CLONE_LOADS)]]
+        set keep 0
+        puts [format "clone: %s keeps %d loads of %.1f to %.1f ps" [$inst getName] [llength $kept] \
+            [lindex $kept 0 3] [lindex $kept end 3]]
+    } else {
+        set groups [clone_cut $loads $::env(CLONE_LOADS)]
+
+        # The register keeps the group nearest to it
+        lassign [$inst getLocation] rx ry
+        set keep 0
+        set best ""
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [clone_centre [lindex $groups $g]] cx cy
+            set d [expr {abs($cx - $rx) + abs($cy - $ry)}]
+            if {$best eq "" || $d < $best} { set best $d; set keep $g }
+        }
     }
 
     set master [$inst getMaster]

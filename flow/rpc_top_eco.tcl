@@ -242,6 +242,7 @@ proc split_for_slew {} {
     }
     set buffers 0
     set index 0
+    set ::split_nets {}
     dict for {name net} $nets {
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0
@@ -273,6 +274,7 @@ proc split_for_slew {} {
         }
         set groups [load_groups $loads]
         set places [group_places $groups $driver 1]
+        lappend ::split_nets $name
         set reach [tcl::mathfunc::max {*}[lmap place $places {lindex $place 3}]]
         if {$reach > $::env(ECO_CHAIN_REACH)} {
             set chain [load_groups $loads $::env(ECO_CHAIN_SPAN)]
@@ -286,6 +288,7 @@ proc split_for_slew {} {
                         -buffer_cell $::env(ECO_SPLIT_BUFFER) -location [list $x $y] \
                         -buffer_name eco_chain_$index -net_name eco_chain_net_$index
                     set next [get_full_name [buffer_input [lindex $pins 0]]]
+                    lappend ::split_nets eco_chain_net_$index
                     incr index
                     incr buffers
                 }
@@ -298,6 +301,7 @@ proc split_for_slew {} {
             lassign $place pins x y
             insert_buffer -load_pins $pins -net $net -buffer_cell $::env(ECO_SPLIT_BUFFER) \
                 -location [list $x $y] -buffer_name eco_split_$index -net_name eco_split_net_$index
+            lappend ::split_nets eco_split_net_$index
             incr index
             incr buffers
         }
@@ -305,6 +309,71 @@ proc split_for_slew {} {
             $name [llength $loads] [llength $groups] $reach]
     }
     return $buffers
+}
+
+# The nets that the split makes or changes have no extracted wire, so the
+# sizing saw their drivers' slew without it: run clean-11's routed round
+# read 403.8 ps at the inputs of two split buffers (eco_split_1844656/A),
+# against the limit of 320 ps. Each such net gets a wire load from the
+# kit's signal capacitance per um over an estimate of its length (the
+# half perimeter of its pins, or half the sum of the driver's Manhattan
+# distances to its loads where that is longer), and the drivers are sized
+# for slew again. Wire resistance is not modelled, so the slew limit's
+# margin stays. Returns the number of nets loaded.
+proc load_split_nets {} {
+    # The signal capacitance per um that the kit's RC script gives the
+    # estimates (set_wire_rc -signal), in the SDC's unit
+    set file [open $::env(KIT_RC)]
+    set text [read $file]
+    close $file
+    if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+\S+\s+-capacitance\s+(\S+)} $text -> per_um]} {
+        error "no signal capacitance in $::env(KIT_RC)"
+    }
+    set loaded 0
+    # insert_buffer appends a number to the name that it is given, so the
+    # new nets are found by pattern and each driver's own net by its name
+    set nets {}
+    foreach name $::split_nets {
+        if {[string match eco_* $name]} {
+            set found [get_nets -quiet ${name}*]
+        } else {
+            set found [get_nets -quiet $name]
+        }
+        foreach net $found {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    dict for {name net} $nets {
+        set driver ""
+        set points {}
+        foreach pin [get_pins -of_objects $net] {
+            set term [sta::sta_to_db_pin $pin]
+            set box [[$term getInst] getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$term isOutputSignal]} {
+                set driver [list $x $y]
+            } else {
+                lappend points [list $x $y]
+            }
+        }
+        if {$driver eq "" || ![llength $points]} {
+            continue
+        }
+        set xs [lmap point [concat [list $driver] $points] {lindex $point 0}]
+        set ys [lmap point [concat [list $driver] $points] {lindex $point 1}]
+        set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set star 0.0
+        foreach point $points {
+            set star [expr {$star + abs([lindex $point 0] - [lindex $driver 0])
+                                  + abs([lindex $point 1] - [lindex $driver 1])}]
+        }
+        set length [expr {max($length, $star / 2.0)}]
+        set_load [expr {$per_um * $length}] $net
+        incr loaded
+    }
+    return $loaded
 }
 
 # Useful skew: a register whose data input misses its setup limit or lies
@@ -339,6 +408,27 @@ proc skew_late_registers {} {
             -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
         lappend names [get_full_name [$path_end pin]]
     }
+
+    # Clock arrivals at SS. A register on a port path must stay within the
+    # clocks check's window about the mean arrival of the core clock's
+    # registers (5% of the period at every corner, 47.2 ps), and no register
+    # may come later than ECO_SKEW_LATEST, under the specification's
+    # insertion delay of 595 ps. Run clean-11's chains of four buffers put a
+    # select copy at 603.9 ps against a mean of 535.5 ps. The mean is the
+    # sign-off helper's, and a register's own arrival is read by its
+    # procedure as in flow/clocks.tcl, midway between early and late.
+    set mean [mean_clock_arrival clk ss]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        dict set inputs [get_full_name $port] 1
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        dict set outputs [get_full_name $port] 1
+    }
+    puts [format "useful skew: mean clock arrival %.1f ps at SS, port registers up to %.1f ps, others up to %.1f ps" \
+        $mean [expr {$mean + $::env(ECO_SKEW_PORT_SPREAD)}] $::env(ECO_SKEW_LATEST)]
+
     set chosen {}
     set buffers 0
     foreach pin_name $names {
@@ -387,16 +477,48 @@ proc skew_late_registers {} {
                 $inst_name $input $setup $hold]
             continue
         }
+        # The latest arrival allowed: the port window where the register
+        # takes a port's data or drives a port, else ECO_SKEW_LATEST
+        set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+        if {![dict exists $arrivals clk ss]} {
+            puts "useful skew: $inst_name left, no arrival of clk at SS"
+            continue
+        }
+        set arrival [expr {[dict get $arrivals clk ss] * 1e12}]
+        set port ""
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[dict exists $inputs [get_full_name $start]]} {
+                set port [get_full_name $start]
+                break
+            }
+        }
+        if {$port eq ""} {
+            set drivers [get_pins -of_objects $cell -filter "direction == output"]
+            foreach end [expr {[llength $drivers] ? [get_fanout -from $drivers -endpoints_only -flat] : {}}] {
+                if {[dict exists $outputs [get_full_name $end]]} {
+                    set port [get_full_name $end]
+                    break
+                }
+            }
+        }
+        set latest [expr {$port ne "" ? min($mean + $::env(ECO_SKEW_PORT_SPREAD), $::env(ECO_SKEW_LATEST))
+                          : $::env(ECO_SKEW_LATEST)}]
+        set room [expr {int(($latest - $arrival) / $::env(CTS_FINE_PS))}]
+        if {$room < 1} {
+            puts [format "useful skew: %s left, clock at %.1f ps against %.1f ps%s, setup %.1f ps" \
+                $inst_name $arrival $latest [expr {$port ne "" ? " (port $port)" : ""}] $input]
+            continue
+        }
         set miss [expr {$::env(ECO_SETUP_MARGIN) - $input}]
         set steps [expr {max(1, int(ceil($miss / $::env(CTS_FINE_PS))))}]
-        set steps [expr {min($steps, $::env(ECO_SKEW_STEPS),
+        set steps [expr {min($steps, $::env(ECO_SKEW_STEPS), $room,
             1 + int(($setup - $::env(ECO_SKEW_SETUP)) / $::env(CTS_FINE_PS)),
             1 + int(($hold - $::env(ECO_SKEW_HOLD)) / $::env(CTS_FINE_PS)),
             $::env(ECO_SKEW_LIMIT) - $buffers)}]
         incr buffers $steps
         lappend chosen [list $db_inst [get_full_name $clock_pin] $steps]
-        puts [format "useful skew: %s clocked later by %d buffers, setup %.1f ps, output setup %.1f ps, input hold %.1f ps" \
-            $inst_name $steps $input $setup $hold]
+        puts [format "useful skew: %s clocked later by %d buffers, setup %.1f ps, output setup %.1f ps, input hold %.1f ps, clock at %.1f ps against %.1f ps" \
+            $inst_name $steps $input $setup $hold $arrival $latest]
     }
 
     set index 0
@@ -494,6 +616,9 @@ if {$step eq "func"} {
     if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
         puts "slew split buffers  [split_for_slew]"
         report_state "functional mode after the slew split, on the extraction"
+        puts "split nets with a wire load  [load_split_nets]"
+        size_for_slew
+        report_state "functional mode after sizing the split nets' drivers"
     }
 
     # A net whose wire sets its slew even behind the largest driver gets
