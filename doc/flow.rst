@@ -260,14 +260,23 @@ Setting                     Top                 Purpose
 The top's place stage (``rpc_top_place.tcl``) first copies the select
 registers of banks 1 to 3 and 5 to 7 (``rpc_top_clone.tcl``,
 ``CLONE_REGISTERS``, ``CLONE_LOADS``): the buffers that global placement
-put on each register's output come off, its loads are cut at the median of
-their wider spread into groups of at most 48, and a copy with the same
-clock, data and scan enable drives each group from its centre; the stitch
+put on each register's output come off, the register itself keeps its
+``CLONE_KEEP`` (8) loads of least setup slack on the placement estimate,
+the other loads are cut at the median of their wider spread into groups of
+at most 48, and a copy with the same clock, data and scan enable drives
+each group from its centre; the stitch
 step puts the copies in chains, and sign-off's equivalence checks pair
 cloned registers with the RTL's one. Run top-9i, the first with it, was
 level with run top-9g at the global route, and routed it read -44.2 ps
 (TNS -353.0 ps) where run top-9g read -73.2 ps (TNS -3,200.5 ps) before
-the eco round (Runs top-9: Closure of the Top, sections 16 and 19).
+the eco round (Runs top-9: Closure of the Top, sections 16 and 19). Until
+commit 97623fe the register kept the group of 48 nearest to it, and in run
+clean-11 the select registers that are not copies, which drive their
+banks' valid and port pins too, kept only 6 to 35 ps of setup at their
+outputs and missed by up to 41.6 ps at their inputs at sign-off. On a probe
+placement (Clean-Build Runs, section 13) keeping eight loads took their
+worst sum of input and output setup from -6.0 to +20.9 ps, for 24 more
+copies (96).
 
 After the tree, every session sets ``::clock_tree_built`` before it reads the
 SDC, so that the port delays count from the registers' mean clock arrival.

@@ -50,6 +50,14 @@ clean-10   14a4639  19:33 to 21:10, 1 h 37 min           again on a new machine 
            eb1c362  from 20:29                           the top of the mended ring command
                                                          registers, in its detailed route when
                                                          the session ended (section 11)
+clean-11   64ca7c8  02:54 to its end                     the top's eco stage and make signoff to
+                                                         its end in run clean-10's clone: top
+                                                         SIGNOFF FAIL, bank PASS (section 12)
+clean-12   47ad5be  15:00 to 16:35, 1 h 35 min           on a new machine with an empty cache:
+                                                         the bank to GDS and its sign-off run,
+                                                         SIGNOFF PASS (section 13)
+           97623fe  from 16:25                           the top with the new select copies, its
+                                                         eco with bounded skew (section 13)
 =========  =======  ===================================  ==========================================
 
 2 Runs clean-1 and clean-2
@@ -672,3 +680,71 @@ select copy with four skew buffers, clocked at 603.9 ps against a mean of
 (commit 64ca7c8) break the specification's port skew limit, so
 ``ECO_SKEW_STEPS`` must come back to one, or be bounded by that limit, in
 the next run.
+
+
+13 Run clean-12
+===============
+
+The session began on another new machine with an empty ``/var/cache``.
+Run clean-12 is a clone of main at commit 47ad5be (``/work/rel_c``),
+``build`` a link to a new, empty folder. The bank's half of ``make
+signoff`` ran first (``make signoff-bank-run``), from 15:00 to 16:35, and
+repeats runs clean-9 and clean-10: its eco stage read +0.2 ps of setup and
++8.0 ps of hold, and its release-bar sign-off run passed::
+
+    SIGNOFF PASS rpc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +0.471 ps at SS, hold +8.0 ps at FF, drop 0.628%, port skew
+34.0 ps, 44.813 mW and 28,893 placed cells, each equal to run clean-10's.
+
+Probe placements. While the bank routed, its global route database gave
+views for a probe of the top (``flow/abstract.tcl`` on that database with
+placement parasitics, outside make), and two clones of the top ran its
+flow to detailed placement on them: one with the select registers cloned
+as before, one with ``CLONE_KEEP`` (the register keeps its eight loads of
+least setup slack, its copies take all the others). A timing session on
+each placed database (placement parasitics, clocks ideal, func, SS) read,
+for the 32 select registers that are not copies:
+
+==================================  ===========  ===========
+Select registers, not copies        As before    CLONE_KEEP
+==================================  ===========  ===========
+Worst setup at the data input plus   -6.0 ps      +20.9 ps
+setup at the output
+Mean of that sum                     +78.7 ps     +86.0 ps
+Worst setup at the output            -38.7 ps     -21.9 ps
+Mean setup at the output             +35.2 ps     +44.6 ps
+Copies                               72           96
+==================================  ===========  ===========
+
+Both placements read -227.8 ps worst (an AXI port, which the two
+estimates of this design read apart). Commit 97623fe takes ``CLONE_KEEP``
+= 8, bounds the eco's useful skew by the clocks check's port window and
+the insertion delay, and loads the nets that the slew split makes with an
+estimate of their wire before their drivers are sized again (Ancud-RPC
+Flow, sections on placement and the eco). A dry run of CI (``bash
+.ci/run`` in a clean clone with an empty HOME) on that commit gave 10
+passed, 0 failed.
+
+The clone was pulled to commit 97623fe at 16:22, while the bank wrote its
+views; no stage of the bank reads the changed files, and the bank's
+stamps stayed as they were. The top's flow started at 16:25 (``make -f
+mk/flow.mk LEVEL=rpc_top FLOW_THREADS=12 gds``). The flow's own reports
+(func, SS):
+
+=========================  =====================  =====================
+Stage                      clean-10 (eb1c362)     clean-12 (97623fe)
+=========================  =====================  =====================
+Copies of select registers  72                    96
+Detailed placement          not read              -35.7 ps, TNS -59.2
+Tree: mean latency, skew    not read              552.0 ps, 22.8 ps
+Tree repair: setup, TNS    -285.6 ps, -4,671.2    -285.6 ps, -4,596.7
+Tree repair: hold          +6.0 ps                +6.0 ps
+Global route: setup, TNS   -111.5 ps, -4,750.8    -82.7 ps, -844.6
+Global route: hold         +8.1 ps                +8.0 ps
+Overflow                   0                      0
+=========================  =====================  =====================
+
+The global route ends 28.8 ps better than run clean-10's, and its TNS is a
+fifth of it. The detailed route started at 17:33.
+
