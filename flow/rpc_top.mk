@@ -372,6 +372,8 @@ ECO_SKEW_LATEST     := 584
 # from -59.7 ps to -118.1 ps.
 ECO_SHIFT_GUARD     := 150
 # The eco's detailed route of run clean-10 stopped after 45 minutes on
-# DRT-1231 at this pin, which no repair had touched, and routed clean once
-# its net had lost its wires; the net is cleared before the first attempt.
-ECO_CLEAR_PINS_FIRST := u_sequencer.bank_good/SE
+# DRT-1231 at the first pin, which no repair had touched, and routed clean
+# once its net had lost its wires; run clean-12's first attempt stopped on
+# the second after about an hour. Their nets are cleared before the first
+# attempt.
+ECO_CLEAR_PINS_FIRST := u_sequencer.bank_good/SE u_ring_regs.inject_kind_q[2]/D

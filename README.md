@@ -19,15 +19,17 @@ answers, and an arm written over one that the core may hold goes out after
 a command without arm (specification, section 13). That changes the top,
 so the top of this commit has to be laid out and signed off again. The
 bank is unchanged: its layout from a clean checkout passed its whole
-sign-off run under the release bars in runs clean-7, clean-9 and clean-10
-(SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60% on
-VDD_BANK and 0.63% on VSS), with a routed database equal byte for byte in
-runs clean-9 and clean-10 on two machines. The new top (run clean-10)
-reached its eco stage at -47 ps of setup after the eco's repair, so it
-does not meet timing yet (Clean-Build Runs, section 11). The layouts of
-runs bank-10 and top-9l, on the RTL before the mend, passed whole
-sign-off runs (`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each)
-and flat timing, and the top's figures in the table below are theirs.
+sign-off run under the release bars in runs clean-7, clean-9, clean-10 and
+clean-12 (SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60%
+on VDD_BANK and 0.63% on VSS), with equal figures on three machines. The
+top of the current RTL has not passed sign-off: run clean-11 failed on
+setup (-41.6 ps), port-register skew and three slew pins, and run clean-12
+(commit 97623fe, with new select copies and a bounded eco skew) is
+recorded in Clean-Build Runs, section 13; the top's sign-off run has not
+run on it. The layouts of runs bank-10 and top-9l, on the RTL before the
+mend, passed whole sign-off runs (`bank.11` and `top.9l2`, SIGNOFF PASS
+with 29 checks each) and flat timing, and the top's figures in the table
+below are theirs.
 Release 1.0 is not named.
 
 ## Targets and results
