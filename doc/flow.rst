@@ -436,7 +436,17 @@ the spine, so each fill net gets one buffer in the spine at each of the
 four columns. On run top-9i's routed database the step chained those two
 nets (star reach 270.1 and 269.8 um) and no other, and put in 123 split
 buffers in all against 131, and the routed round had no pin over the
-slew limit (run top-9k, Runs top-9, section 22).
+slew limit (run top-9k, Runs top-9, section 22). The nets that the split
+makes or changes have no extracted wire, and in run clean-11 the inputs of
+two split buffers read 403.8 ps of slew at sign-off against 320 ps. Each
+such net now gets a wire load (``set_load``) of the kit's signal
+capacitance per um (its RC script's ``set_wire_rc -signal``) over the half
+perimeter of its pins, or half the sum of the driver's Manhattan distances
+to its loads where that is longer, and the drivers are sized for slew
+again; the load stays in the session for the setup repair. Wire resistance
+is not modelled. In run clean-12's round the step took the pins over the
+margined limit from 8 to 2 on the extraction (Clean-Build Runs, section
+13); no routed reading of it exists yet.
 
 The shift step sees no functional constraint, so the functional step
 writes, beside its database, every net whose driver has less than
@@ -454,8 +464,11 @@ crossbar's select copies had missed by 59.7 ps, and the routed round read
 
 The eco's detailed route of run clean-10 stopped 45 minutes in on
 DRT-1231 at ``u_sequencer.bank_good/SE``, which no repair had touched, and
-routed clean once that net had lost its wires; ``ECO_CLEAR_PINS_FIRST`` in
-``flow/rpc_top.mk`` clears it before the first attempt.
+routed clean once that net had lost its wires; that of run clean-12
+stopped after about an hour at ``u_ring_regs.inject_kind_q[2]/D``.
+``ECO_CLEAR_PINS_FIRST`` in ``flow/rpc_top.mk`` clears both nets before the
+first attempt. Such pins depend on the placement, so a new placement may
+stop on another.
 
 After the last round, a threshold step (``ECO_VT_SWAP``) swaps every L or
 R cell on a path within ``ECO_SETUP_MARGIN`` of its setup limit to its SL

@@ -746,5 +746,42 @@ Overflow                   0                      0
 =========================  =====================  =====================
 
 The global route ends 28.8 ps better than run clean-10's, and its TNS is a
-fifth of it. The detailed route started at 17:33.
+fifth of it. The detailed route ran from 17:33 to 18:49 (1 h 16 min) and
+ended with no violation. The eco's functional and shift steps (func, SS on
+the routed extraction; hold at FF), against run clean-11's round on run
+clean-10's routed database:
+
+=====================================  ===================  ===================
+Step                                   clean-11             clean-12
+=====================================  ===================  ===================
+Routed extraction before the round     -59.7 ps, -3,907.9   -43.4 ps, -991.8
+Useful skew                            200 buffers, -50.8   102 buffers, -43.4
+Slew split                             120 buffers, -50.8   89 buffers, -43.4
+Split nets' drivers sized again        (no such step)       -43.4, 2 slew pins
+Sizing                                 -38.7 ps, -665.7     -14.5 ps, -56.2
+Hold repair (func)                     -38.7, hold -6.3     -14.5, -78.0, -2.4
+Shift step, shift mode hold            -23.7 to +7.0 ps     -24.4 to +4.0 ps
+=====================================  ===================  ===================
+
+The skew step read the mean clock arrival at 532.7 ps (SS), so the port
+registers could go to 568.7 ps and the others to 584.0 ps. It clocked 87
+registers later, 72 by one buffer and 15 by two; none reached either
+bound before the step's other limits (outputs' setup, input hold, four
+buffers). The slew pins are counted against the limit less the eco's 10%
+margin (288 ps): the split step left 8, sizing their drivers again on the
+new wire loads left 2. The shift step guarded 19,615 nets and put in no
+delay cell at an endpoint. The database after the shift step held 33,747
+cells (taps and fill left out), 253 under the top's ceiling of 34,000, and
+33,401 at the global route.
+
+The eco's detailed route started at 18:53. Its first attempt stopped on
+DRT-1231 at ``u_ring_regs.inject_kind_q[2]/D``, a pin that no step had
+touched, after about an hour, and the stage started it again without that
+net's wires, as it provides. Commit e87d343 clears that net before the
+first attempt (``ECO_CLEAR_PINS_FIRST``). The second attempt was still
+running when the session's records were written, so the routed round, the
+threshold swaps, margin, fill, final and GDS stages, the own checks, flat
+timing and the top's sign-off run have no reading for this run. The
+picture of the routed database before the eco is
+``runs/clean12_top_route.png`` (``flow/picture.py``, 600 pixels).
 

@@ -188,25 +188,23 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 Open:
 
 - The top of the current RTL is not signed off. Run clean-11 (`make
-  signoff` at commit 64ca7c8, Clean-Build Runs, section 12): the eco's
-  routed round reads -43.7 ps, and the top's sign-off run says SIGNOFF
-  FAIL on slack (-41.6 ps), clocks (port-register skew 68.4 ps against
-  47.2 ps, from the eco's chains of skew buffers) and electrical (three
-  slew pins at split buffers); flat timing fails too. The bank passes.
-- Run clean-10's top
-  (commit eb1c362, on run clean-10's bank) ended global route at
-  -111.5 ps, 54 ps worse than run clean-8's on the old RTL, and the
-  eco stage's repair on its routed extraction left -47.1 ps (TNS
-  -1,858.5 ps, 7 pins over the slew limit). The worst paths are the
-  crossbar's select copies of column 2 and the port and arbiter registers
-  beside them, as in the closure of runs top-9; the new placement puts a
-  dense group of the top's logic west of the spine's middle (Clean-Build
-  Runs, section 11). Its detailed route ended with no violation; the eco
-  route, margin, fill, final, the own checks, flat timing, the top's
-  sign-off run and the hand-off are not run to an end on the current
-  commit, and the floorplan check has not run on a routed top. The top's margins were thin before (run
-  top-9l: setup +4.8 ps at SS), so a small change in synthesis moves its
-  placement and its timing by tens of picoseconds.
+  signoff` at commit 64ca7c8, Clean-Build Runs, section 12): the top's
+  sign-off run said SIGNOFF FAIL on slack (-41.6 ps), clocks
+  (port-register skew 68.4 ps against 47.2 ps, from the eco's chains of
+  skew buffers) and electrical (three slew pins at split buffers); flat
+  timing failed too.
+- Run clean-12 (commit 97623fe, section 13): the select registers keep
+  only their eight loads of least setup slack, the eco's useful skew stops
+  at the port window and at 584 ps, and split nets get a wire load before
+  their drivers are sized again. Global route -82.7 ps (TNS -844.6 ps)
+  against run clean-10's -111.5 ps; routed with no violation; on the
+  routed extraction -43.4 ps before the eco's repair and -14.5 ps (TNS
+  -78.0 ps) after it, with 2 pins over the slew limit less its margin.
+  The eco's detailed route had stopped once on DRT-1231 and had not ended
+  when this was written, so the routed round, the GDS, the own checks on
+  the final netlists, flat timing, the top's sign-off run and the hand-off
+  of this top are not run. The -14.5 ps left after the repair is a miss
+  still to close.
 - A layout repeats byte for byte only in the same clone and environment:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
@@ -214,7 +212,7 @@ Open:
   Clean-Build Runs, section 6). The bank repeated byte for byte across
   two machines at the same clone path (runs clean-9 and clean-10).
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000; the bank has +0.5 ps of setup at sign-off; run
+  its ceiling of 34,000, and 33,747 before its eco route in run clean-12; the bank has +0.5 ps of setup at sign-off; run
   top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
   views, hold +2.5 ps at FF in shift mode, flat setup +2.7 ps). The
   derated views were compared with flat timing at the 150 tightest bank
