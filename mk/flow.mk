@@ -421,12 +421,17 @@ abstract: $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL)_ff.lib $(
 
 ABSTRACT_SCRIPTS := flow/abstract.tcl flow/liberty_slews.py
 
-$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/6_final.stamp $(ABSTRACT_SCRIPTS) | $(BUILD)/6_final.odb
+# The views are written again when the final database, its extraction, the
+# scripts or the settings change in content (a new clone's dates do not).
+$(BUILD)/abstract.stamp: FORCE | $(BUILD)/6_final.odb
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ABSTRACT_SCRIPTS) $(FLOW_SDC),KIT_% ABSTRACT_% LEVEL_%)
+
+$(BUILD)/abstract/$(LEVEL)_ss.lib: $(BUILD)/abstract.stamp | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=ss OUT=$@ LEF=$(BUILD)/abstract/$(LEVEL).lef \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_ss.log flow/abstract.tcl
 
-$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/6_final.stamp $(ABSTRACT_SCRIPTS) | $(BUILD)/6_final.odb
+$(BUILD)/abstract/$(LEVEL)_%.lib: $(BUILD)/abstract.stamp | $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$* OUT=$@ \
 	    $(OPENROAD) -log $(BUILD)/logs/abstract_$*.log flow/abstract.tcl
