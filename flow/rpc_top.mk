@@ -286,8 +286,13 @@ ROUTE_CRITICAL_NETS := 10
 # section 4). With the ring tree delayed to the core's mean, the shift step
 # is left the ring reset synchronizer, which no stage before it sees on
 # routed wires (run top-8c: removal -49.6 ps, hold -10.6 ps).
+# A second round repairs on the first round's routed extraction what its
+# route changed: in run clean-12 the route of the nets that the round had
+# touched gave the input net of u_sequencer.u_sync_bank_good.stage1_q
+# 15.8 fF for 24.3, and shift-mode hold there fell from +13.9 ps to
+# -25.8 ps at SS.
 ECO_ROUTED          := 1
-ECO_ROUNDS          := 1
+ECO_ROUNDS          := 2
 ECO_SHIFT_HOLD      := 1
 ECO_SLEW_MARGIN     := 10
 ECO_SETUP_MARGIN    := 8
@@ -350,9 +355,13 @@ MARGIN_CLOCK_PINS   := u_bank*/clk
 # A register takes up to ECO_SKEW_STEPS such buffers, one for each 17 ps
 # that it misses by, as long as both figures hold before the last one: run
 # clean-10's select copies missed by up to 59.7 ps with 130.2 ps of setup at
-# their outputs and 88.8 ps of hold at their inputs.
+# their outputs and 88.8 ps of hold at their inputs. In run clean-12 the
+# three worst registers after the round, g_column[3].u_column.select[5]_copy1,
+# u_port0.held and g_column[3].u_column.select[0]_copy3 (-19.2, -15.7 and
+# -14.6 ps), had 55.7, 59.8 and 54.0 ps of setup at their outputs and were
+# left at 60; at 40 one buffer leaves them 23 ps or more.
 ECO_SKEW            := 1
-ECO_SKEW_SETUP      := 60
+ECO_SKEW_SETUP      := 40
 ECO_SKEW_HOLD       := 30
 ECO_SKEW_LIMIT      := 200
 ECO_SKEW_STEPS      := 4

@@ -68,6 +68,61 @@ proc legalize {before} {
     puts "cells locked during legalization  [llength $locked]"
 }
 
+# Hold cells at their loads: the hold repair reads the net that it makes
+# without wire, since the extraction has none for it, and its delay cell
+# takes the far loads' wire away from the net's own driver. In run
+# clean-12 the functional step put hold44554 (HB4xp67, 1 fF read) on the
+# net of rebuffer41192 behind sh1_req_addr[7]; routed, it drove 11.6 fF
+# in 256.3 ps, and the select copies of column 1 missed setup by up to
+# 198.9 ps. Each cell that the repair added is moved to the median of its
+# loads' pins, so that the long wire stays with the driver that the
+# extraction timed and the cell drives a short one; a chain of them is
+# moved from its last cell back. Returns the number of cells moved.
+proc hold_cells_to_loads {before} {
+    global block
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]
+                && [[$inst getMaster] getName] in $::env(REPAIR_HOLD_CELLS)} {
+            lappend cells $inst
+        }
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst $cells {
+            set net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "" || $net eq "NULL"} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    if {$found} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {![llength $xs]} {
+                continue
+            }
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            set middle [expr {[llength $xs] / 2}]
+            set master [$inst getMaster]
+            $inst setLocation [expr {[lindex $xs $middle] - [$master getWidth] / 2}] \
+                [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+        }
+    }
+    return [llength $cells]
+}
+
 # Slew by sizing: the driver of each net with a pin over its limit, less
 # ECO_SLEW_MARGIN percent, takes the next larger buffer or inverter of its
 # flavour, for up to four rounds. A driver of another kind, or one at the
@@ -635,6 +690,7 @@ if {$step eq "func"} {
     unset_dont_use $::env(REPAIR_HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
         -max_buffer_percent $::env(REPAIR_HOLD_BUFFERS)
+    puts "hold cells moved to their loads  [hold_cells_to_loads $before]"
     legalize $before
     global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
     global_connect
@@ -742,6 +798,7 @@ if {$step eq "shift"} {
     }
     report_state "shift mode after the repair"
     puts "endpoint hold cells  [hold_at_endpoints $guarded_pins]"
+    puts "hold cells moved to their loads  [hold_cells_to_loads $before]"
     legalize $before
     global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco_shift.rpt
     global_connect
