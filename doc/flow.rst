@@ -374,6 +374,26 @@ A detailed route that stops on a pin without an access point (DRT-1231),
 on a net that no repair touched, starts again without that net's wires
 (run top-9g needed three attempts).
 
+The hold repair of either step reads the net that it makes without wire,
+and its delay cell, put beside the net's driver, takes the far loads' wire
+with it. In run clean-12 the functional step put ``hold44554`` (HB4xp67)
+on the net behind ``sh1_req_addr[7]``; routed, it drove 11.6 fF in
+256.3 ps, and the routed round read -199.4 ps (TNS -5,743.3 ps) at the
+select copies of column 1, the request ports' ``held`` and ``ready_q``
+registers and the arbiter's picks of bank 1. Each cell that a hold repair
+adds is therefore moved to the median of its loads' pins before
+legalization, a chain of them from its last cell back, so that the long
+wire stays with the driver that the extraction timed (79 cells in a trial
+of the functional step on run clean-12's routed database, outside make,
+with the step's slack on the extraction unchanged).
+
+The route of the touched nets changes wires that the round timed on the
+old extraction: in run clean-12 the input net of
+``u_sequencer.u_sync_bank_good.stage1_q``, whose driver the slew step had
+sized, came out at 15.8 fF for 24.3 fF, and shift-mode hold there fell
+from +13.9 ps to -25.8 ps at SS. The top therefore runs two rounds
+(``ECO_ROUNDS``), the second on the first one's routed extraction.
+
 Two steps of the functional repair add nets all the same, each where its
 nets are short or its cause is a wire that the extraction shows. First,
 registers whose data input misses setup or lies within ``ECO_SETUP_MARGIN``
@@ -398,6 +418,11 @@ port, past the mean clock arrival of the sign-off helper
 under the clocks check's 5% of the period, 47.2 ps). In run clean-11
 chains without these bounds took a select copy's clock to 603.9 ps against
 a mean of 535.5 ps, and sign-off failed the port register skew (68.4 ps).
+``ECO_SKEW_SETUP`` is 40 ps: in run clean-12 the three worst registers
+after the round (``g_column[3].u_column.select[5]_copy1``,
+``u_port0.held`` and ``g_column[3].u_column.select[0]_copy3``, -19.2 to
+-14.6 ps on the round's extraction) had 54.0 to 59.8 ps of setup at their
+outputs and were left at the earlier 60 ps.
 In run top-9g
 four port inputs missed by up to 5.4 ps into the ports' held and ready
 registers, which sit on column 0's register branch about 70 ps before the
