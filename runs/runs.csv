@@ -56,4 +56,4 @@ clean-10t,rpc_top,"eco stage (the top of the mended ring command registers, comm
 clean-11,rpc_top,"make signoff to its end (commit 64ca7c8 on run clean-10's clone: eco stage again with the shift step's guard and chains of skew buffers); top SIGNOFF FAIL on slack (-41.6 ps), clocks (port skew 68.4 ps over 47.2), electrical (3 slew pins); flat timing FAIL; bank SIGNOFF PASS",33948 (eco probe),69,-43.7 (routed eco round),-1095.9 (after threshold swaps),3.6 (routed eco round),0,0 (router),not read,clean_build.rst
 clean-12,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (make signoff-bank-run from a clean checkout on a new machine with an empty cache, commit 47ad5be; every sign-off figure equal to run clean-10's: setup +0.471 ps, hold +8.0 ps, drop 0.628%, 44.813 mW)",28893 (global route),60,0.2 (eco),0.0 (eco),8.0 (eco),0,0,20149.6,clean_build.rst
 clean-12t,rpc_top,"GDS (commit 97623fe on run clean-12's bank; eco stage again at f464e40 in a new clone: routed in one attempt, 1 h 1 min, no violation; routed round -199.4 ps behind a hold cell that drove a long wire, shift-mode hold -25.8 ps; no own check, flat timing or sign-off run)",33401 (global route),69,-199.0 (final),-5547.4 (final),6.7 (final; shift -25.8 on the routed round),0,0 (router),not read,clean_build.rst
-clean-13,rpc_top,"GDS (commit 7093cb1: eco stage on run clean-12's routed database with hold cells at their loads, two rounds and skew at 40 ps of output setup; both eco routes with no violation)",not read,69,-5.0 (final),-24.0 (final),10.0 (final; shift 5.6 on the routed round),0,0 (router),not read,clean_build.rst
+clean-13,rpc_top,"GDS (commit 7093cb1: eco stage on run clean-12's routed database with hold cells at their loads, two rounds and skew at 40 ps of output setup; both eco routes with no violation)",33784 (final netlist),69,-5.0 (final),-24.0 (final),10.0 (final; shift 5.6 on the routed round),0,0 (router),not read,clean_build.rst

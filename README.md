@@ -22,14 +22,18 @@ bank is unchanged: its layout from a clean checkout passed its whole
 sign-off run under the release bars in runs clean-7, clean-9, clean-10 and
 clean-12 (SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60%
 on VDD_BANK and 0.63% on VSS), with equal figures on three machines. The
-top of the current RTL has not passed sign-off: run clean-11 failed on
-setup (-41.6 ps), port-register skew and three slew pins, and run clean-12
-(commit 97623fe, with new select copies and a bounded eco skew) is
-recorded in Clean-Build Runs, section 13; the top's sign-off run has not
-run on it. The layouts of runs bank-10 and top-9l, on the RTL before the
-mend, passed whole sign-off runs (`bank.11` and `top.9l2`, SIGNOFF PASS
-with 29 checks each) and flat timing, and the top's figures in the table
-below are theirs.
+top of the current RTL has not passed sign-off. Its latest layout, run
+clean-13 (commit 7093cb1, Clean-Build Runs, section 14), reads -5.0 ps of
+setup (TNS -24.0 ps; nine endpoints, eight of them the crossbar's select
+registers and copies, the ninth a clock gate's enable) at SS in the flow's
+final report, with hold met in both modes; flat timing fails on -1.3 ps of
+setup alone (insertion 573.4 ps, skew 74.3 ps), and the own checks on its
+final netlists (`make -k check-final`) pass. Its sign-off run failed
+`slack` (-3.7 ps) and passed the 25 checks that had reported when it was
+stopped. The layouts of runs
+bank-10 and top-9l, on the RTL before the mend, passed whole sign-off runs
+(`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each) and flat
+timing, and the top's figures in the table below are theirs.
 Release 1.0 is not named.
 
 ## Targets and results
@@ -88,9 +92,10 @@ of 20 in control logic (the same run). Mutants of the bank: 27 of 30 and 19 of 2
 by the bank testbench alone (run `bank.tb7`). The survivors and why no port
 shows them are given in the testbench datasheet, section 12.
 
-Gate level, own checks and flat timing on the top's netlists are of run
-top-9l, whose RTL predates the ring register change; none has run on a
-final top of the current RTL. Gate level: the bank's synthesized and routed netlists pass the bank
+The own checks and flat timing on run clean-13's final top, of the
+current RTL, are given above and in Clean-Build Runs, section 14; the
+project's own gate-level runs of the testbench have not run on its
+netlists. Gate level: the bank's synthesized and routed netlists pass the bank
 testbench's runs from random and all-ones starts (20 of 20 in run bank.10),
 and the top's synthesized and routed netlists of runs top-9e, top-9e2,
 top-9g, top-9i and top-9l pass its twelve runs from the same starts (24 of
@@ -187,24 +192,22 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The top of the current RTL is not signed off. Run clean-11 (`make
-  signoff` at commit 64ca7c8, Clean-Build Runs, section 12): the top's
-  sign-off run said SIGNOFF FAIL on slack (-41.6 ps), clocks
-  (port-register skew 68.4 ps against 47.2 ps, from the eco's chains of
-  skew buffers) and electrical (three slew pins at split buffers); flat
-  timing failed too.
-- Run clean-12 (commit 97623fe, section 13): the select registers keep
-  only their eight loads of least setup slack, the eco's useful skew stops
-  at the port window and at 584 ps, and split nets get a wire load before
-  their drivers are sized again. Global route -82.7 ps (TNS -844.6 ps)
-  against run clean-10's -111.5 ps; routed with no violation; on the
-  routed extraction -43.4 ps before the eco's repair and -14.5 ps (TNS
-  -78.0 ps) after it, with 2 pins over the slew limit less its margin.
-  The eco's detailed route had stopped once on DRT-1231 and had not ended
-  when this was written, so the routed round, the GDS, the own checks on
-  the final netlists, flat timing, the top's sign-off run and the hand-off
-  of this top are not run. The -14.5 ps left after the repair is a miss
-  still to close.
+- The top of the current RTL is not signed off. Run clean-13 (commit
+  7093cb1, Clean-Build Runs, section 14) misses setup by 5.0 ps (TNS
+  -24.0 ps) in the flow's final report and by 1.3 ps in flat timing, at
+  the crossbar's select registers behind the request ports' bank bits and
+  valid, which the eco's useful skew can take no later inside the port
+  window. Its sign-off run (release bars, started at 02:20) failed
+  `slack` on setup alone (-3.7 ps at SS, 6 of 9,415 endpoints, at the
+  same register) and passed 25 checks, `clocks`, `electrical`, `drc`,
+  `lvs` and `ir` among them; `routing`, `levels`, `goals` and `record`
+  had not reported when the session's records were written, and the run
+  ended with the session. The top's hand-off has not been built on this
+  layout.
+- Run clean-12's eco round on the same routed database read -199.4 ps
+  once routed: a hold cell that its repair had read without wire drove a
+  long one (Clean-Build Runs, section 14). Hold cells now go to their
+  loads, and the eco runs two rounds.
 - A layout repeats byte for byte only in the same clone and environment:
   the placement stage's `optimize_mirroring` gives a result that depends
   on the process's memory layout, which the environment's length shifts
@@ -212,7 +215,7 @@ Open:
   Clean-Build Runs, section 6). The bank repeated byte for byte across
   two machines at the same clone path (runs clean-9 and clean-10).
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000, and 33,747 before its eco route in run clean-12; the bank has +0.5 ps of setup at sign-off; run
+  its ceiling of 34,000, and 33,784 in run clean-13's final netlist; the bank has +0.5 ps of setup at sign-off; run
   top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
   views, hold +2.5 ps at FF in shift mode, flat setup +2.7 ps). The
   derated views were compared with flat timing at the 150 tightest bank
