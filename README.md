@@ -185,7 +185,7 @@ with the clamps declared as PD_BANK's isolation (read by no installed tool
 in full, see the power chapter); `make handoff` with stand-alone SDC,
 manifest and checksums, built on runs bank-10 and top-9l; the floorplan and
 scan target check on the top's final database in `make check-final` and
-`make signoff` (run on run clean-10's global route database: 0 failed).
+`make signoff` (on run clean-13's final database: 0 failed).
 On the RTL before the ring register change, run top-9l passed the top's
 whole sign-off run top.9l2 (SIGNOFF PASS with 29 checks), flat timing and
 the own checks on the final netlists, recorded in `runs/signoff.csv`.
