@@ -349,6 +349,21 @@ ECO_CHAIN_SPAN      := 100
 # flat timing, and 10 ps are kept for what a view still leaves out.
 MARGIN_UNCERTAINTY  := 38
 MARGIN_CLOCK_PINS   := u_bank*/clk
+# Then the registers whose data input still misses MARGIN_TRIM_TARGET ps of
+# setup and whose clock has skew buffers of the eco take slower flavours of
+# those buffers, one flavour step (SL to L to R) a pass, on the same wires
+# and extraction (flow/rpc_top_trim.tcl). In run clean-13 the eight select
+# registers and copies that missed by up to 5.0 ps at SS had been clocked
+# later by whole buffers up to ECO_SKEW_PORT_SPREAD, which leaves 11 ps of
+# the clocks check's window of 47.2 ps for the route after the skew step;
+# the trim comes after the last route. From the kit's SS tables, a BUFx2
+# driving 1.44 fF from a 10 ps edge takes 17.3 ps as SL, 20.6 ps as L and
+# 26.3 ps as R, so a step moves a clock by 3 to 6 ps. A register on a port
+# path stays within MARGIN_TRIM_SPREAD ps of the mean arrival at SS and FF.
+MARGIN_TRIM         := 1
+MARGIN_TRIM_TARGET  := 3
+MARGIN_TRIM_SPREAD  := 43
+MARGIN_TRIM_PASSES  := 8
 # Registers that miss setup at a data input with ECO_SKEW_HOLD ps of hold
 # there and ECO_SKEW_SETUP ps of setup at their outputs are clocked later by
 # one CTS_FINE_BUFFER (about 17 ps at SS), at most ECO_SKEW_LIMIT of them.

@@ -15,7 +15,10 @@
 # moves no pin, so the wires and the extraction stay as they are and
 # nothing is routed again. Both modes are then reported on the flow's own
 # SDCs. The uncertainty stands in the session only; no SDC of the level
-# changes.
+# changes. Then, where MARGIN_TRIM is 1, the registers that still miss
+# setup behind the eco's skew buffers take slower flavours of those buffers
+# (flow/rpc_top_trim.tcl), again with no wire changed.
+
 # A session of the eco script with the given settings
 proc run {log args} {
     exec env {*}$args openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
@@ -45,8 +48,33 @@ puts $out "set_clock_uncertainty -setup $::env(MARGIN_UNCERTAINTY) \[get_pins {$
 close $out
 puts "margin: setup uncertainty $::env(MARGIN_UNCERTAINTY) ps at $::env(MARGIN_CLOCK_PINS)"
 
-run 5_2_margin_vt ECO_STEP=vt IN=$::env(IN) OUT=$::env(OUT) ECO_SPEF=$spef FLOW_SDC=$sdc
+set current $::env(IN)
+if {[info exists ::env(MARGIN_TRIM)] && $::env(MARGIN_TRIM)} {
+    set swapped $::env(BUILD)/5_2_margin_vt.odb
+} else {
+    set swapped $::env(OUT)
+}
+run 5_2_margin_vt ECO_STEP=vt IN=$current OUT=$swapped ECO_SPEF=$spef FLOW_SDC=$sdc
 summary 5_2_margin_vt
+
+# The last setup misses behind the eco's skew buffers, by their flavours
+# (flow/rpc_top_trim.tcl), on the same extraction, with the flow's own SDCs
+proc trim {log args} {
+    exec env {*}$args openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit \
+        flow/rpc_top_trim.tcl >& $::env(BUILD)/logs/$log.log
+    foreach line [split [exec cat $::env(BUILD)/logs/$log.log] "\n"] {
+        if {[regexp {^(functional|shift|trim|worst slack|tns)} $line]} {
+            puts $line
+        }
+    }
+}
+if {[info exists ::env(MARGIN_TRIM)] && $::env(MARGIN_TRIM)} {
+    set list $::env(BUILD)/reports/5_2_margin_trim.txt
+    trim 5_2_margin_trim_func TRIM_STEP=func IN=$swapped OUT=$::env(BUILD)/5_2_margin_trim.odb \
+        TRIM_SPEF=$spef TRIM_LIST=$list
+    trim 5_2_margin_trim_shift TRIM_STEP=shift IN=$::env(BUILD)/5_2_margin_trim.odb OUT=$::env(OUT) \
+        TRIM_SPEF=$spef TRIM_LIST=$list
+}
 foreach mode_sdc [list $::env(FLOW_SDC) $::env(REPAIR_SHIFT_SDC)] {
     set log 5_2_margin_report_[file rootname [file tail $mode_sdc]]
     run $log ECO_STEP=report IN=$::env(OUT) ECO_SPEF=$spef ECO_MODE_SDC=$mode_sdc

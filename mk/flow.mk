@@ -309,7 +309,7 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.stamp
 margin: $(BUILD)/5_2_margin.odb
 
 $(BUILD)/5_2_margin.stamp: FORCE | $(BUILD)/5_2_eco.odb
-	$(call stamp,$(BUILD)/5_2_eco.odb $(OPEN_INPUTS) flow/$(LEVEL)_margin.tcl flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% MARGIN_% LEVEL_% MACRO_% PDN_%)
+	$(call stamp,$(BUILD)/5_2_eco.odb $(OPEN_INPUTS) flow/$(LEVEL)_margin.tcl $(wildcard flow/$(LEVEL)_trim.tcl) flow/$(LEVEL)_eco.tcl flow/$(LEVEL)_extract.tcl $(FLOW_SDC) $(REPAIR_SHIFT_SDC),KIT_% CTS_% REPAIR_% ROUTE_% ECO_% MARGIN_% LEVEL_% MACRO_% PDN_%)
 
 $(BUILD)/5_2_margin.odb: $(BUILD)/5_2_margin.stamp
 	IN=$(BUILD)/5_2_eco.odb OUT=$@ $(OPENROAD) -log $(LOG) flow/$(LEVEL)_margin.tcl
