@@ -21,8 +21,8 @@
 # later than ECO_SKEW_LATEST otherwise, when an input's hold falls under
 # ECO_HOLD_MARGIN, when an output's setup falls under MARGIN_TRIM_TARGET, or when
 # the data input gains nothing. Hold in shift mode is read in a session of
-# its own afterwards (step shift), and a register whose inputs there fall
-# under ECO_HOLD_MARGIN gets its buffers' flavours back.
+# its own afterwards (step shift), where a register whose inputs fall under
+# ECO_HOLD_MARGIN gives back one step a pass, its slowest buffer first.
 #
 # The margin stage runs both steps (flow/rpc_top_margin.tcl) with IN, OUT,
 # TRIM_SPEF, TRIM_STEP (func or shift) and TRIM_LIST (the registers trimmed,
@@ -139,36 +139,49 @@ if {$step eq "shift"} {
     read_sdc $::env(REPAIR_SHIFT_SDC)
     unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
     global_route -start_incremental
+    set open {}
+    foreach line [split [string trim [exec cat $::env(TRIM_LIST)]] "\n"] {
+        if {$line ne ""} {
+            lappend open [$block findInst $line]
+        }
+    }
+    # A register under the hold margin gives back one flavour step a pass,
+    # its slowest buffer first, until its hold is met or its buffers are SL
     set restored 0
-    set trimmed [expr {[file exists $::env(TRIM_LIST)] ? [split [string trim [exec cat $::env(TRIM_LIST)]] "\n"] : {}}]
-    set back {}
-    foreach line $trimmed {
-        if {$line eq ""} {
-            continue
-        }
-        lassign $line name
-        set inst [$block findInst $name]
-        lassign [figures $inst D] input output hold
-        puts [format "trim shift: %s input hold %.1f ps" $name $hold]
-        if {$hold < $::env(ECO_HOLD_MARGIN)} {
-            lappend back $inst
-        }
-    }
-    foreach inst $back {
-        foreach buffer [skew_chain $inst] {
-            set master [[$buffer getMaster] getName]
-            regsub {_(L|R)$} $master _SL fast
-            if {$fast ne $master} {
-                replace_cell [get_cells [$buffer getName]] $fast
-                incr restored
+    for {set pass 1} {$pass <= $::env(MARGIN_TRIM_PASSES) && [llength $open]} {incr pass} {
+        set stepped {}
+        foreach inst $open {
+            lassign [figures $inst D] input output hold
+            puts [format "trim shift, pass %d: %s input hold %.1f ps" $pass [$inst getName] $hold]
+            if {$hold >= $::env(ECO_HOLD_MARGIN)} {
+                continue
             }
+            set worst ""
+            set worst_rank 0
+            foreach buffer [skew_chain $inst] {
+                set rank [lsearch {SL L R} [lindex [split [[$buffer getMaster] getName] _] end]]
+                if {$rank > $worst_rank} {
+                    set worst $buffer
+                    set worst_rank $rank
+                }
+            }
+            if {$worst eq ""} {
+                puts "trim shift: [$inst getName] left at SL, hold [format %.1f $hold] ps"
+                continue
+            }
+            set master [[$worst getMaster] getName]
+            set faster [string range $master 0 [string last _ $master]][lindex {SL SL L} $worst_rank]
+            replace_cell [get_cells [$worst getName]] $faster
+            puts "trim shift: [$inst getName], [$worst getName] back to $faster"
+            incr restored
+            lappend stepped $inst
         }
-        puts "trim shift: [$inst getName] back to its SL buffers"
+        set open $stepped
+        if {[llength $stepped]} {
+            read_extraction
+        }
     }
-    if {$restored} {
-        read_extraction
-    }
-    puts "trim shift: [llength $back] registers back, $restored buffers"
+    puts "trim shift: $restored flavour steps given back"
     report_state "shift mode after the trim, on the same extraction"
     write_db $::env(OUT)
     exit
@@ -201,7 +214,7 @@ foreach port [all_outputs] {
 # Candidates: registers with a skew chain whose data input misses the target.
 # Names first: a later query leaves the path ends dangling.
 set ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max $target -sort_by_slack] {
     lappend ends [list [get_full_name [$path_end pin]] [$path_end slack]]
 }
@@ -214,9 +227,11 @@ foreach end $ends {
         continue
     }
     set inst_name [get_full_name [$pin instance]]
-    set inst [$block findInst $inst_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     set data_pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
-    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+    # A clock gate, whose output is a clock, is left as the eco leaves it
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"
+            || [$inst findITerm GCLK] ne "NULL"} {
         puts [format "trim: %s left, no register (%.1f ps)" $pin_name [sta::time_sta_ui $slack]]
         continue
     }
