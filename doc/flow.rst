@@ -511,7 +511,7 @@ At the top, stage ``5_2_margin`` (``rpc_top_margin.tcl``) runs the same
 threshold step once more on the eco database and a new extraction of it,
 with the setup uncertainty at ``MARGIN_CLOCK_PINS`` (the eight banks'
 clock pins) raised from the clock's 28 ps to ``MARGIN_UNCERTAINTY``
-(58 ps) in that session only, and reports both modes on the flow's own
+(38 ps; 58 ps in run top-9l) in that session only, and reports both modes on the flow's own
 SDCs. The bank's views read the paths into a bank up to 26 ps better than
 flat timing of both final netlists does (run top-9i: +13.4 ps at
 ``u_bank7/req_valid`` against -12.5 ps flat on the same path, a cause not
@@ -521,6 +521,28 @@ stage's stamp does not depend on them. In run top-9l it swapped 841 cells
 to SL, the margined setup went from -20.9 ps to -4.6 ps, the flow's own
 figures stayed at +2.5 ps setup and +6.6 ps hold, and flat timing passed
 with +2.7 ps of setup at SS (Runs top-9, section 23).
+
+The stage then trims the eco's skew buffers (``rpc_top_trim.tcl``, where
+``MARGIN_TRIM`` is 1). The useful skew clocks a register later by whole
+BUFx2 buffers of about 17 ps at SS, and keeps a register on a port path
+within ``ECO_SKEW_PORT_SPREAD`` (36 ps) of the mean arrival, 11 ps inside
+the clocks check's window of 47.2 ps, for the route that follows it; in
+run clean-13 the last misses (up to 5.0 ps at SS) were select registers
+and copies that the window left with no room for another buffer. After
+the last route no wire changes: each register whose data input misses
+``MARGIN_TRIM_TARGET`` (3 ps) and whose clock pin has skew buffers takes
+one flavour step on its fastest buffer a pass (SL to L to R; from the
+kit's SS tables a BUFx2 driving 1.44 fF from a 10 ps edge takes 17.3,
+20.6 and 26.3 ps), and is read again on the same extraction. A step is
+taken back when the clock then comes later than ``MARGIN_TRIM_SPREAD``
+(43 ps) over the mean arrival at SS or FF on a port path, or
+``ECO_SKEW_LATEST`` elsewhere, when an input's hold falls under
+``ECO_HOLD_MARGIN``, when an output's setup falls under the target, or
+when the input gains nothing. A session in shift mode then reads the
+trimmed registers' hold and gives back one step a pass, the slowest
+buffer first, where it lies under ``ECO_HOLD_MARGIN``. Clock gates are left
+as they are. The step has not yet run on a top; its probe on the bank is
+in Clean-Build Runs, section 15.
 
 ``fill.tcl`` fills every gap in the rows with the fillers of all three
 flavours, because the placer matches each filler's implant to its

@@ -57,3 +57,5 @@ clean-11,rpc_top,"make signoff to its end (commit 64ca7c8 on run clean-10's clon
 clean-12,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (make signoff-bank-run from a clean checkout on a new machine with an empty cache, commit 47ad5be; every sign-off figure equal to run clean-10's: setup +0.471 ps, hold +8.0 ps, drop 0.628%, 44.813 mW)",28893 (global route),60,0.2 (eco),0.0 (eco),8.0 (eco),0,0,20149.6,clean_build.rst
 clean-12t,rpc_top,"GDS (commit 97623fe on run clean-12's bank; eco stage again at f464e40 in a new clone: routed in one attempt, 1 h 1 min, no violation; routed round -199.4 ps behind a hold cell that drove a long wire, shift-mode hold -25.8 ps; no own check, flat timing or sign-off run)",33401 (global route),69,-199.0 (final),-5547.4 (final),6.7 (final; shift -25.8 on the routed round),0,0 (router),not read,clean_build.rst
 clean-13,rpc_top,"GDS (commit 7093cb1: eco stage on run clean-12's routed database with hold cells at their loads, two rounds and skew at 40 ps of output setup; both eco routes with no violation)",33784 (final netlist),69,-5.0 (final),-24.0 (final),10.0 (final; shift 5.6 on the routed round),0,0 (router),not read,clean_build.rst
+clean-14,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (stages by make in main's checkout on a new machine with an empty cache, commit 7d60cf0; every sign-off figure equal to run clean-12's: setup +0.471 ps, hold +8.0 ps, drop 0.628%, 44.813 mW)",28893 (global route),60,0.2 (eco),0.0 (eco),8.0 (eco),0,0,20149.6,clean_build.rst
+clean-14t,rpc_top,"detailed route, running when recorded (commit 101e20d; every stage from synthesis on run clean-14's bank; tree repair and global route equal to run clean-12's)",not read,not read,-82.7 (global route),-844.6 (global route),8.0 (global route),0,not read,not read,clean_build.rst

@@ -192,7 +192,12 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The top of the current RTL is not signed off. Run clean-13 (commit
+- The top of the current RTL is not signed off. Run clean-14 (Clean-Build
+  Runs, section 15) lays it out again from synthesis on a new machine,
+  with the margin stage's trim of the eco's skew buffers (commit 101e20d,
+  not yet run on a top); its stages to the global route repeat run
+  clean-12's figures, and it was in its detailed route when this was
+  written. Run clean-13 (commit
   7093cb1, Clean-Build Runs, section 14) misses setup by 5.0 ps (TNS
   -24.0 ps) in the flow's final report and by 1.3 ps in flat timing, at
   the crossbar's select registers behind the request ports' bank bits and
