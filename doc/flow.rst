@@ -27,16 +27,18 @@ power      ``LEVEL_power.tcl``     ``2_4_power.odb``         taps and the supply
 scan       ``scan.py``             ``2_5_scan.odb``          scan twins, test enables
 global     ``global.tcl``          ``3_1_global.odb``        timing-driven global placement
 place      ``place.tcl``,          ``3_2_place.odb``         port buffers, repair, detailed
-           ``report.tcl``                                    placement, timing report (the
-                                                             top: ``rpc_top_place.tcl``
-                                                             with register copies first)
+           ``mirror.tcl``,                                   placement, mirroring, timing
+           ``report.tcl``                                    report (the top:
+                                                             ``rpc_top_place.tcl`` with
+                                                             register copies first)
 stitch     ``scan_stitch.py``      ``3_3_stitch.odb``        scan chains by location, and
                                                              ``scan_chains.json``
 cts        ``cts.tcl``,            ``4_1_cts.odb``           clock tree, its insertion
            ``clocks.tcl``                                    delay and slew at three
                                                              corners
-repair     ``repair.tcl``          ``4_2_repair.odb``        SDC again on the tree, setup
-                                                             and hold repair, placement
+repair     ``repair.tcl``,         ``4_2_repair.odb``        SDC again on the tree, setup
+           ``mirror.tcl``                                    and hold repair, placement,
+                                                             mirroring
 groute     ``groute.tcl``          ``5_1_grt.odb``           global route, repair on its
                                                              parasitics
 route      ``route.tcl``           ``5_2_route.odb``         detailed route, antennas
@@ -69,6 +71,17 @@ tree of any stage's database and ``picture-STAGE`` draws it.
 A stage runs again only when the hash of its inputs changes: the database
 before it, its scripts, the SDC and the settings of its stage. Dates play no
 part, so a touched file or a fresh checkout repeats nothing.
+
+The detailed placer's mirroring step (``optimize_mirroring``) runs in a
+session of its own (``mirror.tcl``), on the legal database that the place
+and repair stages write, and writes the mirrored database in its place.
+Run in the session that had repaired and legalized the cells, its result
+followed the process's memory layout, which the length of the environment
+shifts, and the clone's path is part of it: two clones of one commit then
+mirrored different cells, and their layouts parted from there (Clean-Build
+Runs, section 6). Read fresh from the database, it gave one result in three
+environments (Clean-Build Runs, section 16). The repair stage's timing
+report is read before that step.
 
 2 Synthesis
 ===========

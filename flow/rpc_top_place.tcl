@@ -25,7 +25,13 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 # Legal rows
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $::env(OUT)
+
+# Mirroring in a session of its own (flow/mirror.tcl), on the database
+# just written
+set mirror_log $::env(BUILD)/logs/[file rootname [file tail $::env(OUT)]]_mirror.log
+exec env IN=$::env(OUT) OUT=$::env(OUT) openroad -no_init -no_splash -threads 1 -exit \
+    flow/mirror.tcl >& $mirror_log
+puts [exec cat $mirror_log]

@@ -37,9 +37,9 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) \
 # Legal rows
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
+# Read before the mirroring step below
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -47,6 +47,13 @@ report_tns -digits 1
 report_design_area
 
 write_db $::env(OUT)
+
+# Mirroring in a session of its own (flow/mirror.tcl), on the database
+# just written
+set mirror_log $::env(BUILD)/logs/[file rootname [file tail $::env(OUT)]]_mirror.log
+exec env IN=$::env(OUT) OUT=$::env(OUT) openroad -no_init -no_splash -threads 1 -exit \
+    flow/mirror.tcl >& $mirror_log
+puts [exec cat $mirror_log]
 
 # Hold in shift mode
 # scan_clk clocks the core's and the ring's registers together there, and

@@ -218,7 +218,7 @@ place: $(BUILD)/3_2_place.odb
 PLACE_SCRIPT    = $(or $(PLACE_LEVEL_SCRIPT),flow/place.tcl)
 
 $(BUILD)/3_2_place.stamp: FORCE | $(BUILD)/3_1_global.odb
-	$(call stamp,$(BUILD)/3_1_global.odb $(OPEN_INPUTS) $(PLACE_SCRIPT) $(PLACE_SCRIPTS) flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% CLONE_% LEVEL_%)
+	$(call stamp,$(BUILD)/3_1_global.odb $(OPEN_INPUTS) $(PLACE_SCRIPT) $(PLACE_SCRIPTS) flow/mirror.tcl flow/test_pins.tcl flow/report.tcl $(FLOW_SDC),KIT_% PLACE_% CLONE_% LEVEL_%)
 
 $(BUILD)/3_2_place.odb: $(BUILD)/3_2_place.stamp
 	IN=$(BUILD)/3_1_global.odb OUT=$@ $(OPENROAD) -log $(LOG) $(PLACE_SCRIPT)
@@ -265,7 +265,7 @@ TREE_REPAIR_SCRIPT = $(or $(REPAIR_LEVEL_SCRIPT),flow/repair.tcl)
 repair: $(BUILD)/4_2_repair.odb
 
 $(BUILD)/4_2_repair.stamp: FORCE | $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb $(OPEN_INPUTS) $(TREE_REPAIR_SCRIPT) $(REPAIR_SCRIPTS) flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
+	$(call stamp,$(BUILD)/4_1_cts.odb $(OPEN_INPUTS) $(TREE_REPAIR_SCRIPT) $(REPAIR_SCRIPTS) flow/mirror.tcl flow/test_pins.tcl $(FLOW_SDC),KIT_% PLACE_% CTS_% REPAIR_% LEVEL_%)
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_2_repair.stamp
 	IN=$(BUILD)/4_1_cts.odb OUT=$@ $(OPENROAD) -log $(LOG) $(TREE_REPAIR_SCRIPT)
