@@ -18,19 +18,31 @@ a `BIST_CTRL` start or an `INJECT` arm written during the transfer that it
 answers, and an arm written over one that the core may hold goes out after
 a command without arm (specification, section 13). That changes the top,
 so the top of this commit has to be laid out and signed off again. The
-bank is unchanged: its layout from a clean checkout passed its whole
-sign-off run under the release bars in runs clean-7, clean-9, clean-10 and
-clean-12 (SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60%
-on VDD_BANK and 0.63% on VSS), with equal figures on three machines. The
-top of the current RTL has not passed sign-off. Its latest layout, run
-clean-13 (commit 7093cb1, Clean-Build Runs, section 14), reads -5.0 ps of
-setup (TNS -24.0 ps; nine endpoints, eight of them the crossbar's select
-registers and copies, the ninth a clock gate's enable) at SS in the flow's
-final report, with hold met in both modes; flat timing fails on -1.3 ps of
-setup alone (insertion 573.4 ps, skew 74.3 ps), and the own checks on its
-final netlists (`make -k check-final`) pass. Its sign-off run failed
-`slack` (-3.7 ps) and passed the 25 checks that had reported when it was
-stopped. The layouts of runs
+bank's RTL is unchanged. Its layout from a clean checkout with the
+mirroring step of commit 615f82e passed its whole sign-off run under the
+release bars in runs clean-7, clean-9, clean-10, clean-12 and clean-14
+(SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60% on
+VDD_BANK and 0.63% on VSS), with equal figures on three machines in clones
+at paths of one length; with the step in a session of its own the bank's
+placement differs from it in the orientation of two cells (Clean-Build
+Runs, section 16), and that layout has not yet passed sign-off. The
+top of the current RTL has not passed sign-off. An outside `make signoff`
+run of commit 615f82e from a clean checkout failed the top's `slack` on
+setup, -28.6 ps at SS from `m_axi_arready` to `miss_ready[5]/D` (6 of 9,416
+endpoints, 36.6 ps in all), and its `record` on that figure against run
+top-9l's; both misses stand in `signoff/pending` with their figures. The
+latest layout of the top made here, run clean-13 (commit 7093cb1,
+Clean-Build Runs, section 14), read -5.0 ps of setup (TNS -24.0 ps) at SS
+in the flow's final report and -3.7 ps (6 of 9,415 endpoints) in its
+sign-off run, at the crossbar's select registers, with hold met in both
+modes; flat timing failed on -1.3 ps of setup alone, and the own checks on
+its final netlists (`make -k check-final`) passed. Up to commit 615f82e
+the placer's mirroring step gave a placement that followed the clone's
+path and environment (Clean-Build Runs, sections 6 and 16), so that
+another clone of one commit can lay out another top. The step now runs in a
+session of its own (Ancud-RPC Flow, section 1), and no top has been laid
+out with it yet.
+The layouts of runs
 bank-10 and top-9l, on the RTL before the mend, passed whole sign-off runs
 (`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each) and flat
 timing, and the top's figures in the table below are theirs.
@@ -177,8 +189,9 @@ Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size, with the ring
 command registers mended; both testbenches, with every reset swept over a
 ring transfer and every command register written again during a transfer;
-the bank signed off from a clean checkout (runs clean-7, clean-9 and
-clean-10, release bars, SIGNOFF PASS with 29 checks), with its views for
+the bank signed off from a clean checkout with the mirroring step of
+commit 615f82e (runs clean-7, clean-9, clean-10, clean-12 and clean-14,
+release bars, SIGNOFF PASS with 29 checks), with its views for
 the top written one corner a session, as tables over the input transition
 and with the SDC's derates in every setup and hold table; the power intent
 with the clamps declared as PD_BANK's isolation (read by no installed tool
@@ -192,33 +205,29 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 
 Open:
 
-- The top of the current RTL is not signed off. Run clean-14 (Clean-Build
-  Runs, section 15) lays it out again from synthesis on a new machine,
-  with the margin stage's trim of the eco's skew buffers (commit 101e20d,
-  not yet run on a top); its stages to the global route repeat run
-  clean-12's figures, and it was in its detailed route when this was
-  written. Run clean-13 (commit
-  7093cb1, Clean-Build Runs, section 14) misses setup by 5.0 ps (TNS
-  -24.0 ps) in the flow's final report and by 1.3 ps in flat timing, at
-  the crossbar's select registers behind the request ports' bank bits and
-  valid, which the eco's useful skew can take no later inside the port
-  window. Its sign-off run (release bars, started at 02:20) failed
-  `slack` on setup alone (-3.7 ps at SS, 6 of 9,415 endpoints, at the
-  same register) and passed 25 checks, `clocks`, `electrical`, `drc`,
-  `lvs` and `ir` among them; `routing`, `levels`, `goals` and `record`
-  had not reported when the session's records were written, and the run
-  ended with the session. The top's hand-off has not been built on this
-  layout.
+- The top of the current RTL is not signed off. Its two misses stand in
+  `signoff/pending`: setup at SS (-28.6 ps from `m_axi_arready` to
+  `miss_ready[5]/D`, 6 of 9,416 endpoints, in an outside `make signoff`
+  run of commit 615f82e from a clean checkout; -3.7 ps at a select copy in
+  run clean-13's sign-off run) and the record of that figure against run
+  top-9l's 4.75 ps. The top has not been laid out with the mirroring step
+  in a session of its own; run clean-15 (Clean-Build Runs, section 16)
+  builds it from synthesis. The margin stage's trim of the eco's skew
+  buffers (commit 101e20d) has not run on a top. The top's hand-off has
+  not been built on a layout of the current RTL.
 - Run clean-12's eco round on the same routed database read -199.4 ps
   once routed: a hold cell that its repair had read without wire drove a
   long one (Clean-Build Runs, section 14). Hold cells now go to their
   loads, and the eco runs two rounds.
-- A layout repeats byte for byte only in the same clone and environment:
-  the placement stage's `optimize_mirroring` gives a result that depends
-  on the process's memory layout, which the environment's length shifts
-  (8,349, 8,350 or 8,351 mirrored cells on equal inputs; probe h_dpl,
-  Clean-Build Runs, section 6). The bank repeated byte for byte across
-  two machines at the same clone path (runs clean-9 and clean-10).
+- Repeatability across clones. With the mirroring step in the session
+  that legalized the cells, a layout repeated byte for byte only in the
+  same clone and environment (8,349 to 8,352 mirrored cells on equal
+  inputs; Clean-Build Runs, sections 6 and 16). With the step in a session
+  of its own, the bank's stages from placement to tree repair wrote equal
+  databases in two clones at paths of different length (Clean-Build Runs,
+  section 16); its global route databases there have equal placement,
+  connectivity, guides and logs but differ in 8 bytes of size, and the
+  later stages have not been compared across clones.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
   its ceiling of 34,000, and 33,784 in run clean-13's final netlist; the bank has +0.5 ps of setup at sign-off; run
   top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
