@@ -62,7 +62,8 @@ report_tns -digits 1
 # Useful skew
 # Registers and clock gates that still miss setup get a later clock where a
 # clock buffer or gate on their branch takes a slower flavour, which keeps
-# its wires. A swap stays when the total negative slack improves, the worst
+# its wires. A swap stays when the total negative slack improves by 0.1 ps,
+# or by half of what is left where less than 0.2 ps is left, the worst
 # setup slack does not fall, and hold keeps ECO_SKEW_HOLD_PS or what it
 # had. The swaps go through the database, which keeps the extracted
 # parasitics.
@@ -84,6 +85,11 @@ proc clock_driver {inst} {
 
 proc slacks {} {
     return [list [sta::total_negative_slack -max] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# The least gain in total negative slack (ps) that a swap must bring
+proc least_gain {tns} {
+    return [expr {min(0.1, -$tns / 2.0)}]
 }
 
 set skewed 0
@@ -132,7 +138,7 @@ if {$::env(ECO_SKEW_FLAVOURS) ne ""} {
                 set slower [[ord::get_db] findMaster ${base}_$flavour]
                 $driver swapMaster $slower
                 lassign [slacks] new_tns new_wns new_hold
-                if {$new_tns > $best_tns + 0.1 && $new_wns >= $wns - 0.01
+                if {$new_tns > $best_tns + [least_gain $tns] && $new_wns >= $wns - 0.01
                     && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
                     set best $slower
                     set best_tns $new_tns
@@ -170,7 +176,7 @@ foreach name [dict keys $endpoints] {
     set master [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster $fastest]
     lassign [slacks] new_tns new_wns new_hold
-    if {$new_tns > $tns + 0.1 && $new_wns >= $wns - 0.01 && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
+    if {$new_tns > $tns + [least_gain $tns] && $new_wns >= $wns - 0.01 && $new_hold >= min($hold, $::env(ECO_SKEW_HOLD_PS))} {
         incr faster
     } else {
         $inst swapMaster $master
