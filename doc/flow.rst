@@ -348,8 +348,9 @@ patches from the database that it reads, and reads them for each corner.
 Registers and clock gates that still miss setup get a later clock where a
 buffer or gate of their clock branch can take a slower flavour
 (``ECO_SKEW_FLAVOURS``). Such
-a swap is kept when the total negative slack improves, the worst setup
-slack does not fall and hold keeps ``ECO_SKEW_HOLD_PS``. The port budgets
+a swap is kept when the total negative slack improves by 0.1 ps, or by
+half of what is left where less than 0.2 ps is left, the worst setup slack
+does not fall and hold keeps ``ECO_SKEW_HOLD_PS``. The port budgets
 count from the registers' mean clock arrival, which such swaps move, so the
 SDC is read again before each round, and a cell refused in one round is
 tried again in the next. In run bank-10 the budgets as first read left three
