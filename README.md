@@ -18,14 +18,12 @@ a `BIST_CTRL` start or an `INJECT` arm written during the transfer that it
 answers, and an arm written over one that the core may hold goes out after
 a command without arm (specification, section 13). That changes the top,
 so the top of this commit has to be laid out and signed off again. The
-bank's RTL is unchanged. Its layout from a clean checkout with the
-mirroring step of commit 615f82e passed its whole sign-off run under the
-release bars in runs clean-7, clean-9, clean-10, clean-12 and clean-14
-(SIGNOFF PASS, 29 checks: setup +0.5 ps, hold +8.0 ps, drop 0.60% on
-VDD_BANK and 0.63% on VSS), with equal figures on three machines in clones
-at paths of one length; with the step in a session of its own the bank's
-placement differs from it in the orientation of two cells (Clean-Build
-Runs, section 16), and that layout has not yet passed sign-off. The
+bank's RTL is unchanged, and its layout of this commit's flow, with the
+placer's mirroring step in a session of its own, passed its whole
+sign-off run under the release bars in run clean-15 (SIGNOFF PASS, 29
+checks: setup +2.8 ps at SS, hold +7.8 ps at FF, drop 0.62%, port skew
+25.3 ps; Clean-Build Runs, section 16). Its layouts with the earlier step
+had passed in runs clean-7 to clean-14. The
 top of the current RTL has not passed sign-off. An outside `make signoff`
 run of commit 615f82e from a clean checkout failed the top's `slack` on
 setup, -28.6 ps at SS from `m_axi_arready` to `miss_ready[5]/D` (6 of 9,416
@@ -189,9 +187,9 @@ Closed: specification, interface and review table; the Murphi models; the
 reference model and its cases; the whole RTL at full size, with the ring
 command registers mended; both testbenches, with every reset swept over a
 ring transfer and every command register written again during a transfer;
-the bank signed off from a clean checkout with the mirroring step of
-commit 615f82e (runs clean-7, clean-9, clean-10, clean-12 and clean-14,
-release bars, SIGNOFF PASS with 29 checks), with its views for
+the bank signed off from a clean checkout (run clean-15 on this flow,
+runs clean-7 to clean-14 on the earlier mirroring step, release bars,
+SIGNOFF PASS with 29 checks), with its views for
 the top written one corner a session, as tables over the input transition
 and with the SDC's derates in every setup and hold table; the power intent
 with the clamps declared as PD_BANK's isolation (read by no installed tool
@@ -211,8 +209,8 @@ Open:
   run of commit 615f82e from a clean checkout; -3.7 ps at a select copy in
   run clean-13's sign-off run) and the record of that figure against run
   top-9l's 4.75 ps. The top has not been laid out with the mirroring step
-  in a session of its own; run clean-15 (Clean-Build Runs, section 16)
-  builds it from synthesis. The margin stage's trim of the eco's skew
+  in a session of its own: run clean-15 (Clean-Build Runs, section 16)
+  was in its global placement when this was written. The margin stage's trim of the eco's skew
   buffers (commit 101e20d) has not run on a top. The top's hand-off has
   not been built on a layout of the current RTL.
 - Run clean-12's eco round on the same routed database read -199.4 ps
@@ -224,12 +222,13 @@ Open:
   same clone and environment (8,349 to 8,352 mirrored cells on equal
   inputs; Clean-Build Runs, sections 6 and 16). With the step in a session
   of its own, the bank's stages from placement to tree repair wrote equal
-  databases in two clones at paths of different length (Clean-Build Runs,
-  section 16); its global route databases there have equal placement,
-  connectivity, guides and logs but differ in 8 bytes of size, and the
-  later stages have not been compared across clones.
+  databases in two clones at paths of different length, and its global
+  route and detailed route databases differ in their bytes but gave equal
+  placement, connectivity, guides and logs, and an equal routed DEF
+  (Clean-Build Runs, section 16). The eco and later stages, and any stage
+  of the top, have not been compared across clones.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
-  its ceiling of 34,000, and 33,784 in run clean-13's final netlist; the bank has +0.5 ps of setup at sign-off; run
+  its ceiling of 34,000, and 33,784 in run clean-13's final netlist; the bank has +2.8 ps of setup at sign-off; run
   top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
   views, hold +2.5 ps at FF in shift mode, flat setup +2.7 ps). The
   derated views were compared with flat timing at the 150 tightest bank
