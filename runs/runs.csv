@@ -60,4 +60,4 @@ clean-13,rpc_top,"GDS (commit 7093cb1: eco stage on run clean-12's routed databa
 clean-14,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (stages by make in main's checkout on a new machine with an empty cache, commit 7d60cf0; every sign-off figure equal to run clean-12's: setup +0.471 ps, hold +8.0 ps, drop 0.628%, 44.813 mW)",28893 (global route),60,0.2 (eco),0.0 (eco),8.0 (eco),0,0,20149.6,clean_build.rst
 clean-14t,rpc_top,"detailed route, running when recorded (commit 101e20d; every stage from synthesis on run clean-14's bank; tree repair and global route equal to run clean-12's)",not read,not read,-82.7 (global route),-844.6 (global route),8.0 (global route),0,not read,not read,clean_build.rst
 clean-15,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (commits 1de3de8 and 4955f80: the mirroring step in a session of its own, the eco's least gain; stages by make in main's checkout on a new machine with an empty cache; placement to tree repair equal byte for byte and the routed DEF equal in a second clone at a longer path; setup +2.843 ps, hold +7.8 ps, drop 0.622%, 44.832 mW)",28953,60,2.8 (eco),0.0 (eco),7.8 (eco),0,0,20149.6,clean_build.rst
-clean-15t,rpc_top,"tree repair, running when recorded (commit 4955f80 on run clean-15's bank; every stage from the floorplan again on the new views; place stage -14.7 ps with clocks ideal, 12,690 cells mirrored in the step's own session)",not read,not read,-14.7 (place),-29.6 (place),not read,not read,not read,not read,clean_build.rst
+clean-15t,rpc_top,"global route, running when recorded (commit 4955f80 on run clean-15's bank; every stage from the floorplan again on the new views; place stage -14.7 ps with clocks ideal, 12,690 cells mirrored in the step's own session)",not read,not read,-320.7 (tree repair),-5580.8 (tree repair),6.7 (tree repair),not read,not read,not read,clean_build.rst

@@ -210,8 +210,9 @@ Open:
   run clean-13's sign-off run) and the record of that figure against run
   top-9l's 4.75 ps. The top has not been laid out with the mirroring step
   in a session of its own: run clean-15 (Clean-Build Runs, section 16)
-  was in its tree repair stage when this was written (place stage -14.7
-  ps with clocks ideal, `m_axi_arready` paths +4.9 ps at the least). The margin stage's trim of the eco's skew
+  was in its global route stage when this was written (place stage -14.7
+  ps with clocks ideal, `m_axi_arready` paths +4.9 ps at the least; tree
+  repair -320.7 ps, against -285.6 ps in run clean-12). The margin stage's trim of the eco's skew
   buffers (commit 101e20d) has not run on a top. The top's hand-off has
   not been built on a layout of the current RTL.
 - Run clean-12's eco round on the same routed database read -199.4 ps
