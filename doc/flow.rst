@@ -75,13 +75,10 @@ part, so a touched file or a fresh checkout repeats nothing.
 The detailed placer's mirroring step (``optimize_mirroring``) runs in a
 session of its own (``mirror.tcl``), on the legal database that the place
 and repair stages write, and writes the mirrored database in its place.
-Run in the session that had repaired and legalized the cells, its result
-followed the process's memory layout, which the length of the environment
-shifts, and the clone's path is part of it: two clones of one commit then
-mirrored different cells, and their layouts parted from there (Clean-Build
-Runs, section 6). Read fresh from the database, it gave one result in three
-environments (Clean-Build Runs, section 16). The repair stage's timing
-report is read before that step.
+So run, it mirrored the same cells of the bank in the three environments
+tried: two clone paths of different length, one of them with 300 more
+characters of environment (Clean-Build Runs, section 16). The repair
+stage's timing report is read before that step.
 
 2 Synthesis
 ===========
