@@ -219,16 +219,14 @@ Open:
   once routed: a hold cell that its repair had read without wire drove a
   long one (Clean-Build Runs, section 14). Hold cells now go to their
   loads, and the eco runs two rounds.
-- Repeatability across clones. With the mirroring step in the session
-  that legalized the cells, a layout repeated byte for byte only in the
-  same clone and environment (8,349 to 8,352 mirrored cells on equal
-  inputs; Clean-Build Runs, sections 6 and 16). With the step in a session
-  of its own, the bank's stages from placement to tree repair wrote equal
-  databases in two clones at paths of different length, and its global
-  route and detailed route databases differ in their bytes but gave equal
-  placement, connectivity, guides and logs, and an equal routed DEF
-  (Clean-Build Runs, section 16). The eco and later stages, and any stage
-  of the top, have not been compared across clones.
+- Repeatability across clones. In a second clone at a longer path, the
+  bank's stages from placement to tree repair and the top's from placement
+  to tree repair wrote equal databases; the global and detailed route and
+  later databases differ in their bytes, while their placement,
+  connectivity and guides, the bank's routed DEF, final DEF, netlist,
+  extraction, GDS and views are equal but for dates (Clean-Build Runs,
+  sections 16 and 17). The top's detailed route and later stages have not
+  been compared across clones.
 - Weaknesses, not misses: the top had 33,972 cells in run top-9l, 28 under
   its ceiling of 34,000, and 33,784 in run clean-13's final netlist; the bank has +2.8 ps of setup at sign-off; run
   top-9l's margins are thin (setup +4.8 ps at SS, +2.6 ps on the derated
