@@ -61,3 +61,4 @@ clean-14,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (stages 
 clean-14t,rpc_top,"detailed route, running when recorded (commit 101e20d; every stage from synthesis on run clean-14's bank; tree repair and global route equal to run clean-12's)",not read,not read,-82.7 (global route),-844.6 (global route),8.0 (global route),0,not read,not read,clean_build.rst
 clean-15,rpc_bank,"GDS and release-bar sign-off SIGNOFF PASS, 29 checks (commits 1de3de8 and 4955f80: the mirroring step in a session of its own, the eco's least gain; stages by make in main's checkout on a new machine with an empty cache; placement to tree repair equal byte for byte and the routed DEF equal in a second clone at a longer path; setup +2.843 ps, hold +7.8 ps, drop 0.622%, 44.832 mW)",28953,60,2.8 (eco),0.0 (eco),7.8 (eco),0,0,20149.6,clean_build.rst
 clean-15t,rpc_top,"global route, running when recorded (commit 4955f80 on run clean-15's bank; every stage from the floorplan again on the new views; place stage -14.7 ps with clocks ideal, 12,690 cells mirrored in the step's own session)",not read,not read,-320.7 (tree repair),-5580.8 (tree repair),6.7 (tree repair),not read,not read,not read,clean_build.rst
+clean-16t,rpc_top,"eco stage, running when recorded (make signoff of commit 2b9a9c9 in run clean-15's folder: bank SIGNOFF PASS again; the top's global route from run clean-15's tree repair, detailed route 2 h 50 min to no violation; place to tree repair equal byte for byte in a second clone at a longer path)",not read,not read,-54.8 (routed; -44.2 after eco round 1's steps on the extraction),-3424.8 (routed),-7.3 (routed),0,0,not read,clean_build.rst

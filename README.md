@@ -12,38 +12,37 @@ sequencer stays on VDD.
 
 ![Final top, run top-9l](runs/top_final_9l.png)
 
-**Status: not signed off at this commit.** The ring command registers
-were mended after the last signed-off layout: a snapshot no longer clears
-a `BIST_CTRL` start or an `INJECT` arm written during the transfer that it
-answers, and an arm written over one that the core may hold goes out after
-a command without arm (specification, section 13). That changes the top,
-so the top of this commit has to be laid out and signed off again. The
-bank's RTL is unchanged, and its layout of this commit's flow, with the
-placer's mirroring step in a session of its own, passed its whole
-sign-off run under the release bars in run clean-15 (SIGNOFF PASS, 29
-checks: setup +2.8 ps at SS, hold +7.8 ps at FF, drop 0.62%, port skew
-25.3 ps; Clean-Build Runs, section 16). Its layouts with the earlier step
-had passed in runs clean-7 to clean-14. The
-top of the current RTL has not passed sign-off. An outside `make signoff`
-run of commit 615f82e from a clean checkout failed the top's `slack` on
-setup, -28.6 ps at SS from `m_axi_arready` to `miss_ready[5]/D` (6 of 9,416
-endpoints, 36.6 ps in all), and its `record` on that figure against run
-top-9l's; both misses stand in `signoff/pending` with their figures. The
-latest layout of the top made here, run clean-13 (commit 7093cb1,
-Clean-Build Runs, section 14), read -5.0 ps of setup (TNS -24.0 ps) at SS
-in the flow's final report and -3.7 ps (6 of 9,415 endpoints) in its
-sign-off run, at the crossbar's select registers, with hold met in both
-modes; flat timing failed on -1.3 ps of setup alone, and the own checks on
-its final netlists (`make -k check-final`) passed. Up to commit 615f82e
-the placer's mirroring step gave a placement that followed the clone's
-path and environment (Clean-Build Runs, sections 6 and 16), so that
-another clone of one commit can lay out another top. The step now runs in a
-session of its own (Ancud-RPC Flow, section 1), and no top has been laid
-out with it yet.
-The layouts of runs
-bank-10 and top-9l, on the RTL before the mend, passed whole sign-off runs
-(`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each) and flat
-timing, and the top's figures in the table below are theirs.
+**Status: not signed off at this commit.** The top of the current RTL
+has not passed sign-off. Its ring command registers were mended after the
+last signed-off layout: a snapshot no longer clears a `BIST_CTRL` start or
+an `INJECT` arm written during the transfer that it answers, and an arm
+written over one that the core may hold goes out after a command without
+arm (specification, section 13). The bank's RTL is unchanged, and its
+layout of this commit's flow passed its whole sign-off run under the
+release bars in runs clean-15 and clean-16 (SIGNOFF PASS, 29 checks:
+setup +2.8 ps at SS, hold +7.8 ps at FF, drop 0.62%, port skew 25.3 ps;
+Clean-Build Runs, sections 16 and 17). The flow's placer runs its
+mirroring step in a session of its own (Ancud-RPC Flow, section 1).
+
+No top of this flow has been laid out to its end. Run clean-16 (`make
+signoff` of commit 2b9a9c9, Clean-Build Runs, section 17) routed the top
+with no violation and was in its eco stage when this was written: -54.8
+ps (TNS -3,424.8 ps) at SS on the routed database, whose worst endpoints
+are the column 3 select registers and copies, and -44.2 ps on the
+extraction after the first round's steps. The last finished layout of the top of the current
+RTL, run clean-13 (commit 7093cb1, Clean-Build Runs, section 14), read
+-3.7 ps of setup at SS (6 of 9,415 endpoints) in its sign-off run and
+failed flat timing on -1.3 ps of setup alone; no hand-off was built on
+it. An outside `make signoff` run of commit 615f82e from a clean checkout
+failed the top's `slack` on setup, -28.6 ps at SS from `m_axi_arready` to
+`miss_ready[5]/D` (6 of 9,416 endpoints, 36.6 ps in all), and its
+`record` on that figure against run top-9l's; both misses stand in
+`signoff/pending` with the figures of that commit's layout. The layouts
+of runs bank-10 and top-9l, on the RTL before the mend, passed whole
+sign-off runs (`bank.11` and `top.9l2`, SIGNOFF PASS with 29 checks each)
+and flat timing; the top's figures in the table below and the hand-off
+are theirs.
+
 Release 1.0 is not named.
 
 ## Targets and results
@@ -204,17 +203,17 @@ the own checks on the final netlists, recorded in `runs/signoff.csv`.
 Open:
 
 - The top of the current RTL is not signed off. Its two misses stand in
-  `signoff/pending`: setup at SS (-28.6 ps from `m_axi_arready` to
-  `miss_ready[5]/D`, 6 of 9,416 endpoints, in an outside `make signoff`
-  run of commit 615f82e from a clean checkout; -3.7 ps at a select copy in
-  run clean-13's sign-off run) and the record of that figure against run
-  top-9l's 4.75 ps. The top has not been laid out with the mirroring step
-  in a session of its own: run clean-15 (Clean-Build Runs, section 16)
-  was in its global route stage when this was written (place stage -14.7
-  ps with clocks ideal, `m_axi_arready` paths +4.9 ps at the least; tree
-  repair -320.7 ps, against -285.6 ps in run clean-12). The margin stage's trim of the eco's skew
-  buffers (commit 101e20d) has not run on a top. The top's hand-off has
-  not been built on a layout of the current RTL.
+  `signoff/pending` with the figures of commit 615f82e's layout: setup at
+  SS (-28.6 ps from `m_axi_arready` to `miss_ready[5]/D`, 6 of 9,416
+  endpoints, in an outside `make signoff` run from a clean checkout) and
+  the record of that figure against run top-9l's 4.75 ps. Run clean-16
+  (Clean-Build Runs, section 17) lays out the top of this flow and was in
+  its eco stage when this was written, at -44.2 ps after the first
+  round's steps; its eco, margin, fill, final and GDS stages, own checks,
+  flat timing, the top's sign-off run and hand-off have not run. The
+  margin stage's trim of the eco's skew buffers (commit 101e20d) has not
+  run on a top. The top's hand-off has not been built on a layout of the
+  current RTL.
 - Run clean-12's eco round on the same routed database read -199.4 ps
   once routed: a hold cell that its repair had read without wire drove a
   long one (Clean-Build Runs, section 14). Hold cells now go to their
